@@ -1,0 +1,698 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+import numpy as np
+
+AREA_WIDTH = 256
+AREA_HEIGHT = 128
+CTU = 128
+LIST_DEPTH = 8
+HISTORY_DEPTH = 16
+EMPTY_COST16 = 0x1FFFF
+EMPTY_COSTQ = 0x7FFF
+UNIT_VALID = 1 << 31
+
+REG_PICTURE = 0x04
+REG_LAMBDA = 0x08
+REG_THRESHOLD = 0x0C
+REG_DEFAULT0 = 0x10
+REG_DEFAULT1 = 0x14
+REG_SENSOR_CONTROL = 0x24
+
+REGISTER_RESET = {
+    REG_PICTURE: (135 << 16) | 30,
+    REG_LAMBDA: 4,
+    REG_THRESHOLD: 2048,
+    REG_DEFAULT0: 0x1F0,
+    REG_DEFAULT1: 0xF0 << 16,
+    REG_SENSOR_CONTROL: 0x20 << 8,
+}
+
+REGISTER_MASK = {
+    REG_PICTURE: 0x00FF001F,
+    REG_LAMBDA: 0xFF,
+    REG_THRESHOLD: 0x1FFFF,
+    REG_DEFAULT0: 0x00FF01FF,
+    REG_DEFAULT1: 0x00FF01FF,
+    REG_SENSOR_CONTROL: 0x3F01,
+}
+
+FAULTS = (
+    "no_half_clear",
+    "keep_all_west",
+    "bypass_block_winner",
+    "no_corner_register",
+    "no_history_clear",
+    "threshold_at_equal",
+    "ties_to_later",
+    "above_right_at_ctu_edge",
+    "empty_writes_valid",
+    "list_depth_9",
+    "config_one_block_late",
+    "clear_on_ctu_change_only",
+    "empty_inserts_history",
+)
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def se_code(value):
+    return 2 * value - 1 if value > 0 else -2 * value
+
+
+def ue_length(code):
+    return 2 * ((code + 1).bit_length() - 1) + 1
+
+
+def vector_bits(vector):
+    return ue_length(se_code(vector[0])) + ue_length(se_code(vector[1]))
+
+
+def decode_default(word):
+    return (signed(word & 0x1FF, 9), signed((word >> 16) & 0xFF, 8))
+
+
+def encode_default(vector):
+    return (vector[0] & 0x1FF) | ((vector[1] & 0xFF) << 16)
+
+
+def encode_unit(valid, vector):
+    word = (vector[0] & 0x1FF) << 8 | (vector[1] & 0xFF)
+    return word | UNIT_VALID if valid else word
+
+
+def decode_unit(word):
+    return bool(word >> 31), (signed(word >> 8, 9), signed(word, 8))
+
+
+def slices(lanes):
+    rows = lanes // 16
+    result = []
+    for half in (0, 8):
+        first = 0
+        while first < 8:
+            count = min(rows, 8 - first)
+            result.append((half + first, count))
+            first += count
+    return result
+
+
+def bank_of(column, row):
+    return (column + 3 * row) % 16, ((row & 0x7F) << 1) | ((column >> 4) & 1)
+
+
+def quadrant_units(ix, iy, quadrant):
+    base_x = 4 * ix + 2 * (quadrant & 1)
+    base_y = 4 * iy + 2 * (quadrant >> 1)
+    return [(base_x + i, base_y + j) for j in range(2) for i in range(2)]
+
+
+class Command:
+    def __init__(self, word):
+        self.word = word
+        self.bx = word & 0xFF
+        self.by = (word >> 8) & 0xFF
+        self.tag = (word >> 16) & 0xFF
+        self.new_ctu_row = bool((word >> 24) & 1)
+        self.new_picture = bool((word >> 25) & 1)
+
+    @property
+    def ctu(self):
+        return (self.bx >> 3, self.by >> 3)
+
+    @staticmethod
+    def pack(bx, by, tag, new_ctu_row=False, new_picture=False):
+        return bx | by << 8 | (tag & 0xFF) << 16 | int(new_ctu_row) << 24 | int(new_picture) << 25
+
+
+class Config:
+    def __init__(self, registers):
+        picture = registers[REG_PICTURE]
+        self.width_ctus = picture & 0x1F
+        self.height_blocks = (picture >> 16) & 0xFF
+        self.lambda_ = registers[REG_LAMBDA]
+        self.threshold = registers[REG_THRESHOLD]
+        self.default0 = decode_default(registers[REG_DEFAULT0])
+        self.default1 = decode_default(registers[REG_DEFAULT1])
+
+
+class Engine:
+    def __init__(self, lanes=64, faults=()):
+        for name in faults:
+            if name not in FAULTS:
+                raise ValueError("unknown fault " + name)
+        self.lanes = lanes
+        self.faults = set(faults)
+        self.registers = dict(REGISTER_RESET)
+        self.reset_core()
+
+    def reset_core(self):
+        self.area = np.zeros((AREA_HEIGHT, AREA_WIDTH), dtype=np.int32)
+        self.area_written = np.zeros((AREA_HEIGHT, AREA_WIDTH), dtype=bool)
+        self.recon_map = [False] * 128
+        self.history = []
+        self.vec_ctu = [[None] * 1024 for _ in range(2)]
+        self.vec_above = [None] * 1024
+        self.corner = None
+        self.current_ctu = None
+        self.previous_command = None
+        self.previous_block_winner = None
+        self.last_winner = None
+        self.latched = None
+
+    def write_register(self, address, data):
+        if address in REGISTER_MASK:
+            self.registers[address] = data & REGISTER_MASK[address]
+
+    # reconstruction
+
+    def west_beat(self, x, y, pixels):
+        ctu = (x >> 7, y >> 7)
+        current = self.current_ctu
+        keep = current is not None and (
+            ctu == current or (ctu[1] == current[1] and ctu[0] == current[0] - 1))
+        if "keep_all_west" in self.faults:
+            keep = True
+        if not keep:
+            return False
+        ax = x % AREA_WIDTH
+        ay = y % AREA_HEIGHT
+        self.area[ay, ax:ax + 16] = pixels
+        self.area_written[ay, ax:ax + 16] = True
+        if ay % 16 == 15:
+            self.recon_map[(ay >> 4) * 16 + (ax >> 4)] = True
+        return True
+
+    def clear_half(self, half):
+        for row in range(8):
+            for column in range(8):
+                self.recon_map[row * 16 + half * 8 + column] = False
+
+    # vector store
+
+    def ctu_unit(self, ctu_x, ux, uy):
+        return self.vec_ctu[ctu_x & 1][(uy * 8 + (ux >> 2)) * 4 + (ux & 3)]
+
+    def above_unit(self, global_ux):
+        return self.vec_above[global_ux]
+
+    def read_neighbors(self, command, config):
+        bx, by = command.bx, command.by
+        ix, iy = bx & 7, by & 7
+        cx = bx >> 3
+        neighbors = []
+
+        def stored(name, word):
+            if word is None:
+                if self.faults:
+                    word = 0
+                else:
+                    raise RuntimeError("block (%d,%d) reads an unwritten %s unit" % (bx, by, name))
+            neighbors.append((name, word))
+
+        # left
+        if bx > 0:
+            if ix > 0:
+                word = self.ctu_unit(cx, 4 * ix - 1, 4 * iy + 3)
+                previous = self.previous_command
+                bypass = (previous is not None and previous.bx == bx - 1 and previous.by == by
+                          and not command.new_picture)
+                if bypass and "bypass_block_winner" in self.faults and self.previous_block_winner:
+                    word = encode_unit(True, self.previous_block_winner)
+            else:
+                word = self.ctu_unit(cx - 1, 31, 4 * iy + 3)
+            stored("left", word)
+
+        # above
+        if by > 0:
+            if iy > 0:
+                word = self.ctu_unit(cx, 4 * ix + 3, 4 * iy - 1)
+            else:
+                word = self.above_unit(4 * bx + 3)
+                if ix == 7:
+                    self.corner = word
+            stored("above", word)
+
+        # above-right
+        edge_ok = not (iy > 0 and ix == 7) or "above_right_at_ctu_edge" in self.faults
+        if by > 0 and bx + 1 < 8 * config.width_ctus and edge_ok:
+            if iy > 0:
+                if ix == 7:
+                    word = self.ctu_unit(cx + 1, 0, 4 * iy - 1)
+                else:
+                    word = self.ctu_unit(cx, 4 * ix + 4, 4 * iy - 1)
+            else:
+                word = self.above_unit(4 * bx + 4)
+            stored("above_right", word)
+
+        # above-left
+        if bx > 0 and by > 0:
+            if iy > 0:
+                if ix > 0:
+                    word = self.ctu_unit(cx, 4 * ix - 1, 4 * iy - 1)
+                else:
+                    word = self.ctu_unit(cx - 1, 31, 4 * iy - 1)
+            elif ix > 0:
+                word = self.above_unit(4 * bx - 1)
+            elif "no_corner_register" in self.faults:
+                word = self.above_unit(4 * bx - 1)
+            else:
+                word = self.corner
+            stored("above_left", word)
+
+        return neighbors
+
+    def write_block_units(self, command, quadrant_winners):
+        bx, by = command.bx, command.by
+        ix, iy = bx & 7, by & 7
+        cx = bx >> 3
+        for quadrant in range(4):
+            valid, vector = quadrant_winners[quadrant]
+            word = encode_unit(valid, vector)
+            for ux, uy in quadrant_units(ix, iy, quadrant):
+                self.vec_ctu[cx & 1][(uy * 8 + (ux >> 2)) * 4 + (ux & 3)] = word
+                if iy == 7 and uy == 31:
+                    self.vec_above[4 * bx + (ux & 3)] = word
+
+    # candidate rules
+
+    def check_rules(self, command, config, snapshot, vector):
+        x = 16 * command.bx
+        y = 16 * command.by
+        cx, cy = command.ctu
+        rx = x + vector[0]
+        ry = y + vector[1]
+        left_edge = CTU * (cx - 1) if cx > 0 else CTU * cx
+        bottom = min(CTU * cy + 127, 16 * config.height_blocks - 1)
+        if rx < left_edge or rx + 15 > CTU * cx + 127 or ry < CTU * cy or ry + 15 > bottom:
+            return "area"
+        for by in range(ry >> 4, ((ry + 15) >> 4) + 1):
+            for bx in range(rx >> 4, ((rx + 15) >> 4) + 1):
+                if not snapshot[((by % 8) * 16) + (bx % 16)]:
+                    return "not reconstructed"
+        if abs(vector[0]) < 16 and abs(vector[1]) < 16:
+            return "overlap"
+        return None
+
+    # scoring
+
+    def score(self, source, command, vector, config):
+        x = 16 * command.bx + vector[0]
+        y = 16 * command.by + vector[1]
+        columns = (x + np.arange(16)) % AREA_WIDTH
+        rows = (y + np.arange(16)) % AREA_HEIGHT
+        if not self.area_written[np.ix_(rows, columns)].all():
+            raise RuntimeError("reference at %r reads unwritten area" % (vector,))
+        reference = self.area[np.ix_(rows, columns)]
+        difference = np.abs(source - reference)
+        quadrant_sad = [0, 0, 0, 0]
+        for first, count in slices(self.lanes):
+            part = difference[first:first + count]
+            top = 0 if first < 8 else 2
+            quadrant_sad[top] += int(part[:, :8].sum())
+            quadrant_sad[top + 1] += int(part[:, 8:].sum())
+        sad16 = sum(quadrant_sad)
+        penalty = config.lambda_ * vector_bits(vector)
+        return {
+            "vector": vector,
+            "sad16": sad16,
+            "sadq": quadrant_sad,
+            "bits": vector_bits(vector),
+            "cost16": sad16 + penalty,
+            "costq": [sad + penalty for sad in quadrant_sad],
+        }
+
+    # one block
+
+    def search(self, command, source):
+        trace = {"command": command}
+
+        if command.new_ctu_row or command.new_picture:
+            if "no_history_clear" not in self.faults:
+                self.history = []
+            trace["history_cleared"] = True
+
+        new_ctu = (self.previous_command is None or command.new_picture
+                   or command.ctu != self.previous_command.ctu)
+        if "clear_on_ctu_change_only" in self.faults and self.previous_command is not None:
+            new_ctu = command.ctu != self.previous_command.ctu
+        if new_ctu:
+            if "no_half_clear" not in self.faults:
+                self.clear_half(command.ctu[0] & 1)
+            trace["cleared_half"] = command.ctu[0] & 1
+        self.current_ctu = command.ctu
+
+        if "config_one_block_late" in self.faults and self.latched is not None:
+            config = self.latched
+            self.latched = Config(self.registers)
+        else:
+            config = Config(self.registers)
+            self.latched = config
+        trace["config"] = config
+
+        snapshot = list(self.recon_map)
+        map_count = sum(snapshot)
+        trace["map_count"] = map_count
+        trace["snapshot"] = snapshot
+
+        neighbors = self.read_neighbors(command, config)
+        trace["neighbors"] = neighbors
+        raw = []
+        for name, word in neighbors:
+            valid, vector = decode_unit(word)
+            if valid:
+                raw.append((name, vector))
+            else:
+                trace.setdefault("invalid_neighbors", []).append(name)
+        for index, vector in enumerate(self.history):
+            raw.append(("history%d" % index, vector))
+        raw.append(("default0", config.default0))
+        raw.append(("default1", config.default1))
+
+        list_depth = 9 if "list_depth_9" in self.faults else LIST_DEPTH
+        candidates = []
+        raw_trace = []
+        seen = set()
+        for name, vector in raw:
+            reason = self.check_rules(command, config, snapshot, vector)
+            if reason is None and vector in seen:
+                reason = "repeat"
+            seen.add(vector)
+            if reason is None and len(candidates) >= list_depth:
+                reason = "list full"
+            if reason is None:
+                candidates.append(vector)
+            raw_trace.append((name, vector, reason))
+        trace["raw"] = raw_trace
+        trace["history_before"] = list(self.history)
+
+        if not candidates:
+            result = {"no_vector": True, "map_count": map_count, "list_length": 0,
+                      "cost16": EMPTY_COST16, "vector16": (0, 0),
+                      "quadrants": [(EMPTY_COSTQ, (0, 0))] * 4}
+            valid_empty = "empty_writes_valid" in self.faults and self.last_winner
+            fill = self.last_winner if valid_empty else (0, 0)
+            self.write_block_units(command, [(bool(valid_empty), fill)] * 4)
+            if "empty_inserts_history" in self.faults and self.last_winner:
+                self.insert_history(self.last_winner)
+            self.previous_block_winner = None
+            trace["scored"] = []
+            trace["result"] = result
+            self.previous_command = command
+            trace["history_after"] = list(self.history)
+            return result, trace
+
+        scored = [self.score(source, command, vector, config) for vector in candidates]
+        best = 0
+        for index, entry in enumerate(scored):
+            if entry["cost16"] < scored[best]["cost16"]:
+                best = index
+        v0 = scored[best]
+        if "threshold_at_equal" in self.faults:
+            step = 3 if v0["cost16"] >= config.threshold else 1
+        else:
+            step = 3 if v0["cost16"] > config.threshold else 1
+        trace["v0"] = best
+        trace["step"] = step
+
+        offsets = [(0, -1), (-1, 0), (1, 0), (0, 1),
+                   (-step, -step), (step, -step), (-step, step), (step, step)]
+        points = []
+        for offset in offsets:
+            vector = (v0["vector"][0] + offset[0], v0["vector"][1] + offset[1])
+            reason = self.check_rules(command, config, snapshot, vector)
+            points.append((vector, reason))
+            if reason is None:
+                entry = self.score(source, command, vector, config)
+                entry["point"] = True
+                scored.append(entry)
+        trace["points"] = points
+        trace["scored"] = scored
+
+        def pick(key):
+            chosen = 0
+            for index, entry in enumerate(scored):
+                if "ties_to_later" in self.faults:
+                    if key(entry) <= key(scored[chosen]):
+                        chosen = index
+                elif key(entry) < key(scored[chosen]):
+                    chosen = index
+            return chosen
+
+        block_index = pick(lambda entry: entry["cost16"])
+        quadrant_index = [pick(lambda entry, q=q: entry["costq"][q]) for q in range(4)]
+        trace["block_winner"] = block_index
+        trace["quadrant_winners"] = quadrant_index
+
+        winner = scored[block_index]["vector"]
+        self.insert_history(winner)
+        self.write_block_units(command, [(True, scored[i]["vector"]) for i in quadrant_index])
+        self.previous_block_winner = winner
+        self.last_winner = winner
+
+        result = {"no_vector": False, "map_count": map_count, "list_length": len(candidates),
+                  "cost16": scored[block_index]["cost16"], "vector16": winner,
+                  "quadrants": [(scored[i]["costq"][q], scored[i]["vector"])
+                                for q, i in enumerate(quadrant_index)]}
+        trace["result"] = result
+        trace["history_after"] = list(self.history)
+        self.previous_command = command
+        return result, trace
+
+    def insert_history(self, vector):
+        if vector in self.history:
+            self.history.remove(vector)
+        self.history.insert(0, vector)
+        del self.history[HISTORY_DEPTH:]
+
+
+def pack_result(tag, result):
+    vx, vy = result["vector16"]
+    beat0 = (tag << 56 | int(result["no_vector"]) << 55 | result["map_count"] << 47
+             | result["list_length"] << 43 | result["cost16"] << 26
+             | (vx & 0x1FF) << 17 | (vy & 0xFF) << 9)
+    fields = [cost << 17 | (vector[0] & 0x1FF) << 8 | (vector[1] & 0xFF)
+              for cost, vector in result["quadrants"]]
+    return [beat0, fields[0] | fields[1] << 32, fields[2] | fields[3] << 32]
+
+
+def unpack_result(beats):
+    beat0 = beats[0]
+    result = {
+        "tag": beat0 >> 56,
+        "no_vector": bool((beat0 >> 55) & 1),
+        "map_count": (beat0 >> 47) & 0xFF,
+        "list_length": (beat0 >> 43) & 0xF,
+        "cost16": (beat0 >> 26) & 0x1FFFF,
+        "vector16": (signed(beat0 >> 17, 9), signed(beat0 >> 9, 8)),
+        "quadrants": [],
+    }
+    for beat in beats[1:]:
+        for field in (beat & 0xFFFFFFFF, beat >> 32):
+            result["quadrants"].append((field >> 17, (signed(field >> 8, 9), signed(field, 8))))
+    return result
+
+
+class Case:
+    def __init__(self, registers, commands, source, recon, lag=4, drain=256):
+        self.registers = registers
+        self.commands = commands
+        self.source = source
+        self.recon = recon
+        self.lag = lag
+        self.drain = drain
+
+
+def run_case(case, lanes=64, faults=(), keep_traces=False):
+    engine = Engine(lanes, faults)
+    writes = {}
+    for before, address, data in case.registers:
+        writes.setdefault(before, []).append((address, data))
+    results = []
+    traces = []
+    commands = [Command(word) for word in case.commands]
+    for number, command in enumerate(commands):
+        west = number - case.lag
+        if west >= 0:
+            for row in range(16):
+                position, pixels = case.recon[16 * west + row]
+                engine.west_beat(position & 0xFFF, position >> 12, pixels)
+        for address, data in writes.get(number, []):
+            engine.write_register(address, data)
+        source = np.array([case.source[16 * number + row] for row in range(16)], dtype=np.int32)
+        result, trace = engine.search(command, source)
+        results.append(pack_result(command.tag, result))
+        if keep_traces:
+            trace["vec_ctu"] = [list(half) for half in engine.vec_ctu]
+            trace["vec_above"] = list(engine.vec_above)
+            trace["corner"] = engine.corner
+            traces.append(trace)
+    return results, traces
+
+
+# case files
+
+def read_hex(path, width):
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("//")[0].strip()
+            for token in line.split():
+                if token.startswith("@"):
+                    raise ValueError("address marks are not used in %s" % path)
+                value = int(token, 16)
+                if value >> width:
+                    raise ValueError("%s: word %s wider than %d bits" % (path, token, width))
+                words.append(value)
+    return words
+
+
+def write_hex(path, words, width, comment=None):
+    digits = (width + 3) // 4
+    with open(path, "w") as handle:
+        if comment:
+            handle.write("// %s\n" % comment)
+        for word in words:
+            handle.write("%0*x\n" % (digits, word))
+
+
+def pixels_to_word(pixels):
+    word = 0
+    for index, value in enumerate(pixels):
+        word |= int(value) << (8 * index)
+    return word
+
+
+def word_to_pixels(word):
+    return [(word >> (8 * index)) & 0xFF for index in range(16)]
+
+
+def load_case(folder):
+    counts = read_hex(os.path.join(folder, "counts.hex"), 32)
+    if len(counts) != 7:
+        raise ValueError("counts.hex holds %d words, 7 expected" % len(counts))
+    register_words = read_hex(os.path.join(folder, "registers.hex"), 48)
+    commands = read_hex(os.path.join(folder, "commands.hex"), 32)
+    source_words = read_hex(os.path.join(folder, "source.hex"), 128)
+    recon_words = read_hex(os.path.join(folder, "recon.hex"), 152)
+    expected = read_hex(os.path.join(folder, "expected.hex"), 64)
+    sizes = [len(register_words), len(commands), len(source_words), len(recon_words), len(expected)]
+    if sizes != counts[:5]:
+        raise ValueError("counts.hex says %r, files hold %r" % (counts[:5], sizes))
+
+    registers = []
+    before = 0
+    for word in register_words:
+        address = word >> 32
+        data = word & 0xFFFFFFFF
+        if address & 0x8000:
+            before = data
+        else:
+            registers.append((before, address, data))
+    source = [word_to_pixels(word) for word in source_words]
+    recon = [(word >> 128, word_to_pixels(word & ((1 << 128) - 1))) for word in recon_words]
+    case = Case(registers, commands, source, recon, counts[5], counts[6])
+    beats = [expected[i:i + 3] for i in range(0, len(expected), 3)]
+    return case, beats
+
+
+def format_vector(vector):
+    return "(%d,%d)" % vector
+
+
+def print_trace(number, trace, out=sys.stdout):
+    command = trace["command"]
+    config = trace["config"]
+    out.write("block %d  command %08x  (bx %d, by %d) tag %d%s%s\n" % (
+        number, command.word, command.bx, command.by, command.tag,
+        "  new_ctu_row" if command.new_ctu_row else "",
+        "  new_picture" if command.new_picture else ""))
+    out.write("config  picture %dx%d  lambda %d  threshold %d  defaults %s %s\n" % (
+        config.width_ctus, config.height_blocks, config.lambda_, config.threshold,
+        format_vector(config.default0), format_vector(config.default1)))
+    if "cleared_half" in trace:
+        out.write("map half %d cleared\n" % trace["cleared_half"])
+    out.write("map_count %d\n" % trace["map_count"])
+    out.write("history before  %s\n" % " ".join(format_vector(v) for v in trace["history_before"]))
+    for name in trace.get("invalid_neighbors", []):
+        out.write("raw  %-12s invalid unit, skipped\n" % name)
+    for name, vector, reason in trace["raw"]:
+        out.write("raw  %-12s %-11s %s\n" % (name, format_vector(vector), reason or "kept"))
+    for index, entry in enumerate(trace["scored"]):
+        out.write("cand %2d %-11s %s sad16 %5d bits %2d cost16 %5d  costq %s\n" % (
+            index, format_vector(entry["vector"]), "point" if entry.get("point") else "list ",
+            entry["sad16"], entry["bits"], entry["cost16"], " ".join("%5d" % c for c in entry["costq"])))
+    if "v0" in trace:
+        out.write("v0 %d  step %d\n" % (trace["v0"], trace["step"]))
+        for vector, reason in trace["points"]:
+            out.write("point %-11s %s\n" % (format_vector(vector), reason or "scored"))
+        out.write("winner block %d  quadrants %s\n" % (
+            trace["block_winner"], " ".join(str(i) for i in trace["quadrant_winners"])))
+    result = trace["result"]
+    out.write("result no_vector %d list %d cost16 %d vector %s\n" % (
+        result["no_vector"], result["list_length"], result["cost16"], format_vector(result["vector16"])))
+    for quadrant, (cost, vector) in enumerate(result["quadrants"]):
+        out.write("  quadrant %d cost %d vector %s\n" % (quadrant, cost, format_vector(vector)))
+    out.write("history after   %s\n" % " ".join(format_vector(v) for v in trace["history_after"]))
+
+
+def print_store(trace, out=sys.stdout):
+    def show(word):
+        if word is None:
+            return "    --    "
+        valid, vector = decode_unit(word)
+        return "%s%-9s" % ("v" if valid else ".", format_vector(vector))
+
+    for half in range(2):
+        out.write("u_vec_ctu[%d]\n" % half)
+        for uy in range(32):
+            out.write("  %2d " % uy + " ".join(show(trace["vec_ctu"][half][uy * 32 + ux]) for ux in range(32)) + "\n")
+    used = [i for i, word in enumerate(trace["vec_above"]) if word is not None]
+    out.write("u_vec_above units 0..%d\n" % (used[-1] if used else -1))
+    for start in range(0, (used[-1] + 1) if used else 0, 32):
+        out.write("  %3d " % start + " ".join(show(w) for w in trace["vec_above"][start:start + 32]) + "\n")
+    out.write("corner %s\n" % show(trace["corner"]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="reference model of ibc_search")
+    parser.add_argument("case", help="case folder (tests/cases/NAME)")
+    parser.add_argument("--block", type=int, action="append", default=[], help="print the trace of this block")
+    parser.add_argument("--store", action="store_true", help="with --block, dump the vector store after it")
+    parser.add_argument("--summary", action="store_true", help="print one line for every block")
+    parser.add_argument("--lanes", type=int, default=64, choices=(48, 64, 80))
+    parser.add_argument("--fault", action="append", default=[], choices=FAULTS,
+                        help="run with a known fault, to see which results it changes")
+    arguments = parser.parse_args()
+
+    case, expected = load_case(arguments.case)
+    results, traces = run_case(case, arguments.lanes, arguments.fault, keep_traces=True)
+    if arguments.summary:
+        for number, trace in enumerate(traces):
+            command = trace["command"]
+            result = trace["result"]
+            print("%4d (%3d,%3d) tag %3d list %d map %3d step %s cost16 %6d vector %-11s quadrants %s" % (
+                number, command.bx, command.by, command.tag, result["list_length"], result["map_count"],
+                trace.get("step", "-"), result["cost16"], format_vector(result["vector16"]),
+                " ".join(format_vector(vector) for _, vector in result["quadrants"])))
+    for number in arguments.block:
+        print_trace(number, traces[number])
+        if arguments.store:
+            print_store(traces[number])
+
+    mismatches = [n for n, beats in enumerate(results) if beats != expected[n]]
+    for number in mismatches[:10]:
+        print("block %d differs: model %s expected %s" % (
+            number, " ".join("%016x" % b for b in results[number]),
+            " ".join("%016x" % b for b in expected[number])))
+    print("%s: %d blocks, %d differ from expected.hex" % (arguments.case, len(results), len(mismatches)))
+    return 1 if mismatches else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

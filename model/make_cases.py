@@ -1,0 +1,423 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import shutil
+
+import numpy as np
+
+import ibc_model as model
+from ibc_model import (Command, REG_PICTURE, REG_LAMBDA, REG_THRESHOLD, REG_DEFAULT0, REG_DEFAULT1,
+                       REG_SENSOR_CONTROL, encode_default)
+
+DRAIN = 256
+
+
+# picture content
+
+def make_glyphs(rng, count):
+    glyphs = []
+    for _ in range(count):
+        glyph = np.zeros((8, 8), dtype=bool)
+        for row in range(1, 7):
+            for column in range(1, 7):
+                glyph[row, column] = rng.random() < 0.4
+        glyphs.append(glyph)
+    return glyphs
+
+
+def paint_text(picture, rng, top, height, glyphs, pitch):
+    background = rng.randrange(150, 250)
+    foreground = rng.randrange(0, 80)
+    picture[top:top + height, :] = background
+    words = [[rng.randrange(len(glyphs)) for _ in range(rng.randrange(2, 5))] for _ in range(3)]
+    width = picture.shape[1]
+    line_top = top + rng.randrange(0, 4)
+    previous = None
+    while line_top + 8 <= top + height:
+        if previous is not None and rng.random() < 0.4:
+            picture[line_top:line_top + 8] = picture[previous:previous + 8]
+        else:
+            x = rng.randrange(0, 12)
+            while x + 8 <= width:
+                for index in rng.choice(words):
+                    if x + 8 > width:
+                        break
+                    picture[line_top:line_top + 8, x:x + 8] = np.where(glyphs[index], foreground, background)
+                    x += 8
+                x += 8
+        previous = line_top
+        line_top += pitch
+
+
+def paint_icons(picture, rng, top, height, pitch_x, pitch_y):
+    background = rng.randrange(40, 200)
+    picture[top:top + height, :] = background
+    icons = []
+    for _ in range(3):
+        icon = np.full((14, 14), background, dtype=np.int32)
+        for _ in range(5):
+            x0, y0 = rng.randrange(0, 10), rng.randrange(0, 10)
+            icon[y0:y0 + rng.randrange(2, 6), x0:x0 + rng.randrange(2, 6)] = rng.randrange(0, 256)
+        icons.append(icon)
+    order = [rng.randrange(3) for _ in range(rng.randrange(1, 4))]
+    width = picture.shape[1]
+    row = 0
+    y = top + rng.randrange(0, 3)
+    while y + 14 <= top + height:
+        x = rng.randrange(0, pitch_x)
+        column = row
+        while x + 14 <= width:
+            picture[y:y + 14, x:x + 14] = icons[order[column % len(order)]]
+            x += pitch_x
+            column += 1
+        y += pitch_y
+        row += 1
+
+
+def paint_noise(picture, rng, top, height):
+    for y in range(top, top + height):
+        for x in range(picture.shape[1]):
+            picture[y, x] = rng.randrange(256)
+
+
+def make_picture(seed, width_ctus, height_blocks):
+    rng = random.Random(seed)
+    height = 16 * height_blocks
+    width = 128 * width_ctus
+    picture = np.zeros((height, width), dtype=np.int32)
+    glyphs = make_glyphs(rng, 10)
+    top = 0
+    while top < height:
+        kind = rng.choice(["text", "text", "icons", "flat", "noise", "copy", "copy", "copy"])
+        band = min(rng.choice([16, 24, 32, 40, 48]), height - top)
+        if kind == "text":
+            paint_text(picture, rng, top, band, glyphs, rng.choice([8, 10, 12, 16]))
+        elif kind == "icons":
+            paint_icons(picture, rng, top, band, rng.choice([16, 32, 64, 20]), rng.choice([16, 18, 32]))
+        elif kind == "flat":
+            picture[top:top + band, :] = rng.randrange(256)
+        elif kind == "noise":
+            paint_noise(picture, rng, top, band)
+        elif top >= 16:
+            shift_y = rng.choice([value for value in (16, 32, 48, 12, 20, 17) if value <= top])
+            shift_x = rng.choice([0, 0, -64, 64, -3, 2, -1, 1, 5, -17, 40])
+            for y in range(top, top + band):
+                picture[y] = np.roll(picture[y - shift_y], shift_x)
+        else:
+            picture[top:top + band, :] = rng.randrange(256)
+        top += band
+
+    # columns of a second texture so quadrants disagree
+    for _ in range(width_ctus * 2):
+        x0 = rng.randrange(0, width - 24)
+        x1 = x0 + rng.choice([8, 16, 24])
+        stripe = rng.randrange(256)
+        rows = slice(rng.randrange(0, height // 2), height)
+        picture[rows, x0:x1] = np.where(picture[rows, x0:x1] < 128, stripe, picture[rows, x0:x1])
+    return picture
+
+
+def reconstruct(picture, seed):
+    rng = np.random.default_rng(seed)
+    noise = rng.integers(-1, 2, size=picture.shape) * (rng.random(picture.shape) < 0.3)
+    return np.clip(picture + noise, 0, 255).astype(np.int32)
+
+
+# case building
+
+class Builder:
+    def __init__(self, lag=4, salt=0):
+        self.lag = lag
+        self.salt = salt
+        self.registers = []
+        self.commands = []
+        self.source = []
+        self.recon = []
+        self.picture = None
+
+    def write(self, address, data):
+        self.registers.append((len(self.commands), address, data))
+
+    def configure(self, width_ctus=None, height_blocks=None, lambda_=None, threshold=None,
+                  default0=None, default1=None):
+        if width_ctus is not None:
+            self.write(REG_PICTURE, width_ctus | height_blocks << 16)
+        if lambda_ is not None:
+            self.write(REG_LAMBDA, lambda_)
+        if threshold is not None:
+            self.write(REG_THRESHOLD, threshold)
+        if default0 is not None:
+            self.write(REG_DEFAULT0, encode_default(default0))
+        if default1 is not None:
+            self.write(REG_DEFAULT1, encode_default(default1))
+
+    def new_picture(self, width_ctus, height_blocks, seed, painted=None):
+        self.width_ctus = width_ctus
+        self.height_blocks = height_blocks
+        painted_ctus, painted_blocks = painted or (width_ctus, height_blocks)
+        self.picture = make_picture(seed, painted_ctus, painted_blocks)
+        self.recon_picture = reconstruct(self.picture, seed + 1)
+        self.order = list(block_order(width_ctus, height_blocks))
+        self.position = 0
+
+    def blocks(self, count, picture_flags=(False, True)):
+        for _ in range(count):
+            bx, by = self.order[self.position]
+            first = self.position == 0
+            new_row = not first and bx == 0 and by % 8 == 0
+            if first:
+                new_row = picture_flags[0]
+            self.add_block(bx, by, new_row, first and picture_flags[1])
+            self.position += 1
+
+    def add_block(self, bx, by, new_ctu_row, new_picture):
+        tag = (len(self.commands) * 37 + self.salt) & 0xFF
+        self.commands.append(Command.pack(bx, by, tag, new_ctu_row, new_picture))
+        x, y = 16 * bx, 16 * by
+        for row in range(16):
+            self.source.append(list(self.picture[y + row, x:x + 16]))
+        for row in range(16):
+            self.recon.append(((y + row) << 12 | x, list(self.recon_picture[y + row, x:x + 16])))
+
+    def case(self):
+        return model.Case(self.registers, self.commands, self.source, self.recon, self.lag, DRAIN)
+
+
+def block_order(width_ctus, height_blocks):
+    for cy in range((height_blocks + 7) // 8):
+        for cx in range(width_ctus):
+            for iy in range(8):
+                by = 8 * cy + iy
+                if by >= height_blocks:
+                    break
+                for ix in range(8):
+                    yield 8 * cx + ix, by
+
+
+# cases
+
+def case_workload():
+    builder = Builder(salt=1)
+    builder.configure(2, 16, 4, 1200, (-32, 0), (0, -32))
+    builder.new_picture(2, 16, 101)
+    builder.blocks(256)
+    return builder, ("Sustained run over a picture of 2 x 2 CTUs (256 x 256), "
+                     "with register writes before the first command only.")
+
+
+def case_edges():
+    builder = Builder(salt=2)
+    builder.configure(2, 15, 3, 900, (-48, 0), (0, -16))
+    builder.new_picture(2, 15, 202)
+    builder.blocks(240)
+    builder.new_picture(2, 15, 203)
+    builder.blocks(80, picture_flags=(True, True))
+    return builder, ("Picture of 2 CTUs by 240 rows (the second CTU row has 7 block rows), "
+                     "then 80 blocks of a second picture with new_picture and new_ctu_row both set.")
+
+
+def case_config():
+    builder = Builder(salt=3)
+    builder.configure(1, 4, 4, 1000, (-16, 0), (0, -16))
+    builder.write(REG_SENSOR_CONTROL, 0x2501)
+    builder.write(REG_SENSOR_CONTROL, 0x1301)
+    builder.new_picture(1, 4, 301)
+    builder.blocks(8)
+    builder.configure(lambda_=0)
+    builder.blocks(4)
+    builder.configure(lambda_=255, threshold=0)
+    builder.blocks(4)
+    builder.configure(lambda_=17, threshold=0x1FFFF, default0=(-48, -16), default1=(0x80, 0))
+    builder.blocks(6)
+    builder.configure(lambda_=1, threshold=300, default0=(-255, -127), default1=(16, 0))
+    builder.blocks(10)
+    builder.configure(2, 3, 6, 700, (-64, 0), (-8, -16))
+    builder.new_picture(2, 3, 302)
+    builder.blocks(20)
+    builder.configure(default1=(0, -8))
+    builder.blocks(28)
+    set_threshold_at_cost(builder, 50, 80)
+    return builder, ("Lambda, threshold, defaults and picture size changed between blocks (markers in registers.hex). "
+                     "One threshold write equals the cost of V0 of the next block, which must keep the step of 1.")
+
+
+def set_threshold_at_cost(builder, first, last):
+    case = builder.case()
+    _, traces = model.run_case(case, keep_traces=True)
+    for number in range(first, last):
+        trace = traces[number]
+        if trace["result"]["no_vector"]:
+            continue
+        cost = trace["scored"][trace["v0"]]["cost16"]
+        trial = sorted(builder.registers + [(number, REG_THRESHOLD, cost)], key=lambda write: write[0])
+        case.registers = trial
+        results, _ = model.run_case(case)
+        changed, _ = model.run_case(case, faults=["threshold_at_equal"])
+        if results != changed:
+            builder.registers = trial
+            return number
+    raise RuntimeError("no block in %d..%d tells a threshold equal to the cost" % (first, last))
+
+
+def case_short():
+    builder = Builder(salt=4)
+    builder.configure(1, 8, 4, 1500, (-32, 0), (0, -16))
+    builder.new_picture(1, 8, 401)
+    builder.blocks(40)
+    return builder, "40 blocks of one CTU, replayed from the start after a core reset."
+
+
+def case_reset_values():
+    builder = Builder(salt=5)
+
+    # only the first CTU is painted because the case stops inside it
+    builder.new_picture(30, 135, 501, painted=(1, 8))
+    builder.blocks(48)
+    return builder, ("No register writes, so the configuration is the reset values "
+                     "(picture 30 x 135 block rows, lambda 4, threshold 2048, defaults (-16,0) and (0,-16)). "
+                     "48 blocks of the first CTU.")
+
+
+def case_lag1():
+    builder = Builder(lag=1, salt=6)
+    builder.configure(2, 16, 2, 600, (-32, 0), (0, -16))
+    builder.new_picture(2, 16, 602)
+    builder.blocks(200)
+    return builder, ("Lag D = 1, so the previous block is reconstructed when the next list is built. "
+                     "Stops after the first block rows of CTU (1,1).")
+
+
+def case_abort():
+    builder = Builder(salt=7)
+    builder.configure(2, 8, 4, 1000, (0, -16), (16, 0))
+    builder.new_picture(2, 8, 701)
+    builder.blocks(21)
+    builder.new_picture(2, 8, 702)
+    builder.blocks(75)
+    builder.new_picture(2, 8, 703)
+    builder.blocks(30)
+    return builder, ("Pictures cut short: a new_picture command after 21 blocks (inside CTU 0) and after 75 "
+                     "blocks (inside CTU 1), so the next command is not the next raster position.")
+
+
+def case_wide():
+    builder = Builder(salt=8)
+    builder.configure(3, 9, 4, 1100, (-64, 16), (0, -24))
+    builder.new_picture(3, 9, 801)
+    builder.blocks(216)
+    return builder, ("Picture of 3 CTUs by 9 block rows: halves taken over from the CTU two back, an odd width "
+                     "at the row change, and a last CTU row of one block row.")
+
+
+def case_corner():
+    builder = Builder(salt=9)
+    builder.configure(2, 16, 4, 1000, (-64, 0), (0, -16))
+    builder.new_picture(2, 16, 901)
+
+    # block (7,7) matches block (2,7) at (-80,0), which DEFAULT0 offers to that block alone. Block (8,8)
+    # matches block (3,8) at the same vector and can only reach it through the corner register, so the
+    # block row around it is noise and block (7,8) is given its own match at (-64,0).
+    picture = builder.picture
+    patch = np.array([[random.Random(902 + y).randrange(256) for _ in range(16)] for y in range(16)])
+    picture[112:128, 112:128] = patch
+    picture[112:128, 32:48] = patch
+    paint_noise(picture, random.Random(904), 128, 16)
+    picture[128:144, 112:128] = picture[128:144, 48:64]
+    picture[128:144, 128:144] = picture[128:144, 48:64]
+    builder.recon_picture = reconstruct(picture, 903)
+
+    builder.blocks(63)
+    builder.configure(default0=(-80, 0))
+    builder.blocks(1)
+    builder.configure(default0=(-64, 0))
+    builder.blocks(132)
+    return builder, ("Picture of 2 x 2 CTUs, stopped after the first blocks of CTU (1,1). Block (7,7) wins (-80,0) "
+                     "through DEFAULT0, which is set for that block alone, and block (8,8) can only reach its "
+                     "match through the corner register.")
+
+
+CASES = {
+    "workload": case_workload,
+    "edges": case_edges,
+    "config": case_config,
+    "short": case_short,
+    "reset_values": case_reset_values,
+    "lag1": case_lag1,
+    "abort": case_abort,
+    "wide": case_wide,
+    "corner": case_corner,
+}
+
+
+def register_words(case):
+    words = []
+    before = 0
+    for number, address, data in case.registers:
+        if number != before:
+            words.append(0x8000 << 32 | number)
+            before = number
+        words.append(address << 32 | data)
+    return words
+
+
+def write_case(folder, name, builder, description):
+    case = builder.case()
+    results, traces = model.run_case(case, keep_traces=True)
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    os.makedirs(folder)
+
+    registers = register_words(case)
+    commands = case.commands
+    source = [model.pixels_to_word(pixels) for pixels in case.source]
+    recon = [position << 128 | model.pixels_to_word(pixels) for position, pixels in case.recon]
+    expected = [beat for beats in results for beat in beats]
+    counts = [len(registers), len(commands), len(source), len(recon), len(expected), case.lag, case.drain]
+
+    model.write_hex(os.path.join(folder, "counts.hex"), counts, 32)
+    model.write_hex(os.path.join(folder, "registers.hex"), registers, 48,
+                    None if registers else "no register writes")
+    model.write_hex(os.path.join(folder, "commands.hex"), commands, 32)
+    model.write_hex(os.path.join(folder, "source.hex"), source, 128)
+    model.write_hex(os.path.join(folder, "recon.hex"), recon, 152)
+    model.write_hex(os.path.join(folder, "expected.hex"), expected, 64)
+    with open(os.path.join(folder, "README.txt"), "w") as handle:
+        handle.write("Generated by model/make_cases.py. Do not edit by hand; run the generator again.\n\n")
+        handle.write("%s\n\n" % description)
+        handle.write("%d blocks, %d register words, lag D %d, drain W %d.\n" % (
+            len(commands), len(registers), case.lag, case.drain))
+
+    loaded, beats = model.load_case(folder)
+    again, _ = model.run_case(loaded)
+    if again != beats:
+        raise RuntimeError("%s: files do not reproduce the model results" % name)
+    return case, results, traces
+
+
+def summary(traces):
+    searched = [trace for trace in traces if not trace["result"]["no_vector"]]
+    step3 = sum(1 for trace in searched if trace["step"] == 3)
+    point = sum(1 for trace in searched if trace["scored"][trace["block_winner"]].get("point"))
+    split = sum(1 for trace in searched
+                if any(trace["scored"][i]["vector"] != trace["scored"][trace["block_winner"]]["vector"]
+                       for i in trace["quadrant_winners"]))
+    full = sum(1 for trace in searched if trace["result"]["list_length"] == 8)
+    return (len(traces), len(traces) - len(searched), full, len(searched) - step3, step3, point, split)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the test cases of ibc_search")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("names", nargs="*", default=list(CASES))
+    arguments = parser.parse_args()
+    print("%-13s %6s %6s %6s %6s %6s %6s %6s" % ("case", "blocks", "empty", "full", "step1", "step3",
+                                                  "point", "split"))
+    for name in arguments.names:
+        builder, description = CASES[name]()
+        _, _, traces = write_case(os.path.join(arguments.out, name), name, builder, description)
+        print("%-13s %6d %6d %6d %6d %6d %6d %6d" % ((name,) + summary(traces)))
+
+
+if __name__ == "__main__":
+    main()

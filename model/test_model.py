@@ -1,0 +1,283 @@
+import os
+import sys
+import unittest
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import ibc_model as model
+from ibc_model import Command, Config, Engine
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+def engine_at(bx, by, width_ctus=2, height_blocks=16):
+    engine = Engine()
+    engine.write_register(model.REG_PICTURE, width_ctus | height_blocks << 16)
+    command = Command(Command.pack(bx, by, 0))
+    return engine, command, Config(engine.registers)
+
+
+class ExpGolomb(unittest.TestCase):
+    def test_lengths(self):
+        table = {0: 1, 1: 3, -1: 3, 2: 5, -2: 5, 3: 5, -3: 5, 4: 7, -4: 7, 8: 9, -8: 9,
+                 16: 11, -16: 11, 127: 15, -127: 15, -128: 17, -255: 17}
+        for value, length in table.items():
+            self.assertEqual(model.ue_length(model.se_code(value)), length, value)
+
+    def test_vector_bits(self):
+        self.assertEqual(model.vector_bits((-16, 0)), 12)
+        self.assertEqual(model.vector_bits((0, -16)), 12)
+        self.assertEqual(model.vector_bits((-255, -127)), 32)
+
+
+class BankMap(unittest.TestCase):
+    def test_slices_hit_distinct_banks(self):
+        for row in range(128):
+            for column in range(32):
+                for rows in range(1, 6):
+                    banks = set()
+                    for r in range(row, row + rows):
+                        for c in range(column, column + 3):
+                            banks.add(model.bank_of(c % 32, r % 128)[0])
+                    self.assertEqual(len(banks), 3 * rows, (row, column, rows))
+
+    def test_address(self):
+        self.assertEqual(model.bank_of(0, 0), (0, 0))
+        self.assertEqual(model.bank_of(17, 1), (4, 3))
+        self.assertEqual(model.bank_of(31, 127), ((31 + 381) % 16, 255))
+
+    def test_slice_rows(self):
+        self.assertEqual(model.slices(64), [(0, 4), (4, 4), (8, 4), (12, 4)])
+        self.assertEqual(model.slices(48), [(0, 3), (3, 3), (6, 2), (8, 3), (11, 3), (14, 2)])
+        self.assertEqual(model.slices(80), [(0, 5), (5, 3), (8, 5), (13, 3)])
+
+
+class Rules(unittest.TestCase):
+    def full_map(self):
+        return [True] * 128
+
+    def test_area_edges(self):
+        engine, command, config = engine_at(8, 1)
+        snapshot = self.full_map()
+        self.assertIsNone(engine.check_rules(command, config, snapshot, (-128, 0)))
+        self.assertEqual(engine.check_rules(command, config, snapshot, (-129, 0)), "area")
+        self.assertEqual(engine.check_rules(command, config, snapshot, (0, -17)), "area")
+        self.assertIsNone(engine.check_rules(command, config, snapshot, (0, -16)))
+        self.assertIsNone(engine.check_rules(command, config, snapshot, (112, 96)))
+        self.assertEqual(engine.check_rules(command, config, snapshot, (113, 0)), "area")
+        self.assertEqual(engine.check_rules(command, config, snapshot, (0, 97)), "area")
+
+    def test_first_ctu_has_no_left(self):
+        engine, command, config = engine_at(0, 3)
+        self.assertEqual(engine.check_rules(command, config, self.full_map(), (-1, -16)), "area")
+
+    def test_picture_bottom(self):
+        engine, command, config = engine_at(3, 12, height_blocks=15)
+        snapshot = self.full_map()
+        self.assertIsNone(engine.check_rules(command, config, snapshot, (16, 32)))
+        self.assertEqual(engine.check_rules(command, config, snapshot, (16, 33)), "area")
+
+    def test_overlap(self):
+        engine, command, config = engine_at(3, 3)
+        snapshot = self.full_map()
+        self.assertEqual(engine.check_rules(command, config, snapshot, (15, -15)), "overlap")
+        self.assertEqual(engine.check_rules(command, config, snapshot, (-15, 15)), "overlap")
+        self.assertIsNone(engine.check_rules(command, config, snapshot, (-16, 15)))
+        self.assertIsNone(engine.check_rules(command, config, snapshot, (15, -16)))
+
+    def test_every_touched_block_counts(self):
+        engine, command, config = engine_at(3, 3)
+        snapshot = self.full_map()
+        snapshot[4 * 16 + 1] = False
+        self.assertEqual(engine.check_rules(command, config, snapshot, (-31, 17)), "not reconstructed")
+        self.assertIsNone(engine.check_rules(command, config, snapshot, (-48, 16)))
+        self.assertIsNone(engine.check_rules(command, config, snapshot, (-16, 1)))
+        self.assertEqual(engine.check_rules(command, config, snapshot, (-17, 1)), "not reconstructed")
+
+    def test_area_wraps_into_other_half(self):
+        engine, command, config = engine_at(16, 0, width_ctus=3)
+        snapshot = [False] * 128
+        snapshot[15] = True
+        self.assertIsNone(engine.check_rules(command, config, snapshot, (-16, 0)))
+        self.assertEqual(engine.check_rules(command, config, snapshot, (-17, 0)), "not reconstructed")
+
+
+class History(unittest.TestCase):
+    def test_insert(self):
+        engine = Engine()
+        for index in range(18):
+            engine.insert_history((-16 - index, 0))
+        self.assertEqual(len(engine.history), 16)
+        self.assertEqual(engine.history[0], (-33, 0))
+        self.assertEqual(engine.history[15], (-18, 0))
+        engine.insert_history((-20, 0))
+        self.assertEqual(engine.history[:3], [(-20, 0), (-33, 0), (-32, 0)])
+        self.assertEqual(engine.history[15], (-18, 0))
+        self.assertEqual(len(set(engine.history)), 16)
+
+    def test_cleared_by_flags(self):
+        for flags in ((True, False), (False, True)):
+            engine = Engine()
+            engine.vec_above = [0] * 1024
+            engine.insert_history((-16, 0))
+            engine.search(Command(Command.pack(0, 8, 0, *flags)), np.zeros((16, 16), dtype=np.int32))
+            self.assertEqual(engine.history, [])
+
+
+class Decision(unittest.TestCase):
+    def test_empty_list(self):
+        engine = Engine()
+        engine.insert_history((-16, 0))
+        command = Command(Command.pack(0, 0, 0x5A))
+        result, _ = engine.search(command, np.zeros((16, 16), dtype=np.int32))
+        self.assertEqual(engine.history, [(-16, 0)])
+        beats = model.pack_result(0x5A, result)
+        self.assertEqual(beats[0], 0x5A << 56 | 1 << 55 | 0x1FFFF << 26)
+        self.assertEqual(beats[1], (0x7FFF << 17) << 32 | 0x7FFF << 17)
+        self.assertEqual(beats[2], beats[1])
+        self.assertTrue(all(word == 0 for word in engine.vec_ctu[0][:4]))
+
+    def test_ties_go_to_lower_index(self):
+        engine = Engine()
+        engine.write_register(model.REG_PICTURE, 2 | 16 << 16)
+        engine.write_register(model.REG_DEFAULT0, model.encode_default((-32, 0)))
+        engine.write_register(model.REG_DEFAULT1, model.encode_default((0, -32)))
+        engine.write_register(model.REG_LAMBDA, 0)
+        engine.vec_ctu = [[0] * 1024, [0] * 1024]
+        engine.current_ctu = (0, 0)
+        for by in range(3):
+            for bx in range(8):
+                for row in range(16):
+                    engine.west_beat(16 * bx, 16 * by + row, [7] * 16)
+        engine.previous_command = Command(Command.pack(1, 2, 0))
+        result, trace = engine.search(Command(Command.pack(2, 2, 0)), np.full((16, 16), 7, dtype=np.int32))
+        self.assertEqual([entry["vector"] for entry in trace["scored"][:2]], [(-32, 0), (0, -32)])
+        self.assertEqual(result["vector16"], (-32, 0))
+        self.assertEqual(result["cost16"], 0)
+        self.assertEqual(trace["step"], 1)
+
+    def test_pack_round_trip(self):
+        result = {"no_vector": False, "map_count": 128, "list_length": 8, "cost16": 0x1234F,
+                  "vector16": (-255, -127),
+                  "quadrants": [(0x7FFE, (127, 127)), (1, (-1, -1)), (0, (0, -16)), (300, (-16, 0))]}
+        beats = model.pack_result(0xC3, result)
+        back = model.unpack_result(beats)
+        self.assertEqual(back["tag"], 0xC3)
+        for key in result:
+            self.assertEqual(back[key], result[key], key)
+
+
+class Snapshot(unittest.TestCase):
+    def test_map_holds_lagged_blocks_of_current_and_left(self):
+        import make_cases
+        builder, _ = make_cases.case_wide()
+        case = builder.case()
+        _, traces = model.run_case(case, keep_traces=True)
+        commands = [Command(word) for word in case.commands]
+        for number, trace in enumerate(traces):
+            cx, cy = commands[number].ctu
+            expected = set()
+            for m in range(number - case.lag + 1):
+                holder = commands[m + case.lag - 1].ctu
+                block = commands[m]
+                keep = block.ctu == holder or (block.ctu[1] == holder[1] and block.ctu[0] == holder[0] - 1)
+                if keep and block.ctu in ((cx, cy), (cx - 1, cy)):
+                    expected.add(block.by % 8 * 16 + block.bx % 16)
+            halves = {cx & 1} | ({(cx - 1) & 1} if cx > 0 else set())
+            seen = set()
+            for index in range(128):
+                if (index % 16) // 8 in halves and trace["snapshot"][index]:
+                    seen.add(index)
+            self.assertEqual(seen, expected, number)
+
+
+FAULTS = {
+    "no_half_clear": "edges",
+    "keep_all_west": "edges",
+    "clear_on_ctu_change_only": "abort",
+    "bypass_block_winner": "edges",
+    "no_corner_register": "corner",
+    "no_history_clear": "edges",
+    "empty_inserts_history": "edges",
+    "empty_writes_valid": "lag1",
+    "above_right_at_ctu_edge": "edges",
+    "threshold_at_equal": "config",
+    "config_one_block_late": "config",
+    "ties_to_later": "short",
+    "list_depth_9": "reset_values",
+}
+
+
+class VectorStore(unittest.TestCase):
+    def test_neighbors_match_picture_of_units(self):
+        for name in ("workload", "edges", "wide", "corner", "abort"):
+            case, _ = model.load_case(os.path.join(CASES, name))
+            results, traces = model.run_case(case, keep_traces=True)
+            units = {}
+            for trace, beats in zip(traces, results):
+                command = trace["command"]
+                config = trace["config"]
+                if command.new_picture:
+                    units = {}
+                x, y = 16 * command.bx, 16 * command.by
+                ix, iy = command.bx & 7, command.by & 7
+                wanted = []
+                if command.bx > 0:
+                    wanted.append(("left", (x - 1, y + 15)))
+                if command.by > 0:
+                    wanted.append(("above", (x + 15, y - 1)))
+                    if command.bx + 1 < 8 * config.width_ctus and not (iy > 0 and ix == 7):
+                        wanted.append(("above_right", (x + 16, y - 1)))
+                    if command.bx > 0:
+                        wanted.append(("above_left", (x - 1, y - 1)))
+                expected = [(which, units[(px >> 2, py >> 2)]) for which, (px, py) in wanted]
+                self.assertEqual(trace["neighbors"], expected, (name, command.bx, command.by))
+
+                result = model.unpack_result(beats)
+                for quadrant, (_, vector) in enumerate(result["quadrants"]):
+                    word = model.encode_unit(not result["no_vector"], vector)
+                    for ux, uy in model.quadrant_units(ix, iy, quadrant):
+                        units[(4 * command.bx + ux - 4 * ix, 4 * command.by + uy - 4 * iy)] = word
+
+
+class CommittedCases(unittest.TestCase):
+    def test_faults_change_results(self):
+        loaded = {}
+        for fault, name in FAULTS.items():
+            if name not in loaded:
+                loaded[name] = model.load_case(os.path.join(CASES, name))
+            case, expected = loaded[name]
+            results, _ = model.run_case(case, faults=[fault])
+            self.assertTrue(results != expected, "%s does not show in %s" % (fault, name))
+
+
+    def test_history_points_into_stale_half(self):
+        checker = Engine()
+        for name in ("edges", "wide"):
+            case, _ = model.load_case(os.path.join(CASES, name))
+            _, traces = model.run_case(case, keep_traces=True)
+            _, stale = model.run_case(case, faults=["no_half_clear"], keep_traces=True)
+            count = 0
+            for number, trace in enumerate(traces):
+                for source, vector, reason in trace["raw"]:
+                    if source.startswith("history") and reason == "not reconstructed":
+                        snapshot = stale[number]["snapshot"]
+                        if checker.check_rules(trace["command"], trace["config"], snapshot, vector) is None:
+                            count += 1
+            self.assertGreater(count, 0, name)
+
+    def test_cases_match_model(self):
+        names = sorted(os.listdir(CASES)) if os.path.isdir(CASES) else []
+        self.assertTrue(names, "no cases in tests/cases")
+        for name in names:
+            folder = os.path.join(CASES, name)
+            with open(os.path.join(folder, "README.txt")) as handle:
+                self.assertTrue(handle.readline().startswith("Generated by model/make_cases.py"), name)
+            case, expected = model.load_case(folder)
+            results, _ = model.run_case(case)
+            self.assertEqual(results, expected, name)
+
+
+if __name__ == "__main__":
+    unittest.main()
