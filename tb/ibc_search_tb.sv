@@ -1,0 +1,1035 @@
+module ibc_search_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ibc_bench_pkg::*;
+
+  // clocks and resets
+  real clk_period = 1.0;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic sensor_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic sensor_rst_n = 1'b0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period)) begin
+      $display("clk period %0.3f ns", clk_period);
+    end
+    #(clk_period / 2.0);
+    forever begin
+      clk = ~clk;
+      #(clk_period / 2.0);
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      reg_clk = ~reg_clk;
+      #2.5;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      sensor_clk = ~sensor_clk;
+      #10.0;
+    end
+  end
+
+  // design under test
+  logic         west_valid = 1'b0;
+  logic         west_ready;
+  logic [127:0] west_data = '0;
+  logic [23:0]  west_pos = '0;
+  logic         north_pix_valid = 1'b0;
+  logic         north_pix_ready;
+  logic [127:0] north_pix_data = '0;
+  logic         north_cmd_valid = 1'b0;
+  logic         north_cmd_ready;
+  logic [31:0]  north_cmd_data = '0;
+  logic         east_valid;
+  logic         east_ready = 1'b0;
+  logic [63:0]  east_data;
+  logic         reg_req;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [9:0]   sensor_code;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  ibc_search dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .sensor_clk      (sensor_clk),
+    .sensor_rst_n    (sensor_rst_n),
+    .west_valid      (west_valid),
+    .west_ready      (west_ready),
+    .west_data       (west_data),
+    .west_pos        (west_pos),
+    .north_pix_valid (north_pix_valid),
+    .north_pix_ready (north_pix_ready),
+    .north_pix_data  (north_pix_data),
+    .north_cmd_valid (north_cmd_valid),
+    .north_cmd_ready (north_cmd_ready),
+    .north_cmd_data  (north_cmd_data),
+    .east_valid      (east_valid),
+    .east_ready      (east_ready),
+    .east_data       (east_data),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .sensor_code     (sensor_code),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  register_master u_register (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // test case
+  string test_name = "";
+  string case_name = "";
+  string case_dir = "";
+  int seed = 1;
+
+  logic [31:0]  counts [7];
+  logic [47:0]  registers [MAX_REGISTERS];
+  logic [31:0]  commands [MAX_COMMANDS];
+  logic [127:0] source [MAX_BEATS];
+  logic [151:0] recon [MAX_BEATS];
+  logic [63:0]  expected [MAX_RESULTS];
+  int register_count = 0;
+  int command_count = 0;
+  int source_count = 0;
+  int recon_count = 0;
+  int result_count = 0;
+  int recon_blocks = 0;
+  int lag = 4;
+  int drain = 256;
+
+  // register writes are grouped by the command that they must precede
+  int group_count = 0;
+  int group_command [MAX_REGISTERS];
+  int group_first [MAX_REGISTERS];
+  int group_last [MAX_REGISTERS];
+
+  // clk domain state
+  longint cycle = 0;
+  bit traffic_on = 0;
+  int command_hold = 0;
+  int command_next = 0;
+  int pixel_next = 0;
+  int west_next = 0;
+  int west_blocks = 0;
+  int result_next = 0;
+  int blocks_done = 0;
+  longint west_done_cycle [MAX_COMMANDS];
+  longint beat0_cycle [MAX_COMMANDS];
+  bit stray_pending = 0;
+  bit stray_shown = 0;
+  int command_transfers = 0;
+  int command_waits = 0;
+  int pixel_transfers = 0;
+  int pixel_waits = 0;
+  int west_transfers = 0;
+  int west_waits = 0;
+  int east_waits = 0;
+  bit east_held = 0;
+  logic [63:0] east_held_data;
+  int beats_checked = 0;
+  int core_resets = 0;
+  bit stalls = 0;
+  bit paced = 0;
+  longint pace_origin = 0;
+  int core_reset_edges = 0;
+  bit core_reset_seen = 0;
+  longint progress_seen = 0;
+  int idle_cycles = 0;
+  int watchdog_cycles = 20000;
+
+  bit run_ended = 0;
+
+  // the simulator may go on to the end of the time step, so a caller that must not go on uses stop_run
+  task automatic end_run();
+    if (run_ended) begin
+      return;
+    end
+    run_ended = 1;
+    $display("%0d clk cycles, %0d East beats checked, %0d core resets", cycle, beats_checked, core_resets);
+    $display("transfers and cycles held by the design: commands %0d/%0d, North beats %0d/%0d, West beats %0d/%0d, East %0d held",
+             command_transfers, command_waits, pixel_transfers, pixel_waits, west_transfers, west_waits, east_waits);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("%0d errors in test %s with case %s", error_count, test_name, case_dir);
+      $display("BENCH FAIL");
+      $fatal(1, "testbench found errors");
+    end
+  endtask
+
+  task automatic stop_run();
+    end_run();
+    wait (0);
+  endtask
+
+  task automatic load_file(string name, int count, int words, output string path);
+    int handle;
+    path = {case_dir, "/", name};
+    if (count == 0) begin
+      return;
+    end
+    if (count > words) begin
+      error($sformatf("%s holds %0d words, the bench takes at most %0d", path, count, words));
+      stop_run();
+    end
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      error($sformatf("cannot open %s", path));
+      stop_run();
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_case();
+    string path;
+    load_file("counts.hex", 7, 7, path);
+    $readmemh(path, counts);
+    register_count = int'(counts[0]);
+    command_count = int'(counts[1]);
+    source_count = int'(counts[2]);
+    recon_count = int'(counts[3]);
+    result_count = int'(counts[4]);
+    lag = int'(counts[5]);
+    drain = int'(counts[6]);
+    $display("%s: %0d register words, %0d commands, %0d North beats, %0d West beats, %0d East beats, lag %0d, drain %0d",
+             case_dir, register_count, command_count, source_count, recon_count, result_count, lag, drain);
+    if (source_count != 16 * command_count || result_count != 3 * command_count || recon_count % 16 != 0
+        || command_count == 0) begin
+      error("counts.hex does not describe 16 North beats and 3 East beats a command, and West beats in whole blocks");
+      stop_run();
+    end
+    recon_blocks = recon_count / 16;
+
+    load_file("registers.hex", register_count, MAX_REGISTERS, path);
+    if (register_count > 0) $readmemh(path, registers, 0, register_count - 1);
+    load_file("commands.hex", command_count, MAX_COMMANDS, path);
+    $readmemh(path, commands, 0, command_count - 1);
+    load_file("source.hex", source_count, MAX_BEATS, path);
+    $readmemh(path, source, 0, source_count - 1);
+    load_file("recon.hex", recon_count, MAX_BEATS, path);
+    if (recon_count > 0) $readmemh(path, recon, 0, recon_count - 1);
+    load_file("expected.hex", result_count, MAX_RESULTS, path);
+    $readmemh(path, expected, 0, result_count - 1);
+
+    group_count = 1;
+    group_command[0] = 0;
+    group_first[0] = 0;
+    for (int index = 0; index < register_count; index++) begin
+      if (registers[index][47]) begin
+        group_last[group_count - 1] = index;
+        group_command[group_count] = int'(registers[index][31:0]);
+        group_first[group_count] = index + 1;
+        group_count++;
+      end
+    end
+    group_last[group_count - 1] = register_count;
+  endtask
+
+  // Without West beats the map stays empty, every list is empty and every result follows from the command
+  // alone, so commands need no schedule and the queues can fill.
+  task automatic flood_case();
+    recon_count = 0;
+    recon_blocks = 0;
+    for (int block = 0; block < command_count; block++) begin
+      expected[3 * block] = {commands[block][23:16], 1'b1, 8'd0, 4'd0, 17'h1FFFF, 9'd0, 8'd0, 9'd0};
+      expected[3 * block + 1] = {2{15'h7FFF, 17'd0}};
+      expected[3 * block + 2] = {2{15'h7FFF, 17'd0}};
+    end
+  endtask
+
+  // a West beat far below any picture, so that its CTU is never current or left
+  localparam logic [23:0] STRAY_POS = {12'd3968, 12'd0};
+  localparam logic [127:0] STRAY_DATA = {16{8'hA5}};
+
+  localparam int PACE_CYCLES = 512;
+
+  localparam int PORT_COMMAND = 0;
+  localparam int PORT_PIXEL = 1;
+  localparam int PORT_WEST = 2;
+  localparam int PORT_EAST = 3;
+  int unsigned random_state [4];
+  int stall_percent [4];
+
+  function automatic bit stall(int port);
+    int unsigned value = next_random(random_state[port]);
+    return stalls && (value % 100) < stall_percent[port];
+  endfunction
+
+  function automatic bit command_allowed(int index);
+    int block = index - lag;
+    if (!traffic_on || index >= command_count || index >= command_hold) begin
+      return 0;
+    end
+    if (paced && cycle < pace_origin + longint'(PACE_CYCLES) * index) begin
+      return 0;
+    end
+    if (block < 0 || recon_blocks == 0) begin
+      return 1;
+    end
+    if (block >= recon_blocks) begin
+      block = recon_blocks - 1;
+    end
+    return west_blocks > block && cycle >= west_done_cycle[block] + drain;
+  endfunction
+
+  // in the paced run even blocks get their pixels after the command and odd blocks before it
+  function automatic bit pixel_allowed(int index);
+    int block = index / 16;
+    if (!paced) begin
+      return 1;
+    end
+    return traffic_on && cycle + 200 >= pace_origin + longint'(PACE_CYCLES) * block + ((block % 2 == 0) ? 500 : 0);
+  endfunction
+
+  task automatic check_east();
+    int block;
+    int beat;
+    string difference;
+    if (!(east_valid === 1'b1 && east_ready === 1'b1)) begin
+      return;
+    end
+    note_progress();
+    if (result_next >= result_count) begin
+      error($sformatf("East beat %h arrived after all %0d expected blocks (as beat 0: %s)", east_data,
+                      command_count, describe_beat(0, east_data)));
+      return;
+    end
+    block = result_next / 3;
+    beat = result_next % 3;
+    if (east_data !== expected[result_next]) begin
+      difference = compare_beat(beat, east_data, expected[result_next]);
+      error($sformatf("block %0d (%s) beat %0d:%s\n  got      %h: %s\n  expected %h: %s", block,
+                      describe_command(commands[block]), beat, difference, east_data, describe_beat(beat, east_data),
+                      expected[result_next], describe_beat(beat, expected[result_next])));
+    end
+    if (beat == 0) begin
+      beat0_cycle[block] = cycle;
+    end
+    beats_checked++;
+    result_next++;
+    if (beat == 2) begin
+      blocks_done++;
+    end
+  endtask
+
+  // Each driver first takes the transfer of the edge, then picks what it shows next. While the core is in
+  // reset the first items of a replay are shown already, so that they are offered in the first cycle after it.
+  task automatic drive_west(bit in_reset);
+    if (!in_reset && west_valid && west_ready) begin
+      note_progress();
+      west_transfers++;
+      if (stray_shown) begin
+        stray_pending = 0;
+      end else begin
+        if (west_next % 16 == 15) begin
+          west_done_cycle[west_next / 16] = cycle;
+          west_blocks = west_next / 16 + 1;
+        end
+        west_next++;
+      end
+    end else if (!in_reset && west_valid) begin
+      west_waits++;
+    end
+    if (in_reset || !west_valid || west_ready) begin
+      stray_shown = 0;
+      if (stray_pending) begin
+        west_valid <= 1'b1;
+        west_pos <= STRAY_POS;
+        west_data <= STRAY_DATA;
+        stray_shown = 1;
+      end else if (west_next < recon_count && blocks_done >= west_next / 16 + lag && !stall(PORT_WEST)) begin
+        west_valid <= 1'b1;
+        west_pos <= recon[west_next][151:128];
+        west_data <= recon[west_next][127:0];
+      end else begin
+        west_valid <= 1'b0;
+      end
+    end
+  endtask
+
+  task automatic drive_pixels(bit in_reset);
+    if (!in_reset && north_pix_valid && north_pix_ready) begin
+      note_progress();
+      pixel_transfers++;
+      pixel_next++;
+    end else if (!in_reset && north_pix_valid) begin
+      pixel_waits++;
+    end
+    if (in_reset || !north_pix_valid || north_pix_ready) begin
+      if (pixel_next < source_count && pixel_allowed(pixel_next) && !stall(PORT_PIXEL)) begin
+        north_pix_valid <= 1'b1;
+        north_pix_data <= source[pixel_next];
+      end else begin
+        north_pix_valid <= 1'b0;
+      end
+    end
+  endtask
+
+  task automatic drive_commands(bit in_reset);
+    if (!in_reset && north_cmd_valid && north_cmd_ready) begin
+      note_progress();
+      command_transfers++;
+      command_next++;
+    end else if (!in_reset && north_cmd_valid) begin
+      command_waits++;
+    end
+    if (in_reset || !north_cmd_valid || north_cmd_ready) begin
+      if (command_allowed(command_next) && !stall(PORT_COMMAND)) begin
+        north_cmd_valid <= 1'b1;
+        north_cmd_data <= commands[command_next];
+      end else begin
+        north_cmd_valid <= 1'b0;
+      end
+    end
+  endtask
+
+  // a result beat that is held must stay valid and unchanged until it is taken
+  task automatic drive_east();
+    if (east_held && (east_valid !== 1'b1 || east_data !== east_held_data)) begin
+      error($sformatf("East beat %h was held and then changed to valid %b data %h before it was taken", east_held_data,
+                      east_valid, east_data));
+    end
+    east_held = (east_valid === 1'b1 && east_ready !== 1'b1);
+    east_held_data = east_data;
+    if (east_held) begin
+      east_waits++;
+    end
+    east_ready <= !stall(PORT_EAST);
+  endtask
+
+  task automatic restart_traffic();
+    command_next = 0;
+    pixel_next = 0;
+    west_next = 0;
+    west_blocks = 0;
+    result_next = 0;
+    blocks_done = 0;
+  endtask
+
+  always @(posedge clk) begin
+    cycle++;
+    if (stalls && cycle % 128 == 0) begin
+      for (int port = 0; port < 4; port++) begin
+        case (next_random(random_state[port]) % 4)
+          0: stall_percent[port] = 0;
+          1: stall_percent[port] = 25;
+          2: stall_percent[port] = 60;
+          default: stall_percent[port] = 97;
+        endcase
+      end
+    end
+
+    // ports of a core in reset
+    if (!rst_n) begin
+      core_reset_edges++;
+      if (core_reset_edges >= 4) begin
+        core_reset_seen = 1;
+        if (west_ready !== 1'b0 || north_pix_ready !== 1'b0 || north_cmd_ready !== 1'b0 || east_valid !== 1'b0) begin
+          error($sformatf("core in reset drives west_ready %b north_pix_ready %b north_cmd_ready %b east_valid %b",
+                          west_ready, north_pix_ready, north_cmd_ready, east_valid));
+        end
+      end
+      restart_traffic();
+      east_held = 0;
+      drive_west(1);
+      drive_pixels(1);
+      drive_commands(1);
+      east_ready <= 1'b1;
+    end else begin
+      core_reset_edges = 0;
+      if (core_reset_seen) begin
+        if ($isunknown({west_ready, north_pix_ready, north_cmd_ready, east_valid})) begin
+          error($sformatf("unknown control output: west_ready %b north_pix_ready %b north_cmd_ready %b east_valid %b",
+                          west_ready, north_pix_ready, north_cmd_ready, east_valid));
+        end else if (east_valid && $isunknown(east_data)) begin
+          error($sformatf("east_data is unknown with east_valid: %h", east_data));
+        end
+      end
+      check_east();
+      drive_west(0);
+      drive_pixels(0);
+      drive_commands(0);
+      drive_east();
+    end
+
+    // watchdog
+    if (progress != progress_seen) begin
+      progress_seen = progress;
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+    end
+    if (idle_cycles > watchdog_cycles) begin
+      error($sformatf("watchdog: no transfer on any port for %0d clk cycles (commands accepted %0d, North beats %0d, West beats %0d, blocks done %0d)",
+                      watchdog_cycles, command_next, pixel_next, west_next, blocks_done));
+      end_run();
+    end
+    if (error_count >= error_limit) begin
+      $display("stopping after %0d errors", error_count);
+      end_run();
+    end
+  end
+
+  // sensor domain
+  int sensor_reset_edges = 0;
+  bit sensor_reset_seen = 0;
+
+  always @(posedge sensor_clk) begin
+    if (!sensor_rst_n) begin
+      sensor_reset_edges++;
+      if (sensor_reset_edges >= 4) begin
+        sensor_reset_seen = 1;
+      end
+      if (sensor_reset_edges >= 7 && sensor_code !== 10'h0) begin
+        error($sformatf("sensor_code is %h while the sensor domain is in reset, expected 0", sensor_code));
+      end
+    end else begin
+      sensor_reset_edges = 0;
+    end
+    if (sensor_reset_seen && $isunknown(sensor_code)) begin
+      error($sformatf("sensor_code is unknown: %b", sensor_code));
+    end
+  end
+
+  // sequences
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_status(bit need_configured, string step);
+    logic [31:0] value;
+    for (int poll = 0; poll < 400; poll++) begin
+      u_register.read(ADDR_STATUS, value);
+      if (value[31:2] != 0) begin
+        error($sformatf("%s: STATUS reads 0x%08h, bits 31:2 must be 0", step, value));
+      end
+      if (!value[1] && (value[0] || !need_configured)) begin
+        return;
+      end
+    end
+    error($sformatf("%s: STATUS still reads 0x%08h after 400 reads", step, value));
+    stop_run();
+  endtask
+
+  // A decoy write of another value goes ahead of each write, so that a lost pending write shows in the results.
+  task automatic write_group(int group, bit back_to_back, bit decoy);
+    logic [31:0] ignored;
+    for (int index = group_first[group]; index < group_last[group]; index++) begin
+      if (back_to_back) begin
+        if (decoy) begin
+          u_register.access(1'b1, registers[index][47:32], registers[index][31:0] ^ 32'h1, ignored);
+        end
+        u_register.access(1'b1, registers[index][47:32], registers[index][31:0], ignored);
+      end else begin
+        u_register.write(registers[index][47:32], registers[index][31:0]);
+      end
+    end
+    if (back_to_back) begin
+      u_register.close();
+    end
+  endtask
+
+  task automatic start_traffic();
+    @(negedge clk);
+    pace_origin = cycle;
+    command_hold = (group_count > 1) ? group_command[1] : command_count;
+    traffic_on = 1;
+  endtask
+
+  // register writes between blocks, with no command queued
+  task automatic run_markers();
+    for (int group = 1; group < group_count; group++) begin
+      wait (command_next >= group_command[group] && blocks_done >= group_command[group]);
+      $display("register writes before command %0d at %t", group_command[group], $realtime);
+      write_group(group, 1, test_name == "config");
+      wait_status(1, $sformatf("register writes before command %0d", group_command[group]));
+      @(negedge clk);
+      command_hold = (group + 1 < group_count) ? group_command[group + 1] : command_count;
+    end
+  endtask
+
+  task automatic wait_results();
+    wait (blocks_done >= command_count);
+  endtask
+
+  // a command has been accepted and its result is not complete
+  task automatic wait_mid_block(int blocks);
+    wait (blocks_done >= blocks && command_next > blocks_done);
+    wait_clk(20);
+  endtask
+
+  task automatic core_reset(int edges, bit stray);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_resets++;
+    $display("core reset at %t: %0d commands, %0d North beats, %0d West beats accepted, %0d blocks and %0d beats received",
+             $realtime, command_next, pixel_next, west_next, blocks_done, result_next);
+    stray_pending = stray;
+    repeat (edges) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic check_blocks_register();
+    logic [31:0] value;
+    for (int poll = 0; poll < 100; poll++) begin
+      u_register.read(ADDR_BLOCKS, value);
+      if (value == command_count) begin
+        return;
+      end
+    end
+    error($sformatf("BLOCKS reads %0d, expected %0d blocks since the core reset", value, command_count));
+  endtask
+
+  // BLOCKS and LATENCY count since the core reset; the first reads may still show the status sent before it
+  task automatic check_status_cleared();
+    logic [31:0] value;
+    for (int poll = 0; poll < 50; poll++) begin
+      u_register.read(ADDR_BLOCKS, value);
+      if (value == 0) begin
+        break;
+      end
+    end
+    if (value != 0) begin
+      error($sformatf("BLOCKS reads %0d after a core reset with no block since", value));
+    end
+    u_register.read_check(ADDR_LATENCY, 32'h0, "LATENCY after a core reset with no block since");
+  endtask
+
+  task automatic end_checks();
+    logic [31:0] value;
+    wait_clk(300);
+    check_blocks_register();
+    u_register.read(ADDR_STATUS, value);
+    if (value !== 32'h1) begin
+      error($sformatf("STATUS reads 0x%08h at the end, expected 0x00000001", value));
+    end
+  endtask
+
+  task automatic read_latency(bit check_bounds);
+    logic [31:0] value;
+    int refine;
+    int winner;
+    u_register.read(ADDR_LATENCY, value);
+    refine = int'(value[7:0]);
+    winner = int'(value[15:8]);
+    if (value[31:16] != 0) begin
+      error($sformatf("LATENCY reads 0x%08h, bits 31:16 must be 0", value));
+    end
+    if (refine == 0 || winner == 0) begin
+      error($sformatf("LATENCY reads 0x%08h: a latency of 0 means it was never measured", value));
+      return;
+    end
+    if (error_count == 0) begin
+      $display("FIGURE refine_latency %0d", refine);
+      $display("FIGURE winner_latency %0d", winner);
+    end
+    if (check_bounds && refine > 14) begin
+      error($sformatf("refine latency %0d is over 14 cycles", refine));
+    end
+    if (check_bounds && winner > 8) begin
+      error($sformatf("winner latency %0d is over 8 cycles", winner));
+    end
+  endtask
+
+  task automatic block_cycles_figure();
+    int first = (lag + 2 > 4) ? lag + 2 : 4;
+    int last = command_count - 1;
+    real mean;
+    if (last - first < 4) begin
+      error($sformatf("block_cycles needs more than %0d blocks, the case has %0d", first + 4, command_count));
+      return;
+    end
+    mean = real'(beat0_cycle[last] - beat0_cycle[first]) / real'(last - first);
+    $display("blocks %0d to %0d: mean interval %0.2f cycles", first, last, mean);
+    if (error_count == 0) begin
+      $display("FIGURE block_cycles %0d", $rtoi(mean + 0.5));
+    end
+  endtask
+
+  task automatic check_reset_values(string step);
+    for (int index = 0; index < RW_COUNT; index++) begin
+      u_register.read_check(RW_ADDRESS[index], RW_RESET[index], step);
+    end
+  endtask
+
+  // back-to-back writes of every RW register, readback, and writes that must be ignored
+  task automatic register_access_checks();
+    logic [31:0] ignored;
+    logic [31:0] pattern [3] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < RW_COUNT; index++) begin
+        u_register.access(1'b1, RW_ADDRESS[index], pattern[round] ^ (32'h0101_0101 * index), ignored);
+      end
+      u_register.close();
+      for (int index = 0; index < RW_COUNT; index++) begin
+        u_register.read_check(RW_ADDRESS[index], (pattern[round] ^ (32'h0101_0101 * index)) & RW_MASK[index],
+                              "readback after back-to-back writes");
+      end
+    end
+    u_register.access(1'b1, ADDR_ID, 32'h0, ignored);
+    u_register.access(1'b1, ADDR_BLOCKS, 32'h0, ignored);
+    u_register.access(1'b1, ADDR_LATENCY, 32'h0, ignored);
+    u_register.access(1'b1, 16'h002C, 32'hFFFF_FFFF, ignored);
+    u_register.access(1'b1, 16'h7FFC, 32'hFFFF_FFFF, ignored);
+    u_register.close();
+    u_register.read_check(ADDR_ID, ID_VALUE, "ID after a write to it");
+    u_register.read_check(ADDR_BLOCKS, command_count, "BLOCKS after a write to it");
+    u_register.read_check(16'h002C, 32'h0, "unused address after a write");
+    u_register.read_check(16'h7FFC, 32'h0, "unused address after a write");
+    u_register.read_check(16'h8000, 32'h0, "unused address");
+  endtask
+
+  // sensor
+  task automatic set_temperature(int code);
+    @(negedge sensor_clk);
+    sensor_feed_pkg::temperature_code = code;
+  endtask
+
+  // waits until SENSOR_CODE holds a captured code equal to wanted; other and another are the only other codes
+  // that may show on the way
+  task automatic wait_sensor_code(int wanted, int other, string step, int another = -1);
+    logic [31:0] value;
+    for (int poll = 0; poll < 300; poll++) begin
+      u_register.read(ADDR_SENSOR_CODE, value);
+      if (value[31:17] != 0 || value[15:10] != 0) begin
+        error($sformatf("%s: SENSOR_CODE reads 0x%08h, bits outside [16] and [9:0] must be 0", step, value));
+      end
+      if (value[16]) begin
+        if (int'(value[9:0]) == wanted) begin
+          $display("%s: SENSOR_CODE shows code %0d after %0d reads", step, wanted, poll + 1);
+          @(negedge sensor_clk);
+          @(negedge sensor_clk);
+          if (sensor_code !== 10'(wanted)) begin
+            error($sformatf("%s: sensor_code is %0d, expected %0d", step, sensor_code, wanted));
+          end
+          return;
+        end
+        if (int'(value[9:0]) != other && int'(value[9:0]) != another) begin
+          error($sformatf("%s: SENSOR_CODE captured %0d, expected %0d (or %0d or %0d on the way)", step, value[9:0],
+                          wanted, other, another));
+        end
+      end
+    end
+    error($sformatf("%s: SENSOR_CODE reads 0x%08h, it never showed code %0d", step, value, wanted));
+  endtask
+
+  function automatic int code_of(int temperature, int trim);
+    return (temperature + trim) & 10'h3FF;
+  endfunction
+
+  task automatic sensor_sequence();
+    logic [31:0] value;
+    logic [31:0] ignored;
+
+    // two writes back to back, the second must win
+    set_temperature(417);
+    u_register.access(1'b1, ADDR_SENSOR_CONTROL, 32'h0000_0501, ignored);
+    u_register.access(1'b1, ADDR_SENSOR_CONTROL, 32'h0000_2A01, ignored);
+    u_register.close();
+    u_register.read_check(ADDR_SENSOR_CONTROL, 32'h0000_2A01, "SENSOR_CONTROL after back-to-back writes");
+    wait_sensor_code(code_of(417, 'h2A), code_of(417, 'h05), "back-to-back SENSOR_CONTROL writes");
+    for (int repeat_read = 0; repeat_read < 4; repeat_read++) begin
+      u_register.read_check(ADDR_SENSOR_CODE, 32'h0001_0000 | code_of(417, 'h2A), "SENSOR_CODE after it settled");
+    end
+
+    // temperature change
+    set_temperature(600);
+    wait_sensor_code(code_of(600, 'h2A), code_of(417, 'h2A), "temperature change");
+
+    // disable, then enable with a code that wraps
+    u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_3F00);
+    repeat (8) @(negedge sensor_clk);
+    if (sensor_code !== 10'h0) begin
+      error($sformatf("sensor_code is %0d with the sensor disabled, expected 0", sensor_code));
+    end
+    set_temperature(1000);
+    u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_3F01);
+    wait_sensor_code(code_of(1000, 'h3F), code_of(600, 'h2A), "enable with a wrapping code");
+  endtask
+
+  // in test mode the sensor is disabled and its code held low
+  task automatic test_mode_check();
+    int wanted = code_of(1000, 'h3F);
+    @(negedge sensor_clk);
+    test_mode = 1'b1;
+    repeat (3) @(negedge sensor_clk);
+    for (int edge_count = 0; edge_count < 5; edge_count++) begin
+      if (sensor_code !== 10'h0) begin
+        error($sformatf("sensor_code is %0d with test_mode high, expected 0", sensor_code));
+      end
+      @(negedge sensor_clk);
+    end
+    test_mode = 1'b0;
+    repeat (8) @(negedge sensor_clk);
+    if (sensor_code !== 10'(wanted)) begin
+      error($sformatf("sensor_code is %0d after test_mode fell, expected %0d", sensor_code, wanted));
+    end
+  endtask
+
+  task automatic sensor_reset_sequence();
+    logic [31:0] value;
+    int previous_code;
+
+    set_temperature(417);
+    u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_1501);
+    wait_sensor_code(code_of(417, 'h15), -1, "enable before the sensor reset");
+    previous_code = code_of(417, 'h15);
+
+    // sensor reset alone, with a trim transfer in flight; the register copy must stop following the sensor
+    u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_1601);
+    @(negedge sensor_clk);
+    sensor_rst_n = 1'b0;
+    $display("sensor reset at %t", $realtime);
+    repeat (4) @(negedge sensor_clk);
+    set_temperature(500);
+    repeat (5) @(negedge sensor_clk);
+    u_register.read(ADDR_SENSOR_CODE, value);
+    if (value[9:0] == 10'(code_of(500, 'h15))) begin
+      error($sformatf("SENSOR_CODE reads 0x%08h during the sensor reset: it still follows the sensor", value));
+    end
+    @(negedge sensor_clk);
+    sensor_rst_n = 1'b1;
+
+    // first access after the reset
+    u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_0901);
+    u_register.read_check(ADDR_SENSOR_CONTROL, 32'h0000_0901, "SENSOR_CONTROL after the sensor reset");
+    wait_sensor_code(code_of(500, 'h09), previous_code, "first write after the sensor reset", code_of(417, 'h16));
+  endtask
+
+  initial begin : sequence_main
+    logic [31:0] value;
+    logic [31:0] configuration [5];
+    logic [31:0] last_latency;
+    int last_blocks;
+
+    $timeformat(-9, 1, " ns", 0);
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      error("no +test= given");
+      stop_run();
+    end
+    void'($value$plusargs("seed=%d", seed));
+    case (test_name)
+      "workload": case_name = "workload";
+      "stalls": case_name = (seed == 1) ? "wide" : (seed == 2) ? "abort" : "workload";
+      "core_reset", "idle_reset", "paced": case_name = "short";
+      "sensor": case_name = "corner";
+      "sensor_reset": case_name = "lag1";
+      "flood": case_name = "workload";
+      "edges": case_name = "edges";
+      "config": case_name = "config";
+      "reg_reset": case_name = "reset_values";
+      default: begin
+        error($sformatf("unknown test %s", test_name));
+        stop_run();
+      end
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    case_dir = {"tests/cases/", case_name};
+    void'($value$plusargs("case_dir=%s", case_dir));
+    $display("test %s, case %s, seed %0d", test_name, case_dir, seed);
+    load_case();
+
+    if (group_count > 1 && test_name inside {"core_reset", "idle_reset", "reg_reset", "sensor_reset"}) begin
+      error($sformatf("case %s has register writes between blocks, which test %s does not run", case_name, test_name));
+      stop_run();
+    end
+    for (int port = 0; port < 4; port++) begin
+      random_state[port] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (port + 1);
+      stall_percent[port] = 0;
+    end
+    stalls = (test_name inside {"stalls", "flood"});
+    paced = (test_name == "paced");
+    if (test_name == "flood") begin
+      flood_case();
+    end
+
+    // resets of all three domains, released one after the other
+    fork
+      begin
+        repeat (8) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        repeat (10) @(negedge sensor_clk);
+        sensor_rst_n = 1'b1;
+      end
+    join_none
+
+    // first accesses after each reset
+    wait (reg_rst_n);
+    u_register.read_check(ADDR_ID, ID_VALUE, "first access after the register reset");
+    wait (sensor_rst_n);
+    u_register.read(ADDR_SENSOR_CODE, value);
+    if (value[16] !== 1'b0) begin
+      error($sformatf("SENSOR_CODE reads 0x%08h after reset, no code can be captured with the sensor disabled", value));
+    end
+
+    // configuration
+    if (test_name == "reg_reset") begin
+      check_reset_values("registers before the case's writes");
+    end
+    write_group(0, test_name == "config", 0);
+    wait_status(1, "configuration at start");
+    start_traffic();
+    run_markers();
+
+    case (test_name)
+      "stalls": begin
+        last_blocks = 0;
+        last_latency = 0;
+        while (blocks_done < command_count) begin
+          u_register.read(ADDR_BLOCKS, value);
+          if (int'(value) < last_blocks || int'(value) > command_next) begin
+            error($sformatf("BLOCKS reads %0d, after %0d and with %0d commands accepted", value, last_blocks,
+                            command_next));
+          end
+          last_blocks = int'(value);
+          u_register.read(ADDR_LATENCY, value);
+          if (value[7:0] < last_latency[7:0] || value[15:8] < last_latency[15:8] || value[31:16] != 0) begin
+            error($sformatf("LATENCY reads 0x%08h after 0x%08h, a largest value cannot fall", value, last_latency));
+          end
+          last_latency = value;
+          repeat (next_random(random_state[PORT_EAST]) % 64) @(negedge reg_clk);
+        end
+      end
+      "sensor": begin
+        sensor_sequence();
+      end
+      "sensor_reset": begin
+        wait_mid_block(2);
+        sensor_reset_sequence();
+      end
+      "core_reset": begin
+        wait_mid_block((command_count / 3 < 12) ? command_count / 3 : 12);
+        core_reset(8, 1);
+        u_register.read(ADDR_STATUS, value);
+        if (value[31:2] != 0) begin
+          error($sformatf("STATUS reads 0x%08h in the first access after the core reset", value));
+        end
+        wait_mid_block((command_count / 4 < 7) ? command_count / 4 : 7);
+        @(posedge reg_clk);
+        #0.3;
+        rst_n = 1'b0;
+        core_resets++;
+        $display("core reset of %0.1f ns at %t after %0d blocks", 4 * clk_period, $realtime, blocks_done);
+        #(4 * clk_period);
+        rst_n = 1'b1;
+        u_register.read(ADDR_STATUS, value);
+      end
+      "reg_reset": begin
+        u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_1101);
+        u_register.read_check(ADDR_SENSOR_CONTROL, 32'h0000_1101, "SENSOR_CONTROL before the register reset");
+        wait_mid_block((command_count / 3 < 12) ? command_count / 3 : 12);
+        u_register.access(1'b1, ADDR_LAMBDA, RW_RESET[1], value);
+        u_register.access(1'b1, ADDR_SENSOR_CONTROL, 32'h0000_1201, value);
+        u_register.close();
+        @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+        $display("register reset at %t after %0d blocks", $realtime, blocks_done);
+        repeat (8) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        u_register.read_check(ADDR_LAMBDA, RW_RESET[1], "first access after the register reset");
+        check_reset_values("registers after the register reset");
+        u_register.read_check(ADDR_ID, ID_VALUE, "ID after the register reset");
+      end
+      "idle_reset": begin
+        wait_results();
+        check_blocks_register();
+        for (int index = 0; index < 5; index++) begin
+          u_register.read(RW_ADDRESS[index], configuration[index]);
+        end
+        wait_clk(3000);
+        note_progress();
+        @(negedge clk);
+        command_hold = 0;
+        fork
+          core_reset(8, 0);
+          begin
+            @(negedge clk);
+            for (int index = 0; index < 5; index++) begin
+              u_register.access(1'b1, RW_ADDRESS[index], configuration[index] ^ 32'h1, value);
+              u_register.access(1'b1, RW_ADDRESS[index], configuration[index], value);
+            end
+            u_register.close();
+          end
+        join
+        wait_status(1, "configuration written during the core reset");
+        check_status_cleared();
+        @(negedge clk);
+        command_hold = command_count;
+      end
+      default: ;
+    endcase
+
+    wait_results();
+    end_checks();
+
+    case (test_name)
+      "workload": begin
+        block_cycles_figure();
+        read_latency(0);
+      end
+      "paced": begin
+        $display("blocks 1 to %0d: mean interval %0.2f cycles", command_count - 1,
+                 real'(beat0_cycle[command_count - 1] - beat0_cycle[1]) / real'(command_count - 2));
+        read_latency(1);
+      end
+      "config": begin
+        register_access_checks();
+      end
+      "sensor": begin
+        test_mode_check();
+      end
+      "flood": begin
+        if (command_waits == 0 || pixel_waits == 0 || east_waits == 0) begin
+          error($sformatf("the queues never filled: commands held %0d, North beats held %0d, East held %0d cycles",
+                          command_waits, pixel_waits, east_waits));
+        end
+      end
+      default: ;
+    endcase
+    end_run();
+  end
+
+endmodule
