@@ -39,15 +39,12 @@ module candidate_unit
   localparam int RULE_LANES = 8;
 
   // block geometry and map snapshot
-  logic [3:0]        area_column;
-  logic [2:0]        area_row;
-  logic signed [9:0] vx_low;
-  logic signed [9:0] vx_high;
-  logic signed [8:0] vy_low;
-  logic signed [8:0] vy_high;
-  logic [127:0]      snapshot;
+  logic [3:0]   area_column;
+  logic [2:0]   area_row;
+  logic         left_ctu;
+  logic [2:0]   rows_below;
+  logic [127:0] snapshot;
 
-  logic [2:0] start_ix;
   logic [2:0] start_iy;
   logic [4:0] start_cx;
   logic [4:0] start_cy;
@@ -56,7 +53,6 @@ module candidate_unit
   logic [127:0] clear_mask;
 
   always_comb begin
-    start_ix = block_x[2:0];
     start_iy = block_y[2:0];
     start_cx = block_x[7:3];
     start_cy = block_y[7:3];
@@ -71,12 +67,23 @@ module candidate_unit
     if (list_start) begin
       area_column <= block_x[3:0];
       area_row <= start_iy;
-      vx_low <= -($signed({3'b000, start_ix, 4'b0000}) + ((start_cx != 5'd0) ? 10'sd128 : 10'sd0));
-      vx_high <= 10'sd112 - $signed({3'b000, start_ix, 4'b0000});
-      vy_low <= -$signed({2'b00, start_iy, 4'b0000});
-      vy_high <= $signed({1'b0, rows_in_ctu - 4'd1 - {1'b0, start_iy}, 4'b0000});
+      left_ctu <= start_cx != 5'd0;
+      rows_below <= 3'(rows_in_ctu - 4'd1 - {1'b0, start_iy});
       snapshot <= recon_map & ~clear_mask;
     end
+  end
+
+  // area bounds of the reference's top-left corner, relative to the block, in whole blocks
+  logic signed [9:0] vx_low;
+  logic signed [9:0] vx_high;
+  logic signed [8:0] vy_low;
+  logic signed [8:0] vy_high;
+
+  always_comb begin
+    vx_low = -$signed({2'b00, left_ctu, area_column[2:0], 4'b0000});
+    vx_high = $signed({3'b000, ~area_column[2:0], 4'b0000});
+    vy_low = -$signed({2'b00, area_row, 4'b0000});
+    vy_high = $signed({2'b00, rows_below, 4'b0000});
   end
 
   // history

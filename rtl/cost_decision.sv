@@ -1,7 +1,7 @@
 module cost_decision
   import ibc_pkg::*;
 #(
-  parameter int TAG_BITS = 8,
+  parameter int TAG_BITS = 4,
   parameter int TAG_POINT = 2,
   parameter int TAG_FINAL = 3
 ) (
@@ -29,8 +29,8 @@ module cost_decision
   output logic [7:0][9:0]               point_next_vx,
   output logic [7:0][8:0]               point_next_vy,
   output logic                          points_valid,
-  output logic [7:0][9:0]               point_vx,
-  output logic [7:0][8:0]               point_vy,
+  output logic [7:0][VX_BITS-1:0]       point_vx,
+  output logic [7:0][VY_BITS-1:0]       point_vy,
   output logic [7:0][7:0]               point_slice_x,
   output logic [7:0][6:0]               point_base_y,
 
@@ -42,25 +42,25 @@ module cost_decision
   output logic [3:0][VECTOR_BITS-1:0]   quadrant_vector
 );
 
-  localparam int PENALTY_BITS = 13;
+  localparam int PENALTY_BITS = 12;
   localparam int QUEUE_DEPTH = 4;
 
-  // signed exp-golomb length of one component
-  function automatic logic [4:0] component_bits(input logic [7:0] magnitude);
-    logic [4:0] length;
-    length = 5'd1;
+  // signed exp-golomb length of one component is 2k + 1, this gives k
+  function automatic logic [3:0] component_half_bits(input logic [7:0] magnitude);
+    logic [3:0] half;
+    half = 4'd0;
     for (int position = 0; position < 8; position++) begin
       if (magnitude[position]) begin
-        length = 5'(2 * position + 3);
+        half = 4'(position + 1);
       end
     end
-    return length;
+    return half;
   endfunction
 
   // penalty of a chosen candidate
   logic                   chosen_stage;
   logic [VECTOR_BITS-1:0] chosen_stage_vector;
-  logic [5:0]             chosen_stage_bits;
+  logic [4:0]             chosen_stage_half;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,11 +83,12 @@ module cost_decision
       vx_magnitude = vx[8] ? 8'(-vx) : 8'(vx);
       vy_magnitude = vy[7] ? 8'(-vy) : 8'(vy);
       chosen_stage_vector <= chosen_vector;
-      chosen_stage_bits <= 6'(component_bits(vx_magnitude)) + 6'(component_bits(vy_magnitude));
+      chosen_stage_half <= 5'(component_half_bits(vx_magnitude)) + 5'(component_half_bits(vy_magnitude)) + 5'd1;
     end
   end
 
-  // chosen candidates wait here for their sums, in request order
+  // chosen candidates wait here for their sums, in request order, with the penalty halved
+  // because a vector always takes an even number of bits
   logic [QUEUE_DEPTH-1:0][VECTOR_BITS-1:0]  queue_vector;
   logic [QUEUE_DEPTH-1:0][PENALTY_BITS-1:0] queue_penalty;
   logic [1:0]                               queue_write;
@@ -113,7 +114,7 @@ module cost_decision
   always_ff @(posedge clk) begin
     if (chosen_stage) begin
       queue_vector[queue_write] <= chosen_stage_vector;
-      queue_penalty[queue_write] <= PENALTY_BITS'(lambda) * PENALTY_BITS'(chosen_stage_bits);
+      queue_penalty[queue_write] <= PENALTY_BITS'(lambda) * PENALTY_BITS'(chosen_stage_half);
     end
   end
 
@@ -142,7 +143,7 @@ module cost_decision
     end
   end
 
-  // the oldest entry is read a cycle early, a candidate is chosen at least nine cycles before its sums
+  // the oldest entry is read a cycle early, its sums come nine or more cycles after the choice
   logic [VECTOR_BITS-1:0]  head_vector;
   logic [PENALTY_BITS-1:0] head_penalty;
 
@@ -156,9 +157,9 @@ module cost_decision
       cost_final <= sad_tag[TAG_FINAL];
       cost_point <= sad_tag[TAG_POINT];
       cost_vector <= head_vector;
-      cost_block <= COST_BITS'(sad_block) + COST_BITS'(head_penalty);
+      cost_block <= COST_BITS'(sad_block) + COST_BITS'({head_penalty, 1'b0});
       for (int quadrant = 0; quadrant < 4; quadrant++) begin
-        cost_quadrant[quadrant] <= QUAD_COST_BITS'(sad_quadrant[quadrant]) + QUAD_COST_BITS'(head_penalty);
+        cost_quadrant[quadrant] <= QUAD_COST_BITS'(sad_quadrant[quadrant]) + QUAD_COST_BITS'({head_penalty, 1'b0});
       end
     end
   end
@@ -207,56 +208,71 @@ module cost_decision
     end
   end
 
-  logic [7:0][7:0] point_next_slice_x;
-  logic [7:0][6:0] point_next_base_y;
+  // the eight points take their x from five values and their y from five values:
+  // the predictor's, one less, one more, a step less and a step more
+  localparam int POINT_X [8] = '{0, 1, 2, 0, 3, 4, 3, 4};
+  localparam int POINT_Y [8] = '{1, 0, 0, 2, 3, 3, 4, 4};
+
+  logic [4:0][9:0] next_x;
+  logic [4:0][8:0] next_y;
+  logic [4:0][7:0] next_slice_x;
+  logic [4:0][6:0] next_base_y;
 
   always_comb begin
     logic signed [9:0] base_vx;
     logic signed [8:0] base_vy;
     logic signed [9:0] step;
-    logic signed [9:0] offset_x [8];
-    logic signed [8:0] offset_y [8];
+    logic signed [9:0] offset [5];
     logic [7:0] slice_x;
     logic [6:0] base_y;
 
     base_vx = $signed({block_vector[VECTOR_BITS-1], block_vector[VECTOR_BITS-1 -: VX_BITS]});
     base_vy = $signed({block_vector[VY_BITS-1], block_vector[VY_BITS-1:0]});
     step = (block_cost > threshold) ? 10'sd3 : 10'sd1;
-
-    // cross at one pixel, diagonals at the step
-    offset_x[0] = 10'sd0;
-    offset_y[0] = -9'sd1;
-    offset_x[1] = -10'sd1;
-    offset_y[1] = 9'sd0;
-    offset_x[2] = 10'sd1;
-    offset_y[2] = 9'sd0;
-    offset_x[3] = 10'sd0;
-    offset_y[3] = 9'sd1;
-    offset_x[4] = -step;
-    offset_y[4] = -9'(step);
-    offset_x[5] = step;
-    offset_y[5] = -9'(step);
-    offset_x[6] = -step;
-    offset_y[6] = 9'(step);
-    offset_x[7] = step;
-    offset_y[7] = 9'(step);
+    offset[0] = 10'sd0;
+    offset[1] = -10'sd1;
+    offset[2] = 10'sd1;
+    offset[3] = -step;
+    offset[4] = step;
 
     slice_x = {block_x[3:0], 4'b0000} + base_vx[7:0];
     base_y = {block_y[2:0], 4'b0000} + base_vy[6:0];
+    for (int choice = 0; choice < 5; choice++) begin
+      next_x[choice] = base_vx + offset[choice];
+      next_y[choice] = base_vy + 9'(offset[choice]);
+      next_slice_x[choice] = slice_x + offset[choice][7:0];
+      next_base_y[choice] = base_y + offset[choice][6:0];
+    end
+
     for (int point = 0; point < 8; point++) begin
-      point_next_vx[point] = base_vx + offset_x[point];
-      point_next_vy[point] = base_vy + offset_y[point];
-      point_next_slice_x[point] = slice_x + offset_x[point][7:0];
-      point_next_base_y[point] = base_y + offset_y[point][6:0];
+      point_next_vx[point] = next_x[POINT_X[point]];
+      point_next_vy[point] = next_y[POINT_Y[point]];
     end
   end
 
+  logic [4:0][VX_BITS-1:0] choice_x;
+  logic [4:0][VY_BITS-1:0] choice_y;
+  logic [4:0][7:0]         choice_slice_x;
+  logic [4:0][6:0]         choice_base_y;
+
   always_ff @(posedge clk) begin
     if (predictor_done) begin
-      point_vx <= point_next_vx;
-      point_vy <= point_next_vy;
-      point_slice_x <= point_next_slice_x;
-      point_base_y <= point_next_base_y;
+      for (int choice = 0; choice < 5; choice++) begin
+        choice_x[choice] <= next_x[choice][VX_BITS-1:0];
+        choice_y[choice] <= next_y[choice][VY_BITS-1:0];
+        choice_slice_x[choice] <= next_slice_x[choice];
+        choice_base_y[choice] <= next_base_y[choice];
+      end
+    end
+  end
+
+  // a point that passes its rules lies inside the area, so its vector fits the stored widths
+  always_comb begin
+    for (int point = 0; point < 8; point++) begin
+      point_vx[point] = choice_x[POINT_X[point]];
+      point_vy[point] = choice_y[POINT_Y[point]];
+      point_slice_x[point] = choice_slice_x[POINT_X[point]];
+      point_base_y[point] = choice_base_y[POINT_Y[point]];
     end
   end
 

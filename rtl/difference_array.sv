@@ -83,7 +83,7 @@ module difference_array #(
     end
   end
 
-  // cycle 4: absolute differences
+  // absolute differences (cycle 4)
   logic                      difference_valid;
   logic                      difference_bottom;
   logic [2:0]                difference_rows;
@@ -132,7 +132,7 @@ module difference_array #(
     difference <= difference_next;
   end
 
-  // cycle 5: row sums, dead rows give zero
+  // row sums (cycle 5)
   logic                        row_valid;
   logic                        row_bottom;
   logic [TAG_BITS-1:0]         row_tag;
@@ -169,7 +169,7 @@ module difference_array #(
     row_right <= row_right_next;
   end
 
-  // cycle 6: slice sums
+  // slice sums (cycle 6)
   logic                sum_valid;
   logic                sum_bottom;
   logic [TAG_BITS-1:0] sum_tag;
@@ -202,7 +202,7 @@ module difference_array #(
     sum_right <= sum_right_next;
   end
 
-  // cycle 7: quadrant and block accumulators
+  // quadrant and block sums (cycle 7)
   logic        keep;
   logic [13:0] top_left;
   logic [13:0] top_right;

@@ -1,7 +1,7 @@
 package ibc_pkg;
 
   // lanes of the difference array (48, 64 or 80)
-  parameter int LANES = 64;
+  parameter int LANES = 80;
   parameter int SLICE_ROWS = LANES / 16;
 
   // area and picture

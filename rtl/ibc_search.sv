@@ -39,7 +39,7 @@ module ibc_search
   output logic [7:0]   scan_out
 );
 
-  localparam int TAG_BITS = 8;
+  localparam int TAG_BITS = 4;
 
   // scan chains are stitched in the layout
   assign scan_out = '0;
@@ -167,8 +167,8 @@ module ibc_search
   logic [7:0][9:0]                point_next_vx;
   logic [7:0][8:0]                point_next_vy;
   logic                           points_valid;
-  logic [7:0][9:0]                point_vx;
-  logic [7:0][8:0]                point_vy;
+  logic [7:0][VX_BITS-1:0]        point_vx;
+  logic [7:0][VY_BITS-1:0]        point_vy;
   logic [7:0][7:0]                point_slice_x;
   logic [7:0][6:0]                point_base_y;
   logic                           decision_valid;

@@ -22,7 +22,9 @@ module recon_writer (
   output logic [127:0] recon_map
 );
 
-  localparam int BUFFER_BEATS = 4;
+  localparam int BUFFER_BEATS = 2;
+  localparam int POINTER_BITS = $clog2(BUFFER_BEATS);
+  localparam int COUNT_BITS = $clog2(BUFFER_BEATS + 1);
 
   function automatic logic in_area(
     input logic [4:0] ctu_x,
@@ -54,9 +56,9 @@ module recon_writer (
   logic [6:0]   buffer_row [BUFFER_BEATS];
   logic [4:0]   buffer_ctu_x [BUFFER_BEATS];
   logic [4:0]   buffer_ctu_y [BUFFER_BEATS];
-  logic [1:0]   write_pointer;
-  logic [1:0]   read_pointer;
-  logic [2:0]   buffer_count;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   buffer_count;
   logic         head_word;
 
   // bank word register
@@ -81,7 +83,7 @@ module recon_writer (
   logic [6:0] block_index;
 
   assign west_accept = west_valid && west_ready;
-  assign buffer_full = buffer_count == 3'(BUFFER_BEATS);
+  assign buffer_full = buffer_count == COUNT_BITS'(BUFFER_BEATS);
   assign stage_keep = in_area(stage_ctu_x, stage_ctu_y, current_ctu_valid, current_ctu_x, current_ctu_y);
   assign buffer_push = stage_valid && stage_keep && !buffer_full;
   assign stage_leaves = stage_valid && (!stage_keep || !buffer_full);
@@ -89,7 +91,7 @@ module recon_writer (
   assign bank_write_valid = word_valid && word_keep;
   assign bank_write_done = bank_write_valid && bank_write_ready;
   assign word_leaves = word_valid && (!word_keep || bank_write_ready);
-  assign word_load = (buffer_count != 3'd0) && (!word_valid || word_leaves);
+  assign word_load = (buffer_count != '0) && (!word_valid || word_leaves);
   assign buffer_pop = word_load && head_word;
 
   assign bank_write_column = word_column;
@@ -126,15 +128,15 @@ module recon_writer (
       head_word <= 1'b0;
     end else begin
       if (buffer_push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (buffer_pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
       if (word_load) begin
         head_word <= !head_word;
       end
-      buffer_count <= buffer_count + 3'(buffer_push) - 3'(buffer_pop);
+      buffer_count <= buffer_count + COUNT_BITS'(buffer_push) - COUNT_BITS'(buffer_pop);
     end
   end
 

@@ -109,7 +109,7 @@ module reference_store #(
     write_next = {BANKS{write_accept}} & write_select;
   end
 
-  // cycle 0: bank pins
+  // bank pins (cycle 0)
   logic [BANKS-1:0]      pin_enable;
   logic [BANKS-1:0]      pin_write;
   logic [BANKS-1:0][7:0] pin_address;
@@ -176,7 +176,7 @@ module reference_store #(
     );
   end
 
-  // cycle 1: macro read, sideband waits
+  // sideband beside the macro read
   logic                read_valid;
   logic [3:0]          read_base;
   logic [2:0]          read_shift;
@@ -200,7 +200,7 @@ module reference_store #(
     read_tag <= pin_tag;
   end
 
-  // cycle 2: bank words at the crossbar
+  // bank words at the crossbar (cycle 1)
   logic                   crossbar_valid;
   logic [3:0]             crossbar_base;
   logic [2:0]             crossbar_shift;
@@ -239,22 +239,18 @@ module reference_store #(
   end
 
   // bank crossbar
-  logic [4:0][BANKS-1:0][63:0] rotate_level;
+  logic [BANKS-1:0][63:0] rotated;
 
   always_comb begin
-    rotate_level[0] = bank_data;
+    rotated = bank_data;
     for (int level = 0; level < 4; level++) begin
-      for (int word = 0; word < BANKS; word++) begin
-        if (crossbar_base[level]) begin
-          rotate_level[level + 1][word] = rotate_level[level][(word + (1 << level)) % BANKS];
-        end else begin
-          rotate_level[level + 1][word] = rotate_level[level][word];
-        end
+      if (crossbar_base[level]) begin
+        rotated = (BANKS * 64)'({rotated, rotated} >> (64 << level));
       end
     end
   end
 
-  // cycle 3: slice words in row order
+  // slice words in row order (cycle 2)
   logic                   aligner_valid;
   logic [2:0]             aligner_shift;
   logic [3:0]             aligner_first_row;
@@ -287,7 +283,7 @@ module reference_store #(
 
   always_ff @(posedge slice_words_clk) begin
     for (int word = 0; word < WORDS; word++) begin
-      slice_words[word] <= rotate_level[4][word];
+      slice_words[word] <= rotated[word];
     end
   end
 
@@ -296,16 +292,14 @@ module reference_store #(
 
   always_comb begin
     logic [191:0] row_pixels;
-    logic [191:0] row_shifted;
 
     for (int row = 0; row < ROWS; row++) begin
       row_pixels = {slice_words[3 * row + 2], slice_words[3 * row + 1], slice_words[3 * row]};
-      row_shifted = row_pixels >> {aligner_shift, 3'b000};
-      aligned[row] = row_shifted[127:0];
+      aligned[row] = 128'(row_pixels >> {aligner_shift, 3'b000});
     end
   end
 
-  // cycle 4: lane operands
+  // lane operands (cycle 3)
   logic lane_reference_clk;
 
   always_ff @(posedge clk) begin

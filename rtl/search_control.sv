@@ -1,7 +1,7 @@
 module search_control
   import ibc_pkg::*;
 #(
-  parameter int TAG_BITS = 8
+  parameter int TAG_BITS = 4
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
@@ -74,8 +74,8 @@ module search_control
   output logic                           chosen_valid,
   output logic [VECTOR_BITS-1:0]         chosen_vector,
   input  logic                           points_valid,
-  input  logic [7:0][9:0]                point_vx,
-  input  logic [7:0][8:0]                point_vy,
+  input  logic [7:0][VX_BITS-1:0]        point_vx,
+  input  logic [7:0][VY_BITS-1:0]        point_vy,
   input  logic [7:0][7:0]                point_slice_x,
   input  logic [7:0][6:0]                point_base_y,
   input  logic                           decision_valid,
@@ -100,7 +100,7 @@ module search_control
   input  logic                           write_busy
 );
 
-  // slice tag fields
+  // slice tag bits
   localparam int TAG_FIRST = 0;
   localparam int TAG_LAST = 1;
   localparam int TAG_POINT = 2;
@@ -169,12 +169,17 @@ module search_control
     end
   end
 
+  // a block may start in the cycle that commits the previous one
+  logic commit;
   logic command_waiting;
   logic start;
   logic refetch;
 
   always_comb begin
-    command_waiting = rst_n && state == STATE_IDLE && command_valid && config_valid;
+    commit = (state == STATE_COMMIT || (state == STATE_WINNER && decision_valid)
+              || (state == STATE_LIST && list_done && list_length == 4'd0))
+             && !result_valid && !write_busy;
+    command_waiting = rst_n && (state == STATE_IDLE || commit) && command_valid && config_valid;
     start = command_waiting && source_present && fetched_match && !fetch_busy;
     refetch = command_waiting && !fetched_match && !fetch_busy;
     command_ready = start;
@@ -234,21 +239,23 @@ module search_control
     end
   end
 
-  // left neighbor of (bx+1, by) is this block's bottom-right quadrant winner
-  logic                   bypass_ready;
-  logic [7:0]             bypass_x;
-  logic [7:0]             bypass_y;
-  logic                   bypass_unit_valid;
-  logic [VECTOR_BITS-1:0] bypass_vector;
-  logic                   use_bypass;
+  // left neighbor of (bx+1, by) is the bottom-right quadrant winner of the block just finished,
+  // which the block position, the empty flag and the running winners still hold at the start
+  logic bypass_ready;
+  logic use_bypass;
+  logic empty_list;
+  logic commit_empty;
+
+  // an empty list commits in the cycle it completes, before its flag is registered
+  assign commit_empty = state == STATE_LIST || empty_list;
 
   always_comb begin
-    use_bypass = bypass_ready && command_x == bypass_x + 8'd1 && command_y == bypass_y;
+    use_bypass = (bypass_ready || commit) && command_x == block_x + 8'd1 && command_y == block_y;
     list_neighbor_valid = neighbor_valid;
     list_neighbor_vector = neighbor_vector;
     if (use_bypass) begin
-      list_neighbor_valid[0] = bypass_unit_valid;
-      list_neighbor_vector[0] = bypass_vector;
+      list_neighbor_valid[0] = !commit_empty;
+      list_neighbor_vector[0] = quadrant_vector[3];
     end
     list_block_x = command_x;
     list_block_y = command_y;
@@ -294,22 +301,23 @@ module search_control
   end
 
   // block phases
-  logic       empty_list;
   logic [2:0] last_entry;
   logic [2:0] entry;
   logic [2:0] slice_index;
+  logic [2:0] slice_number;
   logic [7:0] points_left;
   logic [7:0] candidate_slice_x;
   logic [6:0] candidate_base_y;
-  logic [4:0] candidate_tag;
-  logic       commit;
+  logic       candidate_final;
 
   // the list is read one cycle ahead of the slice that needs the entry
   assign list_read_index = (state == STATE_PREDICT) ? entry + 3'd1 : 3'd0;
-  assign commit = state == STATE_COMMIT && !result_valid && !write_busy;
+
+  // rows of the presented slice
+  assign slice_first_row = slice_first(slice_number);
+  assign slice_rows = slice_count(slice_number);
 
   // candidate of this cycle when slice 0 is issued
-  logic [2:0]             load_point;
   logic [7:0]             load_mask;
   logic [7:0]             load_first;
   logic [7:0]             load_left;
@@ -329,10 +337,6 @@ module search_control
       seen[point] = load_mask[point];
     end
     load_left = load_mask & ~load_first;
-    load_point = '0;
-    for (int point = 0; point < 8; point++) begin
-      load_point |= {3{load_first[point]}} & 3'(point);
-    end
 
     if (state == STATE_PREDICT) begin
       load_vector = list_read_vector;
@@ -344,7 +348,7 @@ module search_control
       load_slice_x = '0;
       load_base_y = '0;
       for (int point = 0; point < 8; point++) begin
-        load_vector |= {VECTOR_BITS{load_first[point]}} & {point_vx[point][VX_BITS-1:0], point_vy[point][VY_BITS-1:0]};
+        load_vector |= {VECTOR_BITS{load_first[point]}} & {point_vx[point], point_vy[point]};
         load_slice_x |= {8{load_first[point]}} & point_slice_x[point];
         load_base_y |= {7{load_first[point]}} & point_base_y[point];
       end
@@ -352,6 +356,7 @@ module search_control
     end
   end
 
+  // phases and slice issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
@@ -378,22 +383,26 @@ module search_control
           if (list_done) begin
             empty_list <= list_length == 4'd0;
             last_entry <= 3'(list_length - 4'd1);
-            state <= (list_length == 4'd0) ? STATE_COMMIT : STATE_PREDICT;
+            if (list_length != 4'd0) begin
+              state <= STATE_PREDICT;
+            end else if (commit) begin
+              state <= start ? STATE_LIST : STATE_IDLE;
+            end else begin
+              state <= STATE_COMMIT;
+            end
           end
         end
 
         STATE_PREDICT, STATE_REFINE: begin
           slice_valid <= 1'b1;
-          slice_first_row <= slice_first(slice_index);
-          slice_rows <= slice_count(slice_index);
+          slice_number <= slice_index;
           if (slice_index == 3'd0) begin
             candidate_slice_x <= load_slice_x;
             candidate_base_y <= load_base_y;
-            candidate_tag <= {3'(state == STATE_PREDICT ? entry : load_point), load_final, state == STATE_REFINE};
+            candidate_final <= load_final;
             slice_x <= load_slice_x;
             slice_y <= load_base_y;
-            slice_tag <= TAG_BITS'({3'(state == STATE_PREDICT ? entry : load_point), load_final,
-                                    state == STATE_REFINE, 2'b01});
+            slice_tag <= TAG_BITS'({load_final, state == STATE_REFINE, 2'b01});
             chosen_valid <= 1'b1;
             chosen_vector <= load_vector;
             if (state == STATE_REFINE) begin
@@ -402,7 +411,7 @@ module search_control
           end else begin
             slice_x <= candidate_slice_x;
             slice_y <= candidate_base_y + 7'(slice_first(slice_index));
-            slice_tag <= TAG_BITS'({candidate_tag, slice_index == 3'(SLICES - 1), 1'b0});
+            slice_tag <= TAG_BITS'({candidate_final, state == STATE_REFINE, slice_index == 3'(SLICES - 1), 1'b0});
           end
 
           if (slice_index == 3'(SLICES - 1)) begin
@@ -427,14 +436,13 @@ module search_control
               state <= STATE_COMMIT;
             end else begin
               slice_valid <= 1'b1;
+              slice_number <= 3'd0;
               slice_x <= load_slice_x;
               slice_y <= load_base_y;
-              slice_first_row <= slice_first(3'd0);
-              slice_rows <= slice_count(3'd0);
-              slice_tag <= TAG_BITS'({load_point, load_final, 1'b1, 2'b01});
+              slice_tag <= TAG_BITS'({load_final, 1'b1, 2'b01});
               candidate_slice_x <= load_slice_x;
               candidate_base_y <= load_base_y;
-              candidate_tag <= {load_point, load_final, 1'b1};
+              candidate_final <= load_final;
               chosen_valid <= 1'b1;
               chosen_vector <= load_vector;
               points_left <= load_left;
@@ -445,19 +453,18 @@ module search_control
         end
 
         STATE_WINNER: begin
-          if (decision_valid) begin
+          if (commit) begin
+            state <= start ? STATE_LIST : STATE_IDLE;
+          end else if (decision_valid) begin
             state <= STATE_COMMIT;
           end
         end
 
-        STATE_COMMIT: begin
-          if (commit) begin
-            state <= STATE_IDLE;
-          end
-        end
-
+        // STATE_COMMIT, and the one unused code
         default: begin
-          state <= STATE_IDLE;
+          if (commit) begin
+            state <= start ? STATE_LIST : STATE_IDLE;
+          end
         end
       endcase
     end
@@ -465,12 +472,12 @@ module search_control
 
   // commit of the winner
   always_comb begin
-    history_insert = commit && !empty_list;
+    history_insert = commit && !commit_empty;
     history_winner = block_vector;
     write_start = commit;
     write_x = block_x;
     write_y = block_y;
-    write_valid = !empty_list;
+    write_valid = !commit_empty;
     write_vector = quadrant_vector;
   end
 
@@ -482,16 +489,13 @@ module search_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (commit) begin
-      bypass_x <= block_x;
-      bypass_y <= block_y;
-      bypass_unit_valid <= !empty_list;
-      bypass_vector <= quadrant_vector[3];
-    end
-  end
-
   // result of the block
+  logic [63:9]      result_summary;
+  logic [3:0][31:0] result_quadrant;
+
+  assign result_data = {result_quadrant[3], result_quadrant[2], result_quadrant[1], result_quadrant[0],
+                        result_summary, 9'd0};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
@@ -508,15 +512,14 @@ module search_control
       logic [VECTOR_BITS-1:0] vector;
       logic [3:0][31:0] quadrant_field;
 
-      cost = empty_list ? '1 : block_cost;
-      vector = empty_list ? '0 : block_vector;
+      cost = commit_empty ? '1 : block_cost;
+      vector = commit_empty ? '0 : block_vector;
       for (int quadrant = 0; quadrant < 4; quadrant++) begin
-        quadrant_field[quadrant] = empty_list ? {15'h7FFF, 17'd0}
+        quadrant_field[quadrant] = commit_empty ? {15'h7FFF, 17'd0}
                                               : {quadrant_cost[quadrant], quadrant_vector[quadrant]};
       end
-      result_data[63:0] <= {block_tag, empty_list, map_count, list_length, cost, vector, 9'd0};
-      result_data[127:64] <= {quadrant_field[1], quadrant_field[0]};
-      result_data[191:128] <= {quadrant_field[3], quadrant_field[2]};
+      result_summary <= {block_tag, commit_empty, map_count, list_length, cost, vector};
+      result_quadrant <= quadrant_field;
     end
   end
 
@@ -557,7 +560,7 @@ module search_control
     end
   end
 
-  // winner latency: later of winner and next command with source, to list complete
+  // winner latency: later of the winner's commit and the next command with its source, to list complete
   logic       winner_counting;
   logic [7:0] winner_count;
   logic       winner_predicted;

@@ -36,16 +36,14 @@ module vector_store
 
   // fetch position
   logic [7:0] position_x;
-  logic [7:0] position_y;
+  logic [2:0] fetch_iy;
   logic [3:0] fetch_pending;
   logic [2:0] fetch_ix;
-  logic [2:0] fetch_iy;
-  logic [4:0] fetch_cx;
+  logic       fetch_half;
 
   always_comb begin
     fetch_ix = position_x[2:0];
-    fetch_iy = position_y[2:0];
-    fetch_cx = position_x[7:3];
+    fetch_half = position_x[3];
   end
 
   // request, taken one cycle after it is made
@@ -94,10 +92,12 @@ module vector_store
   logic                   corner_valid;
   logic [VECTOR_BITS-1:0] corner_vector;
 
-  // one access per cycle over the three memories, reads before writes
+  // one access a cycle over the three memories, a read before a write. a waiting write is safe
+  // because no fetch reads a unit that it changes: the next block's left unit comes by the bypass
+  // and the above-left unit of a ctu's first block from the corner register
   logic [4:0]  write_pending;
   logic [7:0]  write_position_x;
-  logic [7:0]  write_position_y;
+  logic [2:0]  write_iy;
   logic        write_unit_valid;
   logic [3:0][VECTOR_BITS-1:0] write_units;
 
@@ -105,9 +105,10 @@ module vector_store
   logic        access_write;
   logic [1:0]  access_store;
   logic [7:0]  access_address;
-  logic [127:0] access_data;
+  logic [VECTOR_BITS-1:0] access_low;
+  logic [VECTOR_BITS-1:0] access_high;
   logic [1:0]  access_slot;
-  logic [1:0]  access_lane;
+  logic        access_lane_first;
 
   logic [1:0] write_word;
 
@@ -134,15 +135,16 @@ module vector_store
     access_write = 1'b0;
     access_store = '0;
     access_address = '0;
-    access_data = '0;
+    access_low = '0;
+    access_high = '0;
     access_slot = '0;
-    access_lane = 2'd3;
+    access_lane_first = 1'b0;
 
     if (fetch_pending[LEFT]) begin
       access_read = 1'b1;
       access_slot = 2'(LEFT);
       unit_row = {fetch_iy, 2'd3};
-      access_store = (fetch_ix != 3'd0) ? {1'b0, fetch_cx[0]} : {1'b0, !fetch_cx[0]};
+      access_store = (fetch_ix != 3'd0) ? {1'b0, fetch_half} : {1'b0, !fetch_half};
       word_x = fetch_ix - 3'd1;
       access_address = {unit_row, word_x};
     end else if (fetch_pending[ABOVE]) begin
@@ -150,7 +152,7 @@ module vector_store
       access_slot = 2'(ABOVE);
       unit_row = {fetch_iy, 2'd0} - 5'd1;
       if (fetch_iy != 3'd0) begin
-        access_store = {1'b0, fetch_cx[0]};
+        access_store = {1'b0, fetch_half};
         access_address = {unit_row, fetch_ix};
       end else begin
         access_store = 2'(STORE_ABOVE);
@@ -159,10 +161,10 @@ module vector_store
     end else if (fetch_pending[ABOVE_RIGHT]) begin
       access_read = 1'b1;
       access_slot = 2'(ABOVE_RIGHT);
-      access_lane = 2'd0;
+      access_lane_first = 1'b1;
       unit_row = {fetch_iy, 2'd0} - 5'd1;
       if (fetch_iy != 3'd0) begin
-        access_store = {1'b0, fetch_cx[0]};
+        access_store = {1'b0, fetch_half};
         access_address = {unit_row, fetch_ix + 3'd1};
       end else begin
         access_store = 2'(STORE_ABOVE);
@@ -174,7 +176,7 @@ module vector_store
       unit_row = {fetch_iy, 2'd0} - 5'd1;
       word_x = fetch_ix - 3'd1;
       if (fetch_iy != 3'd0) begin
-        access_store = (fetch_ix != 3'd0) ? {1'b0, fetch_cx[0]} : {1'b0, !fetch_cx[0]};
+        access_store = (fetch_ix != 3'd0) ? {1'b0, fetch_half} : {1'b0, !fetch_half};
         access_address = {unit_row, word_x};
       end else begin
         access_store = 2'(STORE_ABOVE);
@@ -190,12 +192,12 @@ module vector_store
         high = write_units[3];
       end else begin
         access_store = {1'b0, write_position_x[3]};
-        access_address = {write_position_y[2:0], write_word, write_position_x[2:0]};
+        access_address = {write_iy, write_word, write_position_x[2:0]};
         low = write_word[1] ? write_units[2] : write_units[0];
         high = write_word[1] ? write_units[3] : write_units[1];
       end
-      access_data = {unit_entry(write_unit_valid, high), unit_entry(write_unit_valid, high),
-                     unit_entry(write_unit_valid, low), unit_entry(write_unit_valid, low)};
+      access_low = low;
+      access_high = high;
     end
   end
 
@@ -226,49 +228,29 @@ module vector_store
   always_ff @(posedge clk) begin
     if (request_valid) begin
       position_x <= request_x;
-      position_y <= request_y;
+      fetch_iy <= request_y[2:0];
     end
     if (write_start) begin
       write_position_x <= write_x;
-      write_position_y <= write_y;
+      write_iy <= write_y[2:0];
       write_unit_valid <= write_valid;
       write_units <= write_vector;
     end
   end
 
-  // memory pins, registered
+  // memory pins
   logic [2:0]   pin_enable;
-  logic         pin_write;
-  logic [7:0]   pin_address;
   logic [127:0] pin_data;
-  logic         pin_read;
-  logic [1:0]   pin_slot;
-  logic [1:0]   pin_lane;
-  logic [1:0]   pin_store;
-  logic         pin_corner;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pin_enable <= '0;
-      pin_write <= 1'b0;
-      pin_read <= 1'b0;
-    end else begin
-      for (int store = 0; store < 3; store++) begin
-        pin_enable[store] <= (access_read || access_write) && access_store == 2'(store);
-      end
-      pin_write <= access_write;
-      pin_read <= access_read;
+  always_comb begin
+    for (int store = 0; store < 3; store++) begin
+      pin_enable[store] = (access_read || access_write) && access_store == 2'(store);
     end
   end
 
-  always_ff @(posedge clk) begin
-    pin_address <= access_address;
-    pin_data <= access_data;
-    pin_slot <= access_slot;
-    pin_lane <= access_lane;
-    pin_store <= access_store;
-    pin_corner <= access_slot == 2'(ABOVE) && fetch_iy == 3'd0 && fetch_ix == 3'd7;
-  end
+  // the two units of a quadrant in one word are equal
+  assign pin_data = {unit_entry(write_unit_valid, access_high), unit_entry(write_unit_valid, access_high),
+                     unit_entry(write_unit_valid, access_low), unit_entry(write_unit_valid, access_low)};
 
   logic [2:0][127:0] read_data;
 
@@ -276,8 +258,8 @@ module vector_store
     sram_256x128 u_sram (
       .clk        (clk),
       .enable     (pin_enable[half]),
-      .write      (pin_write),
-      .address    (pin_address),
+      .write      (access_write),
+      .address    (access_address),
       .write_data (pin_data),
       .read_data  (read_data[half])
     );
@@ -286,8 +268,8 @@ module vector_store
   sram_256x128 u_vec_above (
     .clk        (clk),
     .enable     (pin_enable[STORE_ABOVE]),
-    .write      (pin_write),
-    .address    (pin_address),
+    .write      (access_write),
+    .address    (access_address),
     .write_data (pin_data),
     .read_data  (read_data[STORE_ABOVE])
   );
@@ -295,7 +277,7 @@ module vector_store
   // read data is taken only in the cycle after the read
   logic       data_ready;
   logic [1:0] data_slot;
-  logic [1:0] data_lane;
+  logic       data_lane_first;
   logic [1:0] data_store;
   logic       data_corner;
 
@@ -303,25 +285,30 @@ module vector_store
     if (!rst_n) begin
       data_ready <= 1'b0;
     end else begin
-      data_ready <= pin_read;
+      data_ready <= access_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    data_slot <= pin_slot;
-    data_lane <= pin_lane;
-    data_store <= pin_store;
-    data_corner <= pin_corner;
+    data_slot <= access_slot;
+    data_lane_first <= access_lane_first;
+    data_store <= access_store;
+    data_corner <= access_slot == 2'(ABOVE) && fetch_iy == 3'd0 && fetch_ix == 3'd7;
   end
 
   logic [31:0] read_unit;
 
   always_comb begin
+    logic [127:0] word;
+
     case (data_store)
-      2'd0: read_unit = read_data[0][32 * data_lane +: 32];
-      2'd1: read_unit = read_data[1][32 * data_lane +: 32];
-      default: read_unit = read_data[STORE_ABOVE][32 * data_lane +: 32];
+      2'd0: word = read_data[0];
+      2'd1: word = read_data[1];
+      default: word = read_data[STORE_ABOVE];
     endcase
+
+    // the above-right unit sits in lane 0, every other neighbor in lane 3
+    read_unit = data_lane_first ? word[31:0] : word[127:96];
   end
 
   always_ff @(posedge clk) begin
@@ -352,7 +339,7 @@ module vector_store
     end
   end
 
-  assign fetch_busy = request_valid || |fetch_pending || pin_read || data_ready;
+  assign fetch_busy = request_valid || |fetch_pending || data_ready;
   assign write_busy = |write_pending;
 
   always_ff @(posedge clk) begin

@@ -137,6 +137,7 @@ module ibc_search_tb;
   int group_command [MAX_REGISTERS];
   int group_first [MAX_REGISTERS];
   int group_last [MAX_REGISTERS];
+  int picture_start [MAX_COMMANDS];
 
   // clk domain state
   longint cycle = 0;
@@ -151,11 +152,14 @@ module ibc_search_tb;
   longint west_done_cycle [MAX_COMMANDS];
   longint beat0_cycle [MAX_COMMANDS];
   bit stray_pending = 0;
-  bit stray_shown = 0;
+  int west_shown = 0;
+  bit echo = 0;
+  int echo_transfers = 0;
   int command_transfers = 0;
   int command_waits = 0;
   int pixel_transfers = 0;
   int pixel_waits = 0;
+  int pixel_held_run = 0;
   int west_transfers = 0;
   int west_waits = 0;
   int east_waits = 0;
@@ -167,7 +171,10 @@ module ibc_search_tb;
   bit paced = 0;
   longint pace_origin = 0;
   int core_reset_edges = 0;
+  int core_release_edges = 0;
   bit core_reset_seen = 0;
+  bit register_domain_up = 0;
+  int register_release_edges = 0;
   longint progress_seen = 0;
   int idle_cycles = 0;
   int watchdog_cycles = 20000;
@@ -259,10 +266,14 @@ module ibc_search_tb;
       end
     end
     group_last[group_count - 1] = register_count;
+
+    for (int block = 0; block < command_count; block++) begin
+      picture_start[block] = (block == 0 || commands[block][25]) ? block : picture_start[block - 1];
+    end
   endtask
 
-  // Without West beats the map stays empty, every list is empty and every result follows from the command
-  // alone, so commands need no schedule and the queues can fill.
+  // without West beats the map stays empty, every list is empty and every result follows from the command
+  // alone, so commands need no schedule and the queues can fill
   task automatic flood_case();
     recon_count = 0;
     recon_blocks = 0;
@@ -278,6 +289,10 @@ module ibc_search_tb;
   localparam logic [127:0] STRAY_DATA = {16{8'hA5}};
 
   localparam int PACE_CYCLES = 512;
+
+  localparam int WEST_CASE = 0;
+  localparam int WEST_STRAY = 1;
+  localparam int WEST_ECHO = 2;
 
   localparam int PORT_COMMAND = 0;
   localparam int PORT_PIXEL = 1;
@@ -348,14 +363,38 @@ module ibc_search_tb;
     end
   endtask
 
-  // Each driver first takes the transfer of the edge, then picks what it shows next. While the core is in
-  // reset the first items of a replay are shown already, so that they are offered in the first cycle after it.
+  // An echo beat sends a beat of an earlier block of the same picture again while blocks are searched, so
+  // that bank writes meet slice reads, which the schedule alone never makes happen. Its block is already in
+  // every later snapshot and its pixels are unchanged, unless its CTU has left the area, when the design
+  // must drop it. Echoes stop while a new picture is next, because that picture reuses the positions.
+  function automatic bit echo_allowed(output int index);
+    int newest = command_next - 1;
+    int last;
+    int first;
+    if (!echo || newest < 0 || command_next >= command_count || commands[command_next][25]) begin
+      return 0;
+    end
+    last = (newest - lag < west_blocks - 1) ? newest - lag : west_blocks - 1;
+    first = (last - 7 > picture_start[newest]) ? last - 7 : picture_start[newest];
+    if (last < first || next_random(random_state[PORT_WEST]) % 2 == 0) begin
+      return 0;
+    end
+    index = 16 * (last - int'(next_random(random_state[PORT_WEST]) % (last - first + 1)))
+            + int'(next_random(random_state[PORT_WEST]) % 16);
+    return 1;
+  endfunction
+
+  // each driver first takes the transfer of the edge, then picks what it shows next; while the core is in
+  // reset the first items of a replay are shown already, so that they are offered in the first cycle after it
   task automatic drive_west(bit in_reset);
+    int index;
     if (!in_reset && west_valid && west_ready) begin
       note_progress();
       west_transfers++;
-      if (stray_shown) begin
+      if (west_shown == WEST_STRAY) begin
         stray_pending = 0;
+      end else if (west_shown == WEST_ECHO) begin
+        echo_transfers++;
       end else begin
         if (west_next % 16 == 15) begin
           west_done_cycle[west_next / 16] = cycle;
@@ -367,16 +406,21 @@ module ibc_search_tb;
       west_waits++;
     end
     if (in_reset || !west_valid || west_ready) begin
-      stray_shown = 0;
+      west_shown = WEST_CASE;
       if (stray_pending) begin
         west_valid <= 1'b1;
         west_pos <= STRAY_POS;
         west_data <= STRAY_DATA;
-        stray_shown = 1;
-      end else if (west_next < recon_count && blocks_done >= west_next / 16 + lag && !stall(PORT_WEST)) begin
-        west_valid <= 1'b1;
+        west_shown = WEST_STRAY;
+      end else if (west_next < recon_count && blocks_done >= west_next / 16 + lag) begin
+        west_valid <= !stall(PORT_WEST);
         west_pos <= recon[west_next][151:128];
         west_data <= recon[west_next][127:0];
+      end else if (echo_allowed(index)) begin
+        west_valid <= 1'b1;
+        west_pos <= recon[index][151:128];
+        west_data <= recon[index][127:0];
+        west_shown = WEST_ECHO;
       end else begin
         west_valid <= 1'b0;
       end
@@ -388,8 +432,10 @@ module ibc_search_tb;
       note_progress();
       pixel_transfers++;
       pixel_next++;
+      pixel_held_run = 0;
     end else if (!in_reset && north_pix_valid) begin
       pixel_waits++;
+      pixel_held_run++;
     end
     if (in_reset || !north_pix_valid || north_pix_ready) begin
       if (pixel_next < source_count && pixel_allowed(pixel_next) && !stall(PORT_PIXEL)) begin
@@ -472,7 +518,23 @@ module ibc_search_tb;
       drive_commands(1);
       east_ready <= 1'b1;
     end else begin
+      if (core_reset_edges > 0) begin
+        core_release_edges = 0;
+      end
       core_reset_edges = 0;
+      core_release_edges++;
+
+      // the reset synchroniser holds the core for two more edges
+      if (core_reset_seen && core_release_edges <= 2
+          && (west_ready !== 1'b0 || north_pix_ready !== 1'b0 || north_cmd_ready !== 1'b0 || east_valid !== 1'b0)) begin
+        error($sformatf("edge %0d after the core reset: west_ready %b north_pix_ready %b north_cmd_ready %b east_valid %b",
+                        core_release_edges, west_ready, north_pix_ready, north_cmd_ready, east_valid));
+      end
+
+      // no configuration can reach the core before the register file has left its first reset
+      if (core_reset_seen && !register_domain_up && north_cmd_ready === 1'b1) begin
+        error("north_cmd_ready is high before the register domain has left reset, so the core cannot be configured");
+      end
       if (core_reset_seen) begin
         if ($isunknown({west_ready, north_pix_ready, north_cmd_ready, east_valid})) begin
           error($sformatf("unknown control output: west_ready %b north_pix_ready %b north_cmd_ready %b east_valid %b",
@@ -506,6 +568,17 @@ module ibc_search_tb;
     end
   end
 
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      register_release_edges = 0;
+    end else begin
+      register_release_edges++;
+      if (register_release_edges >= 2) begin
+        register_domain_up = 1;
+      end
+    end
+  end
+
   // sensor domain
   int sensor_reset_edges = 0;
   bit sensor_reset_seen = 0;
@@ -527,6 +600,16 @@ module ibc_search_tb;
     end
   end
 
+  // the source FIFO holds 16 blocks, so the North pixel port must take 256 beats before any command
+  task automatic check_source_capacity();
+    wait (pixel_held_run >= 64 || pixel_next >= source_count);
+    $display("the North pixel port took %0d beats before the first command", pixel_next);
+    if (pixel_next < 256 && pixel_next < source_count) begin
+      error($sformatf("the North pixel port stopped after %0d beats with no command given, expected 16 blocks of 16",
+                      pixel_next));
+    end
+  endtask
+
   // sequences
   task automatic wait_clk(int cycles);
     repeat (cycles) @(negedge clk);
@@ -547,7 +630,7 @@ module ibc_search_tb;
     stop_run();
   endtask
 
-  // A decoy write of another value goes ahead of each write, so that a lost pending write shows in the results.
+  // a decoy write of another value goes ahead of each write, so that a lost pending write shows in the results
   task automatic write_group(int group, bit back_to_back, bit decoy);
     logic [31:0] ignored;
     for (int index = group_first[group]; index < group_last[group]; index++) begin
@@ -655,6 +738,11 @@ module ibc_search_tb;
       error($sformatf("LATENCY reads 0x%08h: a latency of 0 means it was never measured", value));
       return;
     end
+
+    // the slice pipeline alone takes 9 cycles from request to sums, so a shorter refine latency is a bad count
+    if (refine < 9) begin
+      error($sformatf("refine latency %0d is shorter than the 9 cycles from a slice request to its sums", refine));
+    end
     if (error_count == 0) begin
       $display("FIGURE refine_latency %0d", refine);
       $display("FIGURE winner_latency %0d", winner);
@@ -691,12 +779,20 @@ module ibc_search_tb;
   // back-to-back writes of every RW register, readback, and writes that must be ignored
   task automatic register_access_checks();
     logic [31:0] ignored;
+    logic [31:0] value;
+    logic [15:0] alias_address [8] = '{16'h0005, 16'h0006, 16'h0044, 16'h0048, 16'h0104, 16'h1008, 16'h4024, 16'h8004};
     logic [31:0] pattern [3] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
     for (int round = 0; round < 3; round++) begin
       for (int index = 0; index < RW_COUNT; index++) begin
         u_register.access(1'b1, RW_ADDRESS[index], pattern[round] ^ (32'h0101_0101 * index), ignored);
       end
+
+      // a transfer needs more than the two cycles of the read that follows the last write
+      u_register.access(1'b0, ADDR_STATUS, 32'h0, value);
       u_register.close();
+      if (value[1] !== 1'b1) begin
+        error($sformatf("STATUS reads 0x%08h right after back-to-back configuration writes, bit 1 must be set", value));
+      end
       for (int index = 0; index < RW_COUNT; index++) begin
         u_register.read_check(RW_ADDRESS[index], (pattern[round] ^ (32'h0101_0101 * index)) & RW_MASK[index],
                               "readback after back-to-back writes");
@@ -713,6 +809,18 @@ module ibc_search_tb;
     u_register.read_check(16'h002C, 32'h0, "unused address after a write");
     u_register.read_check(16'h7FFC, 32'h0, "unused address after a write");
     u_register.read_check(16'h8000, 32'h0, "unused address");
+
+    // addresses that a partial decode would fold onto a register
+    for (int index = 0; index < 8; index++) begin
+      u_register.access(1'b1, alias_address[index], 32'h0000_0000, ignored);
+    end
+    u_register.close();
+    for (int index = 0; index < 8; index++) begin
+      u_register.read_check(alias_address[index], 32'h0, "unused address after a write");
+    end
+    u_register.read_check(ADDR_LAMBDA, (pattern[2] ^ 32'h0101_0101) & RW_MASK[1], "LAMBDA after writes to unused addresses");
+    u_register.read_check(ADDR_SENSOR_CONTROL, (pattern[2] ^ (32'h0101_0101 * 5)) & RW_MASK[5],
+                          "SENSOR_CONTROL after writes to unused addresses");
   endtask
 
   // sensor
@@ -820,8 +928,9 @@ module ibc_search_tb;
     set_temperature(500);
     repeat (5) @(negedge sensor_clk);
     u_register.read(ADDR_SENSOR_CODE, value);
-    if (value[9:0] == 10'(code_of(500, 'h15))) begin
-      error($sformatf("SENSOR_CODE reads 0x%08h during the sensor reset: it still follows the sensor", value));
+    if (!(int'(value[9:0]) inside {previous_code, code_of(417, 'h16), 0})) begin
+      error($sformatf("SENSOR_CODE reads 0x%08h during the sensor reset, expected it to hold %0d or %0d", value,
+                      previous_code, code_of(417, 'h16)));
     end
     @(negedge sensor_clk);
     sensor_rst_n = 1'b1;
@@ -875,6 +984,7 @@ module ibc_search_tb;
       stall_percent[port] = 0;
     end
     stalls = (test_name inside {"stalls", "flood"});
+    echo = (test_name == "stalls");
     paced = (test_name == "paced");
     if (test_name == "flood") begin
       flood_case();
@@ -911,6 +1021,9 @@ module ibc_search_tb;
     end
     write_group(0, test_name == "config", 0);
     wait_status(1, "configuration at start");
+    if (test_name == "flood") begin
+      check_source_capacity();
+    end
     start_traffic();
     run_markers();
 
@@ -948,6 +1061,8 @@ module ibc_search_tb;
           error($sformatf("STATUS reads 0x%08h in the first access after the core reset", value));
         end
         wait_mid_block((command_count / 4 < 7) ? command_count / 4 : 7);
+
+        // a core reset of four clk cycles placed between two reg_clk edges, shorter than one reg_clk cycle
         @(posedge reg_clk);
         #0.3;
         rst_n = 1'b0;
@@ -972,6 +1087,12 @@ module ibc_search_tb;
         u_register.read_check(ADDR_LAMBDA, RW_RESET[1], "first access after the register reset");
         check_reset_values("registers after the register reset");
         u_register.read_check(ADDR_ID, ID_VALUE, "ID after the register reset");
+
+        // SENSOR_CONTROL is back to disabled, and the sensor must follow it
+        repeat (12) @(negedge sensor_clk);
+        if (sensor_code !== 10'h0) begin
+          error($sformatf("sensor_code is %0d after the register reset disabled the sensor, expected 0", sensor_code));
+        end
       end
       "idle_reset": begin
         wait_results();
@@ -981,6 +1102,8 @@ module ibc_search_tb;
         end
         wait_clk(3000);
         note_progress();
+        // commands wait until the writes made around the reset have landed, because a decoy value may be
+        // the one that configures the core first
         @(negedge clk);
         command_hold = 0;
         fork
@@ -1020,6 +1143,12 @@ module ibc_search_tb;
       end
       "sensor": begin
         test_mode_check();
+      end
+      "stalls": begin
+        $display("%0d echo beats", echo_transfers);
+        if (echo_transfers == 0) begin
+          error("no echo West beat was sent during a search");
+        end
       end
       "flood": begin
         if (command_waits == 0 || pixel_waits == 0 || east_waits == 0) begin
