@@ -65,6 +65,9 @@ module reset_check_tb;
   int register_edges;
   int sensor_edges;
 
+  always @(negedge rst_n) core_edges = 0;
+  always @(negedge reg_rst_n) register_edges = 0;
+  always @(negedge sensor_rst_n) sensor_edges = 0;
   always @(posedge clk) if (rst_n === 1'b0) core_edges++;
   always @(posedge reg_clk) if (reg_rst_n === 1'b0) register_edges++;
   always @(posedge sensor_clk) if (sensor_rst_n === 1'b0) sensor_edges++;
@@ -145,15 +148,23 @@ module reset_check_tb;
 
   realtime release_time;
   realtime core_release_time;
-  realtime command_ready_time;
+  bit command_ready_seen;
   int run_ns;
   bit data_unknown;
 
+  // north_cmd_ready rises once the configuration has landed after a core reset
   always @(posedge north_cmd_ready) begin
-    if (command_ready_time == 0 && core_release_time > 0) begin
-      command_ready_time = $realtime;
+    if (!command_ready_seen && core_release_time > 0) begin
+      command_ready_seen = 1;
+      $display("north_cmd_ready rose %0.1f ns after rst_n was released", $realtime - core_release_time);
     end
   end
+
+  task automatic release_core();
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    command_ready_seen = 0;
+  endtask
 
   initial begin
     int value;
@@ -189,8 +200,7 @@ module reset_check_tb;
     #(6 * SENSOR_PERIOD + 2.9);
     reg_rst_n = 1'b1;
     #(7.3);
-    rst_n = 1'b1;
-    core_release_time = $realtime;
+    release_core();
     #(11.6);
     sensor_rst_n = 1'b1;
     release_time = $realtime;
@@ -225,14 +235,36 @@ module reset_check_tb;
     end
     #(run_ns / 2);
 
+    // Each reset alone for six cycles of its clock, the other two domains running. Resets change 100 ps
+    // after a clock edge, away from the samples.
+    @(negedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    repeat (6) @(posedge clk);
+    #0.2;
+    release_core();
+    #(run_ns / 4);
+    @(negedge reg_clk);
+    #0.1;
+    reg_rst_n = 1'b0;
+    repeat (6) @(posedge reg_clk);
+    #1.3;
+    reg_rst_n = 1'b1;
+    #(run_ns / 4);
+    @(negedge sensor_clk);
+    #0.1;
+    sensor_rst_n = 1'b0;
+    repeat (6) @(posedge sensor_clk);
+    #4.1;
+    sensor_rst_n = 1'b1;
+    #(run_ns / 4);
+
     // verdict
     if (!core_judged || !register_judged || !sensor_judged) begin
       $fatal(1, "a domain was never judged in reset");
     end
-    if (command_ready_time > 0) begin
-      $display("north_cmd_ready rose %0.1f ns after rst_n was released", command_ready_time - core_release_time);
-    end else begin
-      $display("north_cmd_ready never rose");
+    if (!command_ready_seen) begin
+      $display("north_cmd_ready did not rise after the last core reset");
     end
     $display("at the end: west_ready %b, north_pix_ready %b, north_cmd_ready %b, east_valid %b, reg_ack %b, scan_out %b, sensor_code %b",
              west_ready, north_pix_ready, north_cmd_ready, east_valid, reg_ack, scan_out, sensor_code);
@@ -243,10 +275,10 @@ module reset_check_tb;
     end
     if (failures == 0) begin
       $display("RESET PASS %0d samples over %0.1f ns", samples, $realtime);
-      $finish;
+    end else begin
+      $display("RESET FAIL %0d failing samples", failures);
+      $error("reset check failed");
     end
-    $display("RESET FAIL %0d failing samples", failures);
-    $error("reset check failed");
     $finish;
   end
 

@@ -60,6 +60,7 @@ module scan_shift_tb;
   int shifts;
   bit stream [CHAINS][];
   logic captured [CHAINS][];
+  int code_faults;
 
   // stream of one chain: alternating bits, a walking one, then a pseudo-random tail
   function automatic bit stream_bit(int chain, int index, ref logic [15:0] lfsr);
@@ -128,10 +129,11 @@ module scan_shift_tb;
       end
     end
 
-    // shift: scan_out is read and scan_in changes a quarter period after each rising edge, which
-    // keeps both clock edges clear of the inputs
+    // shift, with scan_out read and scan_in changed a quarter period after each rising edge, clear of
+    // both clock edges
     scan_en = 1'b1;
     scan_in = '0;
+    code_faults = 0;
     @(posedge clock);
     #(PERIOD / 4);
     for (int cycle = 0; cycle < shifts; cycle++) begin
@@ -142,6 +144,9 @@ module scan_shift_tb;
       #(PERIOD / 4);
       for (int chain = 0; chain < CHAINS; chain++) begin
         captured[chain][cycle + 1] = scan_out[chain];
+      end
+      if (sensor_code !== '0) begin
+        code_faults++;
       end
     end
 
@@ -174,23 +179,29 @@ module scan_shift_tb;
       if (found < 0) begin
         $display("chain %0d measured none", chain);
       end else begin
-        $display("chain %0d measured %0d %s", chain, found, polarity ? "inverting" : "direct");
+        $display("chain %0d measured %0d %0s", chain, found, polarity ? "inverting" : "direct");
       end
       if (errors == 0) begin
-        $display("chain %0d length %0d %s: %0d bits pass", chain, length[chain],
+        $display("chain %0d length %0d %0s: %0d bits pass", chain, length[chain],
                  inverting[chain] ? "inverting" : "direct", stream_length);
       end else begin
         failures++;
-        $display("chain %0d length %0d %s: %0d of %0d bits wrong (%0d unknown), first at bit %0d", chain,
+        $display("chain %0d length %0d %0s: %0d of %0d bits wrong (%0d unknown), first at bit %0d", chain,
                  length[chain], inverting[chain] ? "inverting" : "direct", errors, stream_length, unknown, first);
       end
     end
+    if (code_faults == 0) begin
+      $display("sensor_code low in all %0d shifts", shifts);
+    end else begin
+      failures++;
+      $display("sensor_code not low in %0d of %0d shifts", code_faults, shifts);
+    end
     if (failures == 0) begin
       $display("SCAN PASS %0d chains, %0d shifts", CHAINS, shifts);
-      $finish;
+    end else begin
+      $display("SCAN FAIL %0d faults", failures);
+      $error("scan shift failed");
     end
-    $display("SCAN FAIL %0d of %0d chains", failures, CHAINS);
-    $error("scan shift failed");
     $finish;
   end
 
