@@ -15,8 +15,6 @@ module candidate_unit
   input  logic [3:0]                   neighbor_valid,
   input  logic [3:0][VECTOR_BITS-1:0]  neighbor_vector,
   input  logic [127:0]                 recon_map,
-  input  logic                         map_clear_valid,
-  input  logic                         map_clear_half,
 
   // finished list
   output logic                         list_done,
@@ -50,7 +48,6 @@ module candidate_unit
   logic [4:0] start_cy;
   logic [7:0] rows_left;
   logic [3:0] rows_in_ctu;
-  logic [127:0] clear_mask;
 
   always_comb begin
     start_iy = block_y[2:0];
@@ -58,9 +55,6 @@ module candidate_unit
     start_cy = block_y[7:3];
     rows_left = picture_height - {start_cy[4:0], 3'b000};
     rows_in_ctu = (rows_left >= 8'd8) ? 4'd8 : rows_left[3:0];
-    for (int bit_index = 0; bit_index < 128; bit_index++) begin
-      clear_mask[bit_index] = map_clear_valid && ((bit_index % 16) / 8 == int'(map_clear_half));
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -69,7 +63,6 @@ module candidate_unit
       area_row <= start_iy;
       left_ctu <= start_cx != 5'd0;
       rows_below <= 3'(rows_in_ctu - 4'd1 - {1'b0, start_iy});
-      snapshot <= recon_map & ~clear_mask;
     end
   end
 
@@ -219,6 +212,14 @@ module candidate_unit
   always_ff @(posedge clk) begin
     lookup_batch <= measure_batch;
     pack_batch <= lookup_batch;
+  end
+
+  // the snapshot is taken one cycle after the start, when the clear of an incoming half has landed,
+  // and it is first looked up one cycle later
+  always_ff @(posedge clk) begin
+    if (measure_step[0]) begin
+      snapshot <= recon_map;
+    end
   end
 
   // rule lanes, shared by the list and the refinement points

@@ -451,8 +451,6 @@ module ibc_search
     .neighbor_valid   (list_neighbor_valid),
     .neighbor_vector  (list_neighbor_vector),
     .recon_map        (recon_map),
-    .map_clear_valid  (map_clear_valid),
-    .map_clear_half   (map_clear_half),
     .list_done        (list_done),
     .list_length      (list_length),
     .map_count        (map_count),

@@ -363,10 +363,10 @@ module ibc_search_tb;
     end
   endtask
 
-  // An echo beat sends a beat of an earlier block of the same picture again while blocks are searched, so
-  // that bank writes meet slice reads, which the schedule alone never makes happen. Its block is already in
+  // an echo beat sends a beat of an earlier block of the same picture again while blocks are searched, so
+  // that bank writes meet slice reads, which the schedule alone never makes happen; its block is already in
   // every later snapshot and its pixels are unchanged, unless its CTU has left the area, when the design
-  // must drop it. Echoes stop while a new picture is next, because that picture reuses the positions.
+  // must drop it; echoes stop while a new picture is next, because that picture reuses the positions
   function automatic bit echo_allowed(output int index);
     int newest = command_next - 1;
     int last;
@@ -655,12 +655,47 @@ module ibc_search_tb;
     traffic_on = 1;
   endtask
 
-  // register writes between blocks, with no command queued
+  // a group that writes exactly the reset values of the five configuration registers
+  function automatic bit reset_value_group(int group);
+    bit [4:0] written = '0;
+    for (int index = group_first[group]; index < group_last[group]; index++) begin
+      bit found = 0;
+      for (int register_index = 0; register_index < 5; register_index++) begin
+        if (registers[index][47:32] == RW_ADDRESS[register_index] && registers[index][31:0] == RW_RESET[register_index]) begin
+          written[register_index] = 1;
+          found = 1;
+        end
+      end
+      if (!found) begin
+        return 0;
+      end
+    end
+    return written == 5'h1F;
+  endfunction
+
+  task automatic register_reset();
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    $display("register reset at %t after %0d blocks", $realtime, blocks_done);
+    repeat (8) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    u_register.read_check(ADDR_LAMBDA, RW_RESET[1], "first access after the register reset");
+    check_reset_values("registers after the register reset");
+    u_register.read_check(ADDR_ID, ID_VALUE, "ID after the register reset");
+  endtask
+
+  // register writes between blocks, with no command queued; in the register reset run a group that brings
+  // back the reset values is replaced by a register reset, so the results show that the reset values reach
+  // the core again
   task automatic run_markers();
     for (int group = 1; group < group_count; group++) begin
       wait (command_next >= group_command[group] && blocks_done >= group_command[group]);
-      $display("register writes before command %0d at %t", group_command[group], $realtime);
-      write_group(group, 1, test_name == "config");
+      if (test_name == "reg_reset") begin
+        register_reset();
+      end else begin
+        $display("register writes before command %0d at %t", group_command[group], $realtime);
+        write_group(group, 1, test_name == "config");
+      end
       wait_status(1, $sformatf("register writes before command %0d", group_command[group]));
       @(negedge clk);
       command_hold = (group + 1 < group_count) ? group_command[group + 1] : command_count;
@@ -975,9 +1010,16 @@ module ibc_search_tb;
     $display("test %s, case %s, seed %0d", test_name, case_dir, seed);
     load_case();
 
-    if (group_count > 1 && test_name inside {"core_reset", "idle_reset", "reg_reset", "sensor_reset"}) begin
+    if (group_count > 1 && test_name inside {"core_reset", "idle_reset", "sensor_reset"}) begin
       error($sformatf("case %s has register writes between blocks, which test %s does not run", case_name, test_name));
       stop_run();
+    end
+    for (int group = 1; group < group_count; group++) begin
+      if (test_name == "reg_reset" && !reset_value_group(group)) begin
+        error($sformatf("case %s writes other than the reset values before command %0d, which a register reset cannot stand for",
+                        case_name, group_command[group]));
+        stop_run();
+      end
     end
     for (int port = 0; port < 4; port++) begin
       random_state[port] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (port + 1);
@@ -990,18 +1032,16 @@ module ibc_search_tb;
       flood_case();
     end
 
-    // resets of all three domains, released one after the other
+    // resets of all three domains; none is released before every domain has reset its flops, because a
+    // handshake flop of a domain that has not yet reset can start a transfer into one that has left reset
     fork
       begin
-        repeat (8) @(negedge clk);
+        repeat (5) @(negedge sensor_clk);
+        @(negedge clk);
         rst_n = 1'b1;
-      end
-      begin
-        repeat (8) @(negedge reg_clk);
+        repeat (4) @(negedge reg_clk);
         reg_rst_n = 1'b1;
-      end
-      begin
-        repeat (10) @(negedge sensor_clk);
+        repeat (2) @(negedge sensor_clk);
         sensor_rst_n = 1'b1;
       end
     join_none
@@ -1079,14 +1119,7 @@ module ibc_search_tb;
         u_register.access(1'b1, ADDR_LAMBDA, RW_RESET[1], value);
         u_register.access(1'b1, ADDR_SENSOR_CONTROL, 32'h0000_1201, value);
         u_register.close();
-        @(negedge reg_clk);
-        reg_rst_n = 1'b0;
-        $display("register reset at %t after %0d blocks", $realtime, blocks_done);
-        repeat (8) @(negedge reg_clk);
-        reg_rst_n = 1'b1;
-        u_register.read_check(ADDR_LAMBDA, RW_RESET[1], "first access after the register reset");
-        check_reset_values("registers after the register reset");
-        u_register.read_check(ADDR_ID, ID_VALUE, "ID after the register reset");
+        register_reset();
 
         // SENSOR_CONTROL is back to disabled, and the sensor must follow it
         repeat (12) @(negedge sensor_clk);
