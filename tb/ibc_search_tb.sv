@@ -586,7 +586,7 @@ module ibc_search_tb;
   always @(posedge sensor_clk) begin
     if (!sensor_rst_n) begin
       sensor_reset_edges++;
-      if (sensor_reset_edges >= 4) begin
+      if (sensor_reset_edges >= 7) begin
         sensor_reset_seen = 1;
       end
       if (sensor_reset_edges >= 7 && sensor_code !== 10'h0) begin
@@ -597,6 +597,11 @@ module ibc_search_tb;
     end
     if (sensor_reset_seen && $isunknown(sensor_code)) begin
       error($sformatf("sensor_code is unknown: %b", sensor_code));
+    end
+
+    // SENSOR_CONTROL leaves reset with the sensor disabled
+    if (sensor_reset_seen && !u_register.sensor_enable_written && sensor_code !== 10'h0) begin
+      error($sformatf("sensor_code is %0d before any write enabled the sensor, expected 0", sensor_code));
     end
   end
 
@@ -752,6 +757,9 @@ module ibc_search_tb;
   task automatic end_checks();
     logic [31:0] value;
     wait_clk(300);
+    if (!core_reset_seen || !u_register.reset_seen || !sensor_reset_seen) begin
+      error("a reset was too short for the checks of its domain to start");
+    end
     check_blocks_register();
     u_register.read(ADDR_STATUS, value);
     if (value !== 32'h1) begin

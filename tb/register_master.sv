@@ -19,6 +19,7 @@ module register_master (
   bit reset_seen = 0;
   bit ack_before = 0;
   bit request_open = 0;
+  bit sensor_enable_written = 0;
   int timeout_edges = 400;
 
   initial begin
@@ -72,6 +73,9 @@ module register_master (
       @(negedge reg_clk);
     end
     strict = reg_rst_n && run_edges >= 6;
+    if (write && address == ADDR_SENSOR_CONTROL && data[0]) begin
+      sensor_enable_written = 1;
+    end
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address;
