@@ -1,0 +1,100 @@
+DESIGN := ibc_search
+OUT := build/$(DESIGN)
+THREADS ?= 8
+
+export PLATFORM := $(FLOW_HOME)/platforms/asap7
+export PLATFORM_LIB := $(PLATFORM)/lib/NLDM
+export PLATFORM_LEF := $(PLATFORM)/lef
+export SENSOR_VIEWS ?= views
+export SENSOR_LEF := $(SENSOR_VIEWS)/thermal_droop_sensor.lef
+export SENSOR_LIB := $(SENSOR_VIEWS)/thermal_droop_sensor_ss.lib
+export SDC_FILE := constraints/func.sdc
+export RESULTS := $(OUT)
+
+RTL_SOURCES ?= rtl/ibc_pkg.sv $(filter-out rtl/ibc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+include tools/tools.mk
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/sensor.tcl \
+  flow/regions.tcl flow/rows.tcl flow/pins.tcl flow/pdn.tcl flow/avdd.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+
+.PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-bad check-gates image clean FORCE
+all: place equiv check-floorplan early
+
+# a stage is redone when the hash of its inputs changes. the stamp is rewritten only then, so make
+# follows content rather than dates; a stage depends on its stamp alone.
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# synthesis
+$(OUT)/synth.stamp: FORCE
+	@$(call stamp,$@,$(RTL_SOURCES) $(SDC_FILE) $(SENSOR_LIB) tools/synthesize.tcl,$(THREADS))
+
+# The sources are copied first, so the netlist and the equivalence proof rest on the same text even
+# while rtl/ is being edited.
+SYNTH_SOURCES := $(addprefix $(OUT)/synth/rtl/,$(notdir $(RTL_SOURCES)))
+
+$(OUT)/synth.v: $(OUT)/synth.stamp
+	rm -rf $(OUT)/synth && mkdir -p $(OUT)/synth/rtl
+	cp $(RTL_SOURCES) $(OUT)/synth/rtl/
+	$(SYNTHESIZE) $(OUT)/synth $(THREADS) $(SYNTH_SOURCES) > $(OUT)/synth/synth.log 2>&1
+	cp $(OUT)/synth/synth.v $@
+
+synth: $(OUT)/synth.v
+
+# floorplan, power grid and scan flops
+$(OUT)/floorplan.stamp: $(OUT)/synth.v FORCE
+	@$(call stamp,$@,$(OUT)/synth.v $(FLOORPLAN_SCRIPTS) $(SENSOR_LEF) $(SENSOR_LIB) constraints/func.sdc,)
+
+$(OUT)/floorplan.def: $(OUT)/floorplan.stamp
+	$(LAYOUT) -log $(OUT)/floorplan.log flow/floorplan.tcl
+
+floorplan: $(OUT)/floorplan.def
+
+# global placement, scan stitching and legal placement
+$(OUT)/place.stamp: $(OUT)/floorplan.def FORCE
+	@$(call stamp,$@,$(OUT)/floorplan.def $(PLACE_SCRIPTS) constraints/func.sdc,)
+
+$(OUT)/place.def: $(OUT)/place.stamp
+	$(LAYOUT) -log $(OUT)/place.log flow/place.tcl
+
+place: $(OUT)/place.def
+
+# equivalence of the placed netlist with the RTL
+$(OUT)/equiv.stamp: $(OUT)/place.def FORCE
+	@$(call stamp,$@,$(OUT)/place.v $(SYNTH_SOURCES) tools/equivalence.sh,)
+
+$(OUT)/equiv.pass: $(OUT)/equiv.stamp
+	rm -f $@
+	STAGES=$(OUT)/synth/stages $(EQUIVALENCE) $(OUT)/equiv $(OUT)/place.v $(SYNTH_SOURCES)
+	touch $@
+
+equiv: $(OUT)/equiv.pass
+
+# constraints and taps on the placed layout
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+early: $(OUT)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/place.def --out $(OUT)/signoff_early
+
+# floorplan and scan targets
+check-floorplan: $(OUT)/place.def
+	openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+# the check must fail on a placement that breaks the targets
+check-floorplan-bad: $(OUT)/place.def
+	scripts/check_floorplan_bad.sh
+
+# the flow's gates must stop a planted fault each
+check-gates: $(OUT)/place.def
+	$(LAYOUT) -log $(OUT)/gates.log scripts/check_gates.tcl
+
+# picture of the placed layout
+image: $(OUT)/place.def
+	$(PYTHON_EXE) flow/image.py $(OUT)/place.def $(OUT)/reports/place.png
+
+clean:
+	rm -rf $(OUT)
+
+FORCE:

@@ -1,0 +1,81 @@
+set design ibc_search
+set results $::env(RESULTS)
+set platform $::env(PLATFORM)
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# floorplan
+# core area = (cell area + 18,560 um2 of SRAM + 140 um2 of sensor) / 0.46, at 1.4:1. with the planned
+# 7,500 um2 of cells that is 56,960 um2, or 283 x 202 um. until the outline is frozen the floorplan
+# derives it from the synthesized cell area; core_width and core_height then fix it.
+set target_utilization 0.46
+set aspect_ratio 1.4
+set core_width {}
+set core_height {}
+set core_margin 2.16
+# four banks of 42 um with three 6 um gaps stand flush with the north edge, over a south strip of
+# at least 6 um, so the outline never gets shorter than this
+set min_core_height 192.0
+set site_width 0.054
+set row_height 0.270
+
+# macros
+set channel_width 60.0
+set macro_spacing 6.0
+set bank_pattern {*u_ref_bank*}
+set vector_pattern {*u_vec_*}
+set source_pattern {*u_src_fifo*}
+set macro_orientations {R0 MY}
+
+# unit regions
+set east_region_units {u_result_queue.*}
+set north_region_units {u_command_queue.* u_source_fifo.*}
+set south_region_units {u_register_file.* u_core_reset_sync.* u_register_reset_sync.*}
+set west_region_units {u_vector_store.* u_candidate_unit.*}
+set west_edge_units {u_recon_writer.*}
+set west_edge_width 25.0
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_edges {
+  west  {west_*}
+  north {north_*}
+  east  {east_*}
+  south {clk rst_n reg_* sensor_* test_mode scan_*}
+}
+
+# sensor
+set sensor_pattern {*u_sensor*u_macro}
+set sensor_halo 3.0
+set sensor_opening_margin 0.5
+set sensor_below_middle 30.0
+set sensor_blocked_layers {M1 M2 M3 M4 M5}
+set sensor_max_offset 20.0
+set sensor_module_pattern {u_difference_array.*}
+set sensor_clock_units {u_sensor_control.* u_sensor_reset_sync.* u_sensor.*}
+set region_density 0.55
+
+# routing
+# signals use M1 to M7; the router starts at M2 because M1 holds the cells' pins and rails
+set min_routing_layer M2
+set max_routing_layer M7
+set reserved_layer M7
+set reserved_track_step 3
+
+# power grid
+set grid_pitch_m5 5.4
+set grid_pitch_m6 5.4
+set grid_m7_tracks 168
+set grid_pitch_m8 21.6
+set grid_pitch_m9 21.6
+set grid_width_m8 1.6
+set grid_width_m9 1.6
+set avdd_cuts 4
+
+# scan
+set chain_count 8
+set lockup_master DLLx1_ASAP7_75t
+
+# placement
+set place_density 0.62
+set tap_distance 25

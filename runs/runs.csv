@@ -1,0 +1,13 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+synth-lanes48,2026-12-21,47709fc+rtl 2210000f8860,synthesis,0.006,,,,,5207,35533 cells by the synthesis estimate; LANES 48 on a copy of the RTL
+synth-lanes64,2026-12-21,47709fc+rtl 2210000f8860,synthesis,0.003,,,,,5538,37709 cells by the synthesis estimate; LANES 64 as committed
+synth-lanes80,2026-12-21,47709fc+rtl 2210000f8860,synthesis,0.001,,,,,5870,39825 cells by the synthesis estimate; LANES 80 on a copy of the RTL
+place-01,2026-12-21,47709fc+rtl 2210000f8860,placement,-0.113,-0.843,0.018,0,,6825,LANES 64; repair took xp cells; ideal clocks; see place-01.rst
+place-02,2026-12-21,47709fc+rtl 2210000f8860,placement,-0.054,-0.285,0.018,0,,6979,flow bars the synthesis dont-use list; synthesis margin 5%
+place-03,2026-12-21,47709fc+rtl 2210000f8860,placement,0.032,0.000,0.018,0,,7043,setup and electrical repair after legal placement; see place-03.rst
+place-04,2026-12-21,47709fc+rtl 2210000f8860,placement,0.038,0.000,0.018,0,,7092,unit regions; reference store split above and below the difference array
+place-05,2026-12-21,47709fc+rtl 2210000f8860,placement,0.045,0.000,0.020,0,,7095,unit regions and sensor 30 um below the channel middle; see place-05.rst
+place-06,2026-12-21,47709fc+rtl 2210000f8860,placement,0.036,0.000,0.020,0,,7499,LANES 80 on a copy of the RTL; outline 275.67 x 197.10 at 45.9%; see place-06.rst
+place-07,2026-12-21,75b2eac,placement,0.035,0.000,0.019,0,,7140,LANES 80 as committed; sensor views from views/; 274.16 x 196.02 um at 46.0%; see place-07.rst
+place-08,2026-12-21,75b2eac,placement,0.040,0.000,0.018,0,,7152,regions for the reconstruction writer and for the vector store with the candidate unit; see place-08.rst
+place-09,2026-12-21,75b2eac+rtl 2e86c9b31136,placement,0.044,0.000,0.019,0,,7170,LANES 80; RTL edits after 75b2eac; 274.27 x 196.02 um at 46.0%; 43631 cells; all checks and early sign-off passed
