@@ -14,6 +14,7 @@ export RESULTS := $(OUT)
 RTL_SOURCES ?= rtl/ibc_pkg.sv $(filter-out rtl/ibc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include tools/tools.mk
+include tools/simulation.mk
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/sensor.tcl \
@@ -93,6 +94,35 @@ check-gates: $(OUT)/place.def
 # picture of the placed layout
 image: $(OUT)/place.def
 	$(PYTHON_EXE) flow/image.py $(OUT)/place.def $(OUT)/reports/place.png
+
+# scan shift through every chain and four-state reset checks
+GATE_NETLIST ?= $(OUT)/place.v
+
+scan-sim: $(OUT)/place.def
+	scripts/scan_shift.py --netlist $(GATE_NETLIST) --simulate '$(SIMULATE)'
+
+# the shift must catch chain 3 cut in a copy of the netlist
+scan-sim-bad: $(OUT)/place.def
+	scripts/scan_shift.py --netlist $(GATE_NETLIST) --simulate '$(SIMULATE)' --break-chain 3
+
+# the same shift in two states, every cell modelled from Liberty
+scan-sim-two-state: $(OUT)/place.def
+	scripts/scan_shift.py --netlist $(GATE_NETLIST) --simulate '$(VERILATE)' --cells liberty \
+	  --out build/checks/scan_shift_two_state
+
+reset-check-rtl:
+	scripts/reset_check.py --simulate '$(SIMULATE)'
+
+reset-check: reset-check-rtl $(OUT)/place.def
+	scripts/reset_check.py --simulate '$(SIMULATE)' --netlist $(GATE_NETLIST)
+
+# the reset check must catch a copy of the RTL in which east_valid has no reset
+reset-check-bad:
+	scripts/reset_check.py --simulate '$(SIMULATE)' --drop-reset result_queue:east_valid --expect-failure east_valid
+
+# continuous integration
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(OUT)

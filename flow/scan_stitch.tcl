@@ -47,7 +47,7 @@ proc location {inst} {
 set domains {sensor_clk reg_clk clk}
 set by_domain [dict create sensor_clk {} reg_clk {} clk {}]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDF\[HL\]* [[$inst getMaster] getName]]} continue
   set root [clock_root [$inst findITerm CLK]]
   if {$root ni $domains} {
     flow_fail "scan_stitch: [$inst getName] is clocked from '$root'"
@@ -156,11 +156,19 @@ foreach chain $chains {
     set previous_domain $domain
   }
 
-  # the RTL ties scan_out low; the port takes the chain's last output instead
+  # the RTL ties scan_out low. the port now takes the chain's last output through an AND with scan_en,
+  # so it stays low and known in the functional mode, where the last flop may hold no reset value.
   set bterm [$block findBTerm "scan_out\[$index\]"]
   set tied [$bterm getNet]
   $bterm disconnect
-  $bterm connect [output_net $previous QN]
+  set gate [odb::dbInst_create $block [$libs findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$index"]
+  [$gate findITerm A] connect [output_net $previous QN]
+  [$gate findITerm B] connect [port_net scan_en]
+  set gated [odb::dbNet_create $block "scan_out_gate_${index}_y"]
+  [$gate findITerm Y] connect $gated
+  $bterm connect $gated
+  $gate setLocation {*}[location $previous]
+  $gate setPlacementStatus PLACED
   if {$tied ne {} && $tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set loads 0
     foreach iterm [$tied getITerms] {

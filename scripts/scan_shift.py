@@ -47,6 +47,8 @@ class Roles:
                 low, high = evaluate(function, {pin: 0}), evaluate(function, {pin: 1})
                 if low != high:
                     self.role[name] = ("buffer", pin, {output: high == 0}, None)
+            elif not cell.sequential and len(cell.inputs) == 2 and len(cell.outputs) == 1:
+                self.role[name] = ("gate", None, cell, None)
 
     @staticmethod
     def flop_outputs(cell):
@@ -85,13 +87,48 @@ class Chains:
         self.netlist = netlist
         self.roles = roles
         self.loads = {}
+        self.gates = {}
+        enable_nets = self.enable_tree()
         for index, (master, name, pins) in enumerate(netlist.instances):
             role = roles.role.get(master)
             if role is None:
                 continue
+            if role[0] == "gate":
+                # a two-input gate belongs to a chain only when scan_en drives its other input
+                cell = role[2]
+                side = [pin for pin in cell.inputs if netlist.find(pins.get(pin, "")) in enable_nets]
+                data = [pin for pin in cell.inputs if pin not in side]
+                if len(side) != 1 or len(data) != 1 or not pins.get(data[0]):
+                    continue
+                output, function = next(iter(cell.outputs.items()))
+                low = evaluate(function, {data[0]: 0, side[0]: 1})
+                high = evaluate(function, {data[0]: 1, side[0]: 1})
+                if low == high:
+                    continue
+                self.gates[index] = {output: high == 0}
+                self.loads.setdefault(netlist.find(pins[data[0]]), []).append(index)
+                continue
             for pin, net in pins.items():
                 if pin == role[1]:
                     self.loads.setdefault(netlist.find(net), []).append(index)
+
+    # nets of the scan_en port and of the buffers that it drives
+    def enable_tree(self):
+        buffers = {}
+        for master, name, pins in self.netlist.instances:
+            role = self.roles.role.get(master)
+            if role and role[0] == "buffer" and pins.get(role[1]):
+                buffers.setdefault(self.netlist.find(pins[role[1]]), []).extend(
+                    self.netlist.find(pins[output]) for output in role[2] if pins.get(output))
+        nets = set()
+        stack = [self.netlist.find("scan_en")]
+        while stack:
+            net = stack.pop()
+            if net in nets:
+                continue
+            nets.add(net)
+            stack.extend(buffers.get(net, []))
+        return nets
 
     def reach(self, net, inverted, end):
         found = []
@@ -107,7 +144,9 @@ class Chains:
             for index in self.loads.get(net, []):
                 master, name, pins = self.netlist.instances[index]
                 kind, _, outputs, _ = self.roles.role[master]
-                if kind == "buffer":
+                if kind == "gate":
+                    outputs = self.gates[index]
+                if kind in ("buffer", "gate"):
                     for output, inverts in outputs.items():
                         if pins.get(output):
                             stack.append((self.netlist.find(pins[output]), inverted ^ inverts))
