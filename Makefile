@@ -1,4 +1,5 @@
 DESIGN := ibc_search
+.DEFAULT_GOAL := all
 OUT := build/$(DESIGN)
 THREADS ?= 8
 
