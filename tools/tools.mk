@@ -9,3 +9,9 @@ EQUIVALENCE = tools/equivalence.sh
 
 # reference netlist of the RTL for the equivalence check
 REFERENCE = gatesyn ref --top $(DESIGN)
+
+# the flow's own tools must be on the path
+check-tools:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
