@@ -426,7 +426,7 @@ proc clock_root {iterm} {
 }
 set flops 0
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
+  if {[string match SDF\[HL\]* [[$inst getMaster] getName]]} { incr flops }
 }
 # repair may put buffers or inverters between a flop and the next scan input, so the walk passes
 # through any cell of one input and one output to find the next SI, lockup latch or scan_out.
@@ -454,11 +454,11 @@ proc scan_successors {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" && [string match SDFH* $master]} {
+        if {$pin eq "SI" && [string match SDF\[HL\]* $master]} {
           lappend found [list flop $inst]
         } elseif {$pin eq "D" && [string match DLL* $master]} {
           lappend found [list latch $inst]
-        } elseif {[one_input_one_output $inst]} {
+        } elseif {[one_input_one_output $inst] || [enabled_by_scan $inst $iterm]} {
           set out [[$inst getFirstOutput] getNet]
           if {$out ne {} && $out ne "NULL"} {
             lappend next_nets $out
@@ -469,6 +469,40 @@ proc scan_successors {net} {
     set nets $next_nets
   }
   return $found
+}
+
+# the gate in front of each scan_out passes the chain when its other input is on the scan_en tree
+set enable_nets {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $enable_nets [$net getName]]} continue
+  dict set enable_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[one_input_one_output $inst]} {
+      set out [[$inst getFirstOutput] getNet]
+      if {$out ne {} && $out ne "NULL"} {
+        lappend pending $out
+      }
+    }
+  }
+}
+proc enabled_by_scan {inst data} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+  }
+  if {[llength $inputs] != 2} { return 0 }
+  foreach iterm $inputs {
+    if {$iterm eq $data} continue
+    set net [$iterm getNet]
+    if {$net ne {} && $net ne "NULL" && [dict exists $::enable_nets [$net getName]]} { return 1 }
+  }
+  return 0
 }
 set lengths {}
 set problems {}
