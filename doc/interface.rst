@@ -1,0 +1,538 @@
+ibc_search interface
+====================
+
+``ibc_search`` takes reconstructed pixels on its west side, source pixels and
+block commands on its north side, and returns one result of three 64-bit
+beats per block on its east side. These four streams run on ``clk``. A
+request and acknowledge register port on ``reg_clk`` and the sensor code
+output on ``sensor_clk`` sit on the south side. This document gives what is
+seen at the ports and registers. How a result is computed is given in
+*ibc_search specification*, and the timing budgets of the ports in
+*ibc_search integration notes*.
+
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     -
+     - core clock and its active-low reset
+   * - ``reg_clk``, ``reg_rst_n``
+     - in
+     - 1
+     -
+     - register clock and its active-low reset
+   * - ``sensor_clk``, ``sensor_rst_n``
+     - in
+     - 1
+     -
+     - sensor clock and its active-low reset
+   * - ``west_valid``
+     - in
+     - 1
+     - ``clk``
+     - reconstructed beat offered
+   * - ``west_ready``
+     - out
+     - 1
+     - ``clk``
+     - reconstructed beat accepted
+   * - ``west_data``
+     - in
+     - 128
+     - ``clk``
+     - 16 reconstructed pixels of one row
+   * - ``west_pos``
+     - in
+     - 24
+     - ``clk``
+     - picture position of the beat
+   * - ``north_pix_valid``
+     - in
+     - 1
+     - ``clk``
+     - source beat offered
+   * - ``north_pix_ready``
+     - out
+     - 1
+     - ``clk``
+     - source beat accepted
+   * - ``north_pix_data``
+     - in
+     - 128
+     - ``clk``
+     - 16 source pixels of one row
+   * - ``north_cmd_valid``
+     - in
+     - 1
+     - ``clk``
+     - command offered
+   * - ``north_cmd_ready``
+     - out
+     - 1
+     - ``clk``
+     - command accepted
+   * - ``north_cmd_data``
+     - in
+     - 32
+     - ``clk``
+     - block command
+   * - ``east_valid``
+     - out
+     - 1
+     - ``clk``
+     - result beat offered
+   * - ``east_ready``
+     - in
+     - 1
+     - ``clk``
+     - result beat accepted
+   * - ``east_data``
+     - out
+     - 64
+     - ``clk``
+     - result beat
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - register request
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - transfer done
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid with ``reg_ack``
+   * - ``sensor_code``
+     - out
+     - 10
+     - ``sensor_clk``
+     - last sensor code
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - test controls
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs
+
+The supplies ``VDD``, ``VSS`` and ``AVDD`` are pins of the layout and are not
+ports of the RTL.
+
+Every output comes from a flop, through one gate for ``sensor_code`` (held low
+in test mode) and ``scan_out`` (enabled by ``scan_en``). On a valid and ready
+pair a beat moves in the cycle where both are high at the rising edge of
+``clk``. The sender holds its data and valid until the beat moves. The
+receiver's ready does not depend on valid in the same cycle and may be high
+before valid is. At the pipe's rate (one block every 512 cycles) West and North
+pixels each carry one beat every 32 cycles on average, commands one every 512
+cycles and East three beats every 512 cycles. Pixel i of a 128-bit beat (x
+offset i) is in bits 8i+7 to 8i.
+
+
+West beats
+----------
+
+A West beat holds 16 reconstructed pixels of one row at an x that is a multiple
+of 16. ``west_pos`` is {y[11:0], x[11:0]} in picture pixels. The beats of one
+16x16 block come in row order, with row 15 last, because the block counts as
+reconstructed once the second word of row 15 is in its bank (*ibc_search
+specification*, section Reference store and reconstructed map). Beats of
+different blocks may interleave. Each beat becomes two bank words, which share
+one write bus. ``west_ready`` is low in the cycle after every accepted beat, so
+the port takes at most one beat every two cycles, and it stays low while the
+write buffer is full.
+
+A beat is accepted and dropped when its CTU is neither the CTU of the block
+being searched nor the CTU left of it in the same CTU row. The check uses the
+CTU coordinates alone, so after a picture cut short inside CTU 0 the late
+beats of the old picture's CTU 0 are written, set their map bits and can be
+scored by the new picture's first blocks. After a core reset no CTU is
+current until the first block starts, and beats that arrive before then are
+dropped. A word still buffered when its CTU stops being current or left, or
+when its half is cleared, is dropped as well.
+
+
+North pixels and commands
+-------------------------
+
+A block's source is 16 beats on the pixel stream, rows 0 to 15 in order,
+each row's 16 pixels in one beat. Commands and source blocks pair by order:
+the n-th command after a core reset searches the n-th group of 16 beats. The
+source FIFO holds 16 blocks and the command queue 16 commands. A search
+starts when its command and all 16 of its beats have been accepted.
+
+.. list-table:: Command (``north_cmd_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - bx
+     - block x in 16-pixel units, 0 to 239
+   * - 15:8
+     - by
+     - block y in 16-pixel units, 0 to 134
+   * - 23:16
+     - tag
+     - returned in the block's result
+   * - 24
+     - ``new_ctu_row``
+     - clears the history before this block
+   * - 25
+     - ``new_picture``
+     - clears the history, and the block must be (0, 0)
+   * - 31:26
+     - reserved
+     - 0
+
+Commands must come in block order, which is raster order of blocks inside a
+CTU and raster order of CTUs, skipping block rows below the picture's last
+(see *ibc_search specification*, section Block search). The first command of
+a picture has ``new_picture`` set, and the first command of every later CTU
+row has ``new_ctu_row`` set. The first command after a core reset must be a
+``new_picture`` command for (0, 0). The engine does not check the order, and
+the results of commands out of order are not specified.
+
+
+Results
+-------
+
+Every command gives three East beats, in order, and results come in command
+order. A result's fields are computed as specified in *ibc_search
+specification*, section Scoring and decision.
+
+.. list-table:: Beat 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:56
+     - tag of the command
+   * - 55
+     - ``no_vector``, set when the candidate list was empty
+   * - 54:47
+     - ``map_count``, set bits in the block's map snapshot, 0 to 128
+   * - 46:43
+     - list length, 0 to 8
+   * - 42:26
+     - cost16 of the block winner
+   * - 25:17
+     - vx of the block winner, two's complement
+   * - 16:9
+     - vy of the block winner, two's complement
+   * - 8:0
+     - 0
+
+.. list-table:: Beats 1 and 2
+   :header-rows: 1
+
+   * - Beat
+     - Bits 31:0
+     - Bits 63:32
+   * - 1
+     - quadrant 0 (top-left)
+     - quadrant 1 (top-right)
+   * - 2
+     - quadrant 2 (bottom-left)
+     - quadrant 3 (bottom-right)
+
+A quadrant field holds costq in bits 31:17, vx in bits 16:8 and vy in bits
+7:0. For a ``no_vector`` block the vectors are 0, cost16 is 17'h1FFFF and
+every costq is 15'h7FFF.
+
+
+Register port
+-------------
+
+A transfer completes in the ``reg_clk`` cycle in which ``reg_req`` and
+``reg_ack`` are both high. The master holds ``reg_req``, ``reg_write``,
+``reg_addr`` and ``reg_wdata`` until then. ``reg_ack`` is a registered pulse
+of one cycle, high in the cycle after ``reg_req`` is first seen high, and it
+is never high in two cycles in a row, so a master that keeps ``reg_req`` high
+gets one transfer every two cycles. ``reg_rdata`` is valid with ``reg_ack``
+and 0 in every other cycle. A write to a read-only register or to an
+unmapped address is acknowledged and has no effect. A read of an unmapped
+address returns 0, as do the bits of a register that no field names.
+
+.. list-table:: Registers (byte addresses)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset value
+   * - 0x00
+     - ID
+     - RO
+     - identification
+     - 0x1BC5_0100
+   * - 0x04
+     - PICTURE
+     - RW
+     - [4:0] width in CTUs (1 to 30), [23:16] height in block rows (1 to 135)
+     - 0x0087_001E (30, 135)
+   * - 0x08
+     - LAMBDA
+     - RW
+     - [7:0] lambda
+     - 0x0000_0004
+   * - 0x0C
+     - THRESHOLD
+     - RW
+     - [16:0] cost threshold
+     - 0x0000_0800 (2048)
+   * - 0x10
+     - DEFAULT0
+     - RW
+     - [8:0] vx, [23:16] vy, two's complement
+     - 0x0000_01F0 (-16, 0)
+   * - 0x14
+     - DEFAULT1
+     - RW
+     - [8:0] vx, [23:16] vy, two's complement
+     - 0x00F0_0000 (0, -16)
+   * - 0x18
+     - STATUS
+     - RO
+     - [0] core configured, [1] configuration transfer in flight
+     -
+   * - 0x1C
+     - LATENCY
+     - RO
+     - [7:0] largest refinement latency, [15:8] largest winner latency
+     -
+   * - 0x20
+     - BLOCKS
+     - RO
+     - [31:0] blocks committed
+     -
+   * - 0x24
+     - SENSOR_CONTROL
+     - RW
+     - [0] enable, [13:8] trim
+     - 0x0000_2000 (disabled, trim 0x20)
+   * - 0x28
+     - SENSOR_CODE
+     - RO
+     - [9:0] last code captured, [16] a code was captured since enable
+     -
+
+PICTURE, LAMBDA, THRESHOLD, DEFAULT0 and DEFAULT1 form the configuration.
+Values of PICTURE outside the ranges given are not supported, and a change of
+PICTURE must come with a ``new_picture`` command (*ibc_search specification*,
+section Block search). LATENCY and BLOCKS count from the last core reset, and
+the two latencies are those defined in *ibc_search specification*, section
+Pipeline and latency budgets. LATENCY and BLOCKS show the last status bundle
+that reached the register file. A block counts in BLOCKS when its result enters
+the result queue, which can be before its East beats leave. STATUS[0] follows
+the core's configured flag through a synchronizer. A read of a read-write
+register returns the value last written, whether or not it has reached the
+core.
+
+
+Configuration and the block that uses it
+----------------------------------------
+
+A write to the configuration is sent to the core with the whole configuration,
+as one bundle. STATUS[1] reads 1 from the write until the core has taken that
+bundle and the handshake has completed. A write that arrives while a bundle is
+in flight is held and sent after it, so several writes during one transfer
+reach the core together. The core takes the configuration as one set when a
+block's list build starts. A write is therefore used by the first block whose
+list build starts after its bundle has landed. Whether a block already waiting
+or running uses it is not defined. To make the first block definite, the host
+writes while no command is queued or running, waits for STATUS[1] to read 0,
+and only then sends the next command.
+
+SENSOR_CONTROL goes to the ``sensor_clk`` domain in the same way, held and
+resent after any transfer in flight. The sensor code is captured in the
+``sensor_clk`` domain and returned to SENSOR_CODE.
+
+
+Reconstructed map
+-----------------
+
+A block's candidates and refinement points may only point at 16x16 blocks of
+the area whose reconstructed pixels are all in the reference store. Whether a
+block counts as reconstructed is decided once per search, from a snapshot of
+the reconstructed map taken in the cycle after the block starts. A map bit is
+set when the last word of the block reaches its bank, which is some cycles
+after the West beat is accepted. Results therefore depend on how far West
+traffic has got when each search starts, and ``map_count`` in beat 0 shows
+which snapshot the block used.
+
+Every accepted West word is in its bank at most about 50 cycles after it was
+accepted, even while slices are read back to back (derived from the RTL in
+*ibc_search specification*, section Reference store and reconstructed map, and
+not measured). The schedule below waits 256 cycles after the last beat of a
+block is accepted. A master that follows the schedule gets results that depend
+only on the stimulus. The testbench follows it in every run, and the reference
+model assumes it.
+
+* West beats of block m are sent only after the whole result of block m+D-1
+  has been received, or at once when m+D-1 < 0. They are sent in order.
+* Command n is presented only after all West beats of block n-D have been
+  accepted and W further ``clk`` cycles have passed. Nothing else on North is
+  held back.
+
+D is 4 in every case but one (lag1, with D = 1), and W is 256. The snapshot of
+block n then holds exactly the blocks m <= n-D whose CTU is still the current
+or left CTU at block n. Note that every command then waits at least W cycles
+after the previous result, so ``block_cycles`` measured under this schedule
+includes that wait.
+
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - West bank write and slice read on one bank in one cycle
+     - The read goes first. The word waits in the write buffer for a cycle in
+       which its bank is idle. It is seen at the port only as later map bits
+       and, when the buffer is full, as ``west_ready`` low.
+   * - West write to a word that a search reads
+     - Cannot happen in normal traffic, because a reference touches only
+       blocks whose bits were set in the snapshot and a set block is not
+       written again. If a position is sent twice, which data a slice reads
+       is not defined.
+   * - Winner write and neighbor read on the vector store
+     - The three macros take one access a cycle between them, a read before
+       a write, and a waiting write holds the next commit. No read needs a
+       unit that a waiting write changes, because the next block's left unit
+       comes by the bypass and the above-left unit of a CTU's first block
+       from the corner register. A block always sees the winners of every
+       earlier block.
+   * - North pixel write and source load on one FIFO macro
+     - The source load goes first. The packed word waits and
+       ``north_pix_ready`` may fall for the cycles of the load. A slot is
+       written only while free and read only when its block is present.
+   * - Register write while blocks run
+     - Used from the first block whose list build starts after the bundle
+       lands (section Configuration and the block that uses it).
+   * - Register write while a configuration transfer is in flight
+     - Held, then sent with the whole configuration after the transfer's
+       acknowledge. No write is lost.
+   * - Register read of status during a status transfer
+     - The read returns the held bundle, old or new, never a mix of two.
+   * - Command queue or source FIFO full
+     - ``north_cmd_ready`` or ``north_pix_ready`` low until a search takes
+       its command or its source. ``north_cmd_ready`` is also low while the
+       core is not configured.
+   * - East not ready
+     - Up to two results wait in the result queue. When it is full, a
+       finished block waits to commit and the next block does not start.
+   * - Map clear and map set of one bit in one cycle
+     - The clear wins, and a word of the half being cleared is dropped.
+
+
+Resets
+------
+
+Each domain has its own active-low reset, sampled on its own clock by a
+two-flop synchronizer. A domain is in reset from the synchronized assertion to
+the synchronized release, two cycles after the pin, and the reset must last at
+least four cycles of its running clock. While a domain is in reset, every
+valid and ready that it drives is low, so no port accepts a transfer. A ready
+may rise in the first cycle after the release, and a transfer in that cycle is
+taken normally. Commands are the exception after a core reset, because they
+wait for the configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Inside the domain
+     - Seen by the other domains and at the ports
+   * - ``rst_n``
+     - Command queue, source FIFO, result queue, write buffer, history,
+       reconstructed map, latency maxima, block count and the configured
+       flag are cleared, and the core's copy of the configuration returns to
+       the reset values. Partly sent results are lost.
+     - ``west_ready``, ``north_pix_ready``, ``north_cmd_ready`` and
+       ``east_valid`` are low during the reset. The register file keeps its
+       values, sees the core not configured and sends the configuration
+       again. ``north_cmd_ready`` stays low until that transfer lands, and
+       STATUS[0] reads 0 until then. LATENCY and BLOCKS read 0 once the next
+       status bundle arrives. West beats before the first block are dropped.
+       The sensor is not affected.
+   * - ``reg_rst_n``
+     - Every register returns to its reset value. LATENCY, BLOCKS and
+       SENSOR_CODE read 0 until the next bundles arrive.
+     - ``reg_ack`` is low during the reset. A request held through the reset
+       is acknowledged after it. The register file then sends the reset
+       configuration, and the core uses it from the first list build after
+       it lands. The core keeps running and stays configured, so blocks in
+       between use the old configuration. The reset value of SENSOR_CONTROL
+       is sent as well, so the sensor is disabled.
+   * - ``sensor_rst_n``
+     - Enable, trim, the last code and the captured flag return to their
+       reset values, so the sensor is disabled.
+     - ``sensor_code`` is 0 from the third ``sensor_clk`` edge after the pin
+       falls. SENSOR_CODE keeps its last value during the reset and then
+       reads code 0 with bit 16 clear. The sensor stays disabled until
+       SENSOR_CONTROL is written again, although SENSOR_CONTROL still reads
+       the value last written. A write in flight across the reset is applied
+       after it. The core is not affected.
+
+After a core reset the North master restarts both streams. The first command
+is a ``new_picture`` command for (0, 0), and the first pixel beat is row 0 of
+that block. Beats and commands that were offered but not accepted before the
+reset are dropped by the master. The vector store and the reference banks are
+not cleared, but the cleared map and the raster order keep every stale word
+from being used. The East master drops the results of blocks that it had not
+fully received.
+
+
+Sensor code
+-----------
+
+With the sensor enabled, ``sensor_code`` carries the sensor's code of the
+previous ``sensor_clk`` cycle, launched from a flop. With the sensor disabled
+it is 0. SENSOR_CODE bit 16 is set once a code taken with the sensor enabled
+has been captured and is cleared when the sensor is disabled. While
+``test_mode`` is 1 the sensor's clock is stopped and ``sensor_code`` is held
+low.

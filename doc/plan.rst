@@ -1,0 +1,800 @@
+ibc_search specification
+========================
+
+``ibc_search`` finds intra block copy vectors for one pipe of a screen-content
+encoder. For each 16x16 block it builds a list of at most eight integer
+candidate vectors, scores each candidate against the reconstructed pixels of
+the current and left CTU, refines around the best one, and returns the best
+vector and cost for the block and for each of its four 8x8 quadrants. A
+thermal and droop sensor sits inside the block, next to the difference array
+that it watches. The block is flat, is built in the ASAP7 PDK for a 1.0 GHz
+clock, and contains 21 SRAM macros and about 50,000 standard cells.
+
+The search follows the predictive motion estimation of *Power optimization
+for H.263/MPEG-4 VLSI video coding* (section 3, Low-power motion estimation).
+A few predictors are taken from vectors that were already found, the best of
+them (V0) is kept, and eight points around V0 are scored, with the diagonal
+points moved out from one to three pixels when V0 scores worse than a
+threshold. The engine departs from that scheme in three ways. Its vectors
+point into the reconstructed part of the current picture, so a candidate must
+also be reconstructed before it is scored. Every point, the cross included,
+is at an integer position. The cost adds lambda times the length of the
+vector's code to the SAD. The source FIFO plays the part of the prefetch
+buffer of section 4 of the same paper, so a block's source pixels are
+normally in place before its search starts.
+
+The ports, the command, result and register formats, and the outcome of
+every conflict seen at the ports are specified in *ibc_search interface*.
+The findings of the design review and the tests that cover them are listed
+in *ibc_search design review*.
+
+
+Rate and size
+-------------
+
+A pipe codes 3840x2160 pictures at 60 per second, which is 497,664,000
+pixels per second (497.7 Mpixel/s). The clock runs at twice that rate,
+995.3 MHz, rounded up to 1.0 GHz. A 16x16 block of 256 pixels then has 512
+cycles, and the throughput target is one block every 512 cycles, sustained.
+A picture has 240 x 135 = 32,400 blocks, or 1,944,000 blocks a second, so a
+1.0 GHz clock gives 514.4 cycles a block and the 512-cycle target keeps 0.5%
+in hand.
+
+A block scores at most 16 positions (eight list entries and eight refinement
+points), which is 4,096 absolute differences. Throughput alone would be met
+by eight lanes. The lane count is set by latency instead, because every block
+waits on two feedback loops that pipelining cannot remove. Refinement needs
+V0, and the next block's list needs this block's winner. A candidate is read
+in slices of ``LANES``/16 rows, and a slice never crosses row 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Rows in the slices of one candidate
+     - Slices a candidate
+     - Read cycles a block
+     - Cycles a block (estimate)
+   * - 48
+     - 3, 3, 2, 3, 3, 2
+     - 6
+     - 96
+     - 127
+   * - 64
+     - 4, 4, 4, 4
+     - 4
+     - 64
+     - 95
+   * - 80
+     - 5, 3, 5, 3
+     - 4
+     - 64
+     - 95
+
+With four slices a candidate a block takes about 32 list reads, 13 cycles to
+the first refinement read, 32 refinement reads, 10 cycles to the registered
+winner and 8 cycles to the next list, 95 cycles in all. That is under a fifth
+of the 512 allowed, so the datapath idles most of the time and its clock
+gates close. Note that 80 lanes save no cycle over 64, because of the row-8
+rule. The requirements accept 48 to 80 lanes, and ``LANES`` (in the package
+``ibc_pkg``) is set after the first synthesis at full size to the value whose
+cell count comes nearest 50,000.
+
+The synthesis runs at SS gave 35,533, 37,709 and 39,825 cells at 48, 64 and
+80 lanes, all below the plan, so ``LANES`` is 80 (runs synth-lanes48,
+synth-lanes64 and synth-lanes80). The cycles a block in the table are
+estimates from the pipeline below. The workload run measures the interval
+between results under the testbench's schedule instead, which holds every
+command back for at least 256 cycles after the result before it
+(*ibc_search interface*, section Reconstructed map). It gave 364 cycles at 80
+lanes, with a refinement latency of 13 and a winner latency of 6 (bench group
+of sign-off at commit c56ba6c). The engine's own interval, with the inputs
+never held back, is not measured by any run.
+
+
+Block search
+------------
+
+Blocks are searched in the order of their commands, which is raster order of
+16x16 blocks inside a 128x128 CTU and raster order of CTUs in the picture.
+Block rows below the last block row of the picture are skipped, so the last
+CTU row of a 3840x2160 picture has 7 block rows. A block at (bx, by), in
+16-pixel units, lies in CTU (cx, cy) = (bx >> 3, by >> 3) at (ix, iy) =
+(bx & 7, by & 7) inside it. Its top-left pixel is (X, Y) = (16bx, 16by).
+
+A search has five phases.
+
+1. Source load. The block's 256 source bytes move from the source FIFO into
+   the source buffer, a 2048-bit register array beside the lanes, in four
+   cycles. This overlaps the end of the previous block.
+2. Candidate list. The raw candidates are checked against the rules below,
+   and the first eight that pass form the list.
+3. Predictive phase. Every list entry is read slice by slice and scored.
+4. Refinement. Eight points around V0 are checked against the same rules and
+   the survivors are scored.
+5. Decision. The lowest cost wins, for the block and for each quadrant. The
+   block winner enters the history and each quadrant winner is written to its
+   four 4x4 units in the vector store.
+
+A block whose list is empty skips phases 3 and 4. This is the normal case for
+the first blocks of every CTU row and after a core reset. Its result has the
+no-vector flag set, vectors of 0 and all-ones costs, the history is left as
+it is, and its 4x4 units are written with the valid bit clear. A block whose
+eight refinement points all fail the rules goes from phase 3 straight to
+phase 5.
+
+Lambda, the cost threshold, the two default vectors and the picture height are
+taken as one set when a block's list build starts, and that set serves the
+whole block. The picture size also decides the next raster position and whether
+the next block's above-right neighbor exists, and these are taken when that
+block's neighbors are read, during the block before it. A change of picture
+size must therefore come with a ``new_picture`` command.
+
+
+Candidate list
+--------------
+
+The raw list has 22 entries in this order: the left, above, above-right and
+above-left neighbors, the 16 history entries from entry 0 (newest) to entry
+15, default 0 and default 1. A neighbor is the vector stored for one 4x4 unit
+of the vector store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbor
+     - Unit holding pixel
+     - Exists when
+   * - left
+     - (X-1, Y+15)
+     - bx > 0
+   * - above
+     - (X+15, Y-1)
+     - by > 0
+   * - above-right
+     - (X+16, Y-1)
+     - by > 0, bx+1 < 8 x picture width in CTUs, and not (iy > 0 and ix = 7)
+   * - above-left
+     - (X-1, Y-1)
+     - bx > 0 and by > 0
+
+The above-right exception covers the block of the next CTU that is not
+searched yet. A neighbor that does not exist, or whose stored unit has its
+valid bit clear, gives no raw candidate, and neither does an invalid history
+entry.
+
+A raw candidate v = (vx, vy) points at the 16x16 reference block whose
+top-left pixel is (X+vx, Y+vy). It is dropped when it breaks any of these
+rules.
+
+1. Inside the area. X+vx >= 128(cx-1) when cx > 0, or >= 128cx when cx = 0.
+   X+vx+15 <= 128cx+127. Y+vy >= 128cy. Y+vy+15 <= min(128cy+127,
+   16 x picture height in block rows - 1). The area ends with the current CTU,
+   so no reference leaves the picture on the right.
+2. Reconstructed. Every 16x16 block of the area that the reference touches
+   has its bit set in this block's map snapshot.
+3. Not overlapping. It is not the case that \|vx\| < 16 and \|vy\| < 16.
+4. Not a repeat. It differs from every earlier raw candidate that exists,
+   whether that one was kept or dropped.
+
+The first eight raw candidates that pass form the list, in raw order. A
+repeat of a dropped candidate fails the same rule as the first one did, so
+comparing with the kept entries alone gives the same list. Stored vectors
+are 9-bit vx and 8-bit vy in two's complement, and any value outside vx in
+[-255, 127] and vy in [-127, 127] fails rule 1.
+
+The map snapshot is a copy of the reconstructed map taken once per block, in
+the cycle after the block starts, so that the clear of an incoming half in the
+start cycle has landed. The candidate rules and the refinement rules of the
+block both use it, and the number of its set bits is returned as ``map_count``.
+How the testbench makes the snapshot predictable is given in *ibc_search
+interface*, section Reconstructed map.
+
+
+Scoring and decision
+--------------------
+
+A slice holds ``LANES``/16 rows of 16 pixels and never crosses row 8, so each
+slice belongs to the top or to the bottom quadrants (slice rows are given in
+the table of section Rate and size). Quadrant q is 0 top-left, 1 top-right,
+2 bottom-left and 3 bottom-right.
+
+* SAD16 is the sum of \|source - reference\| over the 256 pixels, and SADq
+  the sum over quadrant q's 64 pixels.
+* bits(v) = ue_len(se(vx)) + ue_len(se(vy)), where se(v) = 2v - 1 for v > 0
+  and -2v for v <= 0, and ue_len(k) = 2 floor(log2(k + 1)) + 1.
+* cost16 = SAD16 + LAMBDA x bits(v), 17 bits. costq = SADq + LAMBDA x
+  bits(v), 15 bits. LAMBDA has 8 bits.
+
+Neither cost can overflow. The largest code is 17 + 15 = 32 bits (vx = -255,
+vy = -127), so the rate term is at most 8,160, cost16 at most 73,440 against
+131,071 and costq at most 24,480 against 32,767. The all-ones costs of a
+no-vector block are therefore above any scored cost.
+
+V0 is the list entry with the lowest cost16, the earlier entry on a tie. The
+refinement points around V0 are taken in this order:
+
+  (0, -1), (-1, 0), (+1, 0), (0, +1), (-d, -d), (+d, -d), (-d, +d), (+d, +d)
+
+with d = 3 when cost16(V0) > THRESHOLD and d = 1 otherwise. A point that
+fails rule 1, 2 or 3, with the block's snapshot, is skipped. Points are not
+checked for repeats. Rule 1 is evaluated before a point is narrowed to 9 and
+8 bits, and it rejects every point outside the stored ranges.
+
+List entries take indices 0 to n-1 in list order, and the refinement points
+that survive take indices from n upward in point order. The lowest
+cost wins, the lowest index on a tie, separately for the block (cost16) and
+for each quadrant (costq). The result format is given in *ibc_search
+interface*, section Results.
+
+
+History
+-------
+
+The history holds 16 entries of (vx 9 bits, vy 8 bits) with a valid bit. The
+block winner is inserted in one cycle, only when the list was not empty. If a
+valid entry equals the winner, that entry moves to entry 0 and the entries
+before it move down by one. Otherwise every entry moves down by one, entry 15
+is lost and the winner becomes entry 0. A command with ``new_ctu_row`` or
+``new_picture`` set clears the history before that block's list, and so does
+a core reset. The engine does not detect a new CTU row by itself and relies
+on these flags (*ibc_search interface*, section Commands).
+
+
+Vector store
+------------
+
+The vector store keeps the winners per 4x4 unit for the current and left CTU
+and for the bottom unit row of the CTU row above. A unit entry is 32 bits:
+bit 31 valid, bits 16:8 vx and bits 7:0 vy, the other bits 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents
+     - Address and lane
+   * - ``u_vec_ctu[i]``
+     - units of the CTU with cx & 1 = i
+     - unit (ux, uy) of the CTU at address 8uy + (ux >> 2), lane ux & 3
+   * - ``u_vec_above``
+     - bottom unit row of the CTU row above
+     - global unit x at address (x >> 2) = bx, lane x & 3
+
+Lane j of a 128-bit word is bits 32j+31 to 32j. A block's 16 units are the
+four words 8(4iy + k) + ix for k = 0 to 3. After a block, quadrant q's winner
+goes to the four units of that quadrant, two in each of two words. A block
+with iy = 7 also writes its k = 3 word to ``u_vec_above`` at address bx. No
+block of a partial last CTU row writes ``u_vec_above``.
+
+The neighbors of the next raster position are read while the current block
+is searched, without waiting for the next command. This keeps the vector
+store reads out of the winner latency. Only a ``new_picture`` command can
+break raster order, and then the neighbors are read after the command (the
+first block of a picture has none). Two neighbors need special handling.
+
+* Left bypass. When the next block is (bx+1, by) in the same CTU, its left
+  unit belongs to the current block's bottom-right quadrant, which is not yet
+  written. The quadrant 3 winner is then taken from the decision instead of
+  from the store.
+* Corner register. The above-left unit of the first block of a CTU at iy = 0
+  lies in a ``u_vec_above`` word that the previous CTU's last block row has
+  overwritten. The unit is saved in a register when block (8cx+7, 8cy) reads
+  it as its own above neighbor.
+
+
+Reference store and reconstructed map
+-------------------------------------
+
+The reference store holds the 256x128 luma area of the current and left CTU.
+Area coordinates are the picture's modulo 256 in x and 128 in y (ax, ay), so
+the current CTU lies in half cx & 1 and the left one in the other half. A
+word holds 8 pixels, the lowest x in bits 7:0. Word column c = ax >> 3 (0 to
+31) of area row r = ay lies in bank (c + 3r) mod 16 at address {r[6:0],
+c[4]}. A slice of up to five rows and three word columns then falls in
+distinct banks and is read in one cycle. The crossbar rotates the 16 bank
+outputs by (c0 + 3r0) mod 16 and the byte aligner shifts each row by x mod 8.
+
+Reconstruction writes share one 64-bit write bus and go only to banks that the
+slice read of the same cycle leaves idle. Slice reads never wait. A West beat
+of 16 pixels becomes two bank words (c even and c + 1), which always lie in
+different banks. ``recon_writer`` holds an input stage of one beat, a buffer of
+two beats and one word register, and writes the words in order. The bank map
+keeps every bank idle in at least one slice of every candidate, for every
+``LANES`` and every alignment, so a bank can be busy for at most 2s - 2 slice
+cycles in a row (s slices a candidate) and a word waits at most 2s - 1 = 7
+cycles at 80 lanes. An accepted beat has at most five words ahead of it, so its
+second word reaches its bank within about 7 x 7 = 49 cycles plus the two
+register stages. This bound is derived from the RTL and not measured. It lies
+well inside the 256 cycles that the testbench schedule waits (*ibc_search
+interface*, section Reconstructed map).
+
+The reconstructed map has one bit for each 16x16 block of the area, 128 in all
+(bit 16 x block row + block column, in area block units). A block's bit is set
+when the second word of its row 15 (c odd, r mod 16 = 15) is written into its
+bank, not when the West beat is accepted. A clear of the same bit in the same
+cycle wins over the set. When the search moves to a new CTU, the half that it
+takes over is cleared after the last block of the old CTU has applied its
+refinement rules and before the new CTU's first list build. A ``new_picture``
+command always counts as a move to a new CTU, so half 0 is cleared even when
+the picture before was cut short inside CTU (0, 0). A West beat whose CTU is
+neither the current nor the left CTU of the same CTU row is accepted and
+dropped, and so is a buffered word whose CTU stopped being current or left
+before its bank write. The filter compares CTU coordinates only. After a
+picture cut short inside CTU 0, late beats of the old picture's CTU 0 are
+therefore written and set their map bits, and the new picture's blocks can
+score against them.
+
+``map_count`` counts every set bit of the snapshot. That includes bits of a
+CTU that is neither current nor left, such as the last CTU of the CTU row
+above, until a later CTU takes over its half. Rule 1 keeps such blocks out of
+every list.
+
+
+Source FIFO and command queue
+-----------------------------
+
+North pixels arrive as 16 beats a block, rows 0 to 15 in order. The source
+FIFO packs beats 2k and 2k+1 into one 256-bit word (beat 2k in the low half).
+Rows 4j and 4j+1 go to ``u_src_fifo[0]`` and rows 4j+2 and 4j+3 to
+``u_src_fifo[1]``, both at address 4 x slot + j for slot 0 to 15. A block's
+source is present when all 16 of its beats are written. A source load reads
+both macros at one address per cycle and delivers four 512-bit beats of four
+rows each into the source buffer. The command queue holds 16 commands of 32
+bits. Commands and source blocks pair by order.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``recon_writer``
+     - West port, write buffer, reference bank writes, reconstructed map
+   * - ``source_fifo``
+     - North pixel port, packing of two beats to 256 bits, two 64x256 SRAMs
+   * - ``command_queue``
+     - North command port, 16 entries of 32 bits
+   * - ``search_control``
+     - block phases, slice sequencing, latency counters and their assertions
+   * - ``candidate_unit``
+     - neighbors, history, defaults, candidate rules
+   * - ``vector_store``
+     - three 256x128 SRAMs, winner writes, neighbor reads, corner register
+   * - ``reference_store``
+     - 16 bank SRAMs, bank addresses, bank crossbar, byte aligner
+   * - ``difference_array``
+     - source buffer, ``LANES`` absolute differences, adder tree, quadrant sums
+   * - ``cost_decision``
+     - costs, V0, refinement points and their rules, winners
+   * - ``result_queue``
+     - East port
+   * - ``register_file``
+     - South register port, configuration and status, crossings to ``clk``
+       and ``sensor_clk``
+   * - ``sensor_control``
+     - ``sensor_clk`` domain, sensor enable and trim, code capture
+
+SRAMs, clock gates, synchronizers and the sensor are reached only through
+wrappers (``sram_256x64``, ``sram_256x128``, ``sram_64x256``,
+``clock_gate``, ``sync_2ff``, ``reset_sync``, ``sensor_wrapper``).
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_ref_bank[0..15]``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 256x128 luma area, 8 pixels a word
+   * - ``u_vec_ctu[0..1]``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - winners of one CTU, four units a word
+   * - ``u_vec_above``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - bottom unit row of the CTU row above, 240 words used
+   * - ``u_src_fifo[0..1]``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 16 source blocks, four words of each in each macro
+
+Every SRAM is single-ported and its output is unknown in any cycle after one
+in which it was not read, so no control decision uses read data that was not
+read in the previous cycle. The fakeram views have typical timing only. Their
+timing carries a 10% derate, and every figure that rests on them is an
+estimate.
+
+
+Pipeline and latency budgets
+----------------------------
+
+The search core issues a slice request in cycle t, and the bank address and
+enable reach the bank pins in cycle t+1, which is cycle 0 below. The quadrant
+SADs of a candidate are valid 9 cycles after the request of its last slice.
+The datapath never stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - bank address and enable at the bank pins
+   * - 1
+     - bank data registered at the crossbar
+   * - 2
+     - crossbar rotates the 16 banks by (c0 + 3r0) mod 16
+   * - 3
+     - byte aligner shifts each row by x mod 8, lane operands registered
+   * - 4
+     - absolute differences
+   * - 5, 6
+     - adder tree to the slice's left and right sums
+   * - 7
+     - quadrant accumulators, SADs complete after the last slice
+   * - 8
+     - costs, with the rate term computed when the candidate was chosen
+   * - 9
+     - V0
+   * - 10
+     - refinement points from V0 and the threshold compare
+   * - 11
+     - rules of the points, first surviving point selected
+   * - 12
+     - bank addresses of that point
+   * - 13
+     - first refinement read
+
+The refinement loop spends 13 of the 14 cycles allowed from the last
+predictor read to the first refinement read. ``cost_decision`` and the
+refinement logic sit in the channel beside the adder tree, so no stage of
+this loop crosses the die. The winner is registered in cycles 8 and 9 after
+the last refinement read. The history update, the next block's rules and its
+list then fit in the 8 cycles allowed, because the next block's neighbors
+were read during the current search.
+
+The source load starts with a pop of the source FIFO no earlier than 4 cycles
+after the previous block's last slice request, and the four source beats land
+in cycles pop+2 to pop+5. The previous block's last differences are formed
+5 cycles after its last slice request, at least one cycle before the first
+beat lands, so its source rows are never overwritten while in use. The new
+block's first slice is requested no earlier than pop+1, and its differences
+at pop+6 find all four beats in place.
+
+``search_control`` measures two latencies, and its assertions hold them and one
+rule of the source load in every simulation.
+
+* Refinement latency. Cycles from the bank cycle of a block's last predictor
+  slice to the bank cycle of its first refinement slice, counted only for a
+  block that has both. It must be at most 14.
+* Winner latency. Cycles from the later of two events (the block's winner is
+  ready to commit, or the next command and its source are both present) to
+  the next block's list being complete. It must be at most 8. A block whose
+  command is not the predicted raster position is not counted. A block
+  commits once its winner is registered and the result queue has taken the
+  previous result, so a wait for East is not counted.
+* Source load. No source pop comes within four cycles of a slice request,
+  which keeps the previous block's source rows in place.
+
+The largest value of each since the core reset is readable in the LATENCY
+register. The testbench reads it and prints ``FIGURE refine_latency N`` and
+``FIGURE winner_latency N``, and the workload run prints ``FIGURE
+block_cycles N``, the mean interval between block results at steady state
+with East always ready and the inputs held back only by the schedule of
+*ibc_search interface*, section Reconstructed map. Sign-off compares them
+with the targets as ``bench_max_refine_latency`` (at most 14),
+``bench_max_winner_latency`` (at most 8) and ``bench_block_cycles`` (at most
+512).
+
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.000 ns
+     - everything but the two below
+   * - ``reg_clk``
+     - 5.000 ns
+     - ``register_file``
+   * - ``sensor_clk``
+     - 20.000 ns
+     - ``sensor_control`` and the sensor
+
+The three clocks are asynchronous to each other. The setup uncertainty is 3%
+of the period (30 ps, 150 ps and 600 ps) and the hold uncertainty 10 ps.
+
+Every crossing carries held data under a request and acknowledge handshake
+through ``sync_2ff``. The configuration (PICTURE, LAMBDA, THRESHOLD,
+DEFAULT0, DEFAULT1) goes from ``reg_clk`` to ``clk`` as one bundle. A write
+that arrives while a transfer is in flight is kept pending and sent after the
+acknowledge, so no write is lost at any clock ratio, and ``reg_ack`` does not
+wait for it. Sensor enable and trim go from ``reg_clk`` to ``sensor_clk`` in
+the same way. Status (configured flag, latencies, block count) returns from
+``clk`` to ``reg_clk`` as a held bundle under its own handshake, sent again
+and again. The sensor code is captured in ``sensor_clk`` and returns to
+``reg_clk`` as a held bundle under a handshake.
+
+
+Resets and modes
+----------------
+
+Each domain has its own active-low reset pin (``rst_n``, ``reg_rst_n``,
+``sensor_rst_n``). The pin is sampled by the two flops of ``reset_sync`` on
+its own clock, and every other register resets synchronously from that
+output. No register has an asynchronous reset, so the ASAP7 scan flops serve
+throughout, and the clock must run while its reset is asserted. A reset must
+last at least four cycles of its own running clock. Every clock gate is
+forced open while its domain is in reset, so gated registers reset too. Wide
+datapath registers have no reset, and every valid, ready, state register and
+counter has one. While a domain is in reset, every valid and ready that it
+drives is low. What a reset of one domain alone does, and what the other
+domains see, is specified in *ibc_search interface*, section Resets.
+
+The core has a configured flag, cleared by a core reset and set when a
+configuration transfer lands. ``north_cmd_ready`` stays low while it is
+clear. The register file sends the configuration again for as long as it
+sees, through ``sync_2ff``, that the core is not configured, and also after
+its own reset. Because the core's flag is a level that falls only when a
+transfer lands, a core reset shorter than a ``reg_clk`` period is not missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - all three at 10.000 ns from the tester
+
+Only these two modes are timed. In ``shift`` the setup uncertainty is 300 ps.
+
+
+Scan
+----
+
+The block has full scan in 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``),
+balanced to within one flop. The chains are stitched in the layout flow, so
+``scan_out`` is tied low in the RTL, and each chain reaches its ``scan_out``
+through an AND with ``scan_en``. A chain crosses from one clock domain to
+another only through a lockup latch and never ends on the first stage of a
+synchronizer. Clock gates are ASAP7 ICG cells whose test enable is ``scan_en``,
+except the sensor's own clock gate, whose test enable is tied low. The reset
+synchronizers are bypassed while ``test_mode`` is 1. While ``test_mode`` is 1
+the sensor's clock pin is gated off, and its enable and ``sensor_code`` are
+held low, because the sensor is rated at 50 MHz and is not scanned.
+
+
+Floorplan
+---------
+
+The core area follows from the macros, the sensor and the estimated cell area
+at 46% starting utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 16 ``fakeram_256x64`` at 16.72 x 42.0
+     - 11,236
+   * - 3 ``fakeram_256x128`` at 16.72 x 84.0
+     - 4,213
+   * - 2 ``fakeram7_64x256`` at 33.25 x 46.8
+     - 3,112
+   * - sensor at 14 x 10
+     - 140
+   * - standard cells, 50,000 at about 0.15 um2 (estimate)
+     - 7,500
+   * - total
+     - 26,201
+
+At 46% the core is 26,201 / 0.46 = 56,960 um2. A 1.4:1 rectangle of that area
+is sqrt(1.4 x 56,960) = 282.4 um wide and 201.7 um high, taken as 283 x 202
+um. Macros and the sensor take a third of the core, and the cells fill about
+20% of the 38,080 um2 left after the macros, the sensor and its halo, so the
+rows have room for the buffering of the 1,024-bit read path.
+
+The floorplan derives the outline in the same way from the synthesized cell
+area, with height = max(sqrt((cell area + 18,701) / 0.46 / 1.4), 192 um) and
+width = 1.4 x height, rounded to the rows and sites. For the committed RTL at
+80 lanes the cells measure 5,993 um2 by their LEF outlines, so the core is
+274.16 x 196.02 um (53,740 um2, 46.0% at the start, place-07). This outline is
+still an estimate. It is fixed at RTL freeze, and this section is then updated
+with that run's figure.
+
+The 16 banks stand in four columns of four around a central channel 60 um
+wide. The two inner columns face the channel, and the two outer columns
+stand 6 um behind them and face the same way, so the two west columns are
+mirrored (MY) and the two east ones are not (R0). The nets of an outer bank
+cross the inner bank beside it on M6. The bank group is 4 x 16.72 + 2 x 6 +
+60 = 138.9 um wide. Every macro is flush with a core edge or at least 6 um
+from every other macro, so that no short row loses its taps, and the banks of
+a column are therefore 6 um apart as well. A column of four is 4 x 42 + 3 x 6
+= 186 um high and stands flush with the north edge, over a strip along the
+south edge for the register file, which sets the 192 um floor of the height. In
+place-07 that strip is about 10 um high. Macros keep R0 or MY, and a gap under
+14 um between a macro and another macro or the core edge is closed to cells.
+
+The crossbar and the aligner sit at the vertical middle of the channel, the
+difference array around the sensor below them and ``cost_decision`` below the
+array. The three vector store macros stand side by side in the north-west
+corner, facing east. ``recon_writer`` takes a 25 um strip along the west edge
+beside the West pins, and the vector store's logic and ``candidate_unit`` lie
+between that strip and the banks, under the vector SRAMs. The two source FIFO
+macros are stacked in the north-east corner, facing west, with the logic of the
+source FIFO and of ``command_queue`` between the banks and the FIFO under the
+North pins. ``result_queue`` lies east of the banks near the East pins. The
+register file and the reset synchronizers lie along the south edge. Each of
+these units is held in its own placement region, because the placer otherwise
+drew the result queue and the register file 130 um from their pins (place-05)
+and the west units into the channel (place-08). Each interface has its pins on
+its own edge (*ibc_search integration notes*, section Ports and budgets). The
+West pins stay below the vector store, the East pins below the source FIFO and
+the North pins east of the banks.
+
+The sensor (14 x 10 um, signal pins on M4 along its south long edge, supply
+pins on M5) stands in the middle of the channel, its center 30 um below the
+aligner, with its pins facing south. At 20 um the difference array's region
+reached the channel's middle and split the reference store's logic above and
+below it (place-05). The whole ``difference_array`` module, source buffer
+included, is placed in a region of the channel's width laid out symmetrically
+about the sensor's center, sized for its cells at 55% density, so that the
+module's cell centroid falls close to the sensor's center against the 20 um
+allowed. The placement check averages the cells of exactly that module. The 3
+um halo makes the sensor's footprint 20 x 16 um. It is a hard placement
+blockage and a routing blockage on M1 to M5, open only at the pin opening below
+the signal pins. No clock net but ``sensor_clk`` crosses the halo on any layer.
+The ``sensor_control`` cells are kept in a box just below the halo, under the
+pin opening.
+
+
+Layers and routing capacity
+---------------------------
+
+Signals use M1 to M7, and M8 and M9 carry VDD, VSS and AVDD only. The
+fakeram macros obstruct M1 to M4, so M5 (vertical), M6 (horizontal) and M7
+(vertical) cross them. Each bank has 139 signal pins on its channel-side
+edge. The nets of an outer bank cross the inner bank beside it on M6, which
+has 42 / 0.064 = 656 tracks over the bank's height, so they take about 21% of
+those tracks.
+
+Every third M7 track (tracks 0, 3, 6 and so on of the block's M7 grid, pitch
+0.064 um, first track at 0.016 um) is left to the top level for the frame-store
+bus that crosses the block. The flow blocks those tracks and puts no pin, via
+pad or fill on them. Across the 283 um of the estimate there are about 4,412 M7
+tracks, of which about 1,471 are reserved, and across the 274.16 um of place-07
+about 4,284, of which 1,428 are reserved. In the 60 um channel the vertical
+capacity is 1,250 M5 tracks and 625 usable M7 tracks (937 before the
+reservation), before power straps, for a read path of 1,024 bits that has to
+run up to half a column height to the aligner. Beside the sensor the halo takes
+416 of the channel's M5 tracks over a height of 16 um, and M7 stays open above
+it so that no reserved track is closed.
+
+
+Power and IR drop
+-----------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, thin M7 straps on free
+tracks, and an M8 and M9 mesh. No supply shape or via pad lies on a reserved
+M7 track. The SRAMs join the grid through their
+M4 pins. For the drop analysis the block is fed from bumps above it, VDD and
+VSS every 50 um in each direction (about 24 on each rail over 283 x 202 um),
+and one AVDD bump above the sensor.
+
+The static drop on each rail is held within 2% of 0.7 V, which is 14 mV. The
+SRAMs count 2 mW each for ``fakeram_256x64`` and 3 mW each for the larger
+macros, 47 mW or 67 mA at 0.7 V in all. The cells' share comes from the power
+of the final netlist on the workload run's activity and is not known yet. The
+sensor draws 0.4 mA (0.28 mW) on AVDD.
+
+AVDD reaches the sensor's M5 pin through its own via stack, V5 to V8. With the
+kit's via resistances (11.8, 8.2, 8.2 and 6.3 ohm) a stack of single cuts is
+34.5 ohm and would drop 13.8 mV of the 14 mV at 0.4 mA. With at least four
+cuts on every level the stack is 8.6 ohm and drops 3.5 mV, which leaves 10.5
+mV for the M8 and M9 wires from the bump and for the pin.
+
+The 2% is measured from ideal sources at the bumps. Any drop in the top level
+ahead of the bumps adds to it, as described in *ibc_search integration
+notes*, section Supplies and bumps.
+
+
+Size
+----
+
+The size target is 50,000 cells, with the lane count as the main lever. The
+sign-off size check allows at most 1.5 times the planned cells. For the
+committed RTL at 80 lanes synthesis gives 37,878 cells, 10,286 of them
+registers (place-07). Placement adds scan flops, the scan enable tree, lockup
+latches and repair buffers, for 43,511 cells without taps (place-08). SLVT
+cells are 3.8% of the placed cells (place-08) against at most 35%. These
+figures rest on the typical-only fakeram views and on the sensor's own views,
+so they are estimates until the routed sign-off run.
+
+
+Verification
+------------
+
+A reference model gives the expected results of every test case bit for bit,
+and the self-checking top-level testbench is written from this specification
+and *ibc_search interface*. Every run follows the schedule of that document's
+section Reconstructed map, and checks every East beat against the model. The
+cases are generated by the model and kept with the tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Purpose
+   * - ``+test=workload``
+     - workload
+     - sustained traffic over 2 x 2 CTUs, ``block_cycles`` and the latency
+       figures, activity for power
+   * - ``+test=stalls`` seed 1
+     - wide
+     - random stalls on all four streams, BLOCKS read while blocks run
+   * - ``+test=stalls`` seed 2
+     - abort
+     - the same, with pictures cut short by ``new_picture``
+   * - ``+test=edges``
+     - edges
+     - picture and CTU-row starts and ends, a partial last CTU row, a second
+       picture
+   * - ``+test=config``
+     - config
+     - configuration writes between blocks, register access rules
+   * - ``+test=sensor``
+     - corner
+     - back-to-back sensor writes, code readback, disable and enable
+   * - ``+test=core_reset``
+     - short
+     - core resets in mid-block, one of the minimum four cycles, a stray
+       West beat in the first cycle after, replay from the first command
+   * - ``+test=reg_reset``
+     - reset_values
+     - register reset in mid-traffic, first access after it, reset values
+   * - ``+test=sensor_reset``
+     - lag1
+     - sensor reset in mid-traffic, first write after it
+   * - ``+test=idle_reset``
+     - short
+     - core reset after the engine has idled with its clock gates closed,
+       then a replay
+   * - ``+test=paced``
+     - short
+     - commands at one per 512 cycles, with the source before or after the
+       command, and the latency bounds
+   * - ``+test=flood``
+     - workload
+     - no West beats, so every list is empty and the queues fill
+
+The assertions on the two latencies in ``search_control`` are on in every run.
+Two of the project's own checks complete the set. The scan shift check traces
+the eight chains of the placed netlist and shifts a stream through each, and
+the reset check simulates the RTL and the netlist from an unknown state and
+requires every control output to be known after reset.
