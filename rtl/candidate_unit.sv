@@ -417,10 +417,16 @@ module candidate_unit
   logic                   insert_check;
   logic [VECTOR_BITS-1:0] insert_winner;
 
+  // checks start after the first reset, because flops start random in simulation
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
     insert_check <= rst_n && history_insert && !(list_start && clear_history);
     insert_winner <= history_winner;
-    if (rst_n && insert_check) begin
+    if (rst_n && reset_seen && insert_check) begin
       assert (history_valid[0] && history[0] == insert_winner)
         else $error("history entry 0 does not hold the winner one cycle after the insert");
     end

@@ -118,8 +118,14 @@ module cost_decision
     end
   end
 
+  // checks start after the first reset, because flops start random in simulation
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(sad_valid && queue_count == 3'd0))
         else $error("sums arrived for a candidate that was never chosen");
       assert (!(chosen_stage && !sad_valid && queue_count == 3'(QUEUE_DEPTH)))

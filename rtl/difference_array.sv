@@ -237,8 +237,14 @@ module difference_array #(
   end
 
   // slice checks
+  // checks start after the first reset, because flops start random in simulation
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && lane_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && lane_valid) begin
       assert (start_match != '0 && (start_match & (start_match - 1'b1)) == '0);
       assert (32'(lane_rows) == rows_from(32'(lane_first_row)));
     end

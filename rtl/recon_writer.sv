@@ -172,13 +172,15 @@ module recon_writer (
   end
 
   // the word is checked against the CTU of the previous cycle to keep the core's CTU registers off the bank port
-  // a word written in the first cycle after the search moves on lands in the half being cleared, and the new CTU
-  // overwrites its data before it sets a bit there
+  // a clear drops the word if it lies in the half being cleared, because the core may name the new CTU only from
+  // the cycle after its clear; no word of the new CTU can exist yet
   always_ff @(posedge clk) begin
     if (word_load) begin
-      word_keep <= in_area(buffer_ctu_x[read_pointer], buffer_ctu_y[read_pointer], current_ctu_valid, current_ctu_x, current_ctu_y);
+      word_keep <= in_area(buffer_ctu_x[read_pointer], buffer_ctu_y[read_pointer], current_ctu_valid, current_ctu_x, current_ctu_y)
+                   && !(map_clear_valid && (buffer_pair[read_pointer][3] == map_clear_half));
     end else begin
-      word_keep <= in_area(word_ctu_x, word_ctu_y, current_ctu_valid, current_ctu_x, current_ctu_y);
+      word_keep <= in_area(word_ctu_x, word_ctu_y, current_ctu_valid, current_ctu_x, current_ctu_y)
+                   && !(map_clear_valid && (word_column[4] == map_clear_half));
     end
   end
 
@@ -186,7 +188,7 @@ module recon_writer (
   assign block_complete = bank_write_done && word_column[0] && (word_row[3:0] == 4'd15);
   assign block_index = {word_row[6:4], word_column[4:1]};
 
-  // a clear wins over a set in the same cycle, because the core names the new CTU before it clears
+  // a clear wins over a set in the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recon_map <= '0;

@@ -328,8 +328,14 @@ module reference_store #(
   end
 
   // request checks
+  // checks start after the first reset, because flops start random in simulation
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && slice_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && slice_valid) begin
       assert (slice_rows != 3'd0 && slice_rows <= 3'(ROWS));
     end
   end

@@ -97,8 +97,14 @@ module result_queue (
     end
   end
 
+  // checks start after the first reset, because flops start random in simulation
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!spare_valid || east_valid)
         else $error("result_queue: spare beat without an east beat");
     end

@@ -594,8 +594,14 @@ module search_control
     end
   end
 
+  // checks start after the first reset, because flops start random in simulation
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!refine_measured || refine_count <= 8'd14)
         else $error("refine latency %0d cycles exceeds 14", refine_count);
       assert (!winner_measured || winner_count <= 8'd8)

@@ -153,8 +153,14 @@ module source_fifo (
 
   assign source_beat_data = {macro_read_data[1], macro_read_data[0]};
 
+  // checks start after the first reset, because flops start random in simulation
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && source_pop) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && source_pop) begin
       assert (complete_slots != 5'd0)
         else $error("source_fifo: pop with no block present");
       assert (!load_active)

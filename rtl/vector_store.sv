@@ -342,8 +342,14 @@ module vector_store
   assign fetch_busy = request_valid || |fetch_pending || data_ready;
   assign write_busy = |write_pending;
 
+  // checks start after the first reset, because flops start random in simulation
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(fetch_start && fetch_busy))
         else $error("neighbor fetch started while one is in progress");
       assert (!(write_start && write_busy))
