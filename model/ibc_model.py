@@ -53,6 +53,8 @@ FAULTS = (
     "config_one_block_late",
     "clear_on_ctu_change_only",
     "empty_inserts_history",
+    "defaults_not_paired",
+    "defaults_not_in_history",
 )
 
 
@@ -377,12 +379,17 @@ class Engine:
         list_depth = 9 if "list_depth_9" in self.faults else LIST_DEPTH
         candidates = []
         raw_trace = []
-        seen = set()
+        seen = []
         for name, vector in raw:
             reason = self.check_rules(command, config, snapshot, vector)
-            if reason is None and vector in seen:
+            earlier = seen
+            if name == "default1" and "defaults_not_paired" in self.faults:
+                earlier = [(other, value) for other, value in earlier if other != "default0"]
+            if name.startswith("default") and "defaults_not_in_history" in self.faults:
+                earlier = [(other, value) for other, value in earlier if not other.startswith("history")]
+            if reason is None and vector in [value for _, value in earlier]:
                 reason = "repeat"
-            seen.add(vector)
+            seen.append((name, vector))
             if reason is None and len(candidates) >= list_depth:
                 reason = "list full"
             if reason is None:
@@ -508,6 +515,31 @@ class Case:
         self.drain = drain
 
 
+# first and last command of each run in one CTU; a new picture starts a new run
+def ctu_runs(commands):
+    visits = []
+    for number, command in enumerate(commands):
+        if visits and not command.new_picture and command.ctu == commands[visits[-1][0]].ctu:
+            visits[-1][1] = number
+        else:
+            visits.append([number, number])
+    return visits
+
+
+# blocks whose West beats go in before each command: block n-D under a lag D, and under D = 0 every
+# block of a CTU run before the second command of that run
+def west_blocks_before(case, commands):
+    before = {}
+    if case.lag == 0:
+        for first, last in ctu_runs(commands):
+            if first + 1 < len(commands):
+                before[first + 1] = list(range(first, last + 1))
+    else:
+        for number in range(case.lag, len(commands)):
+            before[number] = [number - case.lag]
+    return before
+
+
 def run_case(case, lanes=64, faults=(), keep_traces=False):
     engine = Engine(lanes, faults)
     writes = {}
@@ -516,9 +548,9 @@ def run_case(case, lanes=64, faults=(), keep_traces=False):
     results = []
     traces = []
     commands = [Command(word) for word in case.commands]
+    west_before = west_blocks_before(case, commands)
     for number, command in enumerate(commands):
-        west = number - case.lag
-        if west >= 0:
+        for west in west_before.get(number, []):
             for row in range(16):
                 position, pixels = case.recon[16 * west + row]
                 engine.west_beat(position & 0xFFF, position >> 12, pixels)

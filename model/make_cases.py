@@ -197,13 +197,20 @@ def block_order(width_ctus, height_blocks):
 
 # cases
 
+# the CTU schedule (lag 0) leaves the commands of a CTU free once its reconstruction is in, so the blocks
+# after its second run back to back. The narrow second picture finds units of the first one in the above
+# store beyond its right edge, which only a wrong picture width reads.
 def case_workload():
-    builder = Builder(salt=1)
+    builder = Builder(lag=0, salt=1)
     builder.configure(2, 16, 4, 1200, (-32, 0), (0, -32))
     builder.new_picture(2, 16, 101)
     builder.blocks(256)
-    return builder, ("Sustained run over a picture of 2 x 2 CTUs (256 x 256), "
-                     "with register writes before the first command only.")
+    builder.configure(1, 9, default0=(-16, 0), default1=(0, -48))
+    builder.new_picture(1, 9, 102)
+    builder.blocks(72, picture_flags=(False, True))
+    return builder, ("Sustained run over a picture of 2 x 2 CTUs (256 x 256), then 72 blocks of a picture one CTU "
+                     "wide after a marker that sets the picture size and the defaults. Lag 0: the West beats of "
+                     "a CTU go in after its first result and before its second command.")
 
 
 def case_edges():
@@ -236,10 +243,15 @@ def case_config():
     builder.new_picture(2, 3, 302)
     builder.blocks(20)
     builder.configure(default1=(0, -8))
-    builder.blocks(28)
+    builder.blocks(4)
+    builder.configure(default0=(-80, 0), default1=(-80, 0))
+    builder.blocks(8)
+    builder.configure(default0=(0, -16), default1=(-16, -16))
+    builder.blocks(16)
     set_threshold_at_cost(builder, 50, 80)
     return builder, ("Lambda, threshold, defaults and picture size changed between blocks (markers in registers.hex). "
-                     "One threshold write equals the cost of V0 of the next block, which must keep the step of 1.")
+                     "One threshold write equals the cost of V0 of the next block, which must keep the step of 1. "
+                     "Two equal defaults, then a default that the history already holds.")
 
 
 def set_threshold_at_cost(builder, first, last):
@@ -277,6 +289,18 @@ def case_reset_values():
     return builder, ("No register writes, so the configuration is the reset values "
                      "(picture 30 x 135 block rows, lambda 4, threshold 2048, defaults (-16,0) and (0,-16)). "
                      "48 blocks of the first CTU.")
+
+
+def case_reg_reset():
+    builder = Builder(salt=10)
+    builder.configure(2, 16, 9, 700, (-48, 0), (0, -48))
+    builder.new_picture(2, 16, 1001)
+    builder.blocks(20)
+    builder.configure(30, 135, 4, 2048, (-16, 0), (0, -16))
+    builder.blocks(44)
+    return builder, ("A configuration other than the reset values for 20 blocks, then a marker that writes the "
+                     "reset values of all five configuration registers. The register reset run replaces "
+                     "those writes with a reset of reg_clk alone.")
 
 
 def case_lag1():
@@ -343,6 +367,7 @@ CASES = {
     "config": case_config,
     "short": case_short,
     "reset_values": case_reset_values,
+    "reg_reset": case_reg_reset,
     "lag1": case_lag1,
     "abort": case_abort,
     "wide": case_wide,

@@ -206,6 +206,8 @@ FAULTS = {
     "config_one_block_late": "config",
     "ties_to_later": "short",
     "list_depth_9": "reset_values",
+    "defaults_not_paired": "config",
+    "defaults_not_in_history": "config",
 }
 
 

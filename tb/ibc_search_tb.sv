@@ -139,6 +139,10 @@ module ibc_search_tb;
   int group_last [MAX_REGISTERS];
   int picture_start [MAX_COMMANDS];
 
+  // under lag 0 the West beats of a run of commands in one CTU go in after the run's first result
+  int run_first [MAX_COMMANDS];
+  int run_last [MAX_COMMANDS];
+
   // clk domain state
   longint cycle = 0;
   bit traffic_on = 0;
@@ -151,9 +155,17 @@ module ibc_search_tb;
   int blocks_done = 0;
   longint west_done_cycle [MAX_COMMANDS];
   longint beat0_cycle [MAX_COMMANDS];
+  longint command_cycle [MAX_COMMANDS];
+  longint source_cycle [MAX_COMMANDS];
   bit stray_pending = 0;
   int west_shown = 0;
   bit echo = 0;
+  int burst_command = -1;
+  longint burst_start = 0;
+  int burst_first = 0;
+  int burst_last = 0;
+  int burst_next = 0;
+  int burst_count = 0;
   int echo_transfers = 0;
   int command_transfers = 0;
   int command_waits = 0;
@@ -269,6 +281,19 @@ module ibc_search_tb;
 
     for (int block = 0; block < command_count; block++) begin
       picture_start[block] = (block == 0 || commands[block][25]) ? block : picture_start[block - 1];
+      if (block > 0 && !commands[block][25] && commands[block][7:3] == commands[block - 1][7:3]
+          && commands[block][15:11] == commands[block - 1][15:11]) begin
+        run_first[block] = run_first[block - 1];
+      end else begin
+        run_first[block] = block;
+      end
+    end
+    for (int block = command_count - 1; block >= 0; block--) begin
+      if (block + 1 < command_count && run_first[block + 1] == run_first[block]) begin
+        run_last[block] = run_last[block + 1];
+      end else begin
+        run_last[block] = block;
+      end
     end
   endtask
 
@@ -314,13 +339,23 @@ module ibc_search_tb;
     if (paced && cycle < pace_origin + longint'(PACE_CYCLES) * index) begin
       return 0;
     end
-    if (block < 0 || recon_blocks == 0) begin
+    if (lag == 0 && recon_blocks > 0) begin
+      if (index == 0 || run_first[index - 1] != index - 1) begin
+        return 1;
+      end
+      block = run_last[index - 1];
+    end else if (block < 0 || recon_blocks == 0) begin
       return 1;
     end
     if (block >= recon_blocks) begin
       block = recon_blocks - 1;
     end
     return west_blocks > block && cycle >= west_done_cycle[block] + drain;
+  endfunction
+
+  // results that must be in before the West beats of a block go out
+  function automatic int west_release(int block);
+    return (lag == 0) ? run_first[block] + 1 : block + lag;
   endfunction
 
   // in the paced run even blocks get their pixels after the command and odd blocks before it
@@ -362,6 +397,39 @@ module ibc_search_tb;
       blocks_done++;
     end
   endtask
+
+  // when the search moves on to CTU cx+1 of the same row, the last rows of CTU cx-1 are sent again for some
+  // cycles around that command, so that words of CTU cx-1 accepted while it is the left CTU still wait in the
+  // write buffer when it leaves the area; the design must drop them, or they set map bits in the half that
+  // CTU cx+1 has just taken over
+  localparam int BURST_LEAD = 6;
+  localparam int BURST_CYCLES = 40;
+
+  function automatic bit burst_wanted(int index);
+    int previous;
+    int older;
+    if (!echo || index < 2 || index >= command_count || run_first[index] != index || commands[index][25]) begin
+      return 0;
+    end
+    previous = run_first[index - 1];
+    if (previous == 0 || picture_start[previous - 1] != picture_start[index]) begin
+      return 0;
+    end
+    older = run_first[previous - 1];
+    return commands[older][15:11] == commands[index][15:11]
+           && int'(commands[older][7:3]) + 2 == int'(commands[index][7:3]);
+  endfunction
+
+  function automatic bit burst_on();
+    return burst_command >= 0 && cycle < burst_start + BURST_CYCLES;
+  endfunction
+
+  // row 15 of each block of CTU cx-1 in turn
+  function automatic int burst_beat();
+    int index = 16 * burst_next + 15;
+    burst_next = (burst_next == burst_last) ? burst_first : burst_next + 1;
+    return index;
+  endfunction
 
   // an echo beat sends a beat of an earlier block of the same picture again while blocks are searched, so
   // that bank writes meet slice reads, which the schedule alone never makes happen; its block is already in
@@ -412,7 +480,13 @@ module ibc_search_tb;
         west_pos <= STRAY_POS;
         west_data <= STRAY_DATA;
         west_shown = WEST_STRAY;
-      end else if (west_next < recon_count && blocks_done >= west_next / 16 + lag) begin
+      end else if (burst_on()) begin
+        index = burst_beat();
+        west_valid <= 1'b1;
+        west_pos <= recon[index][151:128];
+        west_data <= recon[index][127:0];
+        west_shown = WEST_ECHO;
+      end else if (west_next < recon_count && blocks_done >= west_release(west_next / 16)) begin
         west_valid <= !stall(PORT_WEST);
         west_pos <= recon[west_next][151:128];
         west_data <= recon[west_next][127:0];
@@ -431,6 +505,9 @@ module ibc_search_tb;
     if (!in_reset && north_pix_valid && north_pix_ready) begin
       note_progress();
       pixel_transfers++;
+      if (pixel_next % 16 == 15) begin
+        source_cycle[pixel_next / 16] = cycle;
+      end
       pixel_next++;
       pixel_held_run = 0;
     end else if (!in_reset && north_pix_valid) begin
@@ -451,12 +528,23 @@ module ibc_search_tb;
     if (!in_reset && north_cmd_valid && north_cmd_ready) begin
       note_progress();
       command_transfers++;
+      command_cycle[command_next] = cycle;
       command_next++;
     end else if (!in_reset && north_cmd_valid) begin
       command_waits++;
     end
+    if (!in_reset && burst_command != command_next && command_allowed(command_next)
+        && burst_wanted(command_next)) begin
+      burst_command = command_next;
+      burst_start = cycle;
+      burst_first = run_first[run_first[command_next - 1] - 1];
+      burst_last = run_first[command_next - 1] - 1;
+      burst_next = burst_first;
+      burst_count++;
+    end
     if (in_reset || !north_cmd_valid || north_cmd_ready) begin
-      if (command_allowed(command_next) && !stall(PORT_COMMAND)) begin
+      if (command_allowed(command_next) && !(burst_command == command_next && cycle < burst_start + BURST_LEAD)
+          && (burst_command == command_next || !stall(PORT_COMMAND))) begin
         north_cmd_valid <= 1'b1;
         north_cmd_data <= commands[command_next];
       end else begin
@@ -486,13 +574,17 @@ module ibc_search_tb;
     west_blocks = 0;
     result_next = 0;
     blocks_done = 0;
+    burst_command = -1;
   endtask
 
   always @(posedge clk) begin
     cycle++;
+
+    // in the flood run only East stalls, so that every block finds its command and source waiting, the
+    // commands of a new picture included
     if (stalls && cycle % 128 == 0) begin
       for (int port = 0; port < 4; port++) begin
-        case (next_random(random_state[port]) % 4)
+        case ((test_name == "flood" && port != PORT_EAST) ? 0 : next_random(random_state[port]) % 4)
           0: stall_percent[port] = 0;
           1: stall_percent[port] = 25;
           2: stall_percent[port] = 60;
@@ -765,49 +857,85 @@ module ibc_search_tb;
     if (value !== 32'h1) begin
       error($sformatf("STATUS reads 0x%08h at the end, expected 0x00000001", value));
     end
+    read_latency(test_name == "workload");
   endtask
 
-  task automatic read_latency(bit check_bounds);
-    logic [31:0] value;
-    int refine;
-    int winner;
-    u_register.read(ADDR_LATENCY, value);
-    refine = int'(value[7:0]);
-    winner = int'(value[15:8]);
+  // both bounds hold in every run, so a latency counted over the wrong cycles shows wherever it happens
+  task automatic check_latency(logic [31:0] value, string step);
+    int refine = int'(value[7:0]);
+    int winner = int'(value[15:8]);
     if (value[31:16] != 0) begin
-      error($sformatf("LATENCY reads 0x%08h, bits 31:16 must be 0", value));
-    end
-    if (refine == 0 || winner == 0) begin
-      error($sformatf("LATENCY reads 0x%08h: a latency of 0 means it was never measured", value));
-      return;
+      error($sformatf("%s: LATENCY reads 0x%08h, bits 31:16 must be 0", step, value));
     end
 
     // the slice pipeline alone takes 9 cycles from request to sums, so a shorter refine latency is a bad count
-    if (refine < 9) begin
-      error($sformatf("refine latency %0d is shorter than the 9 cycles from a slice request to its sums", refine));
+    if (refine != 0 && refine < 9) begin
+      error($sformatf("%s: refine latency %0d is shorter than the 9 cycles from a slice request to its sums", step,
+                      refine));
     end
-    if (error_count == 0) begin
-      $display("FIGURE refine_latency %0d", refine);
-      $display("FIGURE winner_latency %0d", winner);
+    if (refine > 14) begin
+      error($sformatf("%s: refine latency %0d is over 14 cycles", step, refine));
     end
-    if (check_bounds && refine > 14) begin
-      error($sformatf("refine latency %0d is over 14 cycles", refine));
-    end
-    if (check_bounds && winner > 8) begin
-      error($sformatf("winner latency %0d is over 8 cycles", winner));
+    if (winner > 8) begin
+      error($sformatf("%s: winner latency %0d is over 8 cycles", step, winner));
     end
   endtask
 
-  task automatic block_cycles_figure();
-    int first = (lag + 2 > 4) ? lag + 2 : 4;
-    int last = command_count - 1;
-    real mean;
-    if (last - first < 4) begin
-      error($sformatf("block_cycles needs more than %0d blocks, the case has %0d", first + 4, command_count));
+  task automatic read_latency(bit figures);
+    logic [31:0] value;
+    u_register.read(ADDR_LATENCY, value);
+    $display("LATENCY reads 0x%08h at the end", value);
+    check_latency(value, "end of run");
+    if (!figures) begin
       return;
     end
-    mean = real'(beat0_cycle[last] - beat0_cycle[first]) / real'(last - first);
-    $display("blocks %0d to %0d: mean interval %0.2f cycles", first, last, mean);
+    if (value[7:0] == 0 || value[15:8] == 0) begin
+      error($sformatf("LATENCY reads 0x%08h: a latency of 0 means it was never measured", value));
+    end else if (error_count == 0) begin
+      $display("FIGURE refine_latency %0d", value[7:0]);
+      $display("FIGURE winner_latency %0d", value[15:8]);
+    end
+  endtask
+
+  // an interval counts when the block's command and source were in before the previous block's result began,
+  // so the engine and not the schedule sets it; the intervals into the second block of a CTU run wait for
+  // that run's West beats, and those into a block behind register writes wait for the writes, so both are
+  // left out
+  task automatic block_cycles_figure();
+    localparam int MARGIN = 8;
+    longint total = 0;
+    int counted = 0;
+    int scheduled = 0;
+    int starved = 0;
+    real mean;
+    for (int block = 2; block < command_count; block++) begin
+      bit held = lag == 0 && run_first[block - 1] == block - 1;
+      for (int group = 1; group < group_count; group++) begin
+        held |= group_command[group] == block;
+      end
+      if (held) begin
+        scheduled++;
+        continue;
+      end
+      if (command_cycle[block] + MARGIN > beat0_cycle[block - 1]
+          || source_cycle[block] + MARGIN > beat0_cycle[block - 1]) begin
+        starved++;
+        continue;
+      end
+      total += beat0_cycle[block] - beat0_cycle[block - 1];
+      counted++;
+    end
+    $display("block_cycles: %0d intervals counted, %0d held by the schedule left out, %0d starved", counted,
+             scheduled, starved);
+    if (starved != 0) begin
+      error($sformatf("%0d intervals found the command or the source of the next block missing", starved));
+    end
+    if (counted < 100) begin
+      error($sformatf("block_cycles needs at least 100 intervals with the inputs waiting, the case gives %0d", counted));
+      return;
+    end
+    mean = real'(total) / real'(counted);
+    $display("mean interval %0.2f cycles", mean);
     if (error_count == 0) begin
       $display("FIGURE block_cycles %0d", $rtoi(mean + 0.5));
     end
@@ -934,23 +1062,58 @@ module ibc_search_tb;
     wait_sensor_code(code_of(1000, 'h3F), code_of(600, 'h2A), "enable with a wrapping code");
   endtask
 
-  // in test mode the sensor is disabled and its code held low
+  // in test mode the sensor's clock is stopped and its enable held low, so the code it holds is the one it had
+  // before, and no code is captured from an enable written in test mode
   task automatic test_mode_check();
+    logic [31:0] value;
     int wanted = code_of(1000, 'h3F);
     @(negedge sensor_clk);
     test_mode = 1'b1;
     repeat (3) @(negedge sensor_clk);
-    for (int edge_count = 0; edge_count < 5; edge_count++) begin
+    for (int edge_count = 0; edge_count < 12; edge_count++) begin
       if (sensor_code !== 10'h0) begin
         error($sformatf("sensor_code is %0d with test_mode high, expected 0", sensor_code));
       end
       @(negedge sensor_clk);
     end
+    u_register.read_check(ADDR_SENSOR_CODE, 32'h0001_0000 | wanted,
+                          "SENSOR_CODE in test mode, with the sensor's clock stopped");
+
+    // the stopped sensor still holds its code, so sensor_code shows it from the first edge
     test_mode = 1'b0;
-    repeat (8) @(negedge sensor_clk);
-    if (sensor_code !== 10'(wanted)) begin
-      error($sformatf("sensor_code is %0d after test_mode fell, expected %0d", sensor_code, wanted));
+    #1;
+    for (int edge_count = 0; edge_count < 8; edge_count++) begin
+      if (sensor_code !== 10'(wanted)) begin
+        error($sformatf("sensor_code is %0d at edge %0d after test_mode fell, expected the held code %0d", sensor_code,
+                        edge_count, wanted));
+      end
+      @(negedge sensor_clk);
     end
+
+    // enable written in test mode
+    u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_3F00);
+    for (int poll = 0; poll < 100; poll++) begin
+      u_register.read(ADDR_SENSOR_CODE, value);
+      if (value == 32'h0) begin
+        break;
+      end
+    end
+    if (value != 32'h0) begin
+      error($sformatf("SENSOR_CODE reads 0x%08h after the sensor was disabled, expected 0", value));
+    end
+    @(negedge sensor_clk);
+    test_mode = 1'b1;
+    u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_3F01);
+    repeat (16) @(negedge sensor_clk);
+    for (int repeat_read = 0; repeat_read < 4; repeat_read++) begin
+      u_register.read_check(ADDR_SENSOR_CODE, 32'h0, "SENSOR_CODE after an enable written in test mode");
+    end
+    if (sensor_code !== 10'h0) begin
+      error($sformatf("sensor_code is %0d with test_mode high, expected 0", sensor_code));
+    end
+    @(negedge sensor_clk);
+    test_mode = 1'b0;
+    wait_sensor_code(wanted, 0, "enable written in test mode, after test_mode fell");
   endtask
 
   task automatic sensor_reset_sequence();
@@ -1000,13 +1163,14 @@ module ibc_search_tb;
     case (test_name)
       "workload": case_name = "workload";
       "stalls": case_name = (seed == 1) ? "wide" : (seed == 2) ? "abort" : "workload";
-      "core_reset", "idle_reset", "paced": case_name = "short";
+      "core_reset", "paced": case_name = "short";
+      "idle_reset": case_name = "reset_values";
       "sensor": case_name = "corner";
       "sensor_reset": case_name = "lag1";
-      "flood": case_name = "workload";
+      "flood": case_name = "abort";
       "edges": case_name = "edges";
       "config": case_name = "config";
-      "reg_reset": case_name = "reset_values";
+      "reg_reset": case_name = "reg_reset";
       default: begin
         error($sformatf("unknown test %s", test_name));
         stop_run();
@@ -1090,6 +1254,7 @@ module ibc_search_tb;
           if (value[7:0] < last_latency[7:0] || value[15:8] < last_latency[15:8] || value[31:16] != 0) begin
             error($sformatf("LATENCY reads 0x%08h after 0x%08h, a largest value cannot fall", value, last_latency));
           end
+          check_latency(value, "during traffic");
           last_latency = value;
           repeat (next_random(random_state[PORT_EAST]) % 64) @(negedge reg_clk);
         end
@@ -1123,7 +1288,7 @@ module ibc_search_tb;
       "reg_reset": begin
         u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_1101);
         u_register.read_check(ADDR_SENSOR_CONTROL, 32'h0000_1101, "SENSOR_CONTROL before the register reset");
-        wait_mid_block((command_count / 3 < 12) ? command_count / 3 : 12);
+        wait_mid_block(command_count / 2 + 8);
         u_register.access(1'b1, ADDR_LAMBDA, RW_RESET[1], value);
         u_register.access(1'b1, ADDR_SENSOR_CONTROL, 32'h0000_1201, value);
         u_register.close();
@@ -1172,12 +1337,10 @@ module ibc_search_tb;
     case (test_name)
       "workload": begin
         block_cycles_figure();
-        read_latency(0);
       end
       "paced": begin
         $display("blocks 1 to %0d: mean interval %0.2f cycles", command_count - 1,
                  real'(beat0_cycle[command_count - 1] - beat0_cycle[1]) / real'(command_count - 2));
-        read_latency(1);
       end
       "config": begin
         register_access_checks();
@@ -1186,7 +1349,7 @@ module ibc_search_tb;
         test_mode_check();
       end
       "stalls": begin
-        $display("%0d echo beats", echo_transfers);
+        $display("%0d echo beats, %0d bursts around a move to CTU cx+1", echo_transfers, burst_count);
         if (echo_transfers == 0) begin
           error("no echo West beat was sent during a search");
         end
