@@ -16,6 +16,8 @@ RTL_SOURCES ?= rtl/ibc_pkg.sv $(filter-out rtl/ibc_pkg.sv,$(sort $(wildcard rtl/
 
 include tools/tools.mk
 include tools/simulation.mk
+include tools/backend.mk
+include flow/backend.mk
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/sensor.tcl \

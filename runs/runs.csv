@@ -11,3 +11,9 @@ place-06,2026-12-21,47709fc+rtl 2210000f8860,placement,0.036,0.000,0.020,0,,7499
 place-07,2026-12-21,75b2eac,placement,0.035,0.000,0.019,0,,7140,LANES 80 as committed; sensor views from views/; 274.16 x 196.02 um at 46.0%; see place-07.rst
 place-08,2026-12-21,75b2eac,placement,0.040,0.000,0.018,0,,7152,regions for the reconstruction writer and for the vector store with the candidate unit; see place-08.rst
 place-09,2026-12-21,75b2eac+rtl 2e86c9b31136,placement,0.044,0.000,0.019,0,,7170,LANES 80; RTL edits after 75b2eac; 274.27 x 196.02 um at 46.0%; 43631 cells; all checks and early sign-off passed
+cts-01,2026-12-21,75b2eac+worktree,clock tree,-0.017,,-0.055,,,7152,unit regions kept; leaf buffers at region edges; 2230 clock pins over 60 ps; before repair; see cts-01.rst
+cts-02,2026-12-21,75b2eac+worktree,clock tree,0.029,0.000,0.015,,,7432,regions dissolved before the tree; balanced tree; after repair at SS and FF; see cts-01.rst
+route-01,2026-12-21,75b2eac+worktree,global route,0.024,0.000,0.013,0,,7556,detailed route stopped at DRT-0073: 2714 SRAM pins off the M4 tracks; see route-01.rst
+route-02,2026-12-21,75b2eac+worktree,detailed route,0.053,0.000,0.011,0,55,7567,SRAMs moved onto the M4 tracks; 54 markers at the sensor pins and 1 on M8; see route-01.rst
+route-03,2026-12-21,75b2eac+worktree,finish,0.039,0.000,0.013,0,1,7510,first make finish; sign-off failed shift hold (-0.092) slew and port buffers; see route-01.rst
+route-04,2026-12-21,75b2eac+worktree,finish,0.021,0.000,0.015,0,1,7659,port buffers; scan_en tree; shift scenes; sign-off --only 5 groups pass (setup 0.033 hold 0.015); see route-04.rst

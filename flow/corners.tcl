@@ -1,0 +1,242 @@
+source flow/settings.tcl
+
+# clock tree
+set clock_max_skew 30
+set clock_max_slew 60
+set cts_setup_margin 10
+set cts_hold_margin 15
+
+# routing
+set route_setup_margin 5
+set route_hold_margin 10
+
+# technology and cells
+set lef_folder $platform/lef
+read_lef $lef_folder/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $lef_folder/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
+  read_lef $lef_folder/$macro.lef
+}
+read_lef $::env(SENSOR_LEF)
+
+# slow and fast corners
+# the fakeram views are typical only, so the same file serves both corners under the SDC's 10% derate
+set lib_folder $platform/lib/NLDM
+# a hand-off view is written with its own corner alone, since with both loaded the fast view takes
+# the slow corner's clock-to-output
+set corner_tags {slow SS fast FF}
+set corner_libraries {}
+set corner_names [expr {[info exists ::env(VIEW_CORNER)] ? [list $::env(VIEW_CORNER)] : [dict keys $corner_tags]}]
+define_corners {*}$corner_names
+foreach corner $corner_names {
+  set tag [dict get $corner_tags $corner]
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    lappend files $lib_folder/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    lappend files $lib_folder/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    lappend files $lib_folder/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    lappend files $lib_folder/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    lappend files $lib_folder/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  }
+  foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
+    lappend files $lib_folder/$macro.lib
+  }
+  lappend files [file join [file dirname $::env(SENSOR_LEF)] thermal_droop_sensor_[string tolower $tag].lib]
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+  dict set corner_libraries $corner $files
+}
+
+set_thread_count $threads
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+source flow/checks.tcl
+source $::env(LAYOUT_HOOKS)
+
+proc save_stage {name} {
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+  write_verilog $::results/$name.v
+  write_sdc $::results/$name.sdc
+}
+
+# modes
+# the functional constraints take the corners' own scenes. scan shift gets a scene at each corner
+# too, so that hold between the domains, which shift times as one clock, is repaired with the rest.
+# a hand-off view times the functional mode alone.
+set shift_sdc [file join [file dirname $::env(SDC_FILE)] shift.sdc]
+set scene_names $corner_names
+
+# the port budgets of the SDC follow the tree once clock_tree_built is set, so the SDC is read again after it
+proc read_constraints {} {
+  strict_queries
+  read_sdc -mode func $::env(SDC_FILE)
+  if {![info exists ::env(VIEW_CORNER)]} {
+    read_sdc -mode shift $::shift_sdc
+    foreach corner $::corner_names {
+      if {"shift_$corner" ni $::scene_names} {
+        define_scene shift_$corner -mode shift -liberty [dict get $::corner_libraries $corner]
+        lappend ::scene_names shift_$corner
+      }
+    }
+    set_mode func
+  }
+  source $::platform/setRC.tcl
+  # M8 and M9 carry only the grid, but reports stop without their values (PSM-0021); these are the
+  # extraction rules' resistances
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
+}
+
+# figures of a stage, one line each, at both corners
+proc stage_figures {stage} {
+  set reports $::results/reports
+  file mkdir $reports
+  set figures [open $reports/${stage}_figures.txt w]
+  foreach scene $::scene_names {
+    puts $figures [format "setup_wns_%s_ps %.1f" $scene [worst_slack -max -corner $scene]]
+    puts $figures [format "setup_tns_%s_ps %.1f" $scene [total_negative_slack -max -corner $scene]]
+    puts $figures [format "hold_wns_%s_ps %.1f" $scene [worst_slack -min -corner $scene]]
+    puts $figures [format "hold_tns_%s_ps %.1f" $scene [total_negative_slack -min -corner $scene]]
+  }
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $size}]
+    } elseif {![string match {TAPCELL*} [$master getName]] && ![string match {FILLER*} [$master getName]]} {
+      incr cells
+      set area [expr {$area + $size}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  puts $figures "cells $cells"
+  puts $figures [format "cell_area_um2 %.0f" $area]
+  puts $figures [format "utilization_pct %.1f" [expr {100.0 * ($area + $macro_area) / $core_area}]]
+  close $figures
+  foreach corner $::corner_names {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+      > $reports/${stage}_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 > $reports/${stage}_hold_$corner.rpt
+  }
+  set file [open $reports/${stage}_clocks.rpt w]
+  foreach corner $::corner_names {
+    with_output_to_variable text {report_clock_skew -digits 1 -corner $corner}
+    with_output_to_variable latency {report_clock_latency -digits 1 -corner $corner}
+    puts $file "corner $corner\n$text\n$latency"
+  }
+  close $file
+  puts [read [set file [open $reports/${stage}_figures.txt]]][close $file]
+}
+
+# each SRAM's clock arrival against those of the registers that capture its read data
+proc sram_clock_report {path} {
+  set file [open $path w]
+  puts $file [format "%-52s %8s %8s %8s %8s %6s" SRAM clock capture earliest latest count]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set cell [sta::find_instance [$inst getName]]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set times {}
+    foreach endpoint [capture_endpoints $outputs] {
+      set clock_pin [get_pins -quiet -of_objects [$endpoint instance] -filter "name == CLK"]
+      if {[llength $clock_pin]} {
+        lappend times [get_property [lindex $clock_pin 0] arrival_max_rise]
+      }
+    }
+    set sram_time [get_property [get_pins -of_objects $cell -filter "name == clk"] arrival_max_rise]
+    puts $file [format "%-52s %8.1f %8.1f %8.1f %8.1f %6d" [$inst getName] $sram_time \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+      [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
+  close $file
+}
+
+# sensor halo
+# no clock net but the sensor clock's may cross the halo on any layer. M1 to M5 are closed over it by
+# the floorplan; while nets are routed, M6 and M7 over it are closed too, and opened again before the
+# database is saved, so the reserved M7 tracks above it stay open to the top level.
+proc halo_box {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::sensor_pattern [$inst getName]]} {
+      set box [$inst getBBox]
+    }
+  }
+  set halo [ord::microns_to_dbu $::sensor_halo]
+  list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+proc close_halo_above {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set ::halo_obstructions {}
+  foreach name {M6 M7} {
+    lappend ::halo_obstructions [odb::dbObstruction_create $block [$tech findLayer $name] {*}[halo_box]]
+  }
+}
+
+proc open_halo_above {} {
+  foreach obstruction $::halo_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::halo_obstructions {}
+}
+
+# nets of a clock: from its port through clock gates and every cell that is not a register or a macro
+proc clock_network_nets {port} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm $port] getNet]]
+  set found [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set gate [string match ICG* [$master getName]]
+      if {[$master isBlock] || ([$master isSequential] && !$gate)} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  dict keys $found
+}
+
+proc check_sensor_halo {} {
+  lassign [halo_box] x1 y1 x2 y2
+  set allowed [clock_network_nets sensor_clk]
+  set crossing {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach port {clk reg_clk} {
+    foreach name [clock_network_nets $port] {
+      set wire [[[ord::get_db_block] findNet $name] getWire]
+      if {$wire eq "NULL" || $wire eq {}} continue
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
+          lappend crossing $name
+          break
+        }
+      }
+    }
+  }
+  if {[llength $crossing]} {
+    flow_fail "clock nets [lsort -unique $crossing] cross the sensor halo"
+  }
+  puts "check_sensor_halo: no clock net but those of sensor_clk ([llength $allowed] nets) crosses the halo"
+}
