@@ -51,3 +51,8 @@ proc capture_endpoints {pins} {
 proc stream_gds {technology cells black_boxes path} {
   write_gds -tech $technology -cells $cells -allow_empty $black_boxes $path
 }
+
+# extraction that keeps the couplings, by pairs of nets over all layers, for write_spef
+proc extract_with_couplings {rules} {
+  extract_parasitics -ext_model_file $rules -pairs
+}
