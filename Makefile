@@ -18,6 +18,7 @@ include tools/tools.mk
 include tools/simulation.mk
 include tools/backend.mk
 include flow/backend.mk
+include flow/coupling.mk
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/sensor.tcl \

@@ -17,3 +17,4 @@ route-01,2026-12-21,75b2eac+worktree,global route,0.024,0.000,0.013,0,,7556,deta
 route-02,2026-12-21,75b2eac+worktree,detailed route,0.053,0.000,0.011,0,55,7567,SRAMs moved onto the M4 tracks; 54 markers at the sensor pins and 1 on M8; see route-01.rst
 route-03,2026-12-21,75b2eac+worktree,finish,0.039,0.000,0.013,0,1,7510,first make finish; sign-off failed shift hold (-0.092) slew and port buffers; see route-01.rst
 route-04,2026-12-21,75b2eac+worktree,finish,0.021,0.000,0.015,0,1,7659,port buffers; scan_en tree; shift scenes; sign-off --only 5 groups pass (setup 0.033 hold 0.015); see route-04.rst
+coupling-01,2026-12-21,740bc26,coupling,-0.0041,-0.0041,0.0084,,1,7659,frame-store bus on the reserved M7 tracks switching; setup misses at one endpoint; see coupling-01.rst
