@@ -37,7 +37,8 @@ add_pdn_stripe -grid core -layer M9 -width $grid_width_m9 -spacing 2.0 -pitch $g
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# vias between the m6 and m7 straps get a wider pitch, since the default array breaks the v6 spacing rule
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
