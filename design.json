@@ -83,7 +83,7 @@
       "+test=sensor",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=sensor_reset",
+      "+test=sensor_reset +reg_period_ns=40",
       "+test=idle_reset",
       "+test=paced"
     ],

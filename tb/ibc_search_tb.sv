@@ -25,11 +25,16 @@ module ibc_search_tb;
     end
   end
 
+  // one run slows reg_clk down to a whole multiple of the sensor_clk period, so that its edges keep one phase
+  // against sensor_clk and a crossing that drops a request for a single sensor_clk cycle is never seen
+  real reg_period = 5.0;
+
   initial begin
+    void'($value$plusargs("reg_period_ns=%f", reg_period));
     #1.3;
     forever begin
       reg_clk = ~reg_clk;
-      #2.5;
+      #(reg_period / 2.0);
     end
   end
 
@@ -297,18 +302,6 @@ module ibc_search_tb;
     end
   endtask
 
-  // without West beats the map stays empty, every list is empty and every result follows from the command
-  // alone, so commands need no schedule and the queues can fill
-  task automatic flood_case();
-    recon_count = 0;
-    recon_blocks = 0;
-    for (int block = 0; block < command_count; block++) begin
-      expected[3 * block] = {commands[block][23:16], 1'b1, 8'd0, 4'd0, 17'h1FFFF, 9'd0, 8'd0, 9'd0};
-      expected[3 * block + 1] = {2{15'h7FFF, 17'd0}};
-      expected[3 * block + 2] = {2{15'h7FFF, 17'd0}};
-    end
-  endtask
-
   // a West beat far below any picture, so that its CTU is never current or left
   localparam logic [23:0] STRAY_POS = {12'd3968, 12'd0};
   localparam logic [127:0] STRAY_DATA = {16{8'hA5}};
@@ -553,6 +546,22 @@ module ibc_search_tb;
     end
   endtask
 
+  // in the flood run East takes nothing for a while in the middle of a CTU, so that the result queue fills
+  // and a searched block reaches its decision while the result before it still waits
+  localparam int EAST_BLOCK_FROM = 100;
+  localparam int EAST_BLOCK_CYCLES = 600;
+  longint east_block_start = -1;
+
+  function automatic bit east_blocked();
+    if (test_name != "flood" || blocks_done < EAST_BLOCK_FROM) begin
+      return 0;
+    end
+    if (east_block_start < 0) begin
+      east_block_start = cycle;
+    end
+    return cycle < east_block_start + EAST_BLOCK_CYCLES;
+  endfunction
+
   // a result beat that is held must stay valid and unchanged until it is taken
   task automatic drive_east();
     if (east_held && (east_valid !== 1'b1 || east_data !== east_held_data)) begin
@@ -564,7 +573,7 @@ module ibc_search_tb;
     if (east_held) begin
       east_waits++;
     end
-    east_ready <= !stall(PORT_EAST);
+    east_ready <= !stall(PORT_EAST) && !east_blocked();
   endtask
 
   task automatic restart_traffic();
@@ -580,8 +589,8 @@ module ibc_search_tb;
   always @(posedge clk) begin
     cycle++;
 
-    // in the flood run only East stalls, so that every block finds its command and source waiting, the
-    // commands of a new picture included
+    // in the flood run only East stalls; under the CTU schedule of its case the commands of a CTU then wait
+    // in the queue, so that the result queue fills while searched blocks reach their decision
     if (stalls && cycle % 128 == 0) begin
       for (int port = 0; port < 4; port++) begin
         case ((test_name == "flood" && port != PORT_EAST) ? 0 : next_random(random_state[port]) % 4)
@@ -1116,6 +1125,50 @@ module ibc_search_tb;
     wait_sensor_code(wanted, 0, "enable written in test mode, after test_mode fell");
   endtask
 
+  // with test_mode high the reset synchronisers are bypassed, so a reset acts at the first edge of its clock;
+  // test_mode falls again before each release, which then passes the synchroniser as usual
+  task automatic test_mode_reset_check();
+    traffic_on = 0;
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (4) @(negedge clk);
+    if (west_ready !== 1'b1 || north_pix_ready !== 1'b1) begin
+      error($sformatf("an idle core drives west_ready %b north_pix_ready %b before the reset in test mode", west_ready,
+                      north_pix_ready));
+    end
+    rst_n = 1'b0;
+    core_resets++;
+    @(negedge clk);
+    if (west_ready !== 1'b0 || north_pix_ready !== 1'b0) begin
+      error($sformatf("one edge into a core reset in test mode: west_ready %b north_pix_ready %b, expected 0 0",
+                      west_ready, north_pix_ready));
+    end
+    repeat (5) @(negedge clk);
+    test_mode = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+
+    // a read raised in the same instant as a register reset in test mode is never acknowledged
+    @(negedge clk);
+    test_mode = 1'b1;
+    u_register.raise(ADDR_ID);
+    reg_rst_n = 1'b0;
+    for (int edge_count = 0; edge_count < 6; edge_count++) begin
+      @(posedge reg_clk);
+      #0.1;
+      if (reg_ack !== 1'b0) begin
+        error($sformatf("reg_ack is %b at edge %0d of a register reset in test mode, expected 0", reg_ack,
+                        edge_count + 1));
+      end
+    end
+    u_register.close();
+    test_mode = 1'b0;
+    repeat (2) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    u_register.read_check(ADDR_ID, ID_VALUE, "first access after a register reset in test mode");
+  endtask
+
   task automatic sensor_reset_sequence();
     logic [31:0] value;
     int previous_code;
@@ -1167,7 +1220,7 @@ module ibc_search_tb;
       "idle_reset": case_name = "reset_values";
       "sensor": case_name = "corner";
       "sensor_reset": case_name = "lag1";
-      "flood": case_name = "abort";
+      "flood": case_name = "workload";
       "edges": case_name = "edges";
       "config": case_name = "config";
       "reg_reset": case_name = "reg_reset";
@@ -1200,9 +1253,6 @@ module ibc_search_tb;
     stalls = (test_name inside {"stalls", "flood"});
     echo = (test_name == "stalls");
     paced = (test_name == "paced");
-    if (test_name == "flood") begin
-      flood_case();
-    end
 
     // resets of all three domains; none is released before every domain has reset its flops, because a
     // handshake flop of a domain that has not yet reset can start a transfer into one that has left reset
@@ -1347,6 +1397,7 @@ module ibc_search_tb;
       end
       "sensor": begin
         test_mode_check();
+        test_mode_reset_check();
       end
       "stalls": begin
         $display("%0d echo beats, %0d bursts around a move to CTU cx+1", echo_transfers, burst_count);

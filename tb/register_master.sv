@@ -99,6 +99,16 @@ module register_master (
     end
   endtask
 
+  // a read request that is raised at the next falling edge and held, with no wait for its acknowledge
+  task automatic raise(input logic [15:0] address);
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_wdata = 32'h0;
+    request_open = 1;
+  endtask
+
   task automatic close();
     @(negedge reg_clk);
     reg_req = 1'b0;

@@ -1,0 +1,151 @@
+Verification: mutants, coverage and throughput
+==============================================
+
+The first mutant check, with the testbench of commit 93f1588 on an earlier RTL, caught 26 of 30
+mutants over all modules and 14 of 20 in control logic, at the bars of 85% and 70%. Its survivors
+were these (line numbers of that RTL)::
+
+  survivor 6 (all): rtl/sensor_wrapper.sv:13: u_sensor.clock_enable stuck at 1
+  survivor 9 (all): rtl/sensor_control.sv:68: '!test_mode' stuck at 1 in 'launch_enable && !test_mode'
+  survivor 16 (all): rtl/sram_64x256.sv:10: u_source_fifo.u_src_fifo[1].u_sram.write stuck at 1
+  survivor 27 (all): rtl/search_control.sv:567: 'winner_counting && winner_predicted' stuck at 1
+  survivor 92 (control): rtl/candidate_unit.sv:194: ... 'if (!rst_n) begin', in the logic of u_candidate_unit.measure_step
+  survivor 94 (control): rtl/sensor_control.sv:95: '!readback_acknowledge_sync' stuck at 1
+  survivor 98 (control): rtl/recon_writer.sv:40: 'is_current || is_left' stuck at 1, in the logic of u_recon_writer.word_keep
+  survivor 102 (control): rtl/vector_store.sv:304: ... 'data_ready <= 1'b0;', in the logic of u_vector_store.data_ready
+  survivor 105 (control): rtl/register_file.sv:218: u_register_file.config_start stuck at 0 ... bundle_width
+  survivor 106 (control): rtl/vector_store.sv:231: u_search_control.write_start stuck at 1 ... write_position_x
+
+Each survivor was answered by a test, or shown to change no output under legal inputs. The numbers
+below are those of the first run, and the later draws number some of the same mutants differently.
+
+Sensor in test mode (6, 9). The sensor run now reads SENSOR_CODE while ``test_mode`` is high, where the
+stopped sensor must still hold its last code, and checks ``sensor_code`` at every edge after
+``test_mode`` falls. A sensor clock that keeps running with the enable held low clears that code. The
+run then writes the enable while ``test_mode`` is high, and no code may be captured until it falls.
+
+Vector store writes behind a new block (106). A block that starts in the cycle that commits the
+previous one moves ``block_x`` while the winner writes still wait behind the neighbor reads. No run
+had a command waiting at a commit, because every command waited W cycles after the previous result.
+The workload case now runs under the CTU schedule (below), whose commands wait in the queue.
+
+Picture width (105). The bundle register then keeps its random start value. The workload case gets a
+second picture, one CTU wide, after 256 blocks of a picture two CTUs wide. Its block (7,8) has no
+above-right neighbor, while the above store word beyond its right edge still holds a valid unit of
+the first picture that passes the rules, so any other width adds a candidate. The model confirms the
+difference for every width from 0 to 31 but the right one.
+
+Write buffer across a CTU change (98). The schedule drains the write buffer before every command, so
+no word of CTU cx-1 was ever buffered when the search moved to CTU cx+1. The stalls run now sends
+row 15 of every block of CTU cx-1 again for 40 cycles around the first command of CTU cx+1, from 6
+cycles before it. The design must drop the words that are still buffered at the move. The committed
+``recon_writer`` of 93f1588 failed this test in the same way as the mutant, and the edit to its
+``word_keep`` that drops a word lying in the half being cleared passes it::
+
+  ERROR at 56448.5 ns: block 129 (bx 17 by 0 tag 173) beat 0: map_count got 63 expected 62;
+
+Code readback (94). The mutant starts the next readback while the acknowledge is still high, so the
+request drops for a single ``sensor_clk`` cycle. At 5 ns the register side always sees that, and
+only the update comes one cycle earlier. The sensor reset run now runs ``reg_clk`` at 40 ns, twice the
+sensor period. Its edges then keep one phase against ``sensor_clk``, the short drop is never seen,
+and SENSOR_CODE never shows the new code. The design's four-phase handshake passes at that ratio.
+The catch held for eight start phases of ``reg_clk`` across one sensor period.
+
+LATENCY in every run (27). Every run now reads LATENCY at its end and holds it to 14 and 8 cycles,
+and the stalls runs do so at every read during traffic. A count of 18 cycles planted in a copy of
+the RTL was seen to fail the core reset run. The mutant still survives, because it also measures
+the first block after a reset or a new picture, which is always (0,0). That block has no neighbor to
+read, so its count is 8, which is within the bound, against 6 for a predicted block. Only the exact
+figure tells them apart, and the specification gives a bound, not a figure.
+
+Lost resets (92, 102). Both registers take an input that their reset holds low (``list_start`` needs
+the core out of reset, and ``access_read`` follows the cleared fetch flags), so they clear themselves
+within three and two cycles of reset. A reset must last four cycles, so no legal input shows these
+mutants. Resets at other offsets within a block change nothing here.
+
+Source FIFO write enable (16). With the write held high, macro 1 writes the packed word into the
+word that a block load reads in the same cycle. The read returns the old contents, and each of the
+four words of a slot is written again by its beats before the slot holds a present block. No output
+can change. No ``[[mutants.keep]]`` is added for it.
+
+Reset bypass in test mode. Once the bypass of ``reset_sync`` was built from kit cells (ee9e08d), the
+draw took its inverter input stuck at 0, which left the synchroniser in the path while
+``test_mode`` is high::
+
+  survivor 11 (all): rtl/reset_sync.sv:20: u_core_reset_sync.test_mode stuck at 0 at pin A of u_register_reset_sync.u_test_mode_invert
+
+The fault sits in the register domain's instance. At the end of the sensor run the idle core is now
+reset with ``test_mode`` high, and ``west_ready`` and ``north_pix_ready`` must be low one edge later,
+where the synchroniser would take three. Then a register read is raised in the same instant as a
+reset of ``reg_clk`` in test mode, and ``reg_ack`` must stay low. The fault made by hand in a copy of
+the RTL, in all three instances and in the register instance alone, fails these checks. The sensor
+domain's bypass is not checked edge by edge.
+
+Two more faults were tried as mutants made by hand in a copy of the RTL. A vector store that never
+writes its above store fails the workload, sensor and sensor reset runs, which use the workload,
+``corner`` and ``lag1`` cases. The ``corner`` and ``lag1`` cases were already
+used by the sensor and sensor reset runs. A DEFAULT1 that is not compared with DEFAULT0 fails the
+config run, whose case now has two equal defaults in block (8,0) of its second picture and then a
+default that the history already holds. The model has a fault for each of the two, and its
+self-check asserts that the config case tells them.
+
+Throughput
+----------
+
+``FIGURE block_cycles`` was 365 cycles, the schedule and not the engine. Under a lag D, command n
+waits for the West beats of block n-D, and those wait for the result of block n-1, so every command
+waits for the previous result, 16 West beats and the drain W = 256, whatever D is. A larger lag does
+not help. The workload case now uses lag 0, the CTU schedule of the model's decision 9: the West
+beats of a CTU go in after its first result, its second command waits for them and the drain, and
+the other commands wait for nothing. The testbench counts an interval only when the block's command
+and source were accepted at least 8 cycles before the previous result began, leaves out the
+intervals that the schedule or a register marker holds, and fails the run if any interval in the
+window found an input missing::
+
+  block_cycles: 320 intervals counted, 6 held by the schedule left out, 0 starved
+  mean interval 83.05 cycles
+  FIGURE block_cycles 83
+
+The check was seen to fail on a case with lag 4 (212 starved intervals). The register reset run now
+plays the ``reg_reset`` case, whose marker after 20 blocks writes the reset values and is replaced by
+a reset of ``reg_clk`` alone.
+
+Assertions from a random start
+------------------------------
+
+With flops, memories and the testbench's variables started random, the assertions of
+``search_control``, ``difference_array``, ``result_queue`` and ``candidate_unit`` failed at 0.5 ns,
+before the reset had acted. Every module with assertions now keeps a ``reset_seen`` flag, set by its
+first reset cycle, and checks only after it. All 12 runs passed from a start of all ones and from
+random starts with seeds 2 and 3.
+
+Coverage
+--------
+
+Coverage was already above the bars. Two branches of ``search_control`` were missed: the commit of a
+block in the winner state with the next command waiting, and a decision that arrives while the
+previous result still waits for the result queue. The workload case now has its commands waiting,
+and the flood run now plays it with its own West beats instead of an empty map. Only East stalls
+there, and East takes nothing for 600 cycles from the 100th result, so the result queue fills while
+searched blocks reach their decisions. Every line and branch is now covered, with no exclusion.
+
+Figures
+-------
+
+=========================  ==========================  ==========================
+Figure                     Before                      After
+=========================  ==========================  ==========================
+Mutants, all               26 of 30 (86.7%)            28 of 30 (93.3%), verify_mut7
+Mutants, control           14 of 20 (70%)              18 of 20 (90%), verify_mut7
+Lines                      1337 of 1339 (99.85%)       1362 of 1362 (100%), verify_cov8
+Branches                   478 of 480 (99.58%)         494 of 494 (100%), verify_cov8
+block_cycles               365                         83, verify_bench7
+Simulation of 12 runs      18.9 s                      8.3 s, verify_bench7
+=========================  ==========================  ==========================
+
+The mutant and bench figures before come from the first runs, and the coverage before from
+verify_cov0, all with the testbench of 93f1588. The runs after were made on the RTL of ee9e08d with
+this testbench.
+
+Not run or not met: the gate-level runs, the four-state simulation and a mutant draw with another
+seed. The winner latency mutant (27) and the three that no legal input shows (16, 92, 102) remain.
