@@ -6,21 +6,22 @@ work, by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each finding below has a failing case,
 and the plan was fixed before the RTL was written. A second review of the
-fixed plan found five more cases (S1 to S5). The fixes are part of
-*ibc_search specification* and *ibc_search interface*.
+fixed plan found five more cases (S1 to S5). Building and running the design
+then found six faults that changed the design, the flow or the rules at the
+ports (B1 to B6). The fixes to the design and its rules are part of
+*ibc_search specification* and *ibc_search interface*, and those to the flow
+are in the flow's scripts and run records.
 
-The last column gives the state of the test or run that covers each finding.
-Bench runs are ``+test=NAME`` runs of the top-level testbench, as listed in
-*ibc_search specification*, section Verification. All twelve passed at 80 lanes
-in the bench group of sign-off at commit c56ba6c, with the assertions of
-``search_control`` on. Placement runs are recorded in the run table (place-01
-to place-08). The scan shift check and the four-state reset check failed on the
-first placed netlist (commit f17993a), the first because seven falling-edge
-flops were in no chain and the second because ``scan_out`` was unknown in the
-functional mode. After the fix of commit 014b49d every one of the 10,286 flops
-is in one of eight chains of 1,285 or 1,286, every chain shifts, and the
-netlist passes the reset check. Routed timing and sign-off IR drop had not been
-run when this table was written.
+The last two columns give the test or run that covers each finding and its
+state. Bench runs are ``+test=NAME`` runs of the top-level testbench, as listed
+in *ibc_search specification*, section Verification. All twelve passed at 80
+lanes on the RTL in the bench group of the whole sign-off run full1, and on the
+synthesized and routed netlists in its gate-level group, with the assertions
+on. Placements are recorded as place-01 to place-09 and routed layouts as
+route-01 to route-05. The whole sign-off run full1 on route-05 passed 27
+groups and failed two, static IR drop on VDD and VSS and the record of the run.
+The figures of timing, power and IR drop rest on the typical-only SRAM views
+and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,8 @@ run when this table was written.
      - ``+test=edges`` (picture and CTU-row starts), ``+test=sensor_reset``
        (case lag1, empty blocks whose units must be invalid), the start of
        every run, and the four-state reset check
-     - bench passes, four-state check passes (014b49d)
+     - bench passes (full1), four-state check passes on the RTL, the placed
+       netlist (014b49d) and the routed netlist (route-05)
    * - R2
      - serious
      - At 48 or 80 lanes a slice of rows 6 to 8 or 5 to 9 mixed top and
@@ -55,7 +57,7 @@ run when this table was written.
      - ``+test=workload`` and ``+test=edges`` against the model's quadrant
        results, at the ``LANES`` of the build. The RTL slicings of the other
        two lane counts are not run.
-     - bench passes at 80 lanes
+     - bench passes at 80 lanes (full1)
    * - R3
      - serious
      - A new CTU takes over the half of the CTU two back, whose map bits were
@@ -66,10 +68,11 @@ run when this table was written.
        neither current nor left are dropped.
      - ``+test=edges`` (history candidates into a half that still holds the
        bits of the CTU two back, late West beats after a row change),
-       ``+test=stalls`` seeds 1 and 2 (cases wide and abort). A buffered
-       word whose CTU stops being current or left before its bank write is
-       not reached, because the schedule never lets it happen.
-     - bench passes, one case not reached
+       ``+test=stalls`` seeds 1 and 2 (cases wide and abort). Seed 1 resends
+       row 15 of the CTU two back around each move to the next CTU of a row
+       (2 such bursts), so words of that CTU are still buffered when it
+       leaves the area (B2).
+     - bench passes (full1)
    * - R4
      - serious
      - The refinement turnaround (V0 to points, rules, selection and bank
@@ -78,10 +81,11 @@ run when this table was written.
      - Restaged over cycles 10 to 12, with the first refinement read at
        cycle 13 of the 14 allowed. ``cost_decision`` and the refinement logic
        sit in the channel beside the adder tree.
-     - placed timing at SS, ``bench_max_refine_latency`` and the refinement
-       latency assertion in ``search_control``
-     - setup slack +40 ps placed with ideal clocks (place-08), latency 13,
-       routed timing not run
+     - placed and routed timing at SS, ``bench_max_refine_latency`` and the
+       refinement latency assertion in ``search_control``
+     - sign-off of route-04 passes, setup +33.3 ps at SS and hold +15.0 ps
+       at FF. full1 on route-05 passes with setup +37.1 ps at SS and hold
+       +10.8 ps at FF. Latency 13 (full1).
    * - R5
      - moderate
      - With blocks at the pipe's rate the winner latency counted the idle
@@ -91,8 +95,9 @@ run when this table was written.
        block's command and source. The refinement latency counts only blocks
        with both reads. The assertions use the same definitions.
      - ``+test=paced``, ``+test=stalls`` seeds 1 and 2, assertions in
-       ``search_control``
-     - bench passes, winner latency 6, refinement 13
+       ``search_control``, LATENCY read and held to 14 and 8 at the end of
+       every run
+     - bench passes (full1), winner latency 6, refinement 13
    * - R6
      - moderate
      - The left-neighbor bypass carried the block winner, which the history
@@ -103,7 +108,7 @@ run when this table was written.
        is (bx+1, by) of the same CTU. Otherwise the store is read.
      - ``+test=edges`` (232 blocks whose quadrant winner differs from the
        block winner), ``+test=workload``, ``+test=sensor_reset`` (case lag1)
-     - bench passes
+     - bench passes (full1)
    * - R7
      - moderate
      - The sensor check averaged the lanes only, but ``difference_array``
@@ -111,8 +116,10 @@ run when this table was written.
        module's centroid by about 20 um.
      - The whole module is placed under a region symmetric about the sensor,
        and the check averages that module's cells.
-     - floorplan check on the placed layout (sensor centroid)
-     - passes in place-08, 0.9 um offset in place-07
+     - floorplan check on the placed layout, and the check of the routed
+       layout, which is still being written (sensor centroid)
+     - floorplan check passes, 0.7 um from the centroid of 8,308 cells on the
+       placement of route-05. The routed-layout check reads 0.57 um.
    * - R8
      - moderate
      - After a register reset alone the toggle could already hold its reset
@@ -124,7 +131,7 @@ run when this table was written.
        reset. How it learns of a core reset was changed by S1.
      - ``+test=core_reset`` and ``+test=reg_reset``, each in mid-traffic with
        an access in the first cycle after the reset
-     - bench passes
+     - bench passes (full1)
    * - R9
      - moderate
      - A synchronous reset did not reach registers behind a closed clock
@@ -132,7 +139,8 @@ run when this table was written.
      - Every clock gate is forced open while its domain is in reset, and a
        reset lasts at least four cycles of a running clock.
      - ``+test=idle_reset`` and the four-state reset check
-     - bench passes, four-state check passes (014b49d)
+     - bench passes (full1), four-state check passes on the RTL, the placed
+       netlist (014b49d) and the routed netlist (route-05)
    * - R10
      - moderate
      - In ``shift`` the sensor ran at 100 MHz, twice its rating, and
@@ -143,7 +151,9 @@ run when this table was written.
        period.
      - sign-off timing in ``shift``, and the scan shift check through every
        chain
-     - scan shift check passes (014b49d), timing in ``shift`` not run
+     - scan shift check passes on the placed netlist (014b49d) and the
+       routed netlist (route-05). Sign-off timing in ``shift`` passes on
+       route-04 (hold +36.0 ps at SS) and in the slack group of full1.
    * - R11
      - moderate
      - A bare toggle into the 50 MHz sensor domain missed one of two writes
@@ -152,16 +162,18 @@ run when this table was written.
        and ``reg_ack`` independent of it.
      - ``+test=sensor``, back-to-back sensor writes read back through the
        register port and at ``sensor_code``
-     - bench passes
+     - bench passes (full1)
    * - R12
      - minor
      - A block's map bit set on beat acceptance let a slice read row 15
        before its word had left the write buffer.
      - The bit is set when the block's last word is in its bank.
-     - No run reaches this case. The testbench schedule drains the write
-       buffer before every list build, so a read never races a buffered word
-       in any run. The fix rests on the RTL alone.
-     - not covered
+     - ``+test=stalls`` seeds 1 and 2, whose echo beats (28,447 and 14,677
+       in full1) make bank writes meet slice reads and wait in the write
+       buffer. An echo beat carries the pixels that the bank already holds,
+       and the schedule still lets every block's first words drain before a
+       list uses them, so a read that races a new word is not reached.
+     - bench passes (full1), partly covered
    * - R13
      - minor
      - A lambda or threshold write landing between a block's list and its
@@ -172,16 +184,17 @@ run when this table was written.
      - ``+test=config``, with writes between blocks only, so it shows which
        block first uses a write. No run lands a write while a block runs, so
        the latching of the set is not shown.
-     - bench passes, partly covered
+     - bench passes (full1), partly covered
    * - R14
      - minor
      - AVDD at 0.4 mA may drop 14 mV, and a single-cut via stack from M9 to
        the M5 pin is about 34.5 ohm. AVDD also had no layer in the plan.
      - At least four cuts on every via level (8.6 ohm, 3.5 mV). M8 and M9
        carry AVDD.
-     - sign-off IR drop on AVDD. The floorplan check confirms only the AVDD
-       pin on M9. No script counts the cuts of the stack yet.
-     - not run yet
+     - floorplan check (AVDD pin on M9, cuts of the AVDD stack), the check of
+       the routed layout that is being written, and sign-off IR drop on AVDD
+     - floorplan check and routed-layout check find 4 cuts on each of V5 to
+       V8 (route-05). The AVDD drop of full1 is 4.92 mV (0.70%) and passes.
    * - R15
      - minor
      - A routing blockage over the halo on M6 and M7 would close reserved M7
@@ -190,9 +203,12 @@ run when this table was written.
        ``sensor_clk`` are kept off the halo on every layer, and the reserved
        tracks stay open.
      - floorplan check (routing blockage of the halo on M1 to M5, reserved
-       tracks). No script checks the clock nets over the halo yet, which
-       needs the routed layout.
-     - floorplan check passes in place-08, clock nets not checked
+       tracks), and the check of the routed layout, which is still being
+       written (clock nets and other nets over the halo)
+     - floorplan check passes on the placement of route-05. The routed-layout
+       check of route-05 finds no net of ``clk`` or ``reg_clk`` over the halo
+       and every reserved track free, but 8 other nets on M1 to M5 over the
+       sensor or its halo, not yet traced. Open.
    * - S1
      - serious
      - A core reset lasts at least four ``clk`` cycles (4 ns), less than one
@@ -204,7 +220,7 @@ run when this table was written.
        transfer lands, so a reset of any length is seen.
      - ``+test=core_reset``, whose second reset lasts the minimum four
        cycles
-     - bench passes
+     - bench passes (full1)
    * - S2
      - serious
      - After a core reset in the middle of a block, the North master was part
@@ -214,17 +230,21 @@ run when this table was written.
        (0, 0), and the pixel stream restarts with row 0 of that block.
      - ``+test=core_reset``, which replays the case from its first command
        and first beat
-     - bench passes
+     - bench passes (full1)
    * - S3
      - moderate
      - Every reserved M7 track has block wires on the tracks beside it. The
        block is extracted without the top's frame-store bus on those tracks,
        so the coupling to the bus is missing from the block's timing.
-     - None yet. The coupling is open and is left to the top level's
-       extraction, as stated in *ibc_search integration notes*.
-     - The reserved-track item of the floorplan check shows only that the
-       tracks are free. No run covers the coupling.
-     - open
+     - A stage of the flow times a copy of the final database with a
+       minimum-width bus wire on every reserved track, the couplings to the
+       bus doubled for late and dropped for early arrivals, and fails on a
+       miss. Rerouting the few nets that cannot take the coupling on M2 to M6
+       is proposed and was tried on one net only.
+     - the bus-coupling stage (coupling-01, on route-04)
+     - open. With the bus switching, setup at SS misses by 4.1 ps at one
+       endpoint and hold at FF keeps +8.4 ps. The trial reroute of that net
+       gave +15.5 ps and is not in the flow.
    * - S4
      - moderate
      - Whether a candidate passed the reconstructed rule depended on the
@@ -235,7 +255,7 @@ run when this table was written.
        and a West and North schedule that makes every snapshot predictable is
        specified and kept by the testbench.
      - every bench run, with ``map_count`` checked against the model
-     - bench passes
+     - bench passes (full1)
    * - S5
      - moderate
      - With a command that arrives after the winner, the next block's
@@ -247,4 +267,82 @@ run when this table was written.
      - ``+test=paced`` (source before and after the command),
        ``+test=stalls`` seed 2 (case abort, commands out of raster order),
        winner latency assertion in ``search_control``
-     - bench passes, winner latency 6
+     - bench passes (full1), winner latency 6
+   * - B1
+     - serious
+     - The crossing check of sign-off found the raw ``rst_n`` reaching 1,011
+       registers in the functional mode. Synthesis had folded the test-mode
+       bypass multiplexer of ``reset_sync`` into an OA222 whose redundant term
+       still passed the pin with ``test_mode`` low.
+     - The bypass is built from kit cells (an inverter and an AO22) that
+       synthesis keeps, and the sign-off configuration lists the reset,
+       synchronizer and held-data crossings (commit ee9e08d).
+     - sign-off crossing check, and the sensor run's resets of the core and
+       register domains in test mode, which a stuck bypass fails
+     - crossing check passes (full1), bench passes (full1). The stuck
+       test-mode inverter of the bypass is caught by the sensor run
+       (verify_mut7), and survived in full1, which tried it with the edges
+       run only.
+   * - B2
+     - serious
+     - A word of CTU cx-1 still in the write buffer when the search moved to
+       CTU cx+1 was written into the half that CTU cx+1 had just taken over
+       and set its map bit, so a later block saw a block as reconstructed
+       that was not. The RTL of commit 93f1588 fails ``+test=stalls`` seed 1
+       with the resent row 15 (block 129 gets ``map_count`` 63 against 62).
+     - A word that lies in the half being cleared is dropped in the cycle
+       of the clear, as is a word whose CTU is no longer current or left
+       (commit eddef1d).
+     - ``+test=stalls`` seed 1 (row 15 of the CTU two back resent around a
+       CTU move)
+     - bench passes (full1)
+   * - B3
+     - moderate
+     - The scan shift check found seven falling-edge sensor flops in no
+       chain, and the four-state reset check found ``scan_out`` unknown in
+       the functional mode, on the first placed netlist (commit f17993a).
+     - The scan swap turns the falling-edge flops into SDFL scan flops too,
+       and each chain reaches ``scan_out`` through an AND with ``scan_en``
+       (commit 014b49d).
+     - scan shift check and four-state reset check, floorplan check
+       (chains traced through the ``scan_out`` gate)
+     - both pass on the placed netlist (014b49d) and the routed netlist
+       (route-05), with 10,286 flops in eight chains of 1,285 or 1,286
+   * - B4
+     - moderate
+     - Detailed routing stopped at once, because 2,714 SRAM pins had no
+       access point. The floorplan snapped the macros to the 0.27 um rows
+       only, so 16 of the 21 SRAMs had their M4 pins 12 to 36 nm off the M4
+       tracks (route-01).
+     - The clock stage moves each such SRAM by at most 36 nm onto the
+       tracks, inside its supply pins. Placing the macro origins on a 2.16 um
+       grid in the floorplan would remove the move, and is not done.
+     - detailed routing, the grid check after the move
+     - routes clean from route-02 on, floorplan fix not made
+   * - B5
+     - moderate
+     - Hold in ``shift`` missed by 92 ps at up to 77 endpoints on paths between
+       the clock domains, which are timed in shift because one tester clock
+       drives all three, and the ``reg_clk`` tree is 160 ps shorter than that
+       of ``clk`` (sign-off of route-03).
+     - The flow reads the constraints of both modes in every session and
+       gives scan shift a scene at each corner, so the repair of the clock
+       stage sees these paths.
+     - sign-off timing in ``shift``
+     - passes on route-04 (hold +36.0 ps at SS) and in the slack group of
+       full1
+   * - B6
+     - moderate
+     - At power-up the testbench released ``rst_n`` after 8 ``clk`` cycles
+       while the register domain was still in reset. A domain whose
+       handshake flops are still unknown can start a transfer into one that
+       has left reset, so the core could take a configuration transfer from
+       a request flop that had not reset yet.
+     - At power-up all three resets are asserted together and held until
+       every domain has reset (at least four ``sensor_clk`` cycles, 80 ns),
+       then released in any order. The rule stands in *ibc_search
+       interface*, section Resets, and in *ibc_search integration notes*,
+       section What the top provides.
+     - the start of every bench run and of the four-state reset check, which
+       follow the rule
+     - bench passes (full1). No run releases the resets against the rule.

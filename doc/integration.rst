@@ -2,44 +2,58 @@ ibc_search integration notes
 ============================
 
 ``ibc_search`` is delivered as one flat hard block with the thermal and droop
-sensor inside. Its outline is a 1.4:1 rectangle, 274.16 x 196.02 um in the
-placement of the committed RTL (place-07). The outline is fixed at RTL freeze
-from the synthesized cell area, so it is an estimate until then (*ibc_search
-specification*, section Floorplan). Signals use M1 to M7, with every third M7
-track left open for the top level, and M8 and M9 carry the supplies.
+sensor inside. The block is 278.59 x 200.34 um, with a core of 274.27 x 196.02
+um, an outline fixed at RTL freeze (*ibc_search specification*, section
+Floorplan). Signals use M1 to M7, with every third M7 track left open for the
+top level, and M8 and M9 carry the supplies.
 
 
 Views
 -----
 
+``make finish`` writes the routed block, and ``make views`` writes the hand-off
+views of the final database under the functional constraints.
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - the routed block, with the sensor as a black box
-   * - LEF abstract
-     - outline, signal pins, supply pins on M9, obstruction of M1 to M7 over
-       the whole block except the reserved M7 tracks
-   * - Liberty timing model
-     - the block's port timing, built from the routed database
+     - ``final.gds``
+     - the routed block, with the fakeram macros and the sensor as black boxes,
+       since neither has a layout
    * - netlist
+     - ``final.v``
      - the final gate-level netlist, scan chains stitched
+   * - LEF abstract
+     - ``ibc_search.lef``
+     - outline, signal pins, supply pins on M9, and obstructions over the
+       whole block that leave M7 open on the 1,451 reserved tracks only
+   * - Liberty timing model
+     - ``ibc_search_slow.lib``, ``ibc_search_fast.lib``
+     - the block's port timing at SS and at FF, in the functional mode, built
+       from the final database on its own extraction
    * - SPEF
-     - parasitics extracted from the final layout, without any top-level
+     - ``ibc_search_slow.spef``, ``ibc_search_fast.spef``
+     - parasitics of the final layout for each corner, without any top-level
        wire
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - ``ibc_search.sdc``
+     - the functional constraints of the final database. The ``shift`` mode's
+       constraints are kept with the project's constraints.
    * - sensor views
-     - ``thermal_droop_sensor`` LEF, Liberty at SS, TT and FF, and a
-       behavioral model
+     - ``thermal_droop_sensor``
+     - LEF, Liberty at SS, TT and FF, and a behavioral model
 
-The sensor has no layout among the block's views, so it stays a black box in
-the GDS. The corners of the block's Liberty model and the file names are those
-of the Makefile's hand-off target and will be listed here once it builds
-them. The fakeram macros have typical timing only, derated by 10%, so every
-timing figure of the block that rests on them is an estimate.
+The timing model is built without the input drivers of the constraints, which
+it would otherwise count into its arcs. Path exceptions with ``-through`` or
+``-to`` are left out of it, so it may be tighter than the block. The kit has
+one set of extraction rules for both corners, so the two SPEF files carry
+nearly the same parasitics. The fakeram macros have typical timing only,
+derated by 10%, so every timing figure of the block and its timing model that
+rests on them is an estimate.
 
 
 Supplies and bumps
@@ -54,7 +68,8 @@ Supplies and bumps
      - Pins
    * - ``VDD``
      - 0.7 V (0.63 V at SS)
-     - 47 mW of SRAM plus the cells, the latter from the power run
+     - 122.7 mW for the whole block at TT on the workload run's activity
+       (power group of full1, estimate)
      - M9 mesh
    * - ``VSS``
      - 0 V
@@ -65,7 +80,7 @@ Supplies and bumps
      - 0.4 mA, sensor only
      - M9, one pin above the sensor
 
-The block's static IR drop is held within 2% of 0.7 V, 14 mV, on each rail,
+The block's static IR drop must stay within 2% of 0.7 V, 14 mV, on each rail,
 with ideal sources at bumps above the block. The analysis assumes VDD and VSS
 bumps every 50 um in each direction and one AVDD bump directly above the
 sensor. The top must provide bumps at least that dense over the block, or the
@@ -73,6 +88,11 @@ block's IR figure no longer holds. The drop of the top's own grid and package
 ahead of the bumps adds to the block's, so the top's budget has to leave the
 block its 2%. AVDD is its own net, fed from its own bump, and must not be
 joined to VDD anywhere in the top.
+
+With those bumps the block does not yet meet its own 2% on VDD and VSS. The
+whole sign-off run full1 found 46.3 mV (6.62%) on VDD at a bank SRAM and 65.1
+mV (9.30%) on VSS at a leaf buffer of ``clk`` at the north edge, and 4.92 mV
+(0.70%) on AVDD at the sensor. The figures rest on estimated power.
 
 
 Reserved M7 tracks
@@ -82,22 +102,43 @@ Tracks 0, 3, 6 and so on of the block's M7 grid (vertical, pitch 0.064 um,
 first track 0.016 um from the block's origin, so one reserved track every 0.192
 um) are left to the top level for the frame-store bus that crosses the block.
 The block has no wire, pin, via pad or fill on them, and the LEF abstract
-leaves only them open on M7. About 1,428 of the 4,284 M7 tracks across the
-width of place-07 are reserved. The top must place the block so that its M7
-grid falls on the top's M7 tracks and route nothing but the frame-store bus on
-those tracks over the block. The top routes nothing else over the block on M1
-to M7, and M8 and M9 carry supplies only.
+leaves only them open on M7. 1,451 of the 4,353 M7 tracks across the block are
+reserved. The top must place the block so that its M7 grid falls on the top's
+M7 tracks and route nothing but the frame-store bus on those tracks over the
+block. The top routes nothing else over the block on M1 to M7, and M8 and M9
+carry supplies only.
 
 The reserved tracks stay open above the sensor. A net that crosses the sensor
 halo on them must not be a clock, because the sensor allows no clock but its
 own in its halo.
 
-Coupling to the bus is open. A block wire can run on the tracks on either side
-of every reserved track, and the block's extraction and timing do not include
-the bus. Neither the block's timing model nor its SPEF accounts for that
-coupling capacitance or for crosstalk from the bus. The item stays open until
-the top's extraction includes the block's M7 wires beside the reserved tracks,
-or the block's M7 nets next to the bus are rechecked with the bus in place.
+Every block wire on M7 runs beside a reserved track, because each of the two
+free tracks in three lies next to one. The flow and sign-off extract the layout
+as it is, with the reserved tracks empty, so neither the block's timing model
+nor its SPEF accounts for the coupling to the bus. ``make bus-coupling`` times
+a copy of the final database with the bus in place: one minimum-width M7 wire
+over the full height on each reserved track, extraction with the couplings kept
+by pairs of nets, and timing of the functional mode at SS and FF with the
+couplings to the bus doubled for late arrivals and dropped for early ones. On
+route-04 the bus adds 7.4 pF of coupling to 4,282 block nets (coupling-01).
+
+=========================  ==========  ==========  ============
+Figure (ps)                without     bus quiet   bus
+                           bus                     switching
+=========================  ==========  ==========  ============
+Setup WNS, SS              +21.1       +23.5       -4.1
+Hold WNS, FF               +15.2       +15.2       +8.4
+=========================  ==========  ==========  ============
+
+With the bus switching, setup at SS misses by 4.1 ps at one endpoint in the
+difference array, whose net has 2.8 fF of its 10.7 fF against the bus, and the
+stage fails. Routing that one net on M2 to M6 gave +15.5 ps in a trial on a
+copy of the database, outside the flow. The item stays open. The figures are
+the flow's own extraction, which read 12 ps less setup than sign-off's on
+route-04, and rest on the typical-only SRAM views. The ``shift`` mode, the
+typical corner, timing windows, the bus's own slew, and noise and glitches on
+the 27 clock leaf nets and the reset nets with M7 wire beside the bus were not
+analysed.
 
 
 Ports and budgets
@@ -158,8 +199,9 @@ held to 40% of the 10 ns period, which leaves 5.7 ns inside. The block's timing
 assumes that every input is driven by ``BUFx2_ASAP7_75t_R`` and that every
 output drives 5 fF. A stronger load or a weaker driver in the top must be
 checked against the block's Liberty model. Every output of the block comes from
-a flop, through at most one gate. The signal formats and the protocol are given
-in *ibc_search interface*.
+a flop, through at most one gate and the port buffer (``BUFx3``) that the
+layout puts on every port that switches. The signal formats and the protocol
+are given in *ibc_search interface*.
 
 
 Clocks and resets
@@ -187,13 +229,27 @@ the block is synchronized, so the top must not time paths between them. In
 50 MHz, and ``sensor_clk`` must never run faster in ``func``. In test mode the
 block stops the sensor's clock itself.
 
+The clock trees are balanced, with the SRAMs as sinks of the register tree.
+In the sign-off of route-04 the tree of ``clk`` reaches its registers about
+226 ps after the port at SS and that of ``reg_clk`` about 65 ps, with 38.6 ps
+of skew, 53.8 ps of clock slew at typical against a limit of 60 ps, and 16.0
+ps of skew between the port registers of ``clk``. The SRAM clocks arrive up to
+43 ps before the mean of their capture registers at SS, and sign-off met setup
+and hold with that. On route-05 the whole sign-off run full1 read 43.4 ps of
+clock slew at typical and 12.8 ps of port register skew on ``clk`` at SS, with
+setup +37.1 ps at SS and hold +10.8 ps at FF.
+
 Each clock has its own active-low reset (``rst_n``, ``reg_rst_n``,
-``sensor_rst_n``), which may be asserted and released at any time. The block
-samples each one on its own clock, so the clock must run while the reset is
-asserted, and the reset must last at least four cycles of that clock. A
-reset of one domain alone is allowed in mid-traffic, and what it does is
-specified in *ibc_search interface*, section Resets. After a core reset the
-encoder must restart both North streams at the first block of a picture.
+``sensor_rst_n``). The block samples each one on its own clock, so the clock
+must run while the reset is asserted, and the reset must last at least four
+cycles of that clock. At power-up all three resets must be asserted together
+and held until every domain has reset, at least four ``sensor_clk`` cycles (80
+ns) with all three clocks running, and they can then be released in any order.
+Otherwise a domain whose handshake flops are still unknown can start a transfer
+into one that has already left reset. After power-up, a reset of one domain
+alone is allowed in mid-traffic, and what it does is specified in *ibc_search
+interface*, section Resets. After a core reset the encoder must restart both
+North streams at the first block of a picture.
 
 
 Scan
@@ -202,14 +258,14 @@ Scan
 Full scan has 8 chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced to
 within one flop and stitched in the layout, so the netlist delivered holds the
 chains while the RTL ties ``scan_out`` low. Each chain reaches its ``scan_out``
-through an AND with ``scan_en``, so the outputs stay low outside shift. In the
-placement of commit 014b49d the 10,286 flops form eight chains of 1,285 or
-1,286 flops. Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high.
-Chains cross clock domains only through lockup latches. While ``test_mode`` is
-high the reset synchronizers are bypassed, so the reset pins act directly, and
-the sensor's clock, its enable and ``sensor_code`` are held low. Only ``func``
-and ``shift`` are timed. The capture cycle has no timing mode of its own. A
-listing of the chain order is not among the delivered views yet.
+through an AND with ``scan_en``, so the outputs stay low outside shift. The
+10,286 flops form eight chains of 1,285 or 1,286 flops, and the scan shift
+check shifts a stream through each of them in the routed netlist of route-05.
+Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high. Chains cross
+clock domains only through lockup latches. While ``test_mode`` is high the
+reset synchronizers are bypassed, so the reset pins act directly, and the
+sensor's clock, its enable and ``sensor_code`` are held low. Only ``func`` and
+``shift`` are timed. The capture cycle has no timing mode of its own.
 
 
 What the top provides
@@ -220,11 +276,14 @@ What the top provides
 * The three clocks, asynchronous, with ``sensor_clk`` at 50 MHz from the
   sensor hub, and each reset held for at least four cycles of its running
   clock.
+* At power-up, the three resets asserted together and held for at least 80
+  ns with the clocks running, then released in any order.
 * The block placed on the top's M7 grid, with the frame-store bus on the
   reserved tracks only, no clock among the bus nets that cross the sensor
   halo, and no other top-level wire over the block below M8.
-* The coupling analysis of the frame-store bus against the block's M7 wires,
-  which is open (section Reserved M7 tracks).
+* The coupling analysis of the frame-store bus against the block's M7 wires
+  with the top's real bus, because the block's own stage misses setup with
+  the bus switching (section Reserved M7 tracks).
 * Port drivers and loads no worse than those the block was timed with, and
   the outside share of each port budget.
 * A tester that shifts at 100 MHz with ``test_mode`` high.
@@ -234,17 +293,23 @@ Sensor
 ------
 
 The sensor (``thermal_droop_sensor``, 14 x 10 um) stands inside the block, in
-the middle of the central channel, 20 um below the byte aligner. Its center
-lies within 20 um of the cell centroid of ``difference_array``, the hot spot it
-watches. Its signal pins are on M4 along its south long edge and its supply
-pins on M5. A 3 um halo around it holds no cells and no routing on M1 to M5
-except the sensor's own nets where they enter, and no clock net but
-``sensor_clk`` crosses the halo on any layer. AVDD comes down from its bump to
-the M5 pin through its own via stack with at least four cuts on every level.
-The sensor's coordinates in the block come from the floorplan run and will be
-given here with the result of the floorplan check. That check confirms the
-position, the halo and the AVDD pin on M9, but it does not yet count the cuts
-of the AVDD stack or look for clock nets over the halo.
+the middle of the central channel, its center 30 um below the byte aligner.
+Its origin is at (138.78, 69.93) um from the block's origin, unrotated, so its
+center is at (145.78, 74.93) um. Its center lies within 20 um of the cell
+centroid of ``difference_array``, the hot spot it watches. Its signal pins are
+on M4 along its south long edge and its supply pins on M5. A 3 um halo around
+it holds no cells and no routing on M1 to M5 except the sensor's own nets where
+they enter, and no clock net but ``sensor_clk`` crosses the halo on any layer.
+AVDD comes down from its bump to the M5 pin through its own via stack with at
+least four cuts on every level.
+
+The floorplan check passes on the placement of route-05: the sensor's center
+lies 0.7 um from the centroid of the 8,308 cells of ``difference_array``, the
+halo is free of cells and blocked on M1 to M5 outside the pin opening, the AVDD
+stack has four cuts on each of V5 to V8, and AVDD has its pin on M9. A check of
+the routed layout is still being written. On route-05 it finds the halo free of
+cells, taps and fill, and no net of ``clk`` or ``reg_clk`` over it, but 8 other
+nets on M1 to M5 over the sensor or its halo, which are not yet traced.
 
 The code launches 0.4 to 2.5 ns after the sensor's clock and is captured at the
 next rising edge of ``sensor_clk``. Enable and trim are launched on the falling
@@ -257,11 +322,19 @@ timed with the sensor's Liberty views. The top sees only ``sensor_code`` on
 Open items
 ----------
 
-* Coupling between the frame-store bus on the reserved M7 tracks and the
-  block's M7 wires is not in the block's extraction (second review case S3
-  in *ibc_search design review*).
-* The outline and the cell count are estimates until RTL freeze, and the
-  power of the cells and the sensor's coordinates are not given until the
-  first routed run.
-* The corners of the Liberty model, the file names of the views and a chain
-  listing for the tester are not fixed yet.
+* With the frame-store bus switching on the reserved M7 tracks, setup at SS
+  misses by 4.1 ps at one endpoint (coupling-01, on route-04). The fix is
+  not in the flow, and the block's views leave the coupling out (second
+  review case S3 in *ibc_search design review*).
+* 8 nets other than the sensor's cross the sensor or its halo on M1 to M5 in
+  route-05, by the check of the routed layout that is still being written.
+* The whole sign-off run full1 on route-05 failed on static IR drop, 6.62%
+  on VDD and 9.30% on VSS against 2%, and on the missing record of the run.
+  Its other 27 groups passed. Its DRC deck ran on 118 of the die's 588
+  windows, and 51,587 markers in 13 rules that stock blocks also break were
+  not judged.
+* The SRAMs are moved onto the M4 tracks in the clock stage instead of being
+  placed on a track-aligned grid by the floorplan.
+* The outline is frozen, but the floorplan settings do not yet hold it as
+  fixed figures.
+* A listing of the chain order for the tester is not among the views.

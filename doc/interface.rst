@@ -404,10 +404,12 @@ which snapshot the block used.
 Every accepted West word is in its bank at most about 50 cycles after it was
 accepted, even while slices are read back to back (derived from the RTL in
 *ibc_search specification*, section Reference store and reconstructed map, and
-not measured). The schedule below waits 256 cycles after the last beat of a
-block is accepted. A master that follows the schedule gets results that depend
-only on the stimulus. The testbench follows it in every run, and the reference
-model assumes it.
+not measured). A master that waits W = 256 cycles after the last beat of a
+block is accepted, before it presents a command whose snapshot must hold that
+block, gets results that depend only on the stimulus. The testbench follows one
+of the two schedules below in every run, and the reference model assumes it.
+
+The lag schedule, with a lag D of at least 1, works block by block.
 
 * West beats of block m are sent only after the whole result of block m+D-1
   has been received, or at once when m+D-1 < 0. They are sent in order.
@@ -415,11 +417,80 @@ model assumes it.
   accepted and W further ``clk`` cycles have passed. Nothing else on North is
   held back.
 
-D is 4 in every case but one (lag1, with D = 1), and W is 256. The snapshot of
-block n then holds exactly the blocks m <= n-D whose CTU is still the current
-or left CTU at block n. Note that every command then waits at least W cycles
-after the previous result, so ``block_cycles`` measured under this schedule
-includes that wait.
+The snapshot of block n then holds exactly the blocks m <= n-D whose CTU is
+still the current or left CTU at block n. Under this schedule every command
+waits for the result before it, 16 West beats and W, whatever D is, so the
+interval between results is set by the schedule and not by the engine.
+
+The CTU schedule (D = 0) works CTU by CTU. The commands are cut into groups of
+consecutive commands in one CTU, and a ``new_picture`` command always starts a
+new group.
+
+* The West beats of every block of a group are sent, in order, after the whole
+  result of the group's first block has been received.
+* The command that follows a group's first command is presented only after all
+  West beats of that group have been accepted and W further ``clk`` cycles have
+  passed.
+* No other command waits for West beats, so the rest of a group's commands
+  queue back to back.
+
+The snapshot of a group's first block then holds the left CTU only, and that of
+every later block of the group holds the whole of the current and left CTU.
+Because the later commands of a group are already queued when the result before
+them leaves, the interval between their results is the engine's own, and this
+is the schedule under which the workload run measures ``block_cycles``.
+
+Each case gives its lag in word 5 of its ``counts.hex`` and W in word 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Schedule
+     - Testbench runs
+   * - workload
+     - CTU (D = 0)
+     - ``workload``, ``flood``
+   * - lag1
+     - lag, D = 1
+     - ``sensor_reset``
+   * - wide
+     - lag, D = 4
+     - ``stalls`` seed 1
+   * - abort
+     - lag, D = 4
+     - ``stalls`` seed 2
+   * - edges
+     - lag, D = 4
+     - ``edges``
+   * - config
+     - lag, D = 4
+     - ``config``
+   * - corner
+     - lag, D = 4
+     - ``sensor``
+   * - short
+     - lag, D = 4
+     - ``core_reset``, ``paced``
+   * - reset_values
+     - lag, D = 4
+     - ``idle_reset``
+   * - reg_reset
+     - lag, D = 4
+     - ``reg_reset``
+
+The two ``stalls`` runs also send echo beats. An echo beat is a West beat sent
+again, with the same position and the same pixels, while blocks are searched.
+Its block is one of the eight latest blocks of the current picture that every
+later snapshot holds, so the beat changes neither pixels nor map bits. Echo
+beats are not sent while the next command starts a new picture. In addition,
+when the search moves on to CTU cx+1 of the same CTU row, row 15 of every block
+of CTU cx-1 (the CTU two back) is sent again in turn for 40 cycles, from 6
+cycles before the first command of CTU cx+1 is presented. Some of these words
+are still in the write buffer when CTU cx-1 leaves the area. The design must
+drop an echo beat or absorb it, and no result may change either way. In
+particular, a word of CTU cx-1 must not set a map bit in the half that CTU cx+1
+has just taken over.
 
 
 Requests that meet
@@ -435,10 +506,11 @@ Requests that meet
        which its bank is idle. It is seen at the port only as later map bits
        and, when the buffer is full, as ``west_ready`` low.
    * - West write to a word that a search reads
-     - Cannot happen in normal traffic, because a reference touches only
-       blocks whose bits were set in the snapshot and a set block is not
-       written again. If a position is sent twice, which data a slice reads
-       is not defined.
+     - A reference touches only blocks whose bits were set in the snapshot,
+       so only a beat sent again can do this. With the same pixels the bank
+       holds the same word before and after the write, and no result changes
+       (the echo beats of section Reconstructed map). With other pixels,
+       which data a slice reads is not defined.
    * - Winner write and neighbor read on the vector store
      - The three macros take one access a cycle between them, a read before
        a write, and a waiting write holds the next commit. No read needs a
@@ -480,6 +552,15 @@ valid and ready that it drives is low, so no port accepts a transfer. A ready
 may rise in the first cycle after the release, and a transfer in that cycle is
 taken normally. Commands are the exception after a core reset, because they
 wait for the configuration.
+
+At power-up the three resets must be asserted together and held until every
+domain has reset, which takes at least four cycles of ``sensor_clk`` (80 ns)
+with all three clocks running. They can then be released in any order. Until
+a domain has reset, its handshake flops are unknown and can start a transfer
+into a domain that has already left reset. The core, for example, could take
+a configuration transfer from a register domain whose request flop has not
+reset yet. The rule applies only at power-up. Later, each reset can be
+asserted alone, with the effects given in the table below.
 
 .. list-table::
    :header-rows: 1

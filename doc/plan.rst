@@ -80,16 +80,20 @@ rule. The requirements accept 48 to 80 lanes, and ``LANES`` (in the package
 ``ibc_pkg``) is set after the first synthesis at full size to the value whose
 cell count comes nearest 50,000.
 
-The synthesis runs at SS gave 35,533, 37,709 and 39,825 cells at 48, 64 and
-80 lanes, all below the plan, so ``LANES`` is 80 (runs synth-lanes48,
-synth-lanes64 and synth-lanes80). The cycles a block in the table are
-estimates from the pipeline below. The workload run measures the interval
-between results under the testbench's schedule instead, which holds every
-command back for at least 256 cycles after the result before it
-(*ibc_search interface*, section Reconstructed map). It gave 364 cycles at 80
-lanes, with a refinement latency of 13 and a winner latency of 6 (bench group
-of sign-off at commit c56ba6c). The engine's own interval, with the inputs
-never held back, is not measured by any run.
+The synthesis runs at SS gave 35,533, 37,709 and 39,825 cells at 48, 64 and 80
+lanes, all below the plan, so ``LANES`` is 80 (runs synth-lanes48,
+synth-lanes64 and synth-lanes80). The cycles a block in the table are estimates
+from the pipeline below. The workload run measures the engine's own interval
+between results, with the command queue never empty at steady state
+(*ibc_search interface*, section Reconstructed map, CTU schedule). Over 320
+intervals, none of which found the next command or source missing, it gave 83
+cycles a block at 80 lanes, with a refinement latency of 13 and a winner
+latency of 6 (bench group of the whole sign-off run full1). The estimate of 95
+counts eight list entries and eight refinement points in every block, while 102
+of the case's 328 blocks have a shorter list. Under the earlier lag schedule,
+in which every command waited at least 256 cycles after the result before it,
+the same run gave 364 cycles, the figure of the schedule and not of the engine
+(bench group of sign-off at commit c56ba6c).
 
 
 Block search
@@ -306,7 +310,7 @@ cycles in a row (s slices a candidate) and a word waits at most 2s - 1 = 7
 cycles at 80 lanes. An accepted beat has at most five words ahead of it, so its
 second word reaches its bank within about 7 x 7 = 49 cycles plus the two
 register stages. This bound is derived from the RTL and not measured. It lies
-well inside the 256 cycles that the testbench schedule waits (*ibc_search
+well inside the 256 cycles that both testbench schedules wait (*ibc_search
 interface*, section Reconstructed map).
 
 The reconstructed map has one bit for each 16x16 block of the area, 128 in all
@@ -320,10 +324,10 @@ command always counts as a move to a new CTU, so half 0 is cleared even when
 the picture before was cut short inside CTU (0, 0). A West beat whose CTU is
 neither the current nor the left CTU of the same CTU row is accepted and
 dropped, and so is a buffered word whose CTU stopped being current or left
-before its bank write. The filter compares CTU coordinates only. After a
-picture cut short inside CTU 0, late beats of the old picture's CTU 0 are
-therefore written and set their map bits, and the new picture's blocks can
-score against them.
+before its bank write, or whose half is cleared while it waits. The filter
+compares CTU coordinates only. After a picture cut short inside CTU 0, late
+beats of the old picture's CTU 0 are therefore written and set their map bits,
+and the new picture's blocks can score against them.
 
 ``map_count`` counts every set bit of the snapshot. That includes bits of a
 CTU that is neither current nor left, such as the last CTU of the CTU row
@@ -489,11 +493,15 @@ rule of the source load in every simulation.
   which keeps the previous block's source rows in place.
 
 The largest value of each since the core reset is readable in the LATENCY
-register. The testbench reads it and prints ``FIGURE refine_latency N`` and
-``FIGURE winner_latency N``, and the workload run prints ``FIGURE
-block_cycles N``, the mean interval between block results at steady state
-with East always ready and the inputs held back only by the schedule of
-*ibc_search interface*, section Reconstructed map. Sign-off compares them
+register. Every bench run reads it at its end and holds it to 14 and 8, and
+the stalls runs also do so at every read during traffic. The workload run
+prints the two as ``FIGURE refine_latency N`` and ``FIGURE winner_latency N``,
+and it prints ``FIGURE block_cycles N``, the mean interval between the first
+result beats of consecutive blocks with East always ready. Only intervals whose
+command and source were both accepted at least 8 cycles before the previous
+result began are counted, the intervals that the CTU schedule or a register
+write holds back are left out, and the run fails if fewer than 100 intervals
+count or any interval finds an input missing. Sign-off compares the figures
 with the targets as ``bench_max_refine_latency`` (at most 14),
 ``bench_max_winner_latency`` (at most 8) and ``bench_block_cycles`` (at most
 512).
@@ -545,8 +553,9 @@ last at least four cycles of its own running clock. Every clock gate is
 forced open while its domain is in reset, so gated registers reset too. Wide
 datapath registers have no reset, and every valid, ready, state register and
 counter has one. While a domain is in reset, every valid and ready that it
-drives is low. What a reset of one domain alone does, and what the other
-domains see, is specified in *ibc_search interface*, section Resets.
+drives is low. What a reset of one domain alone does, what the other
+domains see, and how the three resets are ordered at power-up are specified in
+*ibc_search interface*, section Resets.
 
 The core has a configured flag, cleared by a core reset and set when a
 configuration transfer lands. ``north_cmd_ready`` stays low while it is
@@ -592,8 +601,16 @@ held low, because the sensor is rated at 50 MHz and is not scanned.
 Floorplan
 ---------
 
-The core area follows from the macros, the sensor and the estimated cell area
-at 46% starting utilization.
+The outline is fixed at RTL freeze. The RTL is frozen at commit ee9e08d, whose
+reset bypass built from kit cells is the last change to any RTL file. From then
+on, a change of the RTL needs a reason from a report, a review or a failing
+test.
+
+The core is sized for 46% starting utilization in a 1.4:1 rectangle, with
+height = max(sqrt((cell area + macro area) / 0.46 / 1.4), 192 um) and width =
+1.4 x height, each rounded up to whole rows (0.27 um) and sites (0.054 um). The
+cell area is that of the synthesized netlist, measured by the cells' LEF
+outlines.
 
 .. list-table::
    :header-rows: 1
@@ -608,37 +625,41 @@ at 46% starting utilization.
      - 3,112
    * - sensor at 14 x 10
      - 140
-   * - standard cells, 50,000 at about 0.15 um2 (estimate)
-     - 7,500
+   * - standard cells of the frozen RTL, 38,063 cells (route-05)
+     - 6,013
    * - total
-     - 26,201
+     - 24,714
 
-At 46% the core is 26,201 / 0.46 = 56,960 um2. A 1.4:1 rectangle of that area
-is sqrt(1.4 x 56,960) = 282.4 um wide and 201.7 um high, taken as 283 x 202
-um. Macros and the sensor take a third of the core, and the cells fill about
-20% of the 38,080 um2 left after the macros, the sensor and its halo, so the
-rows have room for the buffering of the 1,024-bit read path.
+At 46% the core is 24,714 / 0.46 = 53,726 um2, about 274.3 x 195.9 um at 1.4:1.
+Rounded up to 726 rows and 5,079 sites it is 274.27 x 196.02 um (53,762 um2,
+46.0% at the start), and with 2.16 um around it the die is 278.59 x 200.34 um.
+The placements of the RTL before the kit-cell bypass came to the same outline
+(place-09, and route-04 with 6,005 um2 of cells). Macros and the sensor take
+35% of the core. The synthesized cells fill 17% of the 34,880 um2 left after
+the macros and the sensor with its halo, and the routed cells 22% (7,670 um2,
+route-05), so the rows have room for the buffering of the 1,024-bit read path.
 
-The floorplan derives the outline in the same way from the synthesized cell
-area, with height = max(sqrt((cell area + 18,701) / 0.46 / 1.4), 192 um) and
-width = 1.4 x height, rounded to the rows and sites. For the committed RTL at
-80 lanes the cells measure 5,993 um2 by their LEF outlines, so the core is
-274.16 x 196.02 um (53,740 um2, 46.0% at the start, place-07). This outline is
-still an estimate. It is fixed at RTL freeze, and this section is then updated
-with that run's figure.
+The floorplan settings can hold a fixed core width and height, but they are
+not set, so the flow still derives the outline from the synthesized cell area
+at every run. The frozen cell area lies 1.7 um2 below the point at which that
+derivation adds a site, so the flow alone does not yet keep the outline fixed.
 
-The 16 banks stand in four columns of four around a central channel 60 um
-wide. The two inner columns face the channel, and the two outer columns
-stand 6 um behind them and face the same way, so the two west columns are
-mirrored (MY) and the two east ones are not (R0). The nets of an outer bank
-cross the inner bank beside it on M6. The bank group is 4 x 16.72 + 2 x 6 +
-60 = 138.9 um wide. Every macro is flush with a core edge or at least 6 um
-from every other macro, so that no short row loses its taps, and the banks of
-a column are therefore 6 um apart as well. A column of four is 4 x 42 + 3 x 6
-= 186 um high and stands flush with the north edge, over a strip along the
-south edge for the register file, which sets the 192 um floor of the height. In
-place-07 that strip is about 10 um high. Macros keep R0 or MY, and a gap under
-14 um between a macro and another macro or the core edge is closed to cells.
+The plan's first estimate, 50,000 cells at about 0.15 um2 (7,500 um2), gave
+26,201 / 0.46 = 56,960 um2 and a core of 283 x 202 um. Synthesis gave fewer
+cells than planned (section Size).
+
+The 16 banks stand in four columns of four around a central channel 60 um wide.
+The two inner columns face the channel, and the two outer columns stand 6 um
+behind them and face the same way, so the two west columns are mirrored (MY)
+and the two east ones are not (R0). The nets of an outer bank cross the inner
+bank beside it on M6. The bank group is 4 x 16.72 + 2 x 6 + 60 = 138.9 um wide.
+Every macro is flush with a core edge or at least 6 um from every other macro,
+so that no short row loses its taps, and the banks of a column are therefore 6
+um apart as well. A column of four is 4 x 42 + 3 x 6 = 186 um high and stands
+flush with the north edge, over a strip along the south edge for the register
+file, which sets the 192 um floor of the height. In the frozen outline that
+strip is 9.72 um high. Macros keep R0 or MY, and a gap under 14 um between a
+macro and another macro or the core edge is closed to cells.
 
 The crossbar and the aligner sit at the vertical middle of the channel, the
 difference array around the sensor below them and ``cost_decision`` below the
@@ -686,9 +707,9 @@ those tracks.
 Every third M7 track (tracks 0, 3, 6 and so on of the block's M7 grid, pitch
 0.064 um, first track at 0.016 um) is left to the top level for the frame-store
 bus that crosses the block. The flow blocks those tracks and puts no pin, via
-pad or fill on them. Across the 283 um of the estimate there are about 4,412 M7
-tracks, of which about 1,471 are reserved, and across the 274.16 um of place-07
-about 4,284, of which 1,428 are reserved. In the 60 um channel the vertical
+pad or fill on them. Across the 278.59 um of the die there are 4,353 M7 tracks,
+of which 1,451 are reserved, the count that the floorplan check and the
+abstract give. In the 60 um channel the vertical
 capacity is 1,250 M5 tracks and 625 usable M7 tracks (937 before the
 reservation), before power straps, for a read path of 1,024 bits that has to
 run up to half a column height to the aligner. Beside the sensor the halo takes
@@ -699,18 +720,20 @@ it so that no reserved track is closed.
 Power and IR drop
 -----------------
 
-The grid has M1 and M2 rails, M5 and M6 straps, thin M7 straps on free
-tracks, and an M8 and M9 mesh. No supply shape or via pad lies on a reserved
-M7 track. The SRAMs join the grid through their
-M4 pins. For the drop analysis the block is fed from bumps above it, VDD and
-VSS every 50 um in each direction (about 24 on each rail over 283 x 202 um),
-and one AVDD bump above the sensor.
+The grid has M1 and M2 rails, M5 and M6 straps, thin M7 straps on free tracks,
+and an M8 and M9 mesh. No supply shape or via pad lies on a reserved M7 track.
+The SRAMs join the grid through their M4 pins. For the drop analysis the block
+is fed from bumps above it, VDD and VSS every 50 um in each direction (24 VDD
+and 20 VSS points on the M9 straps of the frozen die), and one AVDD bump above
+the sensor.
 
-The static drop on each rail is held within 2% of 0.7 V, which is 14 mV. The
+The static drop on each rail must stay within 2% of 0.7 V, which is 14 mV. The
 SRAMs count 2 mW each for ``fakeram_256x64`` and 3 mW each for the larger
 macros, 47 mW or 67 mA at 0.7 V in all. The cells' share comes from the power
-of the final netlist on the workload run's activity and is not known yet. The
-sensor draws 0.4 mA (0.28 mW) on AVDD.
+of the final netlist on the workload run's activity. The power group of full1
+gives 122.7 mW for the whole block at TT on that activity, without glitch power
+and with the SRAMs' power as their views state it, so the figure is an
+estimate. The sensor draws 0.4 mA (0.28 mW) on AVDD.
 
 AVDD reaches the sensor's M5 pin through its own via stack, V5 to V8. With the
 kit's via resistances (11.8, 8.2, 8.2 and 6.3 ohm) a stack of single cuts is
@@ -722,18 +745,48 @@ The 2% is measured from ideal sources at the bumps. Any drop in the top level
 ahead of the bumps adds to it, as described in *ibc_search integration
 notes*, section Supplies and bumps.
 
+The static drop of full1, from ideal sources at the 24 VDD, 20 VSS and one
+AVDD points, meets the limit on AVDD only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+     - Limit
+   * - AVDD
+     - 4.92 mV (0.70%)
+     - the sensor's pin
+     - met
+   * - VDD
+     - 46.3 mV (6.62%)
+     - ``u_ref_bank[0]``, top of the outer west bank column
+     - missed
+   * - VSS
+     - 65.1 mV (9.30%)
+     - a leaf buffer of ``clk`` at the north edge, east of the banks
+     - missed
+
+The grid as built does not hold the 2% on VDD and VSS. This is open, and the
+figures rest on the power estimate above.
+
 
 Size
 ----
 
 The size target is 50,000 cells, with the lane count as the main lever. The
-sign-off size check allows at most 1.5 times the planned cells. For the
-committed RTL at 80 lanes synthesis gives 37,878 cells, 10,286 of them
-registers (place-07). Placement adds scan flops, the scan enable tree, lockup
-latches and repair buffers, for 43,511 cells without taps (place-08). SLVT
-cells are 3.8% of the placed cells (place-08) against at most 35%. These
-figures rest on the typical-only fakeram views and on the sensor's own views,
-so they are estimates until the routed sign-off run.
+sign-off limits plan for 100,000 cells, twice the target, and the size check
+allows 1.5 times that. For the frozen RTL at 80 lanes synthesis gives 38,063
+cells, 10,286 of them registers. The flops are swapped for scan flops, and
+placement adds the scan enable tree, lockup latches and repair buffers, for
+43,476 cells without taps, and the clock trees, the port buffers and the repair
+of the routed database bring the routed layout to 49,248 cells of 7,670 um2 at
+49.1% (all route-05). SLVT cells are 4.4% of the routed cells (2,143,
+routed-layout check on route-05) against at most 35%. Sign-off's size check
+counted 38,031 cells, buffers and ties aside, and passed (full1). The figures
+rest on the typical-only fakeram views and on the sensor's own views, so they
+are estimates.
 
 
 Verification
@@ -741,9 +794,11 @@ Verification
 
 A reference model gives the expected results of every test case bit for bit,
 and the self-checking top-level testbench is written from this specification
-and *ibc_search interface*. Every run follows the schedule of that document's
-section Reconstructed map, and checks every East beat against the model. The
-cases are generated by the model and kept with the tests.
+and *ibc_search interface*. Every run follows one of the two schedules of that
+document's section Reconstructed map, and checks every East beat against the
+model. The cases are generated by the model and kept with the tests. At
+power-up the testbench asserts all three resets together and releases them
+only after every domain has reset, as that document's section Resets requires.
 
 .. list-table::
    :header-rows: 1
@@ -753,11 +808,14 @@ cases are generated by the model and kept with the tests.
      - Purpose
    * - ``+test=workload``
      - workload
-     - sustained traffic over 2 x 2 CTUs, ``block_cycles`` and the latency
-       figures, activity for power
+     - sustained traffic over 2 x 2 CTUs under the CTU schedule, then a
+       picture one CTU wide, ``block_cycles`` and the latency figures,
+       activity for power
    * - ``+test=stalls`` seed 1
      - wide
-     - random stalls on all four streams, BLOCKS read while blocks run
+     - random stalls on all four streams, echo West beats and the resent row
+       15 of the CTU two back around a CTU move, BLOCKS and LATENCY read while
+       blocks run
    * - ``+test=stalls`` seed 2
      - abort
      - the same, with pictures cut short by ``new_picture``
@@ -767,22 +825,27 @@ cases are generated by the model and kept with the tests.
        picture
    * - ``+test=config``
      - config
-     - configuration writes between blocks, register access rules
+     - configuration writes between blocks, equal defaults and a default
+       already in the history, register access rules
    * - ``+test=sensor``
      - corner
-     - back-to-back sensor writes, code readback, disable and enable
+     - back-to-back sensor writes, code readback, disable and enable, the code
+       held and no capture while ``test_mode`` is high, the reset bypass of
+       the core and register domains in test mode
    * - ``+test=core_reset``
      - short
      - core resets in mid-block, one of the minimum four cycles, a stray
        West beat in the first cycle after, replay from the first command
    * - ``+test=reg_reset``
-     - reset_values
-     - register reset in mid-traffic, first access after it, reset values
-   * - ``+test=sensor_reset``
+     - reg_reset
+     - register reset in mid-traffic in place of writes of the reset values,
+       first access after it, reset values
+   * - ``+test=sensor_reset +reg_period_ns=40``
      - lag1
-     - sensor reset in mid-traffic, first write after it
+     - sensor reset in mid-traffic, first write after it, code readback with
+       ``reg_clk`` at twice the ``sensor_clk`` period
    * - ``+test=idle_reset``
-     - short
+     - reset_values
      - core reset after the engine has idled with its clock gates closed,
        then a replay
    * - ``+test=paced``
@@ -791,10 +854,36 @@ cases are generated by the model and kept with the tests.
        command, and the latency bounds
    * - ``+test=flood``
      - workload
-     - no West beats, so every list is empty and the queues fill
+     - the workload case with only East stalled, which takes nothing for 600
+       cycles from the 100th result, so the result queue fills while searched
+       blocks reach their decisions and the command and pixel queues fill
 
-The assertions on the two latencies in ``search_control`` are on in every run.
+The assertions of ``search_control``, ``difference_array``, ``result_queue``
+and ``candidate_unit`` are on in every run and check only after their module's
+first reset. All twelve runs passed in the bench group of the whole sign-off
+run full1, and also from a start of all ones and from random starts with seeds
+2 and 3.
+
+The mutant check of sign-off caught 28 of 30 mutants over all modules (93.3%,
+bar 85%) and 18 of 20 in control logic (90%, bar 70%), run verify_mut7. Lines
+(1,362) and branches (494) of the RTL are covered in full, with no exclusion,
+run verify_cov8, and the coverage group of full1 passed. Both runs used the RTL
+of ee9e08d and the testbench of commit d8706e2. The four survivors are a winner
+latency counter that also counts the first block after a reset, which stays
+within the bound of 8 so that only an exact figure would tell it, and a source
+FIFO write enable stuck at 1 and two lost resets, which change no output under
+legal inputs. The mutant group of full1 passed with 27 of 30 and 18 of 20. Its
+third survivor over all modules is the stuck test-mode inverter of the register
+domain's reset bypass, which verify_mut7 caught with the sensor run, and which
+full1 tried against the edges run only, a run that never enters test mode. A
+mutant draw with another seed has not been run. The gate-level group of full1
+ran all twelve runs on the synthesized and on the routed netlist, each from a
+start of all ones and from three random starts, and every one passed.
+
 Two of the project's own checks complete the set. The scan shift check traces
-the eight chains of the placed netlist and shifts a stream through each, and
-the reset check simulates the RTL and the netlist from an unknown state and
-requires every control output to be known after reset.
+the eight chains of a netlist and shifts a stream through each, and the reset
+check simulates the RTL and a netlist from an unknown state and requires every
+control output to be known after reset. Each was seen to fail on a bad input
+(a cut chain, an ``east_valid`` without reset). Both pass on the placed netlist
+after the fix of commit 014b49d, with 10,286 flops in eight chains of 1,285 or
+1,286, and on the routed netlist of route-05.
