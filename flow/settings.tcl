@@ -4,13 +4,13 @@ set platform $::env(PLATFORM)
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # floorplan
-# core area = (cell area + 18,560 um2 of SRAM + 140 um2 of sensor) / 0.46, at 1.4:1. with the planned
-# 7,500 um2 of cells that is 56,960 um2, or 283 x 202 um. until the outline is frozen the floorplan
-# derives it from the synthesized cell area; core_width and core_height then fix it.
+# core area = (cell area + 18,560 um2 of SRAM + 140 um2 of sensor) / 0.46, at 1.4:1. the outline was
+# frozen with the RTL: 6,013 um2 of cells gave 5,079 sites by 726 rows, 274.266 x 196.02 um, 46.0% at the
+# start. with core_width and core_height empty the floorplan derives the outline again.
 set target_utilization 0.46
 set aspect_ratio 1.4
-set core_width {}
-set core_height {}
+set core_width 274.266
+set core_height 196.02
 set core_margin 2.16
 # four banks of 42 um with three 6 um gaps stand flush with the north edge, over a south strip of
 # at least 6 um, so the outline never gets shorter than this
