@@ -19,19 +19,21 @@ include tools/simulation.mk
 include tools/backend.mk
 include flow/backend.mk
 include flow/coupling.mk
+include scripts/checks.mk
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/sensor.tcl \
   flow/regions.tcl flow/rows.tcl flow/pins.tcl flow/pdn.tcl flow/avdd.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 
-.PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-bad check-gates image clean FORCE
+.PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-bad check-gates image image-place clean FORCE
 all: place equiv check-floorplan early
 
 # a stage is redone when the hash of its inputs changes. the stamp is rewritten only then, so make
-# follows content rather than dates; a stage depends on its stamp alone.
-stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
-  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+# follows content rather than dates; a stage depends on its stamp alone. the scratch file carries the
+# shell's process id, so that checks started side by side don't race on it.
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).$$$$ && \
+  if cmp -s $(1).$$$$ $(1); then rm $(1).$$$$; else mv $(1).$$$$ $(1); fi
 
 # synthesis
 $(OUT)/synth.stamp: FORCE
@@ -96,7 +98,7 @@ check-gates: $(OUT)/place.def
 	$(LAYOUT) -log $(OUT)/gates.log scripts/check_gates.tcl
 
 # picture of the placed layout
-image: $(OUT)/place.def
+image-place: $(OUT)/place.def
 	$(PYTHON_EXE) flow/image.py $(OUT)/place.def $(OUT)/reports/place.png
 
 # scan shift through every chain and four-state reset checks

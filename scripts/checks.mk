@@ -1,0 +1,45 @@
+.PHONY: check-layout check-layout-bad check-clocks check-clocks-bad signoff
+
+# reserved M7 tracks, sensor placement, halo and supply, SLVT share and utilization of the routed layout,
+# and the reserved tracks once more in the GDS; both run before the target fails
+check-layout: $(OUT)/final.def $(OUT)/place.def
+	openroad -no_init -no_splash -exit -threads 1 scripts/check_layout.tcl; layout=$$?; \
+	$(PYTHON_EXE) scripts/check_reserved_gds.py $(OUT)/final.gds $(OUT)/final.def; gds=$$?; \
+	[ $$layout -eq 0 ] && [ $$gds -eq 0 ]
+
+# the check must fail on planted faults in copies of the routed DEF and GDS
+check-layout-bad: $(OUT)/final.def $(OUT)/place.def
+	scripts/check_layout_bad.sh
+
+# insertion delay and spread of each clock at SS, TT and FF, and each SRAM's clock against its capture registers
+check-clocks: $(OUT)/final.def
+	openroad -no_init -no_splash -exit -threads 4 scripts/check_clocks.tcl
+
+# the check must fail on a copy without the sensor_clk tree and with one bank's clock late
+check-clocks-bad: $(OUT)/final.def
+	scripts/check_clocks_bad.sh
+
+# the whole sign-off: layout and views, the sign-off run, then the project's own checks on the routed layout.
+# every step runs even after one has failed, and the target fails at the end if any did.
+SIGNOFF_FOLDER := build/signoff/$(DESIGN)
+FINAL_NETLIST := $(OUT)/final.v
+
+signoff:
+	@failed=; \
+	$(MAKE) finish views || failed="$$failed finish-views"; \
+	mkdir -p $(OUT)/reports; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(OUT) -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_FOLDER) > $(OUT)/reports/signoff.log 2>&1; \
+	tail -n 30 $(OUT)/reports/signoff.log; \
+	grep -v '^[[:space:]]*$$' $(OUT)/reports/signoff.log | tail -n 1 | grep -qx 'SIGNOFF PASS' || failed="$$failed signoff-run"; \
+	for target in check-floorplan check-layout check-clocks; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	for target in scan-sim reset-check; do \
+	  $(MAKE) $$target GATE_NETLIST=$(FINAL_NETLIST) || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) bus-coupling || failed="$$failed bus-coupling"; \
+	if [ -n "$$failed" ]; then \
+	  echo "signoff: failed:$$failed"; \
+	  exit 1; \
+	fi; \
+	echo "signoff: SIGNOFF PASS and every own check passed"
