@@ -688,10 +688,15 @@ about the sensor's center, sized for its cells at 55% density, so that the
 module's cell centroid falls close to the sensor's center against the 20 um
 allowed. The placement check averages the cells of exactly that module. The 3
 um halo makes the sensor's footprint 20 x 16 um. It is a hard placement
-blockage and a routing blockage on M1 to M5, open only at the pin opening below
-the signal pins. No clock net but ``sensor_clk`` crosses the halo on any layer.
-The ``sensor_control`` cells are kept in a box just below the halo, under the
-pin opening.
+blockage and a routing blockage on M1 to M5, open only in the pin opening below
+the signal pins. The opening holds one M5 corridor under each signal pin, as
+wide as the pin and 0.1 um on each side, and a band of M4 along the pins, 0.6
+um deep, closed at both ends. The sensor's nets leave their pins on M5 and jog
+on M4 below the halo. Other nets find only dead ends there, where an opening
+left fully open was taken as channel space by 13 other nets (route-08). No
+clock net but ``sensor_clk`` crosses the halo on any layer. The
+``sensor_control`` cells are kept in a box just below the halo, under the pin
+opening.
 
 
 Layers and routing capacity

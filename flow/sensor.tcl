@@ -26,27 +26,52 @@ create_blockage -region [list $halo_left $halo_bottom $halo_right $halo_top]
 set halo_dbu [ord::microns_to_dbu $sensor_halo]
 odb::dbBox_create $sensor $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 
-# pin opening, from the signal pins down through the halo
-set opening_left $sensor_right
-set opening_right $sensor_left
+# pin corridors on M5, one under each signal pin, from the pin down through the halo, and a band of M4
+# along the pins. the sensor's nets leave each pin on M5 and jog on M4 below the halo. a corridor no
+# wider than its pin is a dead end for other nets, where one open bay across all the pins was taken by
+# local nets as a routing channel. the band gives the global router a way into each pin's cell.
+set corridor_top [expr {$sensor_bottom + $sensor_opening_margin}]
+set band_bottom [expr {$sensor_bottom - $sensor_pin_band}]
+set corridors {}
 foreach iterm [$sensor getITerms] {
   if {[$iterm getSigType] in {POWER GROUND}} continue
   set pin [$iterm getBBox]
-  set opening_left [expr {min($opening_left, [ord::dbu_to_microns [$pin xMin]] - $sensor_opening_margin)}]
-  set opening_right [expr {max($opening_right, [ord::dbu_to_microns [$pin xMax]] + $sensor_opening_margin)}]
+  lappend corridors [list [expr {[ord::dbu_to_microns [$pin xMin]] - $sensor_corridor_margin}] \
+    [expr {[ord::dbu_to_microns [$pin xMax]] + $sensor_corridor_margin}]]
 }
-set opening_top [expr {$sensor_bottom + $sensor_opening_margin}]
+set corridors [lsort -real -index 0 $corridors]
+set band_left [lindex $corridors 0 0]
+set band_right [lindex $corridors end 1]
 
-# routing blockages over sensor and halo, but for the opening
+# routing blockages over sensor and halo, but for the corridors and the band
+set closed [list [list $halo_left $corridor_top $halo_right $halo_top]]
+set gaps {}
+set left $halo_left
+foreach corridor $corridors {
+  lassign $corridor corridor_left corridor_right
+  lappend gaps [list $left $halo_bottom $corridor_left $corridor_top]
+  set left $corridor_right
+}
+lappend gaps [list $left $halo_bottom $halo_right $corridor_top]
+set around_band [list \
+  [list $halo_left $halo_bottom $halo_right $band_bottom] \
+  [list $halo_left $band_bottom $band_left $corridor_top] \
+  [list $band_right $band_bottom $halo_right $corridor_top]]
+
 set dbu [$block getDbUnitsPerMicron]
 proc to_dbu {value} { expr {int(round($value * $::dbu))} }
 set tech [ord::get_db_tech]
 foreach name $sensor_blocked_layers {
   set layer [$tech findLayer $name]
-  foreach area [list \
-      [list $halo_left $halo_bottom $opening_left $halo_top] \
-      [list $opening_right $halo_bottom $halo_right $halo_top] \
-      [list $opening_left $opening_top $opening_right $halo_top]] {
+  set areas $closed
+  if {$name eq $sensor_corridor_layer} {
+    lappend areas {*}$gaps
+  } elseif {$name eq $sensor_band_layer} {
+    lappend areas {*}$around_band
+  } else {
+    lappend areas [list $halo_left $halo_bottom $halo_right $corridor_top]
+  }
+  foreach area $areas {
     lassign $area x1 y1 x2 y2
     odb::dbObstruction_create $block $layer [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
   }

@@ -48,6 +48,10 @@ set pin_edges {
 set sensor_pattern {*u_sensor*u_macro}
 set sensor_halo 3.0
 set sensor_opening_margin 0.5
+set sensor_corridor_margin 0.1
+set sensor_corridor_layer M5
+set sensor_band_layer M4
+set sensor_pin_band 0.6
 set sensor_below_middle 30.0
 set sensor_blocked_layers {M1 M2 M3 M4 M5}
 set sensor_max_offset 20.0

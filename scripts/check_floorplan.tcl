@@ -142,7 +142,7 @@ foreach inst $cells {
 result keep_outs [expr {![llength $intruders]}] [expr {[llength $intruders] ? "[llength $intruders] cells, such as [lindex $intruders 0]" : "[llength $gaps] narrow gaps and the sensor halo free of cells"}]
 
 # sensor halo: a hard placement blockage over sensor and halo, and routing blockages on M1-M5 over
-# all of it but the pin opening, which spans the signal pins and reaches down through the halo
+# all of it outside the pin opening, which spans the signal pins and reaches down through the halo
 if {$sensor eq {}} {
   result sensor_halo 0 "no instance matches $sensor_pattern"
 } else {
@@ -154,15 +154,25 @@ if {$sensor eq {}} {
   }
   result placement_halo $blocked "hard placement blockage over the sensor and $sensor_halo um"
   set pins {}
+  set pin_layers {}
   foreach iterm [$sensor getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     lappend pins [box_um [$iterm getBBox]]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lappend pin_layers [[$shape getTechLayer] getName]
+      }
+    }
   }
+  set pin_layers [lsort -unique $pin_layers]
   set halo_area [expr {([lindex $halo 2] - [lindex $halo 0]) * ([lindex $halo 3] - [lindex $halo 1])}]
   set pin_left [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 0}]]
   set pin_right [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]]
   set opening_area [expr {($pin_right - $pin_left + 2 * $sensor_opening_margin) * ($sensor_halo + $sensor_opening_margin)}]
   set blocked_area [expr {$halo_area - $opening_area}]
+  # blockages inside the opening (the corridors' sides) are not counted, the rest of the halo must be covered
+  set opening [list [expr {$pin_left - $sensor_opening_margin}] [lindex $halo 1] \
+    [expr {$pin_right + $sensor_opening_margin}] [expr {[lindex $halo 1] + $sensor_halo + $sensor_opening_margin}]]
   foreach name $sensor_blocked_layers {
     set covered 0.0
     set open_pins 0
@@ -176,14 +186,22 @@ if {$sensor eq {}} {
       if {$w > 0 && $h > 0} {
         set covered [expr {$covered + $w * $h}]
       }
-      foreach pin $pins {
-        if {[overlaps $pin [box_um $box]]} {
-          incr open_pins
+      lassign $opening u1 v1 u2 v2
+      set w [expr {min($x2, $u2) - max($x1, $u1)}]
+      set h [expr {min($y2, $v2) - max($y1, $v1)}]
+      if {$w > 0 && $h > 0} {
+        set covered [expr {$covered - $w * $h}]
+      }
+      if {$name in $pin_layers} {
+        foreach pin $pins {
+          if {[overlaps $pin [box_um $box]]} {
+            incr open_pins
+          }
         }
       }
     }
     result routing_halo_$name [expr {abs($covered - $blocked_area) < 0.5 && $open_pins == 0}] \
-      [format "%.1f of %.1f um2 blocked outside the pin opening, %d signal pins under a blockage" \
+      [format "%.1f of %.1f um2 blocked outside the pin opening, %d signal pins under a blockage of their layer" \
         $covered $blocked_area $open_pins]
   }
 }
