@@ -37,6 +37,9 @@ set cut_pitch [to_dbu 0.078]
 set column_length [expr {($avdd_cuts - 1) * $cut_pitch + [to_dbu 0.032]}]
 set pad_half [expr {$column_length / 2 + [to_dbu 0.011]}]
 set margin [to_dbu 0.1]
+set wide_margin [to_dbu 1.05]
+set m8_half [expr {[to_dbu 0.5] / 2 > $pad_half ? [to_dbu 0.25] : $pad_half}]
+set m9_half [to_dbu [expr {$grid_width_m9 / 2}]]
 set m6_boxes [supply_boxes $m6]
 set m7_boxes [supply_boxes $m7]
 set m8_boxes [supply_boxes $m8]
@@ -45,7 +48,11 @@ foreach x $free_x {
   if {$x - [to_dbu 0.05] < [$pin_box xMin] || $x + [to_dbu 0.05] > [$pin_box xMax]} continue
   for {set y [expr {[$pin_box yMin] + $pad_half}]} {$y + $pad_half <= [$pin_box yMax]} {incr y [to_dbu 0.054]} {
     set pad [list [expr {$x - [to_dbu 0.06]}] [expr {$y - $pad_half}] [expr {$x + [to_dbu 0.06]}] [expr {$y + $pad_half}]]
-    if {[box_is_free $pad $m6_boxes $margin] && [box_is_free $pad $m7_boxes $margin] && [box_is_free $pad $m8_boxes $margin]} {
+    # the M8 strip to the pin runs 2 um beside the wide VDD and VSS straps, so the wide-metal spacing
+    # of 1 um holds for it, not the pad's
+    set strip [list [expr {$x - $m9_half}] [expr {$y - $m8_half}] [expr {$x + $m9_half}] [expr {$y + $m8_half}]]
+    if {[box_is_free $pad $m6_boxes $margin] && [box_is_free $pad $m7_boxes $margin] \
+        && [box_is_free $strip $m8_boxes $wide_margin]} {
       set column [list $x $y]
       break
     }
@@ -57,15 +64,17 @@ if {$column eq {}} {
 }
 lassign $column column_x column_y
 
-# M9 pin: a strap between the VDD and VSS straps, joined to the column by an M8 strip
+# M9 pin: a strap between the VDD and VSS straps, joined to the column by an M8 strip. the pin runs
+# 4 um beside wide straps, so it keeps the wide-metal spacing too.
 set m9_boxes [supply_boxes $m9]
-set m9_half [to_dbu [expr {$grid_width_m9 / 2}]]
 set m9_length [to_dbu 4.0]
 set pin_x {}
 for {set step 0} {$step < 400} {incr step} {
   foreach x [list [expr {$column_x + $step * [to_dbu 0.08]}] [expr {$column_x - $step * [to_dbu 0.08]}]] {
     set strap [list [expr {$x - $m9_half}] [expr {$column_y - $m9_length / 2}] [expr {$x + $m9_half}] [expr {$column_y + $m9_length / 2}]]
-    if {[box_is_free $strap $m9_boxes [to_dbu 0.5]]} {
+    set strip [list [expr {min($column_x, $x) - $m9_half}] [expr {$column_y - $m8_half}] \
+      [expr {max($column_x, $x) + $m9_half}] [expr {$column_y + $m8_half}]]
+    if {[box_is_free $strap $m9_boxes $wide_margin] && [box_is_free $strip $m8_boxes $wide_margin]} {
       set pin_x $x
       break
     }
@@ -77,7 +86,6 @@ if {$pin_x eq {}} {
 }
 
 set swire [odb::dbSWire_create $avdd ROUTED]
-set m8_half [expr {[to_dbu 0.5] / 2 > $pad_half ? [to_dbu 0.25] : $pad_half}]
 odb::dbSBox_create $swire $m6 [expr {$column_x - [to_dbu 0.04]}] [expr {$column_y - $pad_half}] \
   [expr {$column_x + [to_dbu 0.04]}] [expr {$column_y + $pad_half}] STRIPE
 odb::dbSBox_create $swire $m7 [expr {$column_x - [$m7 getWidth] / 2}] [expr {$column_y - $pad_half}] \

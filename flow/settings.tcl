@@ -67,13 +67,13 @@ set reserved_layer M7
 set reserved_track_step 3
 
 # power grid
-set grid_pitch_m5 5.4
-set grid_pitch_m6 5.4
-set grid_m7_tracks 168
-set grid_pitch_m8 21.6
-set grid_pitch_m9 21.6
-set grid_width_m8 1.6
-set grid_width_m9 1.6
+set grid_pitch_m5 2.7
+set grid_pitch_m6 2.7
+set grid_m7_tracks 48
+set grid_pitch_m8 10.8
+set grid_pitch_m9 10.8
+set grid_width_m8 2.0
+set grid_width_m9 2.0
 set avdd_cuts 4
 
 # scan

@@ -4,10 +4,13 @@ import re
 import sys
 
 BUMP_PITCH_UM = 50.0
+BUMP_PAD_UM = 16.0
+POINT_STEP_UM = 2.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--pitch", type=float, default=BUMP_PITCH_UM)
+parser.add_argument("--pad", type=float, default=BUMP_PAD_UM)
 arguments = parser.parse_args()
 
 # m9 stripes of each supply net
@@ -44,10 +47,12 @@ for supply in ("VDD", "VSS", "AVDD"):
     if supply not in stripes:
         sys.exit(f"bump_sources: no M9 shape on {supply}")
 
-# vdd and vss bumps on a 50 um grid each, vss offset by half a pitch; each bump feeds the nearest
-# full-height stripe of its net at the bump's height
+# vdd and vss bumps on a 50 um grid each, vss offset by half a pitch. a bump is a square pad over every
+# full-height stripe of its net that it covers, and feeds each along the pad's height. a pad that covers
+# none lands on the nearest stripe.
 width, height = die[2] - die[0], die[3] - die[1]
 lines = []
+steps = int(arguments.pad / POINT_STEP_UM)
 for supply, offset in (("VDD", 0.25), ("VSS", 0.75)):
     tall = [stripe for stripe in stripes[supply] if stripe[3] - stripe[1] > height / 2]
     points = []
@@ -55,9 +60,16 @@ for supply, offset in (("VDD", 0.25), ("VSS", 0.75)):
     while row < height:
         column = offset * arguments.pitch
         while column < width:
-            nearest = min(tall, key=lambda stripe: abs(stripe[0] - column))
-            y = min(max(row, nearest[1]), nearest[3])
-            points.append(f'["M9", {nearest[0]:.3f}, {y:.3f}]')
+            covered = [stripe for stripe in tall
+                       if stripe[0] - stripe[4] / 2 < column + arguments.pad / 2
+                       and stripe[0] + stripe[4] / 2 > column - arguments.pad / 2]
+            if not covered:
+                covered = [min(tall, key=lambda stripe: abs(stripe[0] - column))]
+            for stripe in covered:
+                for step in range(steps + 1):
+                    y = row - arguments.pad / 2 + step * POINT_STEP_UM
+                    y = min(max(y, stripe[1]), stripe[3])
+                    points.append(f'["M9", {stripe[0]:.3f}, {y:.3f}]')
             column += arguments.pitch
         row += arguments.pitch
     lines.append(f"sources.{supply} = [{', '.join(points)}]")
