@@ -23,7 +23,7 @@ step() {
 }
 
 # function checks run beside the flow
-signoff run signoff/ibc_search.toml --only lock,design,bench,mutants -j 6 \
+signoff run signoff/ibc_search.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/signoff/ci_function > build/ci/signoff_function.log 2>&1 &
 function_job=$!
 
