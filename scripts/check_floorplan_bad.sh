@@ -4,11 +4,21 @@ set -u
 folder=$RESULTS/bad_floorplan
 mkdir -p "$folder"
 scripts/plant_bad_floorplan.py "$RESULTS/place.def" "$folder/place.def" \
-  "$RESULTS/floorplan_figures.txt" "$folder/floorplan_figures.txt" || exit 1
+  "$RESULTS/floorplan_figures.txt" "$folder/floorplan_figures.txt" "$folder/halo.def" || exit 1
+CHECK_DEF=$folder/halo.def openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl \
+  > "$folder/halo.log" 2>&1 &
+halo=$!
 CHECK_DEF=$folder/place.def CHECK_FIGURES=$folder/floorplan_figures.txt \
   openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl > "$folder/check.log" 2>&1
 status=$?
+wait $halo
+halo_status=$?
 grep -E "^(PASS|FAIL) " "$folder/check.log"
+grep -E "^FAIL " "$folder/halo.log"
+if [ $halo_status -eq 0 ] || ! grep -q "^FAIL  routing_halo_M3 " "$folder/halo.log"; then
+  echo "check_floorplan_bad: the missing M3 blockage of the halo was not reported"
+  exit 1
+fi
 if [ $status -eq 0 ]; then
   echo "check_floorplan_bad: the check passed a bad layout"
   exit 1

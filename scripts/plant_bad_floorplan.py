@@ -3,9 +3,16 @@
 import re
 import sys
 
-source, target, source_figures, target_figures = sys.argv[1:5]
+source, target, source_figures, target_figures, halo_target = sys.argv[1:6]
 text = open(source).read()
 faults = {}
+
+# a copy with one fault alone, since the moved sensor below also leaves its halo unblocked: the M3
+# blockage under the sensor's pins left out
+halo_text, count = re.subn(r"\n    - LAYER M3 RECT \( \d+ \d+ \) \( \d+ \d+ \) ;", "", text, count=1)
+if count != 1:
+    sys.exit("plant_bad_floorplan: no M3 blockage found")
+open(halo_target, "w").write(halo_text)
 
 
 def plant(name, pattern, replace, flags=0):
