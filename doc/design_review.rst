@@ -192,9 +192,9 @@ and are estimates.
      - At least four cuts on every via level (8.6 ohm, 3.5 mV). M8 and M9
        carry AVDD.
      - floorplan check (AVDD pin on M9, cuts of the AVDD stack), the check of
-       the routed layout that is being written, and sign-off IR drop on AVDD
+       the routed layout, and sign-off IR drop on AVDD
      - floorplan check and routed-layout check find 4 cuts on each of V5 to
-       V8 (route-05). The AVDD drop of full1 is 4.92 mV (0.70%) and passes.
+       V8 (route-11). The AVDD drop is 0.62% in full3 (0.70% in full1).
    * - R15
      - minor
      - A routing blockage over the halo on M6 and M7 would close reserved M7
@@ -203,12 +203,11 @@ and are estimates.
        ``sensor_clk`` are kept off the halo on every layer, and the reserved
        tracks stay open.
      - floorplan check (routing blockage of the halo on M1 to M5, reserved
-       tracks), and the check of the routed layout, which is still being
-       written (clock nets and other nets over the halo)
-     - floorplan check passes on the placement of route-05. The routed-layout
-       check of route-05 finds no net of ``clk`` or ``reg_clk`` over the halo
-       and every reserved track free, but 8 other nets on M1 to M5 over the
-       sensor or its halo, not yet traced. Open.
+       tracks), and the check of the routed layout (clock nets and other nets
+       over the halo, reserved tracks in the DEF and the GDS)
+     - both pass on route-11. The open bay under the sensor's pins had drawn
+       13 other nets in route-06; one M5 corridor per pin and an M4 band
+       replaced it (route-08).
    * - S1
      - serious
      - A core reset lasts at least four ``clk`` cycles (4 ns), less than one
@@ -241,10 +240,12 @@ and are estimates.
        bus doubled for late and dropped for early arrivals, and fails on a
        miss. Rerouting the few nets that cannot take the coupling on M2 to M6
        is proposed and was tried on one net only.
-     - the bus-coupling stage (coupling-01, on route-04)
-     - open. With the bus switching, setup at SS misses by 4.1 ps at one
-       endpoint and hold at FF keeps +8.4 ps. The trial reroute of that net
-       gave +15.5 ps and is not in the flow.
+     - the bus-coupling stage, part of ``make signoff`` (coupling-01 on
+       route-04, coupling-02 on route-11)
+     - passes on route-11 with the bus switching (setup +7.8 ps at SS, hold
+       +10.0 ps at FF). On route-04 setup missed by 4.1 ps. The reroute of
+       nets that cannot take the coupling is not in the flow, so the margin
+       is that of this layout, and the stage fails a layout that misses.
    * - S4
      - moderate
      - Whether a candidate passed the reconstructed rule depended on the

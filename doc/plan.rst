@@ -725,12 +725,14 @@ it so that no reserved track is closed.
 Power and IR drop
 -----------------
 
-The grid has M1 and M2 rails, M5 and M6 straps, thin M7 straps on free tracks,
-and an M8 and M9 mesh. No supply shape or via pad lies on a reserved M7 track.
-The SRAMs join the grid through their M4 pins. For the drop analysis the block
-is fed from bumps above it, VDD and VSS every 50 um in each direction (24 VDD
-and 20 VSS points on the M9 straps of the frozen die), and one AVDD bump above
-the sensor.
+The grid has M1 and M2 rails, M5 and M6 straps every 2.7 um, thin M7 straps on
+free tracks every 48 tracks (3.07 um), and an M8 and M9 mesh of 2 um straps (the
+layers' maximum width) every 10.8 um for each rail. No supply shape or via pad
+lies on a reserved M7 track. The SRAMs join the grid through their M4 pins. For
+the drop analysis the block is fed from bumps above it, VDD and VSS every 50 um
+in each direction (24 VDD and 20 VSS bumps over the frozen die), and one AVDD
+bump above the sensor. A bump is a 16 um pad. It feeds every M9 strap of its
+net that it covers, at points 2 um apart over the pad's height.
 
 The static drop on each rail must stay within 2% of 0.7 V, which is 14 mV. The
 SRAMs count 2 mW each for ``fakeram_256x64`` and 3 mW each for the larger
@@ -750,8 +752,9 @@ The 2% is measured from ideal sources at the bumps. Any drop in the top level
 ahead of the bumps adds to it, as described in *ibc_search integration
 notes*, section Supplies and bumps.
 
-The static drop of full1, from ideal sources at the 24 VDD, 20 VSS and one
-AVDD points, meets the limit on AVDD only.
+The static drop of full1, from one point a bump on a grid half as dense, met
+the limit on AVDD only (6.6% on VDD, 9.3% on VSS). The grid and the bump model
+above took both core rails under 1% (ir-01).
 
 .. list-table::
    :header-rows: 1
@@ -786,9 +789,9 @@ allows 1.5 times that. For the frozen RTL at 80 lanes synthesis gives 38,063
 cells, 10,286 of them registers. The flops are swapped for scan flops, and
 placement adds the scan enable tree, lockup latches and repair buffers, for
 43,476 cells without taps, and the clock trees, the port buffers and the repair
-of the routed database bring the routed layout to 49,248 cells of 7,670 um2 at
-49.1% (all route-05). SLVT cells are 4.4% of the routed cells (2,143,
-routed-layout check on route-05) against at most 35%. Sign-off's size check
+of the routed database bring the routed layout to 49,236 cells of 7,671 um2 at
+49.1% (all route-11). SLVT cells are 5.0% of the routed cells (2,461,
+routed-layout check on route-11) against at most 35%. Sign-off's size check
 counted 38,031 cells, buffers and ties aside, and passed (full1). The figures
 rest on the typical-only fakeram views and on the sensor's own views, so they
 are estimates.
@@ -881,8 +884,9 @@ legal inputs. The mutant group of full1 passed with 27 of 30 and 18 of 20. Its
 third survivor over all modules is the stuck test-mode inverter of the register
 domain's reset bypass, which verify_mut7 caught with the sensor run, and which
 full1 tried against the edges run only, a run that never enters test mode. A
-mutant draw with another seed has not been run. The gate-level group of full1
-ran all twelve runs on the synthesized and on the routed netlist, each from a
+mutant draw with another seed has not been run. The mutant group of full3, on
+the same RTL and testbench, caught 28 of 30 (one more proved equivalent) and 18
+of 20. The gate-level group of full1 ran all twelve runs on the synthesized and on the routed netlist, each from a
 start of all ones and from three random starts, and every one passed.
 
 Two of the project's own checks complete the set. The scan shift check traces
@@ -891,4 +895,4 @@ check simulates the RTL and a netlist from an unknown state and requires every
 control output to be known after reset. Each was seen to fail on a bad input
 (a cut chain, an ``east_valid`` without reset). Both pass on the placed netlist
 after the fix of commit 014b49d, with 10,286 flops in eight chains of 1,285 or
-1,286, and on the routed netlist of route-05.
+1,286, and on the routed netlists of route-05 and route-11.

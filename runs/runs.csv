@@ -18,3 +18,10 @@ route-02,2026-12-21,75b2eac+worktree,detailed route,0.053,0.000,0.011,0,55,7567,
 route-03,2026-12-21,75b2eac+worktree,finish,0.039,0.000,0.013,0,1,7510,first make finish; sign-off failed shift hold (-0.092) slew and port buffers; see route-01.rst
 route-04,2026-12-21,75b2eac+worktree,finish,0.021,0.000,0.015,0,1,7659,port buffers; scan_en tree; shift scenes; sign-off --only 5 groups pass (setup 0.033 hold 0.015); see route-04.rst
 coupling-01,2026-12-21,740bc26,coupling,-0.0041,-0.0041,0.0084,,1,7659,frame-store bus on the reserved M7 tracks switching; setup misses at one endpoint; see coupling-01.rst
+route-05,2026-12-21,e61f96e,finish,0.029,0.000,0.014,0,1,7670,rebuilt from synthesis with the kit-cell reset bypass and the V6 cut pitch; flow's own extraction; whole sign-off full1
+route-06,2026-12-21,289bc2e+worktree,finish,0.044,0.000,0.014,0,1,7767,M5 and M6 straps every 2.7 um; M7 straps every 48 tracks; M8 and M9 2 um wide; bumps as 16 um pads; ir07 1.68% VDD 1.91% VSS; 13 other nets over the sensor's pin opening; see ir-01.rst and route-08.rst
+route-07,2026-12-21,289bc2e+worktree,global route,,,,3,,,one M5 corridor per sensor pin; 3 overflows on M4 in the pin row; see route-08.rst
+route-08,2026-12-21,289bc2e+worktree,finish,0.033,0.000,0.010,0,1,7635,M4 band along the sensor pins; no other net over the halo; see route-08.rst
+route-09,2026-12-21,289bc2e+worktree,finish,0.040,0.000,0.011,0,2,7687,AVDD strip 0.5 um from the VDD and VSS M8 straps; 2 wide-metal spacing markers; see ir-01.rst
+route-10,2026-12-21,289bc2e+worktree,finish,0.057,0.000,0.015,0,3,7757,M8 and M9 mesh every 10.8 um; 3 wide-metal spacing markers at the AVDD strip and pin; see ir-01.rst
+route-11,2026-12-21,029f8bd,finish,0.052,0.000,0.011,0,0,7671,AVDD strip and pin at the 1 um wide-metal spacing; no router marker; whole sign-off full3

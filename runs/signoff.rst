@@ -1,0 +1,52 @@
+Sign-off record
+===============
+
+full3 is the whole sign-off run on the routed layout of route-11, built by ``make finish`` from commit
+029f8bd, in both modes (``func`` and ``shift``) at SS, TT and FF with sign-off's own extraction. It was
+started with ``--record``, which wrote ``runs/signoff.csv``, and took 53 minutes with ``-j 8``. Its last
+line::
+
+  SIGNOFF PASS ibc_search: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The six groups not applicable are those with nothing to judge: no ECO of a frozen design, no antenna
+rules in the kit, no committed view to rebuild, no hardened partition below this level, no planted
+fault listed, and a record written rather than compared.
+
+Excerpts of the report, by group:
+
+==============  ==========================================================================================
+Group           Items
+==============  ==========================================================================================
+bench           17 of 17, every run ``BENCH PASS`` (workload 83 cycles a block, refinement latency 13,
+                winner latency 6)
+coverage        lines 1,362 of 1,362, branches 494 of 494
+mutants         28 of 30 caught (93.3%, at least 85%), control 18 of 20 (90%, at least 70%)
+size            38,031 cells, buffers and ties aside (at most 150,000)
+equiv, rtl      10,287 registers and 111 outputs of the routed netlist proved equal to the synthesized
+                netlist; the RTL compared with ``scan_en`` at 0, 36 of 33,125 compare points on 20,000
+                random cycles
+crossings       5 of 5; the reset, the register file's synchroniser and its qualified bundle
+slack           36 of 36; setup +60.6 ps (func, SS), hold +11.2 ps, minimum period of the banks 0.843 ns
+electrical      slew and capacitance met in both modes at every corner, ports buffered; worst slew 312 ps against
+                320 at SS
+clocks          port skew on ``clk`` 9.9 ps (at most 50), clock slew 46.8 ps at TT (at most 60)
+power           122.9 mW at TT on the workload run's activity, 100% of pins annotated
+ir              VDD 0.75% (5.23 mV), VSS 0.80% (5.63 mV), AVDD 0.62% (4.33 mV), at most 2%
+drc             0 violations; 92,665 markers in 13 rules that stock blocks break too, not judged
+lvs             0 shorts, 0 of 53,061 nets open, 504 ports labelled
+gatesim         8 runs on the netlist, each from three random starts and from all ones
+==============  ==========================================================================================
+
+What the run left out or estimated, from its notes: the deck ran on 118 of the die's 588 windows, which
+sign-off draws itself. The SRAMs and the sensor are black boxes with only their LEF pins, and ASAP7 has
+no LVS deck, so LVS traced metal and vias to the cells' pins. The SRAMs' timing views are typical only,
+so every path through them is an estimate. Power leaves out glitches, and the macros' power is that of
+the specification. The RTL proof holds ``scan_en`` at 0 and does not compare the scan outputs. The
+``shift`` mode was not searched for crossings.
+
+The project's own checks ran on the same layout and passed: ``make check-floorplan``, ``make
+check-layout`` (utilization 49.1% routed from 46.0% at the start, SLVT 5.0%, sensor 0.59 um from the
+difference array's centroid, halo, routing over it, AVDD stack and reserved tracks in DEF and GDS), ``make
+check-clocks`` (insertion of ``clk`` from 152.6 ps, every SRAM within 50 ps of its capture registers,
+worst 28.9 ps), ``make scan-sim`` and ``make reset-check`` on the routed netlist, and ``make
+bus-coupling`` (coupling-02). Each ``-bad`` target failed on its planted faults.
