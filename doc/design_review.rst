@@ -245,7 +245,9 @@ and are estimates.
      - passes on route-11 with the bus switching (setup +7.8 ps at SS, hold
        +10.0 ps at FF). On route-04 setup missed by 4.1 ps. The reroute of
        nets that cannot take the coupling is not in the flow, so the margin
-       is that of this layout, and the stage fails a layout that misses.
+       is that of this layout, and the stage fails a layout that misses. The
+       timing models take the stage's parasitics, with the couplings to the
+       bus grounded and doubled (slow) or dropped (fast).
    * - S4
      - moderate
      - Whether a candidate passed the reconstructed rule depended on the

@@ -114,30 +114,35 @@ own in its halo.
 
 Every block wire on M7 runs beside a reserved track, because each of the two
 free tracks in three lies next to one. The flow and sign-off extract the layout
-as it is, with the reserved tracks empty, so neither the block's timing model
-nor its SPEF accounts for the coupling to the bus. ``make bus-coupling`` times
+as it is, with the reserved tracks empty, and so does the delivered SPEF.
+``make bus-coupling`` times
 a copy of the final database with the bus in place: one minimum-width M7 wire
 over the full height on each reserved track, extraction with the couplings kept
 by pairs of nets, and timing of the functional mode at SS and FF with the
-couplings to the bus doubled for late arrivals and dropped for early ones. On
-route-04 the bus adds 7.4 pF of coupling to 4,282 block nets (coupling-01).
+couplings to the bus doubled for late arrivals and dropped for early ones. It
+is part of ``make signoff`` and fails on any miss. On route-11 the bus adds 6.8
+pF of coupling to 3,877 block nets (coupling-02).
 
 =========================  ==========  ==========  ============
 Figure (ps)                without     bus quiet   bus
                            bus                     switching
 =========================  ==========  ==========  ============
-Setup WNS, SS              +21.1       +23.5       -4.1
-Hold WNS, FF               +15.2       +15.2       +8.4
+Setup WNS, SS              +51.8       +46.1       +7.8
+Hold WNS, FF               +10.7       +10.6       +10.0
 =========================  ==========  ==========  ============
 
-With the bus switching, setup at SS misses by 4.1 ps at one endpoint in the
-difference array, whose net has 2.8 fF of its 10.7 fF against the bus, and the
-stage fails. Routing that one net on M2 to M6 gave +15.5 ps in a trial on a
-copy of the database, outside the flow. The item stays open. The figures are
-the flow's own extraction, which read 12 ps less setup than sign-off's on
-route-04, and rest on the typical-only SRAM views. The ``shift`` mode, the
+With the bus switching, setup at SS keeps 7.8 ps on a path from the candidate
+unit to the search control, two of whose nets run on M7. On route-04 the same
+stage missed by 4.1 ps (coupling-01). Rerouting such nets on M2 to M6 is not a
+step of the flow, so the margin is that of this layout. The same stage writes
+the block's parasitics with the bus for the timing models: each coupling to a
+bus wire becomes a capacitance to ground on the block's node, doubled in the
+slow view and dropped in the fast one, and the bus nets themselves are left
+out. The timing models therefore carry the bus allowance on the port arcs,
+while the SPEF, the GDS and the abstract hold the block as built. The figures are the flow's own
+extraction and rest on the typical-only SRAM views. The ``shift`` mode, the
 typical corner, timing windows, the bus's own slew, and noise and glitches on
-the 27 clock leaf nets and the reset nets with M7 wire beside the bus were not
+the clock leaf nets and the reset nets with M7 wire beside the bus were not
 analysed.
 
 

@@ -43,12 +43,13 @@ $(FINAL_FILES) &: $(OUT)/finish.stamp
 
 finish: $(FINAL_FILES)
 
-# hand-off views: abstract, timing model of each corner in a session of its own, SPEF and SDC
+# hand-off views: abstract, timing model of each corner in a session of its own, SPEF and SDC. the
+# timing models take the parasitics with the frame-store bus from the bus-coupling stage.
 VIEWS := $(OUT)/views
 $(OUT)/views.stamp: $(OUT)/final.odb FORCE
 	@$(call stamp,$@,$(OUT)/final.odb flow/views.tcl $(BACKEND_COMMON),)
 
-$(VIEWS)/ibc_search.lef: $(OUT)/views.stamp
+$(VIEWS)/ibc_search.lef: $(OUT)/views.stamp $(OUT)/coupling/bus_coupling.pass
 	VIEW_CORNER=slow $(LAYOUT) -log $(OUT)/views_slow.log flow/views.tcl
 	VIEW_CORNER=fast $(LAYOUT) -log $(OUT)/views_fast.log flow/views.tcl
 

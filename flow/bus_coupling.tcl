@@ -143,6 +143,60 @@ proc scale_bus_coupling {source target scale} {
 set bus_coupling [scale_bus_coupling $coupling/with_bus.spef $coupling/bus_against.spef 2.0]
 scale_bus_coupling $coupling/with_bus.spef $coupling/bus_along.spef 0.0
 
+# parasitics of the block alone, with the bus for the timing model
+# the views are written in sessions without the bus nets, so each coupling to the bus becomes a
+# capacitance to ground on the block's node, scaled as above, and the bus's own nets and ports are
+# left out: by 2 for the slow view and by 0 for the fast one.
+proc ground_bus_coupling {source target scale} {
+  set input [open $source]
+  set output [open $target w]
+  set bus_ids {}
+  set section {}
+  set skip 0
+  set grounded 0
+  while {[gets $input line] >= 0} {
+    set fields [split $line]
+    if {[regexp {^\*(\d+) (\S+)$} $line -> id name] && [string match frame_bus_* $name]} {
+      dict set bus_ids $id 1
+    }
+    if {[string index $line 0] eq "*"} {
+      set section [lindex $fields 0]
+    }
+    if {$section eq "*D_NET"} {
+      set skip [regexp {^\*(\d+)$} [lindex $fields 1] -> id]
+      set skip [expr {$skip && [dict exists $bus_ids $id]}]
+      set section *D_NET_BODY
+    }
+    if {$skip} {
+      if {$section eq "*END"} {
+        set skip 0
+      }
+      continue
+    }
+    if {$section eq "*PORTS" && [regexp {^frame_bus_\d+ } $line]} continue
+    if {$section eq "*CAP" && [regexp {^(\d+) (\S+) (\S+) (\S+)$} $line -> index first second value]} {
+      foreach {node other} [list $second $first $first $second] {
+        if {[regexp {^frame_bus_\d+$} $node]
+            || ([regexp {^\*(\d+)(:\S+)?$} $node -> id] && [dict exists $bus_ids $id])} {
+          set line "$index $other [format %.6g [expr {$value * $scale}]]"
+          incr grounded
+          break
+        }
+      }
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {!$grounded} {
+    flow_fail "bus_coupling: $source has no coupling to a bus net to ground"
+  }
+  puts "bus_coupling: $grounded couplings to the bus grounded by $scale in [file tail $target]"
+}
+
+ground_bus_coupling $coupling/with_bus.spef $coupling/model_slow.spef 2.0
+ground_bus_coupling $coupling/with_bus.spef $coupling/model_fast.spef 0.0
+
 # block nets by their coupling to the bus
 set total 0.0
 set file [open $coupling/bus_coupling.txt w]

@@ -21,10 +21,18 @@ set ::env(SDC_FILE) $views/constraints.sdc
 set ::clock_tree_built 1
 read_constraints
 
-# parasitics and timing model of this corner
+# parasitics of this corner, as built
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/ibc_search_$corner.spef
-read_spef -corner $corner $views/ibc_search_$corner.spef
+
+# timing model of this corner, with the frame-store bus on the reserved M7 tracks
+# the bus-coupling stage writes the block's parasitics with each coupling to the bus grounded, doubled
+# for the slow view and dropped for the fast one
+set bus_parasitics $results/coupling/model_$corner.spef
+if {![file exists $bus_parasitics]} {
+  flow_fail "views: no parasitics with the frame-store bus in $bus_parasitics"
+}
+read_spef -corner $corner $bus_parasitics
 write_timing_model -corner $corner -library_name ibc_search_$corner $views/ibc_search_$corner.lib
 
 # abstract and constraints, once

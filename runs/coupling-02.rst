@@ -32,3 +32,10 @@ alone, and the stage, which is part of ``make signoff``, fails any later layout 
 
 Not checked, as in coupling-01: the ``shift`` mode, the typical corner, timing windows, bus slew and
 noise. The figures rest on the typical-only SRAM views and are estimates.
+
+The stage now also writes the block's parasitics with the bus for the timing models, one file a
+corner. Each coupling to a bus wire in a block net's section becomes a capacitance to ground on the
+block's node, scaled by 2 for the slow view and by 0 for the fast one, and the bus nets and ports are
+left out, since the views are written in sessions without them. On route-11 that grounds 32,025
+couplings in each file. ``make views`` takes them, so it now runs after the stage and only when the
+stage has passed.
