@@ -58,7 +58,8 @@ What remains weak, and is written down in the run records:
 
 - The frame-store bus allowance is met by 7.8 ps on this layout only. The reroute onto M2 to M6 of nets
   that cannot take it (coupling-01) is not a flow step, so `make bus-coupling`, which is part of
-  `make signoff`, is what stops a later layout that misses.
+  `make signoff`, is what stops a later layout that misses. The timing models of `make views` carry the
+  allowance; sign-off's own timing, like the delivered SPEF, sees the reserved tracks empty.
 - Two of 30 mutants and two of 20 control mutants survive the bench. `doc/plan.rst`, section
   Verification, gives the reason for each.
 - Timing through the SRAMs and the sensor rests on typical-only and data-sheet views.
@@ -86,7 +87,7 @@ of the RTL, and ends with a line of passed and failed steps.
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make finish` | clock trees, routing, ECO, fill and GDS |
-| `make views` | LEF abstract, Liberty per corner, SPEF, SDC |
+| `make views` | LEF abstract, Liberty per corner with the bus allowance, SPEF, SDC |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make check-floorplan` | utilization, keep-outs, halo, pin sides, orientation, chains, layers, reserved tracks, sensor |
 | `make scan-sim`, `make reset-check` | scan shift through every chain, four-state reset check |
