@@ -38,4 +38,7 @@ corner. Each coupling to a bus wire in a block net's section becomes a capacitan
 block's node, scaled by 2 for the slow view and by 0 for the fast one, and the bus nets and ports are
 left out, since the views are written in sessions without them. On route-11 that grounds 32,025
 couplings in each file. ``make views`` takes them, so it now runs after the stage and only when the
-stage has passed.
+stage has passed. Against the slow model of the same layout without the bus (from the clean-checkout
+rebuild of ``make signoff``), the first entry of the clock-to-output tables grows by up to 35.8 ps, on
+``east_valid``, with ``east_data[39]`` next at 33.3 ps. Sign-off gives ``east_valid`` 184 ps of output
+setup slack at SS without the bus.
