@@ -53,8 +53,8 @@ reason from a report, a review or a failing test.
 
 ## Closed and open
 
-Every sign-off group and every target above is met on route-11, so `signoff/pending` holds no row.
-What remains weak, and is written down in the run records:
+Every sign-off group and every target above is met on route-11, so no item is pending and the project
+has no `signoff/pending` file. What remains weak, and is written down in the run records:
 
 - The frame-store bus allowance is met by 7.8 ps on this layout only. The reroute onto M2 to M6 of nets
   that cannot take it (coupling-01) is not a flow step, so `make bus-coupling`, which is part of
