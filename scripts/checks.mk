@@ -30,7 +30,7 @@ signoff:
 	mkdir -p $(OUT)/reports; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(OUT) -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_FOLDER) > $(OUT)/reports/signoff.log 2>&1; \
 	tail -n 30 $(OUT)/reports/signoff.log; \
-	grep -v '^[[:space:]]*$$' $(OUT)/reports/signoff.log | tail -n 1 | grep -qx 'SIGNOFF PASS' || failed="$$failed signoff-run"; \
+	grep -v '^[[:space:]]*$$' $(OUT)/reports/signoff.log | tail -n 1 | grep -Eq '^[[:space:]]*SIGNOFF PASS( |$$)' || failed="$$failed signoff-run"; \
 	for target in check-floorplan check-layout check-clocks; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
