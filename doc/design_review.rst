@@ -117,9 +117,9 @@ and are estimates.
      - The whole module is placed under a region symmetric about the sensor,
        and the check averages that module's cells.
      - floorplan check on the placed layout, and the check of the routed
-       layout, which is still being written (sensor centroid)
-     - floorplan check passes, 0.7 um from the centroid of 8,308 cells on the
-       placement of route-05. The routed-layout check reads 0.57 um.
+       layout (sensor centroid)
+     - both pass on route-11, the routed-layout check at 0.59 um from the
+       centroid of 8,212 cells.
    * - R8
      - moderate
      - After a register reset alone the toggle could already hold its reset

@@ -89,10 +89,11 @@ ahead of the bumps adds to the block's, so the top's budget has to leave the
 block its 2%. AVDD is its own net, fed from its own bump, and must not be
 joined to VDD anywhere in the top.
 
-With those bumps the block does not yet meet its own 2% on VDD and VSS. The
-whole sign-off run full1 found 46.3 mV (6.62%) on VDD at a bank SRAM and 65.1
-mV (9.30%) on VSS at a leaf buffer of ``clk`` at the north edge, and 4.92 mV
-(0.70%) on AVDD at the sensor. The figures rest on estimated power.
+With those bumps, each taken as a 16 um pad over the M9 straps of its net, the
+whole sign-off run full3 on route-11 found 5.23 mV (0.75%) on VDD at a bank
+SRAM, 5.63 mV (0.80%) on VSS at a leaf buffer of ``clk`` at the north edge, and
+4.33 mV (0.62%) on AVDD at the sensor (ir-01). The figures rest on estimated
+power.
 
 
 Reserved M7 tracks
@@ -240,9 +241,11 @@ In the sign-off of route-04 the tree of ``clk`` reaches its registers about
 of skew, 53.8 ps of clock slew at typical against a limit of 60 ps, and 16.0
 ps of skew between the port registers of ``clk``. The SRAM clocks arrive up to
 43 ps before the mean of their capture registers at SS, and sign-off met setup
-and hold with that. On route-05 the whole sign-off run full1 read 43.4 ps of
-clock slew at typical and 12.8 ps of port register skew on ``clk`` at SS, with
-setup +37.1 ps at SS and hold +10.8 ps at FF.
+and hold with that. On route-11 the whole sign-off run full3 read 46.8 ps of
+clock slew at typical and 9.9 ps of port register skew on ``clk`` at SS, with
+setup +60.6 ps at SS and hold +11.2 ps. The tree of ``clk`` reaches its first
+register 152.6 ps after the port at SS, and every SRAM's clock lies within
+28.9 ps of its capture registers (``make check-clocks``).
 
 Each clock has its own active-low reset (``rst_n``, ``reg_rst_n``,
 ``sensor_rst_n``). The block samples each one on its own clock, so the clock
@@ -265,7 +268,8 @@ within one flop and stitched in the layout, so the netlist delivered holds the
 chains while the RTL ties ``scan_out`` low. Each chain reaches its ``scan_out``
 through an AND with ``scan_en``, so the outputs stay low outside shift. The
 10,286 flops form eight chains of 1,285 or 1,286 flops, and the scan shift
-check shifts a stream through each of them in the routed netlist of route-05.
+check shifts a stream through each of them in the routed netlists of route-05
+and route-11.
 Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high. Chains cross
 clock domains only through lockup latches. While ``test_mode`` is high the
 reset synchronizers are bypassed, so the reset pins act directly, and the
@@ -308,13 +312,12 @@ they enter, and no clock net but ``sensor_clk`` crosses the halo on any layer.
 AVDD comes down from its bump to the M5 pin through its own via stack with at
 least four cuts on every level.
 
-The floorplan check passes on the placement of route-05: the sensor's center
-lies 0.7 um from the centroid of the 8,308 cells of ``difference_array``, the
-halo is free of cells and blocked on M1 to M5 outside the pin opening, the AVDD
-stack has four cuts on each of V5 to V8, and AVDD has its pin on M9. A check of
-the routed layout is still being written. On route-05 it finds the halo free of
-cells, taps and fill, and no net of ``clk`` or ``reg_clk`` over it, but 8 other
-nets on M1 to M5 over the sensor or its halo, which are not yet traced.
+The floorplan check and the check of the routed layout pass on route-11. The
+sensor's center lies 0.59 um from the centroid of the cells of
+``difference_array``, the halo is free of cells, taps and fill and blocked on
+M1 to M5 outside the pin opening, only the sensor's 18 signal nets use the
+opening, no net of ``clk`` or ``reg_clk`` crosses the halo, and the AVDD stack
+has four cuts on each of V5 to V8 from its own M9 pin.
 
 The code launches 0.4 to 2.5 ns after the sensor's clock and is captured at the
 next rising edge of ``sensor_clk``. Enable and trim are launched on the falling
@@ -328,18 +331,10 @@ Open items
 ----------
 
 * With the frame-store bus switching on the reserved M7 tracks, setup at SS
-  misses by 4.1 ps at one endpoint (coupling-01, on route-04). The fix is
-  not in the flow, and the block's views leave the coupling out (second
-  review case S3 in *ibc_search design review*).
-* 8 nets other than the sensor's cross the sensor or its halo on M1 to M5 in
-  route-05, by the check of the routed layout that is still being written.
-* The whole sign-off run full1 on route-05 failed on static IR drop, 6.62%
-  on VDD and 9.30% on VSS against 2%, and on the missing record of the run.
-  Its other 27 groups passed. Its DRC deck ran on 118 of the die's 588
-  windows, and 51,587 markers in 13 rules that stock blocks also break were
-  not judged.
+  keeps 7.8 ps on route-11 (coupling-02) and missed by 4.1 ps on route-04.
+  Rerouting the nets that cannot take the coupling is not a flow step.
 * The SRAMs are moved onto the M4 tracks in the clock stage instead of being
   placed on a track-aligned grid by the floorplan.
-* The outline is frozen, but the floorplan settings do not yet hold it as
-  fixed figures.
+* Sign-off's DRC deck ran on 118 of the die's 588 windows in full3, and
+  92,665 markers in 13 rules that stock blocks also break were not judged.
 * A listing of the chain order for the tester is not among the views.

@@ -639,10 +639,9 @@ The placements of the RTL before the kit-cell bypass came to the same outline
 the macros and the sensor with its halo, and the routed cells 22% (7,670 um2,
 route-05), so the rows have room for the buffering of the 1,024-bit read path.
 
-The floorplan settings can hold a fixed core width and height, but they are
-not set, so the flow still derives the outline from the synthesized cell area
-at every run. The frozen cell area lies 1.7 um2 below the point at which that
-derivation adds a site, so the flow alone does not yet keep the outline fixed.
+The floorplan settings hold the frozen core width and height (274.266 and
+196.02 um), so the flow no longer derives the outline from the synthesized
+cell area. With both left empty it derives them again.
 
 The plan's first estimate, 50,000 cells at about 0.15 um2 (7,500 um2), gave
 26,201 / 0.46 = 56,960 um2 and a core of 283 x 202 um. Synthesis gave fewer

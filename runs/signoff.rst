@@ -50,3 +50,21 @@ difference array's centroid, halo, routing over it, AVDD stack and reserved trac
 check-clocks`` (insertion of ``clk`` from 152.6 ps, every SRAM within 50 ps of its capture registers,
 worst 28.9 ps), ``make scan-sim`` and ``make reset-check`` on the routed netlist, and ``make
 bus-coupling`` (coupling-02). Each ``-bad`` target failed on its planted faults.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+A fresh clone of commit 4c1f8d8 ran ``make signoff THREADS=8`` in 70 minutes. It rebuilt the layout
+from synthesis to the same figures as route-11 (setup +51.8 ps at SS, hold +10.7 ps at FF in the flow's
+own report), and its sign-off run ended in::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS ibc_search: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+so every recorded figure of full3 came out within 2%. The floorplan, layout and clock checks, the scan
+shift and reset checks on the routed netlist and the bus-coupling stage all passed. The target itself
+still failed (``signoff: failed: signoff-run``), because it matched the whole last line against
+``SIGNOFF PASS`` while the command prints the design and the counts after it. Commit 80fb8cf reads the
+verdict from the start of the line. It was seen to accept the last line of this run and of full3, and
+to reject ``SIGNOFF FAIL`` and the partial verdict of an ``--only`` run.
+
