@@ -70,7 +70,7 @@ The project's sign-off is the installed `signoff` command, configured in `signof
 with the locked limits in `signoff/ibc_search.limits.toml`. Only SIGNOFF PASS counts as signed off.
 `runs/signoff.rst` records the latest whole run. `make signoff` rebuilds the layout from synthesis,
 writes the hand-off views, runs the command and then the project's own checks, and fails if any of
-them fails. It is not part of CI and takes about 80 minutes on 8 threads.
+them fails. It is not part of CI, and from a clean checkout it took 70 minutes on 8 threads (runs/signoff.rst).
 
 ## Building and testing
 
