@@ -68,3 +68,9 @@ still failed (``signoff: failed: signoff-run``), because it matched the whole la
 verdict from the start of the line. It was seen to accept the last line of this run and of full3, and
 to reject ``SIGNOFF FAIL`` and the partial verdict of an ``--only`` run.
 
+The same clone, moved on to commit 80fb8cf, ran ``make signoff`` again in 66 minutes. The layout's
+stages found their inputs unchanged and were not redone; the bus-coupling stage and the views ran
+anew, since the timing models now take the bus parasitics. Sign-off again ended in SIGNOFF PASS with
+29 groups passed, and the target ended with::
+
+  signoff: SIGNOFF PASS and every own check passed
