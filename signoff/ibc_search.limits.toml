@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 50,000 cells; the ceiling is twice that
-cells = 100000
+# planned size: 50,000 cells first, corrected to 40,000 synthesized cells at 80 lanes;
+# the ceiling is twice that
+cells = 80000
 
 [limits]
 ir_drop_pct = 2.0
@@ -108,3 +109,9 @@ max = 14
 [[goal]]
 figure = "bench_max_winner_latency"
 max = 8
+
+# outline fixed at RTL freeze: core 274.266 x 196.02 um at 1.4:1 from 46% starting
+# utilization, with 2.16 um around it, so the die is 278.586 x 200.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 55812
