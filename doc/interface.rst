@@ -471,7 +471,10 @@ Each case gives its lag in word 5 of its ``counts.hex`` and W in word 6.
      - ``sensor``
    * - short
      - lag, D = 4
-     - ``core_reset``, ``paced``
+     - ``core_reset``
+   * - paced
+     - lag, D = 4
+     - ``paced``
    * - reset_values
      - lag, D = 4
      - ``idle_reset``

@@ -486,15 +486,17 @@ rule of the source load in every simulation.
 * Winner latency. Cycles from the later of two events (the block's winner is
   ready to commit, or the next command and its source are both present) to
   the next block's list being complete. It must be at most 8. A block whose
-  command is not the predicted raster position is not counted. A block
-  commits once its winner is registered and the result queue has taken the
+  command is not the predicted raster position is not counted. No position
+  is predicted for the first block after a core reset, so it is not counted
+  either. A block commits once its winner is registered and the result queue has taken the
   previous result, so a wait for East is not counted.
 * Source load. No source pop comes within four cycles of a slice request,
   which keeps the previous block's source rows in place.
 
 The largest value of each since the core reset is readable in the LATENCY
 register. Every bench run reads it at its end and holds it to 14 and 8, and
-the stalls runs also do so at every read during traffic. The workload run
+the stalls runs also do so at every read during traffic, and the paced run
+reads it after every block. The workload run
 prints the two as ``FIGURE refine_latency N`` and ``FIGURE winner_latency N``,
 and it prints ``FIGURE block_cycles N``, the mean interval between the first
 result beats of consecutive blocks with East always ready. Only intervals whose
@@ -842,7 +844,8 @@ only after every domain has reset, as that document's section Resets requires.
    * - ``+test=core_reset``
      - short
      - core resets in mid-block, one of the minimum four cycles, a stray
-       West beat in the first cycle after, replay from the first command
+       West beat in the first cycle after, replay from the first command,
+       LATENCY after the first block since each reset
    * - ``+test=reg_reset``
      - reg_reset
      - register reset in mid-traffic in place of writes of the reset values,
@@ -854,11 +857,11 @@ only after every domain has reset, as that document's section Resets requires.
    * - ``+test=idle_reset``
      - reset_values
      - core reset after the engine has idled with its clock gates closed,
-       then a replay
+       then a replay, LATENCY after its first block
    * - ``+test=paced``
-     - short
+     - paced
      - commands at one per 512 cycles, with the source before or after the
-       command, and the latency bounds
+       command, a picture cut short, and LATENCY read after every block
    * - ``+test=flood``
      - workload
      - the workload case with only East stalled, which takes nothing for 600
@@ -871,22 +874,35 @@ first reset. All twelve runs passed in the bench group of the whole sign-off
 run full1, and also from a start of all ones and from random starts with seeds
 2 and 3.
 
-The mutant check of sign-off caught 28 of 30 mutants over all modules (93.3%,
-bar 85%) and 18 of 20 in control logic (90%, bar 70%), run verify_mut7. Lines
-(1,362) and branches (494) of the RTL are covered in full, with no exclusion,
-run verify_cov8, and the coverage group of full1 passed. Both runs used the RTL
-of ee9e08d and the testbench of commit d8706e2. The four survivors are a winner
-latency counter that also counts the first block after a reset, which stays
-within the bound of 8 so that only an exact figure would tell it, and a source
-FIFO write enable stuck at 1 and two lost resets, which change no output under
-legal inputs. The mutant group of full1 passed with 27 of 30 and 18 of 20. Its
-third survivor over all modules is the stuck test-mode inverter of the register
-domain's reset bypass, which verify_mut7 caught with the sensor run, and which
-full1 tried against the edges run only, a run that never enters test mode. A
-mutant draw with another seed has not been run. The mutant group of full3, on
-the same RTL and testbench, caught 28 of 30 (one more proved equivalent) and 18
-of 20. The gate-level group of full1 ran all twelve runs on the synthesized and on the routed netlist, each from a
-start of all ones and from three random starts, and every one passed.
+The mutant check of sign-off, run mut-05 on the RTL of fa89e09, caught 29 of
+30 mutants over all modules (96.7%, bar 85%) and 18 of 20 in control logic
+(90%, bar 70%), and proved one more equivalent. The same run covered every
+line (1,362) and branch (494) of the RTL, with no exclusion. A winner latency
+counter that also counts the first block after a reset survived the earlier
+draws, because that block's count of 6 to 8 cycles is within the bound. The
+first block after a core reset is (0,0), with no predicted position and an
+empty list, so LATENCY must still read 0 after it. The paced, core reset and
+idle reset runs check this. The model marks every block whose winner latency
+is counted, and the paced run also requires that a ``new_picture`` block after
+a picture cut short leaves the winner field as it was. Each of the two checks
+catches the mutant on its own.
+
+The three survivors change no output under legal inputs. A source FIFO write
+enable stuck at 1 writes only into the slot being loaded, at the word read in
+the same cycle, and the next block writes every word of that slot again before
+the slot is present. Two lost resets (``measure_step`` in ``candidate_unit``
+and ``data_ready`` in ``vector_store``) take inputs that the reset holds low,
+so they clear within three and two cycles, inside the four cycles that a reset
+must last. In a copy of the testbench, core resets of three and four cycles at
+every offset within a block did not show any of the three. The mutant group of
+full1 passed with 27 of 30 and 18 of 20. Its third survivor over all modules,
+the stuck test-mode inverter of the register domain's reset bypass, was caught
+by the sensor run in the draws of verify_mut7, full3 and mut-05. A mutant draw
+with another seed has not been run. The bench group of mut-05 passed all twelve
+runs with the present testbench. The gate-level group of full1 ran all twelve
+runs on the synthesized and on the routed netlist, each from a start of all
+ones and from three random starts, and every one passed. It has not been run
+with the present testbench.
 
 Two of the project's own checks complete the set. The scan shift check traces
 the eight chains of a netlist and shifts a stream through each, and the reset

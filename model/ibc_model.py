@@ -143,6 +143,22 @@ class Config:
         self.default1 = decode_default(registers[REG_DEFAULT1])
 
 
+# block after this one in block order, and (0, 0) after the last block of the picture
+def next_position(command, config):
+    ix = command.bx & 7
+    iy = command.by & 7
+    rows_in_ctu = min(8, config.height_blocks - (command.by & ~7))
+    if ix != 7:
+        return command.bx + 1, command.by
+    if iy + 1 < rows_in_ctu:
+        return command.bx - 7, command.by + 1
+    if (command.bx >> 3) + 1 < config.width_ctus:
+        return command.bx + 1, command.by - iy
+    if (command.by & ~7) + 8 < config.height_blocks:
+        return 0, (command.by & ~7) + 8
+    return 0, 0
+
+
 class Engine:
     def __init__(self, lanes=64, faults=()):
         for name in faults:
@@ -333,6 +349,10 @@ class Engine:
 
     def search(self, command, source):
         trace = {"command": command}
+
+        # the winner latency counts only a block at the position predicted from the previous one
+        trace["counted"] = (self.previous_command is not None and self.latched is not None
+                            and (command.bx, command.by) == next_position(self.previous_command, self.latched))
 
         if command.new_ctu_row or command.new_picture:
             if "no_history_clear" not in self.faults:
@@ -708,10 +728,11 @@ def main():
         for number, trace in enumerate(traces):
             command = trace["command"]
             result = trace["result"]
-            print("%4d (%3d,%3d) tag %3d list %d map %3d step %s cost16 %6d vector %-11s quadrants %s" % (
+            print("%4d (%3d,%3d) tag %3d list %d map %3d step %s cost16 %6d vector %-11s quadrants %s%s" % (
                 number, command.bx, command.by, command.tag, result["list_length"], result["map_count"],
                 trace.get("step", "-"), result["cost16"], format_vector(result["vector16"]),
-                " ".join(format_vector(vector) for _, vector in result["quadrants"])))
+                " ".join(format_vector(vector) for _, vector in result["quadrants"]),
+                "" if trace["counted"] else " not counted"))
     for number in arguments.block:
         print_trace(number, traces[number])
         if arguments.store:

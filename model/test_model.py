@@ -243,6 +243,24 @@ class VectorStore(unittest.TestCase):
                         units[(4 * command.bx + ux - 4 * ix, 4 * command.by + uy - 4 * iy)] = word
 
 
+class LatencyRule(unittest.TestCase):
+    def test_next_position(self):
+        config = Config({**model.REGISTER_RESET, model.REG_PICTURE: 2 | 12 << 16})
+        steps = {(3, 2): (4, 2), (7, 2): (0, 3), (7, 7): (8, 0), (15, 7): (0, 8), (7, 11): (8, 8),
+                 (15, 11): (0, 0)}
+        for (bx, by), wanted in steps.items():
+            self.assertEqual(model.next_position(Command(Command.pack(bx, by, 0)), config), wanted, (bx, by))
+
+    def test_counted_blocks(self):
+        for name, skipped in (("paced", [0, 21]), ("abort", [0, 21, 96]), ("workload", [0]), ("edges", [0])):
+            folder = os.path.join(CASES, name)
+            case, _ = model.load_case(folder)
+            _, traces = model.run_case(case, keep_traces=True)
+            flags = [int(trace["counted"]) for trace in traces]
+            self.assertEqual([number for number, flag in enumerate(flags) if not flag], skipped, name)
+            self.assertEqual(model.read_hex(os.path.join(folder, "counted.hex"), 1), flags, name)
+
+
 class CommittedCases(unittest.TestCase):
     def test_faults_change_results(self):
         loaded = {}

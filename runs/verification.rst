@@ -149,3 +149,110 @@ this testbench.
 
 Not run or not met: the gate-level runs, the four-state simulation and a mutant draw with another
 seed. The winner latency mutant (27) and the three that no legal input shows (16, 92, 102) remain.
+
+Survivors of full3, runs mut-04 and mut-05
+------------------------------------------
+
+The mutant group of full3 drew the same four survivors as the first run, under new numbers::
+
+  survivor 17 (all): rtl/sram_64x256.sv:10: u_source_fifo.u_src_fifo[1].u_sram.write stuck at 1 at pin we_in of u_source_fifo.u_src_fifo[1].u_sram.u_macro
+  survivor 27 (all): rtl/search_control.sv:570: 'winner_counting && winner_predicted' stuck at 1 in 'winner_counting && winner_predicted && list_done', in the logic of u_search_control.winner_measured
+  survivor 92 (control): rtl/candidate_unit.sv:194: u_register_file.u_config_request_sync.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of u_candidate_unit.measure_step
+  survivor 102 (control): rtl/vector_store.sv:286: u_register_file.u_config_request_sync.rst_n stuck at 1 in 'data_ready <= 1'b0;', in the logic of u_vector_store.data_ready
+
+Blocks that are not counted (27). The counting rule gives an exact figure in two places. The first
+block after a core reset is (0,0), for which no raster position was predicted, and nothing is
+reconstructed yet, so its list is empty. Neither latency is counted, and LATENCY must still read 0
+once BLOCKS reads 1. A ``new_picture`` block after a picture cut short is not at the predicted
+position either, so it must leave the winner field as it was. The mutant counts both. The first
+block took 6 cycles in the paced and core reset runs and 8 in the idle reset run, and the block
+after the cut picture took 8, all within the bound.
+
+The model now gives the rule as a flag per block, in a new file ``counted.hex`` of every case
+(decision 10 in the model's notes), and its self-check holds the flags of four cases to the blocks
+that the rule names. The other case files came out of the generator unchanged. A new case,
+``paced``, has a picture of one CTU cut short after 21 blocks, a whole picture of 64 blocks, and 15
+blocks of a third picture, whose first block follows the wrap of the raster order and is counted.
+Block 21 has an odd number, so in the paced run its source is in before its command and the refetch
+of its neighbors lies inside the count. The paced run now plays this case instead of ``short``.
+Three runs hold the next command until LATENCY has been read:
+
+=============  ===================================================================================
+Run            Check
+=============  ===================================================================================
+paced          LATENCY reads 0 after the first block. After each of the 99 later blocks, the winner
+               field is unchanged if ``counted.hex`` marks the block as not counted (block 21), and 1
+               to 8 otherwise, and neither field falls.
+core_reset     LATENCY reads 0 after the first block since each of the two core resets.
+idle_reset     LATENCY reads 0 after the first block since the core reset.
+=============  ===================================================================================
+
+In the mutant groups of mut-04 and mut-05 the mutant failed the core reset run::
+
+  ERROR at 3243.8 ns: LATENCY after the first block since the core reset: LATENCY reads 0x00000600, expected 0x00000000
+  ERROR at 4558.8 ns: LATENCY after the first block since the short core reset: LATENCY reads 0x00000600, expected 0x00000000
+
+A bench built from full3's mutated RTL also saw it fail the paced and idle reset runs (0x00000600
+and 0x00000800 after the first block), while all twelve runs passed there without a mutant. With the
+check of the first block taken out of a copy of the testbench, the paced run still caught the mutant
+at the block after the cut picture::
+
+  ERROR at 11288.8 ns: LATENCY reads 0x0000080d after block 21 and 0x0000060d before it, but that block is not counted
+
+Every read ends before the next command is due, so the reads do not change the pace. The mean
+interval of the paced run stayed at 517.79 cycles on the ``short`` case (mut-04), and is 514.08
+cycles on the ``paced`` case (mut-05). A counted block is held to the bound and not to a figure,
+because the specification gives only the bound and the model has no cycle timing. LATENCY holds a
+maximum, so the count of a counted block shows only where it raises that maximum.
+
+Lost resets (92, 102). The argument of the first run holds. During a reset ``list_start`` is low,
+because ``command_waiting`` needs the core out of reset, and ``access_read`` is low from the second
+reset cycle, because ``fetch_pending`` is reset. So ``measure_step`` is 0 after three reset cycles
+and ``data_ready`` after two, and both hold their reset value when any reset of the specification's
+minimum of four cycles ends. Every register that they feed has a reset of its own, is loaded in
+every cycle, or is written again before its next use (``snapshot``, ``neighbor_vector``,
+``corner_vector``), so nothing of the reset cycles is left when the reset ends. A copy of the
+testbench tried this. It placed one core reset in the core reset run at each of 121 offsets, from 0
+to 120 cycles after a command was accepted, which covers every phase of a block. With resets of 4
+cycles, and of 3 cycles, one below the minimum, the design and mutants 17, 92 and 102 passed every
+one of the 968 runs. A reset of 1 or 2 cycles fails the testbench's port and result checks on the
+design alone, so it tells nothing about these mutants. The copy was a scratch build and is not one
+of the runs.
+
+Source FIFO write enable (17). The argument of the first run holds too. The extra writes of macro 1
+happen only while a block is loaded, at the address being read in the same cycle. The macro returns
+the old contents, and the slot is free from its pop on. The next block written into that slot writes
+all four words of macro 1 (beats 2 and 3, 6 and 7, 10 and 11, 14 and 15) after the load has ended,
+because a packed word waits behind a load, and the slot is not present before its last word. A probe
+in a copy of the testbench counted 912 of the flood run's 1,312 load cycles (909 in the workload
+run) in which the next block was already being written into the slot under load, so the runs reach
+the case that matters. The reset sweep above did not show the mutant either. The macro pins are
+inside the design, where the testbench must not look, so no check sees the extra write.
+
+Both runs passed all three groups on the RTL of fa89e09. Each was made with::
+
+  signoff run signoff/ibc_search.toml --only bench,mutants,coverage --out build/mut-04 -j 3
+
+and ``--out build/mut-05`` for the second. Run mut-04 had the checks of the first block and
+the ``short`` case in the paced run, and run mut-05 the present testbench, cases and model. The lines
+are those of mut-05::
+
+  PASS  bench        17 of 17 items passed, 182 s
+  PASS  coverage     3 of 3 items passed, 182 s
+  PASS  mutants      2 of 2 items passed, 535 s
+
+====================  ====================  ====================  ====================
+Figure                full3                 mut-04                mut-05
+====================  ====================  ====================  ====================
+Mutants, all          28 of 30 (93.3%)      29 of 30 (96.7%)      29 of 30 (96.7%)
+Mutants, control      18 of 20 (90%)        18 of 20 (90%)        18 of 20 (90%)
+Lines                 1362 of 1362 (100%)   1362 of 1362 (100%)   1362 of 1362 (100%)
+Branches              494 of 494 (100%)     494 of 494 (100%)     494 of 494 (100%)
+block_cycles          83                    83                    83
+Simulation, 12 runs   8.57 s                8.56 s                8.93 s
+====================  ====================  ====================  ====================
+
+In all three draws mutant 24 was proved equivalent. The twelve runs of the present testbench also
+passed in the four-state simulator, and the paced, core reset and idle reset runs there from random
+starts with seeds 2 and 3. Not run: the gate-level group with this testbench and a mutant draw with
+another seed. Mutants 17, 92 and 102 remain, because no legal input tells them from the design.

@@ -128,6 +128,7 @@ module ibc_search_tb;
   logic [127:0] source [MAX_BEATS];
   logic [151:0] recon [MAX_BEATS];
   logic [63:0]  expected [MAX_RESULTS];
+  logic [0:0]   counted [MAX_COMMANDS];
   int register_count = 0;
   int command_count = 0;
   int source_count = 0;
@@ -270,6 +271,12 @@ module ibc_search_tb;
     if (recon_count > 0) $readmemh(path, recon, 0, recon_count - 1);
     load_file("expected.hex", result_count, MAX_RESULTS, path);
     $readmemh(path, expected, 0, result_count - 1);
+    load_file("counted.hex", command_count, MAX_COMMANDS, path);
+    $readmemh(path, counted, 0, command_count - 1);
+    if (counted[0] !== 1'b0) begin
+      error("counted.hex counts the winner latency of the first block, which follows the core reset");
+      stop_run();
+    end
 
     group_count = 1;
     group_command[0] = 0;
@@ -890,6 +897,57 @@ module ibc_search_tb;
     end
   endtask
 
+  // BLOCKS must show the count first, so that LATENCY comes from the same status bundle
+  task automatic wait_blocks_register(int blocks, string step);
+    logic [31:0] value;
+    wait (blocks_done >= blocks);
+    for (int poll = 0; poll < 50; poll++) begin
+      u_register.read(ADDR_BLOCKS, value);
+      if (value == blocks) begin
+        return;
+      end
+    end
+    error($sformatf("%s: BLOCKS reads %0d, expected %0d", step, value, blocks));
+  endtask
+
+  // the first block after a core reset has an empty list and no predicted position, so LATENCY still reads 0.
+  // the caller holds the next command until then, because its list would be counted
+  task automatic check_first_block(string step);
+    wait_blocks_register(1, step);
+    u_register.read_check(ADDR_LATENCY, 32'h0, step);
+    @(negedge clk);
+  endtask
+
+  // a block that the model marks as not counted must leave the winner field as it was
+  task automatic paced_latency();
+    logic [31:0] value;
+    logic [31:0] previous;
+    command_hold = 1;
+    check_first_block("LATENCY after the first block");
+    previous = 32'h0;
+    for (int block = 1; block < command_count; block++) begin
+      command_hold = block + 1;
+      wait_blocks_register(block + 1, $sformatf("block %0d", block));
+      u_register.read(ADDR_LATENCY, value);
+      check_latency(value, $sformatf("LATENCY after block %0d", block));
+      if (counted[block] && value[15:8] == 0) begin
+        error($sformatf("LATENCY reads 0x%08h after block %0d, whose winner latency must be counted", value, block));
+      end
+      if (!counted[block] && value[15:8] != previous[15:8]) begin
+        error($sformatf("LATENCY reads 0x%08h after block %0d and 0x%08h before it, but that block is not counted",
+                        value, block, previous));
+      end
+      if (value[7:0] < previous[7:0] || value[15:8] < previous[15:8]) begin
+        error($sformatf("LATENCY reads 0x%08h after block %0d and 0x%08h before it, a largest value cannot fall", value,
+                        block, previous));
+      end
+      previous = value;
+      @(negedge clk);
+    end
+    command_hold = command_count;
+    $display("LATENCY read after each of %0d blocks, 0x%08h after the last", command_count, previous);
+  endtask
+
   task automatic read_latency(bit figures);
     logic [31:0] value;
     u_register.read(ADDR_LATENCY, value);
@@ -1216,7 +1274,8 @@ module ibc_search_tb;
     case (test_name)
       "workload": case_name = "workload";
       "stalls": case_name = (seed == 1) ? "wide" : (seed == 2) ? "abort" : "workload";
-      "core_reset", "paced": case_name = "short";
+      "core_reset": case_name = "short";
+      "paced": case_name = "paced";
       "idle_reset": case_name = "reset_values";
       "sensor": case_name = "corner";
       "sensor_reset": case_name = "lag1";
@@ -1319,10 +1378,13 @@ module ibc_search_tb;
       "core_reset": begin
         wait_mid_block((command_count / 3 < 12) ? command_count / 3 : 12);
         core_reset(8, 1);
+        command_hold = 1;
         u_register.read(ADDR_STATUS, value);
         if (value[31:2] != 0) begin
           error($sformatf("STATUS reads 0x%08h in the first access after the core reset", value));
         end
+        check_first_block("LATENCY after the first block since the core reset");
+        command_hold = command_count;
         wait_mid_block((command_count / 4 < 7) ? command_count / 4 : 7);
 
         // a core reset of four clk cycles placed between two reg_clk edges, shorter than one reg_clk cycle
@@ -1332,8 +1394,11 @@ module ibc_search_tb;
         core_resets++;
         $display("core reset of %0.1f ns at %t after %0d blocks", 4 * clk_period, $realtime, blocks_done);
         #(4 * clk_period);
+        command_hold = 1;
         rst_n = 1'b1;
         u_register.read(ADDR_STATUS, value);
+        check_first_block("LATENCY after the first block since the short core reset");
+        command_hold = command_count;
       end
       "reg_reset": begin
         u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_1101);
@@ -1376,7 +1441,12 @@ module ibc_search_tb;
         wait_status(1, "configuration written during the core reset");
         check_status_cleared();
         @(negedge clk);
+        command_hold = 1;
+        check_first_block("LATENCY after the first block since the core reset");
         command_hold = command_count;
+      end
+      "paced": begin
+        paced_latency();
       end
       default: ;
     endcase
