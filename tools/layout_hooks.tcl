@@ -13,16 +13,17 @@ proc keep_to_layers {net layers} {
 }
 
 # repair
-proc repair_electrical {} {
-  repair_design -case_ports
+proc repair_electrical {margin} {
+  repair_design -case_ports -slew_margin $margin -cap_margin $margin
 }
 
 proc repair_setup_and_hold {setup hold} {
   repair_timing -setup -hold -setup_margin $setup -hold_margin $hold -copy_registers off
 }
 
-proc repair_on_extraction {setup hold rules} {
-  repair_routed_timing -setup_margin $setup -hold_margin $hold -extract_args [list -ext_model_file $rules]
+proc repair_on_extraction {setup hold rules margin} {
+  repair_routed_timing -setup_margin $setup -hold_margin $hold -extract_args [list -ext_model_file $rules] \
+    -design_args [list -case_ports -slew_margin $margin -cap_margin $margin]
 }
 
 # extraction straight into the timer
