@@ -1,25 +1,14 @@
 source flow/corners.tcl
+source flow/bus.tcl
 
 set coupling $results/coupling
 read_db $coupling/final.odb
 set ::clock_tree_built 1
-strict_queries
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+read_constraints
 set block [ord::get_db_block]
 set m7 [[ord::get_db_tech] findLayer $reserved_layer]
-set die [$block getDieArea]
 set extraction_rules $platform/rcx_patterns.rules
-
-# reserved tracks
-set reserved_x {}
-set index 0
-foreach x [[$block findTrackGrid $m7] getGridX] {
-  if {$index % $reserved_track_step == 0} {
-    dict set reserved_x $x 1
-  }
-  incr index
-}
+set reserved_x [reserved_tracks]
 
 # nets beside the reserved tracks
 set pitch [$m7 getPitch]
@@ -57,143 +46,19 @@ extract_with_couplings $extraction_rules
 write_spef $coupling/without_bus.spef
 
 # frame-store bus
-# each reserved track gets a minimum-width M7 wire over the full height of the die, on a net of its
-# own. the wires stay in this session, which writes no database, DEF or GDS.
-# the extraction takes a net without a pin for surrounding metal and grounds what couples to it, so
-# every bus net gets one input pin at the south edge.
-set half_width [expr {[$m7 getWidth] / 2}]
-set bus_index 0
-foreach x [dict keys $reserved_x] {
-  set net [odb::dbNet_create $block frame_bus_$bus_index]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  $encoder newPath $m7 ROUTED
-  $encoder addPoint $x [expr {[$die yMin] + $half_width}]
-  $encoder addPoint $x [expr {[$die yMax] - $half_width}]
-  $encoder end
-  set port [odb::dbBTerm_create $net frame_bus_$bus_index]
-  $port setIoType INPUT
-  set pin [odb::dbBPin_create $port]
-  odb::dbBox_create $pin $m7 [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] \
-    [expr {[$die yMin] + $pitch}]
-  $pin setPlacementStatus PLACED
-  incr bus_index
-}
-puts "bus_coupling: $bus_index bus wires of [ord::dbu_to_microns [$die dy]] um on $reserved_layer"
+# the wires stay in this session, which writes no database, DEF or GDS
+set bus_count [add_bus_wires $reserved_x]
+puts "bus_coupling: $bus_count bus wires of [ord::dbu_to_microns [[$block getDieArea] dy]] um on $reserved_layer"
 
 extract_with_couplings $extraction_rules
 write_spef $coupling/with_bus.spef
 
 # bus couplings alone, scaled
-# read_spef scales every coupling of a file, those between block nets too, so the couplings to the
-# bus get their own copies of the file: by 2 for a bus net switching against the block net, which
-# slows it, and by 0 for one switching with it, which speeds it up. the timer takes the first for
-# late arrivals and the second for early ones, clock paths included.
-proc scale_bus_coupling {source target scale} {
-  set input [open $source]
-  set output [open $target w]
-  set names {}
-  set bus_ids {}
-  set section {}
-  set net {}
-  set scaled 0
-  set per_net {}
-  while {[gets $input line] >= 0} {
-    if {[string index $line 0] eq "*"} {
-      if {[regexp {^\*(\d+) (\S+)$} $line -> id name]} {
-        dict set names $id [string map {\\ {}} $name]
-        if {[string match frame_bus_* $name]} {
-          dict set bus_ids $id 1
-        }
-      }
-      set section [lindex [split $line] 0]
-      if {$section eq "*D_NET"} {
-        set net [string map {\\ {}} [lindex [split $line] 1]]
-        if {[regexp {^\*(\d+)$} $net -> id]} {
-          set net [expr {[dict exists $bus_ids $id] ? {} : [dict get $names $id]}]
-        }
-      }
-    } elseif {$section eq "*CAP" && [regexp {^(\d+) (\S+) (\S+) (\S+)$} $line -> index first second value]} {
-      foreach node [list $first $second] {
-        if {[regexp {^frame_bus_\d+$} $node]
-            || ([regexp {^\*(\d+):} $node -> id] && [dict exists $bus_ids $id])} {
-          set line "$index $first $second [format %.6g [expr {$value * $scale}]]"
-          incr scaled
-          if {$net ne {} && ![string match frame_bus_* $net]} {
-            if {![dict exists $per_net $net]} {
-              dict set per_net $net 0.0
-            }
-            dict set per_net $net [expr {[dict get $per_net $net] + 1000.0 * $value}]
-          }
-          break
-        }
-      }
-    }
-    puts $output $line
-  }
-  close $input
-  close $output
-  if {!$scaled} {
-    flow_fail "bus_coupling: $source has no coupling to a bus net"
-  }
-  puts "bus_coupling: $scaled couplings to the bus scaled by $scale"
-  return $per_net
-}
-
 set bus_coupling [scale_bus_coupling $coupling/with_bus.spef $coupling/bus_against.spef 2.0]
 scale_bus_coupling $coupling/with_bus.spef $coupling/bus_along.spef 0.0
 
 # parasitics of the block alone, with the bus for the timing model
-# the views are written in sessions without the bus nets, so each coupling to the bus becomes a
-# capacitance to ground on the block's node, scaled as above, and the bus's own nets and ports are
-# left out: by 2 for the slow view and by 0 for the fast one.
-proc ground_bus_coupling {source target scale} {
-  set input [open $source]
-  set output [open $target w]
-  set bus_ids {}
-  set section {}
-  set skip 0
-  set grounded 0
-  while {[gets $input line] >= 0} {
-    set fields [split $line]
-    if {[regexp {^\*(\d+) (\S+)$} $line -> id name] && [string match frame_bus_* $name]} {
-      dict set bus_ids $id 1
-    }
-    if {[string index $line 0] eq "*"} {
-      set section [lindex $fields 0]
-    }
-    if {$section eq "*D_NET"} {
-      set skip [regexp {^\*(\d+)$} [lindex $fields 1] -> id]
-      set skip [expr {$skip && [dict exists $bus_ids $id]}]
-      set section *D_NET_BODY
-    }
-    if {$skip} {
-      if {$section eq "*END"} {
-        set skip 0
-      }
-      continue
-    }
-    if {$section eq "*PORTS" && [regexp {^frame_bus_\d+ } $line]} continue
-    if {$section eq "*CAP" && [regexp {^(\d+) (\S+) (\S+) (\S+)$} $line -> index first second value]} {
-      foreach {node other} [list $second $first $first $second] {
-        if {[regexp {^frame_bus_\d+$} $node]
-            || ([regexp {^\*(\d+)(:\S+)?$} $node -> id] && [dict exists $bus_ids $id])} {
-          set line "$index $other [format %.6g [expr {$value * $scale}]]"
-          incr grounded
-          break
-        }
-      }
-    }
-    puts $output $line
-  }
-  close $input
-  close $output
-  if {!$grounded} {
-    flow_fail "bus_coupling: $source has no coupling to a bus net to ground"
-  }
-  puts "bus_coupling: $grounded couplings to the bus grounded by $scale in [file tail $target]"
-}
-
+# the views are written in sessions without the bus nets: doubled for the slow view, dropped for the fast one
 ground_bus_coupling $coupling/with_bus.spef $coupling/model_slow.spef 2.0
 ground_bus_coupling $coupling/with_bus.spef $coupling/model_fast.spef 0.0
 
@@ -219,18 +84,18 @@ set cases {
 }
 
 proc read_case {late early factor} {
-  if {$late eq $early} {
-    read_spef -keep_capacitive_coupling -coupling_reduction_factor $factor $::coupling/$late
-  } else {
-    read_spef -max -keep_capacitive_coupling -coupling_reduction_factor $factor $::coupling/$late
-    read_spef -min -keep_capacitive_coupling -coupling_reduction_factor $factor $::coupling/$early
+  foreach scene $::scene_names {
+    read_spef -corner $scene -max -keep_capacitive_coupling -coupling_reduction_factor $factor $::coupling/$late
+    read_spef -corner $scene -min -keep_capacitive_coupling -coupling_reduction_factor $factor $::coupling/$early
   }
 }
 
-# paths are chosen with the bus switching
+# paths are chosen with the bus switching, in both modes
 set checks {
   setup max slow
   hold  min fast
+  setup max shift_slow
+  hold  min shift_fast
 }
 set path_count 10
 
@@ -253,17 +118,17 @@ proc path_slack {pins delay corner} {
 }
 
 set figures [open $coupling/figures.txt w]
-puts $figures [format "%-14s %-6s %12s %12s %12s %12s" case corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps]
+puts $figures [format "%-14s %-10s %12s %12s %12s %12s" case scene setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps]
 set paths {}
 foreach {name late early factor} $cases {
   read_case $late $early $factor
-  foreach corner $corner_names {
-    puts $figures [format "%-14s %-6s %12.1f %12.1f %12.1f %12.1f" $name $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  foreach scene $scene_names {
+    puts $figures [format "%-14s %-10s %12.1f %12.1f %12.1f %12.1f" $name $scene \
+      [worst_slack -max -corner $scene] [total_negative_slack -max -corner $scene] \
+      [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
   }
-  dict set worst $name setup [tcl::mathfunc::min {*}[lmap corner $corner_names {worst_slack -max -corner $corner}]]
-  dict set worst $name hold [tcl::mathfunc::min {*}[lmap corner $corner_names {worst_slack -min -corner $corner}]]
+  dict set worst $name setup [tcl::mathfunc::min {*}[lmap scene $scene_names {worst_slack -max -corner $scene}]]
+  dict set worst $name hold [tcl::mathfunc::min {*}[lmap scene $scene_names {worst_slack -min -corner $scene}]]
 
   # worst paths through the nets beside the bus
   if {$name ne "bus_switching"} continue
@@ -298,14 +163,14 @@ foreach {name late early factor} $cases {
 
 # paths beside the bus
 set report [open $coupling/paths.txt w]
-puts $report "[format "%-5s %-5s" check corner] [join [lmap {name late early factor} $cases {format %14s $name}]]  path"
+puts $report "[format "%-5s %-10s" check scene] [join [lmap {name late early factor} $cases {format %14s $name}]]  path"
 foreach path $paths {
   lassign $path check delay corner pins near
   set values {}
   foreach {name late early factor} $cases {
     lappend values [format %14.1f [dict get $slacks $name $check [get_full_name [lindex $pins end]]]]
   }
-  puts $report [format "%-5s %-5s %s  %s -> %s" $check $corner [join $values " "] \
+  puts $report [format "%-5s %-10s %s  %s -> %s" $check $corner [join $values " "] \
     [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]]]
   set listed {}
   foreach net $near {

@@ -1,14 +1,28 @@
 source flow/settings.tcl
 
 # clock tree
+# sign-off bounds clock slew at 60 ps at TT. the tree is built at SS, where a 60 ps target gave 46.8 ps
+# at TT on route-11; 50 keeps about a third of the bound in hand at TT.
 set clock_max_skew 30
-set clock_max_slew 60
+set clock_max_slew 50
 set cts_setup_margin 10
-set cts_hold_margin 15
+set cts_hold_margin 20
 
-# routing
-set route_setup_margin 5
-set route_hold_margin 10
+# repair margins
+# a parent's flat timing reads hold inside a block 4 to 6 ps worse than the block alone, and a rebuild
+# moves the worst hold end by a few ps more, so hold is repaired to 20 ps. route-11 ended with 312 ps of
+# slew against the 320 ps limit at SS, so slew and load are repaired to 15% under their limits.
+set route_setup_margin 10
+set route_hold_margin 20
+set electrical_margin 15
+
+# frame-store bus
+# the eco stage times the routed block with the bus on the reserved M7 tracks (couplings to it doubled
+# late and dropped early) and mends the ends that keep less than these margins. the early allowance
+# already takes every coupling to the bus away, so hold keeps the flat-timing share alone.
+set bus_setup_margin 15
+set bus_hold_margin 10
+set bus_rounds 2
 
 # technology and cells
 set lef_folder $platform/lef
@@ -21,14 +35,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 }
 read_lef $::env(SENSOR_LEF)
 
-# slow and fast corners
-# the fakeram views are typical only, so the same file serves both corners under the SDC's 10% derate
+# corners
+# the flow repairs at slow and fast; typical serves the hand-off views only. the fakeram views are
+# typical only, so the same file serves every corner under the SDC's 10% derate.
 set lib_folder $platform/lib/NLDM
 # a hand-off view is written with its own corner alone, since with both loaded the fast view takes
 # the slow corner's clock-to-output
-set corner_tags {slow SS fast FF}
+set corner_tags {slow SS typical TT fast FF}
 set corner_libraries {}
-set corner_names [expr {[info exists ::env(VIEW_CORNER)] ? [list $::env(VIEW_CORNER)] : [dict keys $corner_tags]}]
+set corner_names [expr {[info exists ::env(VIEW_CORNER)] ? [list $::env(VIEW_CORNER)] : {slow fast}}]
 define_corners {*}$corner_names
 foreach corner $corner_names {
   set tag [dict get $corner_tags $corner]
@@ -66,15 +81,19 @@ proc save_stage {name} {
 # modes
 # the functional constraints take the corners' own scenes. scan shift gets a scene at each corner
 # too, so that hold between the domains, which shift times as one clock, is repaired with the rest.
-# a hand-off view times the functional mode alone.
+# a hand-off view times one mode alone, VIEW_MODE (func by default).
 set shift_sdc [file join [file dirname $::env(SDC_FILE)] shift.sdc]
 set scene_names $corner_names
+set view_mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set mode_constraints [dict create func $::env(SDC_FILE) shift $shift_sdc]
 
 # the port budgets of the SDC follow the tree once clock_tree_built is set, so the SDC is read again after it
 proc read_constraints {} {
   strict_queries
-  read_sdc -mode func $::env(SDC_FILE)
-  if {![info exists ::env(VIEW_CORNER)]} {
+  if {[info exists ::env(VIEW_CORNER)]} {
+    read_sdc [dict get $::mode_constraints $::view_mode]
+  } else {
+    read_sdc -mode func $::env(SDC_FILE)
     read_sdc -mode shift $::shift_sdc
     foreach corner $::corner_names {
       if {"shift_$corner" ni $::scene_names} {

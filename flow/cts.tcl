@@ -104,7 +104,7 @@ foreach mode {func shift} {
   unset_case_analysis $test_ports
 }
 set_mode func
-repair_electrical
+repair_electrical $electrical_margin
 set_case_analysis 0 $test_ports
 set_mode shift
 set_case_analysis 1 $test_ports

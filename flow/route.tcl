@@ -17,7 +17,7 @@ stage_figures global_route
 
 # repair on the global routes
 global_route -start_incremental
-repair_electrical
+repair_electrical $electrical_margin
 repair_setup_and_hold $route_setup_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
@@ -44,7 +44,7 @@ close_halo_above
 set extraction_rules $platform/rcx_patterns.rules
 extract_for_timing $extraction_rules
 stage_figures route_extracted
-repair_on_extraction $route_setup_margin $route_hold_margin $extraction_rules
+repair_on_extraction $route_setup_margin $route_hold_margin $extraction_rules $electrical_margin
 open_halo_above
 puts "route: [router_markers $reports/route_drc_final.rpt] router markers"
 save_stage route
