@@ -20,6 +20,8 @@ include tools/backend.mk
 include flow/backend.mk
 include flow/coupling.mk
 include scripts/checks.mk
+include flow/handoff.mk
+include scripts/model.mk
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/sensor.tcl \

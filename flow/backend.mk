@@ -1,9 +1,9 @@
 include tools/backend.mk
 
-BACKEND_COMMON := $(LAYOUT_HOOKS) flow/settings.tcl flow/corners.tcl flow/checks.tcl $(SDC_FILE) constraints/shift.sdc \
+BACKEND_COMMON := $(LAYOUT_HOOKS) flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/bus.tcl $(SDC_FILE) constraints/shift.sdc \
   $(SENSOR_LEF) $(SENSOR_VIEWS)/thermal_droop_sensor_ss.lib $(SENSOR_VIEWS)/thermal_droop_sensor_ff.lib
 
-.PHONY: cts route eco finish views image
+.PHONY: cts route eco finish image
 
 # clock trees and their repair at both corners
 $(OUT)/cts.stamp: $(OUT)/place.def FORCE
@@ -43,20 +43,8 @@ $(FINAL_FILES) &: $(OUT)/finish.stamp
 
 finish: $(FINAL_FILES)
 
-# hand-off views: abstract, timing model of each corner in a session of its own, SPEF and SDC. the
-# timing models take the parasitics with the frame-store bus from the bus-coupling stage.
-VIEWS := $(OUT)/views
-$(OUT)/views.stamp: $(OUT)/final.odb FORCE
-	@$(call stamp,$@,$(OUT)/final.odb flow/views.tcl $(BACKEND_COMMON),)
-
-$(VIEWS)/ibc_search.lef: $(OUT)/views.stamp $(OUT)/coupling/bus_coupling.pass
-	VIEW_CORNER=slow $(LAYOUT) -log $(OUT)/views_slow.log flow/views.tcl
-	VIEW_CORNER=fast $(LAYOUT) -log $(OUT)/views_fast.log flow/views.tcl
-
-views: $(VIEWS)/ibc_search.lef
-
 # picture of the routed layout
-$(OUT)/final.png: $(OUT)/final.gds flow/layout_image.py
-	$(PYTHON_EXE) flow/layout_image.py $(OUT)/final.gds $@
+$(OUT)/final.png: $(OUT)/final.def flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(OUT)/final.def $@
 
 image: $(OUT)/final.png

@@ -2,6 +2,8 @@ source flow/settings.tcl
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$results/final.def"}]
 set placed_layout [expr {[info exists ::env(CHECK_PLACED_DEF)] ? $::env(CHECK_PLACED_DEF) : "$results/place.def"}]
 set figures_file [expr {[info exists ::env(CHECK_FIGURES)] ? $::env(CHECK_FIGURES) : "$results/floorplan_figures.txt"}]
+# glob patterns of the items to run, such as sensor_* for the sensor's placement, halo and supply alone
+set items [expr {[info exists ::env(CHECK_ITEMS)] ? $::env(CHECK_ITEMS) : "*"}]
 
 set lef_folder $platform/lef
 read_lef $lef_folder/asap7_tech_1x_201209.lef
@@ -14,7 +16,18 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 read_lef $::env(SENSOR_LEF)
 
 set failures 0
+set reported 0
+proc wanted {name} {
+  foreach pattern $::items {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc result {name passed detail} {
+  if {![wanted $name]} return
+  incr ::reported
   puts [format "%-5s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
   if {!$passed} {
     incr ::failures
@@ -70,7 +83,7 @@ proc utilization {block} {
 }
 
 # placed utilization: the placed DEF is read first and dropped again
-if {[file exists $placed_layout]} {
+if {[wanted utilization] && [file exists $placed_layout]} {
   read_def $placed_layout
   set placed_utilization [utilization [ord::get_db_block]]
   odb::dbChip_destroy [[ord::get_db] getChip]
@@ -247,8 +260,9 @@ proc reserved_track_under {x1 x2} {
 }
 set on_tracks {}
 set used_tracks [dict create]
+set check_reserved [wanted reserved_tracks]
 proc on_reserved {what box layer} {
-  if {$layer ne $::m7} return
+  if {!$::check_reserved || $layer ne $::m7} return
   lassign $box x1 y1 x2 y2
   set track [reserved_track_under $x1 $x2]
   if {$track ne {}} {
@@ -575,9 +589,13 @@ if {$avdd eq "NULL" || $avdd eq {}} {
 result sensor_supply [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems ", "] : \
   "AVDD from its M9 pin to the sensor with [join [dict values $cuts] /] cuts on [join $levels /], apart from VDD and VSS"}]
 
-if {$failures} {
-  puts "check_layout: $failures checks failed on $layout"
+if {!$reported} {
+  puts "check_layout: no item matches $items"
   exit 1
 }
-puts "check_layout: all checks passed on $layout"
+if {$failures} {
+  puts "check_layout: $failures of $reported checks failed on $layout"
+  exit 1
+}
+puts "check_layout: all $reported checks passed on $layout"
 exit 0

@@ -1,4 +1,4 @@
-.PHONY: check-layout check-layout-bad check-clocks check-clocks-bad signoff
+.PHONY: check-layout check-layout-bad check-sensor check-sensor-bad check-clocks check-clocks-bad signoff
 
 # reserved M7 tracks, sensor placement, halo and supply, SLVT share and utilization of the routed layout,
 # and the reserved tracks once more in the GDS; both run before the target fails
@@ -10,6 +10,16 @@ check-layout: $(OUT)/final.def $(OUT)/place.def
 # the check must fail on planted faults in copies of the routed DEF and GDS
 check-layout-bad: $(OUT)/final.def $(OUT)/place.def
 	scripts/check_layout_bad.sh
+
+# the sensor's items of the layout check alone: placement against the difference array, halo, routing
+# and clocks over it, and the AVDD supply
+check-sensor: $(OUT)/final.def
+	CHECK_ITEMS='sensor_*' openroad -no_init -no_splash -exit -threads 1 scripts/check_layout.tcl
+
+# the sensor check must fail on a moved sensor, a cell, a wire and a clock in its halo, and AVDD with a cut
+# missing and shorted to VDD
+check-sensor-bad: $(OUT)/final.def
+	CHECK_ITEMS='sensor_*' CHECK_FOLDER=$(OUT)/bad_sensor scripts/check_layout_bad.sh
 
 # insertion delay and spread of each clock at SS, TT and FF, and each SRAM's clock against its capture registers
 check-clocks: $(OUT)/final.def
@@ -26,12 +36,12 @@ FINAL_NETLIST := $(OUT)/final.v
 
 signoff:
 	@failed=; \
-	$(MAKE) finish views || failed="$$failed finish-views"; \
+	$(MAKE) finish handoff || failed="$$failed finish-handoff"; \
 	mkdir -p $(OUT)/reports; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(OUT) -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_FOLDER) > $(OUT)/reports/signoff.log 2>&1; \
 	tail -n 30 $(OUT)/reports/signoff.log; \
 	grep -v '^[[:space:]]*$$' $(OUT)/reports/signoff.log | tail -n 1 | grep -Eq '^[[:space:]]*SIGNOFF PASS( |$$)' || failed="$$failed signoff-run"; \
-	for target in check-floorplan check-layout check-clocks; do \
+	for target in check-floorplan check-layout check-sensor check-clocks check-abstract check-model; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	for target in scan-sim reset-check; do \
