@@ -89,6 +89,14 @@ if {$role eq "block"} {
   source $platform/setRC.tcl
   read_spef $::env(MODEL_PARASITICS)
 
+  # this timer passes no clock edge through a clock gate whose test enable is held at 1, as in shift,
+  # and leaves the registers behind it untimed. the layout tool and sign-off time them, so the test
+  # enables are held at 0 here, which lets the clock through the gate as its enable allows.
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  if {[llength $gates]} {
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  }
+
   # clock arrival at each budget's reference register, early and late, for the top's budgets
   set clock_ports {}
   set latencies {}
