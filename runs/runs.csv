@@ -25,3 +25,5 @@ route-08,2026-12-21,289bc2e+worktree,finish,0.033,0.000,0.010,0,1,7635,M4 band a
 route-09,2026-12-21,289bc2e+worktree,finish,0.040,0.000,0.011,0,2,7687,AVDD strip 0.5 um from the VDD and VSS M8 straps; 2 wide-metal spacing markers; see ir-01.rst
 route-10,2026-12-21,289bc2e+worktree,finish,0.057,0.000,0.015,0,3,7757,M8 and M9 mesh every 10.8 um; 3 wide-metal spacing markers at the AVDD strip and pin; see ir-01.rst
 route-11,2026-12-21,029f8bd,finish,0.052,0.000,0.011,0,0,7671,AVDD strip and pin at the 1 um wide-metal spacing; no router marker; whole sign-off full3
+route-12,2026-12-21,dd558b3+worktree,finish,0.071,0.000,0.021,0,0,7952,ECO against the frame-store bus and new repair margins; 5 nets moved below M7; bus setup -37.7 to +27.9 ps; see coupling-03.rst
+route-13,2026-12-21,e649985,finish,0.071,0.000,0.021,0,0,7952,route-12 rebuilt from committed scripts with identical DEF and GDS; whole sign-off full4

@@ -2,16 +2,16 @@ name,figure,value
 ibc_search,bench_block_cycles,83
 ibc_search,bench_refine_latency,13
 ibc_search,bench_winner_latency,6
-ibc_search,cell_area_um2,7670.87
+ibc_search,cell_area_um2,7952.4
 ibc_search,core_area_um2,53761.6
 ibc_search,die_area_um2,55811.9
 ibc_search,excepted_endpoints,312
 ibc_search,exceptions,20
-ibc_search,hold_slack_ns,0.01122
+ibc_search,hold_slack_ns,0.02012
 ibc_search,max_delays_ns,26
 ibc_search,period_ns,1
-ibc_search,power_mw,122.919
-ibc_search,setup_slack_ns,0.060628
+ibc_search,power_mw,123.378
+ibc_search,setup_slack_ns,0.074017
 ibc_search,synth_cells,38041
 ibc_search,timed_endpoints,45307
-ibc_search,wire_length_um,614946
+ibc_search,wire_length_um,619566

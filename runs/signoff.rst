@@ -1,6 +1,63 @@
 Sign-off record
 ===============
 
+full4
+-----
+
+full4 is the whole sign-off run on the routed layout of route-13, built by ``make finish`` and ``make
+handoff`` from commit 911ead7, in both modes at SS, TT and FF with sign-off's own extraction. It was
+started with ``--record``, which wrote ``runs/signoff.csv``, and took 60 minutes with ``-j 8``. Its last
+line::
+
+  SIGNOFF PASS ibc_search: 30 passed; not applicable: frozen, antenna, levels, record
+
+The four groups not applicable are those with nothing to judge: no ECO of a frozen design, no antenna
+rules in the kit, no hardened partition below this level, and a record written rather than compared.
+Against full3, the faults group now plants the fault of each of the eight own checks, and the rebuilt
+group holds the committed sensor LEF equal to the one that ``make handoff`` writes.
+
+==============  ==========================================================================================
+Group           Items
+==============  ==========================================================================================
+bench           17 of 17, every run ``BENCH PASS`` (workload 83 cycles a block, refinement latency 13,
+                winner latency 6), the paced run among them
+coverage        lines 1,362 of 1,362, branches 494 of 494
+mutants         29 of 30 caught (96.7%, at least 85%), control 18 of 20 (90%, at least 70%)
+size            38,031 cells, buffers and ties aside (at most 120,000); 52,513 placed
+equiv, rtl      10,287 registers and 111 outputs of the routed netlist proved equal to the synthesized
+                netlist; the RTL compared with ``scan_en`` at 0, 37 of 33,125 compare points on 64 random
+                runs of 20,000 cycles
+slack           36 of 36; setup +74.0 ps (func, SS), output setup +226.2 ps, hold +20.1 ps (FF)
+electrical      slew and capacitance met in both modes at every corner; worst slew 244.5 ps against 320 at
+                SS, worst load 11.5 fF against 23.0 at FF
+clocks          port skew on ``clk`` 15.0 ps (at most 50), clock slew 40.2 ps at TT (at most 60)
+power           123.4 mW at TT on the workload run's activity
+ir              VDD 0.78% (5.46 mV), VSS 0.79% (5.50 mV), AVDD 0.62% (4.33 mV), at most 2%
+drc             0 violations; 93,151 markers in 13 rules that stock blocks break too, not judged
+lvs             0 shorts, 0 of 56,338 nets open, 504 ports labelled
+gatesim         12 runs on the synthesized and on the routed netlist, each from three random starts and
+                from all ones
+faults          8 of 8: each own check passes on a clean copy and fails on its planted fault
+rebuilt         the committed sensor LEF equals the one just built
+goals           83 cycles a block, refinement latency 13, winner latency 6, die 55,812 um2 (at most 55,812)
+==============  ==========================================================================================
+
+What the run left out or estimated, from its notes: the deck ran on 118 of the die's 588 windows,
+which sign-off draws itself. The SRAMs and the sensor are black boxes with only their LEF pins, and
+ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins. The SRAMs' timing views are
+typical only, so every path through them is an estimate. The RTL proof holds ``scan_en`` at 0 and
+does not compare the scan outputs. The ``shift`` mode was not searched for crossings. The faults'
+copies of the project leave out 547 built files of over 1 MB but those each fault names.
+
+The project's own checks ran on the same layout and passed: ``make check-layout`` and ``make
+check-sensor`` (utilization 49.6% routed from 46.0% at the start, SLVT 3.9%, sensor 0.60 um from the
+difference array's centroid, halo, routing over it, AVDD stack, reserved tracks in DEF and GDS),
+``make check-abstract`` and ``make check-model`` (handoff-01), and ``make bus-coupling`` (setup +27.9
+ps at SS and hold +14.9 ps in ``shift`` at FF with the bus switching, coupling-03).
+
+full3
+-----
+
 full3 is the whole sign-off run on the routed layout of route-11, built by ``make finish`` from commit
 029f8bd, in both modes (``func`` and ``shift``) at SS, TT and FF with sign-off's own extraction. It was
 started with ``--record``, which wrote ``runs/signoff.csv``, and took 53 minutes with ``-j 8``. Its last
