@@ -8,7 +8,8 @@ plans, and the design's own hazards. Each finding below has a failing case,
 and the plan was fixed before the RTL was written. A second review of the
 fixed plan found five more cases (S1 to S5). Building and running the design
 then found six faults that changed the design, the flow or the rules at the
-ports (B1 to B6). The fixes to the design and its rules are part of
+ports (B1 to B6). Making the closure hold on every rebuild, and the survivors
+of the mutant runs, gave six more (C1 to C6). The fixes to the design and its rules are part of
 *ibc_search specification* and *ibc_search interface*, and those to the flow
 are in the flow's scripts and run records.
 
@@ -18,9 +19,10 @@ in *ibc_search specification*, section Verification. All twelve passed at 80
 lanes on the RTL in the bench group of the whole sign-off run full1, and on the
 synthesized and routed netlists in its gate-level group, with the assertions
 on. Placements are recorded as place-01 to place-09 and routed layouts as
-route-01 to route-05. The whole sign-off run full1 on route-05 passed 27
+route-01 to route-13. The whole sign-off run full1 on route-05 passed 27
 groups and failed two, static IR drop on VDD and VSS and the record of the run.
-The figures of timing, power and IR drop rest on the typical-only SRAM views
+The whole sign-off run full4 on route-13, the released layout, passed every
+group. The figures of timing, power and IR drop rest on the typical-only SRAM views
 and are estimates.
 
 .. list-table::
@@ -243,11 +245,11 @@ and are estimates.
      - the bus-coupling stage, part of ``make signoff`` (coupling-01 on
        route-04, coupling-02 on route-11)
      - passes on route-11 with the bus switching (setup +7.8 ps at SS, hold
-       +10.0 ps at FF). On route-04 setup missed by 4.1 ps. The reroute of
-       nets that cannot take the coupling is not in the flow, so the margin
-       is that of this layout, and the stage fails a layout that misses. The
-       timing models take the stage's parasitics, with the couplings to the
-       bus grounded and doubled (slow) or dropped (fast).
+       +10.0 ps at FF). On route-04 setup missed by 4.1 ps. The margin of
+       route-11 was that of one layout. The ECO stage now repairs against
+       the bus (C1).
+       The timing models take the stage's parasitics, with the couplings to
+       the bus grounded and doubled (slow) or dropped (fast).
    * - S4
      - moderate
      - Whether a candidate passed the reconstructed rule depended on the
@@ -349,3 +351,85 @@ and are estimates.
      - the start of every bench run and of the four-state reset check, which
        follow the rule
      - bench passes (full1). No run releases the resets against the rule.
+   * - C1
+     - serious
+     - Nothing in the flow repaired a layout that missed with the frame-store
+       bus switching. route-11 kept +7.8 ps of setup with the bus by the
+       placement of its M7 wires alone, and a rebuild or a small change could
+       lose it. ``shift`` was not timed with the bus.
+     - The ECO stage times the routed block with the bus drawn on the
+       reserved tracks (couplings to it doubled late, dropped early) in
+       ``func`` and ``shift`` at SS and FF. Nets with 1 fF or more against
+       the bus on paths under 15 ps of setup are routed again below M7, and
+       what the bus still takes raises the margin of the next repair.
+     - the ECO stage's bus rounds, and ``make bus-coupling`` in both modes,
+       part of ``make signoff`` (coupling-03)
+     - on route-13 the stage moved five nets of one path below M7 and took
+       setup with the bus from -37.7 to +27.9 ps at SS. Hold with the bus
+       keeps +14.9 ps (``shift`` at FF).
+   * - C2
+     - moderate
+     - Sign-off passed route-11 with little in hand on three bars: slew
+       312 ps against 320 at SS, hold +11.2 ps at FF where a parent's flat
+       timing reads 4 to 6 ps worse, and clock slew 46.8 ps against 60 at
+       TT. A rebuild or a small later change could fail it.
+     - The flow repairs slew and load to 15% under their limits, hold to
+       20 ps, and builds the clock trees to 50 ps of slew at SS. The reason
+       of each value stands beside it in the flow's settings.
+     - sign-off's electrical, slack and clocks groups
+     - full4 on route-13: slew 244.5 ps at SS, hold +20.1 ps, clock slew
+       40.2 ps at TT. The hold margin cost about 2,000 buffers (52,513
+       cells against 49,236).
+   * - C3
+     - minor
+     - The testbench held LATENCY only to its bounds, so a winner latency
+       counter that also counts the first block after a core reset, or a
+       ``new_picture`` block after a picture cut short, passed every run
+       (6 to 8 cycles against the bound of 8).
+     - The model marks the blocks whose winner latency counts
+       (``counted.hex``). The paced, core reset and idle reset runs hold the
+       next command until LATENCY is read, which must be 0 after the first
+       block since a reset. The paced run (case ``paced``) reads it after
+       every block, and a block that is not counted must leave the winner
+       field unchanged.
+     - ``+test=paced``, ``+test=core_reset``, ``+test=idle_reset``
+     - bench passes and the mutant is caught (mut-05)
+   * - C4
+     - minor
+     - The write enable of source FIFO macro 1 stuck at 1 changes no output.
+       Its extra writes land in the slot being loaded, at the word read in
+       the same cycle, and the next block writes all four words of that
+       macro in the slot again before the slot is present.
+     - None. No port shows the fault, the testbench does not look at macro
+       pins, and the RTL is frozen.
+     - ``+test=flood`` and ``+test=workload``, where the next block is
+       written into the slot under load in about 910 of 1,312 load cycles
+     - survives (mut-05), listed as a weakness
+   * - C5
+     - minor
+     - Lost resets of ``measure_step`` (``candidate_unit``) and
+       ``data_ready`` (``vector_store``) change no output. Their inputs are
+       held low in reset, so they clear within three and two cycles, inside
+       the four cycles that a reset must last.
+     - None. Only a reset shorter than the interface allows could show them.
+     - ``+test=core_reset``, and core resets of 3 and 4 cycles at 121
+       offsets within a block in a copy of the testbench
+     - survive (mut-05), listed as a weakness
+   * - C6
+     - moderate
+     - The timing model written by the layout tool read the high-fanout
+       inputs (``reg_wdata``, ``reg_addr``, ``east_ready``) up to 13.6 ps
+       slower than sign-off's timer on the same parasitics, so a parent
+       would have seen the block's ports worse than they are.
+     - None in the model. The layout tool's timer gives the same figures
+       on the block as its model, so the gap lies between the two timers.
+       Sign-off's timer writes no usable model: it applies no derates to
+       setup and hold and writes only the late clock-to-output arc, which
+       left 470 of 498 ports up to 49 ps optimistic. A slower model hides
+       no miss at the top.
+     - ``make check-model``: every port path of the model in a small top
+       against the block's own timing, at most 3 ps above it and 15 ps
+       below, at SS, TT and FF in both modes
+     - passes on route-13 in all six cases (handoff-01); the model stays
+       up to 12.0 ps slow on 12 to 18 ports, listed as a weakness
+

@@ -1,340 +1,699 @@
 ibc_search integration notes
 ============================
 
-``ibc_search`` is delivered as one flat hard block with the thermal and droop
-sensor inside. The block is 278.59 x 200.34 um, with a core of 274.27 x 196.02
-um, an outline fixed at RTL freeze (*ibc_search specification*, section
-Floorplan). Signals use M1 to M7, with every third M7 track left open for the
-top level, and M8 and M9 carry the supplies.
+``ibc_search`` is the intra block copy vector search engine of one encoder
+pipe, delivered as one flat hard block in ASAP7 for 1.0 GHz at SS (0.63 V,
+100 C). It holds 52,513 cells with 7,952 um2 of cell area, 21 SRAMs and the
+thermal and droop sensor, and the cells and macros fill 49.6% of the core
+(route-13). The die is 278.586 x 200.34 um with its origin at the lower left
+corner, and the core is 274.266 x 196.02 um inside a 2.16 um margin. The
+outline was fixed at RTL freeze (*ibc_search specification*, section
+Floorplan). Signals use M1 to M7, every third M7 track is left to the top
+level, and M8 and M9 carry the supplies only. All coordinates below are in um
+from the die origin.
+
+Every figure in these notes names the run that made it. The runs are these:
+
+============  ==================================================================
+Run           What it is
+============  ==================================================================
+route-13      the final routed layout, with the flow's own extraction, the ECO
+              stage's timing with the frame-store bus, ``make bus-coupling``,
+              and the project's layout, clock and scan checks on it
+full4         the whole sign-off run on route-13, in both modes at SS, TT and
+              FF with sign-off's own extraction
+ir-01         the run record of the power grid and bump model behind the IR
+              figures of full4
+============  ==================================================================
 
 
-Views
+Ports and budgets
+-----------------
+
+Each interface has its pins on its own edge. Pins on the west and east edges
+are on M4, and pins on the north and south edges on M5. The supply pins are the
+M9 straps.
+
+=====  =====  ============================================  =====  ==================
+Edge   Layer  Ports                                         Pins   Span on the edge
+=====  =====  ============================================  =====  ==================
+west   M4     ``west_*``                                    154    y 2.03 to 106.86
+north  M5     ``north_pix_*``, ``north_cmd_*``              164    x 217.36 to 276.49
+east   M4     ``east_*``                                    66     y 7.69 to 58.09
+south  M5     clocks, resets, ``reg_*``, ``sensor_code``,   117    x 2.03 to 276.49
+              ``test_mode``, ``scan_*``
+top    M9     ``VDD`` (25 straps), ``VSS`` (26 straps),     52
+              ``AVDD`` (one pin)
+=====  =====  ============================================  =====  ==================
+
+The West pins stay below the vector store in the north-west corner, the East
+pins below the source FIFO in the north-east corner, and the North pins east of
+the bank columns. On the south edge the register port spans x 2.03 to 147.18,
+``sensor_code`` x 140.17 to 143.05, and the test ports x 88.04 to 276.49. The
+positions are those of the route-13 DEF.
+
+The budget of an interface is the time that the top level may use outside the
+block. It applies to the handshake signals in both directions and is measured
+from the clock's mean arrival at the block's port registers (see Clocks). The
+time left inside the block is the period less the budget and the setup
+uncertainty. The slack columns give the worst setup slack of the interface's
+inputs and outputs in ``func`` at SS in full4.
+
+==============  ==============  ==============  ========  =============  =============
+Interface       Clock           Budget outside  Left      Input setup    Output setup
+                                (in and out)    inside    slack (full4)  slack (full4)
+==============  ==============  ==============  ========  =============  =============
+West            ``clk``         0.40 ns         0.57 ns   +87.6 ps       +401.8 ps
+North pixels    ``clk``         0.45 ns         0.52 ns   +84.0 ps       +316.2 ps
+North commands  ``clk``         0.45 ns         0.52 ns   +77.6 ps       +313.8 ps
+East            ``clk``         0.50 ns         0.47 ns   +74.0 ps       +226.2 ps
+Register port   ``reg_clk``     2.5 ns          2.35 ns   +1734.3 ps     +2168.7 ps
+Sensor code     ``sensor_clk``  10 ns           9.4 ns                   +9102.9 ps
+Test ports      ``clk``         0.50 ns         0.47 ns   +109.5 ps
+==============  ==============  ==============  ========  =============  =============
+
+The East input figure (``east_ready`` into the result queue) is also the
+block's worst setup slack in ``func`` at SS. In ``shift`` every port is held
+to 40% of the 10 ns period, which leaves 5.7 ns inside. The block was timed
+with every input driven by ``BUFx2_ASAP7_75t_R`` and every output driving 5
+fF. A weaker driver or a larger load in the top must be checked against the
+block's timing model. Every output comes from a flop, through at most one gate
+and the port buffer that the layout puts on every port that switches. The
+signal formats and the protocol are given in *ibc_search interface*.
+
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. Every crossing inside the
+block is synchronized, so the top must not time paths between them. In
+``shift`` all three run at 10.000 ns from one tester source and are timed as
+one synchronous group, with 300 ps of setup uncertainty. The uncertainties in
+the table are those of ``func``, and the register counts those of ``make
+check-clocks`` on route-13.
+
+==============  ========  ==========  ==========  ===========  ===========  =========
+Clock           Port x    Period      Period      Setup        Hold         Registers
+                (south)   ``func``    ``shift``   uncertainty  uncertainty
+==============  ========  ==========  ==========  ===========  ===========  =========
+``clk``         127.31    1.000 ns    10.000 ns   30 ps        10 ps        9,994
+``reg_clk``     128.94    5.000 ns    10.000 ns   150 ps       10 ps        268
+``sensor_clk``  144.40    20.000 ns   10.000 ns   600 ps       10 ps        45
+==============  ========  ==========  ==========  ===========  ===========  =========
+
+The clock trees are balanced and built in the layout. The SRAMs are sinks of
+the ``clk`` tree, and clock gates are ASAP7 ICG cells inside it. The
+insertion delay below runs from the clock port to the clock pins of the
+registers, with macros and clock gates left out. ``make check-clocks`` took the
+late arrival of each register on the flow's extraction of route-13, and the
+spread is the latest arrival less the earliest.
+
+==============  ======  =========  =========  =========  =========
+Clock           Corner  Min (ps)   Mean (ps)  Max (ps)   Spread (ps)
+==============  ======  =========  =========  =========  =========
+``clk``         SS      229.2      270.7      292.6      63.4
+``clk``         TT      185.4      209.9      228.5      43.1
+``clk``         FF      161.1      177.9      194.9      33.8
+``reg_clk``     SS      72.8       73.8       75.9       3.1
+``reg_clk``     TT      52.9       54.1       56.2       3.3
+``reg_clk``     FF      41.8       43.3       45.3       3.5
+``sensor_clk``  SS      98.7       99.6       101.6      3.0
+``sensor_clk``  TT      70.2       70.9       72.6       2.4
+``sensor_clk``  FF      55.1       55.7       57.4       2.3
+==============  ======  =========  =========  =========  =========
+
+Sign-off references the port budgets to the mean arrival at the registers,
+taken midway between early and late arrival on its own extraction. Its port
+register skew is the largest distance of a port register from that mean.
+
+==============  ==========================  ==============  ================
+Clock           Mean arrival, SS / TT / FF  Port registers  Port register
+                (ps, full4)                                 skew at SS
+                                                            (full4, limit)
+==============  ==========================  ==============  ================
+``clk``         247.0 / 192.6 / 163.9       1,121           15.0 ps (50 ps)
+``reg_clk``     66.6 / 49.3 / 39.7          114             0.8 ps (250 ps)
+``sensor_clk``  89.6 / 64.2 / 50.8          10              0.3 ps (1 ns)
+==============  ==========================  ==============  ================
+
+The worst clock slew in full4 was 40.2 ps at TT, where sign-off's limit of 60
+ps applies, and 53.1 ps at SS. Every SRAM clock pin lies within 32.3 ps of the
+mean arrival at its capture registers (``u_vec_above`` at SS, early, ``make
+check-clocks`` on route-13). The flow's own clock report of route-13, which
+counts the SRAM clock pins and applies the early and late derates, gives
+``clk`` a latency of 200.5 to 292.7 ps at SS.
+
+The timing models are written from the final database with its clock trees
+built. In the delivered constraints each port budget is referenced to the
+register of this layout whose clock arrival lies nearest the mean at every
+corner, as the layout tool found it. On sign-off's extraction these registers
+lie within 6.5 ps of sign-off's own mean (``clk`` at SS, 253.5 against 247.0
+ps, full4), so a top that times the block with the delivered constraints sees
+the ``clk`` ports referenced up to 6.5 ps later than sign-off did.
+
+
+Resets
+------
+
+Each clock has its own active-low reset (``rst_n``, ``reg_rst_n``,
+``sensor_rst_n``), on the south edge at x 138.25, 146.41 and 146.12. The block
+samples each one through a two-stage synchronizer of its own clock, so the
+clock must run while the reset is asserted, and the reset must last at least
+four cycles of that clock. At power-up all three resets must be asserted
+together and held until every domain has reset, at least four ``sensor_clk``
+cycles (80 ns) with all three clocks running. They can then be released in any
+order. Otherwise a domain whose handshake flops are still unknown can start a
+transfer into one that has already left reset. After power-up a reset of one
+domain alone is allowed in mid-traffic, and what it does is given in
+*ibc_search interface*, section Resets. After a core reset the encoder must
+restart both North streams at the first block of a picture.
+
+Each reset pin is bounded to one period of its clock in ``func`` and has no
+hold check there. In full4 ``rst_n`` kept +490.9 ps of setup at SS.
+
+
+Repair margins
+--------------
+
+The flow repairs the layout to margins inside the sign-off limits. Hold is
+repaired to 20 ps, because a parent's flat timing reads hold inside a block a
+few ps worse than the block alone. Slew and load are repaired to 15% under
+their limits, and the clock trees are built for 50 ps of slew at SS. The
+sign-off column gives what remained on route-13.
+
+===============  ==========================  ==================================
+Repair           Target of the flow          Worst in full4
+===============  ==========================  ==================================
+Hold             20 ps, SS and FF, both      +20.1 ps at FF, +48.5 ps at SS
+                 modes
+Slew             272 ps (320 ps limit)       244.5 ps at SS
+Load             15% under each pin's limit  11.5 of 23.0 fF at FF
+Clock slew       50 ps at SS                 53.1 ps at SS, 40.2 ps at TT
+                                             (60 ps limit at TT)
+===============  ==========================  ==================================
+
+
+Hold margin at the ports
+------------------------
+
+The block's constraints give every input a minimum delay of 0 and every output
+a minimum delay of 0, both from the clock's mean arrival at the port registers.
+An input may therefore change no earlier than that arrival, and an output is
+taken to be sampled no later. The table gives what remained beyond that in
+full4, as the worst hold slack of the paths from the interface's inputs and to
+its outputs in ``func``. In the top's flat timing an input can change up to
+the input margin before the mean arrival, and the capturing flop outside can
+need up to the output margin of hold after it. Both margins are smallest at FF.
+
+==============  =============  =============  =============  =============
+Interface       Input hold     Input hold     Output hold    Output hold
+                SS (full4)     FF (full4)     SS (full4)     FF (full4)
+==============  =============  =============  =============  =============
+West            +92.3 ps       +34.6 ps       +133.2 ps      +60.7 ps
+North pixels    +100.2 ps      +29.5 ps       +166.6 ps      +81.9 ps
+North commands  +109.4 ps      +37.3 ps       +171.9 ps      +83.4 ps
+East            +104.3 ps      +43.1 ps       +133.0 ps      +67.2 ps
+Register port   +59.5 ps       +22.6 ps       +124.3 ps      +55.2 ps
+Sensor code                                   +205.7 ps      +92.9 ps
+Test ports      +88.9 ps       +38.6 ps       +211.7 ps      +103.8 ps
+==============  =============  =============  =============  =============
+
+The test ports' output figures are those of ``scan_out`` in ``shift``, since
+``scan_out`` is held low in ``func``. In ``shift`` the reset pins are timed as
+data, and the smallest of their hold margins at FF was +25.9 ps, on
+``sensor_rst_n`` (``reg_rst_n`` +33.7 ps, ``rst_n`` +42.2 ps). These margins
+are those of the sign-off extraction without the frame-store bus. With the bus
+switching, the block's worst hold at FF on the flow's extraction moved from
++20.7 to +19.5 ps in ``func`` and from +20.7 to +14.9 ps in ``shift``, the
+latter on ``sensor_rst_n`` into its synchronizer (route-13). The other port
+margins with the bus were not measured one by one.
+
+
+Reserved M7 tracks
+------------------
+
+M7 is vertical, with a pitch of 0.064 um and its first track 0.016 um from the
+die origin, so it has 4,353 tracks across the die. Tracks 0, 3, 6 and so on,
+one every 0.192 um, are left to the top level for the frame-store bus that
+crosses the block. That is 1,451 tracks. The block has no wire, pin, via pad
+or fill on them (``make check-layout`` on route-13 found no shape on any of
+them in the DEF, and none among the 6,487 M7 shapes of the GDS). The LEF
+abstract obstructs M7 over the whole die except an opening on each reserved
+track of the wire width plus the spacing on either side. The top must place
+the block so that its M7 grid falls on the top's M7 tracks, and it may route
+nothing but the frame-store bus over the block on M1 to M7. The reserved tracks
+run over the sensor, so a bus net that crosses the sensor's halo must not be a
+clock.
+
+Every block wire on M7 runs beside a reserved track, because each of the two
+free tracks in three lies next to one. The ECO stage of the flow therefore
+times the routed block with a minimum-width M7 wire over the full die height
+on every reserved track, with the couplings to the bus doubled for late
+arrivals and dropped for early ones, in ``func`` and ``shift`` at SS and FF.
+Where setup keeps less than 15 ps with the bus, it routes the nets with at
+least 1 fF against the bus on those paths again below M7. On route-13 it
+reported::
+
+  eco: 5 nets moved below M7; with the bus, setup 27.9 ps, hold 14.9 ps
+
+``make bus-coupling`` then times the final database the same way, with the
+couplings kept by pairs of nets, and fails on any miss. It is part of ``make
+signoff``. On route-13, 2,829 block nets run 49,286 um of M7 beside the
+reserved tracks, and the bus adds 6,824 fF of coupling to 3,925 block nets.
+
+=========================  ==========  ==========  ============
+Figure (route-13)          Without     Bus quiet   Bus
+                           bus                     switching
+=========================  ==========  ==========  ============
+Setup WNS, ``func`` SS     +70.5 ps    +61.0 ps    +27.9 ps
+Setup WNS, ``func`` FF     +263.0 ps   +253.0 ps   +240.1 ps
+Hold WNS, ``func`` SS      +49.4 ps    +49.4 ps    +44.4 ps
+Hold WNS, ``func`` FF      +20.7 ps    +20.7 ps    +19.5 ps
+Setup WNS, ``shift`` SS    +408.4 ps   +396.1 ps   +351.5 ps
+Setup WNS, ``shift`` FF    +559.5 ps   +554.6 ps   +533.0 ps
+Hold WNS, ``shift`` SS     +49.4 ps    +49.4 ps    +36.3 ps
+Hold WNS, ``shift`` FF     +20.7 ps    +20.7 ps    +14.9 ps
+=========================  ==========  ==========  ============
+
+With the bus switching, the worst setup path runs from ``north_cmd_valid`` to
+``u_command_queue.entries[2][21]`` and loses 52.4 ps to the bus, mostly on the
+M7 net ``u_command_queue._0010_`` (9.65 fF against the bus). The allowance
+holds only in this form. Doubling every coupling of the block, between its own
+nets as well, leaves -16.8 ps at SS on route-13.
+
+The hand-off carries the same allowance as two SPEF files (see Hand-off
+views). Every coupling from a block net to a bus wire becomes a capacitance to
+ground on the block's node, doubled in ``ibc_search_bus_late.spef`` and
+dropped (scaled by 0) in ``ibc_search_bus_early.spef``, and the bus nets
+themselves are left out. On route-13 that grounds 32,391 couplings in each
+file. The plain SPEF files, the GDS and the abstract hold the block as built,
+with the reserved tracks empty, and so does sign-off's timing. The typical
+corner, timing windows, the bus's own slew, and noise on the block's nets
+beside the bus were not analysed.
+
+
+Supplies and bumps
+------------------
+
+======== =========  ==========================================  ================
+Net      Voltage    Load                                        Pins
+======== =========  ==========================================  ================
+``VDD``  0.7 V      the cells and SRAMs, see Power              25 M9 straps
+                    (0.63 V at SS)
+``VSS``  0 V        return of VDD and AVDD                      26 M9 straps
+``AVDD`` 0.7 V      the sensor alone, 0.4 mA (data sheet)       one M9 pin of
+                                                                2 x 4 um
+======== =========  ==========================================  ================
+
+The M9 straps are 2 um wide over the core height, every 10.8 um for each rail.
+The AVDD pin is centred at (142.496, 76.386), above the sensor. AVDD is its
+own net and must not be joined to VDD anywhere in the top.
+
+The IR figures assume the bump plan below. Each bump is modelled as a 16 um
+pad that feeds every M9 strap of its net under it, at points 2 um apart over
+the pad's height, with an ideal source at every point. The top must place its
+bumps at least this densely over the block, or the block's figures no longer
+hold.
+
+========  ========================================  ====================  =====
+Rail      Bump centres                              Pad                   Bumps
+========  ========================================  ====================  =====
+``VDD``   every 50 um in x and y, the first at      16 um, on 396 points  24
+          (12.5, 12.5)
+``VSS``   every 50 um in x and y, the first at      16 um, on 288 points  20
+          (37.5, 37.5)
+``AVDD``  (142.496, 76.386), on the AVDD pin        one point             1
+========  ========================================  ====================  =====
+
+The limit is 2% of 0.7 V, 14 mV, on each rail from the package to the cells.
+The top's drop ahead of the bumps and the block's drop below them add, so the
+2% must be shared out between the levels. This project proposes that the block
+takes 1% (7 mV) of each rail, measured from ideal sources at the bumps above,
+and that the top keeps its package, bumps and grid within the other 1% at the
+bumps over the block. Note that the block's sign-off checks its own drop
+against the whole 2%, so the 1% share is held by these notes and not by the
+sign-off limit.
+
+======== ===================  ==================  ==========================
+Rail     Static drop (full4)  Proposed share of   Worst point
+                              the block
+======== ===================  ==================  ==========================
+``VDD``  5.46 mV (0.78%)      7 mV (1%)           a ``clk`` leaf buffer at
+                                                  (93.7, 57.0)
+``VSS``  5.50 mV (0.79%)      7 mV (1%)           ``u_src_fifo[0]`` at
+                                                  (259.8, 174.3)
+``AVDD`` 4.33 mV (0.62%)      7 mV (1%)           the sensor at (143.8, 74.9)
+======== ===================  ==================  ==========================
+
+The drop rests on the power of the workload run (see Power) with the SRAMs'
+and the sensor's power as their views and the specification state it, so it is
+an estimate. AVDD reaches the sensor's M5 pin through its own via stack with
+four cuts on each of V5 to V8 (``make check-layout`` on route-13). Dynamic
+drop and electromigration were not analysed (ir-01).
+
+
+Power
 -----
 
-``make finish`` writes the routed block, and ``make views`` writes the hand-off
-views of the final database under the functional constraints.
+Sign-off's power group computed the power of the routed netlist of route-13 at
+TT on the activity of the workload run, which sustains one 16x16 block every 83
+cycles.
+
+===================================  =======================
+Figure                               Workload run (full4)
+===================================  =======================
+Total                                123.4 mW
+Clock network                        3.9 mW
+Registers                            8.7 mW
+Logic                                3.5 mW
+Macros (21 SRAMs and the sensor)     107.3 mW
+Leakage, included above              3.0 mW
+Energy over the run                  4,884 nJ in 39,584 ns
+===================================  =======================
+
+The macros' 107.3 mW equals the power of the SRAM views in sign-off's instance
+table (60.3 mW, about 2.86 mW a macro, with the sensor's 0.28 mW) plus the
+specification's 2 mW for each ``fakeram_256x64`` and 3 mW for each larger
+macro (47 mW). The SRAMs may therefore be counted twice, and the total is an
+estimate either way. Glitch power is left out, because the activity comes from
+a run without cell delays.
+
+The power at the specified rate of one block every 512 cycles was not
+measured. The bench has a paced run, but sign-off computes power on the
+workload run only, so the workload figure above is the only power figure of
+route-13.
+
+
+Sensor
+------
+
+The sensor (``thermal_droop_sensor``, 14 x 10 um) stands in the central channel
+below the byte aligner, unrotated, with its origin at (138.78, 69.93) and its
+center at (145.78, 74.93). Its signal pins are on M4 along its south long edge
+and its supply pins on M5. Its center lies 0.60 um from the centroid of the
+8,271 cells of ``difference_array``, against a limit of 20 um (``make
+check-layout`` on route-13).
+
+A 3 um halo around the sensor holds no cells, taps or fill, and M1 to M5 are
+blocked over the sensor and its halo except in the pin opening, where only the
+sensor's 18 signal nets run. None of the 359 nets of ``clk`` and ``reg_clk``
+crosses the halo, and 9 nets of ``sensor_clk`` do (route-13). The top adds
+nothing over the sensor below M8 except the frame-store bus on the reserved M7
+tracks.
+
+The sensor's AVDD (0.7 V, 0.4 mA) comes from its own bump above it, through
+the AVDD pin and a via stack of four cuts a level down to the sensor's M5 pin.
+
+The sensor's code launches 0.4 to 2.5 ns after its clock, and enable and trim
+need 1 ns of setup and 0.5 ns of hold (data sheet). The block's Liberty views
+of the sensor repeat these figures at every corner. Inside the block the code
+is captured on the next rising edge of ``sensor_clk``, and enable and trim are
+launched on the falling edge, so each check gets half a period.
+
+============================================  ============  ============
+Path inside the block                         SS (full4)    FF (full4)
+============================================  ============  ============
+sensor code to its capture flops, setup       +16.56 ns     +16.61 ns
+enable and trim to the sensor, setup          +8.20 ns      +8.30 ns
+enable and trim to the sensor, hold           +9.57 ns      +9.54 ns
+============================================  ============  ============
+
+At the port, ``sensor_code`` carries the code of the previous ``sensor_clk``
+cycle from a flop, or 0 while the sensor is disabled or ``test_mode`` is 1. Its
+10 ns output budget kept +9.10 ns of setup at SS and +92.9 ps of hold at FF
+(full4). The sensor is rated at 50 MHz, so ``sensor_clk`` must never run
+faster in ``func``. While ``test_mode`` is 1 the block stops the sensor's clock
+itself.
+
+
+Scan
+----
+
+Full scan has 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched in
+the layout, so the delivered netlist holds the chains while the RTL ties
+``scan_out`` low. Every flop is a scan flop (10,286 in route-13). The flops are
+ordered by domain, ``sensor_clk`` first, then ``reg_clk``, then ``clk``, and
+inside a domain along a path that runs up and down 20 um wide vertical strips
+from the west edge to the east. That order is cut into eight consecutive
+chains, balanced within one flop. A chain never ends on the first stage of a
+synchronizer.
+
+Chain 0 holds both small domains and the two lockup latches (``DLLx1``), one
+where it passes from ``sensor_clk`` to ``reg_clk`` and one from ``reg_clk`` to
+``clk``. Each latch is clocked by the launching flop's clock, so the next
+domain samples a stable value. The scan flops pass data from ``QN``, so data
+is inverted from stage to stage, and a chain with an odd number of inversions
+reaches ``scan_out`` inverted. Each chain reaches its ``scan_out`` through an
+AND with ``scan_en``, so the outputs stay low outside shift. The figures are
+those of the scan shift check on the routed netlist of route-13, which passed
+with every chain shifting 1,318 bits and ``sensor_code`` low in every shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Shift cycles
+     - Polarity
+     - First flop
+     - Last flop
+   * - 0
+     - 1,286
+     - 2
+     - 1,283
+     - direct
+     - ``u_sensor_control.readback_code[1]``
+     - ``u_candidate_unit.history[41]``
+   * - 1
+     - 1,286
+     - 0
+     - 1,286
+     - direct
+     - ``u_candidate_unit.history[31]``
+     - ``u_search_control.candidate_slice_x[5]``
+   * - 2
+     - 1,286
+     - 0
+     - 1,286
+     - direct
+     - ``u_search_control.candidate_base_y[3]``
+     - ``u_difference_array.g_source_beat[0].beat_rows[490]``
+   * - 3
+     - 1,286
+     - 0
+     - 1,286
+     - direct
+     - ``u_difference_array.g_source_beat[0].beat_rows[506]``
+     - ``u_reference_store.pin_base[3]``
+   * - 4
+     - 1,286
+     - 0
+     - 1,286
+     - direct
+     - ``u_reference_store.read_base[0]``
+     - ``u_difference_array.row_left[54]``
+   * - 5
+     - 1,286
+     - 0
+     - 1,286
+     - direct
+     - ``u_difference_array.difference[454]``
+     - ``u_difference_array.difference[512]``
+   * - 6
+     - 1,285
+     - 0
+     - 1,285
+     - inverting
+     - ``u_difference_array.g_source_beat[3].beat_rows[413]``
+     - ``u_source_fifo.pending_data[172]``
+   * - 7
+     - 1,285
+     - 0
+     - 1,285
+     - inverting
+     - ``u_source_fifo.pending_data[162]``
+     - ``u_source_fifo.pack_data[99]``
+
+Chain 0 takes fewer shift cycles than it has flops, because its falling-edge
+flops and its lockup latches take their data half a cycle after the stage
+before them and so add no cycle of their own. The full order of each chain is
+in the delivered netlist. A listing for the tester is not among the views.
+
+Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high, all three clocks
+from one source, and every port held to 40% of the period. In full4 ``shift``
+kept +412.8 ps of setup at SS and +20.1 ps of hold at FF. While ``test_mode``
+is high the reset synchronizers are bypassed, so the reset pins act directly,
+and the sensor's clock, its enable and ``sensor_code`` are held low.
+
+Both timed modes hold ``test_mode`` and ``scan_en`` constant, so no change of
+either is timed. ``scan_en`` drives the flops and the clock gates' test enables
+through a buffer tree of three levels built in the layout, whose delay was not
+reported. The capture cycle has no timing mode of its own. The tester should
+therefore change ``scan_en`` and ``test_mode`` with the clocks stopped, or
+allow the tree's delay before the next clock edge.
+
+
+Estimates
+---------
+
+The SRAM views (``fakeram_256x64``, ``fakeram_256x128``, ``fakeram7_64x256``)
+have typical timing only and are derated by 10% each way at every corner. The
+sensor's views repeat its data sheet at every corner under the same derate.
+These figures rest on them and are estimates:
+
+* every setup and hold figure of a path through an SRAM, including the
+  minimum-period slack of the banks (+0.843 ns, full4) and the bus-coupling
+  figures (route-13)
+* the timing models, wherever an arc passes through an SRAM
+* the power of the macros and so the total power (full4), and the IR drop of
+  every rail that rests on it (full4)
+* every figure of the sensor's own paths, the sensor's 0.4 mA on AVDD and the
+  AVDD drop (full4)
+
+
+What the top provides
+---------------------
+
+* VDD and VSS bumps at least as dense as the bump plan over the block, and one
+  AVDD bump on the AVDD pin, with AVDD kept apart from VDD.
+* A static drop of at most 1% of each rail from the package to the bumps over
+  the block, as this project proposes, so that the block keeps the other 1%.
+* The three clocks, asynchronous, with ``sensor_clk`` at 50 MHz from the
+  sensor hub, and each reset held for at least four cycles of its running
+  clock.
+* At power-up, the three resets asserted together and held for at least 80 ns
+  with the clocks running, then released in any order.
+* The outside share of each port budget, and hold at the ports within the
+  margins of section Hold margin at the ports.
+* Port drivers and loads no worse than those the block was timed with.
+* The block placed on the top's M7 grid, with only the frame-store bus on the
+  reserved tracks over the block, no clock among the bus nets that cross the
+  sensor's halo, and no other top-level wire over the block below M8.
+* Flat timing of the block with ``ibc_search_bus_late.spef`` read as
+  ``read_spef -max`` and ``ibc_search_bus_early.spef`` as ``-min``, and a
+  coupling analysis of the top's real frame-store bus against the block's M7
+  wires, because the allowance is met by 27.9 ps at SS on this layout.
+* A tester that shifts at 100 MHz with ``test_mode`` high.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final database under
+``build/ibc_search/handoff/``. The layout tool writes the abstract, the
+netlists, the plain SPEF files and the SDC files in one views session for each
+corner in ``func`` and one for ``shift`` at SS. It writes each timing model in
+a session of its own with that corner and mode alone, because with several
+corners loaded the fast model would take the slow clock-to-output. The corners
+are slow (SS), typical (TT) and fast (FF).
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Corner and mode
      - Contents
+     - Written by
    * - GDS
-     - ``final.gds``
-     - the routed block, with the fakeram macros and the sensor as black boxes,
-       since neither has a layout
-   * - netlist
-     - ``final.v``
-     - the final gate-level netlist, scan chains stitched
+     - ``ibc_search.gds``
+     - any
+     - the routed block, with the SRAMs and the sensor filled in with their
+       LEF abstracts (pins, obstructions and outline), since the kit ships no
+       SRAM layout and the sensor's layout is not this project's
+     - a merge script of the project, from the layout's GDS
    * - LEF abstract
      - ``ibc_search.lef``
-     - outline, signal pins, supply pins on M9, and obstructions over the
-       whole block that leave M7 open on the 1,451 reserved tracks only
-   * - Liberty timing model
-     - ``ibc_search_slow.lib``, ``ibc_search_fast.lib``
-     - the block's port timing at SS and at FF, in the functional mode, built
-       from the final database on its own extraction
+     - any
+     - outline of 278.586 x 200.34 um and 504 pins, with M1 to M6 and M8
+       closed over the die, M7 closed except on the 1,451 reserved tracks, and
+       M9 closed except over the 52 supply pin shapes
+     - views session, SS, ``func``
+   * - netlists
+     - ``ibc_search.v``, ``ibc_search_physical.v``
+     - any
+     - the final netlist with the scan chains stitched, without and with the
+       fill, tap and supply connections
+     - views session, SS, ``func``
    * - SPEF
-     - ``ibc_search_slow.spef``, ``ibc_search_fast.spef``
-     - parasitics of the final layout for each corner, without any top-level
-       wire
+     - ``ibc_search_slow.spef``, ``ibc_search_typical.spef``,
+       ``ibc_search_fast.spef``
+     - SS, TT, FF
+     - parasitics of the block alone as built, with the reserved tracks empty
+     - views session of each corner, ``func``
+   * - bus allowance
+     - ``ibc_search_bus_late.spef``, ``ibc_search_bus_early.spef``
+     - late and early arrivals
+     - the block's parasitics with each coupling to the frame-store bus
+       grounded on the block's node, doubled in the late file and dropped in
+       the early one, for the top to read with ``read_spef -max`` and
+       ``-min``
+     - ``make bus-coupling``
+   * - timing models
+     - ``ibc_search_func_slow.lib``, ``ibc_search_func_typical.lib``,
+       ``ibc_search_func_fast.lib``, ``ibc_search_shift_slow.lib``,
+       ``ibc_search_shift_typical.lib``, ``ibc_search_shift_fast.lib``
+     - SS, TT and FF in ``func`` and ``shift``
+     - the block's port timing with the bus allowance, the late file in the
+       slow and typical models and the early file in the fast model
+     - a timing model session for each file
    * - SDC
-     - ``ibc_search.sdc``
-     - the functional constraints of the final database. The ``shift`` mode's
-       constraints are kept with the project's constraints.
+     - ``ibc_search_func.sdc``, ``ibc_search_shift.sdc``
+     - ``func``, ``shift``
+     - the constraints of each mode standing alone, with the port budgets
+       resolved to reference pins of this layout, the clocks propagated, and
+       the input drivers and output loads that the block was timed with
+     - views session, SS, of each mode
    * - sensor views
-     - ``thermal_droop_sensor``
-     - LEF, Liberty at SS, TT and FF, and a behavioral model
+     - ``thermal_droop_sensor.lef``, ``thermal_droop_sensor_ss.lib``,
+       ``thermal_droop_sensor_tt.lib``, ``thermal_droop_sensor_ff.lib``,
+       ``thermal_droop_sensor.sv``, ``sensor_feed_pkg.sv``
+     - SS, TT and FF for the Liberty views
+     - abstract, Liberty from the data sheet, the behavioral model, and the
+       package that sets the code that the model reports before its trim is
+       added
+     - a script of the project for the abstract, and copies of the
+       project's own files for the rest
 
-The timing model is built without the input drivers of the constraints, which
-it would otherwise count into its arcs. Path exceptions with ``-through`` or
-``-to`` are left out of it, so it may be tighter than the block. The kit has
-one set of extraction rules for both corners, so the two SPEF files carry
-nearly the same parasitics. The fakeram macros have typical timing only,
-derated by 10%, so every timing figure of the block and its timing model that
-rests on them is an estimate.
+The timing models are built without the input drivers of the constraints,
+which they would otherwise count into their arcs. The kit has one set of
+extraction rules for every corner, so the three SPEF files carry nearly the
+same parasitics.
 
+Three project checks confirm the views:
 
-Supplies and bumps
-------------------
+* ``make check-abstract`` checks the abstract against the routed DEF: the
+  openings on the reserved M7 tracks, the size and the pins.
+* ``make check-model`` places each timing model in a small top and compares
+  every port path with the block's own timing on the same parasitics, in each
+  corner and mode. The model may read at most 3 ps more slack than the block,
+  and at most 15 ps less. The 15 ps bound is wide because the layout tool's
+  timer, which writes the model, reads heavily loaded input nets (such as
+  ``reg_wdata``, ``reg_addr`` and ``east_ready``) up to 13.6 ps slower than
+  sign-off's timer. A model that is slower than the block hides no miss at the
+  top.
+* ``make check-sensor`` confirms the sensor's placement against the
+  difference array, its halo, the routing and clocks over it, and its AVDD
+  supply. It is the script that the hand-off requires to confirm the
+  sensor.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Voltage
-     - Load
-     - Pins
-   * - ``VDD``
-     - 0.7 V (0.63 V at SS)
-     - 122.7 mW for the whole block at TT on the workload run's activity
-       (power group of full1, estimate)
-     - M9 mesh
-   * - ``VSS``
-     - 0 V
-     - return of VDD and AVDD
-     - M9 mesh
-   * - ``AVDD``
-     - 0.7 V
-     - 0.4 mA, sensor only
-     - M9, one pin above the sensor
-
-The block's static IR drop must stay within 2% of 0.7 V, 14 mV, on each rail,
-with ideal sources at bumps above the block. The analysis assumes VDD and VSS
-bumps every 50 um in each direction and one AVDD bump directly above the
-sensor. The top must provide bumps at least that dense over the block, or the
-block's IR figure no longer holds. The drop of the top's own grid and package
-ahead of the bumps adds to the block's, so the top's budget has to leave the
-block its 2%. AVDD is its own net, fed from its own bump, and must not be
-joined to VDD anywhere in the top.
-
-With those bumps, each taken as a 16 um pad over the M9 straps of its net, the
-whole sign-off run full3 on route-11 found 5.23 mV (0.75%) on VDD at a bank
-SRAM, 5.63 mV (0.80%) on VSS at a leaf buffer of ``clk`` at the north edge, and
-4.33 mV (0.62%) on AVDD at the sensor (ir-01). The figures rest on estimated
-power.
+``make signoff`` runs all three after the sign-off run. On route-13 the
+sensor's items passed within ``make check-layout`` (see Sensor). ``make
+check-abstract`` and ``make check-model`` were not run on route-13's views for
+these notes.
 
 
-Reserved M7 tracks
-------------------
+Not measured
+------------
 
-Tracks 0, 3, 6 and so on of the block's M7 grid (vertical, pitch 0.064 um,
-first track 0.016 um from the block's origin, so one reserved track every 0.192
-um) are left to the top level for the frame-store bus that crosses the block.
-The block has no wire, pin, via pad or fill on them, and the LEF abstract
-leaves only them open on M7. 1,451 of the 4,353 M7 tracks across the block are
-reserved. The top must place the block so that its M7 grid falls on the top's
-M7 tracks and route nothing but the frame-store bus on those tracks over the
-block. The top routes nothing else over the block on M1 to M7, and M8 and M9
-carry supplies only.
-
-The reserved tracks stay open above the sensor. A net that crosses the sensor
-halo on them must not be a clock, because the sensor allows no clock but its
-own in its halo.
-
-Every block wire on M7 runs beside a reserved track, because each of the two
-free tracks in three lies next to one. The flow and sign-off extract the layout
-as it is, with the reserved tracks empty, and so does the delivered SPEF.
-``make bus-coupling`` times
-a copy of the final database with the bus in place: one minimum-width M7 wire
-over the full height on each reserved track, extraction with the couplings kept
-by pairs of nets, and timing of the functional mode at SS and FF with the
-couplings to the bus doubled for late arrivals and dropped for early ones. It
-is part of ``make signoff`` and fails on any miss. On route-11 the bus adds 6.8
-pF of coupling to 3,877 block nets (coupling-02).
-
-=========================  ==========  ==========  ============
-Figure (ps)                without     bus quiet   bus
-                           bus                     switching
-=========================  ==========  ==========  ============
-Setup WNS, SS              +51.8       +46.1       +7.8
-Hold WNS, FF               +10.7       +10.6       +10.0
-=========================  ==========  ==========  ============
-
-With the bus switching, setup at SS keeps 7.8 ps on a path from the candidate
-unit to the search control, two of whose nets run on M7. On route-04 the same
-stage missed by 4.1 ps (coupling-01). Rerouting such nets on M2 to M6 is not a
-step of the flow, so the margin is that of this layout. The same stage writes
-the block's parasitics with the bus for the timing models: each coupling to a
-bus wire becomes a capacitance to ground on the block's node, doubled in the
-slow view and dropped in the fast one, and the bus nets themselves are left
-out. The timing models therefore carry the bus allowance on the port arcs,
-while the SPEF, the GDS and the abstract hold the block as built. The figures are the flow's own
-extraction and rest on the typical-only SRAM views. The ``shift`` mode, the
-typical corner, timing windows, the bus's own slew, and noise and glitches on
-the clock leaf nets and the reset nets with M7 wire beside the bus were not
-analysed.
-
-
-Ports and budgets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Side
-     - Clock
-     - Budget outside the block (``func``)
-     - Left inside the block
-   * - West
-     - west
-     - ``clk``
-     - 0.40 ns in and out
-     - 0.57 ns
-   * - North pixels and commands
-     - north
-     - ``clk``
-     - 0.45 ns in and out
-     - 0.52 ns
-   * - East
-     - east
-     - ``clk``
-     - 0.50 ns in and out
-     - 0.47 ns
-   * - Register port
-     - south
-     - ``reg_clk``
-     - 2.5 ns in and out
-     - 2.35 ns
-   * - ``sensor_code``
-     - south
-     - ``sensor_clk``
-     - 10 ns out
-     - 9.4 ns
-   * - clocks and resets
-     - south
-     -
-     -
-     -
-   * - test ports
-     - south
-     -
-     - 50% of the period
-     -
-
-Pins of the west and east edges are on M4 and those of the north and south
-edges on M5. The West pins stay below the vector store in the north-west
-corner, the East pins below the source FIFO in the north-east corner, and the
-North pins east of the bank columns. The budget of an interface applies to its
-handshake signals in both directions, measured from the clock's mean arrival at
-the port registers. The time left inside the block is the period less the
-budget and the setup uncertainty (3% of the period). In ``shift`` every port is
-held to 40% of the 10 ns period, which leaves 5.7 ns inside. The block's timing
-assumes that every input is driven by ``BUFx2_ASAP7_75t_R`` and that every
-output drives 5 fF. A stronger load or a weaker driver in the top must be
-checked against the block's Liberty model. Every output of the block comes from
-a flop, through at most one gate and the port buffer (``BUFx3``) that the
-layout puts on every port that switches. The signal formats and the protocol
-are given in *ibc_search interface*.
-
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Period in ``func``
-     - Drives
-   * - ``clk``
-     - 1.000 ns
-     - the search, all four streaming ports
-   * - ``reg_clk``
-     - 5.000 ns
-     - the register port
-   * - ``sensor_clk``
-     - 20.000 ns
-     - the sensor and ``sensor_code``, from the SoC sensor hub
-
-The three clocks are asynchronous to each other, and every crossing inside
-the block is synchronized, so the top must not time paths between them. In
-``shift`` all three run at 10.000 ns from the tester. The sensor is rated at
-50 MHz, and ``sensor_clk`` must never run faster in ``func``. In test mode the
-block stops the sensor's clock itself.
-
-The clock trees are balanced, with the SRAMs as sinks of the register tree.
-In the sign-off of route-04 the tree of ``clk`` reaches its registers about
-226 ps after the port at SS and that of ``reg_clk`` about 65 ps, with 38.6 ps
-of skew, 53.8 ps of clock slew at typical against a limit of 60 ps, and 16.0
-ps of skew between the port registers of ``clk``. The SRAM clocks arrive up to
-43 ps before the mean of their capture registers at SS, and sign-off met setup
-and hold with that. On route-11 the whole sign-off run full3 read 46.8 ps of
-clock slew at typical and 9.9 ps of port register skew on ``clk`` at SS, with
-setup +60.6 ps at SS and hold +11.2 ps. The tree of ``clk`` reaches its first
-register 152.6 ps after the port at SS, and every SRAM's clock lies within
-28.9 ps of its capture registers (``make check-clocks``).
-
-Each clock has its own active-low reset (``rst_n``, ``reg_rst_n``,
-``sensor_rst_n``). The block samples each one on its own clock, so the clock
-must run while the reset is asserted, and the reset must last at least four
-cycles of that clock. At power-up all three resets must be asserted together
-and held until every domain has reset, at least four ``sensor_clk`` cycles (80
-ns) with all three clocks running, and they can then be released in any order.
-Otherwise a domain whose handshake flops are still unknown can start a transfer
-into one that has already left reset. After power-up, a reset of one domain
-alone is allowed in mid-traffic, and what it does is specified in *ibc_search
-interface*, section Resets. After a core reset the encoder must restart both
-North streams at the first block of a picture.
-
-
-Scan
-----
-
-Full scan has 8 chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced to
-within one flop and stitched in the layout, so the netlist delivered holds the
-chains while the RTL ties ``scan_out`` low. Each chain reaches its ``scan_out``
-through an AND with ``scan_en``, so the outputs stay low outside shift. The
-10,286 flops form eight chains of 1,285 or 1,286 flops, and the scan shift
-check shifts a stream through each of them in the routed netlists of route-05
-and route-11.
-Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high. Chains cross
-clock domains only through lockup latches. While ``test_mode`` is high the
-reset synchronizers are bypassed, so the reset pins act directly, and the
-sensor's clock, its enable and ``sensor_code`` are held low. Only ``func`` and
-``shift`` are timed. The capture cycle has no timing mode of its own.
-
-
-What the top provides
----------------------
-
-* VDD and VSS bumps every 50 um or closer over the block, and one AVDD bump
-  directly above the sensor, with AVDD kept apart from VDD.
-* The three clocks, asynchronous, with ``sensor_clk`` at 50 MHz from the
-  sensor hub, and each reset held for at least four cycles of its running
-  clock.
-* At power-up, the three resets asserted together and held for at least 80
-  ns with the clocks running, then released in any order.
-* The block placed on the top's M7 grid, with the frame-store bus on the
-  reserved tracks only, no clock among the bus nets that cross the sensor
-  halo, and no other top-level wire over the block below M8.
-* The coupling analysis of the frame-store bus against the block's M7 wires
-  with the top's real bus, because the block's own stage misses setup with
-  the bus switching (section Reserved M7 tracks).
-* Port drivers and loads no worse than those the block was timed with, and
-  the outside share of each port budget.
-* A tester that shifts at 100 MHz with ``test_mode`` high.
-
-
-Sensor
-------
-
-The sensor (``thermal_droop_sensor``, 14 x 10 um) stands inside the block, in
-the middle of the central channel, its center 30 um below the byte aligner.
-Its origin is at (138.78, 69.93) um from the block's origin, unrotated, so its
-center is at (145.78, 74.93) um. Its center lies within 20 um of the cell
-centroid of ``difference_array``, the hot spot it watches. Its signal pins are
-on M4 along its south long edge and its supply pins on M5. A 3 um halo around
-it holds no cells and no routing on M1 to M5 except the sensor's own nets where
-they enter, and no clock net but ``sensor_clk`` crosses the halo on any layer.
-AVDD comes down from its bump to the M5 pin through its own via stack with at
-least four cuts on every level.
-
-The floorplan check and the check of the routed layout pass on route-11. The
-sensor's center lies 0.59 um from the centroid of the cells of
-``difference_array``, the halo is free of cells, taps and fill and blocked on
-M1 to M5 outside the pin opening, only the sensor's 18 signal nets use the
-opening, no net of ``clk`` or ``reg_clk`` crosses the halo, and the AVDD stack
-has four cuts on each of V5 to V8 from its own M9 pin.
-
-The code launches 0.4 to 2.5 ns after the sensor's clock and is captured at the
-next rising edge of ``sensor_clk``. Enable and trim are launched on the falling
-edge of ``sensor_clk``, so the 1 ns of setup and 0.5 ns of hold that the sensor
-needs each get half a period, 10 ns. These arcs are inside the block and are
-timed with the sensor's Liberty views. The top sees only ``sensor_code`` on
-``sensor_clk``.
-
-
-Open items
-----------
-
-* With the frame-store bus switching on the reserved M7 tracks, setup at SS
-  keeps 7.8 ps on route-11 (coupling-02) and missed by 4.1 ps on route-04.
-  Rerouting the nets that cannot take the coupling is not a flow step.
-* The SRAMs are moved onto the M4 tracks in the clock stage instead of being
-  placed on a track-aligned grid by the floorplan.
-* Sign-off's DRC deck ran on 118 of the die's 588 windows in full3, and
-  92,665 markers in 13 rules that stock blocks also break were not judged.
-* A listing of the chain order for the tester is not among the views.
+* Power at one block every 512 cycles.
+* Dynamic IR drop and electromigration.
+* The delay of the ``scan_en`` tree, and any timing of a change of
+  ``scan_en`` or ``test_mode``.
+* The bus coupling at TT, with timing windows, the bus's own slew, or noise,
+  and the hold margin of each port with the bus.
+* ``make check-abstract`` and ``make check-model`` on the views of route-13.
+* DRC over the whole die. Sign-off's deck ran on 118 of its 588 windows in
+  full4, and 93,151 markers in 13 rules that stock blocks also break were not
+  judged.

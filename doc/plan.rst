@@ -8,7 +8,8 @@ the current and left CTU, refines around the best one, and returns the best
 vector and cost for the block and for each of its four 8x8 quadrants. A
 thermal and droop sensor sits inside the block, next to the difference array
 that it watches. The block is flat, is built in the ASAP7 PDK for a 1.0 GHz
-clock, and contains 21 SRAM macros and about 50,000 standard cells.
+clock, and contains 21 SRAM macros and about 52,500 standard cells, against
+a planned 50,000 (section Size).
 
 The search follows the predictive motion estimation of *Power optimization
 for H.263/MPEG-4 VLSI video coding* (section 3, Low-power motion estimation).
@@ -738,8 +739,8 @@ net that it covers, at points 2 um apart over the pad's height.
 The static drop on each rail must stay within 2% of 0.7 V, which is 14 mV. The
 SRAMs count 2 mW each for ``fakeram_256x64`` and 3 mW each for the larger
 macros, 47 mW or 67 mA at 0.7 V in all. The cells' share comes from the power
-of the final netlist on the workload run's activity. The power group of full1
-gives 122.7 mW for the whole block at TT on that activity, without glitch power
+of the final netlist on the workload run's activity. The power group of full4
+gives 123.4 mW for the whole block at TT on that activity, without glitch power
 and with the SRAMs' power as their views state it, so the figure is an
 estimate. The sensor draws 0.4 mA (0.28 mW) on AVDD.
 
@@ -755,7 +756,7 @@ notes*, section Supplies and bumps.
 
 The static drop of full1, from one point a bump on a grid half as dense, met
 the limit on AVDD only (6.6% on VDD, 9.3% on VSS). The grid and the bump model
-above took both core rails under 1% (ir-01).
+above took both core rails under 1% (ir-01). The drop of full4 on route-13:
 
 .. list-table::
    :header-rows: 1
@@ -765,37 +766,33 @@ above took both core rails under 1% (ir-01).
      - Where
      - Limit
    * - AVDD
-     - 4.92 mV (0.70%)
-     - the sensor's pin
+     - 4.33 mV (0.62%)
+     - the sensor's macro
      - met
    * - VDD
-     - 46.3 mV (6.62%)
-     - ``u_ref_bank[0]``, top of the outer west bank column
-     - missed
+     - 5.46 mV (0.78%)
+     - a leaf buffer of ``clk`` (``clkbuf_leaf_5_clk``), between the two west bank columns
+     - met
    * - VSS
-     - 65.1 mV (9.30%)
-     - a leaf buffer of ``clk`` at the north edge, east of the banks
-     - missed
-
-The grid as built does not hold the 2% on VDD and VSS. This is open, and the
-figures rest on the power estimate above.
+     - 5.50 mV (0.79%)
+     - the SRAM of source FIFO macro 0, in the north-east corner
+     - met
 
 
 Size
 ----
 
-The size target is 50,000 cells, with the lane count as the main lever. The
-sign-off limits plan for 100,000 cells, twice the target, and the size check
-allows 1.5 times that. For the frozen RTL at 80 lanes synthesis gives 38,063
-cells, 10,286 of them registers. The flops are swapped for scan flops, and
-placement adds the scan enable tree, lockup latches and repair buffers, for
-43,476 cells without taps, and the clock trees, the port buffers and the repair
-of the routed database bring the routed layout to 49,236 cells of 7,671 um2 at
-49.1% (all route-11). SLVT cells are 5.0% of the routed cells (2,461,
-routed-layout check on route-11) against at most 35%. Sign-off's size check
-counted 38,031 cells, buffers and ties aside, and passed (full1). The figures
-rest on the typical-only fakeram views and on the sensor's own views, so they
-are estimates.
+The planned size was 50,000 cells first, with the lane count as the main
+lever. At 80 lanes, the most that the specification allows, the frozen RTL
+synthesizes to 38,063 cells, 10,286 of them registers, so the planned size was
+corrected to about 40,000 synthesized cells at 80 lanes, and the sign-off
+limits put the ceiling at 80,000, twice that. The flops are swapped for scan
+flops, and placement adds the scan enable tree, lockup latches and repair
+buffers, for 43,477 cells without taps. The clock trees, the port buffers and
+the repair of the routed database, with its 20 ps hold margin, bring the routed
+layout to 52,513 cells of 7,952 um2 at 49.6% (all route-13). The figures rest
+on the typical-only fakeram views and on the sensor's own views, so they are
+estimates.
 
 
 Verification

@@ -6,71 +6,110 @@ a 16-entry history of winners and two defaults, scores them with 80 absolute-dif
 the reconstructed luma of the current and left CTU (16 bank SRAMs behind a crossbar and byte aligner),
 refines around the best predictor, and returns the best vector and cost for the block and for each of
 its 8x8 quadrants. A thermal and droop sensor sits in the middle of the difference array. The block is
-flat, built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), with about 49,000 placed cells, 21 SRAMs and
-the sensor.
+flat, built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), with 52,513 placed and routed cells, 21 SRAMs
+and the sensor.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run route-11 (M1 to M7; M5 and M6 stippled), drawn by `make image` from the final
-GDS. The banks stand in four columns around the central channel, the sensor is the dark square in
-the channel, and the cyan M7 wiring is the read path to the aligner.*
+*Placed cells of the routed layout of route-13, coloured by unit, drawn by `make image` from the final
+DEF. The 16 banks stand in four columns around the central channel, where the reference store's
+crossbar and aligner sit above and below the difference array (red), which surrounds the sensor. The
+vector stores stand in the north-west corner and the source FIFO in the north-east corner.*
 
-**Status: signed off.** The whole sign-off run full3 on the routed layout of route-11 (commit 029f8bd)
-ended in SIGNOFF PASS, in both modes at SS, TT and FF, and the project's own checks pass on the same
-layout. `runs/signoff.rst` records the run, and `runs/signoff.csv` holds its figures.
+**Status: signed off.** The whole sign-off run full4 on the routed layout of route-13 (commit 911ead7)
+ended in SIGNOFF PASS with 30 groups passed, in both modes at SS, TT and FF, and the project's own
+checks pass on the same layout. `runs/signoff.rst` records the run, and `runs/signoff.csv` holds its
+figures.
 
 ## Targets and results
 
-| Target | Specification | Result | Run, commit |
+| Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 3% setup uncertainty, 10 ps hold uncertainty, 5% OCV | setup +60.6 ps, hold +11.2 ps | full3, 029f8bd |
-| Register and sensor clocks | 200 MHz, 50 MHz, asynchronous | met in both modes at every corner | full3, 029f8bd |
-| Scan shift | 100 MHz, full scan in 8 chains, clock gating | 8 chains of 1,285 or 1,286 flops; shift simulation of the routed netlist passes | full3 and `make scan-sim`, 029f8bd |
-| Throughput | one 16x16 block per 512 cycles | 83 cycles a block (workload run) | full3, 029f8bd |
-| Last predictor read to first refinement read | at most 14 cycles | 13 | full3, 029f8bd |
-| Winner into the next list | at most 8 cycles, history in one | 6, history in one (assertion) | full3, 029f8bd |
-| Size | about 50,000 cells, LANES 48 to 80 | 38,041 synthesized, 49,236 placed and routed, LANES 80 | full3, route-11, 029f8bd |
-| Outline | 1.4:1, 46% starting utilization | core 274.266 x 196.02 um, die 278.586 x 200.34 um, 46.0% at the start, 49.1% routed | full3 and `make check-layout`, 029f8bd |
-| SLVT share | at most 35% of cells | 5.0% (2,461 of 49,236) | `make check-layout`, route-11 |
-| Layers | M1 to M7 signals, every third M7 track free | 1,451 reserved tracks free of shapes in DEF and GDS; M8 and M9 supplies only | `make check-layout`, route-11 |
-| Sensor | centre within 20 um of the difference array's centroid, 3 um halo, nothing over it on M1 to M5, no other clock in the halo, AVDD from its own bump | 0.59 um; halo clear of cells and of other nets; AVDD its own net with 4 cuts a level | `make check-layout`, route-11 |
-| Static IR drop | 2% a rail | VDD 0.75%, VSS 0.80%, AVDD 0.62% | full3, 029f8bd |
-| DRC, LVS | no error beyond a stock block's | 0 judged violations; LVS clean | full3, 029f8bd |
+| Core clock | 1.0 GHz at SS, 3% setup uncertainty, 10 ps hold uncertainty, 5% OCV | setup +74.0 ps, hold +20.1 ps | full4 |
+| Register and sensor clocks | 200 MHz, 50 MHz, asynchronous | met in both modes at every corner | full4 |
+| Frame-store bus on the reserved M7 tracks | the block's timing holds with the bus switching | setup +27.9 ps at SS, hold +14.9 ps (`shift` at FF) | `make bus-coupling`, route-13 |
+| Scan shift | 100 MHz, full scan in 8 chains, clock gating | 8 chains of 1,285 or 1,286 flops; shift simulation of the routed netlist passes | full4 and `make scan-sim` |
+| Throughput | one 16x16 block per 512 cycles | 83 cycles a block (workload run) | full4 |
+| Last predictor read to first refinement read | at most 14 cycles | 13 | full4 |
+| Winner into the next list | at most 8 cycles, history in one | 6, history in one (assertion) | full4 |
+| Size | 50,000 cells planned, corrected to about 40,000 synthesized at 80 lanes; at most 80,000 | 38,041 synthesized, 52,513 placed and routed, LANES 80 | full4, route-13 |
+| Outline | 1.4:1, 46% starting utilization, die at most 55,812 um2 | core 274.266 x 196.02 um, die 278.586 x 200.34 um (55,812 um2), 46.0% at the start, 49.6% routed | full4 and `make check-layout` |
+| SLVT share | at most 35% of cells | 3.9% (2,074 of 52,513) | `make check-layout`, route-13 |
+| Layers | M1 to M7 signals, every third M7 track free | 1,451 reserved tracks free of shapes in DEF and GDS; M8 and M9 supplies only | `make check-layout`, route-13 |
+| Sensor | centre within 20 um of the difference array's centroid, 3 um halo, nothing over it on M1 to M5, no other clock in the halo, AVDD from its own bump | 0.60 um; halo clear of cells and of other nets; AVDD its own net with 4 cuts a level | `make check-sensor`, route-13 |
+| Static IR drop | 2% a rail | VDD 0.78%, VSS 0.79%, AVDD 0.62% | full4 |
+| DRC, LVS | no error beyond a stock block's | 0 judged violations; LVS clean | full4 |
+| Verification | mutants 85%, control mutants 70%, coverage 90% | 29 of 30, 18 of 20, lines and branches 100% | full4 |
+| Power | reported | 123.4 mW at TT on the workload run | full4 |
 
 The timing and power figures rest on the typical-only SRAM views and on the sensor's data-sheet
-views, so they are estimates. DRC ran on 118 of the die's 588 windows, which sign-off draws, and LVS
-traced metal and vias to the cells' pins, since the kit has no LVS deck. With the top level's
-frame-store bus switching on the reserved M7 tracks, setup keeps +7.8 ps at SS and hold +10.0 ps at FF
-(`make bus-coupling`, coupling-02), a margin of this layout and not of a flow step. The run records
-in `runs/` say what each run checked and what it left out.
+views, so they are estimates. DRC ran on the windows of the die that sign-off draws, and LVS traced
+metal and vias to the cells' pins, since the kit has no LVS deck. The run records in `runs/` say what
+each run checked and what it left out; `runs/signoff.rst` holds the whole runs and the release.
+
+The planned size was 50,000 cells. At 80 lanes, the most that the specification allows, synthesis
+gives 38,041 cells, so the planned size was corrected to about 40,000 synthesized cells at 80 lanes,
+with the ceiling at 80,000. Scan, the clock trees and the repairs, with their margins, bring the routed
+layout to 52,513 cells.
+
+## Margins
+
+The flow repairs with margin on every bar, so that a rebuild or a small later change keeps sign-off:
+hold to 20 ps (a parent's flat timing reads hold inside a block 4 to 6 ps worse), slew and load to 15%
+under their limits, and the clock trees to 50 ps of slew at SS. The ECO stage times the routed block
+with the top level's frame-store bus drawn on the reserved M7 tracks, couplings to it doubled late and
+dropped early, in both modes at SS and FF. It routes the block nets that carry the bus's coupling on
+paths under 15 ps of setup again below M7, and raises the next repair's margin by what the bus still
+takes (`runs/coupling-03.rst`). On route-13 it moved five nets and took setup with the bus from -37.7 to
++27.9 ps. In full4 the worst slew was 244.5 ps against 320, and clock slew 40.2 ps against 60 at TT.
 
 ## RTL freeze
 
 The RTL is frozen at commit ee9e08d. The outline was derived from it at 46% starting utilization in a
 1.4:1 rectangle (the arithmetic is in `doc/plan.rst`, section Floorplan) and is fixed in the flow's
-settings: core 274.266 x 196.02 um, die 278.586 x 200.34 um. From the freeze on, an RTL change needs a
-reason from a report, a review or a failing test.
+settings and in the sign-off limits: core 274.266 x 196.02 um, die 278.586 x 200.34 um. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
-Every sign-off group and every target above is met on route-11, so no item is pending and the project
+Every sign-off group and every target above is met on route-13, so no item is pending and the project
 has no `signoff/pending` file. What remains weak, and is written down in the run records:
 
-- The frame-store bus allowance is met by 7.8 ps on this layout only. The reroute onto M2 to M6 of nets
-  that cannot take it (coupling-01) is not a flow step, so `make bus-coupling`, which is part of
-  `make signoff`, is what stops a later layout that misses. The timing models of `make views` carry the
-  allowance; sign-off's own timing, like the delivered SPEF, sees the reserved tracks empty.
-- Two of 30 mutants and two of 20 control mutants survive the bench. `doc/plan.rst`, section
-  Verification, gives the reason for each.
+- One of 30 mutants and two of 20 control mutants survive the bench (full4): a source FIFO write enable
+  stuck at 1 and two lost resets, none of which changes an output under legal inputs. `doc/plan.rst`,
+  section Verification, gives the reason for each and the cases that were tried.
+- The timing models read about 20 ports up to 13.6 ps slower than sign-off's timer on the same
+  parasitics. The layout tool's timer, which writes them, reads heavily loaded input nets that way
+  (`tools/README.rst`). `make check-model` allows the model 15 ps below the block and 3 ps above it.
+- The bus allowance is that of a bus switching against every block net at once. Timing windows, the
+  typical corner and noise were not checked with the bus.
+- The standalone SDCs resolve each clock's budget reference to one register of this layout. For `clk`
+  that register's clock arrives 6.5 ps after the mean that sign-off takes (`doc/integration.rst`).
 - Timing through the SRAMs and the sensor rests on typical-only and data-sheet views.
+- The bump plan (50 um on each rail, 16 um pads) is this block's assumption, and the top's own drop
+  adds to the block's.
+- Power was measured on the workload run only, not at one block every 512 cycles.
 
 ## Sign-off
 
 The project's sign-off is the installed `signoff` command, configured in `signoff/ibc_search.toml`
 with the locked limits in `signoff/ibc_search.limits.toml`. Only SIGNOFF PASS counts as signed off.
-`runs/signoff.rst` records the latest whole run. `make signoff` rebuilds the layout from synthesis,
-writes the hand-off views, runs the command and then the project's own checks, and fails if any of
-them fails. It is not part of CI, and from a clean checkout it took 70 minutes on 8 threads (runs/signoff.rst).
+`make signoff` rebuilds the layout from synthesis, writes the hand-off set, runs the command and then
+the project's own checks, and fails if any of them fails; `SIGNOFF_ARGS=--release` runs the release
+bars. Sign-off's `faults` group plants the fault of every own check in a copy of the project and sees
+the check fail on it. `make signoff` is not part of CI.
+
+## Hand-off
+
+`make handoff` writes the set for chip integration into `build/ibc_search/handoff`: the GDS with the
+SRAMs and the sensor as their LEF abstracts, the LEF abstract (M7 open on the reserved tracks only),
+the routed netlist with and without the physical cells, SPEF at SS, TT and FF with the bus allowance as
+files of its own, timing models for `func` and `shift` at each corner, a standalone SDC for each mode,
+and the sensor's LEF, Liberty and model. `doc/integration.rst` describes each file and what the top
+level must provide. `make check-sensor` is the confirmation of the sensor's placement, halo and supply
+on the routed layout: its centre within 20 um of the difference array's cell centroid, no cell in its
+3 um halo, nothing but its own pin wiring over it on M1 to M5, no clock but `sensor_clk` in the halo,
+and AVDD a net of its own, fed from its own bump with four cuts on every via level.
 
 ## Building and testing
 
@@ -86,15 +125,16 @@ of the RTL, and ends with a line of passed and failed steps.
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, placement |
-| `make finish` | clock trees, routing, ECO, fill and GDS |
-| `make views` | LEF abstract, Liberty per corner with the bus allowance, SPEF, SDC |
+| `make finish` | clock trees, routing, ECO against the frame-store bus, fill and GDS |
+| `make handoff` | the hand-off set: GDS, LEF, netlists, SPEF, timing models, SDC, sensor views |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make check-floorplan` | utilization, keep-outs, halo, pin sides, orientation, chains, layers, reserved tracks, sensor |
 | `make scan-sim`, `make reset-check` | scan shift through every chain, four-state reset check |
-| `make check-layout`, `make check-clocks` | the routed layout against the sensor, Vt, utilization and reserved-track targets; insertion delay and skew by clock |
-| `make bus-coupling` | timing with the top level's bus drawn on the reserved M7 tracks |
-| `make image` | picture of the routed GDS |
-| `make signoff` | the whole level from a clean checkout to GDS, then sign-off and the own checks |
+| `make check-layout`, `make check-sensor`, `make check-clocks` | the routed layout against the sensor, Vt, utilization and reserved-track targets; the sensor alone; insertion delay and skew by clock |
+| `make check-abstract`, `make check-model` | the abstract against the DEF; each timing model against the block's own timing, port by port |
+| `make bus-coupling` | timing with the top level's bus drawn on the reserved M7 tracks, in both modes |
+| `make image` | picture of the routed layout |
+| `make signoff` | the whole level from a clean checkout to the hand-off set, then sign-off and the own checks |
 
 Each `-bad` target plants a fault and passes only when its check fails.
 
@@ -102,7 +142,7 @@ Each `-bad` target plants a fault and passes only when its check fails.
 
 The project needs the `signoff` command, OpenROAD, KLayout, Verilator, Python 3 with NumPy, and the
 installed synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their
-versions. The ASAP7 PDK and the flow scripts are used where they are installed (`$PDK_ROOT`,
+versions and steps. The ASAP7 PDK and the flow scripts are used where they are installed (`$PDK_ROOT`,
 `$FLOW_HOME`); nothing of them is copied here.
 
 ## Repository
@@ -111,12 +151,13 @@ versions. The ASAP7 PDK and the flow scripts are used where they are installed (
 |---|---|
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `views/` | sensor LEF, Liberty and model; the 64x256 SRAM model |
+| `views/` | sensor LEF (generated), Liberty and model; the 64x256 SRAM model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench, scan shift and reset check benches |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | the layout scripts by stage and their make include |
+| `flow/` | the layout and hand-off scripts by stage and their make includes |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks and CI |
+| `scripts/` | the project's own checks, their planted faults, and CI |
+| `tests/faults/` | patches that sign-off's faults group plants |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | run table and run records |
