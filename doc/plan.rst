@@ -784,7 +784,7 @@ Size
 
 The planned size was 50,000 cells first, with the lane count as the main
 lever. At 80 lanes, the most that the specification allows, the frozen RTL
-synthesizes to 38,063 cells, 10,286 of them registers, so the planned size was
+synthesizes to 38,041 cells (full4), 10,286 of them registers, so the planned size was
 corrected to about 40,000 synthesized cells at 80 lanes, and the sign-off
 limits put the ceiling at 80,000, twice that. The flops are swapped for scan
 flops, and placement adds the scan enable tree, lockup latches and repair

@@ -48,9 +48,9 @@ metal and vias to the cells' pins, since the kit has no LVS deck. The run record
 each run checked and what it left out; `runs/signoff.rst` holds the whole runs and the release.
 
 The planned size was 50,000 cells. At 80 lanes, the most that the specification allows, synthesis
-gives 38,041 cells, so the planned size was corrected to about 40,000 synthesized cells at 80 lanes,
+gives 38,041 cells (full4), so the planned size was corrected to about 40,000 synthesized cells at 80 lanes,
 with the ceiling at 80,000. Scan, the clock trees and the repairs, with their margins, bring the routed
-layout to 52,513 cells.
+layout to 52,513 cells of 7,952 um2 at 49.6% (route-13), as `doc/plan.rst`, section Size, states too.
 
 ## Margins
 
