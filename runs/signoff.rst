@@ -1,6 +1,28 @@
 Sign-off record
 ===============
 
+Release 1.0
+-----------
+
+Release 1.0 is commit 5d0e4b1. In a clean clone of it, with ``build/`` an empty folder, ``make finish
+handoff THREADS=8`` rebuilt the layout from synthesis in 21 minutes (next to the whole sign-off run
+full4 on the same machine), and its final DEF and GDS equal those of route-13 byte for byte. ``make
+signoff SIGNOFF_ARGS=--release`` then found the layout and the hand-off set up to date, ran sign-off
+with the release bars and every own check, and passed in 88 minutes. Its last lines::
+
+  PASS  faults       8 of 8 items passed, 691 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS ibc_search: 31 passed; not applicable: frozen, antenna, levels
+  ...
+  check_model: PASS, every port of 6 cases from 15 ps below to 3 ps above the block
+  signoff: SIGNOFF PASS and every own check passed
+
+Sign-off's report of the run gives the verdict PASS with the release flag set and no group left out,
+and its figures lie within 2% of full4's. The own checks that ran after it were ``make
+check-floorplan``, ``check-layout``, ``check-sensor``, ``check-clocks``, ``check-abstract``,
+``check-model``, ``scan-sim`` and ``reset-check`` on the routed netlist, and ``make bus-coupling``.
+No item is open, so the project has no ``signoff/pending`` file.
+
 full4
 -----
 

@@ -16,10 +16,11 @@ DEF. The 16 banks stand in four columns around the central channel, where the re
 crossbar and aligner sit above and below the difference array (red), which surrounds the sensor. The
 vector stores stand in the north-west corner and the source FIFO in the north-east corner.*
 
-**Status: signed off.** The whole sign-off run full4 on the routed layout of route-13 (commit 911ead7)
-ended in SIGNOFF PASS with 30 groups passed, in both modes at SS, TT and FF, and the project's own
-checks pass on the same layout. `runs/signoff.rst` records the run, and `runs/signoff.csv` holds its
-figures.
+**Status: release 1.0 at commit 5d0e4b1, signed off.** From a clean checkout of that commit, `make
+signoff SIGNOFF_ARGS=--release` rebuilt route-13 to the same DEF and GDS, wrote the hand-off set, and
+ended in SIGNOFF PASS with the release bars (31 groups passed, the record within 2% of full4) and every
+own check passed. The whole sign-off run full4 on route-13 (commit 911ead7) gives the figures below;
+`runs/signoff.rst` records both runs, and `runs/signoff.csv` holds full4's figures.
 
 ## Targets and results
 
@@ -97,7 +98,8 @@ with the locked limits in `signoff/ibc_search.limits.toml`. Only SIGNOFF PASS co
 `make signoff` rebuilds the layout from synthesis, writes the hand-off set, runs the command and then
 the project's own checks, and fails if any of them fails; `SIGNOFF_ARGS=--release` runs the release
 bars. Sign-off's `faults` group plants the fault of every own check in a copy of the project and sees
-the check fail on it. `make signoff` is not part of CI.
+the check fail on it. `make signoff` is not part of CI. From a clean checkout it took 21 minutes to
+the hand-off set and 88 more for sign-off and the own checks on 8 threads (release 1.0).
 
 ## Hand-off
 
