@@ -5,7 +5,7 @@ Release 1.0
 -----------
 
 Release 1.0 is commit 5d0e4b1. In a clean clone of it, with ``build/`` an empty folder, ``make finish
-handoff THREADS=8`` rebuilt the layout from synthesis in 21 minutes (next to the whole sign-off run
+handoff THREADS=8`` rebuilt the layout from synthesis and wrote the hand-off set in 14 minutes (next to the whole sign-off run
 full4 on the same machine), and its final DEF and GDS equal those of route-13 byte for byte. ``make
 signoff SIGNOFF_ARGS=--release`` then found the layout and the hand-off set up to date, ran sign-off
 with the release bars and every own check, and passed in 88 minutes. Its last lines::

@@ -98,7 +98,7 @@ with the locked limits in `signoff/ibc_search.limits.toml`. Only SIGNOFF PASS co
 `make signoff` rebuilds the layout from synthesis, writes the hand-off set, runs the command and then
 the project's own checks, and fails if any of them fails; `SIGNOFF_ARGS=--release` runs the release
 bars. Sign-off's `faults` group plants the fault of every own check in a copy of the project and sees
-the check fail on it. `make signoff` is not part of CI. From a clean checkout it took 21 minutes to
+the check fail on it. `make signoff` is not part of CI. From a clean checkout it took 14 minutes to
 the hand-off set and 88 more for sign-off and the own checks on 8 threads (release 1.0).
 
 ## Hand-off
