@@ -260,7 +260,7 @@ specification*, section Scoring and decision.
    * - 16:9
      - vy of the block winner, two's complement
    * - 8:0
-     - 0
+     - origin of the block winner (release 1.1; 0 in release 1.0)
 
 .. list-table:: Beats 1 and 2
    :header-rows: 1
@@ -278,6 +278,30 @@ specification*, section Scoring and decision.
 A quadrant field holds costq in bits 31:17, vx in bits 16:8 and vy in bits
 7:0. For a ``no_vector`` block the vectors are 0, cost16 is 17'h1FFFF and
 every costq is 15'h7FFF.
+
+The origin tells mode decision where the block winner came from, so that a
+winner taken unrefined from a neighbor or a history entry can be coded by
+reference to it.
+
+.. list-table:: Origin (beat 0, bits 8:0, release 1.1)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:4
+     - raw-list position of V0, the best list entry: 0 to 3 the left, above,
+       above-right and above-left neighbors, 4 to 19 history entries 0 to 15,
+       20 default 0 and 21 default 1
+   * - 3
+     - set when the block winner is a refinement point
+   * - 2:0
+     - that point's position in the refinement order, 0 to 7, and 0 when bit 3
+       is clear
+
+A ``no_vector`` block returns an origin of 9'h1FF, whose position 31 no list
+entry has. The history entry numbers are those of the list build, before the
+block's own winner is inserted. How V0 and the winner are chosen is given in
+*ibc_search specification*, section Scoring and decision.
 
 
 Register port
@@ -463,6 +487,9 @@ Each case gives its lag in word 5 of its ``counts.hex`` and W in word 6.
    * - edges
      - lag, D = 4
      - ``edges``
+   * - origin (release 1.1)
+     - lag, D = 4
+     - ``edges``, after the case ``edges``
    * - config
      - lag, D = 4
      - ``config``

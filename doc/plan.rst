@@ -232,6 +232,16 @@ cost wins, the lowest index on a tie, separately for the block (cost16) and
 for each quadrant (costq). The result format is given in *ibc_search
 interface*, section Results.
 
+From release 1.1 the result also gives the block winner's origin. Each list
+entry carries its raw position (section Candidate list) through scoring, and
+each refinement point its place in the point order above. The origin is
+taken by the same comparisons that take the block winner's vector and cost.
+A list entry that wins sets the raw position and clears the refinement bits,
+and a point that wins sets the refinement bit and its place and keeps the
+raw position. Since every list entry is scored before any point, the raw
+position is always that of V0. The field is given in *ibc_search
+interface*, section Results.
+
 
 History
 -------
