@@ -136,3 +136,4 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
+include eco/eco1.mk

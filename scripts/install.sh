@@ -7,6 +7,7 @@ command -v make >/dev/null || packages+=(make)
 command -v python3 >/dev/null || packages+=(python3)
 python3 -c 'import numpy' 2>/dev/null || packages+=(python3-numpy)
 command -v sha256sum >/dev/null || packages+=(coreutils)
+command -v patch >/dev/null || packages+=(patch)
 if [ ${#packages[@]} -gt 0 ]; then
   apt-get update -qq
   DEBIAN_FRONTEND=noninteractive apt-get install -y -qq "${packages[@]}"
