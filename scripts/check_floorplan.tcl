@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$results/place.def"}]
 set figures_file [expr {[info exists ::env(CHECK_FIGURES)] ? $::env(CHECK_FIGURES) : "$results/floorplan_figures.txt"}]
+set items [expr {[info exists ::env(CHECK_ITEMS)] ? $::env(CHECK_ITEMS) : "*"}]
 
 set lef_folder $platform/lef
 read_lef $lef_folder/asap7_tech_1x_201209.lef
@@ -16,7 +17,16 @@ read_def $layout
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set failures 0
+proc wanted {name} {
+  foreach pattern $::items {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc result {name passed detail} {
+  if {![wanted $name]} return
   puts [format "%-5s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
   if {!$passed} {
     incr ::failures
