@@ -9,7 +9,9 @@ and the plan was fixed before the RTL was written. A second review of the
 fixed plan found five more cases (S1 to S5). Building and running the design
 then found six faults that changed the design, the flow or the rules at the
 ports (B1 to B6). Making the closure hold on every rebuild, and the survivors
-of the mutant runs, gave six more (C1 to C6). The fixes to the design and its rules are part of
+of the mutant runs, gave six more (C1 to C6). The plan of release 1.1's ECO (*ibc_search ECO 1:
+origin of the block winner*) was reviewed in the same way, from the requirements, the specification
+and that plan alone, and gave E1 to E9. The fixes to the design and its rules are part of
 *ibc_search specification* and *ibc_search interface*, and those to the flow
 are in the flow's scripts and run records.
 
@@ -432,4 +434,90 @@ and are estimates.
        below, at SS, TT and FF in both modes
      - passes on route-13 in all six cases (handoff-01); the model stays
        up to 12.0 ps slow on 12 to 18 ports, listed as a weakness
-
+   * - E1
+     - serious
+     - The plan said only that the block winner "takes its origin" from the
+       queued position. Left (-32, 0) is raw 0, above (0, -32) is raw 1 and
+       V0, and point 0 wins: the field must read 9'h018, and a copy of the
+       queued position would give 9'h000 or 9'h008, naming the left neighbor.
+     - The plan now states the update: a list entry that wins loads its raw
+       position and clears bits 3:0, a point that wins loads the refinement
+       flag and its place and keeps bits 8:4. The RTL change did so already.
+     - ``origin`` case of ``+test=edges``: point wins whose V0 is not the
+       left neighbor; hand mutants that clear bits 8:4 on a point win
+     - covered (eco1-verification)
+   * - E2
+     - moderate
+     - The listed directed cases could pass designs that number only the
+       candidates that exist (bx = 0, above wins: 9'h010 against 9'h000),
+       number only the points that survive, clear bits 8:4 on a point win,
+       or set bit 3 when every point fails.
+     - Blocks for each of these were added to the ``origin`` case, and each
+       point place was made to win where the rules allow it.
+     - ``origin`` case of ``+test=edges``
+     - see eco1-verification
+   * - E3
+     - moderate
+     - The expected origins come from the patched model, so the model and
+       the RTL could share a misreading of the definition.
+     - The model was patched by an engineer other than the RTL's author, and
+       the directed blocks' expected origins are written in by hand from the
+       interface table and checked against the model.
+     - ``python3 -m unittest discover -s model`` in the patched copy
+     - see eco1-verification
+   * - E4
+     - moderate
+     - The new logic loads nets of the worst path to search control (the list
+       index select and the lowest-point select) and the clock leaves of its
+       registers, while every release cell is held, so no release driver can
+       be sized up.
+     - A release net that feeds two or more new inputs feeds them through one
+       new buffer beside its driver. New registers hang on new leaf buffers
+       driven from the release leaf's input, sized to the release leaf's
+       arrival. The stage compares the worst slack of the release endpoints
+       with release 1.0's in every scene and fails on a loss over 5 ps.
+     - ``make eco1``, ``reports/eco1_release_slack.txt``
+     - release endpoints lose at most 4.5 ps (eco1-01)
+   * - E5
+     - moderate
+     - A new ``clk`` register put before the nearest register of a chain could
+       feed a ``sensor_clk`` register without a lockup latch.
+     - A new register joins a chain only just before a register of the
+       free-running ``clk`` tree, so it takes that register's place in the
+       chain order and every crossing stays as it was.
+     - ``make eco1-check-floorplan`` (scan chains, lockups between domains)
+       and ``make eco1-scan-sim``
+     - passes (eco1-01)
+   * - E6
+     - minor
+     - Shares of 8 and 7 on chains of 1,286 and 1,285 break the one-flop
+       balance if the 7 goes to a 1,285 chain.
+     - Each chain's share is set from its starting length, the longest
+       staying longest.
+     - ``make eco1-check-floorplan`` and ``make eco1-scan-sim``
+     - chains of 1,293 and 1,294 (eco1-01)
+   * - E7
+     - minor
+     - With a random ``scan_en`` every scan register reads SI in half the
+       patterns and would become a target, and clock pins are not compared.
+     - ``scan_en`` and ``test_mode`` are held at 0 in the simulation. The
+       stage stops unless every new register is clocked by ``clk`` itself in
+       the new netlist.
+     - sign-off's equivalence check of the ECO's netlist with the new
+       synthesis
+     - passes (eco1-01)
+   * - E8
+     - minor
+     - The cells-added bound would count fill placed again.
+     - Sign-off's frozen check does not count fill as a change; its figure
+       ``cells_added`` holds the new cells alone.
+     - sign-off, ``frozen`` and ``goals``
+     - 283 of 300 (eco1-01)
+   * - E9
+     - minor
+     - Software cannot tell release 1.0 from 1.1 by a register, and an origin
+       of 0 is also release 1.0's constant.
+     - None. The register map stays as it is, as the change requires, and
+       the top level knows which release it integrates.
+     - none
+     - open, listed as a weakness

@@ -27,3 +27,7 @@ route-10,2026-12-21,289bc2e+worktree,finish,0.057,0.000,0.015,0,3,7757,M8 and M9
 route-11,2026-12-21,029f8bd,finish,0.052,0.000,0.011,0,0,7671,AVDD strip and pin at the 1 um wide-metal spacing; no router marker; whole sign-off full3
 route-12,2026-12-21,dd558b3+worktree,finish,0.071,0.000,0.021,0,0,7952,ECO against the frame-store bus and new repair margins; 5 nets moved below M7; bus setup -37.7 to +27.9 ps; see coupling-03.rst
 route-13,2026-12-21,e649985,finish,0.071,0.000,0.021,0,0,7952,route-12 rebuilt from committed scripts with identical DEF and GDS; whole sign-off full4
+eco1-a,2026-12-21,8228d43+worktree,finish,0.061,0.000,0.020,,0,,release 1.1 ECO on route-13; new registers on their nearest release clock leaf; see eco1-01.rst
+eco1-b,2026-12-21,8228d43+worktree,finish,0.043,0.000,0.018,,,,at most two new registers a release leaf; hold 17.9 ps at a release end; see eco1-01.rst
+eco1-c,2026-12-21,8228d43+worktree,finish,0.050,0.000,0.021,,,,new leaf buffers copying the release leaf and taps on release nets; shift model 40.7 ps off on rst_n; see eco1-01.rst
+eco1-d,2026-12-21,8228d43+worktree,finish,0.056,0.000,0.021,,0,7996,new leaf buffers sized to the release leaf's arrival; release 1.1; whole sign-off eco1-full1; see eco1-01.rst
