@@ -138,6 +138,12 @@ foreach entry $eco_cells {
     lappend new_registers $inst
   }
 }
+set unit_of_interest [dict create]
+foreach inst $new_cells {
+  if {[regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit]} {
+    dict set unit_of_interest $unit 1
+  }
+}
 foreach entry $eco_reconnect {
   lassign $entry name pin reference
   set iterm [[find_inst $name] findITerm $pin]
@@ -183,7 +189,34 @@ puts "eco1: [llength $new_cells] cells added, [llength $new_registers] of them r
 
 # placement targets
 # a new cell starts at the mean of the release cells on its nets, and a cell with none of them at
-# the mean of the new cells it connects to. detailed placement then moves only the new cells.
+# the mean of the new cells it connects to. a cell of a unit whose mean lies more than 10 um from
+# every cell of that unit starts at the unit's cell nearest to the mean instead, so the new logic
+# stays in the whitespace beside its unit. detailed placement then moves only the new cells.
+set unit_centers [dict create]
+foreach inst $release_cells {
+  if {[regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit] && [dict exists $unit_of_interest $unit]} {
+    dict lappend unit_centers $unit [inst_center $inst]
+  }
+}
+set unit_reach [ord::microns_to_dbu 10.0]
+
+proc beside_unit {inst target} {
+  if {![regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit] || ![dict exists $::unit_centers $unit]} {
+    return $target
+  }
+  lassign $target x y
+  set best {}
+  set distance inf
+  foreach point [dict get $::unit_centers $unit] {
+    lassign $point u v
+    set d [expr {abs($u - $x) + abs($v - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $point
+    }
+  }
+  expr {$distance > $::unit_reach ? $best : $target}
+}
 
 set placed [dict create]
 foreach inst $release_cells {
@@ -211,8 +244,8 @@ for {set pass 0} {$pass < 6} {incr pass} {
       }
     }
     if {[llength $xs]} {
-      dict set targets $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      dict set targets $inst [beside_unit $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
     }
   }
   dict for {inst target} $targets {
