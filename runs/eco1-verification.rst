@@ -95,6 +95,50 @@ over every block position of pictures one to three CTUs wide, under lags 1 to 11
 schedule, found 29 valid V0 at which all four cross points fail, and no diagonal point passes at any
 of them. A draw on that bit would survive.
 
+Cases from the review
+---------------------
+
+The review of the ECO plan (*ibc_search design review*, E2 and E3) asked for blocks that would catch
+designs numbering only the candidates that exist, numbering only the points that pass, clearing bits
+8:4 when a point wins, or setting bit 3 when every point fails, and for expected origins that do not
+come from the model alone. The ``origin`` case grew to 64 blocks (one CTU by 8 block rows). Blocks 48
+to 59 are built from their expected origin: the block's content is copied from the list entry, or from
+its refinement point, that must win. Every directed block's expected origin is typed into the
+generator from the interface's origin table, with a line of reason each, and a model test
+(``test_origin_case_directed_blocks``) holds the model's result to those literals. The case's README lists
+them:
+
+=========  ======  ===================================================================
+Block      Origin  Class
+=========  ======  ===================================================================
+48         010     above neighbor unrefined in the first column, no left neighbor
+49         01b     point 3 around the above neighbor
+50         07f     point 7 at d = 1 around history entry 3
+51         03d     point 5 at d = 3 around the above-left neighbor
+52         02e     point 6 at d = 3 around the above-right neighbor
+53         05f     point 7 at d = 3 around history entry 1
+54         028     point 0 around the above-right neighbor
+55         03a     point 2 around the above-left neighbor
+56         149     point 1 around default 0, point 0 leaving the area
+57         009     point 1 around the left neighbor, point 0 leaving the area
+58         08d     point 5 at d = 1 around history entry 4
+59         03e     point 6 at d = 1 around the above-left neighbor
+4          140     default 0 unrefined, every point failing
+=========  ======  ===================================================================
+
+Every place 0 to 7 now wins, the diagonals at d = 1 and at d = 3. The model's 28 tests pass. With the
+new case, all 12 runs passed on the patched RTL (``build/signoff/eco1_cases_c``, block_cycles 83,
+latencies 13 and 6) and all 12 failed on release 1.0's RTL (``build/signoff/eco1_cases_c_r10``), the
+``edges`` run with::
+
+  ERROR at 287.5 ns: block 0 (bx 0 by 0 tag 2 new_picture) beat 0: origin got 0 expected 511;
+  ERROR at 2177.5 ns: block 9 (bx 1 by 1 tag 79) beat 0: origin got 0 expected 10;
+
+Mutants on that copy caught 29 of 30 and 18 of 20 (``build/signoff/eco1_cases_mut``), and 26 of 30
+and 17 of 20 with seed 2 (``build/signoff/eco1_cases_mut_seed2``). A diagonal point that wins with
+every cross point failing was searched for again and not found, so the survivor on bit 2 of
+``chosen_position`` at the first-point load stands as above.
+
 Not run
 -------
 

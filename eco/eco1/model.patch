@@ -1,6 +1,6 @@
 diff -ruN a/model/README.rst b/model/README.rst
 --- a/model/README.rst	2026-12-21 21:20:26.360360267 +0000
-+++ b/model/README.rst	2026-12-21 21:38:28.846638470 +0000
++++ b/model/README.rst	2026-12-21 22:36:54.137628197 +0000
 @@ -58,7 +58,8 @@
  build machine).
  
@@ -15,25 +15,31 @@ diff -ruN a/model/README.rst b/model/README.rst
  abort         126     4    32     26    34     60     21     71
  wide          216     4    48     137   132    36     50     150
  corner        196     4    8      119   61     127    54     167
-+origin        48      4    8      21    38     2      27     19
++origin        64      4    8      35    51     5      42     23
  ============  ======  ===  =====  ====  =====  =====  =====  =====
  
  The findings of the design review (R1 to R15) that each case covers:
-@@ -140,6 +142,17 @@
+@@ -140,6 +142,23 @@
  ``corner``
    Picture of 2 x 2 CTUs stopped in CTU (1,1). DEFAULT0 is set for block (7,7) alone, and block (8,8)
    reaches its match only through the corner register.
 +``origin``
-+  The origin field of release 1.1. A picture of one CTU by 6 block rows, built block by block beside the
++  The origin field of release 1.1. A picture of one CTU by 8 block rows, built block by block beside the
 +  model, so that a block planned for a class of origin is made a copy of the reference that the class
 +  needs. Each class wins at least once: the four neighbors, history entry 0 and history entry 12, both
-+  defaults, a refinement point at d = 1 and one at d = 3 (diagonal points, which d moves), a tie in
-+  cost16 between two list entries that the earlier one wins, and an empty list. At block (0,4) every
-+  vector that points left breaks the area rule, and of the twelve newest history entries eleven point
-+  left and one repeats the above neighbor, so history entry 12 is the second list entry. The case's
-+  ``README.txt`` lists the blocks of each class, and the self-check compares that list with the trace.
-+  The ``edges`` run of the testbench runs this case after a core reset, once ``edges`` is done, so its
-+  first register writes set the whole configuration.
++  defaults, a tie in cost16 between two list entries that the earlier one wins, and an empty list. Every
++  refinement place wins, the diagonals both at d = 1 and at d = 3. At block (0,4) every vector that points
++  left breaks the area rule, and of the twelve newest history entries eleven point left and one repeats
++  the above neighbor, so history entry 12 is the second list entry. Block (4,0) has a list whose eight
++  points all fail the rules. Block (0,6) has no left neighbor and is won by the above neighbor, whose
++  position stays 1. At blocks (0,7) and (1,7) V0 points at the CTU's top row, so point 0 leaves the area
++  and point 1 wins. Blocks (0,6) to (3,7) are built from the origin that each must give.
++
++  The expected origin of every directed block is typed in the generator from the origin table of the
++  interface, with its reason, and the generator and the self-check both compare the model with it. The
++  case's ``README.txt`` lists the blocks of each class, and the self-check compares that list with the
++  trace. The ``edges`` run of the testbench runs this case after a core reset, once ``edges`` is done, so
++  its first register writes set the whole configuration.
  
  Fault models
  ------------
@@ -206,7 +212,7 @@ diff -ruN a/model/ibc_model.py b/model/ibc_model.py
      for number in arguments.block:
 diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py	2026-12-21 21:20:26.360520738 +0000
-+++ b/model/make_cases.py	2026-12-21 21:56:28.138090149 +0000
++++ b/model/make_cases.py	2026-12-21 22:32:00.723395436 +0000
 @@ -1,5 +1,6 @@
  #!/usr/bin/env python3
  import argparse
@@ -214,7 +220,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  import os
  import random
  import shutil
-@@ -376,6 +377,226 @@
+@@ -376,6 +377,330 @@
                       "match through the corner register.")
  
  
@@ -239,7 +245,9 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +POINT_OFFSETS = ((0, -1), (-1, 0), (1, 0), (0, 1), (-1, -1), (1, -1), (-1, 1), (1, 1))
 +
 +ORIGIN_CLASSES = ("no_vector", "left", "above", "above_right", "above_left", "history_new", "history_old",
-+                  "default0", "default1", "point_step1", "point_step3", "tie")
++                  "default0", "default1", "tie", "above_first_column", "no_point_passes", "point0", "point1",
++                  "point1_after_point0_fails", "point2", "point3", "point4_step1", "point4_step3", "point5_step1",
++                  "point5_step3", "point6_step1", "point6_step3", "point7_step1", "point7_step3")
 +
 +
 +# the classes of origin that a block's trace shows, with a line for the case's README
@@ -256,10 +264,16 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    name = model.position_name(origin >> 4)
 +    classes = []
 +    if winner.get("point"):
-+        diagonal = (origin & 7) >= 4
-+        if diagonal:
-+            classes.append("point_step%d" % trace["step"])
-+        text = "refinement point %d at d = %d around V0 from %s" % (origin & 7, trace["step"], name)
++        place = origin & 7
++        if place >= 4:
++            classes.append("point%d_step%d" % (place, trace["step"]))
++            text = "refinement point %d at d = %d around V0 from %s" % (place, trace["step"], name)
++        else:
++            classes.append("point%d" % place)
++            text = "refinement point %d around V0 from %s" % (place, name)
++        if place == 1 and trace["points"][0][1] is not None:
++            classes.append("point1_after_point0_fails")
++            text += ", point 0 fails (%s)" % trace["points"][0][1]
 +    else:
 +        if name.startswith("history"):
 +            entry = int(name[len("history"):])
@@ -276,6 +290,12 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +            classes.append("tie")
 +            text += ", tied in cost16 with %s" % " and ".join(
 +                model.position_name(entry["position"]) for entry in lowest if entry is not winner)
++        if name == "above" and command.bx == 0:
++            classes.append("above_first_column")
++            text += ", no left neighbor"
++        if all(reason is not None for _, reason in trace["points"]):
++            classes.append("no_point_passes")
++            text += ", every point fails"
 +    return classes, "%s: %s, origin %03x" % (where, text, origin)
 +
 +
@@ -357,8 +377,11 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        result, trace = replay.trial(number)
 +        classes, _ = origin_classes(number, trace)
 +        winner = result["vector16"]
-+        if wanted == "point" and trace["scored"][trace["block_winner"]].get("point"):
-+            classes.append(wanted)
++        chosen = trace["scored"][trace["block_winner"]]
++        if chosen.get("point"):
++            classes.append("point")
++            if chosen["place"] >= 4:
++                classes.append("point_step%d" % trace["step"])
 +        if wanted not in classes:
 +            continue
 +        if sign and (winner in replay.engine.history or (sign < 0) != (winner[0] < 0)):
@@ -367,18 +390,89 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    return False
 +
 +
++# the block's content is copied from the list entry at the raw position of the wanted origin, or from the
++# refinement point of that entry at the wanted place, and the model must then give exactly that origin
++def realize_origin(replay, number, origin, check=None):
++    builder = replay.builder
++    _, peek = replay.trial(number)
++
++    # the case writes a threshold of 0 or 0x1FFFF around these blocks, so d follows from the threshold alone
++    step = 3 if peek["config"].threshold == 0 else 1
++    targets = []
++    for entry in peek["scored"]:
++        if entry.get("point") or entry["position"] != origin >> 4:
++            continue
++        vector = entry["vector"]
++        if origin & 8:
++            scale = step if origin & 4 else 1
++            offset = POINT_OFFSETS[origin & 7]
++            vector = (vector[0] + scale * offset[0], vector[1] + scale * offset[1])
++        targets.append(vector)
++    for target in targets:
++        if replay.engine.check_rules(peek["command"], peek["config"], peek["snapshot"], target):
++            continue
++        copy_block(builder, number, target)
++        result, trace = replay.trial(number)
++        if result["origin"] == origin and (origin & 8 == 0 or trace["step"] == step):
++            if check is None or check(trace):
++                return True
++    return False
++
++
++# expected origin of each directed block, typed from the origin table of the interface: raw position 0 to 3
++# the neighbors, 4 + k history entry k, 20 and 21 the defaults, then bit 3 and the place of a winning point.
++# The other blocks of the case are held only to the rules by the model's self-check.
++ORIGIN_EXPECTED = {
++    0: (0x1FF, "no list entry, both defaults leave the picture or are not reconstructed"),
++    1: (0x1FF, "no list entry, both defaults leave the picture or are not reconstructed"),
++    2: (0x1FF, "no list entry, both defaults leave the picture or are not reconstructed"),
++    3: (0x1FF, "no list entry, both defaults leave the picture or are not reconstructed"),
++    4: (0x140, "default 0 unrefined, every point fails"),
++    5: (0x150, "default 1 unrefined"),
++    6: (0x000, "left neighbor unrefined"),
++    8: (0x1FF, "no list entry, every valid candidate points left of the picture"),
++    9: (0x1FF, "no list entry, every valid candidate points left of the picture"),
++    10: (0x1FF, "no list entry, every valid candidate points left of the picture"),
++    11: (0x1FF, "no list entry, every valid candidate points left of the picture"),
++    12: (0x010, "above neighbor unrefined, tied with default 1 later in the list"),
++    13: (0x010, "above neighbor unrefined"),
++    14: (0x020, "above-right neighbor unrefined"),
++    15: (0x030, "above-left neighbor unrefined"),
++    17: (0x040, "history entry 0 unrefined"),
++    19: (0x140, "default 0 unrefined"),
++    22: (0x0BC, "point 4 at d = 1 around history entry 7"),
++    27: (0x00C, "point 4 at d = 3 around the left neighbor"),
++    32: (0x100, "history entry 12 unrefined"),
++    42: (0x07C, "point 4 at d = 3 around history entry 3"),
++    48: (0x010, "above neighbor unrefined in the first column, where no left neighbor exists"),
++    49: (0x01B, "point 3 around the above neighbor"),
++    50: (0x07F, "point 7 at d = 1 around history entry 3"),
++    51: (0x03D, "point 5 at d = 3 around the above-left neighbor"),
++    52: (0x02E, "point 6 at d = 3 around the above-right neighbor"),
++    53: (0x05F, "point 7 at d = 3 around history entry 1"),
++    54: (0x028, "point 0 around the above-right neighbor"),
++    55: (0x03A, "point 2 around the above-left neighbor"),
++    56: (0x149, "point 1 around default 0, whose reference is on the top row, so point 0 leaves the area"),
++    57: (0x009, "point 1 around the left neighbor, on the top row like block 56, so point 0 leaves the area"),
++    58: (0x08D, "point 5 at d = 1 around history entry 4"),
++    59: (0x03E, "point 6 at d = 1 around the above-left neighbor"),
++}
++
++
 +# every block that has a class planned is a copy of the reference that the class needs. Blocks 20 to 31
 +# win vectors that no earlier block won, all pointing left but that of (0,3), so that at block (0,4), where
 +# no vector may point left, history entry 12 is the winner (16,-32) of block (3,2). Block (0,1) is made a
 +# copy of (4,0), which block (4,1) sees at (-64,0) and (0,-16), and lambda 0 makes those two tie.
++# Blocks 48 to 59 are built from their expected origin. DEFAULT0 of block (0,7) points at the top row,
++# and so does its winner one pixel to the left, which block (1,7) takes as its left neighbor.
 +def case_origin():
 +    builder = Builder(salt=12)
-+    builder.configure(1, 6, 4, 0x1FFFF, (-64, 0), (-48, 0))
++    builder.configure(1, 8, 4, 0x1FFFF, (-64, 0), (-48, 0))
 +    builder.width_ctus = 1
-+    builder.height_blocks = 6
-+    builder.picture = make_smooth_picture(1201, 1, 6)
++    builder.height_blocks = 8
++    builder.picture = make_smooth_picture(1201, 1, 8)
 +    builder.recon_picture = builder.picture
-+    builder.order = list(block_order(1, 6))
++    builder.order = list(block_order(1, 8))
 +    builder.position = 0
 +    replay = Replay(builder)
 +
@@ -386,15 +480,20 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        if not realize(replay, number, wanted, sign):
 +            raise RuntimeError("origin: block %d cannot be given the class %s" % (number, wanted))
 +
++    def point_zero_leaves_area(trace):
++        return trace["points"][0][1] == "area"
++
 +    plan = {4: "default0", 5: "default1", 6: "left", 12: "tie", 19: "default0", 22: "point_step1",
 +            27: "point_step3", 32: "history_old", 42: "point_step3"}
 +    settings = {5: {"default0": (-80, 0), "default1": (-72, 0)},
 +                12: {"lambda_": 0, "default0": (-64, 0), "default1": (0, -16)}, 13: {"lambda_": 4},
 +                19: {"default0": (16, -32)}, 27: {"threshold": 0}, 28: {"threshold": 0x1FFFF},
-+                42: {"threshold": 0}, 43: {"threshold": 0x1FFFF}}
++                42: {"threshold": 0}, 43: {"threshold": 0x1FFFF}, 51: {"threshold": 0},
++                54: {"threshold": 0x1FFFF}, 56: {"default0": (40, -112)}}
++    checks = {56: point_zero_leaves_area, 57: point_zero_leaves_area}
 +    fresh_window = range(20, 32)
 +    missing = ["above", "above_right", "above_left", "history_new"]
-+    for number in range(48):
++    for number in range(64):
 +        if number in settings:
 +            builder.configure(**settings[number])
 +        builder.blocks(1)
@@ -413,6 +512,10 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +                give(number, "default0" if wanted == "point" else wanted, sign)
 +        elif wanted:
 +            give(number, wanted)
++        elif number >= 48 and number in ORIGIN_EXPECTED:
++            origin = ORIGIN_EXPECTED[number][0]
++            if not realize_origin(replay, number, origin, checks.get(number)):
++                raise RuntimeError("origin: block %d cannot be given the origin %03x" % (number, origin))
 +        elif number > 8 and missing:
 +            for wanted in list(missing):
 +                if realize(replay, number, wanted):
@@ -431,17 +534,24 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    absent = [name for name in ORIGIN_CLASSES if not shown[name]]
 +    if absent:
 +        raise RuntimeError("origin: no block gives the classes %s" % ", ".join(absent))
-+    table = "\n".join("%-12s %s" % (name, " ".join(shown[name])) for name in ORIGIN_CLASSES)
-+    return builder, ("Origin of the block winner. A picture of one CTU by 6 block rows whose blocks are copies "
++    for number, (origin, reason) in sorted(ORIGIN_EXPECTED.items()):
++        if traces[number]["result"]["origin"] != origin:
++            raise RuntimeError("origin: block %d gives %03x, expected %03x (%s)" % (
++                number, traces[number]["result"]["origin"], origin, reason))
++    table = "\n".join("%-26s %s" % (name, " ".join(shown[name])) for name in ORIGIN_CLASSES)
++    expected = "\n".join("block %d: %03x, %s" % (number, origin, reason)
++                         for number, (origin, reason) in sorted(ORIGIN_EXPECTED.items()))
++    return builder, ("Origin of the block winner. A picture of one CTU by 8 block rows whose blocks are copies "
 +                     "of the reference that each class of origin needs, with the defaults, lambda and threshold "
 +                     "written between blocks. Each class and the blocks that give it:\n\n%s\n\n"
-+                     "Every block:\n\n%s" % (table, "\n".join(lines)))
++                     "Expected origin of the directed blocks, from the interface's origin table:\n\n%s\n\n"
++                     "Every block:\n\n%s" % (table, expected, "\n".join(lines)))
 +
 +
  CASES = {
      "workload": case_workload,
      "edges": case_edges,
-@@ -388,6 +609,7 @@
+@@ -388,6 +713,7 @@
      "abort": case_abort,
      "wide": case_wide,
      "corner": case_corner,
@@ -451,7 +561,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py	2026-12-21 21:20:26.360628590 +0000
-+++ b/model/test_model.py	2026-12-21 21:32:28.735859428 +0000
++++ b/model/test_model.py	2026-12-21 22:32:11.590641116 +0000
 @@ -133,7 +133,7 @@
          result, _ = engine.search(command, np.zeros((16, 16), dtype=np.int32))
          self.assertEqual(engine.history, [(-16, 0)])
@@ -474,11 +584,16 @@ diff -ruN a/model/test_model.py b/model/test_model.py
                    "quadrants": [(0x7FFE, (127, 127)), (1, (-1, -1)), (0, (0, -16)), (300, (-16, 0))]}
          beats = model.pack_result(0xC3, result)
          back = model.unpack_result(beats)
-@@ -168,6 +169,115 @@
+@@ -168,6 +169,138 @@
              self.assertEqual(back[key], result[key], key)
  
  
 +POINT_OFFSETS = ((0, -1), (-1, 0), (1, 0), (0, 1), (-1, -1), (1, -1), (-1, 1), (1, 1))
++
++ORIGIN_CLASSES = ("no_vector", "left", "above", "above_right", "above_left", "history_new", "history_old",
++                  "default0", "default1", "tie", "above_first_column", "no_point_passes", "point0", "point1",
++                  "point1_after_point0_fails", "point2", "point3", "point4_step1", "point4_step3", "point5_step1",
++                  "point5_step3", "point6_step1", "point6_step3", "point7_step1", "point7_step3")
 +
 +
 +# classes of origin from the beat and the trace alone, without the model's own origin
@@ -494,8 +609,10 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    names = {0: "left", 1: "above", 2: "above_right", 3: "above_left", 20: "default0", 21: "default1"}
 +    classes = set()
 +    if origin & 8:
-+        if (origin & 7) >= 4:
-+            classes.add("point_step%d" % trace["step"])
++        place = origin & 7
++        classes.add("point%d_step%d" % (place, trace["step"]) if place >= 4 else "point%d" % place)
++        if place == 1 and trace["points"][0][1] is not None:
++            classes.add("point1_after_point0_fails")
 +        return classes
 +    if position in names:
 +        classes.add(names[position])
@@ -506,6 +623,10 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    lowest = [entry for entry in listed if entry["cost16"] == winner["cost16"]]
 +    if len(lowest) > 1 and lowest[0] is winner:
 +        classes.add("tie")
++    if position == 1 and trace["command"].bx == 0:
++        classes.add("above_first_column")
++    if all(reason is not None for _, reason in trace["points"]):
++        classes.add("no_point_passes")
 +    return classes
 +
 +
@@ -570,14 +691,12 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +        _, traces = model.run_case(case, keep_traces=True)
 +        with open(os.path.join(folder, "README.txt")) as handle:
 +            text = handle.read()
-+        wanted = ("no_vector", "left", "above", "above_right", "above_left", "history_new", "history_old",
-+                  "default0", "default1", "point_step1", "point_step3", "tie")
 +        listed = {}
 +        for line in text.splitlines():
 +            fields = line.split()
-+            if fields and fields[0] in wanted:
++            if fields and fields[0] in ORIGIN_CLASSES:
 +                listed[fields[0]] = [int(number) for number in fields[1:]]
-+        self.assertEqual(sorted(listed), sorted(wanted))
++        self.assertEqual(sorted(listed), sorted(ORIGIN_CLASSES))
 +        for name, numbers in listed.items():
 +            self.assertTrue(numbers, name)
 +            for number in numbers:
@@ -585,6 +704,20 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +        for number, (beats, trace) in enumerate(zip(expected, traces)):
 +            for name in origin_classes(beats, trace):
 +                self.assertIn(number, listed[name], (name, number))
++
++    # the typed origins of the directed blocks, against the case files and the model, and every class of
++    # origin given by at least one of those blocks
++    def test_origin_case_directed_blocks(self):
++        import make_cases
++        folder = os.path.join(CASES, "origin")
++        case, expected = model.load_case(folder)
++        results, traces = model.run_case(case, keep_traces=True)
++        given = set()
++        for number, (origin, reason) in make_cases.ORIGIN_EXPECTED.items():
++            self.assertEqual(expected[number][0] & 0x1FF, origin, (number, reason))
++            self.assertEqual(results[number][0] & 0x1FF, origin, (number, reason))
++            given |= origin_classes(expected[number], traces[number])
++        self.assertEqual(sorted(set(ORIGIN_CLASSES) - given), [])
 +
 +
  class Snapshot(unittest.TestCase):
