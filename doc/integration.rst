@@ -27,6 +27,65 @@ ir-01         the run record of the power grid and bump model behind the IR
 ============  ==================================================================
 
 
+Release 1.1
+-----------
+
+Release 1.1 adds the origin of the block winner to bits 8:0 of result beat 0
+(*ibc_search interface*, section Results). It was made as an ECO on release
+1.0's routed database (*ibc_search ECO 1: origin of the block winner*), so the
+top level sees these changes and no others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+     - Run
+   * - ``east_data[8:0]`` of beat 0
+     - 0
+     - the origin, 9'h1FF for a ``no_vector`` block
+     - eco1-verification
+   * - Port arcs of the timing models
+     - 832 arcs
+     - the same 832 arcs, each within 1.4 ps of release 1.0's (``rst_n``
+       setup at SS); ``east_data[8:0]`` were registered outputs already
+     - handoff of eco1-e
+   * - Cells, cell area
+     - 52,513, 7,952 um2
+     - 52,780, 7,995 um2 (267 added, none moved or removed)
+     - route-13, eco1-e
+   * - Scan chains
+     - 8 chains of 1,285 and 1,286 flops
+     - 8 chains of 1,293 and 1,294 flops, lockup latches unchanged
+     - eco1-e, ``make eco1-scan-sim``
+   * - Power at TT, workload run
+     - 123.4 mW
+     - 123.5 mW
+     - full4, eco1-full1
+   * - Setup and hold, sign-off
+     - +74.0 ps, +20.1 ps
+     - +76.6 ps, +20.0 ps
+     - full4, eco1-full1
+   * - Setup and hold with the frame-store bus
+     - +27.9 ps, +14.9 ps
+     - +27.9 ps, +15.1 ps
+     - route-13, eco1-e
+
+The LEF abstract is byte for byte release 1.0's (``make eco1-abstract-equal``),
+so the floorplan of the top does not change: ports, pin shapes and order,
+outline, reserved M7 tracks and the supply pins on M8 and M9 are frozen. The
+GDS, both netlists, the SPEF files with the bus allowance, the timing models and
+the standalone SDCs are new and stand in ``build/ibc_search_eco1/handoff/``,
+which ``make handoff`` writes beside release 1.0's set. A tester must take the
+new chain lengths. ``make check-model`` reads the block's own port slacks in
+``func`` at FF about 11 ps apart from release 1.0's, inputs up and outputs down
+alike. That is a move of the budgets' clock reference, the register whose clock
+arrival lies nearest the mean, since the models' arcs moved by less than 1.4 ps.
+The rest of these notes holds for release 1.1 as for release 1.0, with the
+figures of route-13 and full4.
+
+
 Ports and budgets
 -----------------
 

@@ -88,9 +88,11 @@ ECO1_MAKE = CHECK_FIGURES=$(OUT)/floorplan_figures.txt $(MAKE) --no-print-direct
 
 eco1-image: $(ECO1_OUT)/final.png
 
-# hand-off set of release 1.1 in its own folder
+# hand-off set of release 1.1 in its own folder; make handoff writes both releases' sets
 eco1-handoff: $(ECO1_FINAL)
 	$(ECO1_MAKE) handoff
+
+handoff: eco1-handoff
 
 # the checks read the files as they stand and build nothing, so that a planted fault is judged as
 # planted; eco1-checks builds the layout and both hand-off sets first

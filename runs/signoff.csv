@@ -15,3 +15,19 @@ ibc_search,setup_slack_ns,0.074017
 ibc_search,synth_cells,38041
 ibc_search,timed_endpoints,45307
 ibc_search,wire_length_um,619566
+ibc_search_eco1,bench_block_cycles,83
+ibc_search_eco1,bench_refine_latency,13
+ibc_search_eco1,bench_winner_latency,6
+ibc_search_eco1,cell_area_um2,7994.8
+ibc_search_eco1,core_area_um2,53761.6
+ibc_search_eco1,die_area_um2,55811.9
+ibc_search_eco1,excepted_endpoints,312
+ibc_search_eco1,exceptions,20
+ibc_search_eco1,hold_slack_ns,0.020004
+ibc_search_eco1,max_delays_ns,26
+ibc_search_eco1,period_ns,1
+ibc_search_eco1,power_mw,123.531
+ibc_search_eco1,setup_slack_ns,0.076648
+ibc_search_eco1,synth_cells,38016
+ibc_search_eco1,timed_endpoints,45559
+ibc_search_eco1,wire_length_um,625779

@@ -1,6 +1,40 @@
 Sign-off record
 ===============
 
+eco1-full1
+----------
+
+eco1-full1 is the whole sign-off run of the ECO configuration ``ibc_search_eco1`` on eco1-e, release
+1.1's layout, built by ``make eco1 eco1-handoff`` from commit 01ab2aa on release 1.0's routed database.
+It was started with ``--record``, which added the configuration's rows to ``runs/signoff.csv``, and
+took 45 minutes with ``-j 8``. Its last lines::
+
+  PASS  frozen       8 of 8 items passed, 443 s
+  PASS  equiv        6 of 6 items passed, 520 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  faults       8 of 8 items passed, 438 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ibc_search_eco1: 31 passed; not applicable: antenna, levels, record
+
+Its figures: setup +76.6 ps at SS and hold +20.0 ps (``func`` and ``shift`` at FF), clock slew
+40.2 ps at TT, static IR drop 0.79% at most, 0 judged DRC violations with 93,542 stock markers not
+judged, LVS clean, power 123.5 mW at TT on the workload run, 52,780 placed cells, mutants 29 of 30
+and 18 of 20, lines and branches 100%. The frozen check against route-13 gave 267 cells added and
+none moved, removed or resized, and 593 nets rerouted; the goals of the configuration (cells added at
+most 300, none moved, no signal on M8 or M9) passed with the limits' goals. Its bench ran the
+``origin`` case of 48 blocks, before it grew to 64 blocks (eco1-verification).
+
+``make eco1-checks`` on the same layout passed every own check::
+
+  check_floorplan: all checks passed on build/ibc_search_eco1/place.def
+  PASS  new_beside_unit        every new cell of a unit within 7.7 um of that unit's cells (at most 15.0)
+  check_layout: all 8 checks passed on build/ibc_search_eco1/final.def
+  eco1: the LEF abstract equals release 1.0's
+  check_model: PASS, every port of 6 cases from 15 ps below to 3 ps above the block
+  chain 0: 1326 bits pass; shift measured 1291 direct
+  eco1-checks: every own check passed on the ECO's layout
+
+
 Release 1.0
 -----------
 

@@ -5,14 +5,14 @@ For every 16x16 block it builds a list of up to eight integer candidate vectors 
 a 16-entry history of winners and two defaults, scores them with 80 absolute-difference lanes against
 the reconstructed luma of the current and left CTU (16 bank SRAMs behind a crossbar and byte aligner),
 refines around the best predictor, and returns the best vector and cost for the block and for each of
-its 8x8 quadrants. A thermal and droop sensor sits in the middle of the difference array. The block is
-flat, built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), with 52,513 placed and routed cells, 21 SRAMs
-and the sensor.
+its 8x8 quadrants, with the origin of the block winner. A thermal and droop sensor sits in the middle of
+the difference array. The block is flat, built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), with 52,780
+placed and routed cells in release 1.1 (52,513 in release 1.0), 21 SRAMs and the sensor.
 
 ![Routed layout](doc/layout.png)
 
-*Placed cells of the routed layout of route-13, coloured by unit, drawn by `make image` from the final
-DEF. The 16 banks stand in four columns around the central channel, where the reference store's
+*Placed cells of the routed layout of release 1.1 (eco1-e), coloured by unit, drawn by `make
+eco1-image` from its final DEF. The 16 banks stand in four columns around the central channel, where the reference store's
 crossbar and aligner sit above and below the difference array (red), which surrounds the sensor. The
 vector stores stand in the north-west corner and the source FIFO in the north-east corner.*
 
