@@ -836,9 +836,11 @@ only after every domain has reset, as that document's section Resets requires.
      - abort
      - the same, with pictures cut short by ``new_picture``
    * - ``+test=edges``
-     - edges
+     - edges, and origin from release 1.1
      - picture and CTU-row starts and ends, a partial last CTU row, a second
-       picture
+       picture; from release 1.1, after a core reset, blocks in which each
+       class of origin wins, with their origins also typed into the case's
+       generator from *ibc_search interface*, section Results
    * - ``+test=config``
      - config
      - configuration writes between blocks, equal defaults and a default
