@@ -454,8 +454,8 @@ and are estimates.
        or set bit 3 when every point fails.
      - Blocks for each of these were added to the ``origin`` case, and each
        point place was made to win where the rules allow it.
-     - ``origin`` case of ``+test=edges``
-     - see eco1-verification
+     - ``origin`` case of ``+test=edges``, blocks 4 and 48 to 59
+     - covered; every point place wins (eco1-verification)
    * - E3
      - moderate
      - The expected origins come from the patched model, so the model and
@@ -464,7 +464,8 @@ and are estimates.
        the directed blocks' expected origins are written in by hand from the
        interface table and checked against the model.
      - ``python3 -m unittest discover -s model`` in the patched copy
-     - see eco1-verification
+       (``test_origin_case_directed_blocks``)
+     - covered, 28 model tests pass (eco1-verification)
    * - E4
      - moderate
      - The new logic loads nets of the worst path to search control (the list
