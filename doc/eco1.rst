@@ -81,14 +81,20 @@ as ``make`` rebuilds it. The steps are these.
    Sign-off's equivalence check then proves the ECO's netlist equal to the new
    synthesis register by register, so a wrong match fails there.
 3. The copied cells and nets are added to the database. New registers become
-   scan flops of the same threshold voltage. Each new cell starts at the mean
-   of the release cells on its nets and is legalized into the whitespace while
-   every release cell is locked. Fill is removed first and placed again at the
-   end.
+   scan flops of the same threshold voltage. A release net that feeds two or
+   more new inputs feeds them through one new buffer beside its driver, so its
+   release loads see one added input. Each new cell starts at the mean of the
+   release cells on its nets, or beside its unit's nearest cell where that mean
+   lies more than 10 um from the unit, and is legalized into the whitespace
+   while every release cell is locked. Fill is removed first and placed again
+   at the end.
 4. Every new register is clocked by ``clk`` itself in the new netlist, and the
-   stage stops if one is not. A new register takes the clock leaf and scan
-   enable of the nearest release register on the free-running ``clk`` tree,
-   and joins a chain just before the nearest such register of that chain, so
+   stage stops if one is not. The new registers that share a nearest release
+   register's clock leaf get a new leaf buffer of their own, driven from that
+   leaf buffer's input and sized so that its arrival at SS comes nearest the
+   release leaf's, so the release leaves keep their loads. A new register takes
+   the scan enable of its nearest release register on the free-running ``clk``
+   tree, and joins a chain just before the nearest such register of that chain, so
    it takes the place of a register of its own clock in the chain order and
    no lockup latch is needed or moved. Each chain's share is set from its
    starting length, the longest chains staying longest, so the eight chains
@@ -100,8 +106,10 @@ as ``make`` rebuilds it. The steps are these.
 6. On extracted wires the stage repairs again, times the block with the
    frame-store bus on the reserved M7 tracks in both modes at SS and FF as
    release 1.0's ECO stage does, and moves change nets below M7 where the bus
-   takes the setup margin. The finish stage of release 1.0 then fills the rows,
-   checks the layout and writes the DEF, netlist and GDS.
+   takes the setup margin. It then compares the worst slack of the release
+   endpoints in every scene with release 1.0's, read in the same session, and
+   fails on a loss over 5 ps. The finish stage of release 1.0 then fills the
+   rows, checks the layout and writes the DEF, netlist and GDS.
 
 
 Targets
@@ -110,8 +118,8 @@ Targets
 The ECO has its own sign-off configuration with release 1.0's limits. Its
 ``[frozen]`` table starts from release 1.0's routed layout and keeps the ports,
 the pin shapes and order, the outline, the placement of every release cell and
-the supply layers M8, V8 and M9. Fill cells are the one exception, since the
-rows are filled again around the new cells. Its own targets are these.
+the supply layers M8, V8 and M9. The rows are filled again around the new
+cells, which the check does not count as a change. Its own targets are these.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +132,7 @@ rows are filled again around the new cells. Its own targets are these.
      - the patch from the new synthesis has 197 cells (63 registers), and hold
        and slew repair of the new paths was estimated at half as many again
    * - release cells moved or removed
-     - none, fill aside
+     - none
      - the change must not disturb the timing of release 1.0's paths
    * - supply grid
      - M8, V8 and M9 unchanged, no signal on M8 or M9
