@@ -1,6 +1,44 @@
 Sign-off record
 ===============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 623384c. In a clean clone of commit 1ccd8e4, with ``build/`` an empty folder,
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` rebuilt release 1.0's layout from synthesis and the
+ECO on it, and wrote both hand-off sets in 16 minutes. Its final DEF and GDS equal those of route-13,
+and the ECO's final DEF, GDS and LEF abstract equal those of eco1-e, byte for byte. It then ran both
+sign-off configurations side by side with the release bars at ``-j 4`` each (75 minutes) and every own
+check on both layouts (53 minutes), and passed. Its lines::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS ibc_search: 31 passed; not applicable: frozen, antenna, levels
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  faults       8 of 8 items passed, 666 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS ibc_search_eco1: 32 passed; not applicable: antenna, levels
+  ...
+  check_model: PASS, every port of 6 cases from 15 ps below to 3 ps above the block
+  eco1: the LEF abstract equals release 1.0's
+  eco1-checks: every own check passed on the ECO's layout
+  signoff: SIGNOFF PASS on both configurations and every own check passed on both layouts
+
+Both reports give the verdict PASS with the release flag set and no group left out, and their
+figures lie within 2% of full4's and eco1-full1's. In that run the ECO's bench ran the ``origin``
+case of 64 blocks, and its mutants caught 29 of 30 and 18 of 20. The commits after 1ccd8e4 change
+documents and add the goal on removed release cells to the ECO's configuration. On the release
+commit, ``signoff run signoff/ibc_search_eco1.toml --release -j 8`` on the same layout passed in 47
+minutes, with the goal on removed release cells among its 9 goals::
+
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  faults       8 of 8 items passed, 660 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS ibc_search_eco1: 32 passed; not applicable: antenna, levels
+
+CI (``.ci/run``) passed on a clean clone with an empty HOME at commit a9986d7 in 9.4 minutes, with 8
+steps passed and none failed, among them the function checks of the ECO's patched copy.
+No item is open, so the project has no ``signoff/pending`` file.
+
 eco1-full1
 ----------
 
