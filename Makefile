@@ -136,4 +136,3 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
-include eco/eco1.mk

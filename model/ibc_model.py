@@ -12,6 +12,7 @@ LIST_DEPTH = 8
 HISTORY_DEPTH = 16
 EMPTY_COST16 = 0x1FFFF
 EMPTY_COSTQ = 0x7FFF
+EMPTY_ORIGIN = 0x1FF
 UNIT_VALID = 1 << 31
 
 REG_PICTURE = 0x04
@@ -81,6 +82,34 @@ def decode_default(word):
 
 def encode_default(vector):
     return (vector[0] & 0x1FF) | ((vector[1] & 0xFF) << 16)
+
+
+FIXED_POSITIONS = {"left": 0, "above": 1, "above_right": 2, "above_left": 3, "default0": 20, "default1": 21}
+
+
+# position of a raw candidate in the raw list of 22, as the origin field gives it
+def raw_position(name):
+    if name.startswith("history"):
+        return 4 + int(name[len("history"):])
+    return FIXED_POSITIONS[name]
+
+
+def position_name(position):
+    if 4 <= position < 4 + HISTORY_DEPTH:
+        return "history%d" % (position - 4)
+    for name, fixed in FIXED_POSITIONS.items():
+        if fixed == position:
+            return name
+    return "none"
+
+
+def describe_origin(origin):
+    if origin == EMPTY_ORIGIN:
+        return "none"
+    text = position_name(origin >> 4)
+    if origin & 8:
+        text += " point %d" % (origin & 7)
+    return text
 
 
 def encode_unit(valid, vector):
@@ -413,14 +442,14 @@ class Engine:
             if reason is None and len(candidates) >= list_depth:
                 reason = "list full"
             if reason is None:
-                candidates.append(vector)
+                candidates.append((vector, raw_position(name)))
             raw_trace.append((name, vector, reason))
         trace["raw"] = raw_trace
         trace["history_before"] = list(self.history)
 
         if not candidates:
             result = {"no_vector": True, "map_count": map_count, "list_length": 0,
-                      "cost16": EMPTY_COST16, "vector16": (0, 0),
+                      "cost16": EMPTY_COST16, "vector16": (0, 0), "origin": EMPTY_ORIGIN,
                       "quadrants": [(EMPTY_COSTQ, (0, 0))] * 4}
             valid_empty = "empty_writes_valid" in self.faults and self.last_winner
             fill = self.last_winner if valid_empty else (0, 0)
@@ -434,7 +463,11 @@ class Engine:
             trace["history_after"] = list(self.history)
             return result, trace
 
-        scored = [self.score(source, command, vector, config) for vector in candidates]
+        scored = []
+        for vector, position in candidates:
+            entry = self.score(source, command, vector, config)
+            entry["position"] = position
+            scored.append(entry)
         best = 0
         for index, entry in enumerate(scored):
             if entry["cost16"] < scored[best]["cost16"]:
@@ -450,13 +483,14 @@ class Engine:
         offsets = [(0, -1), (-1, 0), (1, 0), (0, 1),
                    (-step, -step), (step, -step), (-step, step), (step, step)]
         points = []
-        for offset in offsets:
+        for place, offset in enumerate(offsets):
             vector = (v0["vector"][0] + offset[0], v0["vector"][1] + offset[1])
             reason = self.check_rules(command, config, snapshot, vector)
             points.append((vector, reason))
             if reason is None:
                 entry = self.score(source, command, vector, config)
                 entry["point"] = True
+                entry["place"] = place
                 scored.append(entry)
         trace["points"] = points
         trace["scored"] = scored
@@ -476,6 +510,12 @@ class Engine:
         trace["block_winner"] = block_index
         trace["quadrant_winners"] = quadrant_index
 
+        # a point that wins keeps the raw position of V0
+        if scored[block_index].get("point"):
+            origin = v0["position"] << 4 | 8 | scored[block_index]["place"]
+        else:
+            origin = scored[block_index]["position"] << 4
+
         winner = scored[block_index]["vector"]
         self.insert_history(winner)
         self.write_block_units(command, [(True, scored[i]["vector"]) for i in quadrant_index])
@@ -483,7 +523,7 @@ class Engine:
         self.last_winner = winner
 
         result = {"no_vector": False, "map_count": map_count, "list_length": len(candidates),
-                  "cost16": scored[block_index]["cost16"], "vector16": winner,
+                  "cost16": scored[block_index]["cost16"], "vector16": winner, "origin": origin,
                   "quadrants": [(scored[i]["costq"][q], scored[i]["vector"])
                                 for q, i in enumerate(quadrant_index)]}
         trace["result"] = result
@@ -502,7 +542,7 @@ def pack_result(tag, result):
     vx, vy = result["vector16"]
     beat0 = (tag << 56 | int(result["no_vector"]) << 55 | result["map_count"] << 47
              | result["list_length"] << 43 | result["cost16"] << 26
-             | (vx & 0x1FF) << 17 | (vy & 0xFF) << 9)
+             | (vx & 0x1FF) << 17 | (vy & 0xFF) << 9 | result["origin"])
     fields = [cost << 17 | (vector[0] & 0x1FF) << 8 | (vector[1] & 0xFF)
               for cost, vector in result["quadrants"]]
     return [beat0, fields[0] | fields[1] << 32, fields[2] | fields[3] << 32]
@@ -517,6 +557,7 @@ def unpack_result(beats):
         "list_length": (beat0 >> 43) & 0xF,
         "cost16": (beat0 >> 26) & 0x1FFFF,
         "vector16": (signed(beat0 >> 17, 9), signed(beat0 >> 9, 8)),
+        "origin": beat0 & 0x1FF,
         "quadrants": [],
     }
     for beat in beats[1:]:
@@ -676,8 +717,9 @@ def print_trace(number, trace, out=sys.stdout):
     for name, vector, reason in trace["raw"]:
         out.write("raw  %-12s %-11s %s\n" % (name, format_vector(vector), reason or "kept"))
     for index, entry in enumerate(trace["scored"]):
-        out.write("cand %2d %-11s %s sad16 %5d bits %2d cost16 %5d  costq %s\n" % (
-            index, format_vector(entry["vector"]), "point" if entry.get("point") else "list ",
+        where = "point %d" % entry["place"] if entry.get("point") else position_name(entry["position"])
+        out.write("cand %2d %-11s %-11s sad16 %5d bits %2d cost16 %5d  costq %s\n" % (
+            index, format_vector(entry["vector"]), where,
             entry["sad16"], entry["bits"], entry["cost16"], " ".join("%5d" % c for c in entry["costq"])))
     if "v0" in trace:
         out.write("v0 %d  step %d\n" % (trace["v0"], trace["step"]))
@@ -686,8 +728,9 @@ def print_trace(number, trace, out=sys.stdout):
         out.write("winner block %d  quadrants %s\n" % (
             trace["block_winner"], " ".join(str(i) for i in trace["quadrant_winners"])))
     result = trace["result"]
-    out.write("result no_vector %d list %d cost16 %d vector %s\n" % (
-        result["no_vector"], result["list_length"], result["cost16"], format_vector(result["vector16"])))
+    out.write("result no_vector %d list %d cost16 %d vector %s origin %03x (%s)\n" % (
+        result["no_vector"], result["list_length"], result["cost16"], format_vector(result["vector16"]),
+        result["origin"], describe_origin(result["origin"])))
     for quadrant, (cost, vector) in enumerate(result["quadrants"]):
         out.write("  quadrant %d cost %d vector %s\n" % (quadrant, cost, format_vector(vector)))
     out.write("history after   %s\n" % " ".join(format_vector(v) for v in trace["history_after"]))
@@ -728,9 +771,9 @@ def main():
         for number, trace in enumerate(traces):
             command = trace["command"]
             result = trace["result"]
-            print("%4d (%3d,%3d) tag %3d list %d map %3d step %s cost16 %6d vector %-11s quadrants %s%s" % (
+            print("%4d (%3d,%3d) tag %3d list %d map %3d step %s cost16 %6d vector %-11s origin %03x quadrants %s%s" % (
                 number, command.bx, command.by, command.tag, result["list_length"], result["map_count"],
-                trace.get("step", "-"), result["cost16"], format_vector(result["vector16"]),
+                trace.get("step", "-"), result["cost16"], format_vector(result["vector16"]), result["origin"],
                 " ".join(format_vector(vector) for _, vector in result["quadrants"]),
                 "" if trace["counted"] else " not counted"))
     for number in arguments.block:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import os
 import random
 import shutil
@@ -376,6 +377,330 @@ def case_corner():
                      "match through the corner register.")
 
 
+# a picture that varies slowly, so that a reference one or three pixels off a match still scores far
+# better than an unrelated one; bilinear between random values every 16 pixels
+def make_smooth_picture(seed, width_ctus, height_blocks):
+    rng = np.random.default_rng(seed)
+    height = 16 * height_blocks
+    width = 128 * width_ctus
+    grid = rng.integers(0, 256, size=(height // 16 + 2, width // 16 + 2)).astype(float)
+    ys = np.arange(height) / 16.0
+    xs = np.arange(width) / 16.0
+    y0 = ys.astype(int)
+    x0 = xs.astype(int)
+    wy = (ys - y0)[:, None]
+    wx = (xs - x0)[None, :]
+    top = grid[np.ix_(y0, x0)] * (1 - wx) + grid[np.ix_(y0, x0 + 1)] * wx
+    bottom = grid[np.ix_(y0 + 1, x0)] * (1 - wx) + grid[np.ix_(y0 + 1, x0 + 1)] * wx
+    return np.rint(top * (1 - wy) + bottom * wy).astype(np.int32)
+
+
+POINT_OFFSETS = ((0, -1), (-1, 0), (1, 0), (0, 1), (-1, -1), (1, -1), (-1, 1), (1, 1))
+
+ORIGIN_CLASSES = ("no_vector", "left", "above", "above_right", "above_left", "history_new", "history_old",
+                  "default0", "default1", "tie", "above_first_column", "no_point_passes", "point0", "point1",
+                  "point1_after_point0_fails", "point2", "point3", "point4_step1", "point4_step3", "point5_step1",
+                  "point5_step3", "point6_step1", "point6_step3", "point7_step1", "point7_step3")
+
+
+# the classes of origin that a block's trace shows, with a line for the case's README
+def origin_classes(number, trace):
+    command = trace["command"]
+    where = "block %d (%d,%d)" % (number, command.bx, command.by)
+    result = trace["result"]
+    if result["no_vector"]:
+        return ["no_vector"], "%s: no_vector, origin 1ff" % where
+    origin = result["origin"]
+    scored = trace["scored"]
+    winner = scored[trace["block_winner"]]
+    listed = [entry for entry in scored if not entry.get("point")]
+    name = model.position_name(origin >> 4)
+    classes = []
+    if winner.get("point"):
+        place = origin & 7
+        if place >= 4:
+            classes.append("point%d_step%d" % (place, trace["step"]))
+            text = "refinement point %d at d = %d around V0 from %s" % (place, trace["step"], name)
+        else:
+            classes.append("point%d" % place)
+            text = "refinement point %d around V0 from %s" % (place, name)
+        if place == 1 and trace["points"][0][1] is not None:
+            classes.append("point1_after_point0_fails")
+            text += ", point 0 fails (%s)" % trace["points"][0][1]
+    else:
+        if name.startswith("history"):
+            entry = int(name[len("history"):])
+            if entry < 4:
+                classes.append("history_new")
+            elif entry >= 12:
+                classes.append("history_old")
+            text = "history entry %d" % entry
+        else:
+            classes.append(name)
+            text = name
+        lowest = [entry for entry in listed if entry["cost16"] == winner["cost16"]]
+        if len(lowest) > 1:
+            classes.append("tie")
+            text += ", tied in cost16 with %s" % " and ".join(
+                model.position_name(entry["position"]) for entry in lowest if entry is not winner)
+        if name == "above" and command.bx == 0:
+            classes.append("above_first_column")
+            text += ", no left neighbor"
+        if all(reason is not None for _, reason in trace["points"]):
+            classes.append("no_point_passes")
+            text += ", every point fails"
+    return classes, "%s: %s, origin %03x" % (where, text, origin)
+
+
+# the model run block by block beside a builder, in the order of model.run_case, so that a block's content
+# can be chosen from the candidates that it will see
+class Replay:
+    def __init__(self, builder):
+        self.builder = builder
+        self.engine = model.Engine()
+
+    def step(self, engine, number):
+        builder = self.builder
+        if builder.lag and number >= builder.lag:
+            for row in range(16):
+                position, pixels = builder.recon[16 * (number - builder.lag) + row]
+                engine.west_beat(position & 0xFFF, position >> 12, pixels)
+        for before, address, data in builder.registers:
+            if before == number:
+                engine.write_register(address, data)
+        source = np.array(builder.source[16 * number:16 * number + 16], dtype=np.int32)
+        return engine.search(Command(builder.commands[number]), source)
+
+    def trial(self, number):
+        return self.step(copy.deepcopy(self.engine), number)
+
+    def commit(self, number):
+        return self.step(self.engine, number)
+
+
+def copy_block(builder, number, vector):
+    bx, by = builder.order[number]
+    x, y = 16 * bx, 16 * by
+    builder.picture[y:y + 16, x:x + 16] = builder.picture[y + vector[1]:y + vector[1] + 16,
+                                                          x + vector[0]:x + vector[0] + 16]
+    for row in range(16):
+        builder.source[16 * number + row] = list(builder.picture[y + row, x:x + 16])
+        builder.recon[16 * number + row] = ((y + row) << 12 | x, list(builder.picture[y + row, x:x + 16]))
+
+
+# vectors that the block can use and that no raw candidate holds, nearest first
+def fresh_vectors(engine, trace, sign):
+    taken = {vector for _, vector, _ in trace["raw"]} | set(engine.history)
+    found = []
+    for vy in range(0, -129, -8):
+        for vx in range(-128, 129, 8):
+            vector = (vx, vy)
+            if vector in taken or (sign < 0 and vx >= 0) or (sign > 0 and vx < 0):
+                continue
+            if engine.check_rules(trace["command"], trace["config"], trace["snapshot"], vector) is None:
+                found.append(vector)
+    return sorted(found, key=lambda vector: (abs(vector[0]) + abs(vector[1]), vector))
+
+
+# the block's content is copied from the reference that the wanted class needs, and the model must then
+# give that class; a target that fails is replaced by the next one. With a sign, the winner must also be
+# new to the history and point left (-1) or not (+1).
+def realize(replay, number, wanted, sign=0):
+    builder = replay.builder
+    _, peek = replay.trial(number)
+    targets = []
+    listed = [entry for entry in peek["scored"] if not entry.get("point")]
+    if wanted in ("left", "above", "above_right", "above_left", "default0", "default1"):
+        targets = [entry["vector"] for entry in listed if model.position_name(entry["position"]) == wanted]
+    elif wanted in ("history_new", "history_old"):
+        low, high = (4, 8) if wanted == "history_new" else (16, 20)
+        targets = [entry["vector"] for entry in listed if low <= entry["position"] < high]
+    elif wanted in ("point", "point_step1", "point_step3"):
+        step = 3 if wanted == "point_step3" else 1
+        for entry in listed:
+            for place in range(0 if wanted == "point" else 4, 8):
+                offset = POINT_OFFSETS[place]
+                targets.append((entry["vector"][0] + step * offset[0], entry["vector"][1] + step * offset[1]))
+    elif wanted == "tie":
+        targets = [entry["vector"] for entry in listed]
+    for target in targets:
+        if replay.engine.check_rules(peek["command"], peek["config"], peek["snapshot"], target):
+            continue
+        copy_block(builder, number, target)
+        result, trace = replay.trial(number)
+        classes, _ = origin_classes(number, trace)
+        winner = result["vector16"]
+        chosen = trace["scored"][trace["block_winner"]]
+        if chosen.get("point"):
+            classes.append("point")
+            if chosen["place"] >= 4:
+                classes.append("point_step%d" % trace["step"])
+        if wanted not in classes:
+            continue
+        if sign and (winner in replay.engine.history or (sign < 0) != (winner[0] < 0)):
+            continue
+        return True
+    return False
+
+
+# the block's content is copied from the list entry at the raw position of the wanted origin, or from the
+# refinement point of that entry at the wanted place, and the model must then give exactly that origin
+def realize_origin(replay, number, origin, check=None):
+    builder = replay.builder
+    _, peek = replay.trial(number)
+
+    # the case writes a threshold of 0 or 0x1FFFF around these blocks, so d follows from the threshold alone
+    step = 3 if peek["config"].threshold == 0 else 1
+    targets = []
+    for entry in peek["scored"]:
+        if entry.get("point") or entry["position"] != origin >> 4:
+            continue
+        vector = entry["vector"]
+        if origin & 8:
+            scale = step if origin & 4 else 1
+            offset = POINT_OFFSETS[origin & 7]
+            vector = (vector[0] + scale * offset[0], vector[1] + scale * offset[1])
+        targets.append(vector)
+    for target in targets:
+        if replay.engine.check_rules(peek["command"], peek["config"], peek["snapshot"], target):
+            continue
+        copy_block(builder, number, target)
+        result, trace = replay.trial(number)
+        if result["origin"] == origin and (origin & 8 == 0 or trace["step"] == step):
+            if check is None or check(trace):
+                return True
+    return False
+
+
+# expected origin of each directed block, typed from the origin table of the interface: raw position 0 to 3
+# the neighbors, 4 + k history entry k, 20 and 21 the defaults, then bit 3 and the place of a winning point.
+# The other blocks of the case are held only to the rules by the model's self-check.
+ORIGIN_EXPECTED = {
+    0: (0x1FF, "no list entry, both defaults leave the picture or are not reconstructed"),
+    1: (0x1FF, "no list entry, both defaults leave the picture or are not reconstructed"),
+    2: (0x1FF, "no list entry, both defaults leave the picture or are not reconstructed"),
+    3: (0x1FF, "no list entry, both defaults leave the picture or are not reconstructed"),
+    4: (0x140, "default 0 unrefined, every point fails"),
+    5: (0x150, "default 1 unrefined"),
+    6: (0x000, "left neighbor unrefined"),
+    8: (0x1FF, "no list entry, every valid candidate points left of the picture"),
+    9: (0x1FF, "no list entry, every valid candidate points left of the picture"),
+    10: (0x1FF, "no list entry, every valid candidate points left of the picture"),
+    11: (0x1FF, "no list entry, every valid candidate points left of the picture"),
+    12: (0x010, "above neighbor unrefined, tied with default 1 later in the list"),
+    13: (0x010, "above neighbor unrefined"),
+    14: (0x020, "above-right neighbor unrefined"),
+    15: (0x030, "above-left neighbor unrefined"),
+    17: (0x040, "history entry 0 unrefined"),
+    19: (0x140, "default 0 unrefined"),
+    22: (0x0BC, "point 4 at d = 1 around history entry 7"),
+    27: (0x00C, "point 4 at d = 3 around the left neighbor"),
+    32: (0x100, "history entry 12 unrefined"),
+    42: (0x07C, "point 4 at d = 3 around history entry 3"),
+    48: (0x010, "above neighbor unrefined in the first column, where no left neighbor exists"),
+    49: (0x01B, "point 3 around the above neighbor"),
+    50: (0x07F, "point 7 at d = 1 around history entry 3"),
+    51: (0x03D, "point 5 at d = 3 around the above-left neighbor"),
+    52: (0x02E, "point 6 at d = 3 around the above-right neighbor"),
+    53: (0x05F, "point 7 at d = 3 around history entry 1"),
+    54: (0x028, "point 0 around the above-right neighbor"),
+    55: (0x03A, "point 2 around the above-left neighbor"),
+    56: (0x149, "point 1 around default 0, whose reference is on the top row, so point 0 leaves the area"),
+    57: (0x009, "point 1 around the left neighbor, on the top row like block 56, so point 0 leaves the area"),
+    58: (0x08D, "point 5 at d = 1 around history entry 4"),
+    59: (0x03E, "point 6 at d = 1 around the above-left neighbor"),
+}
+
+
+# every block that has a class planned is a copy of the reference that the class needs. Blocks 20 to 31
+# win vectors that no earlier block won, all pointing left but that of (0,3), so that at block (0,4), where
+# no vector may point left, history entry 12 is the winner (16,-32) of block (3,2). Block (0,1) is made a
+# copy of (4,0), which block (4,1) sees at (-64,0) and (0,-16), and lambda 0 makes those two tie.
+# Blocks 48 to 59 are built from their expected origin. DEFAULT0 of block (0,7) points at the top row,
+# and so does its winner one pixel to the left, which block (1,7) takes as its left neighbor.
+def case_origin():
+    builder = Builder(salt=12)
+    builder.configure(1, 8, 4, 0x1FFFF, (-64, 0), (-48, 0))
+    builder.width_ctus = 1
+    builder.height_blocks = 8
+    builder.picture = make_smooth_picture(1201, 1, 8)
+    builder.recon_picture = builder.picture
+    builder.order = list(block_order(1, 8))
+    builder.position = 0
+    replay = Replay(builder)
+
+    def give(number, wanted, sign=0):
+        if not realize(replay, number, wanted, sign):
+            raise RuntimeError("origin: block %d cannot be given the class %s" % (number, wanted))
+
+    def point_zero_leaves_area(trace):
+        return trace["points"][0][1] == "area"
+
+    plan = {4: "default0", 5: "default1", 6: "left", 12: "tie", 19: "default0", 22: "point_step1",
+            27: "point_step3", 32: "history_old", 42: "point_step3"}
+    settings = {5: {"default0": (-80, 0), "default1": (-72, 0)},
+                12: {"lambda_": 0, "default0": (-64, 0), "default1": (0, -16)}, 13: {"lambda_": 4},
+                19: {"default0": (16, -32)}, 27: {"threshold": 0}, 28: {"threshold": 0x1FFFF},
+                42: {"threshold": 0}, 43: {"threshold": 0x1FFFF}, 51: {"threshold": 0},
+                54: {"threshold": 0x1FFFF}, 56: {"default0": (40, -112)}}
+    checks = {56: point_zero_leaves_area, 57: point_zero_leaves_area}
+    fresh_window = range(20, 32)
+    missing = ["above", "above_right", "above_left", "history_new"]
+    for number in range(64):
+        if number in settings:
+            builder.configure(**settings[number])
+        builder.blocks(1)
+        if number == 8:
+            copy_block(builder, number, (64, -16))
+        wanted = plan.get(number)
+        if number in fresh_window:
+            sign = 1 if builder.order[number][0] == 0 else -1
+            wanted = wanted or "point"
+            if not realize(replay, number, wanted, sign):
+                _, peek = replay.trial(number)
+                fresh = fresh_vectors(replay.engine, peek, sign)
+                if not fresh:
+                    raise RuntimeError("origin: block %d has no vector left to win" % number)
+                builder.registers.append((number, REG_DEFAULT0, encode_default(fresh[0])))
+                give(number, "default0" if wanted == "point" else wanted, sign)
+        elif wanted:
+            give(number, wanted)
+        elif number >= 48 and number in ORIGIN_EXPECTED:
+            origin = ORIGIN_EXPECTED[number][0]
+            if not realize_origin(replay, number, origin, checks.get(number)):
+                raise RuntimeError("origin: block %d cannot be given the origin %03x" % (number, origin))
+        elif number > 8 and missing:
+            for wanted in list(missing):
+                if realize(replay, number, wanted):
+                    missing.remove(wanted)
+                    break
+        replay.commit(number)
+
+    _, traces = model.run_case(builder.case(), keep_traces=True)
+    lines = []
+    shown = {name: [] for name in ORIGIN_CLASSES}
+    for number, trace in enumerate(traces):
+        classes, line = origin_classes(number, trace)
+        lines.append(line)
+        for name in classes:
+            shown[name].append(str(number))
+    absent = [name for name in ORIGIN_CLASSES if not shown[name]]
+    if absent:
+        raise RuntimeError("origin: no block gives the classes %s" % ", ".join(absent))
+    for number, (origin, reason) in sorted(ORIGIN_EXPECTED.items()):
+        if traces[number]["result"]["origin"] != origin:
+            raise RuntimeError("origin: block %d gives %03x, expected %03x (%s)" % (
+                number, traces[number]["result"]["origin"], origin, reason))
+    table = "\n".join("%-26s %s" % (name, " ".join(shown[name])) for name in ORIGIN_CLASSES)
+    expected = "\n".join("block %d: %03x, %s" % (number, origin, reason)
+                         for number, (origin, reason) in sorted(ORIGIN_EXPECTED.items()))
+    return builder, ("Origin of the block winner. A picture of one CTU by 8 block rows whose blocks are copies "
+                     "of the reference that each class of origin needs, with the defaults, lambda and threshold "
+                     "written between blocks. Each class and the blocks that give it:\n\n%s\n\n"
+                     "Expected origin of the directed blocks, from the interface's origin table:\n\n%s\n\n"
+                     "Every block:\n\n%s" % (table, expected, "\n".join(lines)))
+
+
 CASES = {
     "workload": case_workload,
     "edges": case_edges,
@@ -388,6 +713,7 @@ CASES = {
     "abort": case_abort,
     "wide": case_wide,
     "corner": case_corner,
+    "origin": case_origin,
 }
 
 

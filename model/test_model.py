@@ -133,7 +133,7 @@ class Decision(unittest.TestCase):
         result, _ = engine.search(command, np.zeros((16, 16), dtype=np.int32))
         self.assertEqual(engine.history, [(-16, 0)])
         beats = model.pack_result(0x5A, result)
-        self.assertEqual(beats[0], 0x5A << 56 | 1 << 55 | 0x1FFFF << 26)
+        self.assertEqual(beats[0], 0x5A << 56 | 1 << 55 | 0x1FFFF << 26 | 0x1FF)
         self.assertEqual(beats[1], (0x7FFF << 17) << 32 | 0x7FFF << 17)
         self.assertEqual(beats[2], beats[1])
         self.assertTrue(all(word == 0 for word in engine.vec_ctu[0][:4]))
@@ -156,16 +156,149 @@ class Decision(unittest.TestCase):
         self.assertEqual(result["vector16"], (-32, 0))
         self.assertEqual(result["cost16"], 0)
         self.assertEqual(trace["step"], 1)
+        self.assertEqual(result["origin"], 20 << 4)
 
     def test_pack_round_trip(self):
         result = {"no_vector": False, "map_count": 128, "list_length": 8, "cost16": 0x1234F,
-                  "vector16": (-255, -127),
+                  "vector16": (-255, -127), "origin": 0x15D,
                   "quadrants": [(0x7FFE, (127, 127)), (1, (-1, -1)), (0, (0, -16)), (300, (-16, 0))]}
         beats = model.pack_result(0xC3, result)
         back = model.unpack_result(beats)
         self.assertEqual(back["tag"], 0xC3)
         for key in result:
             self.assertEqual(back[key], result[key], key)
+
+
+POINT_OFFSETS = ((0, -1), (-1, 0), (1, 0), (0, 1), (-1, -1), (1, -1), (-1, 1), (1, 1))
+
+ORIGIN_CLASSES = ("no_vector", "left", "above", "above_right", "above_left", "history_new", "history_old",
+                  "default0", "default1", "tie", "above_first_column", "no_point_passes", "point0", "point1",
+                  "point1_after_point0_fails", "point2", "point3", "point4_step1", "point4_step3", "point5_step1",
+                  "point5_step3", "point6_step1", "point6_step3", "point7_step1", "point7_step3")
+
+
+# classes of origin from the beat and the trace alone, without the model's own origin
+def origin_classes(beats, trace):
+    beat0 = beats[0]
+    origin = beat0 & 0x1FF
+    if (beat0 >> 55) & 1:
+        return {"no_vector"} if origin == 0x1FF else set()
+    position = origin >> 4
+    scored = trace["scored"]
+    listed = [entry for entry in scored if not entry.get("point")]
+    winner = scored[trace["block_winner"]]
+    names = {0: "left", 1: "above", 2: "above_right", 3: "above_left", 20: "default0", 21: "default1"}
+    classes = set()
+    if origin & 8:
+        place = origin & 7
+        classes.add("point%d_step%d" % (place, trace["step"]) if place >= 4 else "point%d" % place)
+        if place == 1 and trace["points"][0][1] is not None:
+            classes.add("point1_after_point0_fails")
+        return classes
+    if position in names:
+        classes.add(names[position])
+    elif 4 <= position < 8:
+        classes.add("history_new")
+    elif 16 <= position < 20:
+        classes.add("history_old")
+    lowest = [entry for entry in listed if entry["cost16"] == winner["cost16"]]
+    if len(lowest) > 1 and lowest[0] is winner:
+        classes.add("tie")
+    if position == 1 and trace["command"].bx == 0:
+        classes.add("above_first_column")
+    if all(reason is not None for _, reason in trace["points"]):
+        classes.add("no_point_passes")
+    return classes
+
+
+class Origin(unittest.TestCase):
+    def test_raw_positions(self):
+        names = ["left", "above", "above_right", "above_left"] + ["history%d" % entry for entry in range(16)]
+        names += ["default0", "default1"]
+        self.assertEqual([model.raw_position(name) for name in names], list(range(22)))
+
+    def test_point_keeps_position_of_v0(self):
+        engine = Engine()
+        engine.write_register(model.REG_PICTURE, 1 | 8 << 16)
+        engine.write_register(model.REG_DEFAULT0, model.encode_default((-48, 0)))
+        engine.write_register(model.REG_DEFAULT1, model.encode_default((0, -32)))
+        engine.write_register(model.REG_THRESHOLD, 0x1FFFF)
+        engine.vec_ctu = [[0] * 1024, [0] * 1024]
+        engine.current_ctu = (0, 0)
+        ramp = np.arange(48)[:, None] * 2 + np.arange(128)[None, :]
+        for y in range(48):
+            for bx in range(8):
+                engine.west_beat(16 * bx, y, list(ramp[y, 16 * bx:16 * bx + 16]))
+        engine.previous_command = Command(Command.pack(3, 2, 0))
+        source = ramp[31:47, 15:31].astype(np.int32)
+        result, trace = engine.search(Command(Command.pack(4, 2, 0)), source)
+        self.assertEqual(trace["scored"][trace["v0"]]["vector"], (-48, 0))
+        self.assertEqual(result["vector16"], (-49, -1))
+        self.assertEqual(result["origin"], 20 << 4 | 8 | 4)
+
+    # the origin field of every committed result, against the rules of the specification
+    def test_cases_follow_origin_rules(self):
+        for name in sorted(os.listdir(CASES)):
+            case, expected = model.load_case(os.path.join(CASES, name))
+            _, traces = model.run_case(case, keep_traces=True)
+            for number, (beats, trace) in enumerate(zip(expected, traces)):
+                origin = beats[0] & 0x1FF
+                where = (name, number)
+                if trace["result"]["no_vector"]:
+                    self.assertEqual(origin, 0x1FF, where)
+                    continue
+                scored = trace["scored"]
+                listed = [entry for entry in scored if not entry.get("point")]
+                lowest = min(entry["cost16"] for entry in listed)
+                v0 = next(entry for entry in listed if entry["cost16"] == lowest)
+                kept = [raw for raw, vector, reason in trace["raw"] if reason is None]
+                self.assertEqual(kept[listed.index(v0)], model.position_name(origin >> 4), where)
+                winner = model.unpack_result(beats)["vector16"]
+                if origin & 8:
+                    step = trace["step"] if origin & 4 else 1
+                    offset = POINT_OFFSETS[origin & 7]
+                    wanted = (v0["vector"][0] + step * offset[0], v0["vector"][1] + step * offset[1])
+                    self.assertEqual(winner, wanted, where)
+                    self.assertLess(model.unpack_result(beats)["cost16"], lowest, where)
+                else:
+                    self.assertEqual(origin & 7, 0, where)
+                    self.assertEqual(winner, v0["vector"], where)
+                    self.assertEqual(model.unpack_result(beats)["cost16"], lowest, where)
+
+    # the table of the origin case's README, against the trace
+    def test_origin_case_lists_every_class(self):
+        folder = os.path.join(CASES, "origin")
+        case, expected = model.load_case(folder)
+        _, traces = model.run_case(case, keep_traces=True)
+        with open(os.path.join(folder, "README.txt")) as handle:
+            text = handle.read()
+        listed = {}
+        for line in text.splitlines():
+            fields = line.split()
+            if fields and fields[0] in ORIGIN_CLASSES:
+                listed[fields[0]] = [int(number) for number in fields[1:]]
+        self.assertEqual(sorted(listed), sorted(ORIGIN_CLASSES))
+        for name, numbers in listed.items():
+            self.assertTrue(numbers, name)
+            for number in numbers:
+                self.assertIn(name, origin_classes(expected[number], traces[number]), (name, number))
+        for number, (beats, trace) in enumerate(zip(expected, traces)):
+            for name in origin_classes(beats, trace):
+                self.assertIn(number, listed[name], (name, number))
+
+    # the typed origins of the directed blocks, against the case files and the model, and every class of
+    # origin given by at least one of those blocks
+    def test_origin_case_directed_blocks(self):
+        import make_cases
+        folder = os.path.join(CASES, "origin")
+        case, expected = model.load_case(folder)
+        results, traces = model.run_case(case, keep_traces=True)
+        given = set()
+        for number, (origin, reason) in make_cases.ORIGIN_EXPECTED.items():
+            self.assertEqual(expected[number][0] & 0x1FF, origin, (number, reason))
+            self.assertEqual(results[number][0] & 0x1FF, origin, (number, reason))
+            given |= origin_classes(expected[number], traces[number])
+        self.assertEqual(sorted(set(ORIGIN_CLASSES) - given), [])
 
 
 class Snapshot(unittest.TestCase):

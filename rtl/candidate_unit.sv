@@ -22,6 +22,7 @@ module candidate_unit
   output logic [7:0]                   map_count,
   input  logic [2:0]                   list_read_index,
   output logic [VECTOR_BITS-1:0]       list_read_vector,
+  output logic [4:0]                   list_read_position,
 
   // history insert of the block winner
   input  logic                         history_insert,
@@ -387,6 +388,7 @@ module candidate_unit
       vector |= {VECTOR_BITS{selected == 5'(index)}} & raw_vector[index];
     end
     list_read_vector <= vector;
+    list_read_position <= selected;
   end
 
   // snapshot count for the result, over two cycles

@@ -18,6 +18,7 @@ module cost_decision
   // candidate whose first slice is requested
   input  logic                          chosen_valid,
   input  logic [VECTOR_BITS-1:0]        chosen_vector,
+  input  logic [4:0]                    chosen_position,
 
   // sums from the difference array
   input  logic                          sad_valid,
@@ -38,6 +39,7 @@ module cost_decision
   output logic                          decision_valid,
   output logic [COST_BITS-1:0]          block_cost,
   output logic [VECTOR_BITS-1:0]        block_vector,
+  output logic [8:0]                    block_origin,
   output logic [3:0][QUAD_COST_BITS-1:0] quadrant_cost,
   output logic [3:0][VECTOR_BITS-1:0]   quadrant_vector
 );
@@ -60,6 +62,7 @@ module cost_decision
   // penalty of a chosen candidate
   logic                   chosen_stage;
   logic [VECTOR_BITS-1:0] chosen_stage_vector;
+  logic [4:0]             chosen_stage_position;
   logic [4:0]             chosen_stage_half;
 
   always_ff @(posedge clk) begin
@@ -83,6 +86,7 @@ module cost_decision
       vx_magnitude = vx[8] ? 8'(-vx) : 8'(vx);
       vy_magnitude = vy[7] ? 8'(-vy) : 8'(vy);
       chosen_stage_vector <= chosen_vector;
+      chosen_stage_position <= chosen_position;
       chosen_stage_half <= 5'(component_half_bits(vx_magnitude)) + 5'(component_half_bits(vy_magnitude)) + 5'd1;
     end
   end
@@ -90,6 +94,7 @@ module cost_decision
   // chosen candidates wait here for their sums, in request order, with the penalty halved
   // because a vector always takes an even number of bits
   logic [QUEUE_DEPTH-1:0][VECTOR_BITS-1:0]  queue_vector;
+  logic [QUEUE_DEPTH-1:0][4:0]              queue_position;
   logic [QUEUE_DEPTH-1:0][PENALTY_BITS-1:0] queue_penalty;
   logic [1:0]                               queue_write;
   logic [1:0]                               queue_read;
@@ -114,6 +119,7 @@ module cost_decision
   always_ff @(posedge clk) begin
     if (chosen_stage) begin
       queue_vector[queue_write] <= chosen_stage_vector;
+      queue_position[queue_write] <= chosen_stage_position;
       queue_penalty[queue_write] <= PENALTY_BITS'(lambda) * PENALTY_BITS'(chosen_stage_half);
     end
   end
@@ -140,6 +146,7 @@ module cost_decision
   logic [COST_BITS-1:0]               cost_block;
   logic [3:0][QUAD_COST_BITS-1:0]     cost_quadrant;
   logic [VECTOR_BITS-1:0]             cost_vector;
+  logic [4:0]                         cost_position;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,10 +158,12 @@ module cost_decision
 
   // the oldest entry is read a cycle early, its sums come nine or more cycles after the choice
   logic [VECTOR_BITS-1:0]  head_vector;
+  logic [4:0]              head_position;
   logic [PENALTY_BITS-1:0] head_penalty;
 
   always_ff @(posedge clk) begin
     head_vector <= queue_vector[queue_read];
+    head_position <= queue_position[queue_read];
     head_penalty <= queue_penalty[queue_read];
   end
 
@@ -163,6 +172,7 @@ module cost_decision
       cost_final <= sad_tag[TAG_FINAL];
       cost_point <= sad_tag[TAG_POINT];
       cost_vector <= head_vector;
+      cost_position <= head_position;
       cost_block <= COST_BITS'(sad_block) + COST_BITS'({head_penalty, 1'b0});
       for (int quadrant = 0; quadrant < 4; quadrant++) begin
         cost_quadrant[quadrant] <= QUAD_COST_BITS'(sad_quadrant[quadrant]) + QUAD_COST_BITS'({head_penalty, 1'b0});
@@ -195,6 +205,11 @@ module cost_decision
       if (!best_valid || cost_block < block_cost) begin
         block_cost <= cost_block;
         block_vector <= cost_vector;
+        if (cost_point) begin
+          block_origin[3:0] <= {1'b1, cost_position[2:0]};
+        end else begin
+          block_origin <= {cost_position, 4'b0000};
+        end
       end
       for (int quadrant = 0; quadrant < 4; quadrant++) begin
         if (!best_valid || cost_quadrant[quadrant] < quadrant_cost[quadrant]) begin

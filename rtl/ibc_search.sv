@@ -153,6 +153,7 @@ module ibc_search
   logic [7:0]                     map_count;
   logic [2:0]                     list_read_index;
   logic [VECTOR_BITS-1:0]         list_read_vector;
+  logic [4:0]                     list_read_position;
   logic                           history_insert;
   logic [VECTOR_BITS-1:0]         history_winner;
   logic [7:0]                     point_pass;
@@ -164,6 +165,7 @@ module ibc_search
   logic [COST_BITS-1:0]           threshold;
   logic                           chosen_valid;
   logic [VECTOR_BITS-1:0]         chosen_vector;
+  logic [4:0]                     chosen_position;
   logic [7:0][9:0]                point_next_vx;
   logic [7:0][8:0]                point_next_vy;
   logic                           points_valid;
@@ -174,6 +176,7 @@ module ibc_search
   logic                           decision_valid;
   logic [COST_BITS-1:0]           block_cost;
   logic [VECTOR_BITS-1:0]         block_vector;
+  logic [8:0]                     block_origin;
   logic [3:0][QUAD_COST_BITS-1:0] quadrant_cost;
   logic [3:0][VECTOR_BITS-1:0]    quadrant_vector;
 
@@ -404,6 +407,7 @@ module ibc_search
     .map_count                 (map_count),
     .list_read_index           (list_read_index),
     .list_read_vector          (list_read_vector),
+    .list_read_position        (list_read_position),
     .history_insert            (history_insert),
     .history_winner            (history_winner),
     .point_pass                (point_pass),
@@ -413,6 +417,7 @@ module ibc_search
     .threshold                 (threshold),
     .chosen_valid              (chosen_valid),
     .chosen_vector             (chosen_vector),
+    .chosen_position           (chosen_position),
     .points_valid              (points_valid),
     .point_vx                  (point_vx),
     .point_vy                  (point_vy),
@@ -421,6 +426,7 @@ module ibc_search
     .decision_valid            (decision_valid),
     .block_cost                (block_cost),
     .block_vector              (block_vector),
+    .block_origin              (block_origin),
     .quadrant_cost             (quadrant_cost),
     .quadrant_vector           (quadrant_vector),
     .fetch_start               (fetch_start),
@@ -456,6 +462,7 @@ module ibc_search
     .map_count        (map_count),
     .list_read_index  (list_read_index),
     .list_read_vector (list_read_vector),
+    .list_read_position (list_read_position),
     .history_insert   (history_insert),
     .history_winner   (history_winner),
     .point_vx         (point_next_vx),
@@ -477,6 +484,7 @@ module ibc_search
     .threshold       (threshold),
     .chosen_valid    (chosen_valid),
     .chosen_vector   (chosen_vector),
+    .chosen_position (chosen_position),
     .sad_valid       (sad_valid),
     .sad_tag         (sad_tag),
     .sad_block       (sad_block),
@@ -491,6 +499,7 @@ module ibc_search
     .decision_valid  (decision_valid),
     .block_cost      (block_cost),
     .block_vector    (block_vector),
+    .block_origin    (block_origin),
     .quadrant_cost   (quadrant_cost),
     .quadrant_vector (quadrant_vector)
   );

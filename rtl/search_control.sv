@@ -62,6 +62,7 @@ module search_control
   input  logic [7:0]                     map_count,
   output logic [2:0]                     list_read_index,
   input  logic [VECTOR_BITS-1:0]         list_read_vector,
+  input  logic [4:0]                     list_read_position,
   output logic                           history_insert,
   output logic [VECTOR_BITS-1:0]         history_winner,
   input  logic [7:0]                     point_pass,
@@ -73,6 +74,7 @@ module search_control
   output logic [COST_BITS-1:0]           threshold,
   output logic                           chosen_valid,
   output logic [VECTOR_BITS-1:0]         chosen_vector,
+  output logic [4:0]                     chosen_position,
   input  logic                           points_valid,
   input  logic [7:0][VX_BITS-1:0]        point_vx,
   input  logic [7:0][VY_BITS-1:0]        point_vy,
@@ -81,6 +83,7 @@ module search_control
   input  logic                           decision_valid,
   input  logic [COST_BITS-1:0]           block_cost,
   input  logic [VECTOR_BITS-1:0]         block_vector,
+  input  logic [8:0]                     block_origin,
   input  logic [3:0][QUAD_COST_BITS-1:0] quadrant_cost,
   input  logic [3:0][VECTOR_BITS-1:0]    quadrant_vector,
 
@@ -324,6 +327,7 @@ module search_control
   logic [7:0]             load_slice_x;
   logic [6:0]             load_base_y;
   logic [VECTOR_BITS-1:0] load_vector;
+  logic [4:0]             load_position;
   logic                   load_final;
 
   always_comb begin
@@ -340,15 +344,18 @@ module search_control
 
     if (state == STATE_PREDICT) begin
       load_vector = list_read_vector;
+      load_position = list_read_position;
       load_slice_x = {block_x[3:0], 4'b0000} + list_read_vector[VY_BITS +: 8];
       load_base_y = {block_y[2:0], 4'b0000} + list_read_vector[6:0];
       load_final = entry == last_entry;
     end else begin
       load_vector = '0;
+      load_position = '0;
       load_slice_x = '0;
       load_base_y = '0;
       for (int point = 0; point < 8; point++) begin
         load_vector |= {VECTOR_BITS{load_first[point]}} & {point_vx[point], point_vy[point]};
+        load_position |= {5{load_first[point]}} & 5'(point);
         load_slice_x |= {8{load_first[point]}} & point_slice_x[point];
         load_base_y |= {7{load_first[point]}} & point_base_y[point];
       end
@@ -405,6 +412,7 @@ module search_control
             slice_tag <= TAG_BITS'({load_final, state == STATE_REFINE, 2'b01});
             chosen_valid <= 1'b1;
             chosen_vector <= load_vector;
+            chosen_position <= load_position;
             if (state == STATE_REFINE) begin
               points_left <= load_left;
             end
@@ -445,6 +453,7 @@ module search_control
               candidate_final <= load_final;
               chosen_valid <= 1'b1;
               chosen_vector <= load_vector;
+              chosen_position <= load_position;
               points_left <= load_left;
               slice_index <= 3'd1;
               state <= STATE_REFINE;
@@ -490,11 +499,11 @@ module search_control
   end
 
   // result of the block
-  logic [63:9]      result_summary;
+  logic [63:0]      result_summary;
   logic [3:0][31:0] result_quadrant;
 
   assign result_data = {result_quadrant[3], result_quadrant[2], result_quadrant[1], result_quadrant[0],
-                        result_summary, 9'd0};
+                        result_summary};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -510,15 +519,17 @@ module search_control
     if (commit) begin
       logic [COST_BITS-1:0] cost;
       logic [VECTOR_BITS-1:0] vector;
+      logic [8:0] origin;
       logic [3:0][31:0] quadrant_field;
 
       cost = commit_empty ? '1 : block_cost;
       vector = commit_empty ? '0 : block_vector;
+      origin = commit_empty ? '1 : block_origin;
       for (int quadrant = 0; quadrant < 4; quadrant++) begin
         quadrant_field[quadrant] = commit_empty ? {15'h7FFF, 17'd0}
                                               : {quadrant_cost[quadrant], quadrant_vector[quadrant]};
       end
-      result_summary <= {block_tag, commit_empty, map_count, list_length, cost, vector};
+      result_summary <= {block_tag, commit_empty, map_count, list_length, cost, vector, origin};
       result_quadrant <= quadrant_field;
     end
   end

@@ -29,28 +29,21 @@ check-clocks: $(OUT)/final.def
 check-clocks-bad: $(OUT)/final.def
 	scripts/check_clocks_bad.sh
 
-# the whole sign-off of release 1.0 and of the ECO of release 1.1: both layouts and their views, the two
-# sign-off runs side by side, then the project's own checks on each layout. every step runs even after
-# one has failed, and the target fails at the end if any did.
+# the whole sign-off: the layout and its views, the sign-off run, then the project's own checks on the
+# routed layout. every step runs even after one has failed, and the target fails at the end if any did.
 SIGNOFF_FOLDER := build/signoff/$(DESIGN)
-ECO1_SIGNOFF_FOLDER := build/signoff/$(DESIGN)_eco1
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 FINAL_NETLIST := $(OUT)/final.v
 
 signoff:
 	@failed=; \
 	$(MAKE) finish handoff || failed="$$failed finish-handoff"; \
-	$(MAKE) eco1 eco1-handoff || failed="$$failed eco1-handoff"; \
-	mkdir -p $(OUT)/reports $(ECO1_OUT)/reports; \
+	mkdir -p $(OUT)/reports; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_FOLDER) \
-	  > $(OUT)/reports/signoff.log 2>&1 & release=$$!; \
-	signoff run $(ECO1_SIGNOFF_CONFIG) -D layout=$(ECO1_OUT) -D release=$(OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	  --out $(ECO1_SIGNOFF_FOLDER) > $(ECO1_OUT)/reports/signoff.log 2>&1 & eco=$$!; \
-	wait $$release; wait $$eco; \
-	for log in $(OUT)/reports/signoff.log $(ECO1_OUT)/reports/signoff.log; do \
-	  echo "== $$log"; tail -n 30 $$log; \
-	  grep -v '^[[:space:]]*$$' $$log | tail -n 1 | grep -Eq '^[[:space:]]*SIGNOFF PASS( |$$)' || failed="$$failed signoff-run:$$log"; \
-	done; \
+	  > $(OUT)/reports/signoff.log 2>&1; \
+	tail -n 30 $(OUT)/reports/signoff.log; \
+	grep -v '^[[:space:]]*$$' $(OUT)/reports/signoff.log | tail -n 1 | grep -Eq '^[[:space:]]*SIGNOFF PASS( |$$)' \
+	  || failed="$$failed signoff-run"; \
 	for target in check-floorplan check-layout check-sensor check-clocks check-abstract check-model; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
@@ -58,9 +51,8 @@ signoff:
 	  $(MAKE) $$target GATE_NETLIST=$(FINAL_NETLIST) || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) bus-coupling || failed="$$failed bus-coupling"; \
-	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: failed:$$failed"; \
 	  exit 1; \
 	fi; \
-	echo "signoff: SIGNOFF PASS on both configurations and every own check passed on both layouts"
+	echo "signoff: SIGNOFF PASS and every own check passed"

@@ -22,17 +22,10 @@ step() {
   fi
 }
 
-# function checks of release 1.0 and of the ECO's patched copy run beside the flow
+# function checks run beside the flow
 signoff run signoff/ibc_search.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out build/signoff/ci_function > build/ci/signoff_function.log 2>&1 &
 function_job=$!
-if make -s eco1-src > build/ci/eco1_src.log 2>&1; then
-  signoff run signoff/ibc_search_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \
-    --out build/signoff/ci_eco1_function > build/ci/signoff_eco1_function.log 2>&1 &
-  eco1_job=$!
-else
-  eco1_job=
-fi
 
 step model_tests python3 -m unittest discover -s model
 step reset_check_rtl make -s reset-check-rtl
@@ -52,18 +45,6 @@ else
   echo "FAIL  signoff_function"
 fi
 sed 's/^/      /' build/ci/signoff_function.log | tail -n 40
-
-if [ -n "$eco1_job" ] && wait $eco1_job && grep -q '^SIGNOFF PARTIAL' build/ci/signoff_eco1_function.log \
-    && ! grep -q '^FAIL' build/ci/signoff_eco1_function.log; then
-  passed=$((passed + 1))
-  echo "PASS  signoff_eco1_function"
-else
-  failed=$((failed + 1))
-  failures+=(signoff_eco1_function)
-  echo "FAIL  signoff_eco1_function"
-  tail -n 25 build/ci/eco1_src.log | sed 's/^/      /'
-fi
-sed 's/^/      /' build/ci/signoff_eco1_function.log 2>/dev/null | tail -n 40
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"

@@ -98,7 +98,7 @@ package ibc_bench_pkg;
       4: return "cost16";
       5: return "vx16";
       6: return "vy16";
-      default: return "reserved[8:0]";
+      default: return "origin";
     endcase
   endfunction
 
@@ -133,10 +133,10 @@ package ibc_bench_pkg;
 
   function automatic string describe_beat(int beat, logic [63:0] value);
     if (beat == 0) begin
-      return $sformatf("tag %0d no_vector %0d map_count %0d list_length %0d cost16 %0d vector (%0d,%0d)",
+      return $sformatf("tag %0d no_vector %0d map_count %0d list_length %0d cost16 %0d vector (%0d,%0d) origin %03h",
                        beat0_field(value, 0), beat0_field(value, 1), beat0_field(value, 2),
                        beat0_field(value, 3), beat0_field(value, 4), beat0_field(value, 5),
-                       beat0_field(value, 6));
+                       beat0_field(value, 6), beat0_field(value, 7));
     end
     return $sformatf("q%0d costq %0d vector (%0d,%0d), q%0d costq %0d vector (%0d,%0d)",
                      2 * beat - 2, quadrant_field(value[31:0], 0), quadrant_field(value[31:0], 1),
