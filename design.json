@@ -18,6 +18,7 @@
     "rtl/source_fifo.sv",
     "rtl/command_queue.sv",
     "rtl/result_queue.sv",
+    "rtl/revision_tie.sv",
     "rtl/register_file.sv",
     "rtl/sensor_control.sv",
     "rtl/sensor_wrapper.sv",

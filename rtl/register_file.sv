@@ -43,7 +43,8 @@ module register_file (
   localparam logic [15:0] ADDRESS_SENSOR_CONTROL = 16'h0024;
   localparam logic [15:0] ADDRESS_SENSOR_CODE = 16'h0028;
 
-  localparam logic [31:0] ID_VALUE = 32'h1BC5_0100;
+  localparam logic [15:0] ID_BLOCK = 16'h1BC5;
+  localparam logic [15:0] ID_REVISION = 16'h0200;
   localparam logic [4:0]  RESET_WIDTH = 5'd30;
   localparam logic [7:0]  RESET_HEIGHT = 8'd135;
   localparam logic [7:0]  RESET_LAMBDA = 8'd4;
@@ -58,6 +59,7 @@ module register_file (
   logic        config_write;
   logic        setting_write;
   logic [31:0] read_value;
+  logic [15:0] revision;
 
   logic [4:0]  picture_width;
   logic [7:0]  picture_height;
@@ -109,10 +111,18 @@ module register_file (
   assign config_write = write_access && (reg_addr >= ADDRESS_PICTURE) && (reg_addr <= ADDRESS_DEFAULT1) && (reg_addr[1:0] == 2'b00);
   assign setting_write = write_access && (reg_addr == ADDRESS_SENSOR_CONTROL);
 
+  // revision bits from tie cells beside the register file
+  (* dont_touch = "true" *)
+  revision_tie #(
+    .VALUE (ID_REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   always_comb begin
     read_value = '0;
     case (reg_addr)
-      ADDRESS_ID:             read_value = ID_VALUE;
+      ADDRESS_ID:             read_value = {ID_BLOCK, revision};
       ADDRESS_PICTURE:        read_value = {8'd0, picture_height, 11'd0, picture_width};
       ADDRESS_LAMBDA:         read_value = {24'd0, lambda};
       ADDRESS_THRESHOLD:      read_value = {15'd0, threshold};

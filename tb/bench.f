@@ -15,6 +15,7 @@ rtl/reference_store.sv
 rtl/difference_array.sv
 rtl/cost_decision.sv
 rtl/result_queue.sv
+rtl/revision_tie.sv
 rtl/register_file.sv
 rtl/sensor_control.sv
 rtl/sensor_wrapper.sv
