@@ -328,8 +328,8 @@ address returns 0, as do the bits of a register that no field names.
    * - 0x00
      - ID
      - RO
-     - identification
-     - 0x1BC5_0100
+     - [31:16] block 0x1BC5, [15:8] base revision, [7:0] metal revision
+     - 0x1BC5_0200 (release 2.0)
    * - 0x04
      - PICTURE
      - RW
@@ -380,6 +380,11 @@ address returns 0, as do the bits of a register that no field names.
      - RO
      - [9:0] last code captured, [16] a code was captured since enable
      -
+
+ID reads 0x1BC5_0100 in releases 1.0 and 1.1 and 0x1BC5_0200 in release 2.0.
+The base revision is raised with each new base-layer revision. The metal
+revision starts at 0 with each base revision and is raised by each metal-only
+change, so ID tells every revision of the block apart from release 2.0 on.
 
 PICTURE, LAMBDA, THRESHOLD, DEFAULT0 and DEFAULT1 form the configuration.
 Values of PICTURE outside the ranges given are not supported, and a change of

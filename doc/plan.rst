@@ -393,9 +393,13 @@ Units
    * - ``sensor_control``
      - ``sensor_clk`` domain, sensor enable and trim, code capture
 
-SRAMs, clock gates, synchronizers and the sensor are reached only through
-wrappers (``sram_256x64``, ``sram_256x128``, ``sram_64x256``,
-``clock_gate``, ``sync_2ff``, ``reset_sync``, ``sensor_wrapper``).
+SRAMs, clock gates, synchronizers, the sensor and the revision's tie cells
+are reached only through wrappers (``sram_256x64``, ``sram_256x128``,
+``sram_64x256``, ``clock_gate``, ``sync_2ff``, ``reset_sync``,
+``sensor_wrapper``, ``revision_tie``). ``revision_tie`` gives bits 15:0 of
+the ID register, one kit tie cell a bit, and synthesis keeps each of them, so
+that a metal-only change can set the revision (section Spare cells and
+revision).
 
 
 Memories
