@@ -10,7 +10,7 @@ HANDOFF_FILES := $(HANDOFF)/ibc_search.gds $(HANDOFF)/ibc_search.lef $(HANDOFF)/
   $(HANDOFF_CORNERS:%=$(HANDOFF)/ibc_search_%.spef) $(HANDOFF)/ibc_search_bus_late.spef $(HANDOFF)/ibc_search_bus_early.spef \
   $(HANDOFF_MODELS) $(HANDOFF_MODES:%=$(HANDOFF)/ibc_search_%.sdc) $(SENSOR_HANDOFF)
 
-.PHONY: handoff check-abstract check-abstract-bad
+.PHONY: handoff check-abstract check-abstract-bad check-abstract-release check-abstract-release-bad
 
 handoff: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)
@@ -86,3 +86,21 @@ check-abstract: $(HANDOFF)/ibc_search.lef $(OUT)/final.def
 # the check must fail on planted faults in a copy of the abstract
 check-abstract-bad: $(HANDOFF)/ibc_search.lef $(OUT)/final.def
 	scripts/check_abstract_bad.sh $(HANDOFF)/ibc_search.lef $(OUT)/final.def $(TECH_LEF) $(HANDOFF)/bad
+
+# pins, outline and reserved tracks of the abstract against release 1.1's; other differences are listed
+RELEASE_ABSTRACT := tests/cases/abstract/release_1.1.txt
+
+check-abstract-release: $(HANDOFF)/ibc_search.lef
+	python3 scripts/abstract_release.py compare $(HANDOFF)/ibc_search.lef $(RELEASE_ABSTRACT)
+
+# the comparison must fail on a copy of the abstract with clk moved by one M5 track
+check-abstract-release-bad: $(HANDOFF)/ibc_search.lef
+	mkdir -p $(HANDOFF)/bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  shift = lambda m: m.group(1) + " ".join("%.3f" % (float(v) + 0.048 * (i % 2 == 0)) for i, v in enumerate(m.group(2).split())); \
+	  moved = re.sub(r"(  PIN clk\n(?:.*\n)*?\s+RECT  )([\d. ]+)(?= ;)", shift, text, count=1); \
+	  assert moved != text; open(sys.argv[2], "w").write(moved)' $(HANDOFF)/ibc_search.lef $(HANDOFF)/bad/moved_pin.lef
+	! python3 scripts/abstract_release.py compare $(HANDOFF)/bad/moved_pin.lef $(RELEASE_ABSTRACT) \
+	  > $(HANDOFF)/bad/release.log
+	grep -q '^FAIL  pin ' $(HANDOFF)/bad/release.log
+	@echo "check-abstract-release-bad: the comparison failed on the moved pin, as it must"

@@ -59,6 +59,7 @@ pdngen
 source flow/avdd.tcl
 
 # reserved M7 tracks, closed to routing over the whole die
+set die [$block getDieArea]
 set m7_half [expr {[$m7 getWidth] / 2}]
 foreach x $reserved_x {
   odb::dbObstruction_create $block $m7 [expr {$x - $m7_half}] [$die yMin] [expr {$x + $m7_half}] [$die yMax]
