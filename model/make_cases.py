@@ -281,19 +281,20 @@ def case_short():
     return builder, "40 blocks of one CTU, replayed from the start after a core reset."
 
 
-# a picture cut short inside its CTU row, so the next new_picture block is not at the predicted position,
-# then a whole picture, after which the raster order wraps to (0, 0) and the next new_picture block is
+# a whole picture first, whose blocks the paced run sends at the pipe's rate from the core reset on, then a
+# new_picture block at the predicted position (0, 0), a picture cut short after 21 blocks, and a third
+# picture whose first block is not at the predicted position
 def case_paced():
     builder = Builder(salt=11)
     builder.configure(1, 8, 4, 1500, (-32, 0), (0, -16))
     builder.new_picture(1, 8, 1101)
-    builder.blocks(21)
-    builder.new_picture(1, 8, 1102)
     builder.blocks(64)
+    builder.new_picture(1, 8, 1102)
+    builder.blocks(21)
     builder.new_picture(1, 8, 1103)
     builder.blocks(15)
-    return builder, ("A picture of one CTU cut short after 21 blocks, a whole picture of 64 blocks, and 15 blocks "
-                     "of a third picture. Only blocks 0 and 21 are not at the predicted raster position.")
+    return builder, ("A whole picture of one CTU (64 blocks), a picture cut short after 21 blocks, and 15 blocks "
+                     "of a third picture. Only blocks 0 and 85 are not at the predicted raster position.")
 
 
 def case_reset_values():

@@ -385,7 +385,7 @@ class LatencyRule(unittest.TestCase):
             self.assertEqual(model.next_position(Command(Command.pack(bx, by, 0)), config), wanted, (bx, by))
 
     def test_counted_blocks(self):
-        for name, skipped in (("paced", [0, 21]), ("abort", [0, 21, 96]), ("workload", [0]), ("edges", [0])):
+        for name, skipped in (("paced", [0, 85]), ("abort", [0, 21, 96]), ("workload", [0]), ("edges", [0])):
             folder = os.path.join(CASES, name)
             case, _ = model.load_case(folder)
             _, traces = model.run_case(case, keep_traces=True)
