@@ -202,6 +202,13 @@ module ibc_search_tb;
   bit stalls = 0;
   bit paced = 0;
   longint pace_origin = 0;
+  int steady_blocks = 0;
+  longint window_start_cycle = -1;
+  longint window_end_cycle = -1;
+  realtime window_start_time = 0;
+  realtime window_end_time = 0;
+  int window_north_beats = 0;
+  int window_west_beats = 0;
   int core_reset_edges = 0;
   int core_release_edges = 0;
   bit core_reset_seen = 0;
@@ -328,6 +335,9 @@ module ibc_search_tb;
   localparam logic [127:0] STRAY_DATA = {16{8'hA5}};
 
   localparam int PACE_CYCLES = 512;
+  localparam int BEAT_CYCLES = PACE_CYCLES / 16;
+  localparam int BEAT_SLACK = 8;
+  localparam int WINDOW_SKIP = 8;
 
   localparam int WEST_CASE = 0;
   localparam int WEST_STRAY = 1;
@@ -350,7 +360,7 @@ module ibc_search_tb;
     if (!traffic_on || index >= command_count || index >= command_hold) begin
       return 0;
     end
-    if (paced && cycle < pace_origin + longint'(PACE_CYCLES) * index) begin
+    if (paced && cycle < command_slot(index)) begin
       return 0;
     end
     if (lag == 0 && recon_blocks > 0) begin
@@ -372,14 +382,65 @@ module ibc_search_tb;
     return (lag == 0) ? run_first[block] + 1 : block + lag;
   endfunction
 
-  // in the paced run even blocks get their pixels after the command and odd blocks before it
+  // the paced run sends the first picture of its case at the pipe's rate, with a command every PACE_CYCLES
+  // and the North and West beats one every BEAT_CYCLES
+  function automatic longint command_slot(int block);
+    return pace_origin + longint'(PACE_CYCLES) * block;
+  endfunction
+
+  function automatic bit steady_block(int block);
+    return paced && block < steady_blocks;
+  endfunction
+
+  // the source of block n is complete half a beat interval before command n
+  function automatic longint north_slot(int index);
+    return command_slot(index / 16 - 1) + BEAT_CYCLES / 2 + BEAT_CYCLES * (index % 16);
+  endfunction
+
+  // the West beats of block m fill the PACE_CYCLES that end drain cycles before command m+D. Rows 0 to 14
+  // go in before the result of block m+D-1, which the lag schedule forbids; the snapshots stay those of the
+  // schedule because only row 15 sets a map bit, and because the first picture follows a core reset, no
+  // search can read a word that these rows overwrite
+  function automatic longint west_slot(int index);
+    return command_slot(index / 16 + lag) - drain - PACE_CYCLES + BEAT_CYCLES * (index % 16);
+  endfunction
+
+  function automatic bit steady_west(int block);
+    return steady_block(block + lag);
+  endfunction
+
+  function automatic bit west_allowed(int index);
+    int block = index / 16;
+    bit released = blocks_done >= west_release(block);
+    if (!steady_west(block)) begin
+      return released;
+    end
+    return traffic_on && cycle >= west_slot(index) && (released || index % 16 != 15);
+  endfunction
+
+  // after the first picture even blocks get their pixels after the command and odd blocks before it
   function automatic bit pixel_allowed(int index);
     int block = index / 16;
     if (!paced) begin
       return 1;
     end
-    return traffic_on && cycle + 200 >= pace_origin + longint'(PACE_CYCLES) * block + ((block % 2 == 0) ? 500 : 0);
+    if (steady_block(block)) begin
+      return traffic_on && cycle >= north_slot(index);
+    end
+    return traffic_on && cycle + 200 >= command_slot(block) + ((block % 2 == 0) ? 500 : 0);
   endfunction
+
+  function automatic bit in_window();
+    return paced && cycle >= window_start_cycle && cycle < window_end_cycle;
+  endfunction
+
+  // a transfer of the first picture that comes late shows that the pace is not met
+  task automatic check_slot(string what, int item, longint slot);
+    if (cycle > slot + BEAT_SLACK) begin
+      error($sformatf("%s %0d taken at cycle %0d, %0d cycles after its slot at %0d, so the pace of one block every %0d cycles is not met",
+                      what, item, cycle - pace_origin, cycle - slot, slot - pace_origin, PACE_CYCLES));
+    end
+  endtask
 
   task automatic check_east();
     int block;
@@ -404,6 +465,10 @@ module ibc_search_tb;
     end
     if (beat == 0) begin
       beat0_cycle[block] = cycle;
+      if (steady_block(block) && cycle > command_slot(block + 1)) begin
+        error($sformatf("result of block %0d began at cycle %0d, after the slot of the next command at %0d, so the engine did not keep the pace",
+                        block, cycle - pace_origin, command_slot(block + 1) - pace_origin));
+      end
     end
     beats_checked++;
     result_next++;
@@ -478,6 +543,12 @@ module ibc_search_tb;
       end else if (west_shown == WEST_ECHO) begin
         echo_transfers++;
       end else begin
+        if (steady_west(west_next / 16)) begin
+          check_slot("West beat", west_next, west_slot(west_next));
+        end
+        if (in_window()) begin
+          window_west_beats++;
+        end
         if (west_next % 16 == 15) begin
           west_done_cycle[west_next / 16] = cycle;
           west_blocks = west_next / 16 + 1;
@@ -500,7 +571,7 @@ module ibc_search_tb;
         west_pos <= recon[index][151:128];
         west_data <= recon[index][127:0];
         west_shown = WEST_ECHO;
-      end else if (west_next < recon_count && blocks_done >= west_release(west_next / 16)) begin
+      end else if (west_next < recon_count && west_allowed(west_next)) begin
         west_valid <= !stall(PORT_WEST);
         west_pos <= recon[west_next][151:128];
         west_data <= recon[west_next][127:0];
@@ -519,6 +590,12 @@ module ibc_search_tb;
     if (!in_reset && north_pix_valid && north_pix_ready) begin
       note_progress();
       pixel_transfers++;
+      if (steady_block(pixel_next / 16) && pixel_next >= 16) begin
+        check_slot("North beat", pixel_next, north_slot(pixel_next));
+      end
+      if (in_window()) begin
+        window_north_beats++;
+      end
       if (pixel_next % 16 == 15) begin
         source_cycle[pixel_next / 16] = cycle;
       end
@@ -543,6 +620,9 @@ module ibc_search_tb;
       note_progress();
       command_transfers++;
       command_cycle[command_next] = cycle;
+      if (steady_block(command_next)) begin
+        check_slot("command", command_next, command_slot(command_next));
+      end
       command_next++;
     end else if (!in_reset && north_cmd_valid) begin
       command_waits++;
@@ -609,6 +689,12 @@ module ibc_search_tb;
 
   always @(posedge clk) begin
     cycle++;
+    if (cycle == window_start_cycle) begin
+      window_start_time = $realtime - clk_period / 2.0;
+    end
+    if (cycle == window_end_cycle) begin
+      window_end_time = $realtime - clk_period / 2.0;
+    end
 
     // in the flood run only East stalls; under the CTU schedule of its case the commands of a CTU then wait
     // in the queue, so that the result queue fills while searched blocks reach their decision
@@ -778,6 +864,10 @@ module ibc_search_tb;
   task automatic start_traffic();
     @(negedge clk);
     pace_origin = cycle;
+    if (paced) begin
+      window_start_cycle = command_slot(WINDOW_SKIP);
+      window_end_cycle = command_slot(steady_blocks - WINDOW_SKIP);
+    end
     command_hold = (group_count > 1) ? group_command[1] : command_count;
     traffic_on = 1;
   endtask
@@ -960,6 +1050,39 @@ module ibc_search_tb;
     end
     command_hold = command_count;
     $display("LATENCY read after each of %0d blocks, 0x%08h after the last", command_count, previous);
+  endtask
+
+  // the window holds whole block slots of the first picture, after its first block row and before the streams
+  // of its last blocks change to the rules of the later pictures; the block interval is the window's length
+  // over the results that began inside it
+  task automatic paced_figures();
+    int results = 0;
+    longint shortest = PACE_CYCLES;
+    longint longest = 0;
+    real block_cycles;
+    for (int block = 1; block < steady_blocks; block++) begin
+      longint interval = beat0_cycle[block] - beat0_cycle[block - 1];
+      if (beat0_cycle[block] < window_start_cycle || beat0_cycle[block] >= window_end_cycle) begin
+        continue;
+      end
+      results++;
+      shortest = (interval < shortest) ? interval : shortest;
+      longest = (interval > longest) ? interval : longest;
+    end
+    block_cycles = real'(window_end_cycle - window_start_cycle) / real'(results);
+    $display("paced window: command slots %0d to %0d, %0.1f to %0.1f ns, %0d results, %0d to %0d cycles apart, %0d North and %0d West beats",
+             WINDOW_SKIP, steady_blocks - WINDOW_SKIP - 1, window_start_time, window_end_time, results, shortest,
+             longest, window_north_beats, window_west_beats);
+    if (results != steady_blocks - 2 * WINDOW_SKIP || window_north_beats != 16 * results
+        || window_west_beats != 16 * results) begin
+      error($sformatf("the paced window of %0d block slots holds %0d results, %0d North and %0d West beats, expected one result and 16 beats of each a slot",
+                      steady_blocks - 2 * WINDOW_SKIP, results, window_north_beats, window_west_beats));
+    end
+    if (error_count == 0) begin
+      $display("FIGURE paced_block_cycles %0d", $rtoi(block_cycles + 0.5));
+      $display("FIGURE paced_start_ns %0d", $rtoi(window_start_time + 0.5));
+      $display("FIGURE paced_end_ns %0d", $rtoi(window_end_time + 0.5));
+    end
   endtask
 
   task automatic read_latency(bit figures);
@@ -1369,6 +1492,20 @@ module ibc_search_tb;
     stalls = (test_name inside {"stalls", "flood"});
     echo = (test_name == "stalls");
     paced = (test_name == "paced");
+    if (paced) begin
+      steady_blocks = command_count;
+      for (int block = 1; block < command_count; block++) begin
+        if (commands[block][25]) begin
+          steady_blocks = block;
+          break;
+        end
+      end
+      if (lag < 2 || steady_blocks < 4 * WINDOW_SKIP) begin
+        error($sformatf("case %s has lag %0d and a first picture of %0d blocks, the paced run needs a lag of at least 2 and %0d blocks",
+                        case_name, lag, steady_blocks, 4 * WINDOW_SKIP));
+        stop_run();
+      end
+    end
 
     // resets of all three domains; none is released before every domain has reset its flops, because a
     // handshake flop of a domain that has not yet reset can start a transfer into one that has left reset
@@ -1518,6 +1655,7 @@ module ibc_search_tb;
       "paced": begin
         $display("blocks 1 to %0d: mean interval %0.2f cycles", command_count - 1,
                  real'(beat0_cycle[command_count - 1] - beat0_cycle[1]) / real'(command_count - 2));
+        paced_figures();
       end
       "config": begin
         register_access_checks();
