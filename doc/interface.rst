@@ -161,10 +161,11 @@ in test mode) and ``scan_out`` (enabled by ``scan_en``). On a valid and ready
 pair a beat moves in the cycle where both are high at the rising edge of
 ``clk``. The sender holds its data and valid until the beat moves. The
 receiver's ready does not depend on valid in the same cycle and may be high
-before valid is. At the pipe's rate (one block every 512 cycles) West and North
-pixels each carry one beat every 32 cycles on average, commands one every 512
-cycles and East three beats every 512 cycles. Pixel i of a 128-bit beat (x
-offset i) is in bits 8i+7 to 8i.
+before valid is. The pipe's 497.7 Mpixel/s fill a 16-pixel beat every 32.1
+``clk`` cycles. At the target of one block every 512 cycles, West and North
+therefore each carry 16 beats a block, one every 32 cycles on average, while
+commands come one every 512 cycles and East carries three beats every 512
+cycles. Pixel i of a 128-bit beat (x offset i) is in bits 8i+7 to 8i.
 
 
 West beats
@@ -446,6 +447,34 @@ still the current or left CTU at block n. Under this schedule every command
 waits for the result before it, 16 West beats and W, whatever D is, so the
 interval between results is set by the schedule and not by the engine.
 
+The paced lag schedule is the lag schedule with every stream held to the
+pipe's rate. Each item is presented from its slot on, where T0 is the cycle in
+which traffic starts and k (0 to 15) is the row of a beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slot (``clk`` cycle)
+   * - command n
+     - T0 + 512n
+   * - North beat k of block n
+     - T0 + 512(n-1) + 16 + 32k
+   * - West beat k of block m
+     - T0 + 512(m+D) - W - 512 + 32k
+
+North and West then each carry one beat every 32 cycles. The last source beat
+of a block is presented 16 cycles before its command, and row 15 of block m
+W + 32 cycles before command m+D. Row 15 still waits for the whole
+result of block m+D-1, and command n still waits W cycles after the last West
+beat of block n-D. Rows 0 to 14 of block m arrive before that result, which
+the lag schedule does not allow, but the snapshots stay the same. Only row 15
+sets a map bit, and the words that rows 0 to 14 overwrite have their bits
+clear, because the half of their CTU was cleared when that CTU became current.
+After a picture cut short inside CTU 0, late blocks of the old picture can set
+bits over words of the new one (section West beats), so the testbench uses the
+paced lag schedule only for the first picture after a core reset.
+
 The CTU schedule (D = 0) works CTU by CTU. The commands are cut into groups of
 consecutive commands in one CTU, and a ``new_picture`` command always starts a
 new group.
@@ -500,7 +529,7 @@ Each case gives its lag in word 5 of its ``counts.hex`` and W in word 6.
      - lag, D = 4
      - ``core_reset``
    * - paced
-     - lag, D = 4
+     - paced lag, D = 4, for the first picture, then lag, D = 4
      - ``paced``
    * - reset_values
      - lag, D = 4

@@ -869,13 +869,28 @@ only after every domain has reset, as that document's section Resets requires.
        then a replay, LATENCY after its first block
    * - ``+test=paced``
      - paced
-     - commands at one per 512 cycles, with the source before or after the
-       command, a picture cut short, and LATENCY read after every block
+     - a whole first picture of 64 blocks under the paced lag schedule, with
+       East always ready, ``paced_block_cycles`` and its window; then
+       commands at one per 512 cycles with the source before or after the
+       command, and a picture cut short; LATENCY read after every block
    * - ``+test=flood``
      - workload
      - the workload case with only East stalled, which takes nothing for 600
        cycles from the 100th result, so the result queue fills while searched
        blocks reach their decisions and the command and pixel queues fill
+
+The paced run holds its first picture to the pipe's rate. It fails when a
+command or a North or West beat of that picture is taken more than 8 cycles
+after its slot (*ibc_search interface*, section Reconstructed map), or when a
+block's result begins after the slot of the next command. Its window runs
+from the slot of command 8 to that of command 56, after the first block row
+and before the streams of the last blocks change to the rules of the later
+pictures, and must hold one result, 16 North and 16 West beats a slot. The
+run prints the window's ends as ``paced_start_ns`` and ``paced_end_ns`` and
+``paced_block_cycles``, the window's length over the results that began in
+it. In run paced-01 the window ran from 4,369 to 28,945 ns (48 slots of
+512 cycles) in a run of 51.5 us, and gave 512 cycles a block, with results
+468 to 544 cycles apart because the search time follows the list length.
 
 The assertions of ``search_control``, ``difference_array``, ``result_queue``
 and ``candidate_unit`` are on in every run and check only after their module's
