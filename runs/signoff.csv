@@ -1,5 +1,8 @@
 name,figure,value
 ibc_search,bench_block_cycles,83
+ibc_search,bench_paced_block_cycles,512
+ibc_search,bench_paced_end_ns,28945
+ibc_search,bench_paced_start_ns,4369
 ibc_search,bench_refine_latency,13
 ibc_search,bench_winner_latency,6
 ibc_search,cell_area_um2,7952.4
