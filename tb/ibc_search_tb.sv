@@ -206,6 +206,8 @@ module ibc_search_tb;
   longint window_start_cycle = -1;
   longint window_end_cycle = -1;
   realtime window_start_time = 0;
+  realtime first_command_time = -1;
+  realtime last_result_time = 0;
   realtime window_end_time = 0;
   int window_north_beats = 0;
   int window_west_beats = 0;
@@ -450,6 +452,7 @@ module ibc_search_tb;
       return;
     end
     note_progress();
+    last_result_time = $realtime;
     if (result_next >= result_count) begin
       error($sformatf("East beat %h arrived after all %0d expected blocks (as beat 0: %s)", east_data,
                       command_count, describe_beat(0, east_data)));
@@ -620,6 +623,9 @@ module ibc_search_tb;
       note_progress();
       command_transfers++;
       command_cycle[command_next] = cycle;
+      if (first_command_time < 0) begin
+        first_command_time = $realtime;
+      end
       if (steady_block(command_next)) begin
         check_slot("command", command_next, command_slot(command_next));
       end
@@ -1651,6 +1657,9 @@ module ibc_search_tb;
     case (test_name)
       "workload": begin
         block_cycles_figure();
+        // the window of the workload's power: first command to last result beat
+        $display("FIGURE workload_start_ns %0d", $rtoi(first_command_time));
+        $display("FIGURE workload_end_ns %0d", $rtoi(last_result_time + 0.5));
       end
       "paced": begin
         $display("blocks 1 to %0d: mean interval %0.2f cycles", command_count - 1,
