@@ -73,8 +73,61 @@ foreach domain $domains {
   }
 }
 
-# balanced chains, each within one flop of the others
+# a synchroniser's first stage may feed its second stage and nothing else, so the second stage follows
+# it in the chain, and no domain or chain ends between them
+proc first_stage {inst} {
+  string match {*.stage1*} [$inst getName]
+}
+proc second_stage {inst} {
+  string match {*.stage2*} [$inst getName]
+}
+proc partner_name {inst} {
+  set name [$inst getName]
+  set base [string range $name 0 [expr {[string first .stage1 $name] - 1}]]
+  foreach candidate [list [string map {.stage1 .stage2} $name] $base.stage2] {
+    if {[$::block findInst $candidate] ne "NULL" && [$::block findInst $candidate] ne {}} {
+      return $candidate
+    }
+  }
+  return $base.stage2
+}
+set index 0
+while {$index < [llength $order]} {
+  set inst [lindex $order $index 0]
+  if {[first_stage $inst]} {
+    set partner [lsearch -exact -index 0 $order [$block findInst [partner_name $inst]]]
+    if {$partner < 0} {
+      flow_fail "scan_stitch: [$inst getName] has no second stage among the scan flops"
+    }
+    set entry [lindex $order $partner]
+    set order [lreplace $order $partner $partner]
+    if {$partner < $index} {
+      incr index -1
+    }
+    set order [linsert $order [expr {$index + 1}] $entry]
+  }
+  incr index
+}
+
+# balanced chains, each within one flop of the others. where a cut would fall between the two stages,
+# the nearest plain flop of that domain before them moves to the start of the next chain.
 set total [llength $order]
+set cut 0
+for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
+  incr cut [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+  set last [lindex $order [expr {$cut - 1}]]
+  if {![first_stage [lindex $last 0]]} continue
+  set plain [expr {$cut - 2}]
+  while {$plain >= 0 && ([first_stage [lindex $order $plain 0]] || [second_stage [lindex $order $plain 0]]
+                         || [lindex $order $plain 1] ne [lindex $last 1])} {
+    incr plain -1
+  }
+  if {$plain < 0} {
+    flow_fail "scan_stitch: no plain flop to move before [[lindex $last 0] getName]"
+  }
+  set entry [lindex $order $plain]
+  set order [linsert [lreplace $order $plain $plain] $cut $entry]
+}
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -82,22 +135,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains [lrange $order $start [expr {$start + $length - 1}]]
   incr start $length
 }
-
-# a chain never ends on a synchroniser's first stage: such a last flop trades places with the one before.
-proc first_stage {inst} {
-  string match {*stage1*} [$inst getName]
-}
 set index 0
 foreach chain $chains {
-  set last [lindex $chain end 0]
-  if {[first_stage $last]} {
-    set previous [lindex $chain end-1]
-    lset chain end-1 [lindex $chain end]
-    lset chain end $previous
-    lset chains $index $chain
-  }
-  if {[first_stage [lindex $chain end 0]]} {
-    flow_fail "scan_stitch: chain $index still ends on [[lindex $chain end 0] getName]"
+  for {set position 0} {$position < [llength $chain]} {incr position} {
+    set inst [lindex $chain $position 0]
+    if {![first_stage $inst]} continue
+    set next [lindex $chain [expr {$position + 1}] 0]
+    if {$next eq {} || [$next getName] ne [partner_name $inst]} {
+      flow_fail "scan_stitch: chain $index does not take [$inst getName] straight to its second stage"
+    }
   }
   incr index
 }
