@@ -1,4 +1,4 @@
-.PHONY: check-layout check-layout-bad check-sensor check-sensor-bad check-clocks check-clocks-bad signoff
+.PHONY: power-paced power-split check-layout check-layout-bad check-sensor check-sensor-bad check-clocks check-clocks-bad signoff
 
 # reserved M7 tracks, sensor placement, halo and supply, SLVT share and utilization of the routed layout,
 # and the reserved tracks once more in the GDS; both run before the target fails
@@ -51,8 +51,24 @@ signoff:
 	  $(MAKE) $$target GATE_NETLIST=$(FINAL_NETLIST) || failed="$$failed $$target"; \
 	done; \
 	$(MAKE) bus-coupling || failed="$$failed bus-coupling"; \
+	$(MAKE) power-split power-paced || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: failed:$$failed"; \
 	  exit 1; \
 	fi; \
 	echo "signoff: SIGNOFF PASS and every own check passed"
+
+# power at the specified pace: sign-off's power check on the paced run's steady window, on the same
+# layout, then both runs split into SRAMs, clock network, other dynamic power and leakage
+POWER_PACED_FOLDER := build/signoff/$(DESIGN)_power_paced
+
+power-paced: $(OUT)/final.def
+	mkdir -p $(OUT)/reports
+	signoff run $(SIGNOFF_CONFIG) --only power -D layout=$(OUT) -D power_run=test=paced \
+	  -D power_from=paced_start_ns -D power_to=paced_end_ns -j $(SIGNOFF_JOBS) --out $(POWER_PACED_FOLDER) \
+	  > $(OUT)/reports/power_paced.log 2>&1; \
+	grep -Eq '^PASS +power ' $(OUT)/reports/power_paced.log || { tail -n 20 $(OUT)/reports/power_paced.log; exit 1; }
+	python3 scripts/power_split.py $(POWER_PACED_FOLDER) $(OUT)/final.def | tee $(OUT)/reports/power_paced.txt
+
+power-split: $(OUT)/final.def
+	python3 scripts/power_split.py $(SIGNOFF_FOLDER) $(OUT)/final.def | tee $(OUT)/reports/power_workload.txt
