@@ -3,8 +3,105 @@ proc flow_fail {message} {
   error $message
 }
 
-# macros: placed, R0 or MY, on the site grid, inside the core, no overlap, and either flush with a core
-# edge or at least the macro spacing from the edge and from every other macro
+# macro grid
+# a macro's origin lies on the site and row grid, and each of its signal pins on the pin layer holds a
+# wire of that layer along one of its tracks, since the router reaches the pin only there. an SRAM pin
+# is exactly one wire high, so rows of 0.27 um and M4 tracks of 0.048 um meet its pins every 2.16 um.
+proc pin_tracks {} {
+  set layer [[ord::get_db_tech] findLayer $::macro_pin_layer]
+  set pattern [[[ord::get_db_block] findTrackGrid $layer] getGridPatternY 0]
+  list [lindex $pattern 0] [lindex $pattern 2] [$layer getWidth]
+}
+
+proc pins_on_tracks {master y} {
+  lassign [pin_tracks] origin pitch width
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne $::macro_pin_layer} continue
+        # lowest track whose wire clears the pin's lower edge, in doubled units to keep half widths whole
+        set low [expr {2 * ($y + [$shape yMin]) + $width}]
+        set track [expr {$origin - ((2 * $origin - $low) / (2 * $pitch)) * $pitch}]
+        if {2 * $track + $width > 2 * ($y + [$shape yMax])} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# gaps under the narrow width between two macros, or between a macro and the core edge
+proc narrow_gaps {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] core_left core_bottom core_right core_top
+  set narrow [ord::microns_to_dbu $::narrow_gap]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set gaps {}
+  foreach box $boxes {
+    lassign $box left bottom right top
+    foreach other $boxes {
+      lassign $other other_left other_bottom other_right other_top
+      set low [expr {max($bottom, $other_bottom)}]
+      set high [expr {min($top, $other_top)}]
+      if {$other_left >= $right && $other_left - $right < $narrow && $high > $low} {
+        lappend gaps [list $right $low $other_left $high]
+      }
+      set low [expr {max($left, $other_left)}]
+      set high [expr {min($right, $other_right)}]
+      if {$other_bottom >= $top && $other_bottom - $top < $narrow && $high > $low} {
+        lappend gaps [list $low $top $high $other_bottom]
+      }
+    }
+    if {$left - $core_left > 0 && $left - $core_left < $narrow} {
+      lappend gaps [list $core_left $bottom $left $top]
+    }
+    if {$core_right - $right > 0 && $core_right - $right < $narrow} {
+      lappend gaps [list $right $bottom $core_right $top]
+    }
+    if {$core_top - $top > 0 && $core_top - $top < $narrow} {
+      lappend gaps [list $left $top $right $core_top]
+    }
+    if {$bottom - $core_bottom > 0 && $bottom - $core_bottom < $narrow} {
+      lappend gaps [list $left $core_bottom $right $bottom]
+    }
+  }
+  return $gaps
+}
+
+# a strip is closed when a hard placement blockage covers it and no row reaches into it
+proc strip_closed {strip} {
+  lassign $strip x1 y1 x2 y2
+  set block [ord::get_db_block]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+      set covered 1
+      break
+    }
+  }
+  if {!$covered} {
+    return 0
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# macros: fixed, R0 or MY, on the macro grid, inside the core, at least the macro spacing from every
+# other macro, and that far from each core edge too unless the strip between is closed
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -15,7 +112,7 @@ proc check_macros {} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
       flow_fail "macro $name is not fixed ([$inst getPlacementStatus])"
     }
     if {[$inst getOrient] ni $::macro_orientations} {
@@ -23,15 +120,21 @@ proc check_macros {} {
     }
     set box [$inst getBBox]
     if {([$box xMin] - [$core xMin]) % $site != 0 || ([$box yMin] - [$core yMin]) % $row != 0} {
-      flow_fail "macro $name is off the placement grid"
+      flow_fail "macro $name is off the site and row grid"
+    }
+    if {![pins_on_tracks [$inst getMaster] [$box yMin]]} {
+      flow_fail "macro $name has signal pins off the $::macro_pin_layer tracks"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       flow_fail "macro $name leaves the core"
     }
-    foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
-        [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
-      if {$gap >= $row && $gap < $spacing} {
-        flow_fail "macro $name stands [ord::dbu_to_microns $gap] um from a core edge"
+    foreach {gap strip} [list \
+        [expr {[$box xMin] - [$core xMin]}] [list [$core xMin] [$box yMin] [$box xMin] [$box yMax]] \
+        [expr {[$core xMax] - [$box xMax]}] [list [$box xMax] [$box yMin] [$core xMax] [$box yMax]] \
+        [expr {[$box yMin] - [$core yMin]}] [list [$box xMin] [$core yMin] [$box xMax] [$box yMin]] \
+        [expr {[$core yMax] - [$box yMax]}] [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]]] {
+      if {$gap > 0 && $gap < $spacing && ![strip_closed $strip]} {
+        flow_fail "macro $name stands [ord::dbu_to_microns $gap] um from a core edge, and the strip is open to cells"
       }
     }
     lappend macros [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

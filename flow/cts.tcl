@@ -5,35 +5,6 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 
-# SRAM pins on the M4 tracks
-# the router reaches an SRAM pin only on an M4 track, and macros snapped to the rows alone can stand up
-# to 36 nm off. such a macro moves to the nearest track position inside the core, which keeps its
-# 0.096 um supply pins under the grid's vias.
-set m4 [[ord::get_db_tech] findLayer M4]
-set m4_grid [$block findTrackGrid $m4]
-set m4_origin [lindex [$m4_grid getGridPatternY 0] 0]
-set m4_pitch [lindex [$m4_grid getGridPatternY 0] 2]
-set core_top [[$block getCoreArea] yMax]
-foreach inst [$block getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} continue
-  set pin [lindex [[[$inst getMaster] findMTerm clk] getMPins] 0]
-  set pin_box [lindex [$pin getGeometry] 0]
-  set pin_middle [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  lassign [$inst getLocation] x y
-  set phase [expr {($y + $pin_middle - $m4_origin) % $m4_pitch}]
-  if {$phase == 0} continue
-  set shift [expr {$phase <= $m4_pitch / 2 ? -$phase : $m4_pitch - $phase}]
-  if {$y + [[$inst getMaster] getHeight] + $shift > $core_top} {
-    set shift [expr {-$phase}]
-  }
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  $inst setLocation $x [expr {$y + $shift}]
-  $inst setPlacementStatus $status
-  puts "cts: [$inst getName] moved [ord::dbu_to_microns $shift] um onto the M4 tracks"
-}
-detailed_placement
-
 # regions
 # the legalizer keeps every cell that is not a member out of a region, and clock and repair buffers
 # join none, so leaf buffers stood at the region edges with up to 215 ps of slew. the regions have

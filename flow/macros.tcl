@@ -24,13 +24,24 @@ proc macro_size {inst} {
   list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
-# origins go on the site and row grid. positions are rounded away from the neighbour already placed,
-# so gaps never shrink below the spacing, and a macro flush with an edge leaves less than a row there.
+# origins go on the site grid and on the rows that put the signal pins on the tracks (pins_on_tracks).
+# positions are rounded away from the neighbour already placed, so gaps never shrink below the spacing.
 proc snap_up {value origin step} {
   expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
 }
 proc snap_down {value origin step} {
   expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+proc snap_row_down {value inst} {
+  set row [ord::microns_to_dbu $::row_height]
+  set y [ord::microns_to_dbu [snap_down $value $::core_bottom $::row_height]]
+  for {set step 0} {$step < 64} {incr step} {
+    if {[pins_on_tracks [$inst getMaster] $y]} {
+      return [ord::dbu_to_microns $y]
+    }
+    incr y -$row
+  }
+  error "macros: no row below $value um puts the pins of [$inst getName] on the tracks"
 }
 proc place_fixed {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -41,11 +52,11 @@ proc place_fixed {inst x y orientation} {
 set vector_x $core_left
 foreach inst [find_macros $vector_pattern] {
   lassign [macro_size $inst] width height
-  place_fixed $inst $vector_x [snap_down [expr {$core_top - $height}] $core_bottom $row_height] MY
+  set vector_bottom [snap_row_down [expr {$core_top - $height}] $inst]
+  place_fixed $inst $vector_x $vector_bottom MY
   set vector_right [expr {$vector_x + $width}]
   set vector_x [snap_up [expr {$vector_right + $macro_spacing}] $core_left $site_width]
 }
-set vector_bottom [expr {$core_top - $height}]
 
 # reference banks in four columns of four around the channel, flush with the north edge
 # inner columns face the channel; outer columns stand behind them facing the same way
@@ -64,7 +75,7 @@ set column_y [lrepeat 4 [expr {$core_top + $macro_spacing}]]
 set index 0
 foreach inst $banks {
   set column [expr {$index / 4}]
-  set y [snap_down [expr {[lindex $column_y $column] - $macro_spacing - $bank_height}] $core_bottom $row_height]
+  set y [snap_row_down [expr {[lindex $column_y $column] - $macro_spacing - $bank_height}] $inst]
   lset column_y $column $y
   place_fixed $inst [lindex $column_x $column] $y [lindex $column_orientation $column]
   incr index
@@ -75,45 +86,12 @@ set bank_bottom [tcl::mathfunc::min {*}$column_y]
 set fifo_y [expr {$core_top + $macro_spacing}]
 foreach inst [find_macros $source_pattern] {
   lassign [macro_size $inst] width height
-  set fifo_y [snap_down [expr {$fifo_y - $macro_spacing - $height}] $core_bottom $row_height]
+  set fifo_y [snap_row_down [expr {$fifo_y - $macro_spacing - $height}] $inst]
   place_fixed $inst [snap_down [expr {$core_right - $width}] $core_left $site_width] $fifo_y R0
 }
 
 # rows under 14 um beside a macro get no taps, so every such gap between macros, or between a macro
-# and the core edge, is closed to cells.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend macro_boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-}
-set narrow 14.0
-foreach box $macro_boxes {
-  lassign $box left bottom right top
-  foreach other $macro_boxes {
-    lassign $other other_left other_bottom other_right other_top
-    set low [expr {max($bottom, $other_bottom)}]
-    set high [expr {min($top, $other_top)}]
-    if {$other_left >= $right && $other_left - $right < $narrow && $high > $low} {
-      create_blockage -region [list $right $low $other_left $high]
-    }
-    set low [expr {max($left, $other_left)}]
-    set high [expr {min($right, $other_right)}]
-    if {$other_bottom >= $top && $other_bottom - $top < $narrow && $high > $low} {
-      create_blockage -region [list $low $top $high $other_bottom]
-    }
-  }
-  if {$left - $core_left > 0 && $left - $core_left < $narrow} {
-    create_blockage -region [list $core_left $bottom $left $top]
-  }
-  if {$core_right - $right > 0 && $core_right - $right < $narrow} {
-    create_blockage -region [list $right $bottom $core_right $top]
-  }
-  if {$core_top - $top > 0 && $core_top - $top < $narrow} {
-    create_blockage -region [list $left $top $right $core_top]
-  }
-  if {$bottom - $core_bottom > 0 && $bottom - $core_bottom < $narrow} {
-    create_blockage -region [list $left $core_bottom $right $bottom]
-  }
+# and the core edge, is closed to cells
+foreach gap [narrow_gaps] {
+  create_blockage -region [lmap value $gap {ord::dbu_to_microns $value}]
 }

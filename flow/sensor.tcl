@@ -8,7 +8,7 @@ lassign [macro_size $sensor] sensor_width sensor_height
 set channel_middle [expr {($bank_bottom + $core_top) / 2}]
 set sensor_x [expr {($channel_left + $channel_right - $sensor_width) / 2}]
 set sensor_y [expr {$channel_middle - $sensor_below_middle - $sensor_height / 2}]
-place_fixed $sensor [snap_down $sensor_x $core_left $site_width] [snap_down $sensor_y $core_bottom $row_height] R0
+place_fixed $sensor [snap_down $sensor_x $core_left $site_width] [snap_row_down $sensor_y $sensor] R0
 set box [$sensor getBBox]
 set sensor_left [ord::dbu_to_microns [$box xMin]]
 set sensor_bottom [ord::dbu_to_microns [$box yMin]]

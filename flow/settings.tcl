@@ -12,9 +12,9 @@ set aspect_ratio 1.4
 set core_width 274.266
 set core_height 196.02
 set core_margin 2.16
-# four banks of 42 um with three 6 um gaps stand flush with the north edge, over a south strip of
-# at least 6 um, so the outline never gets shorter than this
-set min_core_height 192.0
+# a column of four banks of 42 um, 49.68 um apart on the 2.16 um macro grid, is 191.04 um high and
+# stands over the register file's strip along the south edge, so the outline never gets shorter than this
+set min_core_height 196.0
 set site_width 0.054
 set row_height 0.270
 
@@ -25,6 +25,10 @@ set bank_pattern {*u_ref_bank*}
 set vector_pattern {*u_vec_*}
 set source_pattern {*u_src_fifo*}
 set macro_orientations {R0 MY}
+# signal pins of the SRAMs and the sensor lie on M4 and are reached only on its tracks
+set macro_pin_layer M4
+# a gap under this width between two macros, or between a macro and the core edge, is closed to cells
+set narrow_gap 14.0
 
 # unit regions
 set east_region_units {u_result_queue.*}
