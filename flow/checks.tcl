@@ -154,6 +154,113 @@ proc check_macros {} {
   puts "check_macros: [llength $macros] macros legal"
 }
 
+# macros where the floorplan put them: the location, orientation and fixed status of its DEF
+proc check_macros_at {def} {
+  set block [ord::get_db_block]
+  set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+  set masters [dict create]
+  set macros [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set masters [[$inst getMaster] getName] 1
+      dict set macros [$inst getName] $inst
+    }
+  }
+  if {![file readable $def]} {
+    flow_fail "no floorplan DEF $def"
+  }
+  set file [open $def]
+  set placed [dict create]
+  set section 0
+  while {[gets $file line] >= 0} {
+    if {!$section} {
+      set section [string match "COMPONENTS *" $line]
+      continue
+    }
+    if {[string match "END COMPONENTS*" $line]} break
+    if {![regexp {^\s*- (\S+) (\S+)(.*)} $line -> name master rest] || ![dict exists $masters $master]} continue
+    if {![regexp {\+ FIXED \( (-?\d+) (-?\d+) \) (\S+)} $rest -> x y orient] || ![dict exists $orients $orient]} {
+      flow_fail "macro $name is not fixed in $def: $line"
+    }
+    dict set placed $name [list $x $y [dict get $orients $orient]]
+  }
+  close $file
+  dict for {name inst} $macros {
+    if {![dict exists $placed $name]} {
+      flow_fail "macro $name is not in $def"
+    }
+    lassign [dict get $placed $name] x y orient
+    lassign [$inst getLocation] here_x here_y
+    if {$here_x != $x || $here_y != $y || [$inst getOrient] ne $orient} {
+      flow_fail "macro $name stands at $here_x $here_y [$inst getOrient], where the floorplan put it at $x $y $orient"
+    }
+  }
+  if {[dict size $placed] != [dict size $macros]} {
+    flow_fail "$def holds [dict size $placed] macros, the layout [dict size $macros]"
+  }
+  puts "check_macros_at: [dict size $macros] macros where $def puts them"
+}
+
+# keep-outs: no cell of any kind in a narrow gap or in the sensor halo
+proc check_keep_outs {} {
+  set block [ord::get_db_block]
+  set boxes [narrow_gaps]
+  set halo [ord::microns_to_dbu $::sensor_halo]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $::sensor_pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+
+  # keep-outs by 10 um columns, so that each cell meets only those of its own columns
+  set width [ord::microns_to_dbu 10.0]
+  set columns [dict create]
+  set index 0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set column [expr {$x1 / $width}]} {$column <= ($x2 - 1) / $width} {incr column} {
+      dict lappend columns $column $index
+    }
+    incr index
+  }
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    set inside 0
+    for {set column [expr {$x1 / $width}]} {$column <= ($x2 - 1) / $width && !$inside} {incr column} {
+      if {![dict exists $columns $column]} continue
+      foreach index [dict get $columns $column] {
+        lassign [lindex $boxes $index] u1 v1 u2 v2
+        if {$x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2} {
+          set inside 1
+          break
+        }
+      }
+    }
+    if {$inside} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found]} {
+    flow_fail "[llength $found] cells stand in a narrow gap or the sensor halo, such as [lrange $found 0 4]"
+  }
+  puts "check_keep_outs: [llength $boxes] keep-outs free of cells"
+}
+
+# the floorplan's macros and keep-outs, held at every later stage
+proc check_floorplan_held {} {
+  check_macros
+  check_macros_at $::results/floorplan.def
+  check_keep_outs
+}
+
 # supplies: every supply pin of every instance on a net, and each supply net one connected grid
 proc check_supplies {{floorplan 1}} {
   set block [ord::get_db_block]

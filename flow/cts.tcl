@@ -5,6 +5,10 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 
+# macros
+# every macro must stand where the floorplan put it, on its grid, with no cell in a keep-out
+check_floorplan_held
+
 # regions
 # the legalizer keeps every cell that is not a member out of a region, and clock and repair buffers
 # join none, so leaf buffers stood at the region edges with up to 215 ps of slew. the regions have

@@ -9,6 +9,7 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set reports $results/reports
 file mkdir $reports
+check_floorplan_held
 
 # timing as sign-off read it, from its SPEF of each corner (SS.spef, FF.spef) where given, else from our
 # own extraction

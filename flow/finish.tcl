@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_constraints
 set reports $results/reports
 file mkdir $reports
+check_floorplan_held
 
 # fill
 filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
@@ -17,6 +18,7 @@ set antennas [check_antennas -report_file $reports/final_antennas.rpt]
 set markers [router_markers $reports/final_drc.rpt]
 check_sensor_halo
 check_supplies 0
+check_floorplan_held
 
 # layout files
 # the DEF is written before extraction, which drops the router's patches

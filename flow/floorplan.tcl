@@ -53,8 +53,9 @@ source flow/pins.tcl
 source flow/pdn.tcl
 
 # gates
-# a macro off the grid or too close, or an unconnected supply, stops the flow here
+# a macro off its grid or too close, a cell in a keep-out, or an unconnected supply stops the flow here
 check_macros
+check_keep_outs
 check_supplies
 
 save_stage floorplan

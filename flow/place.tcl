@@ -29,6 +29,7 @@ repair_timing -setup -copy_registers off
 detailed_placement
 check_placement -verbose
 check_supplies 0
+check_floorplan_held
 estimate_parasitics -placement
 save_stage place
 

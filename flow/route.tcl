@@ -8,6 +8,7 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set reports $results/reports
 file mkdir $reports
+check_floorplan_held
 
 # global route
 close_halo_above

@@ -40,6 +40,32 @@ $bank setPlacementStatus PLACED
 $bank setLocation $x $y
 $bank setPlacementStatus FIRM
 
+# the same bank one row lower, on the rows but with its pins off the M4 tracks
+$bank setPlacementStatus PLACED
+$bank setLocation $x [expr {$y - [ord::microns_to_dbu $row_height]}]
+$bank setPlacementStatus FIRM
+expect_failure macro_pin_tracks {check_macros}
+
+# the same bank 12 nm lower than the floorplan put it
+$bank setPlacementStatus PLACED
+$bank setLocation $x [expr {$y - 12}]
+$bank setPlacementStatus FIRM
+expect_failure macro_position {check_macros_at $results/floorplan.def}
+$bank setPlacementStatus PLACED
+$bank setLocation $x $y
+$bank setPlacementStatus FIRM
+
+# a cell moved into the first narrow gap. global placement leaves cells in the gaps, which only the
+# legalizer takes out, so the placement is made legal and must pass first.
+detailed_placement
+check_keep_outs
+set moved [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [continue] : $inst}}] 0]
+lassign [$moved getLocation] moved_x moved_y
+lassign [lindex [narrow_gaps] 0] x1 y1 x2 y2
+$moved setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+expect_failure keep_out {check_keep_outs}
+$moved setLocation $moved_x $moved_y
+
 # a cell whose VDD pin is left open
 set cell [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [continue] : $inst}}] 0]
 [$cell findITerm VDD] disconnect
