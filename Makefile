@@ -28,7 +28,8 @@ FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/m
   flow/regions.tcl flow/rows.tcl flow/pins.tcl flow/pdn.tcl flow/avdd.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 
-.PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-bad check-gates image image-place clean FORCE
+.PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-bad check-floorplan-routed \
+  check-floorplan-routed-bad check-gates image image-place clean FORCE
 all: place equiv check-floorplan early
 
 # a stage is redone when the hash of its inputs changes. the stamp is rewritten only then, so make
@@ -94,6 +95,14 @@ check-floorplan: $(OUT)/place.def
 # the check must fail on a placement that breaks the targets
 check-floorplan-bad: $(OUT)/place.def
 	scripts/check_floorplan_bad.sh
+
+# the same targets on the routed layout, every macro where the floorplan's DEF puts it
+check-floorplan-routed: $(OUT)/final.def
+	CHECK_DEF=$(OUT)/final.def openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+# the routed check must fail on a bank moved by 12 nm and on a clock buffer in a narrow gap
+check-floorplan-routed-bad: $(OUT)/final.def
+	scripts/check_floorplan_routed_bad.sh
 
 # the flow's gates must stop a planted fault each
 check-gates: $(OUT)/place.def

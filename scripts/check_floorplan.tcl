@@ -2,6 +2,7 @@ source flow/settings.tcl
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$results/place.def"}]
 set figures_file [expr {[info exists ::env(CHECK_FIGURES)] ? $::env(CHECK_FIGURES) : "$results/floorplan_figures.txt"}]
 set items [expr {[info exists ::env(CHECK_ITEMS)] ? $::env(CHECK_ITEMS) : "*"}]
+set floorplan_file [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$results/floorplan.def"}]
 
 set lef_folder $platform/lef
 read_lef $lef_folder/asap7_tech_1x_201209.lef
@@ -81,17 +82,58 @@ foreach inst $macros {
   }
 }
 result macro_orientation [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad ", "] : "[llength $macros] macros R0 or MY"}]
+
+# every signal pin on the pin layer must hold a wire of that layer along one of its tracks
+set pin_layer [$tech findLayer $macro_pin_layer]
+set pin_tracks [lsort -integer [[$block findTrackGrid $pin_layer] getGridY]]
+set wire_width [$pin_layer getWidth]
 set bad {}
 foreach inst $macros {
   lassign [box_um [$inst getBBox]] x1 y1 x2 y2
   set column [expr {($x1 - $core_left) / $site_width}]
   set row [expr {($y1 - $core_bottom) / $row_height}]
   if {abs($column - round($column)) > 1e-3 || abs($row - round($row)) > 1e-3} {
-    lappend bad "[$inst getName] off grid"
+    lappend bad "[$inst getName] off the site and row grid"
+    continue
   }
-  foreach gap [list [expr {$x1 - $core_left}] [expr {$core_right - $x2}] [expr {$y1 - $core_bottom}] [expr {$core_top - $y2}]] {
-    if {$gap >= $row_height - 1e-6 && $gap < $macro_spacing - 1e-6} {
-      lappend bad "[$inst getName] $gap um from the core edge"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set layers [lsort -unique [concat {*}[lmap mpin [[$iterm getMTerm] getMPins] {lmap shape [$mpin getGeometry] {[$shape getTechLayer] getName}}]]]
+    if {$layers ne [list $macro_pin_layer]} continue
+    set box [$iterm getBBox]
+    set index [lsearch -sorted -integer -bisect $pin_tracks [expr {(2 * [$box yMax] - $wire_width) / 2}]]
+    if {$index < 0 || 2 * [lindex $pin_tracks $index] < 2 * [$box yMin] + $wire_width} {
+      lappend bad "[$inst getName] pin [[$iterm getMTerm] getName] off the $macro_pin_layer tracks"
+      break
+    }
+  }
+}
+result macro_grid [expr {![llength $bad] && [llength $macros]}] [expr {[llength $bad] ? "[llength $bad] of [llength $macros] macros off their grid, such as [lindex $bad 0]" : "[llength $macros] macros on the site and row grid with their signal pins on the $macro_pin_layer tracks"}]
+
+# spacing: a strip under the spacing between a macro and the core edge must be closed, under a hard
+# placement blockage and clear of rows
+proc strip_closed {strip} {
+  foreach blockage [$::block getBlockages] {
+    if {![$blockage isSoft] && [inside $strip [box_um [$blockage getBBox]]]} {
+      foreach row [$::block getRows] {
+        if {[overlaps $strip [box_um [$row getBBox]]]} {
+          return 0
+        }
+      }
+      return 1
+    }
+  }
+  return 0
+}
+set bad {}
+foreach inst $macros {
+  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+  foreach {gap strip} [list [expr {$x1 - $core_left}] [list $core_left $y1 $x1 $y2] \
+      [expr {$core_right - $x2}] [list $x2 $y1 $core_right $y2] \
+      [expr {$y1 - $core_bottom}] [list $x1 $core_bottom $x2 $y1] \
+      [expr {$core_top - $y2}] [list $x1 $y2 $x2 $core_top]] {
+    if {$gap > 1e-6 && $gap < $macro_spacing - 1e-6 && ![strip_closed $strip]} {
+      lappend bad "[$inst getName] [format %.3f $gap] um from the core edge, the strip open to cells"
     }
   }
   foreach other $macros {
@@ -103,25 +145,66 @@ foreach inst $macros {
     }
   }
 }
-result macro_spacing [expr {![llength $bad]}] [expr {[llength $bad] ? [lindex $bad 0] : "flush or at least $macro_spacing um apart, on the grid"}]
+result macro_spacing [expr {![llength $bad]}] [expr {[llength $bad] ? [lindex $bad 0] : "at least $macro_spacing um apart, narrower strips at the core edge closed"}]
 
-# keep-outs: no cell in a gap under 14 um between macros or between a macro and the core edge
+# each macro where the floorplan put it, fixed, by its DEF
+set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+set wanted_macros [dict create]
+foreach inst $macros {
+  dict set wanted_macros [$inst getName] $inst
+}
+set bad {}
+set found 0
+if {![file readable $floorplan_file]} {
+  lappend bad "no floorplan DEF $floorplan_file"
+} else {
+  set file [open $floorplan_file]
+  set section 0
+  while {[gets $file line] >= 0} {
+    if {!$section} {
+      set section [string match "COMPONENTS *" $line]
+      continue
+    }
+    if {[string match "END COMPONENTS*" $line]} break
+    if {![regexp {^\s*- (\S+) } $line -> name] || ![dict exists $wanted_macros $name]} continue
+    incr found
+    set inst [dict get $wanted_macros $name]
+    if {![regexp {\+ FIXED \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient] || ![dict exists $orients $orient]} {
+      lappend bad "$name not fixed in the floorplan"
+      continue
+    }
+    lassign [$inst getLocation] here_x here_y
+    if {$here_x != $x || $here_y != $y || [$inst getOrient] ne [dict get $orients $orient]} {
+      lappend bad [format "%s at %.3f %.3f %s, where the floorplan has %.3f %.3f %s" $name [um $here_x] [um $here_y] \
+        [$inst getOrient] [um $x] [um $y] [dict get $orients $orient]]
+    } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend bad "$name [$inst getPlacementStatus]"
+    }
+  }
+  close $file
+  if {$found != [llength $macros]} {
+    lappend bad "[llength $macros] macros, [expr {[llength $macros] - $found}] of them not in the floorplan"
+  }
+}
+result macro_positions [expr {![llength $bad] && $found > 0}] [expr {[llength $bad] ? "[llength $bad] macros not as in the floorplan, such as [lindex $bad 0]" : "$found macros fixed where [file tail $floorplan_file] put them"}]
+
+# keep-outs: no cell in a gap under the narrow width between macros or between a macro and the core edge
 set gaps {}
 foreach inst $macros {
   lassign [box_um [$inst getBBox]] x1 y1 x2 y2
   foreach other $macros {
     lassign [box_um [$other getBBox]] u1 v1 u2 v2
-    if {$u1 >= $x2 && $u1 - $x2 < 14.0 && min($y2, $v2) > max($y1, $v1)} {
+    if {$u1 >= $x2 && $u1 - $x2 < $narrow_gap && min($y2, $v2) > max($y1, $v1)} {
       lappend gaps [list $x2 [expr {max($y1, $v1)}] $u1 [expr {min($y2, $v2)}]]
     }
-    if {$v1 >= $y2 && $v1 - $y2 < 14.0 && min($x2, $u2) > max($x1, $u1)} {
+    if {$v1 >= $y2 && $v1 - $y2 < $narrow_gap && min($x2, $u2) > max($x1, $u1)} {
       lappend gaps [list [expr {max($x1, $u1)}] $y2 [expr {min($x2, $u2)}] $v1]
     }
   }
-  if {$x1 > $core_left && $x1 - $core_left < 14.0} { lappend gaps [list $core_left $y1 $x1 $y2] }
-  if {$core_right > $x2 && $core_right - $x2 < 14.0} { lappend gaps [list $x2 $y1 $core_right $y2] }
-  if {$core_top > $y2 && $core_top - $y2 < 14.0} { lappend gaps [list $x1 $y2 $x2 $core_top] }
-  if {$y1 > $core_bottom && $y1 - $core_bottom < 14.0} { lappend gaps [list $x1 $core_bottom $x2 $y1] }
+  if {$x1 > $core_left && $x1 - $core_left < $narrow_gap} { lappend gaps [list $core_left $y1 $x1 $y2] }
+  if {$core_right > $x2 && $core_right - $x2 < $narrow_gap} { lappend gaps [list $x2 $y1 $core_right $y2] }
+  if {$core_top > $y2 && $core_top - $y2 < $narrow_gap} { lappend gaps [list $x1 $y2 $x2 $core_top] }
+  if {$y1 > $core_bottom && $y1 - $core_bottom < $narrow_gap} { lappend gaps [list $x1 $core_bottom $x2 $y1] }
 }
 set sensor {}
 foreach inst $macros {
@@ -135,21 +218,39 @@ if {$sensor ne {}} {
   set halo [list [expr {$sensor_left - $sensor_halo}] [expr {$sensor_bottom - $sensor_halo}] \
     [expr {$sensor_right + $sensor_halo}] [expr {$sensor_top + $sensor_halo}]]
 }
+
+# keep-outs by 10 um columns, so that each cell meets only those of its own columns
+set keep_outs $gaps
+if {$halo ne {}} {
+  lappend keep_outs $halo
+}
+set columns [dict create]
+set index 0
+foreach box $keep_outs {
+  lassign $box x1 y1 x2 y2
+  for {set column [expr {int(floor($x1 / 10.0))}]} {$column <= int(floor($x2 / 10.0))} {incr column} {
+    dict lappend columns $column $index
+  }
+  incr index
+}
 set intruders {}
 foreach inst $cells {
-  if {[string match TAPCELL* [[$inst getMaster] getName]]} continue
   set box [box_um [$inst getBBox]]
-  foreach gap $gaps {
-    if {[overlaps $box $gap]} {
-      lappend intruders "[$inst getName] in a narrow gap"
-      break
+  set hit {}
+  for {set column [expr {int(floor([lindex $box 0] / 10.0))}]} {$column <= int(floor([lindex $box 2] / 10.0)) && $hit eq {}} {incr column} {
+    if {![dict exists $columns $column]} continue
+    foreach index [dict get $columns $column] {
+      if {[overlaps $box [lindex $keep_outs $index]]} {
+        set hit [expr {$index < [llength $gaps] ? "a narrow gap" : "the sensor halo"}]
+        break
+      }
     }
   }
-  if {$halo ne {} && [overlaps $box $halo]} {
-    lappend intruders "[$inst getName] in the sensor halo"
+  if {$hit ne {}} {
+    lappend intruders "[$inst getName] ([[$inst getMaster] getName]) in $hit"
   }
 }
-result keep_outs [expr {![llength $intruders]}] [expr {[llength $intruders] ? "[llength $intruders] cells, such as [lindex $intruders 0]" : "[llength $gaps] narrow gaps and the sensor halo free of cells"}]
+result keep_outs [expr {![llength $intruders]}] [expr {[llength $intruders] ? "[llength $intruders] cells, such as [lindex $intruders 0]" : "[llength $gaps] narrow gaps and the sensor halo free of cells of any kind"}]
 
 # sensor halo: a hard placement blockage over sensor and halo, and routing blockages on M1-M5 over
 # all of it outside the pin opening, which spans the signal pins and reaches down through the halo
@@ -323,13 +424,16 @@ result supply_pins [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $w
 
 # routing layers
 set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set decoder [odb::new_dbWireDecoder]
+set layer_opcodes [lmap name {PATH JUNCTION SHORT VWIRE RECT VIA TECH_VIA} {set ::odb::dbWireDecoder_$name}]
 set high {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne {} && $wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in $layer_opcodes && [[$decoder getLayer] getRoutingLevel] > $top_level} {
         lappend high [$net getName]
         break
       }
