@@ -620,7 +620,7 @@ on, a change of the RTL needs a reason from a report, a review or a failing
 test.
 
 The core is sized for 46% starting utilization in a 1.4:1 rectangle, with
-height = max(sqrt((cell area + macro area) / 0.46 / 1.4), 192 um) and width =
+height = max(sqrt((cell area + macro area) / 0.46 / 1.4), 196 um) and width =
 1.4 x height, each rounded up to whole rows (0.27 um) and sites (0.054 um). The
 cell area is that of the synthesized netlist, measured by the cells' LEF
 outlines.
@@ -665,13 +665,35 @@ The two inner columns face the channel, and the two outer columns stand 6 um
 behind them and face the same way, so the two west columns are mirrored (MY)
 and the two east ones are not (R0). The nets of an outer bank cross the inner
 bank beside it on M6. The bank group is 4 x 16.72 + 2 x 6 + 60 = 138.9 um wide.
-Every macro is flush with a core edge or at least 6 um from every other macro,
-so that no short row loses its taps, and the banks of a column are therefore 6
-um apart as well. A column of four is 4 x 42 + 3 x 6 = 186 um high and stands
-flush with the north edge, over a strip along the south edge for the register
-file, which sets the 192 um floor of the height. In the frozen outline that
-strip is 9.72 um high. Macros keep R0 or MY, and a gap under 14 um between a
-macro and another macro or the core edge is closed to cells.
+
+Every macro origin lies on the site and row grid, and every signal pin of a
+macro lies on an M4 track, because the router reaches an SRAM pin, which is one
+M4 wire (0.024 um) high, only along a track. The M4 tracks run every 0.048 um
+from 0.012 um, and the SRAM pins lie 0.012 um above multiples of 0.048 um in the
+macro, so an SRAM origin must be a multiple of 0.048 um as well as of the 0.27
+um rows, that is a multiple of 2.16 um. The sensor's pins are 0.12 um high and
+hold a track in every row, so the sensor keeps the row grid alone. The
+floorplan places each macro with FIXED status, and no later stage moves it.
+Every stage from placement to the finish stops when a macro is off its grid or
+stands elsewhere than in the floorplan's DEF.
+
+Macros are at least 6 um apart. On the 2.16 um grid the banks of a column are
+therefore 49.68 um apart, origin to origin, with gaps of 7.68 um. A column of
+four is 4 x 42 + 3 x 7.68 = 191.04 um high. It stands 0.66 um below the north
+edge, the nearest position on the grid, over a strip along the south edge for
+the register file, which sets the 196 um floor of the height. In the frozen
+outline that strip is 4.32 um high, and the register file's region fills it
+across the core, 3.3 um high. A strip under 6 um between a macro and the core
+edge must be closed, which means that it lies under a hard placement blockage
+and holds no row. Macros keep R0 or MY.
+
+A gap under 14 um between a macro and another macro or the core edge is closed
+to cells from the floorplan on. It gets a hard placement blockage, and the rows
+under every hard blockage are cut before the taps go in, so the legalizer finds
+no site there for any later cell (clock tree, port, repair and hold buffers,
+taps or fill). No cell of any kind may stand in such a gap or in the sensor
+halo at any stage, and every stage from the floorplan to the finish stops on
+one.
 
 The crossbar and the aligner sit at the vertical middle of the channel, the
 difference array around the sensor below them and ``cost_decision`` below the
