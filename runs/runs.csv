@@ -32,3 +32,7 @@ eco1-b,2026-12-21,8228d43+worktree,finish,0.043,0.000,0.018,,,,at most two new r
 eco1-c,2026-12-21,8228d43+worktree,finish,0.050,0.000,0.021,,,,new leaf buffers copying the release leaf and taps on release nets; shift model 40.7 ps off on rst_n; see eco1-01.rst
 eco1-d,2026-12-21,a29444e,finish,0.056,0.000,0.021,,0,7996,new leaf buffers sized to the release leaf's arrival; six new cells up to 33.2 um from their unit; see eco1-01.rst
 eco1-e,2026-12-21,01ab2aa,finish,0.065,0.000,0.021,,0,7995,new cells started beside their unit; release 1.1; whole sign-off eco1-full1; see eco1-01.rst
+floorplan-02a,2026-12-22,5662211,finish,0.102,0.000,0.021,0,0,7900,scripts of 5662211; 16 SRAMs moved at the clock stage; 19 cells and 10 endcaps in narrow gaps from cts on and 232 fill at the finish; see floorplan-02.rst
+floorplan-02b,2026-12-22,5662211+worktree,finish,0.031,0.000,0.021,0,0,7890,floorplan-02a with the sensor one row lower; 13 nets moved below M7; spread of the flow; see floorplan-02.rst
+floorplan-02c,2026-12-22,63913f1+worktree,finish,0.034,0.000,0.021,0,0,7988,macros on the 2.16 um grid with the vector store bottom as before; 3 nets moved below M7; see floorplan-02.rst
+floorplan-02d,2026-12-22,63913f1,finish,0.051,0.000,0.020,0,0,7786,macros fixed on the 2.16 um grid and held by every stage; no cell in a narrow gap at any stage; 9 nets moved below M7; see floorplan-02.rst
