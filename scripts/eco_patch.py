@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Functional patch of a routed netlist from a resynthesized one.
 
-Both netlists are simulated on the same random register states and inputs. A register whose next
-state differs, or that the routed netlist lacks, is a target; its fan-in cone in the new netlist is
-copied until it meets a net whose values the routed netlist already has. The patch is written as JSON
-for the layout script, with a summary of what it adds.
+Both netlists are simulated on the same random register states and inputs. A tie cell whose level
+changed under a name of the same place is a changed constant; the routed netlist is simulated with it at
+its new level, and it gets a tie cell of that level in the patch. A register whose next state differs,
+or that the routed netlist lacks, is a target; its fan-in cone in the new netlist is copied until it
+meets a net whose values the routed netlist already has. The patch is written as JSON for the layout
+script, with a summary of what it adds.
 """
 import argparse
 import collections
@@ -208,6 +210,13 @@ class Library:
         cell = self.cells.get(name)
         return cell is not None and bool(cell.flops) and not cell.gating
 
+    def tie_level(self, name):
+        cell = self.cells.get(name)
+        if cell is None or cell.inputs or len(cell.outputs) != 1 or self.sequential(name):
+            return None
+        function = cell_models.function_to_verilog(next(iter(cell.outputs.values())))
+        return {"1'b1": 1, "1'b0": 0}.get(function)
+
     def output_pins(self, name):
         if name in self.cells:
             return set(self.cells[name].outputs)
@@ -224,9 +233,10 @@ def random_words(key):
 class Simulation:
     """Values of every net for one netlist, registers and macro outputs taken as free variables."""
 
-    def __init__(self, netlist, library):
+    def __init__(self, netlist, library, forced=None):
         self.netlist = netlist
         self.library = library
+        self.forced = forced or {}
         self.driver = {}
         self.loads = collections.defaultdict(list)
         for name, (cell, pins) in netlist.instances.items():
@@ -246,6 +256,8 @@ class Simulation:
                 self.values[port] = random_words("port " + port)
         self.values["1'b0"] = ZEROS
         self.values["1'b1"] = ONES
+        for net, level in self.forced.items():
+            self.values[net] = ONES if level else ZEROS
         self.alias = {}
         for left, right in netlist.aliases:
             for target, source in zip(left, right):
@@ -261,6 +273,9 @@ class Simulation:
         for name, (cell, pins) in self.netlist.instances.items():
             if self.library.sequential(cell):
                 self.sequential_outputs(name, cell, pins)
+                continue
+            if any(net in self.forced for nets in pins.values() for net in nets) and \
+                    self.library.tie_level(cell) is not None:
                 continue
             inputs = [net for pin, nets in pins.items()
                       if pin not in self.library.output_pins(cell) for net in nets]
@@ -335,6 +350,53 @@ def entropy(value):
     return min(ones, WORDS * 64 - ones)
 
 
+# constants
+
+def tie_cells(netlist, library):
+    ties = {}
+    for name, (cell, pins) in netlist.instances.items():
+        level = library.tie_level(cell)
+        if level is None:
+            continue
+        for pin, nets in pins.items():
+            ties[name] = (cell, pin, nets[0] if nets else None, level)
+    return ties
+
+
+# a tie cell of the new netlist stands for a routed tie cell of the other level when the two names have
+# the same depth and leaf and differ in one enclosing level, such as the generate block of each level in
+# a wrapper of tie cells. a name that pairs with more than one routed tie cell is not taken.
+def changed_constants(routed, new, library):
+    old_ties = tie_cells(routed, library)
+    new_ties = tie_cells(new, library)
+
+    def keys(name):
+        parts = name.split(".")
+        return [tuple(parts[:position] + ["*"] + parts[position + 1:]) for position in range(len(parts) - 1)]
+
+    index = collections.defaultdict(set)
+    for name in old_ties:
+        if name not in new_ties:
+            for key in keys(name):
+                index[key].add(name)
+    changes = []
+    taken = set()
+    for name, (cell, pin, net, level) in sorted(new_ties.items()):
+        if name in old_ties:
+            continue
+        matches = set()
+        for key in keys(name):
+            matches |= index.get(key, set())
+        matches = sorted(match for match in matches if old_ties[match][3] != level)
+        if len(matches) != 1 or matches[0] in taken or old_ties[matches[0]][2] is None:
+            continue
+        old = matches[0]
+        taken.add(old)
+        changes.append({"instance": old, "pin": old_ties[old][1], "net": old_ties[old][2], "value": level,
+                        "new_instance": name, "master": cell, "new_pin": pin, "new_net": net})
+    return changes
+
+
 # patch
 
 def unit_of(name):
@@ -363,11 +425,16 @@ def write_tcl(path, patch):
         for cell in patch["cells"]:
             pins = " ".join(f"{pin} {{{tcl_reference(reference)}}}" for pin, reference in sorted(cell["pins"].items()))
             handle.write(f"  {{{tcl_word(cell['name'])} {cell['master']} {tcl_word(cell['unit'])} "
-                         f"{int(cell['register'])} {tcl_word(cell.get('clock', ''))} {{{pins}}}}}\n")
+                         f"{int(cell['register'])} {tcl_word(cell.get('clock', ''))} {{{pins}}} "
+                         f"{tcl_word(cell.get('near', ''))}}}\n")
         handle.write("}\n")
         handle.write("set eco_reconnect {\n")
         for item in patch["reconnect"]:
             handle.write(f"  {{{tcl_word(item['instance'])} {item['pin']} {{{tcl_reference(item['net'])}}}}}\n")
+        handle.write("}\n")
+        handle.write("set eco_disconnect {\n")
+        for item in patch["disconnect"]:
+            handle.write(f"  {{{tcl_word(item['instance'])} {item['pin']}}}\n")
         handle.write("}\n")
 
 
@@ -376,7 +443,7 @@ def main():
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--macro-lib", action="append", default=[])
-    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--prefix", default="eco_", help="start of the names of new cells and nets")
     parser.add_argument("--out", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--tcl", required=True, help="the same patch as Tcl lists for the layout script")
@@ -386,7 +453,10 @@ def main():
     new = Netlist(arguments.new)
     cells = {cell for cell, _ in routed.instances.values()} | {cell for cell, _ in new.instances.values()}
     library = Library(cells, arguments.macro_lib)
-    old_sim = Simulation(routed, library)
+
+    # the routed netlist is simulated with its changed constants already at their new levels
+    constants = changed_constants(routed, new, library)
+    old_sim = Simulation(routed, library, {item["net"]: item["value"] for item in constants})
     new_sim = Simulation(new, library)
 
     # routed nets by their values; clock and scan nets are left out
@@ -469,7 +539,11 @@ def main():
         tail = re.sub(r"[^A-Za-z0-9_]", "_", name.split(".", 1)[-1]).strip("_")
         return (f"{unit}." if unit else "") + f"{arguments.prefix}{tail}"
 
+    constant_nets = {item["new_net"]: item["net"] for item in constants if item["new_net"]}
+
     def resolve(net, consumer):
+        if net in constant_nets:
+            return {"old": constant_nets[net]}
         found = routed_net(net, consumer)
         if found:
             return found
@@ -504,6 +578,14 @@ def main():
             else:
                 entry["pins"][pin] = resolve(nets[0], instance)
 
+    # each changed constant gets a tie cell of its new level beside the old one, which lets go of the net
+    disconnect = []
+    for item in constants:
+        new_cells[item["new_instance"]] = {
+            "name": gate_name(item["new_instance"]), "master": item["master"], "unit": unit_of(item["instance"]),
+            "pins": {item["new_pin"]: {"old": item["net"]}}, "register": False, "near": item["instance"]}
+        disconnect.append({"instance": item["instance"], "pin": item["pin"]})
+
     for name in added:
         copy_gate(name)
     reconnect = []
@@ -517,6 +599,8 @@ def main():
         "cells": sorted(new_cells.values(), key=lambda entry: entry["name"]),
         "nets": sorted(set(new_nets.values())),
         "reconnect": reconnect,
+        "constants": constants,
+        "disconnect": disconnect,
         "mismatches": mismatches,
     }
     with open(arguments.out, "w") as handle:
@@ -529,7 +613,7 @@ def main():
     with open(arguments.summary, "w") as handle:
         handle.write(f"routed netlist {arguments.routed}: {len(routed.instances)} instances\n")
         handle.write(f"new netlist {arguments.new}: {len(new.instances)} instances\n")
-        handle.write(f"registers added {len(added)}, changed {len(changed)}\n")
+        handle.write(f"registers added {len(added)}, changed {len(changed)}, constants changed {len(constants)}\n")
         handle.write(f"cells added {len(new_cells)} ({sum(entry['register'] for entry in new_cells.values())} "
                      f"registers), nets added {len(new_nets)}, routed nets reused {len(set(reused.values()))}\n")
         handle.write("cells by unit: " + ", ".join(f"{unit} {count}" for unit, count in sorted(units.items())) + "\n")
@@ -537,6 +621,8 @@ def main():
                                                      sorted(masters.items())) + "\n")
         for name in sorted(changed):
             handle.write(f"changed {name}\n")
+        for item in constants:
+            handle.write(f"constant {item['instance']} ({item['net']}) to {item['value']}\n")
         for item in mismatches:
             handle.write(f"MISMATCH {item}\n")
     print(open(arguments.summary).read(), end="")
