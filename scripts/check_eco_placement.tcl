@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$results/place.def"}]
-set new_cells_file [expr {[info exists ::env(CHECK_NEW_CELLS)] ? $::env(CHECK_NEW_CELLS) : "$results/eco1_new_cells.txt"}]
+set new_cells_file [expr {[info exists ::env(CHECK_NEW_CELLS)] ? $::env(CHECK_NEW_CELLS) : "$results/eco_new_cells.txt"}]
 set unit_distance 15.0
 
 set lef_folder $platform/lef

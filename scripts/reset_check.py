@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--expect-failure", metavar="OUTPUT",
                         help="pass only when the check fails on this output (for a bad input)")
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE"), help="simulator command template")
+    parser.add_argument("--bench", default="tb/reset_check_tb.sv", help="testbench of the check, such as a patched copy")
     parser.add_argument("--out", default="build/checks/reset_check")
     parser.add_argument("--run-ns", type=int, default=2000)
     options = parser.parse_args()
@@ -92,8 +93,7 @@ def main():
             if options.drop_reset:
                 say(f"copy of the RTL without the reset of {options.drop_reset}")
             design_files = models + sources
-        files = gate_level.macro_models(design["macros"]) + design_files + \
-            [os.path.join(root, "tb", "reset_check_tb.sv")]
+        files = gate_level.macro_models(design["macros"]) + design_files + [os.path.join(root, options.bench)]
         status, text, seconds, log = gate_level.run(options.simulate, files, "reset_check_tb",
                                                     [f"+run_ns={options.run_ns}"], out, "simulation.log")
     except (CheckError, cell_models.CellError, OSError) as error:
