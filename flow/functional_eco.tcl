@@ -1,0 +1,613 @@
+source flow/corners.tcl
+source flow/bus.tcl
+
+# the released routed database, as make rebuilds it, and the change on it
+set release $::env(ECO_RELEASE)
+set change $::env(ECO_NAME)
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) eq "1"}]
+read_db $release/final.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $results/reports
+file mkdir $reports
+set extraction_rules $platform/rcx_patterns.rules
+puts "$change: [expr {$metal_only ? {metal-only} : {functional}}] change on $release/final.odb"
+
+# the patch, and in a functional change the chain of every scan flop, both computed from the netlists
+source $results/patch/patch.tcl
+if {!$metal_only} {
+  source $results/patch/chains.tcl
+}
+
+# worst slack of the released endpoints in a scene, new registers and spare cells in use left out
+set taken_spares [dict create]
+
+proc release_worst {delay scene} {
+  foreach path_end [find_timing_paths -path_delay $delay -corner $scene -group_path_count 3000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set inst [$::block findInst [file dirname [string map {\\ {}} $endpoint]]]
+    if {$inst eq "NULL" || ([dict exists $::release_inst $inst] && ![dict exists $::taken_spares $inst])} {
+      return [expr {[get_property $path_end slack] * 1.0}]
+    }
+  }
+  return inf
+}
+
+# the released timing as this session reads it, for the comparison at the end
+set release_inst [dict create]
+foreach inst [$block getInsts] {
+  dict set release_inst $inst 1
+}
+extract_for_timing $extraction_rules
+stage_figures ${change}_start
+set release_slack [dict create]
+foreach scene $scene_names {
+  foreach delay {max min} {
+    dict set release_slack $scene $delay [release_worst $delay $scene]
+  }
+}
+
+# base layers and wires of the release
+# a metal-only change keeps every cell, fill and tap as it stands; a functional one takes the fill out
+# and the finish stage places it again
+proc base_layers {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc wire_signatures {} {
+  set wires [dict create]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set wires [$net getName] [list [$wire length] [$wire count]]
+    }
+  }
+  return $wires
+}
+
+if {$metal_only} {
+  set release_base [base_layers]
+  set release_wires [wire_signatures]
+} else {
+  remove_fillers
+}
+set release_cells [$block getInsts]
+set release_status [lmap inst $release_cells {$inst getPlacementStatus}]
+puts "$change: [llength $release_cells] release cells, [llength $eco_cells] cells, [llength $eco_nets] nets,\
+  [llength $eco_reconnect] reconnected and [llength $eco_disconnect] released pins in the patch"
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  lassign $a x y
+  lassign $b u v
+  expr {abs($u - $x) + abs($v - $y)}
+}
+
+# names as the database keeps them
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc is_tie {inst level} {
+  string match [expr {$level ? "TIEHI*" : "TIELO*"}] [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# the net of the nearest tie cell of a level that already drives one
+proc tie_net {level point} {
+  if {$point eq {}} {
+    set point {0 0}
+  }
+  set best NULL
+  set nearest inf
+  foreach inst [$::block getInsts] {
+    if {![is_tie $inst $level] || [output_net $inst] eq "NULL"} continue
+    set d [distance $point [inst_center $inst]]
+    if {$d < $nearest} {
+      set nearest $d
+      set best [output_net $inst]
+    }
+  }
+  if {$best eq "NULL"} {
+    flow_fail "$::change: no tie cell drives a net at $level"
+  }
+  return $best
+}
+
+proc find_net {reference {point {0 0}}} {
+  lassign $reference kind name
+  switch $kind {
+    old {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$::block findNet [db_name $name]]
+      }
+      if {$net eq "NULL"} {
+        set port [$::block findBTerm $name]
+        if {$port ne "NULL"} {
+          set net [$port getNet]
+        }
+      }
+    }
+    new {
+      set net [$::block findNet [db_name $name]]
+    }
+    const {
+      set net [tie_net $name $point]
+    }
+    default {
+      flow_fail "$::change: no reference of kind $kind ($name)"
+    }
+  }
+  if {$net eq "NULL"} {
+    flow_fail "$::change: net $name ($kind) is not in the database"
+  }
+  return $net
+}
+
+# a place for a new cell's constant inputs: the cell that it replaces, else the drivers of its released nets
+proc entry_point {pins near} {
+  if {$near ne {}} {
+    return [inst_center [find_inst $near]]
+  }
+  set points {}
+  foreach {pin reference} $pins {
+    if {[lindex $reference 0] ne "old"} continue
+    set driver [[find_net $reference] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend points [inst_center [$driver getInst]]
+    }
+  }
+  mean_point $points
+}
+
+proc mean_point {points} {
+  if {![llength $points]} {
+    return {}
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [db_name $name]]
+  }
+  if {$inst eq "NULL"} {
+    flow_fail "$::change: cell $name is not in the database"
+  }
+  return $inst
+}
+
+# every net whose pins the change moves, for the routing and the repairs
+set touched [dict create]
+
+# spare cells and their tie nets are held against the tools, so the hold is lifted while a pin moves
+proc rewire {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    set old_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $old_held
+    dict set ::touched $old 1
+  }
+  if {$net ne "NULL"} {
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $net_held
+    dict set ::touched $net 1
+  }
+  $inst setDoNotTouch $held
+}
+
+proc clock_leaves {port} {
+  set queue [list [[$::block findBTerm $port] getNet]]
+  set found [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found $net]} continue
+    dict set found $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc by_distance {inst candidates} {
+  lassign [inst_center $inst] x y
+  set ranked {}
+  foreach other $candidates {
+    lassign [inst_center $other] ox oy
+    lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+  }
+  lmap item [lsort -integer -index 0 $ranked] {lindex $item 1}
+}
+
+# every new register of a change is clocked by a clock port itself, not behind a clock gate
+proc register_clock {name clock} {
+  if {[$::block findBTerm $clock] eq "NULL"} {
+    flow_fail "$::change: register $name is clocked by $clock in the new netlist, and only leaves of a clock port's tree are taken"
+  }
+  if {![dict exists $::free_clock $clock]} {
+    dict set ::free_clock $clock [clock_leaves $clock]
+  }
+  dict get $::free_clock $clock
+}
+set free_clock [dict create]
+
+# released scan flops on a clock's free-running tree
+proc release_flops {clock} {
+  set leaves [register_clock {} $clock]
+  set flops {}
+  foreach inst $::release_cells {
+    if {[string match spare_* [$inst getName]] || ![string match *DF* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || ![dict exists $leaves [$pin getNet]]} continue
+    lappend flops $inst
+  }
+  return $flops
+}
+
+# nets of the change: every net on a cell that the change adds or takes into use, and every net whose
+# pins it moves
+proc change_nets {} {
+  set nets $::touched
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::release_inst $inst] && ![dict exists $::taken_spares $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets $net 1
+      }
+    }
+  }
+  set result {}
+  foreach net [dict keys $nets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      lappend result $net
+    }
+  }
+  return $result
+}
+
+# the patch on the database: new cells, or spare cells in a metal-only change
+if {$metal_only} {
+  source flow/eco_spares.tcl
+} else {
+  source flow/eco_cells.tcl
+}
+
+
+# incremental routing of every net whose pins changed or moved
+proc route_again {nets name} {
+  close_halo_above
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::reports/${name}_drc.rpt -verbose 1
+  open_halo_above
+}
+
+set change_names [lmap net [change_nets] {$net getName}]
+route_again [change_nets] ${change}_route
+wiring_faults
+puts "$change: [llength $change_names] nets routed again"
+
+# timing on extracted wires, and repair where cells may be added
+if {!$metal_only} {
+  hold_release_logic
+}
+close_halo_above
+extract_for_timing $extraction_rules
+stage_figures ${change}_routed
+if {!$metal_only} {
+  repair_on_extraction $route_setup_margin $route_hold_margin $extraction_rules $electrical_margin
+}
+open_halo_above
+
+# frame-store bus
+# as the main ECO stage does: the block is timed with a wire on every reserved M7 track, couplings to it
+# doubled late and dropped early. nets of the change that carry 1 fF or more of it on a path short of
+# the setup margin are routed again below M7, and what the bus still takes raises the repair's margins.
+# a metal-only change only moves its nets.
+set bus_folder $results/eco_bus
+file mkdir $bus_folder
+set tracks [reserved_tracks]
+set bus_net_coupling 1.0
+set below_bus $min_routing_layer-M6
+set moved_nets {}
+
+proc time_with_bus {folder tracks name} {
+  add_bus_wires $tracks
+  extract_with_couplings $::extraction_rules
+  write_spef $folder/with_bus.spef
+  remove_bus_wires
+  set coupling [scale_bus_coupling $folder/with_bus.spef $folder/scaled.spef 1.0]
+  file delete $folder/scaled.spef
+  ground_bus_coupling $folder/with_bus.spef $folder/late.spef 2.0
+  ground_bus_coupling $folder/with_bus.spef $folder/early.spef 0.0
+  foreach scene $::scene_names {
+    read_spef -corner $scene -max $folder/late.spef
+    read_spef -corner $scene -min $folder/early.spef
+  }
+  set figures [open $::reports/${name}_figures.txt w]
+  foreach scene $::scene_names {
+    puts $figures [format "setup_wns_%s_ps %.1f" $scene [worst_slack -max -corner $scene]]
+    puts $figures [format "hold_wns_%s_ps %.1f" $scene [worst_slack -min -corner $scene]]
+  }
+  close $figures
+  foreach corner $::corner_names {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -fields {cap slew net} -digits 1 \
+      > $::reports/${name}_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 > $::reports/${name}_hold_$corner.rpt
+  }
+  puts [read [set file [open $::reports/${name}_figures.txt]]][close $file]
+  return $coupling
+}
+
+proc worst_over_scenes {delay} {
+  tcl::mathfunc::min {*}[lmap scene $::scene_names {worst_slack -$delay -corner $scene}]
+}
+
+set change_keys [dict create]
+foreach net [change_nets] {
+  dict set change_keys [string map {\\ {}} [$net getName]] 1
+}
+for {set round 1} {$round <= $bus_rounds} {incr round} {
+  set coupling [time_with_bus $bus_folder $tracks ${change}_bus_$round]
+  set setup_short [expr {$bus_setup_margin - [worst_over_scenes max]}]
+  set hold_short [expr {$bus_hold_margin - [worst_over_scenes min]}]
+  if {$setup_short <= 0 && $hold_short <= 0} {
+    puts "$change: bus round $round, setup and hold keep their margins with the bus"
+    break
+  }
+
+  # nets of the change beside the bus on the short paths
+  set nets {}
+  if {$setup_short > 0} {
+    foreach scene $scene_names {
+      foreach path_end [find_timing_paths -path_delay max -corner $scene -slack_max $bus_setup_margin \
+                          -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+        foreach point [get_property $path_end points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] ne "output" && ![get_property $pin is_port]} continue
+          set net [get_full_name [get_nets -of_objects $pin]]
+          set key [string map {\\ {}} $net]
+          if {[dict exists $coupling $key] && [dict get $coupling $key] >= $bus_net_coupling && $net ni $nets \
+                && [dict exists $change_keys $key]} {
+            lappend nets $net
+          }
+        }
+      }
+    }
+  }
+  puts [format "%s: bus round %d, setup %.1f ps and hold %.1f ps short of the margins, %d nets to move below M7" \
+    $change $round [expr {max($setup_short, 0.0)}] [expr {max($hold_short, 0.0)}] [llength $nets]]
+
+  if {[llength $nets]} {
+    set file [open $reports/${change}_bus_${round}_nets.txt w]
+    foreach name $nets {
+      puts $file [format "%8.2f fF  %s" [dict get $coupling [string map {\\ {}} $name]] $name]
+    }
+    close $file
+    set net_objects {}
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        flow_fail "$change: net $name is not in the database"
+      }
+      keep_to_layers $name $below_bus
+      lappend net_objects $net
+    }
+    route_again $net_objects ${change}_bus_$round
+    lappend moved_nets {*}$nets
+  } elseif {$metal_only} {
+    break
+  }
+
+  # repair without the bus, with margins raised by what it still takes
+  close_halo_above
+  extract_for_timing $extraction_rules
+  if {!$metal_only} {
+    hold_release_logic
+    set setup_margin $route_setup_margin
+    if {![llength $nets] && $setup_short > 0} {
+      set setup_margin [expr {max($route_setup_margin, [worst_over_scenes max] + $setup_short)}]
+    }
+    set hold_margin $route_hold_margin
+    if {$hold_short > 0} {
+      set hold_margin [expr {max($route_hold_margin, [worst_over_scenes min] + $hold_short)}]
+    }
+    repair_on_extraction $setup_margin $hold_margin $extraction_rules $electrical_margin
+  }
+  open_halo_above
+}
+
+# markers the router can mend
+set markers [router_markers $reports/${change}_drc_before.rpt]
+if {$markers} {
+  close_halo_above
+  detailed_route -output_drc $reports/${change}_drc.rpt -verbose 1
+  open_halo_above
+}
+set coupling [time_with_bus $bus_folder $tracks ${change}_bus]
+puts [format "%s: %d nets moved below M7; with the bus, setup %.1f ps, hold %.1f ps" \
+  $change [llength [lsort -unique $moved_nets]] [worst_over_scenes max] [worst_over_scenes min]]
+
+# a metal-only change cannot repair, so the block must meet timing with the bus as it stands
+if {$metal_only && ([worst_over_scenes max] < 0 || [worst_over_scenes min] < 0)} {
+  flow_fail [format "%s: with the bus, setup %.1f ps and hold %.1f ps, which a metal-only change cannot repair" \
+    $change [worst_over_scenes max] [worst_over_scenes min]]
+}
+
+# no cell or net stays held, and release cells get their own placement status back
+if {!$metal_only} {
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+  unlock_release_cells
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $release_inst $inst]} {
+    incr added
+  }
+}
+puts "$change: $added cells added in all, [dict size $taken_spares] spare cells taken into use, [llength [change_nets]] nets of the change"
+
+# a metal-only change must leave every cell, fill and tap as the release has it, and the wires of
+# nets outside the change as they were
+if {$metal_only} {
+  set base [base_layers]
+  set differ {}
+  dict for {name cell} $release_base {
+    if {![dict exists $base $name]} {
+      lappend differ "$name removed"
+    } elseif {[dict get $base $name] ne $cell} {
+      lappend differ "$name changed from $cell to [dict get $base $name]"
+    }
+  }
+  dict for {name cell} $base {
+    if {![dict exists $release_base $name]} {
+      lappend differ "$name added"
+    }
+  }
+  if {[llength $differ]} {
+    flow_fail "$change: a metal-only change altered [llength $differ] cells, such as [lindex $differ 0]"
+  }
+  set wires [wire_signatures]
+  set change_set [dict create]
+  foreach net [change_nets] {
+    dict set change_set [$net getName] 1
+  }
+  set rerouted {}
+  set others {}
+  dict for {name wire} $wires {
+    if {[dict exists $release_wires $name] && [dict get $release_wires $name] eq $wire} continue
+    if {[dict exists $change_set $name]} {
+      lappend rerouted $name
+    } else {
+      lappend others $name
+    }
+  }
+  dict for {name wire} $release_wires {
+    if {![dict exists $wires $name]} {
+      lappend others $name
+    }
+  }
+  puts "$change: base layers unchanged ([dict size $base] cells, fill and taps in their places);\
+    [llength $rerouted] nets of the change and [llength $others] other nets have new wires"
+  set file [open $reports/${change}_rerouted_nets.txt w]
+  foreach name $rerouted {
+    puts $file "change $name"
+  }
+  foreach name $others {
+    puts $file "other $name"
+  }
+  close $file
+}
+
+save_stage eco
+check_sensor_halo
+extract_for_timing $extraction_rules
+stage_figures eco
+if {$metal_only} {
+  report_spare_clocks $reports/${change}_spare_clocks.txt
+}
+
+# release endpoints before and after, without the bus
+set file [open $reports/${change}_release_slack.txt w]
+puts $file [format "%-14s %-6s %10s %10s %8s" scene check release eco change]
+set worst_loss 0.0
+foreach scene $scene_names {
+  foreach delay {max min} {
+    set before [dict get $release_slack $scene $delay]
+    set after [release_worst $delay $scene]
+    set loss [expr {$before - $after}]
+    set worst_loss [expr {max($worst_loss, $loss)}]
+    puts $file [format "%-14s %-6s %10.1f %10.1f %8.1f" $scene [expr {$delay eq "max" ? "setup" : "hold"}] \
+      $before $after [expr {-$loss}]]
+  }
+}
+close $file
+puts [read [set file [open $reports/${change}_release_slack.txt]]][close $file]
+
+# the change may cost the released paths a few ps of the loads it adds, and no more
+set release_loss_limit 5.0
+if {$worst_loss > $release_loss_limit} {
+  flow_fail [format "%s: release endpoints lost %.1f ps in a scene, more than %.1f" $change $worst_loss $release_loss_limit]
+}
+
+# nor without it
+if {$metal_only} {
+  foreach scene $scene_names {
+    foreach delay {max min} {
+      if {[worst_slack -$delay -corner $scene] < 0} {
+        flow_fail [format "%s: %s slack %.1f ps in %s, which a metal-only change cannot repair" $change \
+          [expr {$delay eq "max" ? "setup" : "hold"}] [worst_slack -$delay -corner $scene] $scene]
+      }
+    }
+  }
+}
+puts "$change: [router_markers $reports/${change}_drc_after.rpt] router markers after the stage"
+
+# the cells that the change added and the spares that it took into use, and its placed layout for the
+# floorplan checks: this database without its signal wires
+set file [open $results/eco_new_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $release_inst $inst]} {
+    puts $file [$inst getName]
+  }
+}
+close $file
+set file [open $results/eco_spares_used.txt w]
+foreach inst [dict keys $taken_spares] {
+  puts $file [$inst getName]
+}
+close $file
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+write_def $results/place.def
