@@ -21,6 +21,7 @@ include flow/backend.mk
 include flow/coupling.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/functional_eco.mk
 include scripts/model.mk
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl
