@@ -242,8 +242,19 @@ foreach entry $new_registers {
       break
     }
   }
+  # a clock whose flops stand in a few chains only may leave none of them with room; the register
+  # then joins the one of those chains with the most room, and the chains part by one more flop
   if {$successor eq ""} {
-    flow_fail "$change: no chain has room for [$inst getName]"
+    set most -inf
+    foreach candidate $ranked {
+      set room [dict get $room_of [chain_index $candidate]]
+      if {$room > $most} {
+        set most $room
+        set successor $candidate
+      }
+    }
+    set chain [chain_index $successor]
+    puts "$change: no chain of the $clock tree has room for [$inst getName], which joins chain $chain"
   }
   dict incr room_of $chain -1
   set scan_input [$successor findITerm SI]
