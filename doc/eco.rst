@@ -1,0 +1,273 @@
+ibc_search ECO stage
+====================
+
+A change that comes after hand-off is made as an ECO on the released routed
+database. The released RTL, testbench, model and scripts stay as they are, so
+``make`` still rebuilds the released layout, and the change is a script run on
+that layout. Each change has a name and a folder of its own, ``eco/NAME``,
+which holds its patches and its sign-off configuration. The stage works in
+one of two modes. A functional change adds cells, places them in the
+whitespace beside their units, stitches new registers into the scan chains
+and repairs the new paths. A metal-only change adds and moves no cell: it
+wires spare cells that the release placed for the purpose and routes only the
+nets that it changes, so the base layers of the mask set stay as they were.
+
+
+A change
+--------
+
+The folder of a change holds these files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``*.patch``
+     - patches of ``rtl/``, ``tb/``, ``model/`` and ``tests/``, for
+       ``patch -p1``, applied in name order
+   * - ``design.json``
+     - the design description of the patched copy, with its RTL, testbench,
+       model and cases under ``build/NAME/src``
+   * - ``signoff.toml``
+     - the change's sign-off configuration
+   * - ``eco.mk``
+     - the change's settings, such as ``ECO_METAL_ONLY := 1``
+
+The stage applies the patches to a copy of ``rtl``, ``tb``, ``model`` and
+``tests`` under ``build/NAME/src``, where the cases are written again from the
+patched model. The patched RTL is synthesized with the release's synthesis
+script and constraints into ``build/ibc_search_NAME``, which also receives
+the patch, the layout and the reports.
+
+
+Targets and variables
+---------------------
+
+Every target takes the change's name as ``ECO=NAME``. Without it the targets
+stop with a message and nothing is built, so the default build and
+``make signoff`` of the release never touch a change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``eco-src``
+     - patched copy and its cases
+   * - ``eco-synth``
+     - synthesis of the patched RTL
+   * - ``eco-patch``
+     - the patch against the release's final netlist (section The patch)
+   * - ``eco-layout``
+     - the stage on the release's final database, then the release's finish
+       stage: ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
+   * - ``eco-handoff``, ``eco-image``
+     - the hand-off set and the layout picture of the change
+   * - ``eco-check-floorplan``, ``eco-check-layout``, ``eco-check-sensor``,
+       ``eco-check-clocks``, ``eco-check-abstract``, ``eco-check-model``,
+       ``eco-bus-coupling``
+     - the release's own checks on the change's layout
+   * - ``eco-abstract-equal``
+     - the LEF abstract must equal the release's byte for byte
+   * - ``eco-scan-sim``, ``eco-reset-check``
+     - scan shift through every chain, and the four-state reset check with
+       the patched testbench, on the change's netlist
+   * - ``eco-equiv``
+     - equivalence of the change's routed netlist with the patched RTL
+   * - ``eco-checks``
+     - every own check above; each runs even after one has failed
+   * - ``eco-signoff``
+     - the sign-off command with the change's configuration, then
+       ``eco-checks``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``ECO``
+     - empty
+     - name of the change and of its folder in ``eco/``
+   * - ``ECO_RELEASE``
+     - ``build/ibc_search``
+     - folder of the released routed database (``final.odb``, ``final.v``,
+       ``final.def``, ``floorplan_figures.txt``, ``place.log``)
+   * - ``ECO_METAL_ONLY``
+     - 0
+     - 1 for a metal-only change
+   * - ``ECO_SPARE_REACH``
+     - 40
+     - the distance in um from a cell's target within which a spare may be
+       taken, and within which a spare flop's clock leaf must lie
+
+
+The patch
+---------
+
+``scripts/eco_patch.py`` compares the patched synthesis with the release's
+final netlist. Both are simulated on the same 4,096 random patterns of
+register states and inputs, with ``scan_en`` and ``test_mode`` held at 0.
+
+Changed constants are found first. A tie cell of the patched netlist whose
+name differs from a tie cell of the other level in the release in one
+enclosing level alone, and in no other tie cell, stands for that cell's
+constant changed. The revision tie cells of ID bits 15:0
+(``u_register_file.u_revision.g_bit[i].g_low.u_tie`` and ``.g_high.u_tie``)
+pair in this way. The release is then simulated with those constants at their
+new levels. Each changed constant becomes a new tie cell of the new level that
+is to stand beside the old one, and the old tie cell releases its net.
+
+A register that is new, or whose next state differs, is a target. Its fan-in
+cone in the patched netlist is copied until it meets a net whose values the
+release already has, preferring a net of the same unit. Every other register,
+output and macro pin must agree, or the script stops. New cells and nets are
+named ``NAME_`` after their unit's path. The script writes the patch as JSON
+and as Tcl lists (``patch/patch.tcl``), with a summary (``patch/summary.txt``).
+A functional change also gets the chain of every scan flop
+(``scripts/eco_chains.py``).
+
+Random patterns reach a register behind a wide compare, such as the
+register port's 16-bit address decode, only by chance, so the comparison
+alone cannot show that the patch is complete. The equivalence of the change's
+netlist with the patched RTL, by sign-off and by ``make eco-equiv``, is the
+check of the patch.
+
+
+Functional change
+-----------------
+
+1. The fill is removed. The patch's cells and nets are added, with new
+   registers as scan flops (SDFHx1) of the same threshold voltage. A release
+   net that feeds two or more new inputs feeds them through one new buffer
+   beside its driver, so that its release loads see one added input.
+2. A new cell starts at the mean of the release cells on its nets, or at the
+   mean of the new cells it connects to. Where that mean lies more than 10 um
+   from every cell of the cell's unit, it starts at the unit's nearest cell
+   instead. A tie cell of a changed constant starts at the tie cell it
+   replaces. Detailed placement then legalizes the new cells while every
+   release cell is locked.
+3. Every new register must be clocked by a clock port itself in the patched
+   netlist, or the stage stops. The new registers that share a nearest
+   release register's clock leaf get a new leaf buffer of their own, driven
+   from that leaf buffer's input and sized so that its arrival at SS comes
+   nearest the release leaf's. A new register takes the scan enable of its
+   nearest release scan flop on the same free-running tree and joins a chain
+   just before the nearest such flop of that chain. Each chain's share is set
+   from its starting length, so the chains stay within one flop of each
+   other. A clock whose flops stand in a few chains only may find none of
+   them with room. The register then joins the one of those chains with the
+   most room, the stage says so, and the chains part by one more flop.
+4. With every release cell and every net outside the change held, the new
+   logic is repaired with the release's margins, so buffers go only on the
+   change's nets. The change's nets are routed again incrementally, and the
+   repair is run again on extracted wires.
+
+Metal-only change
+-----------------
+
+A spare cell is an instance whose name starts with ``spare_``. It is free
+while none of its outputs drives a net, so a spare that an earlier change
+took into use is never taken again. Two cells have the same function when
+their masters differ only in drive strength and threshold voltage
+(``NAND2x1_ASAP7_75t_R`` and ``NAND2xp5_ASAP7_75t_L`` are both NAND2). A new
+register takes a spare of its own function or a spare scan flop (SDFH).
+
+1. The stage counts the free spares of each function. If the patch needs
+   more cells of a function than are free, it stops and lists each short
+   function.
+2. Each cell of the patch takes the nearest free spare of its function to its
+   target: the tie cell that it replaces for a changed constant, else the
+   mean of the release cells and of the cells already mapped on its nets.
+   The stage stops if that spare stands further than ``ECO_SPARE_REACH``
+   from the target, naming the cell, the function and the nearest free
+   spare. The old tie cells release their nets.
+3. The spare's pins are moved from the group's tie net to the patch's nets.
+   A constant input goes to the nearest tie net of its level. Inputs that the
+   patch does not name stay tied.
+4. A new register on a spare flop is clocked from the leaf net of the nearest
+   release register on its clock's free-running tree. Its scan enable is held
+   low by a low tie and its scan input stays tied, so it joins no scan chain,
+   and the stage says so in its log. The leaf takes one more load:
+   ``reports/NAME_spare_clocks.txt`` gives each such leaf's loads before and
+   after, the flop's clock arrival against the mean of the leaf's other
+   sinks at SS, and its clock slew.
+5. Only the nets whose pins moved are routed again, incrementally. The
+   frame-store bus rounds may move a net of the change below M7, and no cell
+   is repaired.
+6. The stage compares every cell's master, place and orientation, fill and
+   taps included, with the release, and stops on any difference. It lists the
+   nets whose wires changed (``reports/NAME_rerouted_nets.txt``), those of the
+   change apart from any other net that the router touched.
+7. Since nothing can be repaired, the stage stops on a negative setup or hold
+   slack in any scene, with and without the frame-store bus.
+
+A revision bump is the smallest metal-only change. The patch changes only the
+constants of ID bits 15:0, and each changed bit's net moves from its tie cell
+to the spare tie cell of the other level beside it
+(``spare_revision_<i>``), so one net is routed again for each changed bit.
+
+Both modes
+----------
+
+The stage times the block on extracted wires with the frame-store bus on the
+reserved M7 tracks, in both modes at SS and FF, as the release's ECO stage
+does. It then compares the worst slack of the release endpoints in every scene
+with the release's, read in the same session, and stops on a loss over
+5 ps. New registers and spare cells in use are left out of that comparison.
+
+.. list-table:: Files of the stage in ``build/ibc_search_NAME``
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``eco.log``
+     - the stage's log, whose lines start with the change's name
+   * - ``reports/NAME_release_slack.txt``
+     - worst slack of the release endpoints before and after, by scene
+   * - ``reports/NAME_clock_leaves.txt``
+     - functional: new leaf buffers against the release leaves they copy
+   * - ``reports/NAME_spares.txt``
+     - metal-only: each cell of the patch, its spare and the distance
+   * - ``reports/NAME_spare_clocks.txt``
+     - metal-only: leaves that took a spare flop
+   * - ``reports/NAME_rerouted_nets.txt``
+     - metal-only: nets with new wires
+   * - ``eco_new_cells.txt``, ``eco_spares_used.txt``
+     - the cells that the change added and the spares that it took
+   * - ``place.def``
+     - the layout without signal wires, for the floorplan checks
+
+
+Sign-off
+--------
+
+A change has its own sign-off configuration, ``eco/NAME/signoff.toml``. It
+includes the release's locked limits unchanged, names the change's
+``design.json`` and takes the patched synthesis as ``files.synth``, so
+sign-off's equivalence check compares the change's netlist with the patched
+RTL. Its ``[frozen]`` table starts from the release's ``final.def`` and keeps
+the ports, pin shapes and order, the outline and the supply layers M8, V8 and
+M9. A functional change also keeps ``placement`` (no release cell moved or
+removed), and a metal-only change keeps ``base_layers`` (every cell, fill
+and tap in its place). Its goals bound the figures of the frozen check
+(``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``,
+``nets_rerouted``) for the change, and hold M8 and M9 free of signal wires.
+Sign-off counts a cell as added when it takes its first connection and as
+removed when it loses its last, so in a metal-only change a spare taken into
+use counts as added and a tie cell that lets go of its net as removed, while
+``base_layers`` shows that neither moved.
+
+``make eco-signoff ECO=NAME`` runs the configuration with ``layout`` and
+``release`` set to the change's and the release's folders, then every own
+check. The release's floorplan figures stand for the change's, which keeps
+the outline. The LEF abstract must come out equal to the release's, because
+the ports, pins, outline and reserved tracks are frozen.
+
+The cells of the release's clock trees and repairs may stand in narrow gaps
+between macros, and a bank may stand off its row grid after the clock tree
+stage, neither of which the release's placed layout shows. The floorplan check
+of a functional change therefore judges those two items for the new cells
+alone (``scripts/check_eco_placement.tcl``). A metal-only change adds no cell
+to judge there.
