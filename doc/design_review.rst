@@ -9,9 +9,9 @@ and the plan was fixed before the RTL was written. A second review of the
 fixed plan found five more cases (S1 to S5). Building and running the design
 then found six faults that changed the design, the flow or the rules at the
 ports (B1 to B6). Making the closure hold on every rebuild, and the survivors
-of the mutant runs, gave six more (C1 to C6). The plan of release 1.1's ECO (*ibc_search ECO 1:
-origin of the block winner*) was reviewed in the same way, from the requirements, the specification
-and that plan alone, and gave E1 to E9. The fixes to the design and its rules are part of
+of the mutant runs, gave six more (C1 to C6). The plan of release 1.1's ECO, whose change is now part of
+*ibc_search specification* and whose stage is described in *ibc_search ECO stage*, was reviewed in the
+same way, from the requirements, the specification and that plan alone, and gave E1 to E9. The fixes to the design and its rules are part of
 *ibc_search specification* and *ibc_search interface*, and those to the flow
 are in the flow's scripts and run records.
 

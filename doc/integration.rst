@@ -32,8 +32,8 @@ Release 1.1
 
 Release 1.1 adds the origin of the block winner to bits 8:0 of result beat 0
 (*ibc_search interface*, section Results). It was made as an ECO on release
-1.0's routed database (*ibc_search ECO 1: origin of the block winner*), so the
-top level sees these changes and no others.
+1.0's routed database (*ibc_search ECO stage*), so the top level sees these
+changes and no others.
 
 .. list-table::
    :header-rows: 1
