@@ -20,8 +20,13 @@ read_liberty $::env(SENSOR_LIB)
 
 set_thread_count $threads
 
-# DFFHQx4 has no scan twin; scan flops and clock gates are placed by the flow and the RTL
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+# DFFHQx4 has no scan twin; scan flops and clock gates are placed by the flow and the RTL. a metal-only
+# change names a file of further patterns in SYNTH_DONT_USE, so that its logic has spare cells to go to.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+  lappend dont_use {*}[read [set file [open $::env(SYNTH_DONT_USE)]]][close $file]
+}
+set_dont_use $dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # units stay as groups while logic is still optimised across them, so every cell of the flat netlist
