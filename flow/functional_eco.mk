@@ -51,13 +51,20 @@ $(ECO_SRC)/applied: build/$(ECO)/src.stamp
 
 eco-src: $(ECO_SRC)/applied
 
-# synthesis of the patched RTL, with the release's script and constraints
-$(ECO_OUT)/synth.stamp: $(ECO_SRC)/applied FORCE
-	@$(call stamp,$@,$(ECO_RTL) $(SDC_FILE) $(SENSOR_LIB) tools/synthesize.tcl,$(THREADS))
+# synthesis of the patched RTL, with the release's script and constraints. for a metal-only change it
+# may use only the combinational functions that the release's spare cells have.
+ECO_DONT_USE := $(if $(filter 1,$(ECO_METAL_ONLY)),$(ECO_OUT)/spare_dont_use.txt)
+
+$(ECO_OUT)/spare_dont_use.txt: $(ECO_RELEASE)/final.v scripts/spare_functions.py
+	mkdir -p $(ECO_OUT)
+	$(PYTHON_EXE) scripts/spare_functions.py --netlist $(ECO_RELEASE)/final.v --out $@
+
+$(ECO_OUT)/synth.stamp: $(ECO_SRC)/applied $(ECO_DONT_USE) FORCE
+	@$(call stamp,$@,$(ECO_RTL) $(SDC_FILE) $(SENSOR_LIB) tools/synthesize.tcl $(ECO_DONT_USE),$(THREADS))
 
 $(ECO_OUT)/synth.v: $(ECO_OUT)/synth.stamp
 	rm -rf $(ECO_OUT)/synth && mkdir -p $(ECO_OUT)/synth
-	$(SYNTHESIZE) $(ECO_OUT)/synth $(THREADS) $(ECO_RTL) > $(ECO_OUT)/synth/synth.log 2>&1
+	SYNTH_DONT_USE=$(ECO_DONT_USE) $(SYNTHESIZE) $(ECO_OUT)/synth $(THREADS) $(ECO_RTL) > $(ECO_OUT)/synth/synth.log 2>&1
 	cp $(ECO_OUT)/synth/synth.v $@
 
 eco-synth: $(ECO_OUT)/synth.v
