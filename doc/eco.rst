@@ -38,7 +38,12 @@ The stage applies the patches to a copy of ``rtl``, ``tb``, ``model`` and
 ``tests`` under ``build/NAME/src``, where the cases are written again from the
 patched model. The patched RTL is synthesized with the release's synthesis
 script and constraints into ``build/ibc_search_NAME``, which also receives
-the patch, the layout and the reports.
+the patch, the layout and the reports. The synthesis of a metal-only change
+may use only the combinational functions that the release's spare cells have
+(``scripts/spare_functions.py``), so that every gate of the patch can find a
+spare of its function. The whole patched netlist is then larger than the
+release's, which does not matter, since only the cones of the change are
+taken from it.
 
 
 Targets and variables
@@ -130,9 +135,11 @@ A functional change also gets the chain of every scan flop
 
 Random patterns reach a register behind a wide compare, such as the
 register port's 16-bit address decode, only by chance, so the comparison
-alone cannot show that the patch is complete. The equivalence of the change's
-netlist with the patched RTL, by sign-off and by ``make eco-equiv``, is the
-check of the patch.
+alone cannot show that the patch is complete. Sign-off's equivalence check of
+the change's netlist with the patched synthesis is the check of the patch.
+``make eco-equiv`` proves the netlist against the patched RTL directly and
+is quicker, but it may end undecided where a new register stands on a spare
+flop under the spare's name.
 
 
 Functional change
@@ -201,7 +208,9 @@ register takes a spare of its own function or a spare scan flop (SDFH).
    nets whose wires changed (``reports/NAME_rerouted_nets.txt``), those of the
    change apart from any other net that the router touched.
 7. Since nothing can be repaired, the stage stops on a negative setup or hold
-   slack in any scene, with and without the frame-store bus.
+   slack in any scene, with and without the frame-store bus. A new path that
+   misses hold, such as one from a port to a spare flop, stops the change,
+   which must then be made as a functional change.
 
 A revision bump is the smallest metal-only change. The patch changes only the
 constants of ID bits 15:0, and each changed bit's net moves from its tie cell
