@@ -1,4 +1,3 @@
-
 # nets and cells of the patch
 # new registers become scan flops of the same threshold voltage, as the floorplan stage swaps them
 foreach name $eco_nets {

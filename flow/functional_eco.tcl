@@ -314,7 +314,6 @@ if {$metal_only} {
   source flow/eco_cells.tcl
 }
 
-
 # incremental routing of every net whose pins changed or moved
 proc route_again {nets name} {
   close_halo_above
