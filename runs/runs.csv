@@ -32,3 +32,4 @@ eco1-b,2026-12-21,8228d43+worktree,finish,0.043,0.000,0.018,,,,at most two new r
 eco1-c,2026-12-21,8228d43+worktree,finish,0.050,0.000,0.021,,,,new leaf buffers copying the release leaf and taps on release nets; shift model 40.7 ps off on rst_n; see eco1-01.rst
 eco1-d,2026-12-21,a29444e,finish,0.056,0.000,0.021,,0,7996,new leaf buffers sized to the release leaf's arrival; six new cells up to 33.2 um from their unit; see eco1-01.rst
 eco1-e,2026-12-21,01ab2aa,finish,0.065,0.000,0.021,,0,7995,new cells started beside their unit; release 1.1; whole sign-off eco1-full1; see eco1-01.rst
+eco-metal-01,2026-12-22,ed19518,finish,0.063,0.000,0.021,,0,8186,revision 0x0201 as a metal-only change on the spares layout; one spare tie wired and one net routed again; see eco-metal-01.rst
