@@ -36,3 +36,4 @@ floorplan-02a,2026-12-22,5662211,finish,0.102,0.000,0.021,0,0,7900,scripts of 56
 floorplan-02b,2026-12-22,5662211+worktree,finish,0.031,0.000,0.021,0,0,7890,floorplan-02a with the sensor one row lower; 13 nets moved below M7; spread of the flow; see floorplan-02.rst
 floorplan-02c,2026-12-22,63913f1+worktree,finish,0.034,0.000,0.021,0,0,7988,macros on the 2.16 um grid with the vector store bottom as before; 3 nets moved below M7; see floorplan-02.rst
 floorplan-02d,2026-12-22,63913f1,finish,0.051,0.000,0.020,0,0,7786,macros fixed on the 2.16 um grid and held by every stage; no cell in a narrow gap at any stage; 9 nets moved below M7; see floorplan-02.rst
+eco-metal-01,2026-12-22,ed19518,finish,0.063,0.000,0.021,,0,8186,revision 0x0201 as a metal-only change on the spares layout; one spare tie wired and one net routed again; see eco-metal-01.rst
