@@ -26,7 +26,7 @@ include scripts/model.mk
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/sensor.tcl \
   flow/regions.tcl flow/rows.tcl flow/pins.tcl flow/pdn.tcl flow/avdd.tcl
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl
 
 .PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-bad check-gates image image-place clean FORCE
 all: place equiv check-floorplan early

@@ -23,6 +23,10 @@ save_stage global_place
 # legal placement, then electrical and setup repair on the placed wires
 # registers are not copied, so the netlist keeps the RTL's registers one to one
 detailed_placement
+
+# spares, after the stitching so that they join no chain, and around the cells' legal places
+source flow/spares.tcl
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -copy_registers off

@@ -83,3 +83,30 @@ set lockup_master DLLx1_ASAP7_75t
 # placement
 set place_density 0.62
 set tap_distance 25
+
+# spares
+# every cell has a whole group within spare_reach. the flow places groups so that points on the rows
+# have one within spare_flow_reach, and any cell's centre is within 0.64 um of such a point.
+set spare_reach 20.0
+set spare_flow_reach 19.3
+set spare_share 0.03
+set spare_group_rows 3
+set spare_macro_halo 1.0
+set spare_free_regions {sensor_control}
+set spare_tie TIELOx1
+set spare_kinds {
+  inv   INVx1   2
+  buf   BUFx2   1
+  nand2 NAND2x1 2
+  nor2  NOR2x1  2
+  aoi21 AOI21x1 1
+  oai21 OAI21x1 1
+  aoi22 AOI22x1 1
+  oai22 OAI22x1 1
+  ao22  AO22x1  1
+  xor2  XOR2x2  1
+  flop  SDFHx1  1
+}
+set revision_pattern {u_register_file.u_revision.*}
+set revision_unit {u_register_file.*}
+set revision_bits 16
