@@ -89,6 +89,10 @@ read_constraints
 even_clock_trees $clock_max_skew $clock_max_slew
 estimate_parasitics -placement
 
+# spare flops
+# the tree builder stops on a dont_touch flop, so spare flops are held only once the trees stand
+set_dont_touch [get_cells spare_g*_flop_*]
+
 # SRAM clock pins
 # the SRAMs stay sinks of the register tree, which balances them with the registers that capture their
 # read data
