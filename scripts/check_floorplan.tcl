@@ -452,9 +452,12 @@ proc clock_root {iterm} {
   }
   return {}
 }
+# spare flops stand outside the chains
 set flops 0
+set spare_flops 0
 foreach inst $cells {
-  if {[string match SDF\[HL\]* [[$inst getMaster] getName]]} { incr flops }
+  if {![string match SDF\[HL\]* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr flops }
 }
 # repair may put buffers or inverters between a flop and the next scan input, so the walk passes
 # through any cell of one input and one output to find the next SI, lockup latch or scan_out.
@@ -588,7 +591,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
 result scan_chains [expr {[llength $lengths] == $chain_count && $spread <= 1 && $seen == $flops && ![llength $problems]}] \
-  [expr {[llength $problems] ? [lindex $problems 0] : "$chain_count chains of [join [lsort -unique $lengths] {, }] flops, $seen of $flops scan flops"}]
+  [expr {[llength $problems] ? [lindex $problems 0] : "$chain_count chains of [join [lsort -unique $lengths] {, }] flops, $seen of $flops scan flops, $spare_flops spare flops outside"}]
 
 if {$failures} {
   puts "check_floorplan: $failures checks failed on $layout"

@@ -263,10 +263,14 @@ def main():
         traced = [tracer.trace(chain) for chain in range(CHAINS)]
         lengths = [len(flops) for flops, _, _, _ in traced]
         lockups = sum(len(latches) for _, latches, _, _ in traced)
-        scan_flops = sum(1 for master, _, _ in netlist.instances if roles.role.get(master, ("",))[0] == "flop")
+        # spare flops stand outside the chains
+        spare_flops = sum(1 for master, name, _ in netlist.instances
+                          if name.startswith("spare_") and roles.role.get(master, ("",))[0] == "flop")
+        scan_flops = sum(1 for master, name, _ in netlist.instances
+                         if not name.startswith("spare_") and roles.role.get(master, ("",))[0] == "flop")
         unscanned = [name for master, name, _ in netlist.instances
                      if master in cells and cells[master].flops and master not in roles.role]
-        say(f"netlist {options.netlist}: {scan_flops} scan flops, {len(unscanned)} other flops")
+        say(f"netlist {options.netlist}: {scan_flops} scan flops, {spare_flops} spare flops, {len(unscanned)} other flops")
         say(f"cell models: {len(netlist.masters()) - len(written)} masters from the kit's Verilog and macro "
             f"views, {len(written)} from Liberty")
         for chain, (flops, latches, inverted, shifts) in enumerate(traced):
