@@ -1,4 +1,5 @@
-.PHONY: check-layout check-layout-bad check-sensor check-sensor-bad check-clocks check-clocks-bad signoff
+.PHONY: check-layout check-layout-bad check-sensor check-sensor-bad check-clocks check-clocks-bad check-spares check-spares-bad \
+  signoff
 
 # reserved M7 tracks, sensor placement, halo and supply, SLVT share and utilization of the routed layout,
 # and the reserved tracks once more in the GDS; both run before the target fails
@@ -29,6 +30,15 @@ check-clocks: $(OUT)/final.def
 check-clocks-bad: $(OUT)/final.def
 	scripts/check_clocks_bad.sh
 
+# spare groups in reach of every cell, their share of the area, their ties, outputs and flops, keep-outs and
+# the revision ties of the routed layout, and every spare as it was placed
+check-spares: $(OUT)/final.def $(OUT)/place.def
+	openroad -no_init -no_splash -exit -threads 1 scripts/check_spares.tcl
+
+# the check must fail on a planted fault in each of several copies of the routed DEF, and on a missing one
+check-spares-bad: $(OUT)/final.def $(OUT)/place.def
+	scripts/check_spares_bad.sh
+
 # the whole sign-off: the layout and its views, the sign-off run, then the project's own checks on the
 # routed layout. every step runs even after one has failed, and the target fails at the end if any did.
 SIGNOFF_FOLDER := build/signoff/$(DESIGN)
@@ -44,7 +54,7 @@ signoff:
 	tail -n 30 $(OUT)/reports/signoff.log; \
 	grep -v '^[[:space:]]*$$' $(OUT)/reports/signoff.log | tail -n 1 | grep -Eq '^[[:space:]]*SIGNOFF PASS( |$$)' \
 	  || failed="$$failed signoff-run"; \
-	for target in check-floorplan check-layout check-sensor check-clocks check-abstract check-model; do \
+	for target in check-floorplan check-layout check-sensor check-clocks check-spares check-abstract check-model; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	for target in scan-sim reset-check; do \

@@ -1,0 +1,34 @@
+#!/bin/sh
+# The spare check must fail on each planted fault, each in its own copy of the routed DEF, name the item
+# that the fault breaks, and fail on a missing layout.
+set -u
+folder=$RESULTS/bad_spares
+rm -rf "$folder"
+mkdir -p "$folder"
+scripts/plant_bad_spares.py "$RESULTS/final.def" "$folder" || exit 1
+
+faults="group_removed:coverage group_incomplete:group_kinds over_share:spare_area input_untied:tied_inputs
+  output_used:open_outputs flop_in_chain:scan_chains revision_apart:revision_ties spare_moved:spares_in_place
+  keep_out:keep_outs no_spares:spares_found missing:layout"
+
+# three checks at a time, one thread each
+for entry in $faults; do
+  echo "${entry%%:*}"
+done | xargs -P 3 -I FAULT sh -c 'CHECK_DEF=$0/FAULT.def openroad -no_init -no_splash -exit -threads 1 \
+  scripts/check_spares.tcl > $0/FAULT.log 2>&1; echo $? > $0/FAULT.status; rm -f $0/FAULT.def' "$folder"
+
+missed=0
+for entry in $faults; do
+  fault=${entry%%:*}
+  item=${entry#*:}
+  status=$(cat "$folder/$fault.status" 2>/dev/null || echo none)
+  line=$(grep -E "^FAIL  $item " "$folder/$fault.log")
+  if [ "$status" = 0 ] || [ "$status" = none ] || [ -z "$line" ]; then
+    echo "check_spares_bad: $fault was not reported as a failure of $item (exit $status)"
+    missed=1
+  else
+    echo "$fault: $line"
+  fi
+done
+[ $missed -eq 0 ] || exit 1
+echo "check_spares_bad: the check failed on every planted fault, as it must"
