@@ -8,7 +8,7 @@ SENSOR_HANDOFF := $(addprefix $(HANDOFF)/,thermal_droop_sensor.lef thermal_droop
 
 HANDOFF_FILES := $(HANDOFF)/ibc_search.gds $(HANDOFF)/ibc_search.lef $(HANDOFF)/ibc_search.v $(HANDOFF)/ibc_search_physical.v \
   $(HANDOFF_CORNERS:%=$(HANDOFF)/ibc_search_%.spef) $(HANDOFF)/ibc_search_bus_late.spef $(HANDOFF)/ibc_search_bus_early.spef \
-  $(HANDOFF_MODELS) $(HANDOFF_MODES:%=$(HANDOFF)/ibc_search_%.sdc) $(SENSOR_HANDOFF)
+  $(HANDOFF_MODELS) $(HANDOFF_MODES:%=$(HANDOFF)/ibc_search_%.sdc) $(SENSOR_HANDOFF) $(HANDOFF)/ibc_search_spares.csv
 
 .PHONY: handoff check-abstract check-abstract-bad
 
@@ -45,6 +45,11 @@ $(HANDOFF)/ibc_search_%.lib: $(HANDOFF)/model.stamp $(HANDOFF)/ibc_search_bus_la
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_FOLDER=$(HANDOFF) \
 	  VIEW_PARASITICS=$(HANDOFF)/ibc_search_bus_$(if $(filter fast,$(word 2,$(subst _, ,$*))),early,late).spef \
 	  $(LAYOUT) -log $(HANDOFF)/work/model_$*.log flow/timing_model.tcl || { rm -f $@; exit 1; }
+
+# spare cells and revision ties of the routed layout, for metal-only changes
+$(HANDOFF)/ibc_search_spares.csv: $(OUT)/final.def flow/spare_list.py
+	mkdir -p $(HANDOFF)
+	$(PYTHON_EXE) flow/spare_list.py $(OUT)/final.def $@ || { rm -f $@; exit 1; }
 
 # frame-store bus allowance
 # the block's parasitics with each coupling to the bus grounded on the block's node, doubled for late
