@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
   if {[string match TAPCELL* [$master getName]]} continue
   incr cells
   set cell_area [expr {$cell_area + $area}]
-  if {[string match SDFH* [$master getName]]} {
+  if {[string match SDFH* [$master getName]] && ![string match spare_* [$inst getName]]} {
     incr flops
   }
 }
