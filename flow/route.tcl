@@ -16,8 +16,21 @@ estimate_parasitics -global_routing
 stage_figures global_route
 
 # repair on the global routes
+# both modes hold test_mode and scan_en by case analysis, which hides the scan enable tree and the scan
+# paths from repair. the clock stage lifts the case for one repair on placement wires, which left a
+# scan enable net of 131 um at 373 ps once routed, so the case is lifted here too, on the global routes.
 global_route -start_incremental
+set test_ports [get_ports {test_mode scan_en}]
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis $test_ports
+}
+set_mode func
 repair_electrical $electrical_margin
+set_case_analysis 0 $test_ports
+set_mode shift
+set_case_analysis 1 $test_ports
+set_mode func
 repair_setup_and_hold $route_setup_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
