@@ -251,9 +251,9 @@ puts [format "spares: revision ties at %.3f %.3f, beside %d register file cells"
 
 # reach
 # the reach of a group from a cell is the manhattan distance from the cell's centre to the farthest
-# corner of the group, which bounds the wire to any of its pins. it is measured from points 1 um apart
-# on every second row boundary, which stand within 0.64 um of any cell's centre, so that the cells that
-# the clock trees and repair add later find a group too.
+# corner of the group, which bounds the wire to any of its pins. it is measured from points at most
+# 1 um apart, centred on each row piece, on every second row boundary. they stand within 0.64 um of
+# any cell's centre, so that the cells that the clock trees and repair add later find a group too.
 set reach [ord::microns_to_dbu $spare_flow_reach]
 set points {}
 set point_step [ord::microns_to_dbu 1.0]
@@ -261,8 +261,9 @@ dict for {row_y pieces} $row_pieces {
   if {(($row_y - [$core yMin]) / $row_step) % 2} continue
   foreach piece $pieces {
     lassign $piece left right
-    for {set x [expr {$left + $point_step / 2}]} {$x < $right} {incr x $point_step} {
-      lappend points [list $x [expr {$row_y + $row_step}]]
+    set count [expr {int(ceil(double($right - $left) / $point_step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend points [list [expr {$left + ($right - $left) * (2 * $index + 1) / (2 * $count)}] [expr {$row_y + $row_step}]]
     }
   }
 }
