@@ -805,6 +805,267 @@ on the typical-only fakeram views and on the sensor's own views, so they are
 estimates.
 
 
+Spare cells and revision
+------------------------
+
+From release 2.0 the layout is prepared for metal-only changes after
+tape-out. Groups of spare cells are spread over the standard-cell area, and
+the revision field of the ID register (bits 15:0) comes from one tie cell for
+each bit with a spare tie cell of the other level beside it. The placement
+stage inserts both after scan stitching, so no spare joins a scan chain, and
+no later stage sizes, moves or removes them.
+
+A group holds the cells that a late fix of this design is most likely to
+need, in RVT, the flavour of 38,440 of the 43,152 cells placed when the spares
+are inserted (spares-04). The cells have the smallest drive that the design
+uses, since it bars the xp cells, and the XOR2x2 is smaller than the XOR2x1 in
+this kit. The kit has no 2:1 multiplexer, so an AO22x1 stands in for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - inverters, one of them for the multiplexer's select
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - buffer
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - two-input gates
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` (``_ASAP7_75t_R``)
+     - 1 each
+     - complex gates
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 2:1 multiplexer, with the data on A1 and B1, the select on A2 and the
+       select inverted by a spare inverter on B2
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - exclusive or
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - flop, the scan flop of the design
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds every input of the group low
+
+The cells of group N are named ``spare_gNNN_KIND_I`` (``spare_g017_nand2_0``,
+``spare_g017_flop_0``) and ``spare_gNNN_tie``, and the group's tie net is
+``spare_gNNN_low``. Every input of the group is on that net, the flop's D, SI,
+SE and CLK included, and every output is open. The 15 cells are shared over
+three rows, the widest first, into a box of 2.16 x 0.81 um with 1.735 um2 of
+cells.
+
+A cell has a group within reach when the Manhattan distance from the cell's
+centre to the farthest corner of the box around the group's cells is at most
+20 um. This bounds the wire from the cell to any pin of the group. For a box
+of w x h it is the Manhattan distance between the centres plus (w + h) / 2,
+which is 1.49 um here. The groups stand on a grid turned by 45 degrees, in
+rows R apart with the groups 2R apart within a row and every other row
+shifted by R. The squares of Manhattan radius R around the groups then tile
+the plane, so every point lies within R of a group's centre. The flow measures
+reach at points at most 1 um apart, spread evenly over each row piece, on
+every second row boundary. They lie within 0.5 + 0.135 = 0.64 um of any
+cell's centre, and the flow places groups so that each such point is within
+19.3 um of one. This gives R = 19.3 - 1.49 = 17.8 um, rows 17.8 um apart and
+groups 35.6 um apart in a row, and every cell a group within 19.94 um. Reach is measured over the rows rather than over the placed
+cells because the clock trees and repair add cells later. Groups placed for
+the cells of the placement alone left 19 port, clock and repair buffers 20.6
+to 43.5 um from a group (spares-01).
+
+Each group takes the free place nearest its grid point on the site and row
+grid, clear of the taps, of the other groups and of the places that the
+floorplan keeps free: every macro with 1 um around it, the hard placement
+blockages (the sensor's halo and the gaps under 14 um between macros or
+between a macro and the core edge) and the box of the sensor's control cells
+below the halo. A grid point whose square holds no row, or whose nearest free
+place lies more than R / 2 away, gets no group. Groups are then added one at a
+time while any point is out of reach: around the point farthest from a group,
+the free place that brings the most points within reach is taken. Note that
+the nine pockets where gaps between macros meet (such as the crossing of two
+6 um gaps between banks) are not blocked. They hold rows, taps and logic, and
+one group stands in each, because a trial that kept groups out of them left
+cells inside out of reach (spares-01).
+
+The spares take 105 groups of 1.735 um2 and 16 revision spares of 0.044 um2,
+182.9 um2 in all. The flow stops when this exceeds 3% of the cells placed at
+insertion, the smallest cell area of the flow, and it was 2.56% of 7,143 um2
+(spares-04). On the routed layout it is 2.30% of the other cells' 7,937 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (spares-04)
+     - Value
+   * - Grid points with rows in their square
+     - 84
+   * - Groups on grid points, groups added
+     - 64, 41
+   * - Groups, spare cells
+     - 105, 1,591
+   * - Spare area, share of the routed cells
+     - 182.9 um2, 2.30% (at most 3%)
+   * - Farthest whole group from a routed cell
+     - 19.30 um (at most 20)
+
+Spares are placed FIRM and set dont_touch with their tie nets, so repair and
+the legalizer leave them as they are. The spare flops are set dont_touch only
+in the clock tree stage, once the trees stand, because the tree builder stops
+on a dont_touch flop. The revision ties and their nets are held in the same
+way.
+
+The RTL gives each bit of ID bits 15:0 its own kit tie cell
+(``u_register_file.u_revision.g_bit[N].g_high.u_tie`` or ``g_low.u_tie``),
+which read 0x0200 in release 2.0. The placement stage sets the 16 in one row,
+each abutting a spare tie cell of the other level (``spare_revision_N``), 32
+cells and 5.18 um long, at the free place nearest the centroid of the register
+file's cells. In spares-04 the row starts at (127.39, 6.75) um, 0.07 um from
+that centroid.
+
+Every spare and revision tie of the routed layout is listed in the hand-off
+folder as ``ibc_search_spares.csv``, with its name, cell, the lower left corner
+of its placement in um as the DEF gives it, its orientation and its group
+(``revision`` for the revision ties).
+
+A spare gate is used by a metal-only change in this way. The nearest whole
+group is taken from the list, and dont_touch is cleared on the cell and on its
+group's tie net in the change's database. The inputs that the change needs are
+taken off the tie net and joined to their new nets, the output is joined to its
+loads, and the changed nets are routed again incrementally, so only wires and
+vias change. Inputs that the change does not use stay tied low. The changed
+block is timed on extracted parasitics at both corners, like any ECO.
+
+A spare flop also needs a ``clk`` leaf. Its CLK pin is taken off the tie net
+and joined to the nearest leaf net of the ``clk`` tree (``clknet_leaf_*``,
+driven by a ``clkbuf_leaf_*`` buffer), where it adds about 0.45 fF. The change
+must then check the leaf buffer's slew and load against their limits, and the
+new flop's clock arrival against those of the flops that launch its data and
+capture its output, at both corners, since the leaf was balanced without it.
+SE and SI stay tied low, so the flop stays outside the scan chains, and the
+scan patterns are made again for the changed netlist.
+
+The revision is raised one bit at a time. The net of bit N is cut from the
+output pin of the bit's tie cell and joined to the output pin of
+``spare_revision_N`` beside it, and the old tie cell keeps its output open.
+Only the end of the bit's net moves, by the 0.16 um between the two pins, and
+only wires and vias change. Changing bit 0 takes 0x0200 to 0x0201. The testbench's
+expected ID and the register description change with it.
+
+``make check-spares`` reads the routed and the placed DEF and holds the
+layout to these rules. ``make check-spares-bad`` plants one fault in each of
+ten copies of the routed DEF (groups near one point taken out, one cell of a
+group taken out, every group doubled, an input taken off its tie net, an output
+joined to a logic net, a spare flop's SI on ``scan_in[0]``, a revision spare
+moved 30 um, a spare moved by four sites, a spare moved onto the sensor, and
+every spare taken out) and requires the named item to fail on each, and the
+check to fail on a missing DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - ``spares_found``
+     - the layout holds spare groups and revision spares
+   * - ``group_kinds``
+     - every group holds exactly the cells of the table above, in the flavour of
+       most cells
+   * - ``coverage``
+     - every cell but the spares, taps and fill has a whole group within 20 um
+   * - ``spare_area``
+     - the spares' area is at most 3% of the other cells' area
+   * - ``tied_inputs``
+     - every input of a group is on the group's tie net, and nothing else is
+   * - ``open_outputs``
+     - every spare output is open
+   * - ``scan_chains``
+     - every spare flop has SI, SE and CLK on its tie net and QN open
+   * - ``keep_outs``
+     - no spare within 1 um of a macro or on a hard placement blockage
+   * - ``revision_ties``
+     - each bit's tie cell abuts a spare tie cell of the other level, in one
+       unbroken row within 20 um of the register file's centroid, and drives
+       a load
+   * - ``spares_kept``, ``spares_in_place``
+     - every spare and revision tie has the cell, the nets, the place and the
+       orientation that it had in the placed layout
+
+The DEF does not carry dont_touch, so the check sees its effect, the spares
+unchanged since placement, and not the flag itself.
+
+Timing with and without the spares, both on the release 2.0 RTL with the same
+flow, in ps at SS for setup and at FF for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS without
+     - Setup WNS with
+     - Hold WNS without
+     - Hold WNS with
+   * - placement (ideal clocks)
+     - 39.5
+     - 47.1
+     - 18.3
+     - 18.3
+   * - clock trees
+     - 33.6
+     - 41.6
+     - 16.5
+     - 20.0
+   * - global route, before repair
+     - -9.7
+     - 4.2
+     - 4.9
+     - 0.9
+   * - global route, repaired
+     - 91.9
+     - 46.7
+     - 20.0
+     - 20.0
+   * - detailed route, extracted
+     - 102.2
+     - 55.3
+     - 8.2
+     - 10.5
+   * - routed and repaired
+     - 102.2
+     - 55.3
+     - 8.2
+     - 20.4
+   * - ECO stage and final
+     - 102.1
+     - 55.3
+     - 20.5
+     - 20.4
+
+The runs are spares-00c without the spares and spares-04 with them. Both
+meet timing at every stage after repair, and sign-off's slack and electrical
+checks pass on spares-04, with 65.5 ps of setup slack and 15.7 ps of hold
+slack over both modes and all three corners. The repair on extracted wires
+left spares-00c as it was, so its hold was mended in the ECO stage. The spares
+run ends 47 ps lower in setup slack. Its worst setup path lies in the adder
+tree of the difference array (``difference[385]`` to ``row_left[42]``).
+Nearly equal netlists spread by some 20 ps in this flow: spares-00b, at the
+commit before 5662211 and without the 16 revision tie cells, ended at 81.6
+ps, and earlier layouts with 98 groups ended at 63.0 and 52.7 ps (spares-02
+and spares-03). How much of the 47 ps is due to the spares was not measured
+further.
+
+The routing stage repairs slew with the case analysis of ``test_mode`` and
+``scan_en`` lifted, as the clock stage does. Without that, spares-02 ended
+with 26 scan enable pins over the 320 ps slew limit at SS in sign-off (373 ps
+at ``u_reference_store.pin_enable[11]``). Timing-driven global placement had
+made one scan enable net 131 um wide, in the runs without spares too. In
+spares-00 the repair of the clock stage happened to rebuild that net, and in
+spares-02 it did not, and no later repair saw it under the case analysis.
+
+
 Verification
 ------------
 

@@ -178,6 +178,7 @@ of the RTL, and ends with a line of passed and failed steps.
 | `make check-floorplan` | utilization, keep-outs, halo, pin sides, orientation, chains, layers, reserved tracks, sensor |
 | `make scan-sim`, `make reset-check` | scan shift through every chain, four-state reset check |
 | `make check-layout`, `make check-sensor`, `make check-clocks` | the routed layout against the sensor, Vt, utilization and reserved-track targets; the sensor alone; insertion delay and skew by clock |
+| `make check-spares`, `make check-spares-bad` | spare groups in reach of every cell, their share of the area, ties, outputs, keep-outs and the revision ties on the routed layout; the same check on planted faults |
 | `make check-abstract`, `make check-model` | the abstract against the DEF; each timing model against the block's own timing, port by port |
 | `make bus-coupling` | timing with the top level's bus drawn on the reserved M7 tracks, in both modes |
 | `make image` | picture of the routed layout |
