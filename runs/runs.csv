@@ -32,3 +32,10 @@ eco1-b,2026-12-21,8228d43+worktree,finish,0.043,0.000,0.018,,,,at most two new r
 eco1-c,2026-12-21,8228d43+worktree,finish,0.050,0.000,0.021,,,,new leaf buffers copying the release leaf and taps on release nets; shift model 40.7 ps off on rst_n; see eco1-01.rst
 eco1-d,2026-12-21,a29444e,finish,0.056,0.000,0.021,,0,7996,new leaf buffers sized to the release leaf's arrival; six new cells up to 33.2 um from their unit; see eco1-01.rst
 eco1-e,2026-12-21,01ab2aa,finish,0.065,0.000,0.021,,0,7995,new cells started beside their unit; release 1.1; whole sign-off eco1-full1; see eco1-01.rst
+spares-00,2026-12-22,5662211,finish,0.102,0.000,0.021,0,0,7900,release 2.0 RTL without spares at 4 threads; the reference of spares-02; see spares-01.rst
+spares-00b,2026-12-22,d601ddb,finish,0.082,0.000,0.020,0,0,7940,the commit before the revision ties without spares at 4 threads; spread between nearly equal netlists; see spares-01.rst
+spares-01,2026-12-22,5662211+worktree,finish,0.071,0.000,0.021,0,0,8167,99 spare groups placed for the placed cells; 19 port, clock and repair buffers out of reach; see spares-01.rst
+spares-02,2026-12-22,326ea01,finish,0.063,0.000,0.021,0,0,8186,98 spare groups placed for every point of the rows; 2.13% of the routed cells; check-spares passes; see spares-01.rst
+spares-00c,2026-12-22,5662211+worktree,finish,0.102,0.000,0.021,0,0,7915,spares-00 with the routing stage's slew repair under lifted case analysis; see spares-01.rst
+spares-03,2026-12-22,9aab8f2,finish,0.053,0.000,0.021,0,0,8184,spares-02 with the routing stage's slew repair under lifted case analysis; sign-off slack and electrical pass; see spares-01.rst
+spares-04,2026-12-22,235472b,finish,0.055,0.000,0.020,0,0,8120,105 spare groups with reach points spread evenly over each row piece; sign-off slack +0.066 and hold +0.016; see spares-01.rst
