@@ -37,3 +37,10 @@ floorplan-02b,2026-12-22,5662211+worktree,finish,0.031,0.000,0.021,0,0,7890,floo
 floorplan-02c,2026-12-22,63913f1+worktree,finish,0.034,0.000,0.021,0,0,7988,macros on the 2.16 um grid with the vector store bottom as before; 3 nets moved below M7; see floorplan-02.rst
 floorplan-02d,2026-12-22,63913f1,finish,0.051,0.000,0.020,0,0,7786,macros fixed on the 2.16 um grid and held by every stage; no cell in a narrow gap at any stage; 9 nets moved below M7; see floorplan-02.rst
 eco-metal-01,2026-12-22,ed19518,finish,0.063,0.000,0.021,,0,8186,revision 0x0201 as a metal-only change on the spares layout; one spare tie wired and one net routed again; see eco-metal-01.rst
+spares-00,2026-12-22,5662211,finish,0.102,0.000,0.021,0,0,7900,release 2.0 RTL without spares at 4 threads; the reference of spares-02; see spares-01.rst
+spares-00b,2026-12-22,d601ddb,finish,0.082,0.000,0.020,0,0,7940,the commit before the revision ties without spares at 4 threads; spread between nearly equal netlists; see spares-01.rst
+spares-01,2026-12-22,5662211+worktree,finish,0.071,0.000,0.021,0,0,8167,99 spare groups placed for the placed cells; 19 port, clock and repair buffers out of reach; see spares-01.rst
+spares-02,2026-12-22,326ea01,finish,0.063,0.000,0.021,0,0,8186,98 spare groups placed for every point of the rows; 2.13% of the routed cells; check-spares passes; see spares-01.rst
+spares-00c,2026-12-22,5662211+worktree,finish,0.102,0.000,0.021,0,0,7915,spares-00 with the routing stage's slew repair under lifted case analysis; see spares-01.rst
+spares-03,2026-12-22,9aab8f2,finish,0.053,0.000,0.021,0,0,8184,spares-02 with the routing stage's slew repair under lifted case analysis; sign-off slack and electrical pass; see spares-01.rst
+spares-04,2026-12-22,235472b,finish,0.055,0.000,0.020,0,0,8120,105 spare groups with reach points spread evenly over each row piece; sign-off slack +0.066 and hold +0.016; see spares-01.rst
