@@ -59,6 +59,15 @@ proc narrow_gaps {} {
       if {$other_bottom >= $top && $other_bottom - $top < $narrow && $high > $low} {
         lappend gaps [list $low $top $high $other_bottom]
       }
+      # the pocket between two corners, where the gaps of four macros cross
+      if {$other_left >= $right && $other_left - $right < $narrow} {
+        if {$other_bottom >= $top && $other_bottom - $top < $narrow} {
+          lappend gaps [list $right $top $other_left $other_bottom]
+        }
+        if {$bottom >= $other_top && $bottom - $other_top < $narrow} {
+          lappend gaps [list $right $other_top $other_left $bottom]
+        }
+      }
     }
     if {$left - $core_left > 0 && $left - $core_left < $narrow} {
       lappend gaps [list $core_left $bottom $left $top]

@@ -200,6 +200,12 @@ foreach inst $macros {
     if {$v1 >= $y2 && $v1 - $y2 < $narrow_gap && min($x2, $u2) > max($x1, $u1)} {
       lappend gaps [list [expr {max($x1, $u1)}] $y2 [expr {min($x2, $u2)}] $v1]
     }
+    if {$u1 >= $x2 && $u1 - $x2 < $narrow_gap && $v1 >= $y2 && $v1 - $y2 < $narrow_gap} {
+      lappend gaps [list $x2 $y2 $u1 $v1]
+    }
+    if {$u1 >= $x2 && $u1 - $x2 < $narrow_gap && $y1 >= $v2 && $y1 - $v2 < $narrow_gap} {
+      lappend gaps [list $x2 $v2 $u1 $y1]
+    }
   }
   if {$x1 > $core_left && $x1 - $core_left < $narrow_gap} { lappend gaps [list $core_left $y1 $x1 $y2] }
   if {$core_right > $x2 && $core_right - $x2 < $narrow_gap} { lappend gaps [list $x2 $y1 $core_right $y2] }
