@@ -775,10 +775,29 @@ net that it covers, at points 2 um apart over the pad's height.
 The static drop on each rail must stay within 2% of 0.7 V, which is 14 mV. The
 SRAMs count 2 mW each for ``fakeram_256x64`` and 3 mW each for the larger
 macros, 47 mW or 67 mA at 0.7 V in all. The cells' share comes from the power
-of the final netlist on the workload run's activity. The power group of full4
-gives 123.4 mW for the whole block at TT on that activity, without glitch power
-and with the SRAMs' power as their views state it, so the figure is an
-estimate. The sensor draws 0.4 mA (0.28 mW) on AVDD.
+of the final netlist on the workload run's activity, which is the block's
+highest, so the drop is judged at the block's worst sustained power. The
+sensor draws 0.4 mA (0.28 mW) on AVDD.
+
+Power is stated at TT for two activities, both taken from gate-level runs of
+the final netlist with extracted parasitics and without glitches:
+
+- back to back, the workload run from its first command to its last result
+  beat (``workload_start_ns`` to ``workload_end_ns``), a block every 83 cycles;
+- at the specified pace, the paced run's steady window (``paced_start_ns`` to
+  ``paced_end_ns``, 48 slots of 512 cycles), with West and North beats every 32
+  cycles on average, which is the rate of one pipe coding 3840x2160 at 60 fps.
+
+Each is split into the SRAMs, the clock network (the clock buffers and clock
+gates, found as the drivers of clock nets), the other standard cells' dynamic
+power and the standard cells' leakage (``make power-split`` and ``make
+power-paced``). The SRAMs are counted once in each total, either by their views
+(the fakeram Liberty, typical only) or by the figures above, and the two totals
+are given side by side. Sign-off's own ``power_mw`` adds both SRAM figures,
+because the IR-drop check adds the figures above to the views' power, so it
+counts the SRAMs twice and is not quoted as the block's power. All power
+figures are estimates, since the SRAM views are typical only and carry no
+state-dependent power.
 
 AVDD reaches the sensor's M5 pin through its own via stack, V5 to V8. With the
 kit's via resistances (11.8, 8.2, 8.2 and 6.3 ohm) a stack of single cuts is
