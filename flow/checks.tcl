@@ -59,7 +59,8 @@ proc narrow_gaps {} {
       if {$other_bottom >= $top && $other_bottom - $top < $narrow && $high > $low} {
         lappend gaps [list $low $top $high $other_bottom]
       }
-      # the pocket between two corners, where the gaps of four macros cross
+      # the pocket between two corners, where the gaps of four macros cross, and the pocket between a
+      # gap and the core edge where both macros stand close to that edge
       if {$other_left >= $right && $other_left - $right < $narrow} {
         if {$other_bottom >= $top && $other_bottom - $top < $narrow} {
           lappend gaps [list $right $top $other_left $other_bottom]
@@ -67,6 +68,31 @@ proc narrow_gaps {} {
         if {$bottom >= $other_top && $bottom - $other_top < $narrow} {
           lappend gaps [list $right $other_top $other_left $bottom]
         }
+        if {$core_top - max($top, $other_top) < $narrow && $core_top > max($top, $other_top)} {
+          lappend gaps [list $right [expr {max($top, $other_top)}] $other_left $core_top]
+        }
+        if {min($bottom, $other_bottom) - $core_bottom < $narrow && min($bottom, $other_bottom) > $core_bottom} {
+          lappend gaps [list $right $core_bottom $other_left [expr {min($bottom, $other_bottom)}]]
+        }
+      }
+      if {$other_bottom >= $top && $other_bottom - $top < $narrow} {
+        if {min($left, $other_left) - $core_left < $narrow && min($left, $other_left) > $core_left} {
+          lappend gaps [list $core_left $top [expr {min($left, $other_left)}] $other_bottom]
+        }
+        if {$core_right - max($right, $other_right) < $narrow && $core_right > max($right, $other_right)} {
+          lappend gaps [list [expr {max($right, $other_right)}] $top $core_right $other_bottom]
+        }
+      }
+    }
+    # the corner between two edge strips of one macro
+    foreach {near_x x_from x_to} [list [expr {$left - $core_left}] $core_left $left \
+                                       [expr {$core_right - $right}] $right $core_right] {
+      if {$near_x <= 0 || $near_x >= $narrow} continue
+      if {$core_top - $top > 0 && $core_top - $top < $narrow} {
+        lappend gaps [list $x_from $top $x_to $core_top]
+      }
+      if {$bottom - $core_bottom > 0 && $bottom - $core_bottom < $narrow} {
+        lappend gaps [list $x_from $core_bottom $x_to $bottom]
       }
     }
     if {$left - $core_left > 0 && $left - $core_left < $narrow} {

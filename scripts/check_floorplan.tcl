@@ -206,6 +206,27 @@ foreach inst $macros {
     if {$u1 >= $x2 && $u1 - $x2 < $narrow_gap && $y1 >= $v2 && $y1 - $v2 < $narrow_gap} {
       lappend gaps [list $x2 $v2 $u1 $y1]
     }
+    if {$u1 >= $x2 && $u1 - $x2 < $narrow_gap} {
+      if {$core_top > max($y2, $v2) && $core_top - max($y2, $v2) < $narrow_gap} {
+        lappend gaps [list $x2 [expr {max($y2, $v2)}] $u1 $core_top]
+      }
+      if {min($y1, $v1) > $core_bottom && min($y1, $v1) - $core_bottom < $narrow_gap} {
+        lappend gaps [list $x2 $core_bottom $u1 [expr {min($y1, $v1)}]]
+      }
+    }
+    if {$v1 >= $y2 && $v1 - $y2 < $narrow_gap} {
+      if {min($x1, $u1) > $core_left && min($x1, $u1) - $core_left < $narrow_gap} {
+        lappend gaps [list $core_left $y2 [expr {min($x1, $u1)}] $v1]
+      }
+      if {$core_right > max($x2, $u2) && $core_right - max($x2, $u2) < $narrow_gap} {
+        lappend gaps [list [expr {max($x2, $u2)}] $y2 $core_right $v1]
+      }
+    }
+  }
+  foreach {near x_from x_to} [list [expr {$x1 - $core_left}] $core_left $x1 [expr {$core_right - $x2}] $x2 $core_right] {
+    if {$near <= 0 || $near >= $narrow_gap} continue
+    if {$core_top > $y2 && $core_top - $y2 < $narrow_gap} { lappend gaps [list $x_from $y2 $x_to $core_top] }
+    if {$y1 > $core_bottom && $y1 - $core_bottom < $narrow_gap} { lappend gaps [list $x_from $core_bottom $x_to $y1] }
   }
   if {$x1 > $core_left && $x1 - $core_left < $narrow_gap} { lappend gaps [list $core_left $y1 $x1 $y2] }
   if {$core_right > $x2 && $core_right - $x2 < $narrow_gap} { lappend gaps [list $x2 $y1 $core_right $y2] }
