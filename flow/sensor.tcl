@@ -26,11 +26,10 @@ create_blockage -region [list $halo_left $halo_bottom $halo_right $halo_top]
 set halo_dbu [ord::microns_to_dbu $sensor_halo]
 odb::dbBox_create $sensor $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 
-# pin corridors on M5, one under each signal pin, from the pin down through the halo, and a short piece
-# of M4 at each pin. the sensor's nets leave each pin on M5 and jog on M4 below the halo. a corridor no
+# pin corridors on M5, one under each signal pin, from the pin down through the halo, and a band of M4
+# along the pins. the sensor's nets leave each pin on M5 and jog on M4 below the halo. a corridor no
 # wider than its pin is a dead end for other nets, where one open bay across all the pins was taken by
-# local nets as a routing channel. one M4 band along all the pins joined the corridors, and a net then
-# ran up one corridor, along the band and down another, so the M4 pieces stay apart, one for each pin.
+# local nets as a routing channel. the band gives the global router a way into each pin's cell.
 set corridor_top [expr {$sensor_bottom + $sensor_opening_margin}]
 set band_bottom [expr {$sensor_bottom - $sensor_pin_band}]
 set corridors {}
@@ -41,6 +40,8 @@ foreach iterm [$sensor getITerms] {
     [expr {[ord::dbu_to_microns [$pin xMax]] + $sensor_corridor_margin}]]
 }
 set corridors [lsort -real -index 0 $corridors]
+set band_left [lindex $corridors 0 0]
+set band_right [lindex $corridors end 1]
 
 # routing blockages over sensor and halo, but for the corridors and the band
 set closed [list [list $halo_left $corridor_top $halo_right $halo_top]]
@@ -52,14 +53,10 @@ foreach corridor $corridors {
   set left $corridor_right
 }
 lappend gaps [list $left $halo_bottom $halo_right $corridor_top]
-set around_pieces [list [list $halo_left $halo_bottom $halo_right $band_bottom]]
-set left $halo_left
-foreach corridor $corridors {
-  lassign $corridor corridor_left corridor_right
-  lappend around_pieces [list $left $band_bottom $corridor_left $corridor_top]
-  set left $corridor_right
-}
-lappend around_pieces [list $left $band_bottom $halo_right $corridor_top]
+set around_band [list \
+  [list $halo_left $halo_bottom $halo_right $band_bottom] \
+  [list $halo_left $band_bottom $band_left $corridor_top] \
+  [list $band_right $band_bottom $halo_right $corridor_top]]
 
 set dbu [$block getDbUnitsPerMicron]
 proc to_dbu {value} { expr {int(round($value * $::dbu))} }
@@ -70,7 +67,7 @@ foreach name $sensor_blocked_layers {
   if {$name eq $sensor_corridor_layer} {
     lappend areas {*}$gaps
   } elseif {$name eq $sensor_band_layer} {
-    lappend areas {*}$around_pieces
+    lappend areas {*}$around_band
   } else {
     lappend areas [list $halo_left $halo_bottom $halo_right $corridor_top]
   }
