@@ -281,6 +281,73 @@ dict for {group cells} $groups {
 result scan_chains [expr {$flops > 0 && ![llength $chained]}] [expr {[llength $chained] ? "[llength $chained] spare flop pins off the tie net, such as [lindex $chained 0]" : \
   "$flops spare flops with SI, SE and CLK tied low and QN open, in no chain"}]
 
+# clock leaves of the spare flops
+# a leaf counts when it clocks a register, is reached from the clk port through buffers and inverters
+# alone and carries clk uninverted. the spare flops serve the core only, so reg_clk and sensor_clk
+# leaves are not looked for.
+set leaves {}
+set port [$block findBTerm clk]
+set queue [expr {$port eq "NULL" ? {} : [list [list [$port getNet] 0 {}]]}]
+set visited [dict create]
+while {[llength $queue]} {
+  set queue [lassign $queue entry]
+  lassign $entry net inverted driver
+  if {[dict exists $visited [$net getName]]} continue
+  dict set visited [$net getName] 1
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr registers
+      continue
+    }
+    if {![regexp {^(BUF|INV)} [$master getName] -> kind]} continue
+    foreach output [signal_pins $inst OUTPUT] {
+      if {[$output getNet] ne "NULL"} {
+        lappend queue [list [$output getNet] [expr {$inverted ^ ($kind eq "INV")}] $inst]
+      }
+    }
+  }
+  if {$registers && !$inverted && $driver ne {}} {
+    lappend leaves $driver
+  }
+}
+set far {}
+set worst 0
+set worst_flop {}
+dict for {group cells} $groups {
+  if {![dict exists $cells flop_0]} continue
+  set box [[dict get $cells flop_0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  foreach leaf $leaves {
+    set leaf_box [$leaf getBBox]
+    set distance [expr {max(abs($x - [$leaf_box xMin]), abs($x - [$leaf_box xMax])) \
+      + max(abs($y - [$leaf_box yMin]), abs($y - [$leaf_box yMax]))}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance [$leaf getName]]
+    }
+  }
+  if {$best eq {} || [lindex $best 0] > $reach} {
+    lappend far [expr {$best eq {} ? "spare_g${group}_flop_0 has no leaf" : \
+      "spare_g${group}_flop_0 [um [lindex $best 0]] um from [lindex $best 1]"}]
+  }
+  if {$best ne {} && [lindex $best 0] > $worst} {
+    set worst [lindex $best 0]
+    set worst_flop "spare_g${group}_flop_0 to [lindex $best 1]"
+  }
+}
+result spare_clock_leaves [expr {[llength $leaves] > 0 && $flops > 0 && ![llength $far]}] \
+  [expr {![llength $leaves] ? "no ungated leaf of clk found" : [llength $far] ? \
+    "[llength $far] of $flops spare flops without an ungated clk leaf within $spare_reach um, the farthest [um $worst] um ($worst_flop)" : \
+    "$flops spare flops, each within [um $worst] um of one of [llength $leaves] ungated clk leaves (at most $spare_reach), the farthest $worst_flop"}]
+foreach line $far {
+  puts "      $line"
+}
+
 # keep-outs: macros and their halo, hard blockages (sensor halo and narrow gaps)
 set halo [ord::microns_to_dbu $spare_macro_halo]
 set keep_out {}

@@ -9,7 +9,7 @@ scripts/plant_bad_spares.py "$RESULTS/final.def" "$folder" || exit 1
 
 faults="group_removed:coverage group_incomplete:group_kinds over_share:spare_area input_untied:tied_inputs
   output_used:open_outputs flop_in_chain:scan_chains revision_apart:revision_ties spare_moved:spares_in_place
-  keep_out:keep_outs no_spares:spares_found missing:layout"
+  keep_out:keep_outs clock_leaf_far:spare_clock_leaves no_spares:spares_found missing:layout"
 
 # three checks at a time, one thread each
 for entry in $faults; do
@@ -25,6 +25,10 @@ for entry in $faults; do
   line=$(grep -E "^FAIL  $item " "$folder/$fault.log")
   if [ "$status" = 0 ] || [ "$status" = none ] || [ -z "$line" ]; then
     echo "check_spares_bad: $fault was not reported as a failure of $item (exit $status)"
+    missed=1
+  elif [ -f "$folder/$fault.names" ] && ! grep -qE "^ +$(cat "$folder/$fault.names") " "$folder/$fault.log"; then
+    # the item may fail on the layout itself, so the cell of the fault must be among those it names
+    echo "check_spares_bad: $fault failed $item without naming $(cat "$folder/$fault.names")"
     missed=1
   else
     echo "$fault: $line"
