@@ -259,3 +259,102 @@ proc check_sensor_halo {} {
   }
   puts "check_sensor_halo: no clock net but those of sensor_clk ([llength $allowed] nets) crosses the halo"
 }
+
+# nets other than the sensor's that run through the sensor's pin opening on M1 to M5
+# the M4 band along the pins joins the M5 corridors, and the detailed router can take a net up one
+# corridor, along the band and down another. such nets are routed again with the band closed between the
+# corridors for them, which the band must stay open for the global router's reach into the pins.
+proc sensor_nets {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::sensor_pattern [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ne {}} {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  return $names
+}
+
+proc opening_intruders {} {
+  lassign [halo_box] x1 y1 x2 y2
+  set own [sensor_nets]
+  set lower {M1 M2 M3 M4 M5}
+  set found {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $own [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq {}} continue
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape xMin] >= $x2 || [$shape xMax] <= $x1 || [$shape yMin] >= $y2 || [$shape yMax] <= $y1} continue
+      if {[$shape isVia]} {
+        set layer [[$shape getTechVia] getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getName] in $lower} {
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc mend_sensor_opening {reports} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set intruders [opening_intruders]
+  puts "sensor opening: [llength $intruders] other nets in it ([join $intruders {, }])"
+  if {![llength $intruders]} return
+
+  # the band between the corridors, closed on M4 while the intruders are routed again
+  foreach inst [$block getInsts] {
+    if {[string match $::sensor_pattern [$inst getName]]} {
+      set sensor $inst
+    }
+  }
+  set sensor_bottom [[$sensor getBBox] yMin]
+  set band_bottom [expr {$sensor_bottom - [ord::microns_to_dbu $::sensor_pin_band]}]
+  set band_top [expr {$sensor_bottom + [ord::microns_to_dbu $::sensor_opening_margin]}]
+  set margin [ord::microns_to_dbu $::sensor_corridor_margin]
+  set corridors {}
+  foreach iterm [$sensor getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    lappend corridors [list [expr {[$pin xMin] - $margin}] [expr {[$pin xMax] + $margin}]]
+  }
+  set corridors [lsort -integer -index 0 $corridors]
+  set m4 [$tech findLayer $::sensor_band_layer]
+  set closed {}
+  for {set index 1} {$index < [llength $corridors]} {incr index} {
+    set left [lindex $corridors [expr {$index - 1}] 1]
+    set right [lindex $corridors $index 0]
+    if {$right > $left} {
+      lappend closed [odb::dbObstruction_create $block $m4 $left $band_bottom $right $band_top]
+    }
+  }
+
+  global_route -start_incremental
+  foreach name $intruders {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/sensor_opening_drc.rpt -verbose 1
+  foreach obstruction $closed {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set left [opening_intruders]
+  if {[llength $left]} {
+    flow_fail "sensor opening: [join $left {, }] still run through the pin opening"
+  }
+  puts "sensor opening: [llength $intruders] nets routed again around the opening"
+}

@@ -149,6 +149,11 @@ for {set round 1} {$round <= $bus_rounds} {incr round} {
   repair_on_extraction $setup_margin $hold_margin $extraction_rules $electrical_margin
   open_halo_above
 }
+# sensor pin opening kept to the sensor's own nets
+close_halo_above
+mend_sensor_opening $reports
+open_halo_above
+
 # markers the router can mend
 set markers [router_markers $reports/eco_drc_before.rpt]
 if {$markers} {
