@@ -623,11 +623,11 @@ reset bypass built from kit cells is the last change to any RTL file. From then
 on, a change of the RTL needs a reason from a report, a review or a failing
 test.
 
-The core is sized for 46% starting utilization in a 1.4:1 rectangle, with
-height = max(sqrt((cell area + macro area) / 0.46 / 1.4), 196 um) and width =
-1.4 x height, each rounded up to whole rows (0.27 um) and sites (0.054 um). The
-cell area is that of the synthesized netlist, measured by the cells' LEF
-outlines.
+The core is sized for 46% starting utilization in a 1.4:1 rectangle. With
+h = sqrt((cell area + macro area) / 0.46 / 1.4), the height is h, but at least
+196 um, rounded up to whole rows (0.27 um), and the width of the frozen outline
+is 1.4 x h rounded up to whole sites (0.054 um). The cell area is that of the
+synthesized netlist, measured by the cells' LEF outlines.
 
 .. list-table::
    :header-rows: 1
@@ -647,9 +647,15 @@ outlines.
    * - total
      - 24,714
 
-At 46% the core is 24,714 / 0.46 = 53,726 um2, about 274.3 x 195.9 um at 1.4:1.
-Rounded up to 726 rows and 5,079 sites it is 274.27 x 196.02 um (53,762 um2,
-46.0% at the start), and with 2.16 um around it the die is 278.59 x 200.34 um.
+At 46% the core is 24,714 / 0.46 = 53,726 um2, so h is 195.90 um and 1.4 x h
+is 274.26 um. Rounded up to 726 rows and 5,079 sites the core is 274.266 x
+196.02 um (53,762 um2, 46.0% at the start), and with 2.16 um around it the die
+is 278.59 x 200.34 um. Because the width follows from the unrounded height and
+the height is rounded up to a row, the frozen core is 1.3992:1. The 196 um floor
+leaves the row count as it is, since 195.90 um already rounds up to 726 rows.
+The flow applies the floor before it takes the width, so an outline derived
+again from the same area would be 1.4 x 196 = 274.4 um wide (5,082 sites). The
+frozen settings keep 5,079 sites.
 The placements of the RTL before the kit-cell bypass came to the same outline
 (place-09, and route-04 with 6,005 um2 of cells). Macros and the sensor take
 35% of the core. The synthesized cells fill 17% of the 34,880 um2 left after
