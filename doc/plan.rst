@@ -701,9 +701,13 @@ A gap under 14 um between a macro and another macro or the core edge is closed
 to cells from the floorplan on. It gets a hard placement blockage, and the rows
 under every hard blockage are cut before the taps go in, so the legalizer finds
 no site there for any later cell (clock tree, port, repair and hold buffers,
-taps or fill). No cell of any kind may stand in such a gap or in the sensor
-halo at any stage, and every stage from the floorplan to the finish stops on
-one.
+taps or fill). The same holds for the pockets where the gaps between four
+macros cross (6 x 7.68 um where the gap between two bank columns meets a gap
+within a column), for the pockets between such a gap and the core edge, and
+for the corner between two edge strips of one macro. They are closed like the
+gaps around them, and the floorplan holds 97 blockages where it held 52 (commit
+9ec9bbe). No cell of any kind may stand in a gap, a pocket or the sensor halo
+at any stage, and every stage from the floorplan to the finish stops on one.
 
 The crossbar and the aligner sit at the vertical middle of the channel, the
 difference array around the sensor below them and ``cost_decision`` below the
@@ -721,6 +725,14 @@ and the west units into the channel (place-08). Each interface has its pins on
 its own edge (*ibc_search integration notes*, section Ports and budgets). The
 West pins stay below the vector store, the East pins below the source FIFO and
 the North pins east of the banks.
+
+From release 2.0 the signal pins are not placed again for the changed netlist.
+They are placed from a table generated from the committed summary of release
+1.1's abstract, so every pin keeps release 1.1's layer, shape and place.
+``make check-abstract-release`` compares the outline, every pin shape and the
+obstructions of the reserved M7 tracks in the hand-off LEF with that summary,
+and fails on any difference. ``make check-abstract-release-bad`` moves ``clk``
+by one track in a copy and must fail.
 
 The sensor (14 x 10 um, signal pins on M4 along its south long edge, supply
 pins on M5) stands in the middle of the channel, its center 30 um below the
