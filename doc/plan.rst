@@ -793,18 +793,24 @@ net that it covers, at points 2 um apart over the pad's height.
 The static drop on each rail must stay within 2% of 0.7 V, which is 14 mV. The
 SRAMs count 2 mW each for ``fakeram_256x64`` and 3 mW each for the larger
 macros, 47 mW or 67 mA at 0.7 V in all. The cells' share comes from the power
-of the final netlist on the workload run's activity, which is the block's
-highest, so the drop is judged at the block's worst sustained power. The
+of the final netlist on the workload run's activity, in the window given below,
+so the drop is judged at the workload's power. That is the highest activity of
+the testbench's runs, and it is not shown to be the block's worst case. The
 sensor draws 0.4 mA (0.28 mW) on AVDD.
 
 Power is stated at TT for two activities, both taken from gate-level runs of
-the final netlist with extracted parasitics and without glitches:
+the final netlist with extracted parasitics and without glitches.
 
-- back to back, the workload run from its first command to its last result
-  beat (``workload_start_ns`` to ``workload_end_ns``), a block every 83 cycles;
-- at the specified pace, the paced run's steady window (``paced_start_ns`` to
-  ``paced_end_ns``, 48 slots of 512 cycles), with West and North beats every 32
-  cycles on average, which is the rate of one pipe coding 3840x2160 at 60 fps.
+- The workload run from its first command to its last result beat
+  (``workload_start_ns`` to ``workload_end_ns``). In ``+test=workload`` this
+  window runs from 275 to 39,253 ns and holds 328 blocks in 38,978 cycles, 119
+  cycles a block on average. The search itself takes 83 cycles a block
+  (``bench_block_cycles``) between the loads of each CTU's West beats. The
+  CTU schedule holds a group's second command until the group's West beats are
+  all accepted and W cycles more, and the search is idle meanwhile.
+- The paced run's steady window (``paced_start_ns`` to ``paced_end_ns``, 48
+  slots of 512 cycles), with West and North beats every 32 cycles on average,
+  which is the rate of one pipe coding 3840x2160 at 60 fps.
 
 Each is split into the SRAMs, the clock network (the clock buffers and clock
 gates, found as the drivers of clock nets), the other standard cells' dynamic
