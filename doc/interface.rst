@@ -480,6 +480,13 @@ After a picture cut short inside CTU 0, late blocks of the old picture can set
 bits over words of the new one (section West beats), so the testbench uses the
 paced lag schedule only for the first picture after a core reset.
 
+The North slots of block 0 fall before T0, at T0 - 496 to T0 - 16. Those 16
+beats are presented from T0 on and are exempt from the pace, so no item is held
+to a slot before traffic starts. Every other slot lies at or after T0. The
+testbench requires a paced case to have D of at least 2, and with W = 256 the
+first West slot, T0 + 512(D-1) - W, is then at least T0 + 256 (T0 + 1,280 in
+case paced, D = 4).
+
 The CTU schedule (D = 0) works CTU by CTU. The commands are cut into groups of
 consecutive commands in one CTU, and a ``new_picture`` command always starts a
 new group.

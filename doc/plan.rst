@@ -1212,10 +1212,13 @@ only after every domain has reset, as that document's section Resets requires.
 The paced run holds its first picture to the pipe's rate. It fails when a
 command or a North or West beat of that picture is taken more than 8 cycles
 after its slot (*ibc_search interface*, section Reconstructed map), or when a
-block's result begins after the slot of the next command. Its window runs
-from the slot of command 8 to that of command 56, after the first block row
-and before the streams of the last blocks change to the rules of the later
-pictures, and must hold one result, 16 North and 16 West beats a slot. The
+block's result begins after the slot of the next command. The North beats of
+block 0, whose slots fall before traffic starts, are presented from then on and
+are not checked. Command 0, block 0's West beats and its result are checked
+like those of every later block. The run's window runs from the slot of command
+8 to that of command 56, after the first block row and before the streams of
+the last blocks change to the rules of the later pictures, and must hold one
+result, 16 North and 16 West beats a slot. The
 run prints the window's ends as ``paced_start_ns`` and ``paced_end_ns`` and
 ``paced_block_cycles``, the window's length over the results that began in
 it. In run paced-01 the window ran from 4,369 to 28,945 ns (48 slots of
