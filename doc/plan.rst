@@ -949,16 +949,15 @@ to 43.5 um from a group (spares-01).
 Each group takes the free place nearest its grid point on the site and row
 grid, clear of the taps, of the other groups and of the places that the
 floorplan keeps free: every macro with 1 um around it, the hard placement
-blockages (the sensor's halo and the gaps under 14 um between macros or
-between a macro and the core edge) and the box of the sensor's control cells
-below the halo. A grid point whose square holds no row, or whose nearest free
-place lies more than R / 2 away, gets no group. Groups are then added one at a
-time while any point is out of reach: around the point farthest from a group,
-the free place that brings the most points within reach is taken. Note that
-the nine pockets where gaps between macros meet (such as the crossing of two
-6 um gaps between banks) are not blocked. They hold rows, taps and logic, and
-one group stands in each, because a trial that kept groups out of them left
-cells inside out of reach (spares-01).
+blockages (the sensor's halo, the gaps under 14 um between macros or between a
+macro and the core edge, and the pockets where such gaps meet) and the box of
+the sensor's control cells below the halo. A grid point whose square holds no
+row, or whose nearest free place lies more than R / 2 away, gets no group.
+Groups are then added one at a time while any point is out of reach: around
+the point farthest from a group, the free place that brings the most points
+within reach is taken. Since the pockets are closed (section Floorplan), no
+group stands in one. The figures below are those of spares-04, whose
+floorplan still left nine pockets open, with one group in each.
 
 The spares take 105 groups of 1.735 um2 and 16 revision spares of 0.044 um2,
 182.9 um2 in all. The flow stops when this exceeds 3% of the cells placed at
@@ -1005,33 +1004,59 @@ group is taken from the list, and dont_touch is cleared on the cell and on its
 group's tie net in the change's database. The inputs that the change needs are
 taken off the tie net and joined to their new nets, the output is joined to its
 loads, and the changed nets are routed again incrementally, so only wires and
-vias change. Inputs that the change does not use stay tied low. The changed
-block is timed on extracted parasitics at both corners, like any ECO.
+vias change. Inputs that the change does not use stay tied low. A group has no
+tie-high cell, so a constant 1 comes from a spare inverter of the group whose
+input stays on the group's tie-low net. The revision spares are kept out of
+the general pool and serve only their own bits. The changed block is timed on
+extracted parasitics at both corners, like any ECO.
 
-A spare flop also needs a ``clk`` leaf. Its CLK pin is taken off the tie net
-and joined to the nearest leaf net of the ``clk`` tree (``clknet_leaf_*``,
-driven by a ``clkbuf_leaf_*`` buffer), where it adds about 0.45 fF. The change
-must then check the leaf buffer's slew and load against their limits, and the
-new flop's clock arrival against those of the flops that launch its data and
-capture its output, at both corners, since the leaf was balanced without it.
-SE and SI stay tied low, so the flop stays outside the scan chains, and the
-scan patterns are made again for the changed netlist.
+A spare flop also needs a clock. Its CLK pin is taken off the tie net and
+joined to a leaf net of the free-running ``clk`` tree, whose driver is a clock
+buffer reached from the ``clk`` port through buffers and inverters alone, never
+behind a clock gate, and which carries ``clk`` uninverted. A leaf behind a
+clock gate is named in the same way (``clknet_leaf_*``) but clocks only while
+its gate is open, so the name alone does not qualify a leaf. The spare flops
+serve the core only. A new register of ``register_file`` (``reg_clk``) or
+``sensor_control`` (``sensor_clk``) takes no spare flop and needs a functional
+change. The leaf's driver must stand within 20 um of the flop, measured as the
+reach of a group is, from the flop's centre to the farthest corner of the
+driver. The flop adds about 0.45 fF to the leaf. The change must then check the
+leaf buffer's slew and load against their limits, and the new flop's clock
+arrival against those of the flops that launch its data and capture its
+output, at both corners, since the leaf was balanced without it. SE and SI
+stay tied low, so the flop stays outside the scan chains, and the scan
+patterns are made again for the changed netlist.
 
-The revision is raised one bit at a time. The net of bit N is cut from the
-output pin of the bit's tie cell and joined to the output pin of
-``spare_revision_N`` beside it, and the old tie cell keeps its output open.
-Only the end of the bit's net moves, by the 0.16 um between the two pins, and
-only wires and vias change. Changing bit 0 takes 0x0200 to 0x0201. The testbench's
-expected ID and the register description change with it.
+The groups are placed for the reach of the cells alone, and the placement does
+not yet look for a leaf. On the routed layout of spares-04, 44 of the 105 spare
+flops have no ungated ``clk`` leaf within 20 um, the farthest 76.19 um
+(``spare_g062_flop_0``), so this rule is not met and ``make check-spares``
+fails on it.
+
+Each revision bit has its own tie cell and a spare tie cell of the other level
+side by side, and both stay placed in every revision. A metal-only change joins
+the net of each bit to the output pin of the cell of the level that the bit
+needs, and the other cell keeps its output open. Only the end of the bit's net
+moves, by the 0.16 um between the two pins, and only wires and vias change. Any
+value can therefore be set at any metal revision, and a bit that one change
+raised can be lowered by a later one. The metal revision counts up in binary.
+Metal revision 1 moves bit 0 to ``spare_revision_0`` (0x0200 to 0x0201), and
+metal revision 2 moves bit 0 back to its own tie cell and bit 1 to
+``spare_revision_1`` (0x0202). The testbench's expected ID and the register
+description change with each.
 
 ``make check-spares`` reads the routed and the placed DEF and holds the
 layout to these rules. ``make check-spares-bad`` plants one fault in each of
-ten copies of the routed DEF (groups near one point taken out, one cell of a
+eleven copies of the routed DEF (groups near one point taken out, one cell of a
 group taken out, every group doubled, an input taken off its tie net, an output
 joined to a logic net, a spare flop's SI on ``scan_in[0]``, a revision spare
-moved 30 um, a spare moved by four sites, a spare moved onto the sensor, and
-every spare taken out) and requires the named item to fail on each, and the
-check to fail on a missing DEF.
+moved 30 um, a spare moved by four sites, a spare moved onto the sensor, every
+buffer of the ungated ``clk`` tree within 40 um of one spare flop moved 60 um
+further off, and every spare taken out) and requires the named item to fail on
+each, and the check to fail on a missing DEF. Because ``spare_clock_leaves``
+already fails on spares-04, its fault must also name the flop whose leaves were
+moved. In spares-04 that flop, ``spare_g025_flop_0``, went from 3.73 um to
+45.85 um from its nearest leaf.
 
 .. list-table::
    :header-rows: 1
@@ -1053,6 +1078,11 @@ check to fail on a missing DEF.
      - every spare output is open
    * - ``scan_chains``
      - every spare flop has SI, SE and CLK on its tie net and QN open
+   * - ``spare_clock_leaves``
+     - every spare flop has, within 20 um, the driver of a leaf that clocks
+       registers, is reached from the ``clk`` port through buffers and
+       inverters alone and carries ``clk`` uninverted. The worst distance is
+       printed, and every flop out of reach is listed.
    * - ``keep_outs``
      - no spare within 1 um of a macro or on a hard placement blockage
    * - ``revision_ties``
