@@ -104,8 +104,9 @@ stop with a message and nothing is built, so the default build and
      - 1 for a metal-only change
    * - ``ECO_SPARE_REACH``
      - 40
-     - the distance in um from a cell's target within which a spare may be
-       taken, and within which a spare flop's clock leaf must lie
+     - the Manhattan distance in um from a cell's target to the centre of a
+       spare that may be taken, and from a spare flop to the register whose
+       clock leaf it joins
 
 
 The patch
@@ -124,6 +125,14 @@ pair in this way. The release is then simulated with those constants at their
 new levels. Each changed constant becomes a new tie cell of the new level that
 is to stand beside the old one, and the old tie cell releases its net.
 
+The pairing finds the partner by name, so it holds only while each bit's net
+is driven by the bit's own tie cell. After a metal-only change a bit's net can
+be driven by ``spare_revision_i`` while the bit's own cell keeps its name, and
+a later change that sets the bit back finds no name that differs. The pairing
+has been tried only from the base value, 0x0200 to 0x0201 (run
+eco-metal-01), and a change made on a database of a later metal revision is a
+limit of the stage (section Limits).
+
 A register that is new, or whose next state differs, is a target. Its fan-in
 cone in the patched netlist is copied until it meets a net whose values the
 release already has, preferring a net of the same unit. Every other register,
@@ -138,8 +147,11 @@ register port's 16-bit address decode, only by chance, so the comparison
 alone cannot show that the patch is complete. Sign-off's equivalence check of
 the change's netlist with the patched synthesis is the check of the patch.
 ``make eco-equiv`` proves the netlist against the patched RTL directly and
-is quicker, but it may end undecided where a new register stands on a spare
-flop under the spare's name.
+is quicker. An undecided proof is a failure. A new register that stands on a
+spare flop keeps the spare's name (``spare_g017_flop_0``), and the proof can
+then end undecided, so such a change must give the proof a name map from each
+spare flop to its register in the patched RTL. The stage does not write that
+map yet (section Limits).
 
 
 Functional change
@@ -179,7 +191,20 @@ while none of its outputs drives a net, so a spare that an earlier change
 took into use is never taken again. Two cells have the same function when
 their masters differ only in drive strength and threshold voltage
 (``NAND2x1_ASAP7_75t_R`` and ``NAND2xp5_ASAP7_75t_L`` are both NAND2). A new
-register takes a spare of its own function or a spare scan flop (SDFH).
+register takes a spare of its own function or a spare scan flop (SDFH). The
+revision spares (``spare_revision_i``) are kept out of this pool and serve only
+the change of their own bit.
+
+Distances are Manhattan. A group is within reach of a cell when the farthest
+corner of the box around the group's cells is within 20 um of the cell's
+centre (*ibc_search specification*, section Spare cells and revision), so every
+spare of that group lies within ``ECO_SPARE_REACH`` of the cell. Each group
+holds one flop, one XOR2, one AO22 and one buffer, and one or two of each other
+gate. On the grid of the groups (R = 17.8 um) a target midway between two
+groups has four groups within 40 um, and the next lie 53.4 um away. A fix that
+needs more cells of one kind than the groups within reach hold, such as five
+or more flops or multiplexers in one place (a 9-bit ``vx`` register), cannot
+be made metal-only and must be made as a functional change.
 
 1. The stage counts the free spares of each function. If the patch needs
    more cells of a function than are free, it stops and lists each short
@@ -191,14 +216,18 @@ register takes a spare of its own function or a spare scan flop (SDFH).
    from the target, naming the cell, the function and the nearest free
    spare. The old tie cells release their nets.
 3. The spare's pins are moved from the group's tie net to the patch's nets.
-   A constant input goes to the nearest tie net of its level. Inputs that the
-   patch does not name stay tied.
+   A constant 0 stays on the group's tie net. A constant 1 comes from a spare
+   inverter of the group whose input stays on the group's tie-low net, since a
+   group has no tie-high cell. Inputs that the patch does not name stay tied.
 4. A new register on a spare flop is clocked from the leaf net of the nearest
-   release register on its clock's free-running tree. Its scan enable is held
-   low by a low tie and its scan input stays tied, so it joins no scan chain,
-   and the stage says so in its log. The leaf takes one more load:
-   ``reports/NAME_spare_clocks.txt`` gives each such leaf's loads before and
-   after, the flop's clock arrival against the mean of the leaf's other
+   release register on the free-running ``clk`` tree, a leaf reached from the
+   ``clk`` port through buffers and inverters alone and never behind a clock
+   gate. The spare flops serve the core only, so a new register of
+   ``register_file`` or ``sensor_control`` needs a functional change. Its scan
+   enable is held low by a low tie and its scan input stays tied, so it joins
+   no scan chain, and the stage says so in its log. The leaf takes one more
+   load: ``reports/NAME_spare_clocks.txt`` gives each such leaf's loads before
+   and after, the flop's clock arrival against the mean of the leaf's other
    sinks at SS, and its clock slew.
 5. Only the nets whose pins moved are routed again, incrementally. The
    frame-store bus rounds may move a net of the change below M7, and no cell
@@ -212,10 +241,13 @@ register takes a spare of its own function or a spare scan flop (SDFH).
    misses hold, such as one from a port to a spare flop, stops the change,
    which must then be made as a functional change.
 
-A revision bump is the smallest metal-only change. The patch changes only the
-constants of ID bits 15:0, and each changed bit's net moves from its tie cell
-to the spare tie cell of the other level beside it
-(``spare_revision_<i>``), so one net is routed again for each changed bit.
+A revision change is the smallest metal-only change. The patch changes only
+the constants of ID bits 15:0. Each bit has its own tie cell and a spare tie
+cell of the other level (``spare_revision_i``) side by side, and both stay
+placed. Each changed bit's net moves to the cell of the level that the bit
+needs, so one net is routed again for each changed bit, and any value can be
+set at any metal revision. The metal revision counts up in binary, so a later
+change can take a bit back to its own tie cell.
 
 Both modes
 ----------
@@ -274,9 +306,33 @@ check. The release's floorplan figures stand for the change's, which keeps
 the outline. The LEF abstract must come out equal to the release's, because
 the ports, pins, outline and reserved tracks are frozen.
 
-The cells of the release's clock trees and repairs may stand in narrow gaps
-between macros, and a bank may stand off its row grid after the clock tree
-stage, neither of which the release's placed layout shows. The floorplan check
-of a functional change therefore judges those two items for the new cells
-alone (``scripts/check_eco_placement.tcl``). A metal-only change adds no cell
-to judge there.
+In release 2.0 every macro is fixed on its grid from the floorplan on, and
+every stage stops on a macro off its grid or position or on a cell in a
+narrow gap. The floorplan check of a change's layout must therefore judge the
+whole layout, release cells included, like the release's own check. How far
+``eco-check-floorplan`` still falls short of this is given in section Limits.
+
+
+Limits
+------
+
+These parts of the stage are not yet as this document requires.
+
+* ``eco-check-floorplan`` still leaves out the release check's items
+  ``macro_grid``, ``macro_spacing``, ``macro_positions`` and ``keep_outs``, and
+  judges keep-outs for the new cells alone (``scripts/check_eco_placement.tcl``),
+  so it does not yet judge the whole layout.
+* The tie cells of a changed constant are paired by name, which has been tried
+  from the base value only (section The patch).
+* The stage writes no name map from a spare flop to its register, so
+  ``eco-equiv`` can end undecided, and fail, on a change whose new register
+  stands on a spare flop.
+* A register of ``reg_clk`` or ``sensor_clk`` is still mapped onto a spare
+  flop and clocked from its own clock's free-running tree, instead of being
+  refused.
+* A constant input still goes to the nearest net of a tie cell of its level,
+  which can be an ID bit's net, and the revision spares are still counted as
+  free spares of their function. The spare inverter for a constant 1 is not
+  built.
+* On the release's layout not every spare flop has an ungated ``clk`` leaf
+  within 20 um (*ibc_search specification*, section Spare cells and revision).
