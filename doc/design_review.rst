@@ -11,7 +11,8 @@ then found six faults that changed the design, the flow or the rules at the
 ports (B1 to B6). Making the closure hold on every rebuild, and the survivors
 of the mutant runs, gave six more (C1 to C6). The plan of release 1.1's ECO, whose change is now part of
 *ibc_search specification* and whose stage is described in *ibc_search ECO stage*, was reviewed in the
-same way, from the requirements, the specification and that plan alone, and gave E1 to E9. The fixes to the design and its rules are part of
+same way, from the requirements, the specification and that plan alone, and gave E1 to E9. The
+plan of release 2.0 gave eleven more, listed in section Release 2.0. The fixes to the design and its rules are part of
 *ibc_search specification* and *ibc_search interface*, and those to the flow
 are in the flow's scripts and run records.
 
@@ -522,3 +523,200 @@ and are estimates.
        the top level knows which release it integrates.
      - none
      - open, listed as a weakness
+
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (spare cells, the revision field, pins held to
+release 1.1) was reviewed in the same way, from the requirements, the
+specification, the interface and the ECO stage alone, and gave the findings
+below, numbered on their own. The documents named in the fixes are *ibc_search
+specification*, *ibc_search interface* and *ibc_search ECO stage*. The spare
+runs spares-00 to spares-04 are recorded with spares-01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - moderate
+     - The specification gave the workload run's power window, from the first
+       command to the last result, as a block every 83 cycles. Under the CTU
+       schedule a group's second command waits until all the group's West
+       beats are accepted and W more cycles, at least 2,304 cycles for a group
+       of 64 blocks, so the window averages at least 118 cycles a block with
+       the search idle for about 30% of it. The IR drop, said to be judged at
+       the block's worst sustained power, rests on this window.
+     - The specification, section Power and IR drop, gives the window as
+       measured: 275 to 39,253 ns, 328 blocks in 38,978 cycles, 119 cycles a
+       block, with the search at 83 cycles a block between the loads of each
+       CTU's West beats. The drop is judged at this workload's power, the
+       highest activity of the testbench's runs and not a proven worst case.
+       The window was not narrowed to the intervals that ``block_cycles``
+       counts. The power of either activity is not yet given with its run.
+     - ``+test=workload`` (``workload_start_ns``, ``workload_end_ns``,
+       ``bench_block_cycles``), sign-off's power and IR-drop checks
+     - text fixed, power figures open
+   * - R2
+     - moderate
+     - A spare flop was to take the nearest ``clk`` leaf by its name
+       (``clknet_leaf_*``), but leaves behind clock gates are named the same
+       way, and most groups in the channel are nearest to datapath leaves
+       whose gates are closed most of the time. A fix in ``register_file`` or
+       ``sensor_control`` would need a ``reg_clk`` or ``sensor_clk`` leaf, and
+       nothing placed or checked an ungated leaf near any group.
+     - A spare flop takes its clock from a leaf of the free-running ``clk``
+       tree, reached from the port through buffers and inverters alone, with
+       its driver within 20 um. The spare flops serve the core only, so a new
+       register of the other two domains needs a functional change. The
+       check of the spares gained the item ``spare_clock_leaves``, which
+       prints the worst distance. The placement of the groups does not yet
+       look for a leaf.
+     - ``make check-spares`` (``spare_clock_leaves``), and ``make
+       check-spares-bad``, whose fault moves every ``clk`` tree buffer within
+       40 um of one spare flop 60 um further off and requires the item to fail
+       and name that flop
+     - the check's scripts, run on the routed layout of spares-04, fail the
+       item: 44 of 105 spare flops without such a leaf within 20 um, the
+       farthest 76.19 um. The fault is caught (``spare_g025_flop_0``, 3.73 um
+       to 45.85 um). Open.
+   * - R3
+     - moderate
+     - The metal revision was raised with each metal-only change. In binary,
+       metal revision 2 takes bit 0 back from 1 to 0, while its net is on
+       ``spare_revision_0`` and its own tie cell has an open output. Both the
+       released and the patched netlist then name ``g_bit[0].g_low.u_tie``,
+       so the pairing by name sees no changed constant and the stage would
+       copy the read multiplexer's cone instead of moving one net.
+     - Each revision bit has a tie cell of each level side by side, both
+       kept placed, and a metal-only change joins each bit to the cell of the
+       level it needs, so any value can be set at any metal revision. The
+       metal revision counts up in binary. The pairing still goes by name,
+       and the ECO stage lists a change from a later metal revision as a
+       limit.
+     - eco-metal-01 (0x0200 to 0x0201)
+     - 0x0200 to 0x0201 made and proved equal (eco-metal-01). Lowering a
+       bit is not tried. Open.
+   * - R4
+     - moderate
+     - Where the 6 um gap between an outer and an inner bank column crosses
+       a 7.68 um gap within a column, the 6.0 x 7.68 um pocket lies between
+       macros less than 14 um apart. The plan kept rows, taps, logic and a
+       spare group in each of nine such pockets, against the rule that keeps
+       every cell out of such gaps.
+     - The floorplan closes the pockets where the gaps of four macros cross,
+       those between a gap and the core edge and the corner between two edge
+       strips, like the other narrow gaps (97 blockages where there were 52,
+       commit 9ec9bbe), and no spare group stands in them. The specification,
+       section Floorplan and section Spare cells and revision, says so.
+     - ``make check-floorplan`` (``keep_outs``), the gate of every stage,
+       ``make check-spares`` (``keep_outs``)
+     - floorplan changed. The figures of spares-04 predate it, and no run
+       record has the pockets closed yet.
+   * - R5
+     - minor
+     - The ECO stage let release clock tree and repair cells stand in narrow
+       gaps and a bank stand off its row grid, and judged both items for new
+       cells alone. Release 2.0 fixes every macro from the floorplan on and
+       stops every stage on either fault, so the exemption would hide a
+       regression in a changed layout.
+     - The exemption is removed. The ECO stage requires the floorplan check
+       of a change's layout to judge the whole layout, release cells
+       included. ``eco-check-floorplan`` still leaves out the macro grid,
+       position, spacing and keep-out items and judges keep-outs for the new
+       cells alone, which the ECO stage lists as a limit.
+     - ``make eco-check-floorplan``
+     - documents fixed, target not changed. Open.
+   * - R6
+     - moderate
+     - ``make eco-equiv`` could end undecided where a new register stands on
+       a spare flop under the spare's name, which is so in every metal-only
+       change with a register. An undecided proof is a failure and
+       ``eco-checks`` includes ``eco-equiv``, so every such change would fail.
+     - A decided proof is required, and such a change must give the proof a
+       name map from each spare flop to its register in the patched RTL. The
+       map is not yet written by the stage, which the ECO stage lists as a
+       limit.
+     - ``make eco-equiv``
+     - not built. eco-metal-01 had no new register and was proved equal.
+       Open.
+   * - R7
+     - minor
+     - The slot of North beat k of block n is T0 + 512(n-1) + 16 + 32k, so
+       block 0's beats have slots from T0 - 496 to T0 - 16, before traffic
+       starts. Beat 15 cannot be taken before T0 + 15, at least 31 cycles
+       after its slot against the 8 allowed, so a testbench written from the
+       interface would fail every paced run.
+     - The interface, section Reconstructed map, and the specification,
+       section Verification, state the testbench's rule. Block 0's North
+       beats are presented from T0 on and are exempt from the pace. Every
+       other slot lies at or after T0, and every other item of the first
+       picture is held to 8 cycles after its slot.
+     - ``+test=paced``
+     - documents follow the testbench, which passes (paced-01)
+   * - R8
+     - moderate
+     - Release 2.0 adds logic, so pins placed again from its netlist and
+       placement can move, and no document held them to release 1.1 or named
+       a check. A West pin that slid along the west edge passed every stated
+       check.
+     - The pins are placed from a table generated from the committed summary
+       of release 1.1's abstract, so every pin keeps release 1.1's layer,
+       shape and place. ``make check-abstract-release`` compares the hand-off
+       LEF's outline, every pin shape and the reserved-track obstructions
+       with that summary and fails on any difference. The specification,
+       section Floorplan, says so.
+     - ``make check-abstract-release``, and ``make
+       check-abstract-release-bad``, which moves ``clk`` by one track
+     - no run record yet
+   * - R9
+     - minor
+     - A spare group holds only a tie-low cell, and a constant-high input went
+       to the nearest tie net of its level. The only tie-high nets were the
+       ID bits' nets in the revision row at the south edge, up to about 190 um
+       from the north of the channel, and joining one ties the patch to the
+       revision. Taking a free ``spare_revision_N`` instead uses the cell that
+       bit N's next change needs.
+     - A constant 1 comes from a spare inverter of the group with its input
+       on the group's tie-low net, and the revision spares are kept out of the
+       general pool. No tie-high cell was added to the groups. The stage's
+       script does not yet do either, which the ECO stage lists as a limit.
+     - none
+     - documents fixed, stage not changed. Open.
+   * - R10
+     - minor
+     - Each group holds one flop, one XOR2, one AO22 and one buffer. On the
+       grid of the groups (R = 17.8 um) a target midway between two groups
+       has four groups within the ECO stage's reach of 40 um, and the next lie
+       53.4 um away, so a fix that needs five flops or five multiplexers in
+       one place (a 9-bit ``vx`` register) cannot be made metal-only. The
+       stage also named no metric for its reach.
+     - The ECO stage states the metric, Manhattan, with a group's reach
+       measured from a cell's centre to the group's farthest corner, and the
+       bound: a fix that needs more cells of one kind than the groups within
+       reach hold cannot be made metal-only and is made as a functional
+       change. No group was given a second flop.
+     - the stage stops when a cell of the patch has no free spare of its
+       function within reach, as it did in the trial of eco-metal-01 (an AND4
+       50.4 um away against 40)
+     - bound documented. Open.
+   * - R11
+     - minor
+     - With height = max(195.9, 196) = 196 um the stated formula gives a
+       width of 1.4 x 196 = 274.4 um, or 5,082 sites, while the frozen
+       outline has 5,079 sites (274.266 um), which is 1.4 x 195.9, so the
+       outline is 1.3992:1.
+     - The frozen outline is kept. The specification, section Floorplan,
+       derives it as it was made: 726 rows from the height of 195.90 um, and
+       5,079 sites from 1.4 times that unrounded height, before the 196 um
+       floor. It notes that the flow, with the outline settings left empty,
+       takes the width from the floored height and would give 5,082 sites.
+     - ``make check-floorplan`` (``aspect_ratio`` within 0.02 of 1.4)
+     - documented
