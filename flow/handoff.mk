@@ -93,7 +93,7 @@ check-abstract-bad: $(HANDOFF)/ibc_search.lef $(OUT)/final.def
 	scripts/check_abstract_bad.sh $(HANDOFF)/ibc_search.lef $(OUT)/final.def $(TECH_LEF) $(HANDOFF)/bad
 
 # pins, outline and reserved tracks of the abstract against release 1.1's; other differences are listed
-RELEASE_ABSTRACT := tests/cases/abstract/release_1.1.txt
+RELEASE_ABSTRACT := tests/abstract/release_1.1.txt
 
 check-abstract-release: $(HANDOFF)/ibc_search.lef
 	python3 scripts/abstract_release.py compare $(HANDOFF)/ibc_search.lef $(RELEASE_ABSTRACT)

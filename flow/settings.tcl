@@ -92,6 +92,9 @@ set tap_distance 25
 # every cell has a whole group within spare_reach. the flow places groups so that points on the rows
 # have one within spare_flow_reach, and any cell's centre is within 0.64 um of such a point.
 set spare_reach 20.0
+# a spare flop's clock pin joins the nearest wire of the free-running clk network in a metal-only change;
+# most of the clk tree stands behind clock gates, so that wire can be up to this far
+set spare_clock_reach 80.0
 set spare_flow_reach 19.3
 set spare_share 0.03
 set spare_group_rows 3

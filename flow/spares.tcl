@@ -417,6 +417,7 @@ foreach inst $spares {
   set spare_area [expr {$spare_area + [area_um2 [$inst getMaster]]}]
 }
 set share [expr {$spare_area / $logic_area}]
+file mkdir $results/reports
 set figures [open $results/reports/spares_figures.txt w]
 puts $figures [format "flavour %s" $flavour]
 puts $figures [format "group_cells %d" [llength $entries]]

@@ -281,11 +281,13 @@ dict for {group cells} $groups {
 result scan_chains [expr {$flops > 0 && ![llength $chained]}] [expr {[llength $chained] ? "[llength $chained] spare flop pins off the tie net, such as [lindex $chained 0]" : \
   "$flops spare flops with SI, SE and CLK tied low and QN open, in no chain"}]
 
-# clock leaves of the spare flops
-# a leaf counts when it clocks a register, is reached from the clk port through buffers and inverters
-# alone and carries clk uninverted. the spare flops serve the core only, so reg_clk and sensor_clk
-# leaves are not looked for.
+# clock of the spare flops
+# a spare flop's clock pin joins the nearest wire of the free-running clk network: a net reached from
+# the clk port through buffers and inverters alone, carrying clk uninverted, a leaf where one is in
+# reach, else a trunk. clock gates end the search. the spare flops serve the core only, so reg_clk and
+# sensor_clk are not looked for.
 set leaves {}
+set free_nets {}
 set port [$block findBTerm clk]
 set queue [expr {$port eq "NULL" ? {} : [list [list [$port getNet] 0 {}]]}]
 set visited [dict create]
@@ -294,6 +296,9 @@ while {[llength $queue]} {
   lassign $entry net inverted driver
   if {[dict exists $visited [$net getName]]} continue
   dict set visited [$net getName] 1
+  if {!$inverted} {
+    lappend free_nets $net
+  }
   set registers 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -314,25 +319,57 @@ while {[llength $queue]} {
     lappend leaves $driver
   }
 }
+
+# wire boxes of those nets, by 10 um squares
+set wire_squares [dict create]
+set square [ord::microns_to_dbu 10.0]
+set paths [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set wire_count 0
+foreach net $free_nets {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq {}} continue
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getName]]
+      for {set column [expr {[$shape xMin] / $square}]} {$column <= [$shape xMax] / $square} {incr column} {
+        for {set line [expr {[$shape yMin] / $square}]} {$line <= [$shape yMax] / $square} {incr line} {
+          dict lappend wire_squares [list $column $line] $box
+        }
+      }
+      incr wire_count
+    }
+  }
+}
 set far {}
 set worst 0
 set worst_flop {}
+set clock_reach [ord::microns_to_dbu $spare_clock_reach]
+set rings [expr {int(ceil(double($clock_reach) / $square)) + 1}]
 dict for {group cells} $groups {
   if {![dict exists $cells flop_0]} continue
   set box [[dict get $cells flop_0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best {}
-  foreach leaf $leaves {
-    set leaf_box [$leaf getBBox]
-    set distance [expr {max(abs($x - [$leaf_box xMin]), abs($x - [$leaf_box xMax])) \
-      + max(abs($y - [$leaf_box yMin]), abs($y - [$leaf_box yMax]))}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance [$leaf getName]]
+  for {set i -$rings} {$i <= $rings} {incr i} {
+    for {set j -$rings} {$j <= $rings} {incr j} {
+      set key [list [expr {$x / $square + $i}] [expr {$y / $square + $j}]]
+      if {![dict exists $wire_squares $key]} continue
+      foreach wire_box [dict get $wire_squares $key] {
+        lassign $wire_box x1 y1 x2 y2 name
+        set distance [expr {max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $name]
+        }
+      }
     }
   }
-  if {$best eq {} || [lindex $best 0] > $reach} {
-    lappend far [expr {$best eq {} ? "spare_g${group}_flop_0 has no leaf" : \
+  if {$best eq {} || [lindex $best 0] > $clock_reach} {
+    lappend far [expr {$best eq {} ? "spare_g${group}_flop_0 has no free-running clk wire within [um $clock_reach] um" : \
       "spare_g${group}_flop_0 [um [lindex $best 0]] um from [lindex $best 1]"}]
   }
   if {$best ne {} && [lindex $best 0] > $worst} {
@@ -340,13 +377,13 @@ dict for {group cells} $groups {
     set worst_flop "spare_g${group}_flop_0 to [lindex $best 1]"
   }
 }
-result spare_clock_leaves [expr {[llength $leaves] > 0 && $flops > 0 && ![llength $far]}] \
-  [expr {![llength $leaves] ? "no ungated leaf of clk found" : [llength $far] ? \
-    "[llength $far] of $flops spare flops without an ungated clk leaf within $spare_reach um, the farthest [um $worst] um ($worst_flop)" : \
-    "$flops spare flops, each within [um $worst] um of one of [llength $leaves] ungated clk leaves (at most $spare_reach), the farthest $worst_flop"}]
 foreach line $far {
   puts "      $line"
 }
+result spare_clock_leaves [expr {$wire_count > 0 && $flops > 0 && ![llength $far]}] \
+  [expr {!$wire_count ? "no wire of the free-running clk network found" : [llength $far] ? \
+    "[llength $far] of $flops spare flops without a free-running clk wire within [um $clock_reach] um, the farthest $worst_flop" : \
+    "$flops spare flops, each within [um $worst] um of a free-running clk wire ([llength $free_nets] nets, [llength $leaves] of them leaves; at most [um $clock_reach]), the farthest $worst_flop"}]
 
 # keep-outs: macros and their halo, hard blockages (sensor halo and narrow gaps)
 set halo [ord::microns_to_dbu $spare_macro_halo]

@@ -148,7 +148,8 @@ write("keep_out", replace_component(name_of(buffer), lambda statement: re.sub(
     r"\( -?\d+ -?\d+ \)", f"( {sensor_x + 2000} {sensor_y + 2160} )", statement, count=1)), nets)
 planted.append(f"keep_out ({name_of(buffer)} on the sensor)")
 
-# every buffer of the ungated clk tree near one spare flop moved 60 um further off in x
+# the free-running clk network without its routed wires: the nets reached from the clk port through
+# buffers and inverters alone lose every ROUTED segment, so no spare flop has a wire to join
 masters = {name_of(statement): statement.split()[2] for statement in components}
 pin = re.compile(r"\( (\S+) (\S+) \)")
 inputs = {}
@@ -161,7 +162,6 @@ for statement in nets:
                 inputs.setdefault(net, []).append(inst)
             elif terminal == "Y":
                 outputs[inst] = net
-tree = set()
 queue = [name_of(nets[net_index(r"\( PIN clk \)")])]
 seen = set()
 while queue:
@@ -170,32 +170,17 @@ while queue:
         continue
     seen.add(net)
     for inst in inputs.get(net, []):
-        tree.add(inst)
         if inst in outputs:
             queue.append(outputs[inst])
-places = {name_of(statement): location(statement) for statement in components if name_of(statement) in tree}
-if not places:
-    sys.exit("plant_bad_spares: no buffer on the clk tree")
-
-
-def nearest_buffer(statement):
-    x, y = location(statement)
-    return min(abs(x - bx) + abs(y - by) for bx, by in places.values())
-
-
-# the flop with a tree buffer closest to it, away from the west and east edges so that the moved buffers
-# stay on the die
-flops = [statement for statement in spares if name_of(statement).endswith("_flop_0")
-         and 100000 <= location(statement)[0] <= 180000]
-flop = min(flops, key=nearest_buffer)
-flop_x, flop_y = location(flop)
-near = {name for name, (x, y) in places.items() if abs(x - flop_x) + abs(y - flop_y) < 40000}
-leaf_moved = [moved(statement, 60000 if location(statement)[0] >= flop_x else -60000)
-              if name_of(statement) in near else statement for statement in components]
-write("clock_leaf_far", leaf_moved, nets)
+stripped = [re.sub(r"\s*\+ ROUTED .*?(?=\s*\+ [A-Z]+ [^(]|;?$)", " ", statement, flags=re.S)
+            if name_of(statement) in seen else statement for statement in nets]
+if sum(1 for old, new in zip(nets, stripped) if old != new) < 2:
+    sys.exit("plant_bad_spares: no routed net of the free-running clk network")
+write("clock_leaf_far", components, stripped)
+flop = next(statement for statement in spares if name_of(statement).endswith("_flop_0"))
 with open(os.path.join(folder, "clock_leaf_far.names"), "w") as names:
     names.write(name_of(flop) + "\n")
-planted.append(f"clock_leaf_far ({len(near)} clk tree buffers moved from {name_of(flop)})")
+planted.append(f"clock_leaf_far ({len(seen)} nets of the free-running clk network without wires)")
 
 # no spares at all
 write("no_spares", *without({name_of(statement) for statement in spares}))
