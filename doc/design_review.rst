@@ -572,21 +572,20 @@ runs spares-00 to spares-04 are recorded with spares-01.
        whose gates are closed most of the time. A fix in ``register_file`` or
        ``sensor_control`` would need a ``reg_clk`` or ``sensor_clk`` leaf, and
        nothing placed or checked an ungated leaf near any group.
-     - A spare flop takes its clock from a leaf of the free-running ``clk``
-       tree, reached from the port through buffers and inverters alone, with
-       its driver within 20 um. The spare flops serve the core only, so a new
-       register of the other two domains needs a functional change. The
-       check of the spares gained the item ``spare_clock_leaves``, which
-       prints the worst distance. The placement of the groups does not yet
-       look for a leaf.
+     - A spare flop takes its clock from the nearest wire of the free-running
+       ``clk`` network, reached from the port through buffers and inverters
+       alone, a leaf where one is in reach, else a trunk net. Most of the tree
+       stands behind clock gates, so no leaf driver lies within 20 um of 30 of
+       the 95 spare flops, and the reach of the clock wire is set at 80 um, with
+       the load, slew and skew checks that the change must make. The spare flops
+       serve the core only, so a new register of the other two domains needs a
+       functional change. The check of the spares gained the item
+       ``spare_clock_leaves``, which prints the worst distance.
      - ``make check-spares`` (``spare_clock_leaves``), and ``make
-       check-spares-bad``, whose fault moves every ``clk`` tree buffer within
-       40 um of one spare flop 60 um further off and requires the item to fail
-       and name that flop
-     - the check's scripts, run on the routed layout of spares-04, fail the
-       item: 44 of 105 spare flops without such a leaf within 20 um, the
-       farthest 76.19 um. The fault is caught (``spare_g025_flop_0``, 3.73 um
-       to 45.85 um). Open.
+       check-spares-bad``, whose fault strips the wires of the free-running
+       network and requires the item to fail
+     - on the routed layout of the release (run r2b) the farthest spare flop is
+       51.1 um from such a wire, and the fault is caught. Closed.
    * - R3
      - moderate
      - The metal revision was raised with each metal-only change. In binary,

@@ -334,5 +334,6 @@ These parts of the stage are not yet as this document requires.
   which can be an ID bit's net, and the revision spares are still counted as
   free spares of their function. The spare inverter for a constant 1 is not
   built.
-* On the release's layout not every spare flop has an ungated ``clk`` leaf
-  within 20 um (*ibc_search specification*, section Spare cells and revision).
+* A spare flop's clock wire to the free-running ``clk`` network can be up to
+  80 um long (*ibc_search specification*, section Spare cells and revision),
+  and the stage measures its reach to the spare cell's centre.

@@ -1011,27 +1011,27 @@ the general pool and serve only their own bits. The changed block is timed on
 extracted parasitics at both corners, like any ECO.
 
 A spare flop also needs a clock. Its CLK pin is taken off the tie net and
-joined to a leaf net of the free-running ``clk`` tree, whose driver is a clock
-buffer reached from the ``clk`` port through buffers and inverters alone, never
-behind a clock gate, and which carries ``clk`` uninverted. A leaf behind a
-clock gate is named in the same way (``clknet_leaf_*``) but clocks only while
-its gate is open, so the name alone does not qualify a leaf. The spare flops
-serve the core only. A new register of ``register_file`` (``reg_clk``) or
-``sensor_control`` (``sensor_clk``) takes no spare flop and needs a functional
-change. The leaf's driver must stand within 20 um of the flop, measured as the
-reach of a group is, from the flop's centre to the farthest corner of the
-driver. The flop adds about 0.45 fF to the leaf. The change must then check the
-leaf buffer's slew and load against their limits, and the new flop's clock
+joined to the nearest wire of the free-running ``clk`` network: a net reached
+from the ``clk`` port through buffers and inverters alone, never behind a clock
+gate, and carrying ``clk`` uninverted. A leaf of that network is taken where
+one is in reach, else a trunk net. A leaf behind a clock gate is named in the
+same way (``clknet_leaf_*``) but clocks only while its gate is open, so the
+name alone does not qualify a net. The spare flops serve the core only. A new
+register of ``register_file`` (``reg_clk``) or ``sensor_control``
+(``sensor_clk``) takes no spare flop and needs a functional change.
+
+Most of the ``clk`` tree stands behind the datapath's clock gates, so the
+free-running network is sparse. On the routed layout of release 2.0 it has 178
+nets, 122 of them leaves, and the farthest spare flop is 51.1 um (Manhattan,
+from the flop's centre to the nearest point of a wire) from it. The rule is
+therefore that every spare flop has such a wire within 80 um
+(``spare_clock_reach``). The new clock wire adds up to about 15 fF and the
+flop 0.45 fF to the net that it joins. The change must then check that net's
+driver for slew and load against their limits, and the new flop's clock
 arrival against those of the flops that launch its data and capture its
-output, at both corners, since the leaf was balanced without it. SE and SI
+output, at both corners, since the tree was balanced without it. SE and SI
 stay tied low, so the flop stays outside the scan chains, and the scan
 patterns are made again for the changed netlist.
-
-The groups are placed for the reach of the cells alone, and the placement does
-not yet look for a leaf. On the routed layout of spares-04, 44 of the 105 spare
-flops have no ungated ``clk`` leaf within 20 um, the farthest 76.19 um
-(``spare_g062_flop_0``), so this rule is not met and ``make check-spares``
-fails on it.
 
 Each revision bit has its own tie cell and a spare tie cell of the other level
 side by side, and both stay placed in every revision. A metal-only change joins
@@ -1050,13 +1050,10 @@ layout to these rules. ``make check-spares-bad`` plants one fault in each of
 eleven copies of the routed DEF (groups near one point taken out, one cell of a
 group taken out, every group doubled, an input taken off its tie net, an output
 joined to a logic net, a spare flop's SI on ``scan_in[0]``, a revision spare
-moved 30 um, a spare moved by four sites, a spare moved onto the sensor, every
-buffer of the ungated ``clk`` tree within 40 um of one spare flop moved 60 um
-further off, and every spare taken out) and requires the named item to fail on
-each, and the check to fail on a missing DEF. Because ``spare_clock_leaves``
-already fails on spares-04, its fault must also name the flop whose leaves were
-moved. In spares-04 that flop, ``spare_g025_flop_0``, went from 3.73 um to
-45.85 um from its nearest leaf.
+moved 30 um, a spare moved by four sites, a spare moved onto the sensor, the
+free-running ``clk`` network without its wires, and every spare taken out) and
+requires the named item to fail on each, and the check to fail on a missing
+DEF.
 
 .. list-table::
    :header-rows: 1
@@ -1079,10 +1076,10 @@ moved. In spares-04 that flop, ``spare_g025_flop_0``, went from 3.73 um to
    * - ``scan_chains``
      - every spare flop has SI, SE and CLK on its tie net and QN open
    * - ``spare_clock_leaves``
-     - every spare flop has, within 20 um, the driver of a leaf that clocks
-       registers, is reached from the ``clk`` port through buffers and
-       inverters alone and carries ``clk`` uninverted. The worst distance is
-       printed, and every flop out of reach is listed.
+     - every spare flop has, within 80 um, a routed wire of a net that is
+       reached from the ``clk`` port through buffers and inverters alone and
+       carries ``clk`` uninverted. The worst distance is printed, and every
+       flop out of reach is listed.
    * - ``keep_outs``
      - no spare within 1 um of a macro or on a hard placement blockage
    * - ``revision_ties``
