@@ -36,7 +36,7 @@ plant("keep_outs", r"(- \S+ (?:INV|BUF)\w+ \+ PLACED \( )\d+ \d+( \) \w+)",
       lambda match: f"{match.group(1)}95000 120000{match.group(2)}")
 
 # a West pin on the north edge
-plant("pin_sides", r"(- west_data\[0\] \+ NET .*?\+ PLACED \( )\d+ \d+",
+plant("pin_sides", r"(- west_data\[0\] \+ NET .*?\+ (?:PLACED|FIXED) \( )\d+ \d+",
       lambda match: f"{match.group(1)}100000 {die_top - 12}", re.S)
 
 # the AVDD pin on M8
