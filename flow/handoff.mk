@@ -101,10 +101,7 @@ check-abstract-release: $(HANDOFF)/ibc_search.lef
 # the comparison must fail on a copy of the abstract with clk moved by one M5 track
 check-abstract-release-bad: $(HANDOFF)/ibc_search.lef
 	mkdir -p $(HANDOFF)/bad
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  shift = lambda m: m.group(1) + " ".join("%.3f" % (float(v) + 0.048 * (i % 2 == 0)) for i, v in enumerate(m.group(2).split())); \
-	  moved = re.sub(r"(  PIN clk\n(?:.*\n)*?\s+RECT  )([\d. ]+)(?= ;)", shift, text, count=1); \
-	  assert moved != text; open(sys.argv[2], "w").write(moved)' $(HANDOFF)/ibc_search.lef $(HANDOFF)/bad/moved_pin.lef
+	python3 scripts/plant_moved_pin.py clk 0.048 $(HANDOFF)/ibc_search.lef $(HANDOFF)/bad/moved_pin.lef
 	! python3 scripts/abstract_release.py compare $(HANDOFF)/bad/moved_pin.lef $(RELEASE_ABSTRACT) \
 	  > $(HANDOFF)/bad/release.log
 	grep -q '^FAIL  pin ' $(HANDOFF)/bad/release.log

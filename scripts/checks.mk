@@ -54,7 +54,8 @@ signoff:
 	tail -n 30 $(OUT)/reports/signoff.log; \
 	grep -v '^[[:space:]]*$$' $(OUT)/reports/signoff.log | tail -n 1 | grep -Eq '^[[:space:]]*SIGNOFF PASS( |$$)' \
 	  || failed="$$failed signoff-run"; \
-	for target in check-floorplan check-layout check-sensor check-clocks check-spares check-abstract check-model; do \
+	for target in check-floorplan check-floorplan-routed check-layout check-sensor check-clocks check-spares \
+	    check-abstract check-abstract-release check-model; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	for target in scan-sim reset-check; do \
