@@ -18,6 +18,7 @@ UNITS = [
     ("result queue", ["u_result_queue"], 0x469990),
     ("register file", ["u_register_file", "u_register_reset_sync", "u_core_reset_sync"], 0x9a6324),
     ("sensor control", ["u_sensor_control", "u_sensor", "u_sensor_reset_sync"], 0x000075),
+    ("spare cells", ["spare"], 0x000000),
 ]
 OTHER = ("buffers and clock tree", 0xbdbdbd)
 MACRO_FILL = 0xe8e8e8
@@ -143,6 +144,7 @@ for label, instances, colour in UNITS:
         unit_layers[instance] = index
 legend.append((OTHER[0], other_layer))
 for unit, box in cells:
+    unit = "spare" if unit.startswith("spare_") else unit
     top.shapes(unit_layers.get(unit, other_layer)).insert(box)
 
 outline_layer = layer(PAPER, INK, 1, 2)
