@@ -3,87 +3,116 @@ ibc_search integration notes
 
 ``ibc_search`` is the intra block copy vector search engine of one encoder
 pipe, delivered as one flat hard block in ASAP7 for 1.0 GHz at SS (0.63 V,
-100 C). It holds 52,513 cells with 7,952 um2 of cell area, 21 SRAMs and the
-thermal and droop sensor, and the cells and macros fill 49.6% of the core
-(route-13). The die is 278.586 x 200.34 um with its origin at the lower left
-corner, and the core is 274.266 x 196.02 um inside a 2.16 um margin. The
-outline was fixed at RTL freeze (*ibc_search specification*, section
-Floorplan). Signals use M1 to M7, every third M7 track is left to the top
-level, and M8 and M9 carry the supplies only. All coordinates below are in um
-from the die origin.
+100 C). Release 2.0 holds 52,860 cells with 8,041 um2 of cell area, 95 groups
+of spare cells among them, 21 SRAMs and the thermal and droop sensor, and the
+cells and macros fill 49.7% of the core (r2b). The die is 278.586 x 200.34 um
+with its origin at the lower left corner, and the core is 274.266 x 196.02 um
+inside a 2.16 um margin. The outline was fixed at RTL freeze (*ibc_search
+specification*, section Floorplan). Signals use M1 to M7, every third M7 track
+is left to the top level, and M8 and M9 carry the supplies only. All
+coordinates below are in um from the die origin.
 
 Every figure in these notes names the run that made it. The runs are these:
 
 ============  ==================================================================
 Run           What it is
 ============  ==================================================================
-route-13      the final routed layout, with the flow's own extraction, the ECO
-              stage's timing with the frame-store bus, ``make bus-coupling``,
-              and the project's layout, clock and scan checks on it
-full4         the whole sign-off run on route-13, in both modes at SS, TT and
-              FF with sign-off's own extraction
-ir-01         the run record of the power grid and bump model behind the IR
-              figures of full4
+r2b           release 2.0's routed layout, with the flow's own extraction, the
+              ECO stage's timing with the frame-store bus, and the project's
+              layout, clock, spare and scan checks on it
+r2b-full1     the whole sign-off run on r2b, in both modes at SS, TT and FF
+              with sign-off's own extraction
+r2b-paced     sign-off's power check on r2b with the paced run's activity
+route-13      release 1.0's routed layout, whose figures the sections below
+              give where release 2.0 was not measured again
+full4         the whole sign-off run on route-13
+eco1-e        release 1.1's routed layout, the ECO on route-13
+ir-01         the run record of the power grid and bump model
 ============  ==================================================================
 
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 adds the origin of the block winner to bits 8:0 of result beat 0
-(*ibc_search interface*, section Results). It was made as an ECO on release
-1.0's routed database (*ibc_search ECO stage*), so the top level sees these
-changes and no others.
+Release 2.0 is a new base-layer revision with release 1.1's function. For the
+top level these change, and nothing else does.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.0
      - Release 1.1
+     - Release 2.0
      - Run
-   * - ``east_data[8:0]`` of beat 0
-     - 0
-     - the origin, 9'h1FF for a ``no_vector`` block
-     - eco1-verification
-   * - Port arcs of the timing models
-     - 832 arcs
-     - the same 832 arcs, each within 1.4 ps of release 1.0's (``rst_n``
-       setup at SS); ``east_data[8:0]`` were registered outputs already
-     - handoff of eco1-e
+   * - LEF abstract
+     - pins, outline, reserved M7 tracks and obstructions of eco1-e
+     - byte for byte release 1.1's, so no difference of the abstract
+       (``make check-abstract-release``: 553 pin shapes, the outline and the
+       reserved tracks equal)
+     - handoff of r2b
+   * - ID register (0x00)
+     - 0x1BC5_0100
+     - 0x1BC5_0200; bits 15:0 from tie cells that a metal-only change can
+       rewire, so later metal revisions read 0x1BC5_02xx
+     - r2b-full1 (bench), eco-metal-01
+   * - Spare cells
+     - none
+     - 95 groups of 15 cells and 16 revision spares, listed by name, cell and
+       place in ``ibc_search_spares.csv``; they have no function and hold no
+       state that the top sees
+     - r2b, ``make check-spares``
    * - Cells, cell area
-     - 52,513, 7,952 um2
-     - 52,780, 7,995 um2 (267 added, none moved or removed)
-     - route-13, eco1-e
+     - 52,780, 7,995 um2
+     - 52,860, 8,041 um2
+     - eco1-e, r2b
    * - Scan chains
-     - 8 chains of 1,285 and 1,286 flops
-     - 8 chains of 1,293 and 1,294 flops, lockup latches unchanged
-     - eco1-e, ``make eco1-scan-sim``
-   * - Power at TT, workload run
-     - 123.4 mW
-     - 123.5 mW
-     - full4, eco1-full1
+     - 8 chains of 1,293 and 1,294 flops
+     - 8 chains of 1,293 and 1,294 flops, in a new order; the spare flops are
+       in no chain; chain 0 starts on a ``sensor_clk`` flop of the falling
+       edge, so ``scan_in[0]`` is timed to the falling edge of
+       ``sensor_clk`` in ``shift``
+     - r2b, ``make scan-sim``
+   * - Port timing, ``func`` at SS, by the timing models
+     - eco1-e's models
+     - outputs of ``clk`` 17 to 237 ps later at the largest table entry
+       (``north_pix_ready``), of ``reg_clk`` 141 to 480 ps
+       (``reg_rdata[27]``), of ``sensor_clk`` 107 to 213 ps; input setup
+       and hold of ``clk`` ports within -127 to +99 ps; ``reg_clk``'s
+       minimum period 1.72 ns against 5 ns; every port still meets its budget
+       at sign-off
+     - handoff of eco1-e and r2b, ``scripts/compare_models.py``
    * - Setup and hold, sign-off
-     - +74.0 ps, +20.1 ps
      - +76.6 ps, +20.0 ps
-     - full4, eco1-full1
+     - +35.3 ps, +17.8 ps
+     - eco1-full1, r2b-full1
    * - Setup and hold with the frame-store bus
-     - +27.9 ps, +14.9 ps
      - +27.9 ps, +15.1 ps
-     - route-13, eco1-e
+     - +21.7 ps, +16.2 ps
+     - eco1-e, r2b
+   * - Static IR drop
+     - VDD 0.79%, VSS 0.79%, AVDD 0.62%
+     - VDD 0.84%, VSS 0.78%, AVDD 0.76%
+     - eco1-full1, r2b-full1
+   * - Power at TT, workload run
+     - 123.5 mW by sign-off's figure, which counts the SRAMs twice
+     - 76.46 mW with the SRAMs by their views, 63.42 mW with the
+       specification's SRAM figures (section Power)
+     - eco1-full1, r2b-full1
+   * - Power at TT, at the specified pace
+     - not measured
+     - 69.80 mW with the SRAMs by their views, 57.40 mW with the
+       specification's SRAM figures (section Power)
+     - r2b-paced
 
-The LEF abstract is byte for byte release 1.0's (``make eco1-abstract-equal``),
-so the floorplan of the top does not change: ports, pin shapes and order,
-outline, reserved M7 tracks and the supply pins on M8 and M9 are frozen. The
-GDS, both netlists, the SPEF files with the bus allowance, the timing models and
-the standalone SDCs are new and stand in ``build/ibc_search_eco1/handoff/``,
-which ``make handoff`` writes beside release 1.0's set. A tester must take the
-new chain lengths. ``make check-model`` reads the block's own port slacks in
-``func`` at FF about 11 ps apart from release 1.0's, inputs up and outputs down
-alike. That is a move of the budgets' clock reference, the register whose clock
-arrival lies nearest the mean, since the models' arcs moved by less than 1.4 ps.
-The rest of these notes holds for release 1.1 as for release 1.0, with the
-figures of route-13 and full4.
+The GDS, both netlists, the SPEF files with the bus allowance, the timing
+models and the standalone SDCs are new and stand in
+``build/ibc_search/handoff/``. A top level balanced to release 1.1's models
+must take release 2.0's: the outputs leave later, most of all on the register
+port. The register file's cells stand in a narrower south region than in
+release 1.1, since the strips along the south edge under the banks are closed,
+which is the likely cause; it was not traced path by path. A tester must take the new chain
+order. The sections below give release 1.0's figures where release 2.0 was not
+measured again.
 
 
 Ports and budgets
@@ -414,33 +443,38 @@ drop and electromigration were not analysed (ir-01).
 Power
 -----
 
-Sign-off's power group computed the power of the routed netlist of route-13 at
-TT on the activity of the workload run, which sustains one 16x16 block every 83
-cycles.
+Power is computed by sign-off's power check on the routed netlist of r2b at TT,
+with its own extraction, from the activity of two gate-level runs without cell
+delays, so glitch power is left out. The workload run searches back to back
+(328 blocks in 38,978 cycles, the window from its first command to its last
+result beat). The paced run's window holds 48 blocks at the specified pace of
+one block every 512 cycles, with West and North beats every 32 cycles, the
+rate of one pipe coding 3840x2160 at 60 fps (*ibc_search specification*,
+section Power and IR drop). ``make power-split`` and ``make power-paced`` split
+each run by part. Clock network cells are those that drive a clock net.
 
-===================================  =======================
-Figure                               Workload run (full4)
-===================================  =======================
-Total                                123.4 mW
-Clock network                        3.9 mW
-Registers                            8.7 mW
-Logic                                3.5 mW
-Macros (21 SRAMs and the sensor)     107.3 mW
-Leakage, included above              3.0 mW
-Energy over the run                  4,884 nJ in 39,584 ns
-===================================  =======================
+======================================  ==================  ==================
+Part, mW at TT                          Workload            Specified pace
+                                        (r2b-full1)         (r2b-paced)
+======================================  ==================  ==================
+SRAMs, by their views                   60.04               59.39
+SRAMs, by the specification's figures   47.00               47.00
+Clock network, dynamic                  3.79                3.11
+Other standard cells, dynamic           12.31               6.97
+Standard cells, leakage                 0.04                0.04
+Sensor, by its views (AVDD)             0.28                0.28
+Total, SRAMs by their views             76.46               69.80
+Total, SRAMs by the specification       63.42               57.40
+======================================  ==================  ==================
 
-The macros' 107.3 mW equals the power of the SRAM views in sign-off's instance
-table (60.3 mW, about 2.86 mW a macro, with the sensor's 0.28 mW) plus the
-specification's 2 mW for each ``fakeram_256x64`` and 3 mW for each larger
-macro (47 mW). The SRAMs may therefore be counted twice, and the total is an
-estimate either way. Glitch power is left out, because the activity comes from
-a run without cell delays.
-
-The power at the specified rate of one block every 512 cycles was not
-measured. The bench has a paced run, but sign-off computes power on the
-workload run only, so the workload figure above is the only power figure of
-route-13.
+The SRAMs are counted once in each total, either by the fakeram views, which
+are typical only and charge every clock edge whether a macro is read or not, or
+by the specification's 2 mW for each ``fakeram_256x64`` and 3 mW for each larger
+macro. Sign-off's own figure (123.5 mW on the workload run, 116.8 mW at the
+pace) adds both, because the IR-drop check adds the specification's figures to
+the views' power, so it counts the SRAMs twice and is not the block's power.
+The IR drop of section Supplies and bumps is judged at that doubled workload
+power. Every figure here is an estimate.
 
 
 Sensor
