@@ -44,3 +44,7 @@ spares-02,2026-12-22,326ea01,finish,0.063,0.000,0.021,0,0,8186,98 spare groups p
 spares-00c,2026-12-22,5662211+worktree,finish,0.102,0.000,0.021,0,0,7915,spares-00 with the routing stage's slew repair under lifted case analysis; see spares-01.rst
 spares-03,2026-12-22,9aab8f2,finish,0.053,0.000,0.021,0,0,8184,spares-02 with the routing stage's slew repair under lifted case analysis; sign-off slack and electrical pass; see spares-01.rst
 spares-04,2026-12-22,235472b,finish,0.055,0.000,0.020,0,0,8120,105 spare groups with reach points spread evenly over each row piece; sign-off slack +0.066 and hold +0.016; see spares-01.rst
+r2a,2026-12-22,5662211,finish,0.068,0.000,0.021,0,0,7900,release 2.0 RTL on release 1.0's scripts; 942 pin coordinates moved against release 1.1; crossing failure at sign-off; see release2-01.rst
+r2b,2026-12-22,858cbde,finish,0.046,0.000,0.020,0,0,8041,release 2.0 merged flow; with the bus setup +21.7 ps and hold +16.2 ps; see release2-01.rst
+r2b-full0,2026-12-22,858cbde,signoff,0.035,0.000,0.018,,0,8041,whole sign-off on r2b; 29 groups passed; the pin-side fault's plant and the record failed; see release2-01.rst
+r2b-paced,2026-12-22,9e32a2f,power,,,,,,8041,sign-off's power check on the paced run's window; 69.80 mW with the SRAMs by their views; see power-01.rst
