@@ -8,7 +8,7 @@ the current and left CTU, refines around the best one, and returns the best
 vector and cost for the block and for each of its four 8x8 quadrants. A
 thermal and droop sensor sits inside the block, next to the difference array
 that it watches. The block is flat, is built in the ASAP7 PDK for a 1.0 GHz
-clock, and contains 21 SRAM macros and about 52,500 standard cells, against
+clock, and contains 21 SRAM macros and about 52,900 standard cells, against
 a planned 50,000 (section Size).
 
 The search follows the predictive motion estimation of *Power optimization
@@ -869,9 +869,11 @@ limits put the ceiling at 80,000, twice that. The flops are swapped for scan
 flops, and placement adds the scan enable tree, lockup latches and repair
 buffers, for 43,477 cells without taps. The clock trees, the port buffers and
 the repair of the routed database, with its 20 ps hold margin, bring the routed
-layout to 52,513 cells of 7,952 um2 at 49.6% (all route-13). The figures rest
-on the typical-only fakeram views and on the sensor's own views, so they are
-estimates.
+layout to 52,513 cells of 7,952 um2 at 49.6% (all route-13). Release 2.0's
+RTL synthesizes to 38,115 cells, and its routed layout, with 1,441 spare cells
+and revision spares of 166 um2, holds 52,860 cells of 8,041 um2 at 49.7% (r2b).
+The figures rest on the typical-only fakeram views and on the sensor's own
+views, so they are estimates.
 
 
 Spare cells and revision
