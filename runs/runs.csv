@@ -48,3 +48,4 @@ r2a,2026-12-22,5662211,finish,0.068,0.000,0.021,0,0,7900,release 2.0 RTL on rele
 r2b,2026-12-22,858cbde,finish,0.046,0.000,0.020,0,0,8041,release 2.0 merged flow; with the bus setup +21.7 ps and hold +16.2 ps; see release2-01.rst
 r2b-full0,2026-12-22,858cbde,signoff,0.035,0.000,0.018,,0,8041,whole sign-off on r2b; 29 groups passed; the pin-side fault's plant and the record failed; see release2-01.rst
 r2b-paced,2026-12-22,9e32a2f,power,,,,,,8041,sign-off's power check on the paced run's window; 69.80 mW with the SRAMs by their views; see power-01.rst
+r2b-full1,2026-12-22,516f643,signoff,0.035,0.000,0.018,,0,8041,whole sign-off on r2b with --record; SIGNOFF PASS with 30 groups passed; see signoff.rst

@@ -5,19 +5,21 @@ ibc_search,bench_paced_end_ns,28945
 ibc_search,bench_paced_start_ns,4369
 ibc_search,bench_refine_latency,13
 ibc_search,bench_winner_latency,6
-ibc_search,cell_area_um2,7952.4
+ibc_search,bench_workload_end_ns,39253
+ibc_search,bench_workload_start_ns,275
+ibc_search,cell_area_um2,8041.44
 ibc_search,core_area_um2,53761.6
 ibc_search,die_area_um2,55811.9
 ibc_search,excepted_endpoints,312
 ibc_search,exceptions,20
-ibc_search,hold_slack_ns,0.02012
+ibc_search,hold_slack_ns,0.01781
 ibc_search,max_delays_ns,26
 ibc_search,period_ns,1
-ibc_search,power_mw,123.378
-ibc_search,setup_slack_ns,0.074017
-ibc_search,synth_cells,38041
-ibc_search,timed_endpoints,45307
-ibc_search,wire_length_um,619566
+ibc_search,power_mw,123.458
+ibc_search,setup_slack_ns,0.035294
+ibc_search,synth_cells,38115
+ibc_search,timed_endpoints,45559
+ibc_search,wire_length_um,667114
 ibc_search_eco1,bench_block_cycles,83
 ibc_search_eco1,bench_refine_latency,13
 ibc_search_eco1,bench_winner_latency,6

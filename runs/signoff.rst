@@ -1,6 +1,25 @@
 Sign-off record
 ===============
 
+r2b-full1
+---------
+
+r2b-full1 is the whole sign-off run of release 2.0's configuration ``ibc_search`` on layout r2b
+(``runs/release2-01.rst``), with the sign-off configuration and flow of commit 516f643, which the
+commits up to 6bbca4d leave unchanged. It was started with ``--record -j 8``, which wrote the
+configuration's 21 figures to ``runs/signoff.csv``. Its verdict::
+
+  SIGNOFF PASS ibc_search: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its figures: setup +35.3 ps at SS and hold +17.8 ps at FF, clock slew 41.9 ps, worst slew 267.1 ps
+against 320, static IR drop 0.84% on VDD, 0.78% on VSS and 0.76% on AVDD, 0 judged DRC violations
+with 93,874 stock markers not judged, LVS clean, mutants 29 of 30 and 18 of 20, lines and branches
+100%, 52,860 placed cells of 8,041 um2 with 4.1% SLVT, and 38,115 cells after synthesis. The run
+before it on the same layout, r2b-full0, failed only the faults group (the planted moved pin no longer
+moved a pin once the floorplan fixed the pins) and the record; commit 516f643 mended the plant.
+The report folder of r2b-full1 was on a machine that has since been replaced; the figures above are
+those of ``runs/signoff.csv`` and of the run's last lines as read at the time.
+
 Release 1.1
 -----------
 
