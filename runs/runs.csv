@@ -49,3 +49,4 @@ r2b,2026-12-22,858cbde,finish,0.046,0.000,0.020,0,0,8041,release 2.0 merged flow
 r2b-full0,2026-12-22,858cbde,signoff,0.035,0.000,0.018,,0,8041,whole sign-off on r2b; 29 groups passed; the pin-side fault's plant and the record failed; see release2-01.rst
 r2b-paced,2026-12-22,9e32a2f,power,,,,,,8041,sign-off's power check on the paced run's window; 69.80 mW with the SRAMs by their views; see power-01.rst
 r2b-full1,2026-12-22,516f643,signoff,0.035,0.000,0.018,,0,8041,whole sign-off on r2b with --record; SIGNOFF PASS with 30 groups passed; see signoff.rst
+r2b-release,2026-12-22,b340a3b,signoff,0.035,0.000,0.018,,0,8041,clean clone; make signoff with the release bars; layout equal to r2b; SIGNOFF PASS with 31 groups and every own check passed; see signoff.rst

@@ -1,6 +1,47 @@
 Sign-off record
 ===============
 
+Release 2.0
+-----------
+
+Release 2.0 is commit b340a3b. In a clean clone of it, with ``build/`` an empty folder, ``make signoff
+SIGNOFF_ARGS=--release THREADS=8`` rebuilt release 2.0 from synthesis to GDS and wrote the hand-off
+set in 5.5 minutes. Its final DEF and GDS equal those of r2b byte for byte. It then ran sign-off with
+the release bars at ``-j 8`` (28 minutes), every own check on the routed layout, the power split of
+the workload and sign-off's power check on the paced run (19 minutes), and passed in 53 minutes in
+all. This run is r2b-release. Its lines::
+
+  PASS  faults       12 of 12 items passed, 306 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ibc_search: 31 passed; not applicable: frozen, antenna, levels
+  check_floorplan: all checks passed on build/ibc_search/final.def
+  check_layout: all 8 checks passed on build/ibc_search/final.def
+  check_clocks: all checks passed on build/ibc_search/final.def
+  check_spares: all checks passed on build/ibc_search/final.def
+  PASS  outline          0 differences
+  PASS  pin              0 differences
+  PASS  reserved tracks  0 differences
+  check_model: PASS, every port of 6 cases from 15 ps below to 3 ps above the block
+  chain 0: 1326 bits pass; shift measured 1288 direct
+  RESET CHECK PASS
+  bus_coupling: setup and hold met with the bus switching
+  signoff: SIGNOFF PASS and every own check passed
+
+Sign-off's report gives the verdict PASS with the release flag set, no group left out, and the record
+group compared the 21 figures of ``runs/signoff.csv`` (r2b-full1) with this run's and found each
+equal. Its figures:
+setup +35.3 ps at SS and hold +17.8 ps at FF in both modes, clock slew 41.9 ps, static IR drop
+0.84% at most, 0 judged DRC violations with 93,874 stock markers not judged, LVS clean, mutants 29 of
+30 and 18 of 20, lines and branches 100%, 52,860 placed cells. The floorplan check passed on the
+placed and on the routed layout, with every macro where the floorplan put it and the 96 narrow gaps
+and the sensor halo free of cells; the spare check found 95 groups, each cell within 19.30 um of one,
+at 2.10% of the cells' area. Scan shift passed through all eight chains, and the comparison with
+release 1.1's abstract found no difference. The power split gave 76.46 mW on the workload and
+69.80 mW at the specified pace, with the SRAMs by their views (``runs/power-01.rst``).
+
+The same run's sign-off call is ``signoff run signoff/ibc_search.toml --release``, so that command
+passed with nothing open. The commits after b340a3b change documents only. No item is open, so the project has no ``signoff/pending`` file.
+
 r2b-full1
 ---------
 

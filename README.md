@@ -17,15 +17,17 @@ store's crossbar and aligner sit above and below the difference array (red), whi
 sensor. The vector stores stand in the north-west corner and the source FIFO in the north-east corner.
 The spare groups (black) are spread over the standard-cell area.*
 
-**Status: release 1.1 at commit 623384c is the signed-off release; release 2.0 is closing.** Release
-1.1 is rebuilt by checking out commit 623384c and running `make signoff` there, which lays out release
-1.0 and the ECO of release 1.1 and signs both off (`runs/signoff.rst`, section Release 1.1). Release 2.0
-is a new base-layer revision with release 1.1's function in the RTL. The whole sign-off run r2b-full1
-on its layout r2b and the own checks are recorded in `runs/signoff.rst`, section Release 2.0.
+**Status: release 2.0 at commit b340a3b, signed off.** From a clean checkout of that commit, `make
+signoff SIGNOFF_ARGS=--release` rebuilt the block from synthesis to GDS and the hand-off set, gave
+SIGNOFF PASS with the release bars and nothing open, and passed every own check on the routed layout
+(r2b-release, `runs/signoff.rst`, section Release 2.0). Its layout equals r2b, whose figures stand
+below. Release 1.1, commit 623384c, stays with chip integration until release 2.0 replaces it; it is
+rebuilt by checking out that commit and running `make signoff` there, which lays out release 1.0 and
+the ECO of release 1.1 and signs both off (`runs/signoff.rst`, section Release 1.1).
 
 ## Targets and results
 
-| Target | Specification | Release 1.1 (eco1-full1, eco1-e) | Release 2.0 (r2b-full1, r2b) |
+| Target | Specification | Release 1.1 (eco1-full1, eco1-e) | Release 2.0 (r2b-full1 and r2b-release, r2b) |
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 3% setup uncertainty, 10 ps hold uncertainty, 5% OCV | setup +76.6 ps, hold +20.0 ps | setup +35.3 ps, hold +17.8 ps |
 | Register and sensor clocks | 200 MHz, 50 MHz, asynchronous | met in both modes at every corner | met in both modes at every corner |
@@ -123,15 +125,18 @@ with its fix and covering test. `runs/release2-01.rst` records the integration r
 
 ## RTL freeze
 
-Release 2.0's RTL is frozen at commit 5662211, whose RTL r2b-full1 signed off. The outline was derived
-at 46% starting utilization in a 1.4:1 rectangle at release 1.0's freeze (commit ee9e08d; the arithmetic
-is in `doc/plan.rst`, section Floorplan) and is fixed in the flow's settings and the sign-off limits:
-core 274.266 x 196.02 um, die 278.586 x 200.34 um. From the freeze on, an RTL change needs a reason from a
-report, a review or a failing test.
+Release 2.0's RTL is frozen at commit 5662211, whose RTL r2b-full1 and r2b-release signed off. The
+outline was derived at 46% starting utilization in a 1.4:1 rectangle at release 1.0's freeze (commit
+ee9e08d; the arithmetic is in `doc/plan.rst`, section Floorplan) and is fixed in the flow's settings and
+the sign-off limits: core 274.266 x 196.02 um, die 278.586 x 200.34 um. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
-What remains weak, and is written down in the run records and the design review:
+Every target in the table above is met in release 2.0, sign-off passed with the release bars and
+nothing open, and every own check passed (r2b-release). No item is open, so there is no
+`signoff/pending` file. What remains weak, and is written down in the run records and the design
+review:
 
 - Setup at sign-off is +35.3 ps, against +74.0 ps in release 1.0. The flow's spread between nearly equal
   netlists is about 20 ps, and the spares' own share of the loss was not separated from it
