@@ -23,10 +23,10 @@ r2b           release 2.0's routed layout, with the flow's own extraction, the
 r2b-full1     the whole sign-off run on r2b, in both modes at SS, TT and FF
               with sign-off's own extraction
 r2b-paced     sign-off's power check on r2b with the paced run's activity
-route-13      release 1.0's routed layout, whose figures the sections below
-              give where release 2.0 was not measured again
-full4         the whole sign-off run on route-13
-eco1-e        release 1.1's routed layout, the ECO on route-13
+r2b-release   the clean-checkout release run of ``make signoff`` with the
+              release bars on r2b, sign-off and every own check
+eco1-e        release 1.1's routed layout, the ECO on release 1.0's layout
+eco1-full1    the whole sign-off run on eco1-e
 ir-01         the run record of the power grid and bump model
 ============  ==================================================================
 
@@ -111,8 +111,7 @@ must take release 2.0's: the outputs leave later, most of all on the register
 port. The register file's cells stand in a narrower south region than in
 release 1.1, since the strips along the south edge under the banks are closed,
 which is the likely cause; it was not traced path by path. A tester must take the new chain
-order. The sections below give release 1.0's figures where release 2.0 was not
-measured again.
+order. The sections below give release 2.0's figures.
 
 
 Ports and budgets
@@ -138,27 +137,30 @@ The West pins stay below the vector store in the north-west corner, the East
 pins below the source FIFO in the north-east corner, and the North pins east of
 the bank columns. On the south edge the register port spans x 2.03 to 147.18,
 ``sensor_code`` x 140.17 to 143.05, and the test ports x 88.04 to 276.49. The
-positions are those of the route-13 DEF.
+positions are those of the r2b DEF.
 
 The budget of an interface is the time that the top level may use outside the
 block. It applies to the handshake signals in both directions and is measured
 from the clock's mean arrival at the block's port registers (see Clocks). The
 time left inside the block is the period less the budget and the setup
 uncertainty. The slack columns give the worst setup slack of the interface's
-inputs and outputs in ``func`` at SS in full4.
+inputs and outputs in ``func`` at SS in r2b-release, as the worst of
+sign-off's endpoint slacks whose paths start at the interface's inputs or end
+at its outputs.
 
-==============  ==============  ==============  ========  =============  =============
-Interface       Clock           Budget outside  Left      Input setup    Output setup
-                                (in and out)    inside    slack (full4)  slack (full4)
-==============  ==============  ==============  ========  =============  =============
-West            ``clk``         0.40 ns         0.57 ns   +87.6 ps       +401.8 ps
-North pixels    ``clk``         0.45 ns         0.52 ns   +84.0 ps       +316.2 ps
-North commands  ``clk``         0.45 ns         0.52 ns   +77.6 ps       +313.8 ps
-East            ``clk``         0.50 ns         0.47 ns   +74.0 ps       +226.2 ps
-Register port   ``reg_clk``     2.5 ns          2.35 ns   +1734.3 ps     +2168.7 ps
-Sensor code     ``sensor_clk``  10 ns           9.4 ns                   +9102.9 ps
-Test ports      ``clk``         0.50 ns         0.47 ns   +109.5 ps
-==============  ==============  ==============  ========  =============  =============
+==============  ==============  ==============  ========  ===============  ===============
+Interface       Clock           Budget outside  Left      Input setup      Output setup
+                                (in and out)    inside    slack            slack
+                                                          (r2b-release)    (r2b-release)
+==============  ==============  ==============  ========  ===============  ===============
+West            ``clk``         0.40 ns         0.57 ns   +119.8 ps        +371.2 ps
+North pixels    ``clk``         0.45 ns         0.52 ns   +96.7 ps         +248.7 ps
+North commands  ``clk``         0.45 ns         0.52 ns   +87.9 ps         +257.9 ps
+East            ``clk``         0.50 ns         0.47 ns   +35.3 ps         +167.2 ps
+Register port   ``reg_clk``     2.5 ns          2.35 ns   +1624.4 ps       +1866.4 ps
+Sensor code     ``sensor_clk``  10 ns           9.4 ns                     +9061.0 ps
+Test ports      ``clk``         0.50 ns         0.47 ns   +100.9 ps
+==============  ==============  ==============  ========  ===============  ===============
 
 The East input figure (``east_ready`` into the result queue) is also the
 block's worst setup slack in ``func`` at SS. In ``shift`` every port is held
@@ -178,13 +180,13 @@ block is synchronized, so the top must not time paths between them. In
 ``shift`` all three run at 10.000 ns from one tester source and are timed as
 one synchronous group, with 300 ps of setup uncertainty. The uncertainties in
 the table are those of ``func``, and the register counts those of ``make
-check-clocks`` on route-13.
+check-clocks`` in r2b-release.
 
 ==============  ========  ==========  ==========  ===========  ===========  =========
 Clock           Port x    Period      Period      Setup        Hold         Registers
                 (south)   ``func``    ``shift``   uncertainty  uncertainty
 ==============  ========  ==========  ==========  ===========  ===========  =========
-``clk``         127.31    1.000 ns    10.000 ns   30 ps        10 ps        9,994
+``clk``         127.31    1.000 ns    10.000 ns   30 ps        10 ps        10,057
 ``reg_clk``     128.94    5.000 ns    10.000 ns   150 ps       10 ps        268
 ``sensor_clk``  144.40    20.000 ns   10.000 ns   600 ps       10 ps        45
 ==============  ========  ==========  ==========  ===========  ===========  =========
@@ -192,52 +194,55 @@ Clock           Port x    Period      Period      Setup        Hold         Regi
 The clock trees are balanced and built in the layout. The SRAMs are sinks of
 the ``clk`` tree, and clock gates are ASAP7 ICG cells inside it. The
 insertion delay below runs from the clock port to the clock pins of the
-registers, with macros and clock gates left out. ``make check-clocks`` took the
-late arrival of each register on the flow's extraction of route-13, and the
-spread is the latest arrival less the earliest.
+registers, with macros and clock gates meant to be left out. ``make
+check-clocks`` took the late arrival of each register on the flow's extraction
+of r2b in r2b-release, and the spread is the latest arrival less the earliest.
+Note that the check counted the SRAM clock pins all the same, because its
+``clk`` minimum at each corner equals the clock arrival at ``u_vec_above`` in
+its own SRAM table. Its ``clk`` row therefore includes the 21 SRAMs.
 
 ==============  ======  =========  =========  =========  =========
 Clock           Corner  Min (ps)   Mean (ps)  Max (ps)   Spread (ps)
 ==============  ======  =========  =========  =========  =========
-``clk``         SS      229.2      270.7      292.6      63.4
-``clk``         TT      185.4      209.9      228.5      43.1
-``clk``         FF      161.1      177.9      194.9      33.8
-``reg_clk``     SS      72.8       73.8       75.9       3.1
-``reg_clk``     TT      52.9       54.1       56.2       3.3
-``reg_clk``     FF      41.8       43.3       45.3       3.5
-``sensor_clk``  SS      98.7       99.6       101.6      3.0
-``sensor_clk``  TT      70.2       70.9       72.6       2.4
-``sensor_clk``  FF      55.1       55.7       57.4       2.3
+``clk``         SS      237.8      292.1      344.5      106.6
+``clk``         TT      187.2      221.6      267.8      80.6
+``clk``         FF      161.0      184.5      227.0      65.9
+``reg_clk``     SS      104.6      108.9      112.1      7.5
+``reg_clk``     TT      77.7       80.8       84.0       6.3
+``reg_clk``     FF      62.9       66.0       69.2       6.4
+``sensor_clk``  SS      94.6       97.4       98.2       3.6
+``sensor_clk``  TT      67.0       69.1       69.7       2.6
+``sensor_clk``  FF      52.5       54.1       54.6       2.1
 ==============  ======  =========  =========  =========  =========
 
 Sign-off references the port budgets to the mean arrival at the registers,
 taken midway between early and late arrival on its own extraction. Its port
 register skew is the largest distance of a port register from that mean.
 
-==============  ==========================  ==============  ================
+==============  ==========================  ==============  ====================
 Clock           Mean arrival, SS / TT / FF  Port registers  Port register
-                (ps, full4)                                 skew at SS
-                                                            (full4, limit)
-==============  ==========================  ==============  ================
-``clk``         247.0 / 192.6 / 163.9       1,121           15.0 ps (50 ps)
-``reg_clk``     66.6 / 49.3 / 39.7          114             0.8 ps (250 ps)
-``sensor_clk``  89.6 / 64.2 / 50.8          10              0.3 ps (1 ns)
-==============  ==========================  ==============  ================
+                (ps, r2b-release)                           skew at SS
+                                                            (r2b-release, limit)
+==============  ==========================  ==============  ====================
+``clk``         267.7 / 204.2 / 170.7       1,121           14.1 ps (50 ps)
+``reg_clk``     101.9 / 76.1 / 62.7         114             4.4 ps (250 ps)
+``sensor_clk``  88.5 / 63.3 / 50.1          10              0.6 ps (1 ns)
+==============  ==========================  ==============  ====================
 
-The worst clock slew in full4 was 40.2 ps at TT, where sign-off's limit of 60
-ps applies, and 53.1 ps at SS. Every SRAM clock pin lies within 32.3 ps of the
-mean arrival at its capture registers (``u_vec_above`` at SS, early, ``make
-check-clocks`` on route-13). The flow's own clock report of route-13, which
-counts the SRAM clock pins and applies the early and late derates, gives
-``clk`` a latency of 200.5 to 292.7 ps at SS.
+The worst clock slew in r2b-release was 41.9 ps at TT, where sign-off's limit
+of 60 ps applies, and 51.9 ps at SS. Every SRAM clock pin lies within 45.7 ps
+of the mean arrival at its capture registers (``u_vec_above`` at SS, early,
+``make check-clocks`` in r2b-release). The flow's own clock report of r2b,
+which counts the SRAM clock pins and applies the early and late derates, gives
+``clk`` a latency of 208.8 to 344.5 ps at SS.
 
 The timing models are written from the final database with its clock trees
 built. In the delivered constraints each port budget is referenced to the
 register of this layout whose clock arrival lies nearest the mean at every
 corner, as the layout tool found it. On sign-off's extraction these registers
-lie within 6.5 ps of sign-off's own mean (``clk`` at SS, 253.5 against 247.0
-ps, full4), so a top that times the block with the delivered constraints sees
-the ``clk`` ports referenced up to 6.5 ps later than sign-off did.
+lie within 3.1 ps of sign-off's own mean (``clk`` at SS, 270.8 against 267.7
+ps, r2b-release), so a top that times the block with the delivered constraints
+sees the ``clk`` ports referenced up to 3.1 ps later than sign-off did.
 
 
 Resets
@@ -257,7 +262,7 @@ domain alone is allowed in mid-traffic, and what it does is given in
 restart both North streams at the first block of a picture.
 
 Each reset pin is bounded to one period of its clock in ``func`` and has no
-hold check there. In full4 ``rst_n`` kept +490.9 ps of setup at SS.
+hold check there. In r2b-release ``rst_n`` kept +452.8 ps of setup at SS.
 
 
 Repair margins
@@ -267,18 +272,23 @@ The flow repairs the layout to margins inside the sign-off limits. Hold is
 repaired to 20 ps, because a parent's flat timing reads hold inside a block a
 few ps worse than the block alone. Slew and load are repaired to 15% under
 their limits, and the clock trees are built for 50 ps of slew at SS. The
-sign-off column gives what remained on route-13.
+sign-off column gives what remained on r2b.
 
 ===============  ==========================  ==================================
-Repair           Target of the flow          Worst in full4
+Repair           Target of the flow          Worst in r2b-release
 ===============  ==========================  ==================================
-Hold             20 ps, SS and FF, both      +20.1 ps at FF, +48.5 ps at SS
+Hold             20 ps, SS and FF, both      +17.8 ps at FF, +37.0 ps at SS
                  modes
-Slew             272 ps (320 ps limit)       244.5 ps at SS
-Load             15% under each pin's limit  11.5 of 23.0 fF at FF
-Clock slew       50 ps at SS                 53.1 ps at SS, 40.2 ps at TT
+Slew             272 ps (320 ps limit)       267.1 ps at SS
+Load             15% under each pin's limit  5.519 of 23.04 fF at FF
+Clock slew       50 ps at SS                 51.9 ps at SS, 41.9 ps at TT
                                              (60 ps limit at TT)
 ===============  ==========================  ==================================
+
+Hold at FF ended under the flow's target on sign-off's extraction, on the path
+from ``u_reference_store.pin_address[67]`` to an address pin of
+``u_ref_bank[8]``, and still met sign-off's limit of 0. The flow's own timing
+of r2b read no hold under +20.0 ps at FF.
 
 
 Hold margin at the ports
@@ -288,33 +298,35 @@ The block's constraints give every input a minimum delay of 0 and every output
 a minimum delay of 0, both from the clock's mean arrival at the port registers.
 An input may therefore change no earlier than that arrival, and an output is
 taken to be sampled no later. The table gives what remained beyond that in
-full4, as the worst hold slack of the paths from the interface's inputs and to
-its outputs in ``func``. In the top's flat timing an input can change up to
-the input margin before the mean arrival, and the capturing flop outside can
+r2b-release, as the worst hold slack of the paths from the interface's inputs
+and to its outputs in ``func``. In the top's flat timing an input can change up
+to the input margin before the mean arrival, and the capturing flop outside can
 need up to the output margin of hold after it. Both margins are smallest at FF.
 
 ==============  =============  =============  =============  =============
 Interface       Input hold     Input hold     Output hold    Output hold
-                SS (full4)     FF (full4)     SS (full4)     FF (full4)
+                SS             FF             SS             FF
 ==============  =============  =============  =============  =============
-West            +92.3 ps       +34.6 ps       +133.2 ps      +60.7 ps
-North pixels    +100.2 ps      +29.5 ps       +166.6 ps      +81.9 ps
-North commands  +109.4 ps      +37.3 ps       +171.9 ps      +83.4 ps
-East            +104.3 ps      +43.1 ps       +133.0 ps      +67.2 ps
-Register port   +59.5 ps       +22.6 ps       +124.3 ps      +55.2 ps
-Sensor code                                   +205.7 ps      +92.9 ps
-Test ports      +88.9 ps       +38.6 ps       +211.7 ps      +103.8 ps
+West            +80.3 ps       +26.0 ps       +159.0 ps      +68.7 ps
+North pixels    +86.8 ps       +29.6 ps       +225.3 ps      +104.4 ps
+North commands  +79.9 ps       +34.4 ps       +217.9 ps      +96.8 ps
+East            +113.4 ps      +45.1 ps       +150.5 ps      +73.1 ps
+Register port   +59.8 ps       +22.4 ps       +134.5 ps      +57.4 ps
+Sensor code                                   +243.8 ps      +108.7 ps
+Test ports      +77.9 ps       +37.7 ps       +225.1 ps      +101.5 ps
 ==============  =============  =============  =============  =============
 
 The test ports' output figures are those of ``scan_out`` in ``shift``, since
 ``scan_out`` is held low in ``func``. In ``shift`` the reset pins are timed as
-data, and the smallest of their hold margins at FF was +25.9 ps, on
-``sensor_rst_n`` (``reg_rst_n`` +33.7 ps, ``rst_n`` +42.2 ps). These margins
+data, and the smallest of their hold margins at FF was +23.8 ps, on
+``reg_rst_n`` (``sensor_rst_n`` +25.1 ps, ``rst_n`` +48.7 ps). These margins
 are those of the sign-off extraction without the frame-store bus. With the bus
 switching, the block's worst hold at FF on the flow's extraction moved from
-+20.7 to +19.5 ps in ``func`` and from +20.7 to +14.9 ps in ``shift``, the
-latter on ``sensor_rst_n`` into its synchronizer (route-13). The other port
-margins with the bus were not measured one by one.
++20.0 to +16.2 ps in both ``func`` and ``shift`` (r2b-release). The worst of
+the paths that ``make bus-coupling`` lists is a port path, from
+``north_pix_data[74]`` into ``u_source_fifo.pack_data[74]`` (+16.3 ps with the
+bus, +23.2 ps without). The other port margins with the bus were not measured
+one by one.
 
 
 Reserved M7 tracks
@@ -324,8 +336,8 @@ M7 is vertical, with a pitch of 0.064 um and its first track 0.016 um from the
 die origin, so it has 4,353 tracks across the die. Tracks 0, 3, 6 and so on,
 one every 0.192 um, are left to the top level for the frame-store bus that
 crosses the block. That is 1,451 tracks. The block has no wire, pin, via pad
-or fill on them (``make check-layout`` on route-13 found no shape on any of
-them in the DEF, and none among the 6,487 M7 shapes of the GDS). The LEF
+or fill on them (``make check-layout`` in r2b-release found no shape on any of
+them in the DEF, and none among the 7,158 M7 shapes of the GDS). The LEF
 abstract obstructs M7 over the whole die except an opening on each reserved
 track of the wire width plus the spacing on either side. The top must place
 the block so that its M7 grid falls on the top's M7 tracks, and it may route
@@ -339,41 +351,42 @@ times the routed block with a minimum-width M7 wire over the full die height
 on every reserved track, with the couplings to the bus doubled for late
 arrivals and dropped for early ones, in ``func`` and ``shift`` at SS and FF.
 Where setup keeps less than 15 ps with the bus, it routes the nets with at
-least 1 fF against the bus on those paths again below M7. On route-13 it
-reported::
+least 1 fF against the bus on those paths again below M7. On r2b it moved no
+net, since setup kept more than 15 ps, and reported (r2b-release)::
 
-  eco: 5 nets moved below M7; with the bus, setup 27.9 ps, hold 14.9 ps
+  eco: 0 nets moved below M7; with the bus, setup 21.7 ps, hold 16.2 ps
 
 ``make bus-coupling`` then times the final database the same way, with the
 couplings kept by pairs of nets, and fails on any miss. It is part of ``make
-signoff``. On route-13, 2,829 block nets run 49,286 um of M7 beside the
-reserved tracks, and the bus adds 6,824 fF of coupling to 3,925 block nets.
+signoff``. In r2b-release, 3,001 block nets run 55,101 um of M7 beside the
+reserved tracks, and the bus adds 7,482 fF of coupling to 4,090 block nets.
 
 =========================  ==========  ==========  ============
-Figure (route-13)          Without     Bus quiet   Bus
+Figure (r2b-release)       Without     Bus quiet   Bus
                            bus                     switching
 =========================  ==========  ==========  ============
-Setup WNS, ``func`` SS     +70.5 ps    +61.0 ps    +27.9 ps
-Setup WNS, ``func`` FF     +263.0 ps   +253.0 ps   +240.1 ps
-Hold WNS, ``func`` SS      +49.4 ps    +49.4 ps    +44.4 ps
-Hold WNS, ``func`` FF      +20.7 ps    +20.7 ps    +19.5 ps
-Setup WNS, ``shift`` SS    +408.4 ps   +396.1 ps   +351.5 ps
-Setup WNS, ``shift`` FF    +559.5 ps   +554.6 ps   +533.0 ps
-Hold WNS, ``shift`` SS     +49.4 ps    +49.4 ps    +36.3 ps
-Hold WNS, ``shift`` FF     +20.7 ps    +20.7 ps    +14.9 ps
+Setup WNS, ``func`` SS     +45.8 ps    +39.1 ps    +21.7 ps
+Setup WNS, ``func`` FF     +252.8 ps   +248.6 ps   +238.4 ps
+Hold WNS, ``func`` SS      +36.7 ps    +37.2 ps    +36.7 ps
+Hold WNS, ``func`` FF      +20.0 ps    +19.6 ps    +16.2 ps
+Setup WNS, ``shift`` SS    +381.9 ps   +381.0 ps   +364.8 ps
+Setup WNS, ``shift`` FF    +504.0 ps   +496.1 ps   +483.6 ps
+Hold WNS, ``shift`` SS     +36.7 ps    +37.2 ps    +36.7 ps
+Hold WNS, ``shift`` FF     +20.0 ps    +19.6 ps    +16.2 ps
 =========================  ==========  ==========  ============
 
-With the bus switching, the worst setup path runs from ``north_cmd_valid`` to
-``u_command_queue.entries[2][21]`` and loses 52.4 ps to the bus, mostly on the
-M7 net ``u_command_queue._0010_`` (9.65 fF against the bus). The allowance
-holds only in this form. Doubling every coupling of the block, between its own
-nets as well, leaves -16.8 ps at SS on route-13.
+With the bus switching, the worst setup path runs from ``east_ready`` to
+``u_result_queue.east_data[50]`` and keeps +21.7 ps of the +48.0 ps it has
+without the bus. Its M7 nets ``net3014`` and ``net3012`` carry 4.07 fF and
+1.34 fF against the bus. The allowance holds only in this form. Doubling every
+coupling of the block, between its own nets as well, leaves -72.6 ps at SS in
+r2b-release.
 
 The hand-off carries the same allowance as two SPEF files (see Hand-off
 views). Every coupling from a block net to a bus wire becomes a capacitance to
 ground on the block's node, doubled in ``ibc_search_bus_late.spef`` and
 dropped (scaled by 0) in ``ibc_search_bus_early.spef``, and the bus nets
-themselves are left out. On route-13 that grounds 32,391 couplings in each
+themselves are left out. In r2b-release that grounds 35,251 couplings in each
 file. The plain SPEF files, the GDS and the abstract hold the block as built,
 with the reserved tracks empty, and so does sign-off's timing. The typical
 corner, timing windows, the bus's own slew, and noise on the block's nets
@@ -422,21 +435,23 @@ bumps over the block. Note that the block's sign-off checks its own drop
 against the whole 2%, so the 1% share is held by these notes and not by the
 sign-off limit.
 
-======== ===================  ==================  ==========================
-Rail     Static drop (full4)  Proposed share of   Worst point
-                              the block
-======== ===================  ==================  ==========================
-``VDD``  5.46 mV (0.78%)      7 mV (1%)           a ``clk`` leaf buffer at
-                                                  (93.7, 57.0)
-``VSS``  5.50 mV (0.79%)      7 mV (1%)           ``u_src_fifo[0]`` at
-                                                  (259.8, 174.3)
-``AVDD`` 4.33 mV (0.62%)      7 mV (1%)           the sensor at (143.8, 74.9)
-======== ===================  ==================  ==========================
+======== =====================  ==================  ==========================
+Rail     Static drop            Proposed share of   Worst point
+         (r2b-release)          the block
+======== =====================  ==================  ==========================
+``VDD``  5.85 mV (0.84%)        7 mV (1%)           the ``clk`` tree buffer
+                                                    ``clkbuf_6_7__f_clk`` at
+                                                    (65.151, 155.25)
+``VSS``  5.47 mV (0.78%)        7 mV (1%)           ``u_src_fifo[0]`` at
+                                                    (259.787, 174.288)
+``AVDD`` 5.32 mV (0.76%)        7 mV (1%)           the sensor at
+                                                    (143.82, 72.23)
+======== =====================  ==================  ==========================
 
 The drop rests on the power of the workload run (see Power) with the SRAMs'
 and the sensor's power as their views and the specification state it, so it is
 an estimate. AVDD reaches the sensor's M5 pin through its own via stack with
-four cuts on each of V5 to V8 (``make check-layout`` on route-13). Dynamic
+four cuts on each of V5 to V8 (``make check-layout`` in r2b-release). Dynamic
 drop and electromigration were not analysed (ir-01).
 
 
@@ -481,16 +496,16 @@ Sensor
 ------
 
 The sensor (``thermal_droop_sensor``, 14 x 10 um) stands in the central channel
-below the byte aligner, unrotated, with its origin at (138.78, 69.93) and its
-center at (145.78, 74.93). Its signal pins are on M4 along its south long edge
-and its supply pins on M5. Its center lies 0.60 um from the centroid of the
-8,271 cells of ``difference_array``, against a limit of 20 um (``make
-check-layout`` on route-13).
+below the byte aligner, unrotated, with its origin at (138.78, 67.23) and its
+center at (145.78, 72.23) (r2b-release). Its signal pins are on M4 along its
+south long edge and its supply pins on M5. Its center lies 0.55 um from the
+centroid of the 7,972 cells of ``difference_array``, against a limit of 20 um
+(``make check-layout`` in r2b-release).
 
 A 3 um halo around the sensor holds no cells, taps or fill, and M1 to M5 are
 blocked over the sensor and its halo except in the pin opening, where only the
-sensor's 18 signal nets run. None of the 359 nets of ``clk`` and ``reg_clk``
-crosses the halo, and 9 nets of ``sensor_clk`` do (route-13). The top adds
+sensor's 18 signal nets run. None of the 415 nets of ``clk`` and ``reg_clk``
+crosses the halo, and 11 nets of ``sensor_clk`` do (r2b-release). The top adds
 nothing over the sensor below M8 except the frame-store bus on the reserved M7
 tracks.
 
@@ -503,18 +518,18 @@ of the sensor repeat these figures at every corner. Inside the block the code
 is captured on the next rising edge of ``sensor_clk``, and enable and trim are
 launched on the falling edge, so each check gets half a period.
 
-============================================  ============  ============
-Path inside the block                         SS (full4)    FF (full4)
-============================================  ============  ============
-sensor code to its capture flops, setup       +16.56 ns     +16.61 ns
-enable and trim to the sensor, setup          +8.20 ns      +8.30 ns
-enable and trim to the sensor, hold           +9.57 ns      +9.54 ns
-============================================  ============  ============
+============================================  ==================  ==================
+Path inside the block                         SS (r2b-release)    FF (r2b-release)
+============================================  ==================  ==================
+sensor code to its capture flops, setup       +16.56 ns           +16.61 ns
+enable and trim to the sensor, setup          +8.20 ns            +8.31 ns
+enable and trim to the sensor, hold           +9.57 ns            +9.53 ns
+============================================  ==================  ==================
 
 At the port, ``sensor_code`` carries the code of the previous ``sensor_clk``
 cycle from a flop, or 0 while the sensor is disabled or ``test_mode`` is 1. Its
-10 ns output budget kept +9.10 ns of setup at SS and +92.9 ps of hold at FF
-(full4). The sensor is rated at 50 MHz, so ``sensor_clk`` must never run
+10 ns output budget kept +9.06 ns of setup at SS and +108.7 ps of hold at FF
+(r2b-release). The sensor is rated at 50 MHz, so ``sensor_clk`` must never run
 faster in ``func``. While ``test_mode`` is 1 the block stops the sensor's clock
 itself.
 
@@ -524,12 +539,12 @@ Scan
 
 Full scan has 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched in
 the layout, so the delivered netlist holds the chains while the RTL ties
-``scan_out`` low. Every flop is a scan flop (10,286 in route-13). The flops are
-ordered by domain, ``sensor_clk`` first, then ``reg_clk``, then ``clk``, and
-inside a domain along a path that runs up and down 20 um wide vertical strips
-from the west edge to the east. That order is cut into eight consecutive
-chains, balanced within one flop. A chain never ends on the first stage of a
-synchronizer.
+``scan_out`` low. Every flop but the 95 spare flops is a scan flop (10,349 in
+r2b-release). The flops are ordered by domain, ``sensor_clk`` first, then
+``reg_clk``, then ``clk``, and inside a domain along a path that runs up and
+down 20 um wide vertical strips from the west edge to the east. That order is
+cut into eight consecutive chains, balanced within one flop. A chain never ends
+on the first stage of a synchronizer.
 
 Chain 0 holds both small domains and the two lockup latches (``DLLx1``), one
 where it passes from ``sensor_clk`` to ``reg_clk`` and one from ``reg_clk`` to
@@ -538,8 +553,9 @@ domain samples a stable value. The scan flops pass data from ``QN``, so data
 is inverted from stage to stage, and a chain with an odd number of inversions
 reaches ``scan_out`` inverted. Each chain reaches its ``scan_out`` through an
 AND with ``scan_en``, so the outputs stay low outside shift. The figures are
-those of the scan shift check on the routed netlist of route-13, which passed
-with every chain shifting 1,318 bits and ``sensor_code`` low in every shift.
+those of the scan shift check on the routed netlist of r2b in r2b-release,
+which passed with every chain shifting 1,326 bits and ``sensor_code`` low in
+every shift.
 
 .. list-table::
    :header-rows: 1
@@ -552,61 +568,61 @@ with every chain shifting 1,318 bits and ``sensor_code`` low in every shift.
      - First flop
      - Last flop
    * - 0
-     - 1,286
+     - 1,294
      - 2
-     - 1,283
+     - 1,288
      - direct
-     - ``u_sensor_control.readback_code[1]``
-     - ``u_candidate_unit.history[41]``
+     - ``u_sensor_control.launch_trim[5]``
+     - ``u_candidate_unit.history[29]``
    * - 1
-     - 1,286
+     - 1,294
      - 0
-     - 1,286
+     - 1,294
      - direct
-     - ``u_candidate_unit.history[31]``
-     - ``u_search_control.candidate_slice_x[5]``
+     - ``u_candidate_unit.history_valid[2]``
+     - ``u_reference_store.bank_data[83]``
    * - 2
-     - 1,286
+     - 1,294
      - 0
-     - 1,286
+     - 1,294
      - direct
-     - ``u_search_control.candidate_base_y[3]``
-     - ``u_difference_array.g_source_beat[0].beat_rows[490]``
+     - ``u_reference_store.bank_data[211]``
+     - ``u_difference_array.g_source_beat[0].beat_rows[152]``
    * - 3
-     - 1,286
+     - 1,294
      - 0
-     - 1,286
+     - 1,294
      - direct
-     - ``u_difference_array.g_source_beat[0].beat_rows[506]``
-     - ``u_reference_store.pin_base[3]``
+     - ``u_difference_array.difference[156]``
+     - ``u_reference_store.pin_address[122]``
    * - 4
-     - 1,286
+     - 1,294
      - 0
-     - 1,286
+     - 1,294
      - direct
-     - ``u_reference_store.read_base[0]``
-     - ``u_difference_array.row_left[54]``
+     - ``u_reference_store.pin_address[120]``
+     - ``u_difference_array.row_right[9]``
    * - 5
-     - 1,286
+     - 1,293
      - 0
-     - 1,286
-     - direct
-     - ``u_difference_array.difference[454]``
-     - ``u_difference_array.difference[512]``
+     - 1,293
+     - inverting
+     - ``u_difference_array.g_source_beat[0].beat_rows[468]``
+     - ``u_difference_array.g_source_beat[0].beat_rows[212]``
    * - 6
-     - 1,285
+     - 1,293
      - 0
-     - 1,285
+     - 1,293
      - inverting
-     - ``u_difference_array.g_source_beat[3].beat_rows[413]``
-     - ``u_source_fifo.pending_data[172]``
+     - ``u_difference_array.g_source_beat[2].beat_rows[219]``
+     - ``u_source_fifo.pending_data[59]``
    * - 7
-     - 1,285
+     - 1,293
      - 0
-     - 1,285
+     - 1,293
      - inverting
-     - ``u_source_fifo.pending_data[162]``
-     - ``u_source_fifo.pack_data[99]``
+     - ``u_source_fifo.pending_data[60]``
+     - ``u_source_fifo.pending_data[255]``
 
 Chain 0 takes fewer shift cycles than it has flops, because its falling-edge
 flops and its lockup latches take their data half a cycle after the stage
@@ -614,10 +630,11 @@ before them and so add no cycle of their own. The full order of each chain is
 in the delivered netlist. A listing for the tester is not among the views.
 
 Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high, all three clocks
-from one source, and every port held to 40% of the period. In full4 ``shift``
-kept +412.8 ps of setup at SS and +20.1 ps of hold at FF. While ``test_mode``
-is high the reset synchronizers are bypassed, so the reset pins act directly,
-and the sensor's clock, its enable and ``sensor_code`` are held low.
+from one source, and every port held to 40% of the period. In r2b-release
+``shift`` kept +380.8 ps of setup at SS and +17.8 ps of hold at FF. While
+``test_mode`` is high the reset synchronizers are bypassed, so the reset pins
+act directly, and the sensor's clock, its enable and ``sensor_code`` are held
+low.
 
 Both timed modes hold ``test_mode`` and ``scan_en`` constant, so no change of
 either is timed. ``scan_en`` drives the flops and the clock gates' test enables
@@ -636,13 +653,13 @@ sensor's views repeat its data sheet at every corner under the same derate.
 These figures rest on them and are estimates:
 
 * every setup and hold figure of a path through an SRAM, including the
-  minimum-period slack of the banks (+0.843 ns, full4) and the bus-coupling
-  figures (route-13)
+  minimum-period slack of the banks (+0.843 ns, r2b-release) and the
+  bus-coupling figures (r2b-release)
 * the timing models, wherever an arc passes through an SRAM
-* the power of the macros and so the total power (full4), and the IR drop of
-  every rail that rests on it (full4)
+* the power of the macros and so the total power (r2b-full1, r2b-paced), and
+  the IR drop of every rail that rests on it (r2b-release)
 * every figure of the sensor's own paths, the sensor's 0.4 mA on AVDD and the
-  AVDD drop (full4)
+  AVDD drop (r2b-release)
 
 
 What the top provides
@@ -666,7 +683,8 @@ What the top provides
 * Flat timing of the block with ``ibc_search_bus_late.spef`` read as
   ``read_spef -max`` and ``ibc_search_bus_early.spef`` as ``-min``, and a
   coupling analysis of the top's real frame-store bus against the block's M7
-  wires, because the allowance is met by 27.9 ps at SS on this layout.
+  wires, because the allowance is met by 21.7 ps at SS on this layout
+  (r2b-release).
 * A tester that shifts at 100 MHz with ``test_mode`` high.
 
 
@@ -771,10 +789,11 @@ Three project checks confirm the views:
   supply. It is the script that the hand-off requires to confirm the
   sensor.
 
-``make signoff`` runs all three after the sign-off run. On route-13 the
-sensor's items passed within ``make check-layout`` (see Sensor). ``make
-check-abstract`` and ``make check-model`` were not run on route-13's views for
-these notes.
+``make signoff`` runs all three after the sign-off run, and all three passed
+in r2b-release. The abstract matched the DEF's die of 278.586 x 200.340 um and
+its 504 pins, with 1,451 of 1,451 reserved tracks open. Every port of the six
+cases of the timing models lay from 15 ps below to 3 ps above the block. The
+sensor's items passed as given in section Sensor.
 
 
 Not measured
@@ -786,7 +805,6 @@ Not measured
   ``scan_en`` or ``test_mode``.
 * The bus coupling at TT, with timing windows, the bus's own slew, or noise,
   and the hold margin of each port with the bus.
-* ``make check-abstract`` and ``make check-model`` on the views of route-13.
 * DRC over the whole die. Sign-off's deck ran on 118 of its 588 windows in
-  full4, and 93,151 markers in 13 rules that stock blocks also break were not
-  judged.
+  r2b-release, and 93,874 markers in 13 rules that stock blocks also break were
+  not judged.
