@@ -4,7 +4,7 @@
 ECO ?=
 ECO_TARGETS := eco-src eco-synth eco-patch eco-layout eco-image eco-handoff eco-check-floorplan eco-check-layout \
   eco-check-sensor eco-check-clocks eco-check-abstract eco-check-model eco-bus-coupling eco-abstract-equal \
-  eco-scan-sim eco-scan-sim-bad eco-reset-check eco-equiv eco-checks eco-signoff
+  eco-scan-sim eco-scan-sim-bad eco-reset-check eco-equiv eco-checks eco-signoff eco-masks
 
 .PHONY: $(ECO_TARGETS)
 
@@ -32,7 +32,7 @@ ECO_OUT := build/$(DESIGN)_$(ECO)
 ECO_PATCHES := $(sort $(wildcard $(ECO_FOLDER)/*.patch))
 ECO_COPIED := rtl tb model tests
 ECO_RTL = $(ECO_SRC)/rtl/ibc_pkg.sv $(filter-out $(ECO_SRC)/rtl/ibc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
-ECO_SIGNOFF_CONFIG := $(ECO_FOLDER)/signoff.toml
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_$(ECO).toml
 ECO_SCRIPTS := flow/functional_eco.tcl flow/eco_cells.tcl flow/eco_spares.tcl
 
 # in the recursive calls below OUT is the change's folder, where these rules must not stand twice
@@ -123,6 +123,19 @@ ECO_MAKE = CHECK_FIGURES=$(ECO_RELEASE)/floorplan_figures.txt $(MAKE) --no-print
 
 eco-handoff: $(ECO_FINAL)
 	$(ECO_MAKE) handoff
+	$(MAKE) --no-print-directory eco-masks
+
+# mask layers of the change against the release, compared in the GDS layer by layer. a metal-only change
+# must keep every layer below M1 and the supply layers M8, V8 and M9.
+ECO_MASKS := $(ECO_OUT)/handoff/ibc_search_masks.txt
+comma := ,
+ECO_KEPT_LAYERS := $(if $(filter 1,$(ECO_METAL_ONLY)),base$(comma))M8,V8,M9
+
+eco-masks:
+	mkdir -p $(ECO_OUT)/handoff
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(ECO_RELEASE)/final.gds $(ECO_OUT)/final.gds --out $(ECO_MASKS) \
+	  --layer-names $(PLATFORM)/KLayout/asap7.lyp --keep $(ECO_KEPT_LAYERS) > $(ECO_OUT)/masks.log; \
+	status=$$?; tail -n 3 $(ECO_OUT)/masks.log; exit $$status
 
 # the checks read the files as they stand and build nothing, so that a planted fault is judged as
 # planted; eco-checks builds the layout and both hand-off sets first
