@@ -207,6 +207,7 @@ ECO_SIGNOFF_FOLDER := build/signoff/$(DESIGN)_$(ECO)
 
 eco-signoff: $(ECO_FINAL)
 	@failed=; \
+	$(MAKE) --no-print-directory eco-handoff || failed="$$failed handoff"; \
 	mkdir -p $(ECO_OUT)/reports; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -D layout=$(ECO_OUT) -D release=$(ECO_RELEASE) -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_FOLDER) > $(ECO_OUT)/reports/signoff.log 2>&1; \

@@ -40,7 +40,9 @@ check-spares-bad: $(OUT)/final.def $(OUT)/place.def
 	scripts/check_spares_bad.sh
 
 # the whole sign-off: the layout and its views, the sign-off run, then the project's own checks on the
-# routed layout. every step runs even after one has failed, and the target fails at the end if any did.
+# routed layout, and the same for each metal-only change made on it since. every step runs even after one
+# has failed, and the target fails at the end if any did.
+RELEASE_CHANGES := eco21
 SIGNOFF_FOLDER := build/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= 8
 FINAL_NETLIST := $(OUT)/final.v
@@ -63,11 +65,14 @@ signoff:
 	done; \
 	$(MAKE) bus-coupling || failed="$$failed bus-coupling"; \
 	$(MAKE) power-split power-paced || failed="$$failed power"; \
+	for change in $(RELEASE_CHANGES); do \
+	  $(MAKE) eco-signoff ECO=$$change || failed="$$failed eco-signoff-$$change"; \
+	done; \
 	if [ -n "$$failed" ]; then \
 	  echo "signoff: failed:$$failed"; \
 	  exit 1; \
 	fi; \
-	echo "signoff: SIGNOFF PASS and every own check passed"
+	echo "signoff: SIGNOFF PASS and every own check passed on the release and on $(RELEASE_CHANGES)"
 
 # power at the specified pace: sign-off's power check on the paced run's steady window, on the same
 # layout, then both runs split into SRAMs, clock network, other dynamic power and leakage
