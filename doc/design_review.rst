@@ -9,12 +9,15 @@ and the plan was fixed before the RTL was written. A second review of the
 fixed plan found five more cases (S1 to S5). Building and running the design
 then found six faults that changed the design, the flow or the rules at the
 ports (B1 to B6). Making the closure hold on every rebuild, and the survivors
-of the mutant runs, gave six more (C1 to C6). The plan of release 1.1's ECO, whose change is now part of
-*ibc_search specification* and whose stage is described in *ibc_search ECO stage*, was reviewed in the
-same way, from the requirements, the specification and that plan alone, and gave E1 to E9. The
-plan of release 2.0 gave eleven more, listed in section Release 2.0. The fixes to the design and its rules are part of
-*ibc_search specification* and *ibc_search interface*, and those to the flow
-are in the flow's scripts and run records.
+of the mutant runs, gave six more (C1 to C6). The plan of release 1.1's ECO,
+whose change is now part of *ibc_search specification* and whose stage is
+described in *ibc_search ECO stage*, was reviewed in the same way, from the
+requirements, the specification and that plan alone, and gave E1 to E9. The
+plan of release 2.0 gave eleven more (P1 to P11), listed in section Release
+2.0, and the plan of release 2.1 gave nine (T1 to T9), listed in section
+Release 2.1. The fixes to the design and its rules are part of *ibc_search
+specification* and *ibc_search interface*, and those to the flow are in the
+flow's scripts and run records.
 
 The last two columns give the test or run that covers each finding and its
 state. Bench runs are ``+test=NAME`` runs of the top-level testbench, as listed
@@ -531,7 +534,7 @@ Release 2.0
 The plan of release 2.0 (spare cells, the revision field, pins held to
 release 1.1) was reviewed in the same way, from the requirements, the
 specification, the interface and the ECO stage alone, and gave the findings
-below, numbered on their own. The documents named in the fixes are *ibc_search
+below, numbered P1 to P11. The documents named in the fixes are *ibc_search
 specification*, *ibc_search interface* and *ibc_search ECO stage*. The spare
 runs spares-00 to spares-04 are recorded with spares-01.
 
@@ -545,7 +548,7 @@ runs spares-00 to spares-04 are recorded with spares-01.
      - Fix
      - Covered by
      - State
-   * - R1
+   * - P1
      - moderate
      - The specification gave the workload run's power window, from the first
        command to the last result, as a block every 83 cycles. Under the CTU
@@ -564,7 +567,7 @@ runs spares-00 to spares-04 are recorded with spares-01.
      - ``+test=workload`` (``workload_start_ns``, ``workload_end_ns``,
        ``bench_block_cycles``), sign-off's power and IR-drop checks
      - text fixed, power figures open
-   * - R2
+   * - P2
      - moderate
      - A spare flop was to take the nearest ``clk`` leaf by its name
        (``clknet_leaf_*``), but leaves behind clock gates are named the same
@@ -586,7 +589,7 @@ runs spares-00 to spares-04 are recorded with spares-01.
        network and requires the item to fail
      - on the routed layout of the release (run r2b) the farthest spare flop is
        51.1 um from such a wire, and the fault is caught. Closed.
-   * - R3
+   * - P3
      - moderate
      - The metal revision was raised with each metal-only change. In binary,
        metal revision 2 takes bit 0 back from 1 to 0, while its net is on
@@ -603,7 +606,7 @@ runs spares-00 to spares-04 are recorded with spares-01.
      - eco-metal-01 (0x0200 to 0x0201)
      - 0x0200 to 0x0201 made and proved equal (eco-metal-01). Lowering a
        bit is not tried. Open.
-   * - R4
+   * - P4
      - moderate
      - Where the 6 um gap between an outer and an inner bank column crosses
        a 7.68 um gap within a column, the 6.0 x 7.68 um pocket lies between
@@ -619,7 +622,7 @@ runs spares-00 to spares-04 are recorded with spares-01.
        ``make check-spares`` (``keep_outs``)
      - floorplan changed. The figures of spares-04 predate it, and no run
        record has the pockets closed yet.
-   * - R5
+   * - P5
      - minor
      - The ECO stage let release clock tree and repair cells stand in narrow
        gaps and a bank stand off its row grid, and judged both items for new
@@ -633,7 +636,7 @@ runs spares-00 to spares-04 are recorded with spares-01.
        cells alone, which the ECO stage lists as a limit.
      - ``make eco-check-floorplan``
      - documents fixed, target not changed. Open.
-   * - R6
+   * - P6
      - moderate
      - ``make eco-equiv`` could end undecided where a new register stands on
        a spare flop under the spare's name, which is so in every metal-only
@@ -646,7 +649,7 @@ runs spares-00 to spares-04 are recorded with spares-01.
      - ``make eco-equiv``
      - not built. eco-metal-01 had no new register and was proved equal.
        Open.
-   * - R7
+   * - P7
      - minor
      - The slot of North beat k of block n is T0 + 512(n-1) + 16 + 32k, so
        block 0's beats have slots from T0 - 496 to T0 - 16, before traffic
@@ -660,7 +663,7 @@ runs spares-00 to spares-04 are recorded with spares-01.
        picture is held to 8 cycles after its slot.
      - ``+test=paced``
      - documents follow the testbench, which passes (paced-01)
-   * - R8
+   * - P8
      - moderate
      - Release 2.0 adds logic, so pins placed again from its netlist and
        placement can move, and no document held them to release 1.1 or named
@@ -675,7 +678,7 @@ runs spares-00 to spares-04 are recorded with spares-01.
      - ``make check-abstract-release``, and ``make
        check-abstract-release-bad``, which moves ``clk`` by one track
      - no run record yet
-   * - R9
+   * - P9
      - minor
      - A spare group holds only a tie-low cell, and a constant-high input went
        to the nearest tie net of its level. The only tie-high nets were the
@@ -689,7 +692,7 @@ runs spares-00 to spares-04 are recorded with spares-01.
        script does not yet do either, which the ECO stage lists as a limit.
      - none
      - documents fixed, stage not changed. Open.
-   * - R10
+   * - P10
      - minor
      - Each group holds one flop, one XOR2, one AO22 and one buffer. On the
        grid of the groups (R = 17.8 um) a target midway between two groups
@@ -706,7 +709,7 @@ runs spares-00 to spares-04 are recorded with spares-01.
        function within reach, as it did in the trial of eco-metal-01 (an AND4
        50.4 um away against 40)
      - bound documented. Open.
-   * - R11
+   * - P11
      - minor
      - With height = max(195.9, 196) = 196 um the stated formula gives a
        width of 1.4 x 196 = 274.4 um, or 5,082 sites, while the frozen
@@ -719,3 +722,224 @@ runs spares-00 to spares-04 are recorded with spares-01.
        takes the width from the floored height and would give 5,082 sites.
      - ``make check-floorplan`` (``aspect_ratio`` within 0.02 of 1.4)
      - documented
+
+
+Release 2.1
+-----------
+
+The plan of release 2.1 (STATUS[2] and ID 0x1BC5_0201, made in metal alone,
+*ibc_search release 2.1*) was reviewed in the same way, from the requirements,
+the specification, the interface and the ECO stage, with the RTL of the
+register file, the sensor control and the synchronizer read to work the cases.
+The findings are numbered T1 to T9. Three of them rest on a simulation of
+``register_file`` and ``sensor_control`` alone, with the domain resets applied
+after their synchronizers, at 16 to 29 phases of ``sensor_clk`` against
+``reg_clk``. Its testbench was not kept. Distances to spares are taken from the
+spare list and the final DEF of layout r2b, the routed layout of release 2.0.
+
+Some cases gave no finding. A core reset leaves STATUS[2] as it was, a write
+during a transfer keeps it at 1 until the last setting has landed, and a read
+in the first ``reg_clk`` cycle after a register reset returns 1. A sensor reset
+alone did what the plan says in each of 116 cases simulated: a setting not yet
+taken when the domain entered reset was applied after it, and one taken before
+was lost with STATUS[2] at 0. A rewired pin changes M1 inside the cell's
+outline, because the V1 via that lands on the pin carries an M1 enclosure, and
+the plan allows M1 to change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - T1
+     - serious
+     - SENSOR_CONTROL is written with the enable set, and the register
+       domain enters reset for 4 or 8 ``reg_clk`` cycles (the minimum, and
+       the testbench's length) in the cycle after the sensor side
+       acknowledges. The request falls during the reset, but the sensor side
+       still holds its acknowledge when the domain leaves it. The sender
+       starts the reset setting at once, its synchronizer then passes the old
+       acknowledge, and the request falls again after two cycles (10 ns),
+       before any ``sensor_clk`` edge samples it. The sensor keeps enable 1
+       and trim 0x11, SENSOR_CONTROL reads 0x0000_2000 and STATUS[2] reads 0,
+       against the interface's reset table and the plan. This happened at all
+       16 phases tried. An 8-cycle reset entered about nine cycles after the
+       write failed at 4 of 16 phases, and resets of 12 and 16 cycles passed
+       at every phase and start tried. With ``sensor_clk`` stopped the old
+       acknowledge stays until the clock runs again, with the same end.
+     - None in metal, because the sender needs a ``reg_clk`` register to wait
+       for the acknowledge to fall after its reset, and the spare flops serve
+       ``clk`` only. The interface is to require a reset of ``reg_rst_n``
+       without ``sensor_rst_n`` to last at least 100 ns (five ``sensor_clk``
+       cycles) with ``sensor_clk`` running: three edges for the sensor side
+       to drop its acknowledge, one for a late synchronizer, and the two edges
+       of the register side's synchronizer. It also gives the outcome of a
+       shorter reset, and the plan drops its claim for that case. The RTL fix
+       waits for the next base revision.
+     - ``+test=reg_reset`` of the change's testbench, with resets of the new
+       minimum entered in each of the first eight ``reg_clk`` cycles after
+       the acknowledge, the sensor's setting and STATUS[2] checked after each
+     - open
+   * - T2
+     - serious
+     - ``reg_rdata[2]``'s next state differs from release 2.0's only while
+       the register domain is out of reset, ``reg_req`` is high, ``reg_ack``
+       and ``reg_write`` are low, ``reg_addr`` is 0x0018 and one of the three
+       registers is 1. That is about 1 in 1.2 million of the patch script's
+       random patterns, of which it draws 4,096, so with a probability of
+       99.7% it finds no changed register and writes a patch that only moves
+       ID bit 0. Only the equivalence check would then fail. The script also
+       never matches a net whose values are nearly constant, so the compare
+       of ``reg_addr`` with 0x0018 is copied with the cone, not only gates
+       from the three registers.
+     - The stage drives ``reg_addr`` with every register address in turn,
+       with ``reg_req`` high and ``reg_ack`` low, besides the random patterns,
+       or takes the target registers from the change's settings. The plan
+       counts the copied compare against the spares within reach of
+       ``reg_rdata[2]`` (T4).
+     - the stage's patch summary, which must list
+       ``u_register_file.reg_rdata[2]`` as changed, ``make eco-equiv`` and
+       the equivalence check of the sign-off run of ``ibc_search_eco21``
+     - open
+   * - T3
+     - moderate
+     - With ``test_mode`` at 1 and ``scan_en`` at 0, ``sensor_clk`` still
+       clocks ``sensor_control``. Test mode closes the clock gate of the
+       sensor macro alone. A write of SENSOR_CONTROL is then taken and
+       acknowledged as in the functional mode, since the handshake does not
+       read ``test_mode``, and STATUS[2] reads 0 (110 to 130 ns after the
+       write's ``reg_ack`` in the simulation), while the plan says that a
+       stopped ``sensor_clk``,
+       including ``test_mode`` at 1, leaves it at 1. ``+test=sensor`` already
+       writes the enable in test mode and expects it in force once
+       ``test_mode`` falls.
+     - The plan and the interface say that test mode stops the macro's clock
+       alone, that STATUS[2] falls as in the functional mode, and that the
+       macro's enable stays low until ``test_mode`` falls.
+     - ``+test=sensor`` of the change's testbench, with STATUS[2] read after
+       the write made in test mode
+     - open
+   * - T4
+     - moderate
+     - The plan mends a path that misses with spare buffers or inverter
+       pairs, and holds the change to 20 ps of hold at FF and to 15% under
+       the slew and load limits. The metal-only mode of the ECO stage repairs
+       nothing and stops only on a negative slack, so a path of the change
+       at +10 ps of hold passes the stage and misses the plan's bar, and one
+       at -5 ps stops the change where the plan would mend it. Release 2.0
+       itself reads hold +17.8 ps at FF in sign-off (r2b-release) and
+       +16.2 ps with the bus (r2b), so a bar of 20 ps over every path fails
+       before any change. Routing a net below M7 cannot help hold with the
+       bus, whose coupling is already dropped for early arrivals. If the
+       address compare is copied (T2), hold into ``reg_rdata[2]`` starts at
+       the ``reg_addr`` ports, whose input delay for hold is 0, and not at
+       registers. Within 40 um of the centre of ``reg_rdata[2]``'s flop at
+       the south edge stand only three groups (g003, g010 and g004 at 10.2,
+       19.9 and 23.2 um to their farthest corners, the next, g063, at
+       41.5 um), so 3 buffers and 6
+       inverters, fewer once a multiplexer select or a constant 1 takes an
+       inverter. An inverter pair keeps polarity only with both inverters on
+       the path.
+     - Either the ECO stage gains a repair with spares, described in
+       *ibc_search ECO stage* and reviewed before use, or the plan takes the
+       stage as it is: setup and hold at least 0 in every scene with and
+       without the bus, sign-off's slew and load limits, and a miss stops the
+       change. The margins of the change's own paths are then reported and
+       not mended.
+     - the stage's timing in both modes at SS and FF with and without the
+       bus (``eco.log``, ``reports/eco21_release_slack.txt``), and the slack
+       and electrical groups of the sign-off run of ``ibc_search_eco21``
+     - open
+   * - T5
+     - moderate
+     - After release 2.1, ID bit 0's net is driven by ``spare_revision_0``,
+       and ``g_bit[0].g_low.u_tie`` keeps its name with an open output. A
+       change to metal revision 2 (0x0202) synthesizes
+       ``g_bit[0].g_low.u_tie`` again, so the pairing by name sees no change
+       of bit 0, and ``reg_rdata[0]`` differs only at address 0x0000, as
+       rarely as in T2. ID would read 0x0203. A change to 0x0203 pairs
+       ``g_bit[0].g_high.u_tie`` with the open low cell, makes a change that
+       is already made and asks for ``spare_revision_0``, which is no longer
+       free. The plan also does not say that a later change starts from
+       release 2.1's database with eco21's patches applied before its own.
+     - Each revision bit is paired by the cell that drives its net,
+       whichever of its two cells that is. The plan and *ibc_search ECO
+       stage* name release 2.1's folder as ``ECO_RELEASE`` of the next change
+       and carry eco21's patches into it.
+     - a trial of the stage on release 2.1's database to 0x0202 and to
+       0x0203, read from its patch summary, before any later change
+     - open
+   * - T6
+     - minor
+     - The ECO stage states that sign-off counts a cell as added when it
+       takes its first connection. Every input of a spare gate is on its
+       group's tie net from placement on, so a gate taken into use takes no
+       first connection. By that rule release 2.1 adds one cell
+       (``spare_revision_0``) and removes one (``g_bit[0].g_low.u_tie``)
+       whatever number of spare gates it uses, and a goal on ``cells_added``
+       does not bound the cells taken into use.
+     - The spares taken into use are bounded from the stage's list
+       (``eco_spares_used.txt``) in the change's own checks, and the plan
+       gives the sign-off figures that it expects, to be confirmed by the
+       first run.
+     - the frozen figures of the sign-off run of ``ibc_search_eco21`` against
+       ``eco_spares_used.txt``
+     - open
+   * - T7
+     - minor
+     - The plan measures reach from the target to the farthest corner of the
+       spare's group and calls it the specification's measure. The
+       specification's 20 um rule is the coverage of the placed cells,
+       however, and the ECO stage bounds the distance to the spare cell's
+       centre at 40 um. On layout r2b the nearest free buffer to the target
+       (278, 122) um, ``spare_g039_buf_0``, lies 38.58 um away by its centre
+       and 40.95 um by its group's corner. On a 1 um grid over the die, 244
+       to 371 of 56,079 points for each function are in reach by one measure
+       and not by the other, and at 15 points the nearest free inverter by
+       centre is out of reach by corner while another is in reach. None of
+       these points lies in the register file. The plan's "register file's
+       area" is defined nowhere.
+     - The plan takes the stage's measure, the Manhattan distance from the
+       target to the spare cell's centre, both for choosing the nearest spare
+       and for the 40 um bound, and drops the register file's area.
+     - the stage's ``reports/eco21_spares.txt`` (each cell, its spare and the
+       distance)
+     - open
+   * - T8
+     - minor
+     - The plan lists the layers below M1 as wells, fins, gate, active,
+       selects, LISD, LIG and V0, but the kit also draws Dummy, GCut, SDT and
+       the threshold layers (SLVT, LVT, SRAMVT) there. V7 is neither among
+       the layers that change (M1 to M7, V1 to V6) nor among those kept (M8,
+       V8, M9), although only the supply grid uses it, so a change of V7
+       would be listed in the hand-off set with no rule against it. Nothing
+       holds the supply rails and straps on M1 to M7.
+     - The plan keeps every layer below M1 as a whole, adds V7 to the kept
+       layers of the plan, the frozen table and the GDS comparison, and
+       compares the supply wiring on M1 to M7 with release 2.0's.
+     - the stage's GDS comparison with release 2.0, and the frozen check of
+       the sign-off run of ``ibc_search_eco21``
+     - open
+   * - T9
+     - minor
+     - ``reg_rdata`` takes the bit in the cycle in which the request is first
+       seen, the cycle before ``reg_ack``. A read whose request is first seen
+       in the cycle in which the synchronized acknowledge falls returns 1,
+       and one a cycle later returns 0. Neither the plan nor the interface
+       says which cycle is sampled, or by when the bit reads 0 after a write
+       (110 to 130 ns after the write's ``reg_ack`` at 29 phases in the
+       simulation), so a bit that falls a ``sensor_clk`` cycle late passes a
+       testbench written from them.
+     - The interface gives the sampled cycle and the bound. With
+       ``sensor_clk`` running and no later write or reset, STATUS[2] reads 0
+       at most six ``sensor_clk`` and six ``reg_clk`` cycles after the
+       write's ``reg_ack``, plus one cycle for each of the four synchronizer
+       passes.
+     - ``+test=sensor`` of the change's testbench, reading STATUS[2] in every
+       transfer after a write and holding its fall to the bound
+     - open

@@ -120,7 +120,7 @@ ports, pin shapes and order, reserved M7 tracks and sensor rules as release 1.1.
   r2b equals release 1.1's byte for byte.
 - Power is stated at the specified pace beside the workload figure (section Power).
 
-A review of the plan of release 2.0 gave eleven findings, R1 to R11 of `doc/design_review.rst`, each
+A review of the plan of release 2.0 gave eleven findings, P1 to P11 of `doc/design_review.rst`, each
 with its fix and covering test. `runs/release2-01.rst` records the integration runs.
 
 ## RTL freeze
