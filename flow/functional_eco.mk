@@ -4,7 +4,7 @@
 ECO ?=
 ECO_TARGETS := eco-src eco-synth eco-patch eco-layout eco-image eco-handoff eco-check-floorplan eco-check-layout \
   eco-check-sensor eco-check-clocks eco-check-abstract eco-check-model eco-bus-coupling eco-abstract-equal \
-  eco-scan-sim eco-scan-sim-bad eco-reset-check eco-equiv eco-checks eco-signoff eco-masks
+  eco-scan-sim eco-scan-sim-bad eco-reset-check eco-equiv eco-checks eco-signoff eco-masks eco-supply-equal
 
 .PHONY: $(ECO_TARGETS)
 
@@ -126,10 +126,10 @@ eco-handoff: $(ECO_FINAL)
 	$(MAKE) --no-print-directory eco-masks
 
 # mask layers of the change against the release, compared in the GDS layer by layer. a metal-only change
-# must keep every layer below M1 and the supply layers M8, V8 and M9.
+# must keep every layer below M1, and every change the supply layers V7, M8, V8 and M9.
 ECO_MASKS := $(ECO_OUT)/handoff/ibc_search_masks.txt
 comma := ,
-ECO_KEPT_LAYERS := $(if $(filter 1,$(ECO_METAL_ONLY)),base$(comma))M8,V8,M9
+ECO_KEPT_LAYERS := $(if $(filter 1,$(ECO_METAL_ONLY)),base$(comma))V7,M8,V8,M9
 
 eco-masks:
 	mkdir -p $(ECO_OUT)/handoff
@@ -159,6 +159,10 @@ eco-check-floorplan:
 	fi; \
 	[ $$failed -eq 0 ]
 
+# the supply wiring on every layer, rails and straps on M1 to M7 included, must be the release's
+eco-supply-equal:
+	python3 scripts/compare_supply_wiring.py $(ECO_RELEASE)/final.def $(ECO_OUT)/final.def
+
 # the abstract must be the release's, since ports, pins, outline and reserved tracks are frozen
 eco-abstract-equal:
 	cmp $(ECO_RELEASE)/handoff/ibc_search.lef $(ECO_OUT)/handoff/ibc_search.lef
@@ -187,7 +191,7 @@ eco-equiv: $(ECO_FINAL)
 	touch $(ECO_OUT)/equiv.pass
 
 # every own check on the change's layout; each runs even after one has failed
-ECO_CHECKS := eco-check-floorplan eco-check-layout eco-check-sensor eco-check-clocks eco-abstract-equal \
+ECO_CHECKS := eco-check-floorplan eco-check-layout eco-check-sensor eco-check-clocks eco-abstract-equal eco-supply-equal \
   eco-check-abstract eco-check-model eco-scan-sim eco-reset-check eco-bus-coupling
 
 eco-checks: $(ECO_FINAL)
