@@ -19,7 +19,7 @@ proc result {name passed detail} {
     incr ::failures
   }
 }
-proc um {value} { format %.2f [ord::dbu_to_microns $value] }
+proc um {value} { format %.2f [expr {double($value) / [ord::microns_to_dbu 1.0]}] }
 proc spare {name} { regexp {^spare_} $name }
 proc area_um2 {master} {
   expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
@@ -60,26 +60,39 @@ if {![file exists $layout]} {
 read_def $layout
 set block [ord::get_db_block]
 
+# spares that a change took into use, one name a line. without the list, as on the release's layout,
+# no spare may be in use.
+set change [info exists ::env(CHECK_TAKEN)]
+set taken [dict create]
+if {$change} {
+  if {![file readable $::env(CHECK_TAKEN)]} {
+    result taken_list 0 "no list of the spares that the change took ($::env(CHECK_TAKEN))"
+  } else {
+    foreach line [split [read [set file [open $::env(CHECK_TAKEN)]]][close $file] "\n"] {
+      if {[string trim $line] ne {}} {
+        dict set taken [string trim $line] 1
+      }
+    }
+  }
+}
+
 # spares by group
-set logic_cells {}
-set logic_area 0.0
+set other_cells {}
+set other_area 0.0
 set flavours [dict create R 0 L 0 SL 0]
 set groups [dict create]
 set partners [dict create]
 set ties [dict create]
-set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
   if {[regexp {^spare_g(\d+)_(\w+)$} $name -> group kind]} {
     dict set groups $group $kind $inst
-    set spare_area [expr {$spare_area + [area_um2 $master]}]
     continue
   }
   if {[regexp {^spare_revision_(\d+)$} $name -> bit]} {
     dict set partners $bit $inst
-    set spare_area [expr {$spare_area + [area_um2 $master]}]
     continue
   }
   if {[spare $name]} {
@@ -89,8 +102,8 @@ foreach inst [$block getInsts] {
   if {[string match $revision_pattern $name] && [regexp {g_bit\\?\[(\d+)\\?\]} $name -> bit]} {
     dict set ties $bit $inst
   }
-  lappend logic_cells $inst
-  set logic_area [expr {$logic_area + [area_um2 $master]}]
+  lappend other_cells $inst
+  set other_area [expr {$other_area + [area_um2 $master]}]
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
     dict incr flavours $flavour
   }
@@ -135,63 +148,10 @@ dict for {group cells} $groups {
 result group_kinds [expr {![llength $problems]}] [expr {[llength $problems] ? "[llength $problems] groups incomplete, such as [lindex $problems 0]" : \
   "[llength $complete] groups of [dict size $expected] cells, flavour _$flavour like most cells"}]
 
-# coverage
-# the distance from a cell to a group is the manhattan distance from the cell's centre to the farthest
-# corner of the box around the group's cells
-set reach [ord::microns_to_dbu $spare_reach]
-set squares [dict create]
-set boxes [dict create]
-foreach group $complete {
-  set xs {}
-  set ys {}
-  foreach inst [dict values [dict get $groups $group]] {
-    set box [$inst getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-  dict set boxes $group $box
-  lassign $box x1 y1 x2 y2
-  dict lappend squares [list [expr {($x1 + $x2) / 2 / $reach}] [expr {($y1 + $y2) / 2 / $reach}]] [list $group {*}$box]
-}
-set worst 0
-set worst_cell {}
-set uncovered {}
-foreach inst $logic_cells {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
-  foreach i {-1 0 1} {
-    foreach j {-1 0 1} {
-      set key [list [expr {$x / $reach + $i}] [expr {$y / $reach + $j}]]
-      if {![dict exists $squares $key]} continue
-      foreach entry [dict get $squares $key] {
-        lassign $entry group x1 y1 x2 y2
-        set distance [expr {max(abs($x - $x1), abs($x - $x2)) + max(abs($y - $y1), abs($y - $y2))}]
-        if {$best eq {} || $distance < [lindex $best 0]} {
-          set best [list $distance $group]
-        }
-      }
-    }
-  }
-  if {$best eq {} || [lindex $best 0] > $reach} {
-    lappend uncovered [$inst getName]
-  } elseif {[lindex $best 0] > $worst} {
-    set worst [lindex $best 0]
-    set worst_cell "[$inst getName] to spare_g[lindex $best 1]"
-  }
-}
-result coverage [expr {[llength $logic_cells] > 0 && ![llength $uncovered]}] \
-  [expr {[llength $uncovered] ? "[llength $uncovered] of [llength $logic_cells] cells without a whole group within $spare_reach um, such as [lindex $uncovered 0]" : \
-    "[llength $logic_cells] cells, each within [um $worst] um of a whole group (at most $spare_reach), the farthest $worst_cell"}]
-
-# area
-set share [expr {$logic_area > 0 ? $spare_area / $logic_area : 1.0}]
-result spare_area [expr {$share <= $spare_share}] [format "%.2f um2 of spares against %.1f um2 of other cells, %.2f%% (at most %.0f%%)" \
-  $spare_area $logic_area [expr {100 * $share}] [expr {100 * $spare_share}]]
-
-# ties and open outputs
+# spares in use
+# a spare is in use once one of its outputs is on a net, as the ECO stage counts it, and a group's tie
+# cell once its net reaches a pin outside the group. a spare in use is no longer a spare: it counts
+# among the cells that need a group within reach, and its area among theirs.
 proc signal_pins {inst direction} {
   set found {}
   foreach iterm [$inst getITerms] {
@@ -203,12 +163,226 @@ proc signal_pins {inst direction} {
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+proc use_of {inst group} {
+  foreach iterm [signal_pins $inst OUTPUT] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {![string match *_tie [$inst getName]]} {
+      return "[pin_name $iterm] on [$net getName]"
+    }
+    if {[llength [$net getBTerms]]} {
+      return "[pin_name $iterm] reaches a port"
+    }
+    foreach other [$net getITerms] {
+      if {![string match spare_g${group}_* [[$other getInst] getName]]} {
+        return "[pin_name $iterm] reaches [pin_name $other]"
+      }
+    }
+  }
+  return {}
+}
+proc drives_load {inst} {
+  foreach iterm [signal_pins $inst OUTPUT] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      return 1
+    }
+  }
+  return 0
+}
+proc cell_function {master_name} {
+  if {[regexp {^([A-Z0-9]+?)x(p?[0-9]+(p[0-9]+)?f?)_ASAP7_75t_(R|L|SL)$} $master_name -> base]} {
+    return $base
+  }
+  return $master_name
+}
+set used [dict create]
+set free_by_group [dict create]
+set whole {}
+set partly 0
+set logic_cells $other_cells
+set spare_area 0.0
+dict for {group cells} $groups {
+  set free [dict create]
+  set in_use 0
+  dict for {kind inst} $cells {
+    set use [use_of $inst $group]
+    if {$use ne {}} {
+      dict set used $inst $use
+      lappend logic_cells $inst
+      incr in_use
+      continue
+    }
+    set spare_area [expr {$spare_area + [area_um2 [$inst getMaster]]}]
+    if {$kind ne "tie"} {
+      dict incr free [cell_function [[$inst getMaster] getName]]
+    }
+  }
+  dict set free_by_group $group $free
+  if {$in_use} {
+    incr partly
+  } elseif {$group in $complete} {
+    lappend whole $group
+  }
+}
+
+# each revision bit is driven by its own tie cell or by its spare, and the other one is the spare
+set drivers [dict create]
+dict for {bit inst} $partners {
+  if {[dict exists $ties $bit] && [drives_load $inst] && ![drives_load [dict get $ties $bit]]} {
+    dict set drivers $bit $inst
+    lappend logic_cells $inst
+    set spare_area [expr {$spare_area + [area_um2 [[dict get $ties $bit] getMaster]]}]
+  } else {
+    set spare_area [expr {$spare_area + [area_um2 [$inst getMaster]]}]
+  }
+}
+
+# coverage
+# the distance from a cell to a group is the manhattan distance from the cell's centre to the farthest
+# corner of the box around the group's cells as placed, all of them, also when some are in use. a cell
+# needs a whole group within reach, a group whose cells are all free.
+set reach [ord::microns_to_dbu $spare_reach]
+set squares [dict create]
+dict for {group cells} $groups {
+  set xs {}
+  set ys {}
+  foreach inst [dict values $cells] {
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] x1 y1 x2 y2
+  set key [list [expr {int(floor(($x1 + $x2) / 2.0 / $reach))}] [expr {int(floor(($y1 + $y2) / 2.0 / $reach))}]]
+  dict lappend squares $key [list $group $x1 $y1 $x2 $y2 [expr {$group in $whole}]]
+}
+
+# free spares in reach of each unit's cells, by function. a fix anywhere in a unit can count on the
+# fewest that any one of its cells has in reach; all those in reach of some cell of the unit are its
+# pool. cells outside the top level's instances stand as the top level.
+set functions [lmap {kind cell count} $spare_kinds {cell_function ${cell}_ASAP7_75t_$flavour}]
+set counts_of_reach [dict create]
+set fewest [dict create]
+set pools [dict create]
+set unit_cells [dict create]
+set worst 0
+set worst_cell {}
+set uncovered {}
+foreach inst $logic_cells {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set column [expr {int(floor($x / $reach))}]
+  set line [expr {int(floor($y / $reach))}]
+  set best {}
+  set in_reach {}
+  foreach i {-1 0 1} {
+    foreach j {-1 0 1} {
+      set key [list [expr {$column + $i}] [expr {$line + $j}]]
+      if {![dict exists $squares $key]} continue
+      foreach entry [dict get $squares $key] {
+        lassign $entry group x1 y1 x2 y2 is_whole
+        set distance [expr {max(abs($x - $x1), abs($x - $x2)) + max(abs($y - $y1), abs($y - $y2))}]
+        if {$distance > $reach} continue
+        lappend in_reach $group
+        if {$is_whole && ($best eq {} || $distance < [lindex $best 0])} {
+          set best [list $distance $group]
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    lappend uncovered [$inst getName]
+  } elseif {[lindex $best 0] > $worst} {
+    set worst [lindex $best 0]
+    set worst_cell "[$inst getName] to spare_g[lindex $best 1]"
+  }
+
+  set in_reach [lsort $in_reach]
+  if {![dict exists $counts_of_reach $in_reach]} {
+    set counts [lrepeat [expr {[llength $functions] + 1}] 0]
+    foreach group $in_reach {
+      set free [dict get $free_by_group $group]
+      set index 0
+      foreach function $functions {
+        if {[dict exists $free $function]} {
+          lset counts $index [expr {[lindex $counts $index] + [dict get $free $function]}]
+        }
+        incr index
+      }
+      if {$group in $whole} {
+        lset counts end [expr {[lindex $counts end] + 1}]
+      }
+    }
+    dict set counts_of_reach $in_reach $counts
+  }
+  set counts [dict get $counts_of_reach $in_reach]
+  set unit [expr {[regexp {^(u_[A-Za-z0-9_]+)\.} [$inst getName] -> unit] ? $unit : "top level"}]
+  dict incr unit_cells $unit
+  if {[dict exists $fewest $unit]} {
+    dict set fewest $unit [lmap a [dict get $fewest $unit] b $counts {expr {min($a, $b)}}]
+  } else {
+    dict set fewest $unit $counts
+  }
+  foreach group $in_reach {
+    dict set pools $unit $group 1
+  }
+}
+result coverage [expr {[llength $logic_cells] > 0 && ![llength $uncovered]}] \
+  [expr {[llength $uncovered] ? "[llength $uncovered] of [llength $logic_cells] cells without a whole group within $spare_reach um, such as [lindex $uncovered 0]" : \
+    "[llength $logic_cells] cells, each within [um $worst] um of a whole group (at most $spare_reach), the farthest $worst_cell"}]
+
+# area
+# the free spares against every other cell: a group partly in use counts only its free cells, and of
+# each revision bit's pair the cell that does not drive the bit
+set logic_area [expr {$other_area + [tcl::mathop::+ 0.0 {*}[lmap inst [dict keys $used] {area_um2 [$inst getMaster]}]]}]
+dict for {bit inst} $drivers {
+  set logic_area [expr {$logic_area + [area_um2 [$inst getMaster]] - [area_um2 [[dict get $ties $bit] getMaster]]}]
+}
+set share [expr {$logic_area > 0 ? $spare_area / $logic_area : 1.0}]
+result spare_area [expr {$share <= $spare_share}] [format "%.2f um2 of free spares (%d whole groups, %d partly in use) against %.1f um2 of other cells, %.2f%% (at most %.0f%%)" \
+  $spare_area [llength $whole] $partly $logic_area [expr {100 * $share}] [expr {100 * $spare_share}]]
+
+# free spares by unit
+set reach_report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$results/reports/spare_reach.txt"}]
+set lines [list "free spares within $spare_reach um of the cells of each unit, as fewest for any one cell / all for the unit's cells" \
+  [string trimright [format "%-22s %6s %-8s%s" unit cells groups [join [lmap function $functions {format %-8s $function}] {}]]]]
+foreach unit [concat [lsort [lsearch -all -inline -not [dict keys $unit_cells] "top level"]] \
+    [lsearch -all -inline [dict keys $unit_cells] "top level"]] {
+  set pool [dict create]
+  set pool_whole 0
+  foreach group [dict keys [dict get $pools $unit]] {
+    dict for {function count} [dict get $free_by_group $group] {
+      dict incr pool $function $count
+    }
+    if {$group in $whole} {
+      incr pool_whole
+    }
+  }
+  set columns [list [format %-8s "[lindex [dict get $fewest $unit] end]/$pool_whole"]]
+  set index 0
+  foreach function $functions {
+    lappend columns [format %-8s "[lindex [dict get $fewest $unit] $index]/[expr {[dict exists $pool $function] ? [dict get $pool $function] : 0}]"]
+    incr index
+  }
+  lappend lines [format "%-22s %6d %s" $unit [dict get $unit_cells $unit] [string trimright [join $columns {}]]]
+}
+foreach line $lines {
+  puts "      $line"
+}
+set written [expr {![catch {
+  file mkdir [file dirname $reach_report]
+  set file [open $reach_report w]
+  puts $file [join $lines "\n"]
+  close $file
+}]}]
+result unit_reach [expr {$written && [dict size $unit_cells] > 0}] [expr {$written ? "[dict size $unit_cells] units in $reach_report" : "$reach_report not written"}]
+
+# ties and open outputs
 proc open_output {iterm} {
-  set net [$iterm getNet]
-  expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}
+  expr {[$iterm getNet] eq "NULL"}
 }
 set untied {}
-set used {}
 set tie_nets [dict create]
 dict for {group cells} $groups {
   if {![dict exists $cells tie]} continue
@@ -220,51 +394,87 @@ dict for {group cells} $groups {
     continue
   }
   dict set tie_nets $group $low
-  set wanted [list [pin_name $output]]
   dict for {kind inst} $cells {
-    if {$kind eq "tie"} continue
+    if {$kind eq "tie" || [dict exists $used $inst]} continue
     foreach iterm [signal_pins $inst INPUT] {
-      lappend wanted [pin_name $iterm]
       if {[$iterm getNet] ne $low} {
         lappend untied "[pin_name $iterm] is not on spare_g${group}_tie"
       }
     }
-    foreach iterm [signal_pins $inst OUTPUT] {
-      if {![open_output $iterm]} {
-        lappend used "[pin_name $iterm] drives [[$iterm getNet] getName]"
-      }
-    }
   }
-  foreach iterm [$low getITerms] {
-    if {[pin_name $iterm] ni $wanted} {
-      lappend untied "[pin_name $iterm] is on the tie net of spare_g$group"
+  if {![dict exists $taken [$tie getName]]} {
+    foreach iterm [$low getITerms] {
+      if {![string match spare_g${group}_* [[$iterm getInst] getName]] || ([$iterm isOutputSignal] && $iterm ne $output)} {
+        lappend untied "[pin_name $iterm] is on the tie net of spare_g$group"
+      }
     }
   }
   if {[llength [$low getBTerms]]} {
     lappend untied "the tie net of spare_g$group reaches a port"
   }
 }
-dict for {bit inst} $partners {
-  foreach iterm [signal_pins $inst OUTPUT] {
-    if {![open_output $iterm]} {
-      lappend used "[pin_name $iterm] drives [[$iterm getNet] getName]"
+result tied_inputs [expr {![llength $untied]}] [expr {[llength $untied] ? "[llength $untied] faults, such as [lindex $untied 0]" : \
+  "every input of the free spares of [dict size $tie_nets] groups on its group's tie cell, and nothing else on those nets"}]
+
+# a spare in use must be one that the change took, and each one that it took must be in use. on a
+# change's layout the revision pairs are judged by revision_ties alone.
+set stray {}
+set idle {}
+dict for {inst use} $used {
+  if {![dict exists $taken [$inst getName]]} {
+    lappend stray $use
+  }
+}
+if {!$change} {
+  dict for {bit inst} $partners {
+    foreach iterm [signal_pins $inst OUTPUT] {
+      if {![open_output $iterm]} {
+        lappend stray "[pin_name $iterm] on [[$iterm getNet] getName]"
+      }
     }
   }
 }
-result tied_inputs [expr {![llength $untied]}] [expr {[llength $untied] ? "[llength $untied] faults, such as [lindex $untied 0]" : \
-  "every input of [dict size $tie_nets] groups on its group's tie cell, and nothing else on those nets"}]
-result open_outputs [expr {![llength $used]}] [expr {[llength $used] ? "[llength $used] outputs in use, such as [lindex $used 0]" : \
-  "every spare output open"}]
+foreach name [dict keys $taken] {
+  if {[regexp {^spare_revision_\d+$} $name]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^spare_g\d+_\w+$} $name]} {
+    lappend idle "$name, which is no spare of a group"
+  } elseif {![dict exists $used $inst]} {
+    lappend idle "$name, which is still free"
+  }
+}
+result open_outputs [expr {![llength $stray] && ![llength $idle]}] [expr {[llength $stray] ? "[llength $stray] outputs in use, such as [lindex $stray 0]" : \
+  [llength $idle] ? "[llength $idle] spares taken but not in use, such as [lindex $idle 0]" : \
+  $change ? "every spare output open but those of the [dict size $used] spares that the change took" : "every spare output open"}]
 
 # scan chains
-# a spare flop is outside every chain when its scan input, scan enable and clock are on its group's
-# tie net and its output is open
+# a spare flop is outside every chain when its scan input and scan enable are tied low. a free one also
+# has its clock on its group's tie net and its output open.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 set chained {}
 set flops 0
+set flops_used 0
 dict for {group cells} $groups {
   dict for {kind inst} $cells {
     if {![[$inst getMaster] isSequential]} continue
     incr flops
+    if {[dict exists $used $inst]} {
+      incr flops_used
+      foreach pin {SI SE} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || ![tied_low $iterm]} {
+          lappend chained "[$inst getName]/$pin"
+        }
+      }
+      continue
+    }
     foreach pin {SI SE CLK} {
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL" || ![dict exists $tie_nets $group] || [$iterm getNet] ne [dict get $tie_nets $group]} {
@@ -279,6 +489,7 @@ dict for {group cells} $groups {
   }
 }
 result scan_chains [expr {$flops > 0 && ![llength $chained]}] [expr {[llength $chained] ? "[llength $chained] spare flop pins off the tie net, such as [lindex $chained 0]" : \
+  $flops_used ? "[expr {$flops - $flops_used}] free spare flops with SI, SE and CLK tied low and QN open, $flops_used in use with SI and SE tied low, in no chain" : \
   "$flops spare flops with SI, SE and CLK tied low and QN open, in no chain"}]
 
 # clock of the spare flops
@@ -349,8 +560,9 @@ set worst 0
 set worst_flop {}
 set clock_reach [ord::microns_to_dbu $spare_clock_reach]
 set rings [expr {int(ceil(double($clock_reach) / $square)) + 1}]
+set free_flops [expr {$flops - $flops_used}]
 dict for {group cells} $groups {
-  if {![dict exists $cells flop_0]} continue
+  if {![dict exists $cells flop_0] || [dict exists $used [dict get $cells flop_0]]} continue
   set box [[dict get $cells flop_0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -380,10 +592,10 @@ dict for {group cells} $groups {
 foreach line $far {
   puts "      $line"
 }
-result spare_clock_leaves [expr {$wire_count > 0 && $flops > 0 && ![llength $far]}] \
+result spare_clock_leaves [expr {$wire_count > 0 && $free_flops > 0 && ![llength $far]}] \
   [expr {!$wire_count ? "no wire of the free-running clk network found" : [llength $far] ? \
-    "[llength $far] of $flops spare flops without a free-running clk wire within [um $clock_reach] um, the farthest $worst_flop" : \
-    "$flops spare flops, each within [um $worst] um of a free-running clk wire ([llength $free_nets] nets, [llength $leaves] of them leaves; at most [um $clock_reach]), the farthest $worst_flop"}]
+    "[llength $far] of $free_flops free spare flops without a free-running clk wire within [um $clock_reach] um, the farthest $worst_flop" : \
+    "$free_flops free spare flops, each within [um $worst] um of a free-running clk wire ([llength $free_nets] nets, [llength $leaves] of them leaves; at most [um $clock_reach]), the farthest $worst_flop"}]
 
 # keep-outs: macros and their halo, hard blockages (sensor halo and narrow gaps)
 set halo [ord::microns_to_dbu $spare_macro_halo]
@@ -415,7 +627,7 @@ result keep_outs [expr {![llength $intruders]}] [expr {[llength $intruders] ? "[
 
 # revision ties
 # each bit's tie cell abuts a spare tie of the other level in one row, within reach of the register
-# file's cells
+# file's cells, and one of the two drives the bit
 set problems {}
 set value 0
 set row {}
@@ -431,12 +643,13 @@ for {set bit 0} {$bit < $revision_bits} {incr bit} {
   if {[string map {TIEHI TIELO TIELO TIEHI} $tie_master] ne $partner_master} {
     lappend problems "bit $bit: $tie_master beside $partner_master"
   }
-  if {[string match TIEHI* $tie_master]} {
+  set driver [expr {[dict exists $drivers $bit] ? $partner : $tie}]
+  if {![drives_load $driver]} {
+    lappend problems "bit $bit: neither its tie cell nor its spare drives a load"
+  } elseif {[drives_load $partner] && [drives_load $tie]} {
+    lappend problems "bit $bit: both its tie cell and its spare drive a load"
+  } elseif {[string match TIEHI* [[$driver getMaster] getName]]} {
     set value [expr {$value | (1 << $bit)}]
-  }
-  set net [[lindex [signal_pins $tie OUTPUT] 0] getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
-    lappend problems "bit $bit: the tie cell drives nothing"
   }
   set a [$tie getBBox]
   set b [$partner getBBox]
@@ -470,10 +683,12 @@ if {[llength $row]} {
   }
 }
 result revision_ties [expr {![llength $problems]}] [expr {[llength $problems] ? "[llength $problems] faults, such as [lindex $problems 0]" : \
-  [format "%d bits read 0x%04X, each tie abutting its spare in one row at %s %s, %s um from the centroid of %d register file cells" \
-    $revision_bits $value [um $x1] [um $y1] [um $distance] $count]}]
+  [format "%d bits read 0x%04X, %d of them from their spare, each tie abutting its spare in one row at %s %s, %s um from the centroid of %d register file cells" \
+    $revision_bits $value [dict size $drivers] [um $x1] [um $y1] [um $distance] $count]}]
 
 # spares unchanged since placement
+# a spare in use keeps its cell and place but not its nets, and on a change's layout neither do the
+# revision ties
 if {![dict size $placed_records]} {
   result spares_kept 0 "no spares read from the placed layout $placed_layout"
   result spares_in_place 0 "no spares read from the placed layout $placed_layout"
@@ -488,6 +703,10 @@ if {![dict size $placed_records]} {
     }
     lassign $record master location orient pins
     lassign [dict get $records $name] now_master now_location now_orient now_pins
+    set inst [$block findInst $name]
+    if {[dict exists $used $inst] || ($change && ([string match spare_revision_* $name] || [string match $revision_pattern $name]))} {
+      set pins $now_pins
+    }
     if {$master ne $now_master || $pins ne $now_pins} {
       lappend changed $name
     }
@@ -496,7 +715,7 @@ if {![dict size $placed_records]} {
     }
   }
   result spares_kept [expr {![llength $changed]}] [expr {[llength $changed] ? "[llength $changed] changed since placement, such as [lindex $changed 0]" : \
-    "[dict size $placed_records] spares and revision ties with the cells and nets they had at placement"}]
+    "[dict size $placed_records] spares and revision ties with the cells and nets they had at placement[expr {$change ? {, those in use and the revision ties with their cells} : {}}]"}]
   result spares_in_place [expr {![llength $moved]}] [expr {[llength $moved] ? "[llength $moved] moved since placement, such as [lindex $moved 0]" : \
     "every one where it was placed"}]
 }

@@ -1,6 +1,7 @@
 #!/bin/sh
 # The spare check must fail on each planted fault, each in its own copy of the routed DEF, name the item
-# that the fault breaks, and fail on a missing layout.
+# that the fault breaks, and fail on a missing layout. A copy that comes with a list of taken spares is
+# checked as a change's layout.
 set -u
 folder=$RESULTS/bad_spares
 rm -rf "$folder"
@@ -9,12 +10,14 @@ scripts/plant_bad_spares.py "$RESULTS/final.def" "$folder" || exit 1
 
 faults="group_removed:coverage group_incomplete:group_kinds over_share:spare_area input_untied:tied_inputs
   output_used:open_outputs flop_in_chain:scan_chains revision_apart:revision_ties spare_moved:spares_in_place
-  keep_out:keep_outs clock_leaf_far:spare_clock_leaves no_spares:spares_found missing:layout"
+  keep_out:keep_outs clock_leaf_far:spare_clock_leaves no_spares:spares_found groups_taken:coverage
+  taken_unlisted:open_outputs missing:layout"
 
 # three checks at a time, one thread each
 for entry in $faults; do
   echo "${entry%%:*}"
-done | xargs -P 3 -I FAULT sh -c 'CHECK_DEF=$0/FAULT.def openroad -no_init -no_splash -exit -threads 1 \
+done | xargs -P 3 -I FAULT sh -c 'if [ -f $0/FAULT.taken ]; then export CHECK_TAKEN=$0/FAULT.taken; fi; \
+  CHECK_DEF=$0/FAULT.def CHECK_REPORT=$0/FAULT.reach openroad -no_init -no_splash -exit -threads 1 \
   scripts/check_spares.tcl > $0/FAULT.log 2>&1; echo $? > $0/FAULT.status; rm -f $0/FAULT.def' "$folder"
 
 missed=0
@@ -34,5 +37,10 @@ for entry in $faults; do
     echo "$fault: $line"
   fi
 done
+# spares that the change took and listed are no fault of their own, only the region left without a group
+if ! grep -q "^PASS  open_outputs " "$folder/groups_taken.log"; then
+  echo "check_spares_bad: groups_taken failed open_outputs, though its list names every spare in use"
+  missed=1
+fi
 [ $missed -eq 0 ] || exit 1
 echo "check_spares_bad: the check failed on every planted fault, as it must"

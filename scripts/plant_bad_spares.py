@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Writes copies of a routed DEF, each with one planted fault of the spare cells."""
+"""Writes copies of a routed DEF, each with one planted fault of the spare cells, or only the named ones."""
 import os
 import re
 import sys
 
 source, folder = sys.argv[1:3]
+chosen = set(sys.argv[3:])
 lines = open(source).read().split("\n")
 
 
@@ -28,7 +29,14 @@ def name_of(statement):
     return statement.split()[1]
 
 
-def write(fault, new_components, new_nets):
+def selected(fault):
+    return not chosen or fault in chosen
+
+
+def write(fault, new_components, new_nets, note=""):
+    if not selected(fault):
+        return
+    planted.append(fault + (f" ({note})" if note else ""))
     text = "\n".join(lines[:components_start] + [f"COMPONENTS {len(new_components)} ;"] + new_components
                      + lines[components_end:nets_start] + [f"NETS {len(new_nets)} ;"] + new_nets + lines[nets_end:])
     with open(os.path.join(folder, fault + ".def"), "w") as copy:
@@ -84,13 +92,25 @@ removed = {name_of(statement) for group in groups.values() for statement in grou
            if max(abs(location(group[0])[0] - centre[0]), abs(location(group[0])[1] - centre[1])) < 35000}
 if not removed:
     sys.exit("plant_bad_spares: no group near the point")
-write("group_removed", *without(removed))
-planted.append(f"group_removed ({len(removed) // len(next(iter(groups.values())))} groups)")
+write("group_removed", *without(removed), f"{len(removed) // len(next(iter(groups.values())))} groups")
+
+
+def write_taken(fault, names):
+    if selected(fault):
+        with open(os.path.join(folder, fault + ".taken"), "w") as taken_list:
+            taken_list.write("".join(name + "\n" for name in names))
+
+
+# the same groups left in place, but a change took an inverter of each, on a net of its own and named in
+# the list of the spares that it took, so that no whole group is left there
+taken = sorted(name for name in removed if name.endswith("_inv_0"))
+write("groups_taken", components, nets + [f"    - planted_{name} ( {name} Y ) + USE SIGNAL ;" for name in taken],
+      f"{len(taken)} inverters")
+write_taken("groups_taken", taken)
 
 # the XOR of one group taken out
 first = sorted(groups)[5]
-write("group_incomplete", *without({f"spare_{first}_xor2_0"}))
-planted.append(f"group_incomplete (spare_{first}_xor2_0)")
+write("group_incomplete", *without({f"spare_{first}_xor2_0"}), f"spare_{first}_xor2_0")
 
 # every group twice, the copies on the originals
 copies = []
@@ -103,15 +123,13 @@ for group, statements in groups.items():
     header = nets[index].partition("+")[0]
     copy_nets.append(header.replace(f"spare_{group}_", f"spare_g{number:03d}_") + "+ USE SIGNAL ;")
 write("over_share", components + copies, nets + copy_nets)
-planted.append("over_share")
 
 # one input taken off its tie net
 group = sorted(groups)[10]
 index = net_index(rf"- spare_{group}_low ")
 untied = list(nets)
 untied[index] = untied[index].replace(f" ( spare_{group}_nand2_0 A )", "", 1)
-write("input_untied", components, untied)
-planted.append(f"input_untied (spare_{group}_nand2_0 A)")
+write("input_untied", components, untied, f"spare_{group}_nand2_0 A")
 
 # one output joined to a net of the logic
 used = list(nets)
@@ -119,8 +137,7 @@ index = next(i for i, statement in enumerate(nets) if not name_of(statement).sta
              and re.search(r"\( \S+ \S+ \)", statement.partition("+")[0]))
 header, _, rest = used[index].partition("+")
 used[index] = header.rstrip() + f" ( spare_{group}_inv_0 Y ) +" + rest
-write("output_used", components, used)
-planted.append(f"output_used (spare_{group}_inv_0 Y on {name_of(nets[index])})")
+write("output_used", components, used, f"spare_{group}_inv_0 Y on {name_of(nets[index])}")
 
 # one spare flop's scan input on scan_in[0]
 chained = list(nets)
@@ -129,24 +146,23 @@ chained[tie] = chained[tie].replace(f" ( spare_{group}_flop_0 SI )", "", 1)
 port = net_index(r"\( PIN scan_in\[0\] \)")
 header, _, rest = chained[port].partition("+")
 chained[port] = header.rstrip() + f" ( spare_{group}_flop_0 SI ) +" + rest
-write("flop_in_chain", components, chained)
-planted.append(f"flop_in_chain (spare_{group}_flop_0 SI on scan_in[0])")
+write("flop_in_chain", components, chained, f"spare_{group}_flop_0 SI on scan_in[0]")
 
 # the spare of revision bit 3 moved 30 um east
-write("revision_apart", replace_component("spare_revision_3", lambda statement: moved(statement, 30000)), nets)
-planted.append("revision_apart (spare_revision_3)")
+write("revision_apart", replace_component("spare_revision_3", lambda statement: moved(statement, 30000)), nets,
+      "spare_revision_3")
 
 # one spare moved by four sites
-write("spare_moved", replace_component(f"spare_{group}_buf_0", lambda statement: moved(statement, 216)), nets)
-planted.append(f"spare_moved (spare_{group}_buf_0)")
+write("spare_moved", replace_component(f"spare_{group}_buf_0", lambda statement: moved(statement, 216)), nets,
+      f"spare_{group}_buf_0")
 
 # one spare moved onto the sensor
 sensor = next(statement for statement in components if name_of(statement) == "u_sensor.u_macro")
 sensor_x, sensor_y = location(sensor)
 buffer = next(statement for statement in spares if name_of(statement).endswith("_buf_0"))
 write("keep_out", replace_component(name_of(buffer), lambda statement: re.sub(
-    r"\( -?\d+ -?\d+ \)", f"( {sensor_x + 2000} {sensor_y + 2160} )", statement, count=1)), nets)
-planted.append(f"keep_out ({name_of(buffer)} on the sensor)")
+    r"\( -?\d+ -?\d+ \)", f"( {sensor_x + 2000} {sensor_y + 2160} )", statement, count=1)), nets,
+      f"{name_of(buffer)} on the sensor")
 
 # the free-running clk network without its routed wires: the nets reached from the clk port through
 # buffers and inverters alone lose every ROUTED segment, so no spare flop has a wire to join
@@ -176,14 +192,18 @@ stripped = [re.sub(r"\s*\+ ROUTED .*?(?=\s*\+ [A-Z]+ [^(]|;?$)", " ", statement,
             if name_of(statement) in seen else statement for statement in nets]
 if sum(1 for old, new in zip(nets, stripped) if old != new) < 2:
     sys.exit("plant_bad_spares: no routed net of the free-running clk network")
-write("clock_leaf_far", components, stripped)
+write("clock_leaf_far", components, stripped, f"{len(seen)} nets of the free-running clk network without wires")
 flop = next(statement for statement in spares if name_of(statement).endswith("_flop_0"))
-with open(os.path.join(folder, "clock_leaf_far.names"), "w") as names:
-    names.write(name_of(flop) + "\n")
-planted.append(f"clock_leaf_far ({len(seen)} nets of the free-running clk network without wires)")
+if selected("clock_leaf_far"):
+    with open(os.path.join(folder, "clock_leaf_far.names"), "w") as names:
+        names.write(name_of(flop) + "\n")
 
 # no spares at all
 write("no_spares", *without({name_of(statement) for statement in spares}))
-planted.append("no_spares")
+
+# a change's layout with a buffer in use that the change's list does not name
+write("taken_unlisted", components, nets + [f"    - planted_spare_{group}_buf_0 ( spare_{group}_buf_0 Y ) + USE SIGNAL ;"],
+      f"spare_{group}_buf_0")
+write_taken("taken_unlisted", [])
 
 print("planted: " + ", ".join(planted))
