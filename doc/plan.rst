@@ -932,8 +932,10 @@ three rows, the widest first, into a box of 2.16 x 0.81 um with 1.735 um2 of
 cells.
 
 A cell has a group within reach when the Manhattan distance from the cell's
-centre to the farthest corner of the box around the group's cells is at most
-20 um. This bounds the wire from the cell to any pin of the group. For a box
+centre to the farthest corner of the box around all 15 cells of the group, as
+placed, is at most 20 um. A spare is within reach of a cell when its group is,
+by the same box, also after other cells of the group are taken into use. This
+bounds the wire from the cell to any pin of the group. For a box
 of w x h it is the Manhattan distance between the centres plus (w + h) / 2,
 which is 1.49 um here. The groups stand on a grid turned by 45 degrees, in
 rows R apart with the groups 2R apart within a row and every other row
