@@ -55,7 +55,9 @@ eco-src: $(ECO_SRC)/applied
 # may use only the combinational functions that the release's spare cells have.
 ECO_DONT_USE := $(if $(filter 1,$(ECO_METAL_ONLY)),$(ECO_OUT)/spare_dont_use.txt)
 
-$(ECO_OUT)/spare_dont_use.txt: $(ECO_RELEASE)/final.v scripts/spare_functions.py
+# the release's files are read and hashed here but never made, so that a change run at another thread
+# count than the release's does not lay the release out again
+$(ECO_OUT)/spare_dont_use.txt: scripts/spare_functions.py FORCE
 	mkdir -p $(ECO_OUT)
 	$(PYTHON_EXE) scripts/spare_functions.py --netlist $(ECO_RELEASE)/final.v --out $@
 
@@ -74,8 +76,8 @@ eco-synth: $(ECO_OUT)/synth.v
 ECO_MACRO_LIBS := $(addprefix --macro-lib $(PLATFORM_LIB)/,fakeram_256x64.lib fakeram_256x128.lib fakeram7_64x256.lib) \
   --macro-lib $(SENSOR_LIB)
 
-$(ECO_OUT)/patch.stamp: $(ECO_OUT)/synth.v $(ECO_RELEASE)/final.v FORCE
-	@$(call stamp,$@,$(ECO_OUT)/synth.v $(ECO_RELEASE)/final.v scripts/eco_patch.py scripts/eco_chains.py scripts/cell_models.py scripts/scan_shift.py scripts/gate_level.py,$(ECO_METAL_ONLY))
+$(ECO_OUT)/patch.stamp: $(ECO_OUT)/synth.v FORCE
+	@$(call stamp,$@,$(ECO_OUT)/synth.v $(ECO_RELEASE)/final.v flow/settings.tcl scripts/eco_patch.py scripts/eco_chains.py scripts/cell_models.py scripts/scan_shift.py scripts/gate_level.py,$(ECO_METAL_ONLY))
 
 $(ECO_OUT)/patch/patch.tcl: $(ECO_OUT)/patch.stamp
 	rm -rf $(ECO_OUT)/patch && mkdir -p $(ECO_OUT)/patch
@@ -90,7 +92,7 @@ eco-patch: $(ECO_OUT)/patch/patch.tcl
 
 # the patch on the routed database: new cells placed, stitched, routed and repaired, or in a metal-only
 # change spare cells wired and only the change's nets routed; then the finish stage
-$(ECO_OUT)/eco.stamp: $(ECO_OUT)/patch/patch.tcl $(ECO_RELEASE)/final.odb FORCE
+$(ECO_OUT)/eco.stamp: $(ECO_OUT)/patch/patch.tcl FORCE
 	@$(call stamp,$@,$(ECO_OUT)/patch/patch.tcl $(ECO_RELEASE)/final.odb $(ECO_SCRIPTS) $(BACKEND_COMMON),$(THREADS) $(ECO_METAL_ONLY) $(ECO_SPARE_REACH))
 
 $(ECO_OUT)/eco.odb: $(ECO_OUT)/eco.stamp
