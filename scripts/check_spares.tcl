@@ -241,7 +241,8 @@ dict for {bit inst} $partners {
 # coverage
 # the distance from a cell to a group is the manhattan distance from the cell's centre to the farthest
 # corner of the box around the group's cells as placed, all of them, also when some are in use. a cell
-# needs a whole group within reach, a group whose cells are all free.
+# needs a free spare of every function of a group within reach, where a group partly in use counts
+# only for its free spares. while no spare is in use this is a whole group within reach.
 set reach [ord::microns_to_dbu $spare_reach]
 set squares [dict create]
 dict for {group cells} $groups {
@@ -268,6 +269,7 @@ set unit_cells [dict create]
 set worst 0
 set worst_cell {}
 set uncovered {}
+set without_whole 0
 foreach inst $logic_cells {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -292,7 +294,7 @@ foreach inst $logic_cells {
     }
   }
   if {$best eq {}} {
-    lappend uncovered [$inst getName]
+    incr without_whole
   } elseif {[lindex $best 0] > $worst} {
     set worst [lindex $best 0]
     set worst_cell "[$inst getName] to spare_g[lindex $best 1]"
@@ -317,6 +319,10 @@ foreach inst $logic_cells {
     dict set counts_of_reach $in_reach $counts
   }
   set counts [dict get $counts_of_reach $in_reach]
+  set missing [lmap function $functions count [lrange $counts 0 end-1] {expr {$count ? [continue] : $function}}]
+  if {[llength $missing]} {
+    lappend uncovered "[$inst getName] (no free [join $missing {, }])"
+  }
   set unit [expr {[regexp {^(u_[A-Za-z0-9_]+)\.} [$inst getName] -> unit] ? $unit : "top level"}]
   dict incr unit_cells $unit
   if {[dict exists $fewest $unit]} {
@@ -329,7 +335,8 @@ foreach inst $logic_cells {
   }
 }
 result coverage [expr {[llength $logic_cells] > 0 && ![llength $uncovered]}] \
-  [expr {[llength $uncovered] ? "[llength $uncovered] of [llength $logic_cells] cells without a whole group within $spare_reach um, such as [lindex $uncovered 0]" : \
+  [expr {[llength $uncovered] ? "[llength $uncovered] of [llength $logic_cells] cells without a free spare of every function within $spare_reach um, such as [lindex $uncovered 0]" : \
+    $without_whole ? "[llength $logic_cells] cells, each with a free spare of every function within $spare_reach um, $without_whole of them without a whole group" : \
     "[llength $logic_cells] cells, each within [um $worst] um of a whole group (at most $spare_reach), the farthest $worst_cell"}]
 
 # area

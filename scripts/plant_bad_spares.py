@@ -101,11 +101,13 @@ def write_taken(fault, names):
             taken_list.write("".join(name + "\n" for name in names))
 
 
-# the same groups left in place, but a change took an inverter of each, on a net of its own and named in
-# the list of the spares that it took, so that no whole group is left there
-taken = sorted(name for name in removed if name.endswith("_inv_0"))
-write("groups_taken", components, nets + [f"    - planted_{name} ( {name} Y ) + USE SIGNAL ;" for name in taken],
-      f"{len(taken)} inverters")
+# the same groups left in place, but a change took every gate and flop of each, each output on a net of
+# its own, and its list names them, so that no free spare is left there
+masters = {name_of(statement): statement.split()[2] for statement in components}
+taken = sorted(name for name in removed if not name.endswith("_tie"))
+write("groups_taken", components, nets + [
+    f"    - planted_{name} ( {name} {'QN' if masters[name].startswith('SDF') else 'Y'} ) + USE SIGNAL ;" for name in taken],
+      f"{len(taken)} gates and flops")
 write_taken("groups_taken", taken)
 
 # the XOR of one group taken out
@@ -166,7 +168,6 @@ write("keep_out", replace_component(name_of(buffer), lambda statement: re.sub(
 
 # the free-running clk network without its routed wires: the nets reached from the clk port through
 # buffers and inverters alone lose every ROUTED segment, so no spare flop has a wire to join
-masters = {name_of(statement): statement.split()[2] for statement in components}
 pin = re.compile(r"\( (\S+) (\S+) \)")
 inputs = {}
 outputs = {}
