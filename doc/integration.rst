@@ -180,7 +180,7 @@ block is synchronized, so the top must not time paths between them. In
 ``shift`` all three run at 10.000 ns from one tester source and are timed as
 one synchronous group, with 300 ps of setup uncertainty. The uncertainties in
 the table are those of ``func``, and the register counts those of ``make
-check-clocks`` in r2b-release.
+check-clocks`` in r2b-release, with the 21 SRAMs among the 10,057 of ``clk``.
 
 ==============  ========  ==========  ==========  ===========  ===========  =========
 Clock           Port x    Period      Period      Setup        Hold         Registers
@@ -193,13 +193,11 @@ Clock           Port x    Period      Period      Setup        Hold         Regi
 
 The clock trees are balanced and built in the layout. The SRAMs are sinks of
 the ``clk`` tree, and clock gates are ASAP7 ICG cells inside it. The
-insertion delay below runs from the clock port to the clock pins of the
-registers, with macros and clock gates meant to be left out. ``make
-check-clocks`` took the late arrival of each register on the flow's extraction
-of r2b in r2b-release, and the spread is the latest arrival less the earliest.
-Note that the check counted the SRAM clock pins all the same, because its
-``clk`` minimum at each corner equals the clock arrival at ``u_vec_above`` in
-its own SRAM table. Its ``clk`` row therefore includes the 21 SRAMs.
+insertion delay below runs from the clock port to the clock pins of the flops
+and of the 21 SRAMs, which ``make check-clocks`` counts alike, so the ``clk``
+rows include the SRAMs. Clock gates and the sensor are not counted. The check
+took the late arrival of each clock pin on the flow's extraction of r2b in
+r2b-release, and the spread is the latest arrival less the earliest.
 
 ==============  ======  =========  =========  =========  =========
 Clock           Corner  Min (ps)   Mean (ps)  Max (ps)   Spread (ps)

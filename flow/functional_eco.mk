@@ -2,8 +2,8 @@
 # sources and scripts stay as they are; eco/NAME holds the change's patches of the RTL, model, testbench
 # and tests, its design.json, its sign-off configuration (signoff.toml) and its settings (eco.mk).
 ECO ?=
-ECO_TARGETS := eco-src eco-synth eco-patch eco-layout eco-image eco-handoff eco-check-floorplan eco-check-layout \
-  eco-check-sensor eco-check-clocks eco-check-abstract eco-check-model eco-bus-coupling eco-abstract-equal \
+ECO_TARGETS := eco-src eco-synth eco-patch eco-layout eco-image eco-handoff eco-check-floorplan eco-check-spares \
+  eco-check-layout eco-check-sensor eco-check-clocks eco-check-abstract eco-check-model eco-bus-coupling eco-abstract-equal \
   eco-scan-sim eco-scan-sim-bad eco-reset-check eco-equiv eco-checks eco-signoff eco-masks eco-supply-equal
 
 .PHONY: $(ECO_TARGETS)
@@ -144,22 +144,27 @@ eco-masks:
 eco-check-layout eco-check-sensor eco-check-clocks eco-check-abstract eco-check-model eco-bus-coupling: eco-%:
 	$(ECO_MAKE) $*
 
-# the floorplan targets on the change's placed layout, and new cells against the keep-outs and their
-# units. cells of the release's clock trees and repairs may stand in narrow gaps and a bank may stand
-# off the row grid after the clock tree stage, which the release's placed layout did not show, so
-# those two items judge the new cells alone. a metal-only change adds no cell to judge.
-ECO_FLOORPLAN_ITEMS := utilization aspect_ratio macro_orientation placement_halo routing_halo_* sensor_* \
-  pin_sides supply_pins routing_layers reserved_tracks scan_chains
-
+# the release's floorplan checks on the whole of the change's layout, placed and routed, every cell
+# included, against the release's floorplan and its figures, since the change keeps the outline and every
+# macro; then the new cells of a functional change beside their units. a metal-only change places no cell.
 eco-check-floorplan:
 	@failed=0; \
-	CHECK_ITEMS='$(ECO_FLOORPLAN_ITEMS)' $(ECO_MAKE) check-floorplan || failed=1; \
+	for target in check-floorplan check-floorplan-routed; do \
+	  CHECK_FLOORPLAN=$(ECO_RELEASE)/floorplan.def $(ECO_MAKE) $$target || failed=1; \
+	done; \
 	if [ "$(ECO_METAL_ONLY)" = 1 ]; then \
-	  echo "eco-check-floorplan: metal-only change, no new cell to place"; \
+	  echo "eco-check-floorplan: metal-only change, no cell placed by the change"; \
 	else \
 	  RESULTS=$(ECO_OUT) openroad -no_init -no_splash -exit -threads 1 scripts/check_eco_placement.tcl || failed=1; \
 	fi; \
 	[ $$failed -eq 0 ]
+
+# the spare rules on the change's layout against the spares as the release placed them, with the spares
+# that the change took counted as cells, and the free spares within reach of each unit
+# (reports/spare_reach.txt)
+eco-check-spares:
+	RESULTS=$(ECO_OUT) CHECK_DEF=$(ECO_OUT)/final.def CHECK_PLACED=$(ECO_RELEASE)/place.def \
+	  CHECK_TAKEN=$(ECO_OUT)/eco_spares_used.txt openroad -no_init -no_splash -exit -threads 1 scripts/check_spares.tcl
 
 # the supply wiring on every layer, rails and straps on M1 to M7 included, must be the release's
 eco-supply-equal:
@@ -193,8 +198,8 @@ eco-equiv: $(ECO_FINAL)
 	touch $(ECO_OUT)/equiv.pass
 
 # every own check on the change's layout; each runs even after one has failed
-ECO_CHECKS := eco-check-floorplan eco-check-layout eco-check-sensor eco-check-clocks eco-abstract-equal eco-supply-equal \
-  eco-check-abstract eco-check-model eco-scan-sim eco-reset-check eco-bus-coupling
+ECO_CHECKS := eco-check-floorplan eco-check-spares eco-check-layout eco-check-sensor eco-check-clocks \
+  eco-abstract-equal eco-supply-equal eco-check-abstract eco-check-model eco-scan-sim eco-reset-check eco-bus-coupling
 
 eco-checks: $(ECO_FINAL)
 	@failed=; \

@@ -60,7 +60,8 @@ proc arrival {pin corner} {
 }
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
-# register clock pins of each clock, macros and clock gates left out
+# clock pins of the flops and SRAMs of each clock. the fakeram views carry no macro flag, so the macro
+# test drops only the sensor, and all_registers gives no clock gate for the second test to drop.
 set registers {}
 foreach clock $clocks {
   set pins {}
