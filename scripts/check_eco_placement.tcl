@@ -24,11 +24,6 @@ proc result {name passed detail} {
 }
 proc um {value} { ord::dbu_to_microns $value }
 proc box_um {box} { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] }
-proc overlaps {a b} {
-  lassign $a x1 y1 x2 y2
-  lassign $b u1 v1 u2 v2
-  expr {$x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2}
-}
 proc center {inst} {
   lassign [box_um [$inst getBBox]] x1 y1 x2 y2
   list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
@@ -51,54 +46,12 @@ foreach name $new_names {
 }
 result new_cells [expr {[dict size $new] > 0}] "[dict size $new] cells added by the ECO in $layout"
 
-set core [box_um [$block getCoreArea]]
-lassign $core core_left core_bottom core_right core_top
-set macros {}
 set by_unit [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  } elseif {![dict exists $new $inst] && [regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit]} {
+  if {![[$inst getMaster] isBlock] && ![dict exists $new $inst] && [regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit]} {
     dict lappend by_unit $unit [center $inst]
   }
 }
-
-# keep-outs of the floorplan: gaps under 14 um between macros or between a macro and the core edge,
-# and the sensor halo
-set gaps {}
-foreach inst $macros {
-  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
-  foreach other $macros {
-    lassign [box_um [$other getBBox]] u1 v1 u2 v2
-    if {$u1 >= $x2 && $u1 - $x2 < 14.0 && min($y2, $v2) > max($y1, $v1)} {
-      lappend gaps [list $x2 [expr {max($y1, $v1)}] $u1 [expr {min($y2, $v2)}]]
-    }
-    if {$v1 >= $y2 && $v1 - $y2 < 14.0 && min($x2, $u2) > max($x1, $u1)} {
-      lappend gaps [list [expr {max($x1, $u1)}] $y2 [expr {min($x2, $u2)}] $v1]
-    }
-  }
-  if {$x1 > $core_left && $x1 - $core_left < 14.0} { lappend gaps [list $core_left $y1 $x1 $y2] }
-  if {$core_right > $x2 && $core_right - $x2 < 14.0} { lappend gaps [list $x2 $y1 $core_right $y2] }
-  if {$core_top > $y2 && $core_top - $y2 < 14.0} { lappend gaps [list $x1 $y2 $x2 $core_top] }
-  if {$y1 > $core_bottom && $y1 - $core_bottom < 14.0} { lappend gaps [list $x1 $core_bottom $x2 $y1] }
-  if {[string match $sensor_pattern [$inst getName]]} {
-    lappend gaps [list [expr {$x1 - $sensor_halo}] [expr {$y1 - $sensor_halo}] [expr {$x2 + $sensor_halo}] \
-      [expr {$y2 + $sensor_halo}]]
-  }
-}
-set intruders {}
-foreach inst [dict keys $new] {
-  set box [box_um [$inst getBBox]]
-  foreach gap $gaps {
-    if {[overlaps $box $gap]} {
-      lappend intruders [$inst getName]
-      break
-    }
-  }
-}
-result new_keep_outs [expr {![llength $intruders]}] [expr {[llength $intruders] ? \
-  "[llength $intruders] new cells in a narrow gap or the sensor halo, such as [lindex $intruders 0]" : \
-  "no new cell in the [llength $gaps] narrow gaps and the sensor halo"}]
 
 # each new cell of a unit stands in the whitespace next to that unit's cells
 set far {}

@@ -452,7 +452,7 @@ foreach name [dict keys $taken] {
 }
 result open_outputs [expr {![llength $stray] && ![llength $idle]}] [expr {[llength $stray] ? "[llength $stray] outputs in use, such as [lindex $stray 0]" : \
   [llength $idle] ? "[llength $idle] spares taken but not in use, such as [lindex $idle 0]" : \
-  $change ? "every spare output open but those of the [dict size $used] spares that the change took" : "every spare output open"}]
+  [dict size $used] ? "every spare output open but those of the [dict size $used] spares that the change took" : "every spare output open"}]
 
 # scan chains
 # a spare flop is outside every chain when its scan input and scan enable are tied low. a free one also
