@@ -5,8 +5,8 @@ run drew.
 The die is split into the windows of about 10 um that sign-off's DRC samples (the outline divided
 evenly into ceil(size / 10 um) columns and rows). A window holds a net when a wire segment or via of the
 net's routing in the DEF touches it. A window counts as drawn when one of the window files of the DRC
-folder (windowN.gds) was cut around it; the window is found from the box of that file's V1 cuts, which
-reach to the cut's margin all round.
+folder (windowN.gds) was cut around it; the window is found from the middle of that file's small shapes, which
+spread to the cut's margin all round.
 """
 import argparse
 import math
@@ -93,10 +93,18 @@ def drawn_windows(folder, layout_grid):
         layout = db.Layout()
         layout.read(str(path))
         top = layout.top_cell()
-        cuts = layout.find_layer(21, 0)
-        if cuts is None:
-            sys.exit(f"drc_windows: {path} has no V1 cuts to place it by")
-        box = top.dbbox_per_layer(cuts)
+        centres = []
+        for index in layout.layer_indexes():
+            for shape in top.shapes(index).each():
+                box = shape.dbbox()
+                if box.width() < 2.0 and box.height() < 2.0:
+                    centres.append(box.center())
+        if not centres:
+            sys.exit(f"drc_windows: {path} has no small shapes to place it by")
+        xs = sorted(point.x for point in centres)
+        ys = sorted(point.y for point in centres)
+        middle = db.DPoint((xs[len(xs) // 50] + xs[-1 - len(xs) // 50]) / 2, (ys[len(ys) // 50] + ys[-1 - len(ys) // 50]) / 2)
+        box = db.DBox(middle, middle)
         column = math.floor((box.center().x - left) / width)
         line = math.floor((box.center().y - bottom) / height)
         drawn[(column, line)] = path.name
@@ -106,7 +114,7 @@ def drawn_windows(folder, layout_grid):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("nets", help="file whose lines start with the names of the nets")
+    parser.add_argument("nets", help="file whose lines end with the names of the nets")
     parser.add_argument("--drc", action="append", default=[], help="a DRC folder of a sign-off run, once for each run")
     args = parser.parse_args()
 
@@ -114,13 +122,18 @@ def main():
     with open(args.nets) as listing:
         for line in listing:
             if line.strip() and not line.startswith("#"):
-                wanted.append(line.split()[0])
+                wanted.append(line.split()[-1])
     if not wanted:
         sys.exit(f"drc_windows: no nets in {args.nets}")
     units, die, boxes = read_def(args.def_file, set(wanted))
-    missing = [name for name in wanted if not boxes.get(name)]
-    if missing:
-        sys.exit(f"drc_windows: no routing in {args.def_file} for {', '.join(missing[:5])}")
+    absent = [name for name in wanted if name not in boxes]
+    if absent:
+        sys.exit(f"drc_windows: {args.def_file} has no nets {', '.join(absent[:5])}")
+    bare = [name for name in wanted if not boxes[name]]
+    if len(bare) == len(wanted):
+        sys.exit(f"drc_windows: none of the nets has wires in {args.def_file}")
+    for name in bare:
+        print(f"drc_windows: {name} has no wires")
     layout_grid = grid(die, units)
     held = {}
     for name in wanted:
