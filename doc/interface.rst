@@ -314,9 +314,11 @@ A transfer completes in the ``reg_clk`` cycle in which ``reg_req`` and
 of one cycle, high in the cycle after ``reg_req`` is first seen high, and it
 is never high in two cycles in a row, so a master that keeps ``reg_req`` high
 gets one transfer every two cycles. ``reg_rdata`` is valid with ``reg_ack``
-and 0 in every other cycle. A write to a read-only register or to an
-unmapped address is acknowledged and has no effect. A read of an unmapped
-address returns 0, as do the bits of a register that no field names.
+and 0 in every other cycle. A read returns the register's value in the cycle
+in which its request is first seen, the cycle before ``reg_ack``. A write to a
+read-only register or to an unmapped address is acknowledged and has no
+effect. A read of an unmapped address returns 0, as do the bits of a register
+that no field names.
 
 .. list-table:: Registers (byte addresses)
    :header-rows: 1
@@ -330,7 +332,7 @@ address returns 0, as do the bits of a register that no field names.
      - ID
      - RO
      - [31:16] block 0x1BC5, [15:8] base revision, [7:0] metal revision
-     - 0x1BC5_0200 (release 2.0)
+     - 0x1BC5_0201 (release 2.1)
    * - 0x04
      - PICTURE
      - RW
@@ -359,7 +361,8 @@ address returns 0, as do the bits of a register that no field names.
    * - 0x18
      - STATUS
      - RO
-     - [0] core configured, [1] configuration transfer in flight
+     - [0] core configured, [1] configuration transfer in flight, [2] sensor
+       setting transfer in flight (release 2.1)
      -
    * - 0x1C
      - LATENCY
@@ -382,7 +385,9 @@ address returns 0, as do the bits of a register that no field names.
      - [9:0] last code captured, [16] a code was captured since enable
      -
 
-ID reads 0x1BC5_0100 in releases 1.0 and 1.1 and 0x1BC5_0200 in release 2.0.
+ID reads 0x1BC5_0100 in releases 1.0 and 1.1, 0x1BC5_0200 in release 2.0 and
+0x1BC5_0201 in release 2.1, the first metal-only change of base revision 2.
+STATUS[2] is new in release 2.1 and reads 0 in every earlier release.
 The base revision is raised with each new base-layer revision. The metal
 revision starts at 0 with each base revision and is raised by each metal-only
 change, so ID tells every revision of the block apart from release 2.0 on.
@@ -395,9 +400,10 @@ the two latencies are those defined in *ibc_search specification*, section
 Pipeline and latency budgets. LATENCY and BLOCKS show the last status bundle
 that reached the register file. A block counts in BLOCKS when its result enters
 the result queue, which can be before its East beats leave. STATUS[0] follows
-the core's configured flag through a synchronizer. A read of a read-write
-register returns the value last written, whether or not it has reached the
-core.
+the core's configured flag through a synchronizer. STATUS[1] is given in
+section Configuration and the block that uses it, and STATUS[2] in section
+Sensor setting. A read of a read-write register returns the value last
+written, whether or not it has reached the core or the sensor.
 
 
 Configuration and the block that uses it
@@ -414,9 +420,124 @@ or running uses it is not defined. To make the first block definite, the host
 writes while no command is queued or running, waits for STATUS[1] to read 0,
 and only then sends the next command.
 
-SENSOR_CONTROL goes to the ``sensor_clk`` domain in the same way, held and
-resent after any transfer in flight. The sensor code is captured in the
-``sensor_clk`` domain and returned to SENSOR_CODE.
+
+Sensor setting
+--------------
+
+A write of SENSOR_CONTROL is sent to the ``sensor_clk`` domain as one setting
+(enable and trim) by a four-phase handshake, in the same way as the
+configuration. A write that arrives while a setting is in flight is held and
+sent after that transfer's acknowledge, with the value last written, so no
+write is lost and several writes during one transfer reach the sensor
+together. The sensor code is captured in the ``sensor_clk`` domain and
+returned to SENSOR_CODE.
+
+STATUS[2] reads 1 from a write of SENSOR_CONTROL until the ``sensor_clk``
+domain has taken the setting and the handshake has completed, so that software
+can tell when a new enable or trim is in force. The first read after the write
+already reads 1. The ``sensor_clk`` domain takes the setting at the third
+``sensor_clk`` edge after the request rises and drops its acknowledge at the
+third edge after the request falls. With the ``reg_clk`` edges of the
+synchronizers, a transfer takes 110 to 150 ns at the specified clocks. With
+``sensor_clk`` running and no later write or reset, STATUS[2] reads 0 at most
+eight ``sensor_clk`` and eight ``reg_clk`` cycles (200 ns) after the write's
+``reg_ack``: six cycles of each clock for the steps of the handshake, and two
+more of each for synchronizers that sample late. The sensor puts out a code
+taken with the new setting two edges after it takes the setting, so
+``sensor_code`` already carries that code (0 for a disabled sensor) when
+STATUS[2] first reads 0. The bit then stays 0 until the next write of
+SENSOR_CONTROL or the next reset of the ``reg_clk`` domain, except after a
+short register reset (below). A reset of the ``reg_clk`` domain sets the
+setting pending, so STATUS[2] reads 1 after it until the reset setting
+(disabled, trim 0x20) has been sent and acknowledged.
+
+.. list-table:: STATUS[2]
+   :header-rows: 1
+
+   * - Case
+     - STATUS[2]
+   * - No write since the last transfer completed
+     - 0
+   * - Write of SENSOR_CONTROL
+     - 1 from the write until the setting has been taken and the handshake
+       has completed
+   * - Writes while a transfer is in flight
+     - 1 without a break. The writes are held, the last value is sent after
+       the transfer in flight, and the bit falls when that last transfer
+       completes.
+   * - ``sensor_clk`` stopped
+     - Unchanged while it is stopped. A write while it is stopped, or a
+       transfer that was in flight when it stopped, holds the bit at 1 until
+       the clock runs again and the handshake completes.
+   * - ``test_mode`` at 1, ``sensor_clk`` running
+     - As with ``test_mode`` at 0. Test mode stops the clock of the sensor
+       macro alone (section Sensor code), while the flops of the
+       ``sensor_clk`` domain keep running, so a transfer completes and the
+       bit falls as usual. ``sensor_code`` is 0 meanwhile, and the setting
+       reaches the macro when ``test_mode`` falls.
+   * - Reset of ``clk``'s domain alone
+     - Unchanged. A transfer in flight goes on undisturbed.
+   * - Reset of ``reg_clk``'s domain alone, of at least 100 ns with
+       ``sensor_clk`` running, at any time
+     - No access is acknowledged during the reset. 1 from the first access
+       after it until the reset setting has been taken and acknowledged. A
+       transfer that the reset interrupted is not completed, and the sensor
+       ends disabled.
+   * - Reset of ``reg_clk``'s domain alone in mid-transfer, shorter than
+       100 ns or with ``sensor_clk`` stopped
+     - 1 from the first access after it, as above, but it can fall before the
+       reset setting is in force (below)
+   * - Reset of ``sensor_clk``'s domain alone, before that domain has taken
+       the setting in flight
+     - 1 during the reset and after it. The request waits through the reset,
+       the setting is taken after it, and the bit falls once that handshake
+       completes. The setting is then in force.
+   * - Reset of ``sensor_clk``'s domain alone, after that domain has taken
+       the setting and before the handshake has completed
+     - Falls to 0, possibly while the domain is still in reset, since the
+       reset ends the acknowledge and so completes the handshake. The reset
+       has dropped the setting, so the sensor is disabled while STATUS[2]
+       reads 0 and SENSOR_CONTROL reads the value written.
+   * - Reset of ``sensor_clk``'s domain alone after a completed transfer
+     - Stays 0. The sensor returns to its reset setting and is disabled,
+       while STATUS[2] reads 0 and SENSOR_CONTROL still reads the value
+       written, until SENSOR_CONTROL is written again.
+
+A read of STATUS in the first cycle after a reset ends gives the following.
+
+.. list-table:: First access after a reset
+   :header-rows: 1
+
+   * - Reset alone
+     - STATUS[2] in the first access after it
+   * - ``rst_n``
+     - as before the reset: 1 while a setting is in flight, else 0
+   * - ``reg_rst_n``
+     - 1, and STATUS reads 0x0000_0007 while the core is configured, since
+       the configuration and the setting are both pending
+   * - ``sensor_rst_n``
+     - 1 while a setting waits for the sensor or its handshake has not
+       completed, else 0
+
+A reset of the ``reg_clk`` domain drops the request of a transfer in flight,
+and the sensor side drops its acknowledge at the third ``sensor_clk`` edge
+after that, or the fourth when its synchronizer samples late. A reset that
+ends before then, or one during which ``sensor_clk`` is stopped, lets the
+register file take that old acknowledge for the acknowledge of the reset
+setting. STATUS[2] then falls while the sensor still holds the setting written
+before the reset. The request of the reset setting lasts only two or three
+``reg_clk`` cycles, and the sensor either misses it and keeps the old setting,
+or takes it late, in which case STATUS[2] reads 1 again for that handshake. A
+reset of ``reg_rst_n`` without ``sensor_rst_n`` must therefore last at least
+five ``sensor_clk`` cycles (100 ns) with ``sensor_clk`` running while a
+setting is in flight, or be followed by a write of SENSOR_CONTROL, for the
+sensor to be known to be disabled.
+
+The sensor side's acknowledge of a taken setting lasts at least one
+``sensor_clk`` cycle before a reset of its domain ends it, and a ``reg_clk``
+faster than ``sensor_clk``, as specified, always sees it. A ``reg_clk`` slower
+than ``sensor_clk`` can miss it, and the register file then sends the same
+setting again after the reset, which leaves it in force.
 
 
 Reconstructed map
@@ -599,6 +720,9 @@ Requests that meet
    * - Register write while a configuration transfer is in flight
      - Held, then sent with the whole configuration after the transfer's
        acknowledge. No write is lost.
+   * - SENSOR_CONTROL write while a setting transfer is in flight
+     - Held, then sent with the value last written after the transfer's
+       acknowledge. STATUS[2] stays 1 until that transfer completes.
    * - Register read of status during a status transfer
      - The read returns the held bundle, old or new, never a mix of two.
    * - Command queue or source FIFO full
@@ -659,7 +783,9 @@ asserted alone, with the effects given in the table below.
        configuration, and the core uses it from the first list build after
        it lands. The core keeps running and stays configured, so blocks in
        between use the old configuration. The reset value of SENSOR_CONTROL
-       is sent as well, so the sensor is disabled.
+       is sent as well, so the sensor is disabled, provided the reset lasts
+       at least 100 ns with ``sensor_clk`` running while a setting is in
+       flight (section Sensor setting).
    * - ``sensor_rst_n``
      - Enable, trim, the last code and the captured flag return to their
        reset values, so the sensor is disabled.
@@ -667,8 +793,10 @@ asserted alone, with the effects given in the table below.
        falls. SENSOR_CODE keeps its last value during the reset and then
        reads code 0 with bit 16 clear. The sensor stays disabled until
        SENSOR_CONTROL is written again, although SENSOR_CONTROL still reads
-       the value last written. A write in flight across the reset is applied
-       after it. The core is not affected.
+       the value last written. A setting in flight that the domain has not
+       taken when it enters reset is applied after the reset. One that it
+       has taken is dropped (section Sensor setting). The core is not
+       affected.
 
 After a core reset the North master restarts both streams. The first command
 is a ``new_picture`` command for (0, 0), and the first pixel beat is row 0 of
@@ -686,5 +814,6 @@ With the sensor enabled, ``sensor_code`` carries the sensor's code of the
 previous ``sensor_clk`` cycle, launched from a flop. With the sensor disabled
 it is 0. SENSOR_CODE bit 16 is set once a code taken with the sensor enabled
 has been captured and is cleared when the sensor is disabled. While
-``test_mode`` is 1 the sensor's clock is stopped and ``sensor_code`` is held
-low.
+``test_mode`` is 1 the sensor macro's clock is stopped and ``sensor_code`` is
+held low. The other flops of the ``sensor_clk`` domain keep running, so a
+setting is still taken and acknowledged in test mode.
