@@ -4,7 +4,7 @@
 ECO ?=
 ECO_TARGETS := eco-src eco-synth eco-patch eco-layout eco-image eco-handoff eco-check-floorplan eco-check-spares \
   eco-check-layout eco-check-sensor eco-check-clocks eco-check-abstract eco-check-model eco-bus-coupling eco-abstract-equal \
-  eco-scan-sim eco-scan-sim-bad eco-reset-check eco-equiv eco-checks eco-signoff eco-masks eco-supply-equal
+  eco-scan-sim eco-scan-sim-bad eco-reset-check eco-equiv eco-checks eco-signoff eco-masks eco-supply-equal eco-crossed
 
 .PHONY: $(ECO_TARGETS)
 
@@ -196,6 +196,52 @@ eco-equiv: $(ECO_FINAL)
 	rm -f $(ECO_OUT)/equiv.pass
 	STAGES=$(ECO_OUT)/synth/stages $(EQUIVALENCE) $(ECO_OUT)/equiv $(ECO_OUT)/final.v $(ECO_RTL)
 	touch $(ECO_OUT)/equiv.pass
+
+# crossed runs on the routed netlists: each testbench must pass on its own release's netlist and fail on
+# the other's at the STATUS and ID reads. Each run's reset check gives the netlist's cell models. The kit's
+# fakeram models OR a write into the old word, so the runs take copies that store the word written.
+ECO_CROSSED := build/checks/$(ECO)_crossed
+ECO_CROSSED_ARGS ?= +test=core_reset
+ECO_CROSSED_NETLIST ?= $(ECO_OUT)/final.v
+ECO_CROSSED_RELEASE_NETLIST ?= $(ECO_RELEASE)/final.v
+
+eco-crossed: $(ECO_SRC)/applied
+	rm -rf $(ECO_CROSSED) && mkdir -p $(ECO_CROSSED)
+	for macro in fakeram_256x64 fakeram_256x128; do \
+	  sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(PLATFORM)/verilog/$$macro.v > $(ECO_CROSSED)/$$macro.v; \
+	done
+	@failed=; \
+	for run in "release_on_release tb $(ECO_CROSSED_RELEASE_NETLIST) pass" \
+	    "$(ECO)_on_$(ECO) $(ECO_SRC)/tb $(ECO_CROSSED_NETLIST) pass" \
+	    "release_on_$(ECO) tb $(ECO_CROSSED_NETLIST) fail" \
+	    "$(ECO)_on_release $(ECO_SRC)/tb $(ECO_CROSSED_RELEASE_NETLIST) fail"; do \
+	  set -- $$run; \
+	  folder=$(ECO_CROSSED)/$$1; \
+	  scripts/reset_check.py --simulate '$(SIMULATE)' --netlist $$3 --bench $$2/reset_check_tb.sv \
+	    --out $$folder > $$folder.reset.log 2>&1; \
+	  { grep -v -e reset_check_tb -e /fakeram_256 $$folder/netlist/files.f; ls $(ECO_CROSSED)/fakeram_*.v; \
+	    printf '%s\n' $$2/ibc_bench_pkg.sv $$2/register_master.sv $$2/ibc_search_tb.sv; } > $$folder/bench.f; \
+	  echo '$(SIMULATE)' | sed "s#{files}#$$folder/bench.f#; s#{top}#ibc_search_tb#; s#{args}#$(ECO_CROSSED_ARGS)#" \
+	    > $$folder/bench.cmd; \
+	  sh $$folder/bench.cmd > $$folder/bench.log 2>&1; \
+	  verdict=FAIL; \
+	  if [ $$4 = pass ]; then \
+	    grep -q '^RESET CHECK PASS' $$folder.reset.log && grep -q '^BENCH PASS' $$folder/bench.log && verdict=ok; \
+	  else \
+	    grep -q '^failure reg_rdata: .*ID read gave' $$folder.reset.log && grep -q '^BENCH FAIL' $$folder/bench.log \
+	      && grep -q '^ERROR.* ID reads' $$folder/bench.log && grep -q '^ERROR.* STATUS reads' $$folder/bench.log \
+	      && verdict=ok; \
+	  fi; \
+	  echo "eco-crossed: $$1 on $$3, expected to $$4: $$verdict"; \
+	  grep -h -m 1 -e '^failure reg_rdata' -e '^RESET CHECK' $$folder.reset.log; \
+	  grep -h -e '^ERROR.* ID reads' -e '^ERROR.* STATUS reads' -e '^BENCH' $$folder/bench.log | head -n 4; \
+	  [ $$verdict = ok ] || failed="$$failed $$1"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "eco-crossed: failed:$$failed"; \
+	  exit 1; \
+	fi; \
+	echo "eco-crossed: each testbench passes on its own netlist and fails on the other's at STATUS and ID"
 
 # every own check on the change's layout; each runs even after one has failed
 ECO_CHECKS := eco-check-floorplan eco-check-spares eco-check-layout eco-check-sensor eco-check-clocks \
