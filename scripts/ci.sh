@@ -27,6 +27,11 @@ signoff run signoff/ibc_search.toml --only lock,design,bench,coverage,mutants -j
   --out build/signoff/ci_function > build/ci/signoff_function.log 2>&1 &
 function_job=$!
 
+# release 2.1's change: the patched copy, its testbench and mutants
+{ make eco-src ECO=eco21 && signoff run signoff/ibc_search_eco21.toml --only lock,design,bench,mutants -j 4 \
+  --out build/signoff/ci_function_eco21; } > build/ci/signoff_function_eco21.log 2>&1 &
+function_eco21_job=$!
+
 step model_tests python3 -m unittest discover -s model
 step reset_check_rtl make -s reset-check-rtl
 step place make place THREADS=8
@@ -34,17 +39,23 @@ step floorplan_targets make check-floorplan
 step equivalence make equiv THREADS=8
 step early_signoff make early
 
-started=$SECONDS
-if wait $function_job && grep -q '^SIGNOFF PARTIAL' build/ci/signoff_function.log \
-    && ! grep -q '^FAIL' build/ci/signoff_function.log; then
-  passed=$((passed + 1))
-  echo "PASS  signoff_function"
-else
-  failed=$((failed + 1))
-  failures+=(signoff_function)
-  echo "FAIL  signoff_function"
-fi
-sed 's/^/      /' build/ci/signoff_function.log | tail -n 40
+# a partial run with no check failed
+judge() {
+  local name=$1
+  local job=$2
+  if wait "$job" && grep -q '^SIGNOFF PARTIAL' "build/ci/$name.log" && ! grep -q '^FAIL' "build/ci/$name.log"; then
+    passed=$((passed + 1))
+    echo "PASS  $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name"
+  fi
+  sed 's/^/      /' "build/ci/$name.log" | tail -n 40
+}
+
+judge signoff_function $function_job
+judge signoff_function_eco21 $function_eco21_job
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
