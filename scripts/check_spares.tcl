@@ -12,8 +12,10 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 }
 read_lef $::env(SENSOR_LEF)
 
+set items [expr {[info exists ::env(CHECK_ITEMS)] ? $::env(CHECK_ITEMS) : "*"}]
 set failures 0
 proc result {name passed detail} {
+  if {![llength [lmap pattern $::items {expr {[string match $pattern $name] ? 1 : [continue]}}]]} return
   puts [format "%-5s %-18s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
   if {!$passed} {
     incr ::failures
