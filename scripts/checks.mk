@@ -1,5 +1,5 @@
 .PHONY: power-paced power-split check-layout check-layout-bad check-sensor check-sensor-bad check-clocks \
-  check-clocks-bad check-spares check-spares-bad signoff
+  check-clocks-bad check-spares check-spares-bad port-slacks port-slacks-bad signoff
 
 # reserved M7 tracks, sensor placement, halo and supply, SLVT share and utilization of the routed layout,
 # and the reserved tracks once more in the GDS; both run before the target fails
@@ -29,6 +29,25 @@ check-clocks: $(OUT)/final.def
 # the check must fail on a copy without the sensor_clk tree and with one bank's clock late
 check-clocks-bad: $(OUT)/final.def
 	scripts/check_clocks_bad.sh
+
+# worst setup at SS and hold at FF of each port's own paths, from an input or to an output, in func on
+# the routed layout's SPEF of each corner. each corner has a session of its own, since the budgets'
+# reference register is chosen at each corner. the target reads the layout as it stands and builds nothing.
+PORT_REPORTS ?= $(OUT)/reports/ports
+
+port-slacks:
+	mkdir -p $(PORT_REPORTS)
+	for corner in slow fast; do \
+	  PORT_ROLE=time PORT_CORNER=$$corner PORT_REPORTS=$(PORT_REPORTS) openroad -no_init -no_splash -exit -threads 4 \
+	    scripts/port_slacks.tcl > $(PORT_REPORTS)/$$corner.log 2>&1 || { tail -n 3 $(PORT_REPORTS)/$$corner.log; exit 1; }; \
+	done
+	PORT_ROLE=table PORT_REPORTS=$(PORT_REPORTS) tclsh scripts/port_slacks.tcl > $(PORT_REPORTS)/ports.txt; \
+	status=$$?; cat $(PORT_REPORTS)/ports.txt; exit $$status
+
+# the table must fail on copies of the reports with a port's path gone, a line cut short and one corner
+# missing, and a session must fail without parasitics
+port-slacks-bad:
+	PORT_REPORTS=$(PORT_REPORTS) scripts/port_slacks_bad.sh
 
 # spare groups in reach of every cell, their share of the area, their ties, outputs and flops, keep-outs and
 # the revision ties of the routed layout, and every spare as it was placed
