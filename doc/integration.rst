@@ -25,6 +25,11 @@ r2b-full1     the whole sign-off run on r2b, in both modes at SS, TT and FF
 r2b-paced     sign-off's power check on r2b with the paced run's activity
 r2b-release   the clean-checkout release run of ``make signoff`` with the
               release bars on r2b, sign-off and every own check
+r2b-slack     sign-off's slack check alone on r2b as ``make finish handoff``
+              rebuilt it from release 2.0's sources, with sign-off's own
+              extraction
+r2b-ports     ``make port-slacks`` on the same rebuilt r2b, with the
+              layout's SPEF of each corner
 eco1-e        release 1.1's routed layout, the ECO on release 1.0's layout
 eco1-full1    the whole sign-off run on eco1-e
 ir-01         the run record of the power grid and bump model
@@ -114,6 +119,52 @@ which is the likely cause; it was not traced path by path. A tester must take th
 order. The sections below give release 2.0's figures.
 
 
+Release 2.1
+-----------
+
+Release 2.1 (``eco21``) changes release 2.0 in metal alone, as *ibc_search
+release 2.1* describes. Every cell keeps its master and place, and the
+change's sign-off holds its pins, outline and supply grid to release 2.0's.
+For the top level the items below change. The figures of release 2.1 come from its routed
+layout in ``build/ibc_search_eco21`` and have not been measured yet, so those
+cells stand empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+     - Run
+   * - STATUS[2]
+     - reads 0
+     - reads 1 from a write of SENSOR_CONTROL until the ``sensor_clk``
+       domain has taken the setting (*ibc_search interface*, section
+       Sensor setting)
+     -
+   * - ID register (0x00)
+     - 0x1BC5_0200
+     - 0x1BC5_0201
+     -
+   * - Mask layers that differ from release 2.0
+     - none
+     -
+     -
+   * - ``reg_rdata``, setup at SS and hold at FF
+     - +1858.7 ps (``reg_rdata[27]``) and +59.7 ps (``reg_rdata[8]``)
+     -
+     - r2b-ports
+   * - ``reg_rdata[2]``, setup at SS and hold at FF
+     - +2162.2 ps and +63.5 ps
+     -
+     - r2b-ports
+
+The mask layers are listed by ``make eco-handoff ECO=eco21`` in
+``ibc_search_masks.txt`` of that layout's hand-off set, and the port timing
+comes from ``make port-slacks OUT=build/ibc_search_eco21`` (section Port
+timing).
+
+
 Ports and budgets
 -----------------
 
@@ -143,33 +194,152 @@ The budget of an interface is the time that the top level may use outside the
 block. It applies to the handshake signals in both directions and is measured
 from the clock's mean arrival at the block's port registers (see Clocks). The
 time left inside the block is the period less the budget and the setup
-uncertainty. The slack columns give the worst setup slack of the interface's
-inputs and outputs in ``func`` at SS in r2b-release, as the worst of
-sign-off's endpoint slacks whose paths start at the interface's inputs or end
-at its outputs.
+uncertainty. The slack that each port keeps is given in section Port timing.
 
-==============  ==============  ==============  ========  ===============  ===============
-Interface       Clock           Budget outside  Left      Input setup      Output setup
-                                (in and out)    inside    slack            slack
-                                                          (r2b-release)    (r2b-release)
-==============  ==============  ==============  ========  ===============  ===============
-West            ``clk``         0.40 ns         0.57 ns   +119.8 ps        +371.2 ps
-North pixels    ``clk``         0.45 ns         0.52 ns   +96.7 ps         +248.7 ps
-North commands  ``clk``         0.45 ns         0.52 ns   +87.9 ps         +257.9 ps
-East            ``clk``         0.50 ns         0.47 ns   +35.3 ps         +167.2 ps
-Register port   ``reg_clk``     2.5 ns          2.35 ns   +1624.4 ps       +1866.4 ps
-Sensor code     ``sensor_clk``  10 ns           9.4 ns                     +9061.0 ps
-Test ports      ``clk``         0.50 ns         0.47 ns   +100.9 ps
-==============  ==============  ==============  ========  ===============  ===============
+==============  ==============  ==============  ========
+Interface       Clock           Budget outside  Left
+                                (in and out)    inside
+==============  ==============  ==============  ========
+West            ``clk``         0.40 ns         0.57 ns
+North pixels    ``clk``         0.45 ns         0.52 ns
+North commands  ``clk``         0.45 ns         0.52 ns
+East            ``clk``         0.50 ns         0.47 ns
+Register port   ``reg_clk``     2.5 ns          2.35 ns
+Sensor code     ``sensor_clk``  10 ns           9.4 ns
+Test ports      ``clk``         0.50 ns         0.47 ns
+==============  ==============  ==============  ========
 
-The East input figure (``east_ready`` into the result queue) is also the
-block's worst setup slack in ``func`` at SS. In ``shift`` every port is held
-to 40% of the 10 ns period, which leaves 5.7 ns inside. The block was timed
-with every input driven by ``BUFx2_ASAP7_75t_R`` and every output driving 5
-fF. A weaker driver or a larger load in the top must be checked against the
-block's timing model. Every output comes from a flop, through at most one gate
+In ``shift`` every port is held to 40% of the 10 ns period, which leaves 5.7
+ns inside. The block was timed with every input driven by
+``BUFx2_ASAP7_75t_R`` and every output driving 5 fF. A weaker driver or a
+larger load in the top must be checked against the block's timing model. Every output comes from a flop, through at most one gate
 and the port buffer that the layout puts on every port that switches. The
 signal formats and the protocol are given in *ibc_search interface*.
+
+
+Port timing
+-----------
+
+The slack of a port is that of its own paths, from an input or to an output,
+in ``func``. ``make port-slacks`` reads the routed layout with the layout's
+SPEF of one corner in each session, the files delivered with the hand-off,
+and the constraints of ``func`` as sign-off reads them: clocks propagated,
+on-chip variation, and the budgets referenced to the register that the
+constraints choose at that corner. It finds the worst setup and hold path
+from or to every port at SS and at FF and fails where a port has no path,
+unless it is one of the ports listed below, or where a report is missing or
+cannot be read. The table gives the worst setup path of each group at SS and
+its worst hold path at FF (r2b-ports). For an input the far end is the
+capturing register, and for an output the launching one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Worst setup path
+     - Hold at FF
+     - Worst hold path
+   * - West inputs
+     - +114.7 ps
+     - ``west_valid`` to ``u_recon_writer.stage_row[6]``
+     - +27.0 ps
+     - ``west_data[96]`` to ``u_recon_writer.stage_data[96]``
+   * - ``west_ready``
+     - +368.3 ps
+     - from ``u_recon_writer.west_ready``
+     - +69.4 ps
+     - from ``u_recon_writer.west_ready``
+   * - North pixel inputs
+     - +93.1 ps
+     - ``north_pix_valid`` to ``u_source_fifo.north_pix_ready``
+     - +30.0 ps
+     - ``north_pix_data[74]`` to ``u_source_fifo.pack_data[74]``
+   * - ``north_pix_ready``
+     - +242.9 ps
+     - from ``u_source_fifo.north_pix_ready``
+     - +106.3 ps
+     - from ``u_source_fifo.north_pix_ready``
+   * - North command inputs
+     - +85.1 ps
+     - ``north_cmd_valid`` to ``u_command_queue.count[4]``
+     - +35.8 ps
+     - ``north_cmd_data[22]`` to ``u_command_queue.entries[1][22]``
+   * - ``north_cmd_ready``
+     - +253.5 ps
+     - from ``u_command_queue.north_cmd_ready``
+     - +98.3 ps
+     - from ``u_command_queue.north_cmd_ready``
+   * - ``east_ready``
+     - +33.5 ps
+     - to ``u_result_queue.east_data[50]``
+     - +45.3 ps
+     - to ``u_result_queue.spare_data[13]``
+   * - ``east_valid``, ``east_data``
+     - +168.2 ps
+     - ``east_data[42]`` from ``u_result_queue.east_data[42]``
+     - +75.8 ps
+     - ``east_data[2]`` from ``u_result_queue.east_data[2]``
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - +1609.4 ps
+     - ``reg_addr[12]`` to ``u_register_file.reg_rdata[10]``
+     - +23.2 ps
+     - ``reg_wdata[23]`` to ``u_register_file.default0[7]``
+   * - ``reg_ack``, ``reg_rdata``
+     - +1858.7 ps
+     - ``reg_rdata[27]`` from ``u_register_file.reg_rdata[27]``
+     - +59.7 ps
+     - ``reg_rdata[8]`` from ``u_register_file.reg_rdata[8]``
+   * - ``sensor_code``
+     - +9053.5 ps
+     - ``sensor_code[2]`` from ``u_sensor_control.code[2]``
+     - +111.6 ps
+     - ``sensor_code[9]`` from ``u_sensor_control.code[9]``
+   * - ``scan_in``
+     - +98.9 ps
+     - ``scan_in[0]`` to ``u_sensor_control.launch_trim[5]``, bounded to
+       one ``clk`` period
+     - +37.2 ps
+     - ``scan_in[3]`` to ``u_difference_array.difference[156]``
+   * - ``rst_n``, ``reg_rst_n``, ``sensor_rst_n``
+     - +448.0 ps
+     - ``rst_n`` to ``u_core_reset_sync.stage1``, bounded to one ``clk``
+       period
+     - none
+     - no hold check
+
+Some ports have no path of their own in ``func``, and the script requires
+that they have none. ``test_mode`` and ``scan_en`` are held at 0, which also
+holds ``scan_out`` low. Eighteen inputs are read by no register
+(``west_pos[3:0]``, ``north_cmd_data[31:26]``, ``reg_wdata[31:24]``). The
+reset pins have no hold check, and neither has ``scan_in[0]``, which enters
+chain 0 at a ``sensor_clk`` flop. Per port, both corners and both checks
+stand in ``build/ibc_search/reports/ports/``. For release 2.1 the same
+figures come from ``make port-slacks OUT=build/ibc_search_eco21`` once that
+layout's hand-off set is written.
+
+``east_ready`` is the block's worst setup path in ``func`` at SS. Sign-off
+gives it +35.3 ps on its own extraction, into ``u_result_queue.east_data[4]``,
+and its five worst ``clk`` paths all start at ``east_ready`` (r2b-slack). The
+path carries two hold buffers on the port (79.8 ps at SS) ahead of a buffer
+tree that ends in 39 loads, and then the select logic of the beat register.
+The minimum input delay of 0 counts from the reference register, so the
+clock's insertion delay stands on both sides of the hold check. On sign-off's
+extraction at FF the result queue's registers get their clock up to 30.1 ps
+later than the reference register, counting the early and late derates, for
+which a path from an input delay gets no reconvergence credit. With the hold
+uncertainty and the hold time the port path must take 48.3 ps. Its gates
+alone take 63.0 ps, which keeps 14.7 ps, less than the flow's 20 ps hold
+margin, so the hold repair after global routing added the two buffers. The
+run record release2-01 gives the path and what a base revision would change
+on it.
+
+On sign-off's own extraction of the same layout (r2b-slack) the script gives
+sign-off's figures, such as +35.3 ps for ``east_ready`` (run record
+ports-01). Against that extraction the delivered SPEF gives each group of the
+table from 15.0 ps less (register port inputs) to 1.0 ps more setup slack at
+SS, and from 0.5 ps less to 2.9 ps more hold slack at FF. The table gives what
+a top level sees that times the block with the delivered SPEF.
 
 
 Clocks
@@ -295,30 +465,30 @@ Hold margin at the ports
 The block's constraints give every input a minimum delay of 0 and every output
 a minimum delay of 0, both from the clock's mean arrival at the port registers.
 An input may therefore change no earlier than that arrival, and an output is
-taken to be sampled no later. The table gives what remained beyond that in
-r2b-release, as the worst hold slack of the paths from the interface's inputs
-and to its outputs in ``func``. In the top's flat timing an input can change up
-to the input margin before the mean arrival, and the capturing flop outside can
-need up to the output margin of hold after it. Both margins are smallest at FF.
+taken to be sampled no later. The table gives what remained beyond that, as
+the worst hold slack of the ports' own paths in ``func`` (r2b-ports, see Port
+timing). In the top's flat timing an input can change up to the input margin
+before the mean arrival, and the capturing flop outside can need up to the
+output margin of hold after it. Both margins are smallest at FF.
 
 ==============  =============  =============  =============  =============
 Interface       Input hold     Input hold     Output hold    Output hold
                 SS             FF             SS             FF
 ==============  =============  =============  =============  =============
-West            +80.3 ps       +26.0 ps       +159.0 ps      +68.7 ps
-North pixels    +86.8 ps       +29.6 ps       +225.3 ps      +104.4 ps
-North commands  +79.9 ps       +34.4 ps       +217.9 ps      +96.8 ps
-East            +113.4 ps      +45.1 ps       +150.5 ps      +73.1 ps
-Register port   +59.8 ps       +22.4 ps       +134.5 ps      +57.4 ps
-Sensor code                                   +243.8 ps      +108.7 ps
-Test ports      +77.9 ps       +37.7 ps       +225.1 ps      +101.5 ps
+West            +82.0 ps       +27.0 ps       +159.9 ps      +69.4 ps
+North pixels    +88.6 ps       +30.0 ps       +229.2 ps      +106.3 ps
+North commands  +84.9 ps       +35.8 ps       +220.5 ps      +98.3 ps
+East            +113.7 ps      +45.3 ps       +153.9 ps      +75.8 ps
+Register port   +63.4 ps       +23.2 ps       +138.4 ps      +59.7 ps
+Sensor code                                   +250.6 ps      +111.6 ps
+Test ports      +79.7 ps       +37.2 ps
 ==============  =============  =============  =============  =============
 
-The test ports' output figures are those of ``scan_out`` in ``shift``, since
-``scan_out`` is held low in ``func``. In ``shift`` the reset pins are timed as
-data, and the smallest of their hold margins at FF was +23.8 ps, on
-``reg_rst_n`` (``sensor_rst_n`` +25.1 ps, ``rst_n`` +48.7 ps). These margins
-are those of the sign-off extraction without the frame-store bus. With the bus
+``scan_out`` is held low in ``func``. In ``shift`` it kept +225.1 ps of hold
+at SS and +101.5 ps at FF, and the reset pins, which are timed as data there,
+kept at least +23.8 ps at FF, on ``reg_rst_n`` (``sensor_rst_n`` +25.1 ps,
+``rst_n`` +48.7 ps), all on sign-off's extraction in r2b-release. These
+margins are those without the frame-store bus. With the bus
 switching, the block's worst hold at FF on the flow's extraction moved from
 +20.0 to +16.2 ps in both ``func`` and ``shift`` (r2b-release). The worst of
 the paths that ``make bus-coupling`` lists is a port path, from
