@@ -138,9 +138,24 @@ nothing open, and every own check passed (r2b-release). No item is open, so ther
 `signoff/pending` file. What remains weak, and is written down in the run records and the design
 review:
 
-- Setup at sign-off is +35.3 ps, against +74.0 ps in release 1.0. The flow's spread between nearly equal
+- Setup at sign-off is +35.3 ps, against +74.0 ps in release 1.0. The worst path is a port path, from
+  `east_ready` through two hold buffers on the port (79.8 ps at SS) and a buffer tree of 39 loads into
+  `u_result_queue.east_data[4]`, and the five worst `clk` paths all start at `east_ready` (sign-off's
+  setup report at SS, rebuilt in r2b-slack):
+
+      Startpoint: east_ready (input port clocked by clk)
+      Endpoint: u_result_queue.east_data[4]$_DFFE_PP_
+           1    0.5485    0.0149    0.0392    0.8310 v hold13609/Y (BUFx4_ASAP7_75t_R)
+           1    0.5464    0.0149    0.0405    0.8715 v hold13610/Y (BUFx4_ASAP7_75t_R)
+          39   24.3087    0.0688    0.0515    1.0330 v rebuffer3013/Y (BUFx3_ASAP7_75t_SL)
+                                              0.0353   slack (MET)
+
+  The flow's hold repair put the buffers on the port to keep its 20 ps of hold at FF, since there the
+  result queue's registers get their clock up to 30.1 ps later than the budget's reference register once
+  the derates are counted. A base revision would move that delay past the fan-out and let `east_ready` be the
+  last select before the beat registers (`runs/release2-01.rst`). The flow's spread between nearly equal
   netlists is about 20 ps, and the spares' own share of the loss was not separated from it
-  (`runs/spares-01.rst`, `runs/release2-01.rst`).
+  (`runs/spares-01.rst`).
 - A spare flop's clock wire can be up to 51.1 um long, since most of the `clk` tree stands behind clock
   gates; the change that uses it must check its load, slew and skew. A fix that needs more cells of one
   kind than the groups within reach hold cannot be made metal-only. The metal-only ECO stage does not
