@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 """Functional patch of a routed netlist from a resynthesized one.
 
-Both netlists are simulated on the same random register states and inputs. A tie cell whose level
-changed under a name of the same place is a changed constant; the routed netlist is simulated with it at
-its new level, and it gets a tie cell of that level in the patch. A register whose next state differs,
+Both netlists are simulated on the same random register states and inputs. A revision bit whose net
+is driven at another level than the new netlist gives it is a changed constant, and so is a tie cell
+whose level changed under a name of the same place. The routed netlist is simulated with them at their
+new levels. A revision bit's net moves to the bit's tie cell of its new level, and any other changed
+constant gets a tie cell of that level in the patch. A register whose next state differs,
 or that the routed netlist lacks, is a target; its fan-in cone in the new netlist is copied until it
 meets a net whose values the routed netlist already has. The patch is written as JSON for the layout
 script, with a summary of what it adds.
 """
 import argparse
 import collections
+import fnmatch
 import hashlib
 import json
 import os
@@ -21,11 +24,16 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_models  # noqa: E402
 
-WORDS = 64
+WORDS = 256
 ONES = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF))
 ZEROS = np.zeros(WORDS, dtype=np.uint64)
 # a net whose values are this close to a constant is never taken as a match
-LOW_ENTROPY = 64
+LOW_ENTROPY = 32
+# in the first three quarters of the patterns every bus of ports or registers runs through the values
+# 0 to 255 in an order of its own, so that a compare with a small constant, such as the register port's
+# address decode, is met some 48 times; the rest are random
+SWEEP = WORDS * 64 * 3 // 4
+BUS_BIT = re.compile(r"^(.*)\[(\d+)\]([^\[\]]*)$")
 HELD_INPUTS = {"scan_en": 0, "test_mode": 0}
 
 
@@ -225,6 +233,23 @@ class Library:
 
 # simulation
 
+def seed_of(key):
+    return int.from_bytes(hashlib.blake2b(key.encode(), digest_size=8).digest(), "little")
+
+
+def pattern_words(key):
+    match = BUS_BIT.match(key)
+    if not match:
+        return random_words(key)
+    bus = match.group(1) + match.group(3)
+    bit = int(match.group(2))
+    order = np.random.default_rng(seed_of("bus " + bus)).permutation(256)
+    swept = (order[np.arange(SWEEP) % 256] >> bit) & 1 if bit < 8 else np.zeros(SWEEP, dtype=np.int64)
+    rest = np.unpackbits(random_words(key).view(np.uint8), bitorder="little")[SWEEP:]
+    bits = np.concatenate([swept.astype(np.uint8), rest])
+    return np.packbits(bits, bitorder="little").view(np.uint64).copy()
+
+
 def random_words(key):
     seed = int.from_bytes(hashlib.blake2b(key.encode(), digest_size=8).digest(), "little")
     return np.random.default_rng(seed).integers(0, 2**64, size=WORDS, dtype=np.uint64)
@@ -253,7 +278,7 @@ class Simulation:
             if base in HELD_INPUTS:
                 self.values[port] = ONES.copy() if HELD_INPUTS[base] else ZEROS.copy()
             else:
-                self.values[port] = random_words("port " + port)
+                self.values[port] = pattern_words(port)
         self.values["1'b0"] = ZEROS
         self.values["1'b1"] = ONES
         for net, level in self.forced.items():
@@ -265,7 +290,7 @@ class Simulation:
         self.evaluate()
 
     def state(self, instance):
-        return random_words("state " + instance)
+        return pattern_words(instance)
 
     def evaluate(self):
         pending = {}
@@ -358,17 +383,45 @@ def tie_cells(netlist, library):
         level = library.tie_level(cell)
         if level is None:
             continue
-        for pin, nets in pins.items():
-            ties[name] = (cell, pin, nets[0] if nets else None, level)
+        pin = next(iter(library.output_pins(cell)))
+        nets = pins.get(pin) or []
+        ties[name] = (cell, pin, nets[0] if nets else None, level)
     return ties
 
 
-# a tie cell of the new netlist stands for a routed tie cell of the other level when the two names have
-# the same depth and leaf and differ in one enclosing level, such as the generate block of each level in
-# a wrapper of tie cells. a name that pairs with more than one routed tie cell is not taken.
+# each revision bit has its own tie cell under the revision pattern of the flow's settings and a
+# spare tie cell of the other level beside it, spare_revision_N for the bit's index N. either of the
+# two drives the bit's net, and both stay placed.
+def revision_pattern():
+    settings = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
+    match = re.search(r"^set revision_pattern \{(\S+)\}", open(settings).read(), re.M)
+    if not match:
+        raise SystemExit(f"eco_patch: {settings} sets no revision_pattern")
+    return match.group(1)
+
+
+def revision_partner(name, old_ties, pattern):
+    if not fnmatch.fnmatchcase(name, pattern):
+        return None
+    indexes = re.findall(r"\[(\d+)\]", name[len(pattern.rstrip("*")):])
+    if len(indexes) != 1:
+        raise SystemExit(f"eco_patch: revision tie cell {name} has no single bit index")
+    partner = f"spare_revision_{indexes[0]}"
+    if partner not in old_ties:
+        raise SystemExit(f"eco_patch: revision tie cell {name} has no {partner} in the routed netlist")
+    return partner
+
+
+# a revision bit changes when the level that the new netlist gives it differs from the level of the
+# cell that drives its net in the routed netlist, whichever of its two cells that is, so a bit can be
+# set either way at any metal revision. the net then moves to the bit's cell of the new level.
+# any other tie cell of the new netlist stands for a routed tie cell of the other level when the two
+# names have the same depth and leaf and differ in one enclosing level. a name that pairs with more
+# than one routed tie cell is not taken. such a change gets a new tie cell beside the old one.
 def changed_constants(routed, new, library):
     old_ties = tie_cells(routed, library)
     new_ties = tie_cells(new, library)
+    pattern = revision_pattern()
 
     def keys(name):
         parts = name.split(".")
@@ -379,22 +432,43 @@ def changed_constants(routed, new, library):
         if name not in new_ties:
             for key in keys(name):
                 index[key].add(name)
+    moves = []
     changes = []
     taken = set()
     for name, (cell, pin, net, level) in sorted(new_ties.items()):
+        own = None
         if name in old_ties:
+            if not fnmatch.fnmatchcase(name, pattern):
+                continue
+            own = name
+        else:
+            matches = set()
+            for key in keys(name):
+                matches |= index.get(key, set())
+            matches = sorted(match for match in matches if old_ties[match][3] != level)
+            if len(matches) != 1 or matches[0] in taken:
+                continue
+            own = matches[0]
+        taken.add(own)
+        partner = revision_partner(own, old_ties, pattern)
+        if partner is None:
+            if old_ties[own][2] is None:
+                continue
+            changes.append({"instance": own, "pin": old_ties[own][1], "net": old_ties[own][2], "value": level,
+                            "new_instance": name, "master": cell, "new_pin": pin, "new_net": net})
             continue
-        matches = set()
-        for key in keys(name):
-            matches |= index.get(key, set())
-        matches = sorted(match for match in matches if old_ties[match][3] != level)
-        if len(matches) != 1 or matches[0] in taken or old_ties[matches[0]][2] is None:
+        drivers = [cell_name for cell_name in (own, partner) if old_ties[cell_name][2] is not None]
+        if len(drivers) != 1:
+            raise SystemExit(f"eco_patch: {len(drivers)} of the cells {own} and {partner} drive a net")
+        driver = drivers[0]
+        if old_ties[driver][3] == level:
             continue
-        old = matches[0]
-        taken.add(old)
-        changes.append({"instance": old, "pin": old_ties[old][1], "net": old_ties[old][2], "value": level,
-                        "new_instance": name, "master": cell, "new_pin": pin, "new_net": net})
-    return changes
+        target = own if old_ties[own][3] == level else partner
+        if old_ties[target][3] != level:
+            raise SystemExit(f"eco_patch: neither {own} nor {partner} is a tie cell at {level}")
+        moves.append({"net": old_ties[driver][2], "value": level, "driver": driver, "target": target,
+                      "new_instance": name, "new_net": net})
+    return moves, changes
 
 
 # patch
@@ -436,6 +510,11 @@ def write_tcl(path, patch):
         for item in patch["disconnect"]:
             handle.write(f"  {{{tcl_word(item['instance'])} {item['pin']}}}\n")
         handle.write("}\n")
+        handle.write("set eco_ties {\n")
+        for item in patch["ties"]:
+            handle.write(f"  {{{tcl_word(item['net'])} {item['value']} {tcl_word(item['driver'])} "
+                         f"{tcl_word(item['target'])}}}\n")
+        handle.write("}\n")
 
 
 def main():
@@ -455,8 +534,8 @@ def main():
     library = Library(cells, arguments.macro_lib)
 
     # the routed netlist is simulated with its changed constants already at their new levels
-    constants = changed_constants(routed, new, library)
-    old_sim = Simulation(routed, library, {item["net"]: item["value"] for item in constants})
+    moves, constants = changed_constants(routed, new, library)
+    old_sim = Simulation(routed, library, {item["net"]: item["value"] for item in moves + constants})
     new_sim = Simulation(new, library)
 
     # routed nets by their values; clock and scan nets are left out
@@ -539,7 +618,7 @@ def main():
         tail = re.sub(r"[^A-Za-z0-9_]", "_", name.split(".", 1)[-1]).strip("_")
         return (f"{unit}." if unit else "") + f"{arguments.prefix}{tail}"
 
-    constant_nets = {item["new_net"]: item["net"] for item in constants if item["new_net"]}
+    constant_nets = {item["new_net"]: item["net"] for item in moves + constants if item["new_net"]}
 
     def resolve(net, consumer):
         if net in constant_nets:
@@ -556,6 +635,8 @@ def main():
         cell = new.instances[instance][0]
         if library.is_flop(cell) and instance not in added:
             raise SystemExit(f"register {instance} drives {net}, which matches no routed net")
+        if library.tie_level(cell) is not None:
+            return {"const": library.tie_level(cell)}
         if not library.sequential(cell):
             copy_gate(instance)
         return {"new": new_net_name(net)}
@@ -599,6 +680,7 @@ def main():
         "cells": sorted(new_cells.values(), key=lambda entry: entry["name"]),
         "nets": sorted(set(new_nets.values())),
         "reconnect": reconnect,
+        "ties": moves,
         "constants": constants,
         "disconnect": disconnect,
         "mismatches": mismatches,
@@ -613,7 +695,8 @@ def main():
     with open(arguments.summary, "w") as handle:
         handle.write(f"routed netlist {arguments.routed}: {len(routed.instances)} instances\n")
         handle.write(f"new netlist {arguments.new}: {len(new.instances)} instances\n")
-        handle.write(f"registers added {len(added)}, changed {len(changed)}, constants changed {len(constants)}\n")
+        handle.write(f"registers added {len(added)}, changed {len(changed)}, "
+                     f"constants changed {len(moves) + len(constants)} ({len(moves)} revision bits)\n")
         handle.write(f"cells added {len(new_cells)} ({sum(entry['register'] for entry in new_cells.values())} "
                      f"registers), nets added {len(new_nets)}, routed nets reused {len(set(reused.values()))}\n")
         handle.write("cells by unit: " + ", ".join(f"{unit} {count}" for unit, count in sorted(units.items())) + "\n")
@@ -621,6 +704,8 @@ def main():
                                                      sorted(masters.items())) + "\n")
         for name in sorted(changed):
             handle.write(f"changed {name}\n")
+        for item in moves:
+            handle.write(f"revision bit {item['net']} to {item['value']}, from {item['driver']} to {item['target']}\n")
         for item in constants:
             handle.write(f"constant {item['instance']} ({item['net']}) to {item['value']}\n")
         for item in mismatches:
