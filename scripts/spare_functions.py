@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Cells that the synthesis of a metal-only change may not use.
 
-Every combinational function of the kit that no spare cell of the released netlist has is barred, so
-that each cell of the patch can find a spare of its function. Functions go by the cell's name before
+Every combinational function of the kit that no spare logic cell of the released netlist has is barred,
+so that each cell of the patch can find a spare of its function. Functions go by the cell's name before
 its drive strength (NAND2x1 and NAND2xp5 are both NAND2).
 """
 import argparse
@@ -32,7 +32,10 @@ def main():
     spares = re.findall(r"^\s*(\w+)\s+\\?(spare_\S+)\s*\(", text, re.M)
     if not spares:
         raise SystemExit(f"spare_functions: {options.netlist} has no spare cell")
-    offered = {function_of(master) for master, _ in spares}
+    # the revision spares serve their own bits and each group's tie cell holds the group's inputs low,
+    # so neither offers a function to the patch
+    offered = {function_of(master) for master, name in spares
+               if not name.startswith("spare_revision_") and not name.endswith("_tie")}
 
     kit = set()
     for path in cell_models.liberty_files("RVT", "SS"):
