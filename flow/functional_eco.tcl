@@ -17,6 +17,9 @@ file mkdir $reports
 set extraction_rules $platform/rcx_patterns.rules
 puts "$change: [expr {$metal_only ? {metal-only} : {functional}}] change on $release/final.odb"
 
+# the change keeps the release's floorplan, which the finish stage holds it to
+file copy -force $release/floorplan.def $results/floorplan.def
+
 # the patch, and in a functional change the chain of every scan flop, both computed from the netlists
 source $results/patch/patch.tcl
 if {!$metal_only} {
@@ -38,10 +41,58 @@ proc release_worst {delay scene} {
   return inf
 }
 
+# frame-store bus
+# as the main ECO stage does: the block is timed with a wire on every reserved M7 track, couplings to it
+# doubled late and dropped early. nets of the change that carry 1 fF or more of it on a path short of
+# the setup margin are routed again below M7, and what the bus still takes raises the repair's margins.
+# the release is timed with the bus too before a metal-only change, for the release's own short ends.
+set bus_folder $results/eco_bus
+file mkdir $bus_folder
+set tracks [reserved_tracks]
+set bus_net_coupling 1.0
+set below_bus $min_routing_layer-M6
+set moved_nets {}
+
+proc time_with_bus {folder tracks name} {
+  add_bus_wires $tracks
+  extract_with_couplings $::extraction_rules
+  write_spef $folder/with_bus.spef
+  remove_bus_wires
+  set coupling [scale_bus_coupling $folder/with_bus.spef $folder/scaled.spef 1.0]
+  file delete $folder/scaled.spef
+  ground_bus_coupling $folder/with_bus.spef $folder/late.spef 2.0
+  ground_bus_coupling $folder/with_bus.spef $folder/early.spef 0.0
+  foreach scene $::scene_names {
+    read_spef -corner $scene -max $folder/late.spef
+    read_spef -corner $scene -min $folder/early.spef
+  }
+  set figures [open $::reports/${name}_figures.txt w]
+  foreach scene $::scene_names {
+    puts $figures [format "setup_wns_%s_ps %.1f" $scene [worst_slack -max -corner $scene]]
+    puts $figures [format "hold_wns_%s_ps %.1f" $scene [worst_slack -min -corner $scene]]
+  }
+  close $figures
+  foreach corner $::corner_names {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -fields {cap slew net} -digits 1 \
+      > $::reports/${name}_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 > $::reports/${name}_hold_$corner.rpt
+  }
+  puts [read [set file [open $::reports/${name}_figures.txt]]][close $file]
+  return $coupling
+}
+
+proc worst_over_scenes {delay} {
+  tcl::mathfunc::min {*}[lmap scene $::scene_names {worst_slack -$delay -corner $scene}]
+}
+
 # the released timing as this session reads it, for the comparison at the end
 set release_inst [dict create]
 foreach inst [$block getInsts] {
   dict set release_inst $inst 1
+}
+set release_nets [dict create]
+foreach net [$block getNets] {
+  dict set release_nets $net 1
 }
 extract_for_timing $extraction_rules
 stage_figures ${change}_start
@@ -51,6 +102,36 @@ foreach scene $scene_names {
     dict set release_slack $scene $delay [release_worst $delay $scene]
   }
 }
+
+# ends that the release itself leaves short of the margins, or near them, without the bus and with it.
+# a repair of a metal-only change leaves them alone unless the change makes them worse.
+proc short_ends {} {
+  set ends [dict create]
+  foreach delay {max min} margin [list [expr {max($::route_setup_margin, $::bus_setup_margin) + 20}] \
+                                       [expr {max($::route_hold_margin, $::bus_hold_margin) + 20}]] {
+    foreach scene $::scene_names {
+      foreach path_end [find_timing_paths -path_delay $delay -corner $scene -slack_max $margin \
+                          -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+        set name [get_full_name [get_property $path_end endpoint]]
+        set slack [get_property $path_end slack]
+        if {![dict exists $ends $delay $name] || $slack < [dict get $ends $delay $name]} {
+          dict set ends $delay $name $slack
+        }
+      }
+    }
+  }
+  return $ends
+}
+
+set release_short [dict create]
+if {$metal_only} {
+  dict set release_short nobus [short_ends]
+  time_with_bus $bus_folder $tracks ${change}_release_bus
+  dict set release_short bus [short_ends]
+  extract_for_timing $extraction_rules
+}
+set failed_ends [dict create]
+file delete $results/eco_name_map.txt
 
 # base layers and wires of the release
 # a metal-only change keeps every cell, fill and tap as it stands; a functional one takes the fill out
@@ -114,7 +195,8 @@ proc output_net {inst} {
   return NULL
 }
 
-# the net of the nearest tie cell of a level that already drives one
+# the net of the nearest tie cell of a level that already drives one. spare and revision tie cells are
+# left out, so that no logic hangs on a spare group's net or on an ID bit.
 proc tie_net {level point} {
   if {$point eq {}} {
     set point {0 0}
@@ -123,6 +205,7 @@ proc tie_net {level point} {
   set nearest inf
   foreach inst [$::block getInsts] {
     if {![is_tie $inst $level] || [output_net $inst] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]] || [string match $::revision_pattern [string map {\\ {}} [$inst getName]]]} continue
     set d [distance $point [inst_center $inst]]
     if {$d < $nearest} {
       set nearest $d
@@ -154,7 +237,7 @@ proc find_net {reference {point {0 0}}} {
       set net [$::block findNet [db_name $name]]
     }
     const {
-      set net [tie_net $name $point]
+      set net [expr {$::metal_only ? [spare_constant $name $point] : [tie_net $name $point]}]
     }
     default {
       flow_fail "$::change: no reference of kind $kind ($name)"
@@ -205,12 +288,52 @@ proc find_inst {name} {
 # every net whose pins the change moves, for the routing and the repairs
 set touched [dict create]
 
-# spare cells and their tie nets are held against the tools, so the hold is lifted while a pin moves
+# slew at each pin and load on the driver of a net, the worst of the scenes, in ps and fF
+proc net_electrical {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [$iterm getName]]
+    if {[llength $pin]} {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  set load 0.0
+  set sta_net [get_nets -quiet [$net getName]]
+  if {[llength $sta_net]} {
+    foreach scene $::scene_names {
+      set load [expr {max($load, 1e15 * [sta::Net_capacitance $sta_net [sta::find_scene $scene] max])}]
+    }
+  }
+  list $slew $load
+}
+
+# the pins of a release net and its slew and load before the change first moves one of its pins
+set release_pins [dict create]
+set release_electrical [dict create]
+
+proc note_release {net} {
+  if {$net eq "NULL" || [dict exists $::release_pins $net] || ![dict exists $::release_nets $net]} return
+  dict set ::release_pins $net [dict create]
+  foreach iterm [$net getITerms] {
+    dict set ::release_pins $net $iterm 1
+  }
+  if {$::metal_only && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set ::release_electrical $net [net_electrical $net]
+  }
+}
+
+# spare cells and their tie nets are held against the tools, so the hold is lifted while a pin moves.
+# while a repair is tried, each move is logged so that the try can be undone.
 proc rewire {iterm net} {
   set inst [$iterm getInst]
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set old [$iterm getNet]
+  note_release $old
+  note_release $net
+  if {[info exists ::rewire_log]} {
+    lappend ::rewire_log [list $iterm $old]
+  }
   if {$old ne "NULL"} {
     set old_held [$old isDoNotTouch]
     $old setDoNotTouch 0
@@ -314,6 +437,49 @@ if {$metal_only} {
   source flow/eco_cells.tcl
 }
 
+# revision bits
+# a bit whose level changes moves from the cell that drives it to the bit's other cell, its own tie cell
+# or its revision spare, which stands beside it. both stay placed, so only the end of the bit's net
+# moves, in either mode.
+set tie_lines {}
+foreach entry $eco_ties {
+  lassign $entry name level driver_name target_name
+  set net [find_net [list old $name]]
+  set driver [find_inst $driver_name]
+  set target [find_inst $target_name]
+  if {[output_net $driver] ne $net} {
+    flow_fail "$change: $driver_name does not drive $name"
+  }
+  if {![is_tie $target $level] || [output_net $target] ne "NULL"} {
+    flow_fail "$change: $target_name is no free tie cell at $level for $name"
+  }
+  set apart [distance [inst_center $driver] [inst_center $target]]
+  if {$apart > [ord::microns_to_dbu 1.0]} {
+    flow_fail [format "%s: %s stands %.2f um from %s, not beside it" $change $target_name \
+      [ord::dbu_to_microns $apart] $driver_name]
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      rewire $iterm NULL
+    }
+  }
+  foreach iterm [$target getITerms] {
+    if {[$iterm isOutputSignal]} {
+      rewire $iterm $net
+    }
+  }
+  if {$metal_only && [string match spare_* $target_name]} {
+    take_spare $target "revision bit [$net getName]" [inst_center $driver]
+  }
+  lappend tie_lines [format "%-32s %2d  %-48s %-48s %6.2f" [$net getName] $level $driver_name $target_name \
+    [ord::dbu_to_microns $apart]]
+}
+set file [open $reports/${change}_ties.txt w]
+puts $file [format "%-32s %2s  %-48s %-48s %6s" net level from to um]
+puts $file [join $tie_lines \n]
+close $file
+puts "$change: [llength $tie_lines] revision bits moved to the tie cell of their new level"
+
 # incremental routing of every net whose pins changed or moved
 proc route_again {nets name} {
   close_halo_above
@@ -344,56 +510,16 @@ if {!$metal_only} {
   repair_on_extraction $route_setup_margin $route_hold_margin $extraction_rules $electrical_margin
 }
 open_halo_above
-
-# frame-store bus
-# as the main ECO stage does: the block is timed with a wire on every reserved M7 track, couplings to it
-# doubled late and dropped early. nets of the change that carry 1 fF or more of it on a path short of
-# the setup margin are routed again below M7, and what the bus still takes raises the repair's margins.
-# a metal-only change only moves its nets.
-set bus_folder $results/eco_bus
-file mkdir $bus_folder
-set tracks [reserved_tracks]
-set bus_net_coupling 1.0
-set below_bus $min_routing_layer-M6
-set moved_nets {}
-
-proc time_with_bus {folder tracks name} {
-  add_bus_wires $tracks
-  extract_with_couplings $::extraction_rules
-  write_spef $folder/with_bus.spef
-  remove_bus_wires
-  set coupling [scale_bus_coupling $folder/with_bus.spef $folder/scaled.spef 1.0]
-  file delete $folder/scaled.spef
-  ground_bus_coupling $folder/with_bus.spef $folder/late.spef 2.0
-  ground_bus_coupling $folder/with_bus.spef $folder/early.spef 0.0
-  foreach scene $::scene_names {
-    read_spef -corner $scene -max $folder/late.spef
-    read_spef -corner $scene -min $folder/early.spef
-  }
-  set figures [open $::reports/${name}_figures.txt w]
-  foreach scene $::scene_names {
-    puts $figures [format "setup_wns_%s_ps %.1f" $scene [worst_slack -max -corner $scene]]
-    puts $figures [format "hold_wns_%s_ps %.1f" $scene [worst_slack -min -corner $scene]]
-  }
-  close $figures
-  foreach corner $::corner_names {
-    report_checks -path_delay max -corner $corner -group_path_count 5 -fields {cap slew net} -digits 1 \
-      > $::reports/${name}_setup_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 > $::reports/${name}_hold_$corner.rpt
-  }
-  puts [read [set file [open $::reports/${name}_figures.txt]]][close $file]
-  return $coupling
+if {$metal_only} {
+  mend_with_spares $route_setup_margin $route_hold_margin
 }
 
-proc worst_over_scenes {delay} {
-  tcl::mathfunc::min {*}[lmap scene $::scene_names {worst_slack -$delay -corner $scene}]
-}
 
-set change_keys [dict create]
-foreach net [change_nets] {
-  dict set change_keys [string map {\\ {}} [$net getName]] 1
-}
 for {set round 1} {$round <= $bus_rounds} {incr round} {
+  set change_keys [dict create]
+  foreach net [change_nets] {
+    dict set change_keys [string map {\\ {}} [$net getName]] 1
+  }
   set coupling [time_with_bus $bus_folder $tracks ${change}_bus_$round]
   set setup_short [expr {$bus_setup_margin - [worst_over_scenes max]}]
   set hold_short [expr {$bus_hold_margin - [worst_over_scenes min]}]
@@ -441,26 +567,28 @@ for {set round 1} {$round <= $bus_rounds} {incr round} {
     }
     route_again $net_objects ${change}_bus_$round
     lappend moved_nets {*}$nets
-  } elseif {$metal_only} {
-    break
   }
 
-  # repair without the bus, with margins raised by what it still takes
+  # repair without the bus, with margins raised by what it still takes; a metal-only change repairs
+  # with spares
   close_halo_above
   extract_for_timing $extraction_rules
+  set setup_margin $route_setup_margin
+  if {![llength $nets] && $setup_short > 0} {
+    set setup_margin [expr {max($route_setup_margin, [worst_over_scenes max] + $setup_short)}]
+  }
+  set hold_margin $route_hold_margin
+  if {$hold_short > 0} {
+    set hold_margin [expr {max($route_hold_margin, [worst_over_scenes min] + $hold_short)}]
+  }
   if {!$metal_only} {
     hold_release_logic
-    set setup_margin $route_setup_margin
-    if {![llength $nets] && $setup_short > 0} {
-      set setup_margin [expr {max($route_setup_margin, [worst_over_scenes max] + $setup_short)}]
-    }
-    set hold_margin $route_hold_margin
-    if {$hold_short > 0} {
-      set hold_margin [expr {max($route_hold_margin, [worst_over_scenes min] + $hold_short)}]
-    }
     repair_on_extraction $setup_margin $hold_margin $extraction_rules $electrical_margin
   }
   open_halo_above
+  if {$metal_only} {
+    mend_with_spares $setup_margin $hold_margin
+  }
 }
 
 # markers the router can mend
@@ -474,10 +602,20 @@ set coupling [time_with_bus $bus_folder $tracks ${change}_bus]
 puts [format "%s: %d nets moved below M7; with the bus, setup %.1f ps, hold %.1f ps" \
   $change [llength [lsort -unique $moved_nets]] [worst_over_scenes max] [worst_over_scenes min]]
 
-# a metal-only change cannot repair, so the block must meet timing with the bus as it stands
+# a metal-only change repairs its own paths with spares alone, so the block must meet timing with the
+# bus, and the change's paths their bus margins, as they stand
 if {$metal_only && ([worst_over_scenes max] < 0 || [worst_over_scenes min] < 0)} {
-  flow_fail [format "%s: with the bus, setup %.1f ps and hold %.1f ps, which a metal-only change cannot repair" \
+  flow_fail [format "%s: with the bus, setup %.1f ps and hold %.1f ps, which the spares did not mend" \
     $change [worst_over_scenes max] [worst_over_scenes min]]
+}
+if {$metal_only} {
+  set bus_end_slacks [change_end_slacks]
+  set short_ends [change_ends $bus_setup_margin $bus_hold_margin bus]
+  if {[llength $short_ends]} {
+    lassign [lindex $short_ends 0] short delay name slack margin
+    flow_fail [format "%s: with the bus, the %s of %s is %.1f ps against a margin of %.1f ps, which no spare mended (%s)" \
+      $change [expr {$delay eq "max" ? "setup" : "hold"}] $name $slack $margin [path_text $delay $name]]
+  }
 }
 
 # no cell or net stays held, and release cells get their own placement status back
@@ -552,6 +690,27 @@ extract_for_timing $extraction_rules
 stage_figures eco
 if {$metal_only} {
   report_spare_clocks $reports/${change}_spare_clocks.txt
+  report_change_ends $reports/${change}_ends.txt [change_end_slacks] $bus_end_slacks
+
+  # every spare taken and what it serves, the repairs, and the name map of the spare flops for the
+  # equivalence proof
+  set file [open $reports/${change}_spares.txt w]
+  puts $file [format "%-48s %-28s %-24s %-16s %6s" purpose spare master target um]
+  puts $file [join [dict values $spare_lines] \n]
+  close $file
+  puts [read [set file [open $reports/${change}_spares.txt]]][close $file]
+  set file [open $reports/${change}_repairs.txt w]
+  puts $file [join $repair_lines \n\n]
+  close $file
+  puts "$change: [llength $repair_lines] repairs with spares"
+  if {[llength $spare_registers]} {
+    set file [open $results/eco_name_map.txt w]
+    foreach item $spare_registers {
+      lassign $item inst clock name
+      puts $file "[$inst getName] $name"
+    }
+    close $file
+  }
 }
 
 # release endpoints before and after, without the bus
