@@ -125,9 +125,9 @@ Release 2.1
 Release 2.1 (``eco21``) changes release 2.0 in metal alone, as *ibc_search
 release 2.1* describes. Every cell keeps its master and place, and the
 change's sign-off holds its pins, outline and supply grid to release 2.0's.
-For the top level the items below change. The figures of release 2.1 come from its routed
-layout in ``build/ibc_search_eco21`` and have not been measured yet, so those
-cells stand empty.
+For the top level the items below change. The figures of release 2.1 come
+from its routed layout in ``build/ibc_search_eco21`` and have not been
+measured yet, so those cells stand empty.
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +146,8 @@ cells stand empty.
      - 0x1BC5_0200
      - 0x1BC5_0201
      -
-   * - Mask layers that differ from release 2.0
-     - none
+   * - Mask layers new in the release
+     - all, since release 2.0 is a new base-layer revision
      -
      -
    * - ``reg_rdata``, setup at SS and hold at FF
