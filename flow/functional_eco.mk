@@ -198,10 +198,11 @@ eco-equiv: $(ECO_FINAL)
 	touch $(ECO_OUT)/equiv.pass
 
 # crossed runs on the routed netlists: each testbench must pass on its own release's netlist and fail on
-# the other's at the STATUS and ID reads. Each run's reset check gives the netlist's cell models. The kit's
-# fakeram models OR a write into the old word, so the runs take copies that store the word written.
+# the other's at the STATUS and ID reads, in each run named. Each pair's reset check gives the netlist's
+# cell models. The kit's fakeram models OR a write into the old word, so the runs take copies that store
+# the word written.
 ECO_CROSSED := build/checks/$(ECO)_crossed
-ECO_CROSSED_ARGS ?= +test=core_reset
+ECO_CROSSED_TESTS ?= core_reset config sensor
 ECO_CROSSED_NETLIST ?= $(ECO_OUT)/final.v
 ECO_CROSSED_RELEASE_NETLIST ?= $(ECO_RELEASE)/final.v
 
@@ -221,20 +222,31 @@ eco-crossed: $(ECO_SRC)/applied
 	    --out $$folder > $$folder.reset.log 2>&1; \
 	  { grep -v -e reset_check_tb -e /fakeram_256 $$folder/netlist/files.f; ls $(ECO_CROSSED)/fakeram_*.v; \
 	    printf '%s\n' $$2/ibc_bench_pkg.sv $$2/register_master.sv $$2/ibc_search_tb.sv; } > $$folder/bench.f; \
-	  echo '$(SIMULATE)' | sed "s#{files}#$$folder/bench.f#; s#{top}#ibc_search_tb#; s#{args}#$(ECO_CROSSED_ARGS)#" \
-	    > $$folder/bench.cmd; \
-	  sh $$folder/bench.cmd > $$folder/bench.log 2>&1; \
-	  verdict=FAIL; \
+	  verdict=ok; \
 	  if [ $$4 = pass ]; then \
-	    grep -q '^RESET CHECK PASS' $$folder.reset.log && grep -q '^BENCH PASS' $$folder/bench.log && verdict=ok; \
+	    grep -q '^RESET CHECK PASS' $$folder.reset.log || verdict=FAIL; \
 	  else \
-	    grep -q '^failure reg_rdata: .*ID read gave' $$folder.reset.log && grep -q '^BENCH FAIL' $$folder/bench.log \
-	      && grep -q '^ERROR.* ID reads' $$folder/bench.log && grep -q '^ERROR.* STATUS reads' $$folder/bench.log \
-	      && verdict=ok; \
+	    grep -q '^failure reg_rdata: .*ID read gave' $$folder.reset.log || verdict=FAIL; \
 	  fi; \
-	  echo "eco-crossed: $$1 on $$3, expected to $$4: $$verdict"; \
+	  echo "eco-crossed: $$1 on $$3, expected to $$4"; \
 	  grep -h -m 1 -e '^failure reg_rdata' -e '^RESET CHECK' $$folder.reset.log; \
-	  grep -h -e '^ERROR.* ID reads' -e '^ERROR.* STATUS reads' -e '^BENCH' $$folder/bench.log | head -n 4; \
+	  for test in $(ECO_CROSSED_TESTS); do \
+	    log=$$folder/$$test.log; \
+	    echo '$(SIMULATE)' | sed "s#{files}#$$folder/bench.f#; s#{top}#ibc_search_tb#; s#{args}#+test=$$test#" \
+	      > $$folder/$$test.cmd; \
+	    sh $$folder/$$test.cmd > $$log 2>&1; \
+	    if [ $$4 = pass ]; then \
+	      grep -q '^BENCH PASS' $$log || verdict=FAIL; \
+	      grep -h -m 3 -e '^ERROR' -e '^BENCH' $$log; \
+	    else \
+	      grep -q '^BENCH FAIL' $$log && grep -q '^ERROR.* ID reads' $$log && grep -q '^ERROR.* STATUS reads' $$log \
+	        || verdict=FAIL; \
+	      grep -h -m 1 '^ERROR.* ID reads' $$log; \
+	      grep -h -m 1 '^ERROR.* STATUS reads' $$log; \
+	      grep -h '^BENCH' $$log; \
+	    fi; \
+	  done; \
+	  echo "eco-crossed: $$1: $$verdict"; \
 	  [ $$verdict = ok ] || failed="$$failed $$1"; \
 	done; \
 	if [ -n "$$failed" ]; then \
