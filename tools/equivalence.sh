@@ -35,10 +35,23 @@ gatesyn ref --top ibc_search $lib_flags --remove-port scan_out -o "$work/referen
 # a copy of the netlist without its scan path: scan_out becomes an inner wire, every scan input is
 # tied low and the lockup latches, which then drive nothing, are taken out. with scan_en held at 0
 # none of this can reach a register, so the proof covers every functional path.
-python3 - "$netlist" "$work/candidate/ibc_search.v" <<'PYTHON'
+# a metal-only change leaves eco_name_map.txt beside its netlist: each spare flop that holds a new
+# register takes that register's name in the copy, so that the proof pairs it with the register.
+python3 - "$netlist" "$work/candidate/ibc_search.v" "$(dirname "$netlist")/eco_name_map.txt" <<'PYTHON'
+import os
 import re
 import sys
 text = open(sys.argv[1]).read()
+if os.path.exists(sys.argv[3]):
+    for line in open(sys.argv[3]):
+        if not line.strip():
+            continue
+        spare, register = line.split()
+        pattern = r"(\n\s*\w+\s+)" + re.escape(spare) + r"(\s*\()"
+        text, count = re.subn(pattern, lambda match: f"{match.group(1)}\\{register} {match.group(2)}", text)
+        if count != 1:
+            sys.exit(f"equivalence: {spare} of the name map stands {count} times in the netlist")
+        print(f"equivalence: {spare} named {register} after the name map")
 head_end = text.index(");")
 head = re.sub(r",\s*scan_out\b", "", text[:head_end])
 body = re.sub(r"\boutput\s+\[7:0\]\s+scan_out;", "wire [7:0] scan_out;", text[head_end:], count=1)
