@@ -360,6 +360,9 @@ foreach unit [concat [lsort [lsearch -all -inline -not [dict keys $unit_cells] "
     [lsearch -all -inline [dict keys $unit_cells] "top level"]] {
   set pool [dict create]
   set pool_whole 0
+  if {![dict exists $pools $unit]} {
+    dict set pools $unit {}
+  }
   foreach group [dict keys [dict get $pools $unit]] {
     dict for {function count} [dict get $free_by_group $group] {
       dict incr pool $function $count

@@ -102,9 +102,11 @@ def write_taken(fault, names):
 
 
 # the same groups left in place, but a change took every gate and flop of each, each output on a net of
-# its own, and its list names them, so that no free spare is left there
+# its own, and its list names them, so that no free spare is left there. on a change's layout the spares
+# that it took already are left as they are.
 masters = {name_of(statement): statement.split()[2] for statement in components}
-taken = sorted(name for name in removed if not name.endswith("_tie"))
+driving = set(re.findall(r"\( (spare_\S+) (?:Y|QN|H) \)", "\n".join(statement.partition("+")[0] for statement in nets)))
+taken = sorted(name for name in removed if not name.endswith("_tie") and name not in driving)
 write("groups_taken", components, nets + [
     f"    - planted_{name} ( {name} {'QN' if masters[name].startswith('SDF') else 'Y'} ) + USE SIGNAL ;" for name in taken],
       f"{len(taken)} gates and flops")
@@ -203,8 +205,9 @@ if selected("clock_leaf_far"):
 write("no_spares", *without({name_of(statement) for statement in spares}))
 
 # a change's layout with a buffer in use that the change's list does not name
-write("taken_unlisted", components, nets + [f"    - planted_spare_{group}_buf_0 ( spare_{group}_buf_0 Y ) + USE SIGNAL ;"],
-      f"spare_{group}_buf_0")
+unlisted = next(name_of(statement) for statement in spares
+                if name_of(statement).endswith("_buf_0") and name_of(statement) not in driving)
+write("taken_unlisted", components, nets + [f"    - planted_{unlisted} ( {unlisted} Y ) + USE SIGNAL ;"], unlisted)
 write_taken("taken_unlisted", [])
 
 print("planted: " + ", ".join(planted))
