@@ -152,8 +152,9 @@ result group_kinds [expr {![llength $problems]}] [expr {[llength $problems] ? "[
 
 # spares in use
 # a spare is in use once one of its outputs is on a net, as the ECO stage counts it, and a group's tie
-# cell once its net reaches a pin outside the group. a spare in use is no longer a spare: it counts
-# among the cells that need a group within reach, and its area among theirs.
+# cell once its net reaches a cell that is no spare. a change may hold an input of a spare in use low on
+# the tie net of another group. a spare in use is no longer a spare: it counts among the cells that need
+# a group within reach, and its area among theirs.
 proc signal_pins {inst direction} {
   set found {}
   foreach iterm [$inst getITerms] {
@@ -176,7 +177,7 @@ proc use_of {inst group} {
       return "[pin_name $iterm] reaches a port"
     }
     foreach other [$net getITerms] {
-      if {![string match spare_g${group}_* [[$other getInst] getName]]} {
+      if {![string match spare_g* [[$other getInst] getName]]} {
         return "[pin_name $iterm] reaches [pin_name $other]"
       }
     }
@@ -416,7 +417,8 @@ dict for {group cells} $groups {
   }
   if {![dict exists $taken [$tie getName]]} {
     foreach iterm [$low getITerms] {
-      if {![string match spare_g${group}_* [[$iterm getInst] getName]] || ([$iterm isOutputSignal] && $iterm ne $output)} {
+      set inst [$iterm getInst]
+      if {!([string match spare_g${group}_* [$inst getName]] || [dict exists $used $inst]) || ([$iterm isOutputSignal] && $iterm ne $output)} {
         lappend untied "[pin_name $iterm] is on the tie net of spare_g$group"
       }
     }
