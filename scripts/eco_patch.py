@@ -233,8 +233,12 @@ class Library:
 
 # simulation
 
+# the patterns of a confirming draw start from keys of their own
+SALT = ""
+
+
 def seed_of(key):
-    return int.from_bytes(hashlib.blake2b(key.encode(), digest_size=8).digest(), "little")
+    return int.from_bytes(hashlib.blake2b((SALT + key).encode(), digest_size=8).digest(), "little")
 
 
 def pattern_words(key):
@@ -251,8 +255,7 @@ def pattern_words(key):
 
 
 def random_words(key):
-    seed = int.from_bytes(hashlib.blake2b(key.encode(), digest_size=8).digest(), "little")
-    return np.random.default_rng(seed).integers(0, 2**64, size=WORDS, dtype=np.uint64)
+    return np.random.default_rng(seed_of(key)).integers(0, 2**64, size=WORDS, dtype=np.uint64)
 
 
 class Simulation:
@@ -584,18 +587,18 @@ def main():
                     mismatches.append(f"pin {name}/{pin}[{index}]")
 
     # cones, cut where the routed netlist already has the values
-    new_cells = {}
-    new_nets = {}
-    reused = {}
-    inverted = {}
-    counter = collections.Counter()
+    # two nets can agree on every pattern of a draw by chance, as address decodes behind the sweep did, so
+    # every reused net is confirmed on three further draws, and a pair that differs there is barred and the
+    # cones are built again
+    banned = set()
+    forced = {item["net"]: item["value"] for item in moves + constants}
 
     def routed_net(net, consumer):
         value = new_sim.value(net)
         if net.startswith("1'b"):
             return {"const": int(net[-1])}
         if entropy(value) >= LOW_ENTROPY:
-            candidates = by_value.get(signature(value))
+            candidates = [name for name in by_value.get(signature(value), []) if (net, name) not in banned]
             if candidates:
                 unit = unit_of(consumer)
                 candidates = sorted(candidates, key=lambda name: (unit_of(old_sim.driver.get(name, ("",))[0])
@@ -659,6 +662,44 @@ def main():
             else:
                 entry["pins"][pin] = resolve(nets[0], instance)
 
+    def build_cones():
+        for name in added:
+            copy_gate(name)
+        connections = []
+        for name in changed:
+            data = new.instances[name][1]["D"][0]
+            connections.append({"instance": name, "pin": "D", "net": resolve(data, name)})
+        return connections
+
+    def differing(pairs):
+        global SALT
+        found = set()
+        for draw in range(1, 4):
+            SALT = f"confirm {draw} "
+            old_check = Simulation(routed, library, forced)
+            new_check = Simulation(new, library)
+            found |= {(net, name) for net, name in pairs
+                      if signature(old_check.value(name)) != signature(new_check.value(net))}
+            SALT = ""
+        return found
+
+    rounds = 0
+    while True:
+        rounds += 1
+        new_cells = {}
+        new_nets = {}
+        reused = {}
+        counter = collections.Counter()
+        reconnect = build_cones()
+        wrong = differing(sorted(reused.items()))
+        if not wrong:
+            break
+        for net, name in sorted(wrong):
+            print(f"eco_patch: {name} matched {net} by chance and is barred for it")
+        banned |= wrong
+        if rounds > 20:
+            raise SystemExit("eco_patch: the reused nets did not settle in 20 rounds")
+
     # each changed constant gets a tie cell of its new level beside the old one, which lets go of the net
     disconnect = []
     for item in constants:
@@ -667,12 +708,6 @@ def main():
             "pins": {item["new_pin"]: {"old": item["net"]}}, "register": False, "near": item["instance"]}
         disconnect.append({"instance": item["instance"], "pin": item["pin"]})
 
-    for name in added:
-        copy_gate(name)
-    reconnect = []
-    for name in changed:
-        data = new.instances[name][1]["D"][0]
-        reconnect.append({"instance": name, "pin": "D", "net": resolve(data, name)})
 
     patch = {
         "added_registers": sorted(added),
@@ -698,7 +733,8 @@ def main():
         handle.write(f"registers added {len(added)}, changed {len(changed)}, "
                      f"constants changed {len(moves) + len(constants)} ({len(moves)} revision bits)\n")
         handle.write(f"cells added {len(new_cells)} ({sum(entry['register'] for entry in new_cells.values())} "
-                     f"registers), nets added {len(new_nets)}, routed nets reused {len(set(reused.values()))}\n")
+                     f"registers), nets added {len(new_nets)}, routed nets reused {len(set(reused.values()))}, "
+                     f"{len(banned)} chance matches barred in {rounds} rounds\n")
         handle.write("cells by unit: " + ", ".join(f"{unit} {count}" for unit, count in sorted(units.items())) + "\n")
         handle.write("cells by master: " + ", ".join(f"{master} {count}" for master, count in
                                                      sorted(masters.items())) + "\n")
