@@ -110,6 +110,18 @@ foreach entry $eco_cells {
   }
 }
 
+# stand-ins: a spare of another function does a gate's work with some inputs held, 0 on its group's
+# tie-low net and 1 from a spare inverter. it is taken where no spare of the gate's own function is
+# within reach, so that a patch of many gates of one function can still be made.
+set stand_ins {
+  NOR2  {AOI21 {A A1 B B} {A2 1} OAI21 {A A1 B A2} {B 1} AOI22 {A A1 B B1} {A2 1 B2 1}}
+  NAND2 {OAI21 {A A1 B B} {A2 0} AOI21 {A A1 B A2} {B 0} OAI22 {A A1 B B1} {A2 0 B2 0}
+         AOI22 {A A1 B A2} {B1 0 B2 0}}
+  INV   {NAND2 {A A} {B 1} NOR2 {A A} {B 0}}
+  AOI21 {AOI22 {A1 A1 A2 A2 B B1} {B2 1}}
+  OAI21 {OAI22 {A1 A1 A2 A2 B B1} {B2 0}}
+}
+
 set needed [dict create]
 foreach entry $eco_cells {
   lassign $entry name master_name unit register
@@ -118,6 +130,10 @@ foreach entry $eco_cells {
 set short {}
 dict for {kinds names} $needed {
   set free 0
+  set function [lindex $kinds 0]
+  if {[dict exists $stand_ins $function]} {
+    lappend kinds {*}[lmap {kind map hold} [dict get $stand_ins $function] {set kind}]
+  }
   foreach kind $kinds {
     if {[dict exists $free_spares $kind]} {
       incr free [llength [dict get $free_spares $kind]]
@@ -234,7 +250,28 @@ proc target_of {entry} {
 proc map_entry {entry target} {
   lassign $entry name master_name unit register clock pins near
   set kinds [spare_kinds $master_name $register]
+  set function [cell_function $master_name]
   lassign [nearest_spares $kinds $target 1] found nearest
+  set pin_map {}
+  set held {}
+  if {[string match TIE* $function]} {
+    set pin_map [list [lindex $pins 0] Y]
+  }
+  if {![llength $found] && !$register && [dict exists $::stand_ins $function]} {
+    set best {}
+    foreach {kind map hold} [dict get $::stand_ins $function] {
+      lassign [nearest_spares $kind $target 1] other
+      if {![llength $other]} continue
+      set reach [spare_reach $target [lindex $other 0]]
+      if {$best eq {} || $reach < [lindex $best 0]} {
+        set best [list $reach $other $map $hold $kind]
+      }
+    }
+    if {$best ne {}} {
+      lassign $best reach found pin_map held kind
+      set name "$name (as $kind)"
+    }
+  }
   if {![llength $found]} {
     flow_fail "$::change: $name needs a spare [join $kinds { or }] within $::spare_bound um of [where $target],\
       and $nearest"
@@ -242,11 +279,11 @@ proc map_entry {entry target} {
   set spare [lindex $found 0]
   take_spare $spare $name $target
   set point [inst_center $spare]
-  set tie [string match TIE* [cell_function $master_name]]
   foreach {pin reference} $pins {
-    set iterm [$spare findITerm [expr {$tie ? "Y" : $pin}]]
+    set spare_pin [expr {[dict exists $pin_map $pin] ? [dict get $pin_map $pin] : $pin}]
+    set iterm [$spare findITerm $spare_pin]
     if {$iterm eq "NULL"} {
-      flow_fail "$::change: spare [$spare getName] ([[$spare getMaster] getName]) has no pin $pin for $name"
+      flow_fail "$::change: spare [$spare getName] ([[$spare getMaster] getName]) has no pin $spare_pin for $name"
     }
     set net [find_net $reference $point]
     if {[$iterm getNet] ne $net} {
@@ -254,6 +291,12 @@ proc map_entry {entry target} {
     }
     if {[lindex $reference 0] eq "new"} {
       dict lappend ::new_net_points [lindex $reference 1] $point
+    }
+  }
+  foreach {pin level} $held {
+    set net [spare_constant $level $point]
+    if {[[$spare findITerm $pin] getNet] ne $net} {
+      rewire [$spare findITerm $pin] $net
     }
   }
   if {$register} {
@@ -269,21 +312,39 @@ foreach entry $eco_disconnect {
   rewire [[find_inst $name] findITerm $pin] NULL
 }
 
-set pending $eco_cells
-while {[llength $pending]} {
-  set left {}
-  foreach entry $pending {
-    set target [target_of $entry]
-    if {$target eq {}} {
-      lappend left $entry
-    } else {
-      map_entry $entry $target
+# the cell whose nearest free spare lies farthest is mapped first, so that the cells with the fewest
+# spares in reach are not left the far ones
+proc nearest_free {entry target} {
+  lassign $entry name master_name unit register
+  set nearest inf
+  foreach kind [spare_kinds $master_name $register] {
+    if {![dict exists $::free_spares $kind]} continue
+    foreach inst [dict get $::free_spares $kind] {
+      if {![dict exists $::taken_spares $inst]} {
+        set nearest [expr {min($nearest, [spare_reach $target $inst])}]
+      }
     }
   }
-  if {[llength $left] == [llength $pending]} {
-    flow_fail "$change: [lindex $left 0 0] connects to no placed cell"
+  return $nearest
+}
+
+set pending $eco_cells
+while {[llength $pending]} {
+  set best {}
+  foreach entry $pending {
+    set target [target_of $entry]
+    if {$target eq {}} continue
+    set nearest [nearest_free $entry $target]
+    if {$best eq {} || $nearest > [lindex $best 0]} {
+      set best [list $nearest $entry $target]
+    }
   }
-  set pending $left
+  if {$best eq {}} {
+    flow_fail "$change: [lindex $pending 0 0] connects to no placed cell"
+  }
+  lassign $best nearest entry target
+  map_entry $entry $target
+  set pending [lsearch -all -inline -not -exact $pending $entry]
 }
 
 foreach entry $eco_reconnect {
@@ -380,8 +441,8 @@ foreach item $spare_registers {
     if {$best ne {}} break
   }
   if {$best eq {}} {
-    flow_fail "$change: no wire of the free-running $clock network within $spare_clock_reach um of [$inst getName]\
-      for $name"
+    flow_fail "$change: no wire of the free-running $clock network within [microns $clock_bound] um of\
+      [$inst getName] for $name"
   }
   lassign $best net reach leaf
   set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
