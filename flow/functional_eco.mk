@@ -257,7 +257,8 @@ eco-crossed: $(ECO_SRC)/applied
 
 # every own check on the change's layout; each runs even after one has failed
 ECO_CHECKS := eco-check-floorplan eco-check-spares eco-check-layout eco-check-sensor eco-check-clocks \
-  eco-abstract-equal eco-supply-equal eco-check-abstract eco-check-model eco-scan-sim eco-reset-check eco-bus-coupling
+  eco-abstract-equal eco-supply-equal eco-check-abstract eco-check-model eco-scan-sim eco-reset-check eco-crossed \
+  eco-bus-coupling
 
 eco-checks: $(ECO_FINAL)
 	@failed=; \

@@ -243,9 +243,10 @@ dict for {bit inst} $partners {
 
 # coverage
 # the distance from a cell to a group is the manhattan distance from the cell's centre to the farthest
-# corner of the box around the group's cells as placed, all of them, also when some are in use. a cell
-# needs a free spare of every function of a group within reach, where a group partly in use counts
-# only for its free spares. while no spare is in use this is a whole group within reach.
+# corner of the box around the group's cells as placed, all of them, also when some are in use. the rule
+# holds on the groups as placed: every cell needs a group within reach. the spares that a change took are
+# then counted apart, as the cells that have no free spare of some function within reach, and the unit
+# table lists what is left in reach of each unit.
 set reach [ord::microns_to_dbu $spare_reach]
 set squares [dict create]
 dict for {group cells} $groups {
@@ -290,7 +291,7 @@ foreach inst $logic_cells {
         set distance [expr {max(abs($x - $x1), abs($x - $x2)) + max(abs($y - $y1), abs($y - $y2))}]
         if {$distance > $reach} continue
         lappend in_reach $group
-        if {$is_whole && ($best eq {} || $distance < [lindex $best 0])} {
+        if {$best eq {} || $distance < [lindex $best 0]} {
           set best [list $distance $group]
         }
       }
@@ -337,10 +338,10 @@ foreach inst $logic_cells {
     dict set pools $unit $group 1
   }
 }
-result coverage [expr {[llength $logic_cells] > 0 && ![llength $uncovered]}] \
-  [expr {[llength $uncovered] ? "[llength $uncovered] of [llength $logic_cells] cells without a free spare of every function within $spare_reach um, such as [lindex $uncovered 0]" : \
-    $without_whole ? "[llength $logic_cells] cells, each with a free spare of every function within $spare_reach um, $without_whole of them without a whole group" : \
-    "[llength $logic_cells] cells, each within [um $worst] um of a whole group (at most $spare_reach), the farthest $worst_cell"}]
+set depleted [expr {[llength $uncovered] ? ", [llength $uncovered] of them without a free spare of every function in reach, such as [lindex $uncovered 0]" : ""}]
+result coverage [expr {[llength $logic_cells] > 0 && !$without_whole}] \
+  [expr {$without_whole ? "$without_whole of [llength $logic_cells] cells without a group within $spare_reach um$depleted" : \
+    "[llength $logic_cells] cells, each within [um $worst] um of a group as placed (at most $spare_reach), the farthest $worst_cell$depleted"}]
 
 # area
 # the free spares against every other cell: a group partly in use counts only its free cells, and of

@@ -10,11 +10,11 @@ scripts/plant_bad_spares.py "$RESULTS/final.def" "$folder" || exit 1
 
 faults="group_removed:coverage group_incomplete:group_kinds over_share:spare_area input_untied:tied_inputs
   output_used:open_outputs flop_in_chain:scan_chains revision_apart:revision_ties spare_moved:spares_in_place
-  keep_out:keep_outs clock_leaf_far:spare_clock_leaves no_spares:spares_found groups_taken:coverage
+  keep_out:keep_outs clock_leaf_far:spare_clock_leaves no_spares:spares_found
   taken_unlisted:open_outputs missing:layout"
 
 # three checks at a time, one thread each
-for entry in $faults; do
+for entry in $faults groups_taken:none; do
   echo "${entry%%:*}"
 done | xargs -P 3 -I FAULT sh -c 'if [ -f $0/FAULT.taken ]; then export CHECK_TAKEN=$0/FAULT.taken; fi; \
   CHECK_DEF=$0/FAULT.def CHECK_REPORT=$0/FAULT.reach openroad -no_init -no_splash -exit -threads 1 \
@@ -37,10 +37,14 @@ for entry in $faults; do
     echo "$fault: $line"
   fi
 done
-# spares that the change took and listed are no fault of their own, only the region left without a group
-if ! grep -q "^PASS  open_outputs " "$folder/groups_taken.log"; then
-  echo "check_spares_bad: groups_taken failed open_outputs, though its list names every spare in use"
+# spares that the change took and listed are no fault of their own: the groups stay in place, and the
+# coverage line counts the cells left without a free spare of some function
+if ! grep -q "^PASS  open_outputs " "$folder/groups_taken.log" || \
+    ! grep -qE "^PASS  coverage .*without a free spare of every function in reach" "$folder/groups_taken.log"; then
+  echo "check_spares_bad: groups_taken was not judged as a change that used up the spares near one point"
   missed=1
+else
+  echo "groups_taken: $(grep -E '^PASS  coverage ' "$folder/groups_taken.log")"
 fi
 [ $missed -eq 0 ] || exit 1
 echo "check_spares_bad: the check failed on every planted fault, as it must"
