@@ -1050,14 +1050,18 @@ metal revision 2 moves bit 0 back to its own tie cell and bit 1 to
 description change with each.
 
 ``make check-spares`` reads the routed and the placed DEF and holds the
-layout to these rules. ``make check-spares-bad`` plants one fault in each of
-eleven copies of the routed DEF (groups near one point taken out, one cell of a
-group taken out, every group doubled, an input taken off its tie net, an output
-joined to a logic net, a spare flop's SI on ``scan_in[0]``, a revision spare
-moved 30 um, a spare moved by four sites, a spare moved onto the sensor, the
-free-running ``clk`` network without its wires, and every spare taken out) and
+layout to these rules. On a change's layout it also reads the change's list of
+spares taken into use (``CHECK_TAKEN``). ``make check-spares-bad`` plants one
+fault in each of twelve copies of the routed DEF (groups near one point taken
+out, one cell of a group taken out, every group doubled, an input taken off its
+tie net, an output joined to a logic net, a spare flop's SI on
+``scan_in[0]``, a revision spare moved 30 um, a spare moved by four sites, a
+spare moved onto the sensor, the free-running ``clk`` network without its
+wires, every spare taken out, and a spare in use that no change lists) and
 requires the named item to fail on each, and the check to fail on a missing
-DEF.
+DEF. A thirteenth copy takes every gate and flop of the groups near one point
+into use and lists them, as a change would, and must pass ``coverage`` with
+those cells counted as left without a free spare.
 
 .. list-table::
    :header-rows: 1
@@ -1070,13 +1074,21 @@ DEF.
      - every group holds exactly the cells of the table above, in the flavour of
        most cells
    * - ``coverage``
-     - every cell but the spares, taps and fill has a whole group within 20 um
+     - every cell but the free spares, taps and fill has a group within 20 um,
+       measured to the box of the group's cells as placed. On a change's
+       layout the cells left without a free spare of some function within
+       20 um are counted in the item's line, and do not fail it.
+   * - ``unit_reach``
+     - for each unit, the free spares of each function and the whole groups
+       that its worst-placed cell and all its cells have within 20 um, written
+       to ``reports/spare_reach.txt``
    * - ``spare_area``
      - the spares' area is at most 3% of the other cells' area
    * - ``tied_inputs``
      - every input of a group is on the group's tie net, and nothing else is
    * - ``open_outputs``
-     - every spare output is open
+     - every spare output is open, or on a change's layout exactly the spares
+       that the change lists as taken drive a net
    * - ``scan_chains``
      - every spare flop has SI, SE and CLK on its tie net and QN open
    * - ``spare_clock_leaves``
