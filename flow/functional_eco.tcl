@@ -144,13 +144,22 @@ proc base_layers {} {
   return $cells
 }
 
+# a wire's signature is every shape's layer and box, since a net routed again between two abutting
+# pins can keep its count of shapes and of wire codes
 proc wire_signatures {} {
   set wires [dict create]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
   foreach net [$::block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      dict set wires [$net getName] [list [$wire length] [$wire count]]
+    if {$wire eq "NULL"} continue
+    set boxes {}
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      lappend boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [expr {[$shape isVia] ? \
+        [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
     }
+    dict set wires [$net getName] $boxes
   }
   return $wires
 }
