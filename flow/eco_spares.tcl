@@ -573,7 +573,8 @@ proc change_ends {setup_margin hold_margin {timing nobus}} {
         set pin [get_property $path_end endpoint]
         set name [get_full_name $pin]
         set slack [get_property $path_end slack]
-        if {[dict exists $ends "$delay $name"] || [dict exists $::failed_ends "$delay $name"]} continue
+        if {[dict exists $::failed_ends "$delay $name"]} continue
+        if {[dict exists $ends "$delay $name"] && [lindex [dict get $ends "$delay $name"] 2] <= $slack} continue
         if {[dict exists $::release_short $timing $delay $name]
             && $slack >= [dict get $::release_short $timing $delay $name] - 0.5} continue
         set ours [expr {![get_property $pin is_port] && [dict exists $::taken_spares [lookup_inst [file dirname $name]]]}]
@@ -813,6 +814,7 @@ proc mend_with_spares {setup_margin hold_margin} {
     set ends [change_ends $setup_margin $hold_margin]
     if {![llength $ends]} break
     lassign [lindex $ends 0] short delay name slack margin
+    set slack [end_slack $delay $name]
     set check [expr {$delay eq "max" ? "setup" : "hold"}]
     set other [expr {$delay eq "max" ? "min" : "max"}]
     set other_margin [expr {$delay eq "max" ? $hold_margin : $setup_margin}]
