@@ -699,7 +699,7 @@ proc repair_candidates {delay name} {
       if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
       set iterm [sta_iterm $pin]
       set net [$iterm getNet]
-      if {![is_change_pin $iterm] || [$net getFirstOutput] eq "NULL"} continue
+      if {![is_change_pin $iterm]} continue
       foreach later [later_points $net] {
         lappend candidates [list move_pins [list $iterm] $later]
       }
@@ -713,7 +713,7 @@ proc repair_candidates {delay name} {
     set iterm [sta_iterm $pin]
     set net [$iterm getNet]
     set side [lsearch -all -inline -not [change_pins $net] $iterm]
-    if {[llength $side] && [$net getFirstOutput] ne "NULL"} {
+    if {[llength $side]} {
       foreach later [later_points $net] {
         lappend candidates [list move_pins $side $later]
       }
