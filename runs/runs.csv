@@ -50,3 +50,5 @@ r2b-full0,2026-12-22,858cbde,signoff,0.035,0.000,0.018,,0,8041,whole sign-off on
 r2b-paced,2026-12-22,9e32a2f,power,,,,,,8041,sign-off's power check on the paced run's window; 69.80 mW with the SRAMs by their views; see power-01.rst
 r2b-full1,2026-12-22,516f643,signoff,0.035,0.000,0.018,,0,8041,whole sign-off on r2b with --record; SIGNOFF PASS with 30 groups passed; see signoff.rst
 r2b-release,2026-12-22,b340a3b,signoff,0.035,0.000,0.018,,0,8041,clean clone; make signoff with the release bars; layout equal to r2b; SIGNOFF PASS with 31 groups and every own check passed; see signoff.rst
+eco-repair-01,2026-12-22,92f3d92+scratch,finish,0.046,0.000,0.020,,0,8041,throwaway reg_clk register on a spare flop with the refusal lifted in a scratch copy; hold -7.4 ps at FF mended to +46.4 ps by a later point and two spare buffers; see eco-repair-01.rst
+eco-rev0202-01,2026-12-22,92f3d92+scratch,finish,0.046,0.000,0.020,,0,8041,revision 0x0202 on release 2.1's database; bit 0 back to its own tie cell and bit 1 to its spare; two nets routed again; see eco-rev0202-01.rst
