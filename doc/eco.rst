@@ -122,7 +122,11 @@ three quarters of the patterns every bus of ports or registers runs through
 the values 0 to 255 in an order of its own, and the rest are random. A compare
 of a bus with a small constant, such as the register port's address decode,
 is then met about 48 times, where random patterns alone met it only by
-chance. A net with fewer than 32 ones or zeros is never matched.
+chance. A net with fewer than 32 ones or zeros is never matched. Two nets can
+still agree on every pattern by chance, as two address decodes of release 2.0
+did with release 2.1's, so every release net that a cone reuses is confirmed
+on three further draws of patterns. A net that differs there is barred for
+that match and the cones are built again.
 
 Changed constants are found first. Each revision bit (ID bits 15:0) has its
 own tie cell under the revision pattern of the flow's settings
