@@ -73,9 +73,22 @@ not lay the release out again.
    * - ``eco-handoff``, ``eco-image``
      - the hand-off set and the layout picture of the change
    * - ``eco-check-floorplan``, ``eco-check-layout``, ``eco-check-sensor``,
-       ``eco-check-clocks``, ``eco-check-abstract``, ``eco-check-model``,
-       ``eco-bus-coupling``
-     - the release's own checks on the change's layout
+       ``eco-check-clocks``, ``eco-check-spares``, ``eco-check-abstract``,
+       ``eco-check-model``, ``eco-bus-coupling``
+     - the release's own checks on the change's layout. The floorplan check
+       runs every item of the release's check on the change's placed and
+       routed layout, and the spare check reads the change's list of spares
+       in use
+   * - ``eco-masks``
+     - the mask list: the change's GDS against the release's, layer by layer,
+       written to ``handoff/ibc_search_masks.txt``. It fails when a layer below
+       M1 (in a metal-only change) or V7, M8, V8 or M9 differs
+   * - ``eco-supply-equal``
+     - the supply wiring of the change's DEF, rails and straps on every layer,
+       must equal the release's
+   * - ``eco-crossed``
+     - the release's and the change's testbenches on both routed netlists:
+       each passes on its own and fails on the other's at STATUS and ID
    * - ``eco-abstract-equal``
      - the LEF abstract must equal the release's byte for byte
    * - ``eco-scan-sim``, ``eco-reset-check``
@@ -427,9 +440,10 @@ the ports, pins, outline and reserved tracks are frozen.
 
 In release 2.0 every macro is fixed on its grid from the floorplan on, and
 every stage stops on a macro off its grid or position or on a cell in a
-narrow gap. The floorplan check of a change's layout must therefore judge the
-whole layout, release cells included, like the release's own check. How far
-``eco-check-floorplan`` still falls short of this is given in section Limits.
+narrow gap. The floorplan check of a change's layout therefore judges the
+whole layout, release cells included, with every item of the release's own
+check (``macro_grid``, ``macro_spacing``, ``macro_positions`` and
+``keep_outs`` among them).
 
 
 Limits
@@ -437,10 +451,6 @@ Limits
 
 These parts of the stage are not yet as this document requires.
 
-* ``eco-check-floorplan`` still leaves out the release check's items
-  ``macro_grid``, ``macro_spacing``, ``macro_positions`` and ``keep_outs``, and
-  judges keep-outs for the new cells alone (``scripts/check_eco_placement.tcl``),
-  so it does not yet judge the whole layout.
 * The patch copies the changed register's whole cone from the patched
   synthesis down to nets that the release has, and does not build the change
   from the register's old next state. Release 2.1's STATUS bit, an OR of three
