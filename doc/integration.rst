@@ -126,8 +126,10 @@ Release 2.1 (``eco21``) changes release 2.0 in metal alone, as *ibc_search
 release 2.1* describes. Every cell keeps its master and place, and the
 change's sign-off holds its pins, outline and supply grid to release 2.0's.
 For the top level the items below change. The figures of release 2.1 come
-from its routed layout in ``build/ibc_search_eco21`` and have not been
-measured yet, so those cells stand empty.
+from its routed layout (run eco21-01) and from ``make port-slacks`` on it with
+its hand-off parasitics (run eco21-ports). The LEF abstract equals release
+2.0's byte for byte, so the abstract, the pins and the reserved tracks do not
+change.
 
 .. list-table::
    :header-rows: 1
@@ -141,26 +143,42 @@ measured yet, so those cells stand empty.
      - reads 1 from a write of SENSOR_CONTROL until the ``sensor_clk``
        domain has taken the setting (*ibc_search interface*, section
        Sensor setting)
-     -
+     - eco21-01 (crossed runs)
    * - ID register (0x00)
      - 0x1BC5_0200
      - 0x1BC5_0201
-     -
+     - eco21-01 (crossed runs)
    * - Mask layers new in the release
      - all, since release 2.0 is a new base-layer revision
-     -
-     -
+     - M1 to M7 and V1 to V6; no layer below M1, and none of V7, M8, V8
+       and M9
+     - eco21-01
    * - ``reg_rdata``, setup at SS and hold at FF
      - +1858.7 ps (``reg_rdata[27]``) and +59.7 ps (``reg_rdata[8]``)
-     -
-     - r2b-ports
+     - +1858.8 ps (``reg_rdata[27]``) and +59.9 ps (``reg_rdata[6]``)
+     - r2b-ports, eco21-ports
    * - ``reg_rdata[2]``, setup at SS and hold at FF
      - +2162.2 ps and +63.5 ps
-     -
-     - r2b-ports
+     - +2162.8 ps and +63.6 ps
+     - r2b-ports, eco21-ports
+   * - register port inputs, setup at SS and hold at FF
+     - +1609.4 ps (``reg_addr[12]``) and +23.2 ps (``reg_wdata[23]``)
+     - +1553.7 ps (``reg_addr[10]`` into ``reg_rdata[10]``) and +23.6 ps
+       (``reg_wdata[21]``)
+     - r2b-ports, eco21-ports
+
+The worst setup and hold of every other interface group is within 0.6 ps of
+release 2.0's in eco21-ports.
+
+The change's new paths run from the register port's inputs and from the
+setting sender's three registers into ``reg_rdata[2]``: ``reg_addr[2]``
+reaches it with +1657.8 ps of setup at SS, and ``reg_write`` with +39.8 ps of
+hold at FF.
 
 The mask layers are listed by ``make eco-handoff ECO=eco21`` in
-``ibc_search_masks.txt`` of that layout's hand-off set, and the port timing
+``ibc_search_masks.txt`` of that layout's hand-off set, beside the spare list,
+in which the 24 spares that release 2.1 took into use read ``in use`` with the
+net that each drives, and the port timing
 comes from ``make port-slacks OUT=build/ibc_search_eco21`` (section Port
 timing).
 
