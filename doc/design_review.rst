@@ -784,7 +784,10 @@ the plan allows M1 to change.
      - ``+test=reg_reset`` of the change's testbench, with resets of the new
        minimum entered in each of the first eight ``reg_clk`` cycles after
        the acknowledge, the sensor's setting and STATUS[2] checked after each
-     - open
+     - not mended in metal. The interface requires the 100 ns reset, and
+       ``+test=reg_reset`` of the change's testbench passes at 32 offsets on
+       the RTL and the routed netlist (eco21-full1). A shorter reset can still
+       lose the setting; the RTL fix waits for the next base revision
    * - T2
      - serious
      - ``reg_rdata[2]``'s next state differs from release 2.0's only while
@@ -805,7 +808,10 @@ the plan allows M1 to change.
      - the stage's patch summary, which must list
        ``u_register_file.reg_rdata[2]`` as changed, ``make eco-equiv`` and
        the equivalence check of the sign-off run of ``ibc_search_eco21``
-     - open
+     - closed: the patch lists ``reg_rdata[2]`` as changed, reused nets are
+       confirmed on three further draws after a chance match was found
+       (eco21-01), ``make eco-equiv`` proved the routed netlist, and the
+       equivalence group of eco21-full1 passed
    * - T3
      - moderate
      - With ``test_mode`` at 1 and ``scan_en`` at 0, ``sensor_clk`` still
@@ -823,7 +829,8 @@ the plan allows M1 to change.
        macro's enable stays low until ``test_mode`` falls.
      - ``+test=sensor`` of the change's testbench, with STATUS[2] read after
        the write made in test mode
-     - open
+     - closed: the bench group of eco21-full1 passed, with STATUS[2] read
+       after the write in test mode
    * - T4
      - moderate
      - The plan mends a path that misses with spare buffers or inverter
@@ -854,7 +861,11 @@ the plan allows M1 to change.
      - the stage's timing in both modes at SS and FF with and without the
        bus (``eco.log``, ``reports/eco21_release_slack.txt``), and the slack
        and electrical groups of the sign-off run of ``ibc_search_eco21``
-     - open
+     - closed: the stage mends the change's misses with spares (a hold miss
+       of -7.4 ps mended in eco-repair-01). eco21's only end, ``reg_rdata[2]``,
+       reads +1578.5 ps of setup at SS and +39.6 ps of hold at FF, with the
+       bus +1567.5 and +39.7 ps, and the slack and electrical groups of
+       eco21-full1 passed
    * - T5
      - moderate
      - After release 2.1, ID bit 0's net is driven by ``spare_revision_0``,
@@ -873,7 +884,8 @@ the plan allows M1 to change.
        and carry eco21's patches into it.
      - a trial of the stage on release 2.1's database to 0x0202 and to
        0x0203, read from its patch summary, before any later change
-     - open
+     - closed for 0x0202: eco-rev0202-01 moved bit 0 back to its own tie and
+       bit 1 to its spare and was proved equivalent. 0x0203 was not tried
    * - T6
      - minor
      - The ECO stage states that sign-off counts a cell as added when it
@@ -889,7 +901,8 @@ the plan allows M1 to change.
        first run.
      - the frozen figures of the sign-off run of ``ibc_search_eco21`` against
        ``eco_spares_used.txt``
-     - open
+     - closed: eco21-full1 counts ``cells_added`` 1 and ``cells_removed`` 1,
+       and the spare check holds the 24 spares in use to the stage's list
    * - T7
      - minor
      - The plan measures reach from the target to the farthest corner of the
@@ -904,12 +917,14 @@ the plan allows M1 to change.
        centre is out of reach by corner while another is in reach. None of
        these points lies in the register file. The plan's "register file's
        area" is defined nowhere.
-     - The plan takes the stage's measure, the Manhattan distance from the
-       target to the spare cell's centre, both for choosing the nearest spare
-       and for the 40 um bound, and drops the register file's area.
+     - The stage, the spare check and the plan all measure to the farthest
+       corner of the box around the spare's group, the stage with its 40 um
+       bound and the check with the 20 um rule, and the plan drops the
+       register file's area.
      - the stage's ``reports/eco21_spares.txt`` (each cell, its spare and the
        distance)
-     - open
+     - closed: distances 8.0 to 29.8 um in ``reports/eco21_spares.txt``
+       (eco21-01), measured as the plan and the spare check measure
    * - T8
      - minor
      - The plan lists the layers below M1 as wells, fins, gate, active,
@@ -924,7 +939,9 @@ the plan allows M1 to change.
        compares the supply wiring on M1 to M7 with release 2.0's.
      - the stage's GDS comparison with release 2.0, and the frozen check of
        the sign-off run of ``ibc_search_eco21``
-     - open
+     - closed: ``make eco-masks`` found M1 to M7 and V1 to V6 changed and no
+       kept layer, ``make eco-supply-equal`` found the supply wiring unchanged,
+       and the frozen group of eco21-full1 passed its ten items
    * - T9
      - minor
      - ``reg_rdata`` takes the bit in the cycle in which the request is first
@@ -937,9 +954,9 @@ the plan allows M1 to change.
        testbench written from them.
      - The interface gives the sampled cycle and the bound. With
        ``sensor_clk`` running and no later write or reset, STATUS[2] reads 0
-       at most six ``sensor_clk`` and six ``reg_clk`` cycles after the
-       write's ``reg_ack``, plus one cycle for each of the four synchronizer
-       passes.
+       at most 200 ns after the write's ``reg_ack`` (eight ``sensor_clk`` and
+       eight ``reg_clk`` cycles).
      - ``+test=sensor`` of the change's testbench, reading STATUS[2] in every
        transfer after a write and holding its fall to the bound
-     - open
+     - closed: the bench group of eco21-full1 passed with the bound held in
+       every transfer

@@ -52,3 +52,9 @@ r2b-full1,2026-12-22,516f643,signoff,0.035,0.000,0.018,,0,8041,whole sign-off on
 r2b-release,2026-12-22,b340a3b,signoff,0.035,0.000,0.018,,0,8041,clean clone; make signoff with the release bars; layout equal to r2b; SIGNOFF PASS with 31 groups and every own check passed; see signoff.rst
 eco-repair-01,2026-12-22,92f3d92+scratch,finish,0.046,0.000,0.020,,0,8041,throwaway reg_clk register on a spare flop with the refusal lifted in a scratch copy; hold -7.4 ps at FF mended to +46.4 ps by a later point and two spare buffers; see eco-repair-01.rst
 eco-rev0202-01,2026-12-22,92f3d92+scratch,finish,0.046,0.000,0.020,,0,8041,revision 0x0202 on release 2.1's database; bit 0 back to its own tie cell and bit 1 to its spare; two nets routed again; see eco-rev0202-01.rst
+eco21-01,2026-12-22,92f3d92,eco,0.046,0.000,0.020,0,0,8041,release 2.1 metal-only on r2b; 22 gates on 24 spares; 83 nets routed again; with the bus setup +21.7 ps and hold +16.2 ps; change end reg_rdata[2] +1578.5/+39.6 ps; see eco21-01.rst
+eco21-ports,2026-12-22,92f3d92,ports,,,,,,8041,make port-slacks on eco21-01 with its hand-off SPEF; reg_rdata +1858.8/+59.9 ps; see integration.rst
+eco21-frozen,2026-12-22,92f3d92,signoff,,,,,,8041,sign-off's frozen check alone against release 2.0's final DEF; cells_added 1 cells_removed 1 nets_rerouted 83; see eco21-01.rst
+eco21-full1,2026-12-22,92f3d92,signoff,0.037,0.000,0.018,,0,8041,whole sign-off of ibc_search_eco21 on eco21-01 with --record; SIGNOFF PASS with 31 groups passed; see signoff.rst
+r2b-slack,2026-12-22,f7d2dd8,signoff,0.035,0.000,0.018,,,8041,sign-off's slack group alone on the rebuilt r2b; worst setup east_ready into u_result_queue.east_data[4]; see release2-01.rst
+r2b-ports,2026-12-22,e6fd928,ports,,,,,,8041,make port-slacks on the rebuilt r2b with its hand-off SPEF; see ports-01.rst
