@@ -42,6 +42,41 @@ release 1.1's abstract found no difference. The power split gave 76.46 mW on the
 The same run's sign-off call is ``signoff run signoff/ibc_search.toml --release``, so that command
 passed with nothing open. The commits after b340a3b change documents only. No item is open, so the project has no ``signoff/pending`` file.
 
+eco21-full1
+-----------
+
+eco21-full1 is the whole sign-off run of release 2.1's configuration ``ibc_search_eco21`` on layout
+eco21-01 (``runs/eco21-01.rst``), made on release 2.0's layout as ``make`` rebuilt it at commit
+92f3d92, with the configuration of commit 68387a0. It was started with ``--record -j 8``, which wrote
+the configuration's 21 figures to ``runs/signoff.csv``, and took 44 minutes. Its lines::
+
+  PASS  frozen       10 of 10 items passed, 455 s
+  PASS  equiv        6 of 6 items passed, 456 s
+  PASS  slack        36 of 36 items passed, 600 s
+  PASS  drc          3 of 3 items passed, 2060 s
+          note: the deck ran on 118 of the die's 588 windows; --seed draws others
+  PASS  goals        11 of 11 items passed, 0 s
+  PASS  faults       14 of 14 items passed, 571 s
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ibc_search_eco21: 31 passed; not applicable: antenna, levels, record
+
+Its figures: setup +36.6 ps at SS and hold +17.8 ps at FF, clock slew 41.9 ps at TT, static IR drop
+0.84% on VDD, 0.78% on VSS and 0.76% on AVDD, 0 judged DRC violations with 93,913 stock markers not
+judged, LVS clean, mutants 29 of 30 and 18 of 20 with the same three survivors as release 2.0, lines
+and branches 100%, the bench's 17 items and the gate-level group's 24 on the patched testbench, and
+``cells_added`` 1, ``cells_removed`` 1, ``cells_moved`` and ``cells_resized`` 0, ``nets_rerouted``
+83 and no wire on M8 or M9. The worst setup path is release 2.0's, ``east_ready`` into
+``u_result_queue.east_data[4]``, 1.3 ps better because the constraints resolved the input budget's
+reference register to ``u_reference_store``'s in place of ``u_difference_array``'s. The synthesis of
+the patched RTL with the spares' functions alone has 46,250 cells; it is the equivalence reference,
+and none of it but the patch's 22 gates is laid out.
+
+The equivalence group compared the routed netlist with that synthesis only with ``scan_en`` at 0, and
+its rtl group left 40 of 33,328 compare points to 20,000 random cycles, as for release 2.0. The faults
+group planted each fault of the change's own checks in a copy of the project (floorplan, layout,
+sensor, clocks, spares, scan shift, reset, abstract, timing model, masks, supply wiring and the crossed
+runs) and saw each check fail.
+
 r2b-full1
 ---------
 
