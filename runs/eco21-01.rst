@@ -130,6 +130,33 @@ the other's at STATUS and ID::
   eco-crossed: eco21_on_release: ok   (ID reads 0x1bc50200, expected 0x1bc50201; STATUS[2] read 0)
 
 
+DRC windows
+-----------
+
+Sign-off's DRC checks 118 of the die's 588 windows of 9.95 x 9.54 um, drawn with a preference for
+windows that hold many wires. ``scripts/drc_windows.py`` lists the windows that hold wires of the 83
+nets routed again (82 of them; ``u_register_file._0359_``, which lost its loads, has none) and which of
+them each DRC run drew. 36 windows hold such wires, along the south edge from x 29.9 to 228.8 um and
+up to y 66.8 um east of the register file. The draw of eco21-full1 and two more runs with ``--only drc
+--seed 1`` and ``--seed 2`` (run eco21-drc-seeds, each SIGNOFF PARTIAL with the drc group passed and 0
+judged violations) drew 20 of them::
+
+  make -s eco-layout ECO=eco21   # layout as above
+  signoff run signoff/ibc_search_eco21.toml --only drc --seed 1 -j 3 --out build/signoff/eco21_drc_seed1
+  scripts/drc_windows.py build/ibc_search_eco21/final.def build/ibc_search_eco21/reports/eco21_rerouted_nets.txt \
+    --drc build/signoff/ibc_search_eco21/drc --drc build/signoff/eco21_drc_seed1/drc --drc build/signoff/eco21_drc_seed2/drc
+  drc_windows: 20 of 36 windows drawn in 3 runs
+  drc_windows: not drawn: (7, 0), (8, 0), (9, 0), (10, 0), (11, 0), (11, 1), (11, 2), (12, 1), (12, 2),
+    (13, 1), (13, 2), (14, 2), (15, 1), (16, 1), (16, 2), (19, 0)
+
+The 16 windows that no draw covered were not checked by DRC: columns 7 to 11 of the bottom row (x 69.7
+to 119.4 um, y 0 to 9.5 um), where the register port's input wires run, the windows of rows 1 and 2
+above the register file from x 109.4 to 169.1 um, and window (19, 0). Among them are the windows of the
+spares of groups g002, g003, g010 and g011 and of the wires to them. Two further seeded runs were started and
+stopped unfinished to leave the machine to the release run. The router reported no marker after the
+stage and sign-off's routing group found no fault of the technology LEF's rules on the whole layout,
+which is not the kit's deck.
+
 Not checked here
 ----------------
 
