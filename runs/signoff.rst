@@ -4,19 +4,26 @@ Sign-off record
 Release 2.1
 -----------
 
-Release 2.1 is commit 1ccf64b. In a clean clone of it, with ``build/`` an empty folder, ``make signoff
-SIGNOFF_ARGS=--release THREADS=8`` rebuilt release 2.0 from synthesis to GDS and its hand-off set, with
-its final DEF and GDS equal to r2b's byte for byte, and ran sign-off with the release bars, every own
-check and the power split on it. It then made release 2.1's change on that layout, with its final DEF
-and GDS equal to eco21-01's byte for byte, wrote its hand-off set and mask list, ran sign-off with the
-release bars on ``ibc_search_eco21`` and the own checks of the change. This run is r21-release,
-started at 23:52 and stopped at 02:46 by the end of the session, 174 minutes in. Its lines::
+Release 2.1 is commit 1ccf64b. Its sign-off run is r21-release2: a clean clone of commit 670c25a,
+whose design, flow, checks and configurations equal 1ccf64b's (the later commits change only the
+README and the run records), with ``build/`` an empty folder and an empty ``HOME``, ran ``make signoff
+SIGNOFF_ARGS=--release THREADS=8``. It rebuilt release 2.0 from synthesis to GDS and its hand-off set,
+with its final DEF and GDS equal to r2b's byte for byte (sha256 1b72a0d0... and 169e5068...), and ran
+sign-off with the release bars, every own check and the power split on it. It then made release 2.1's
+change on that layout, with its final DEF and GDS equal to eco21-01's byte for byte (6e1ea542... and
+2a9be61f...), wrote its hand-off set and mask list, ran sign-off with the release bars on
+``ibc_search_eco21`` and every own check of the change, and ended with exit 0 after 188.5 minutes
+(03:50 to 06:58). Its lines::
 
-  SIGNOFF PASS ibc_search: 31 passed; not applicable: frozen, antenna, levels
+  PASS  faults       12 of 12 items passed, 531 s
   PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ibc_search: 31 passed; not applicable: frozen, antenna, levels
+  check_model: PASS, every port of 6 cases from 15 ps below to 3 ps above the block
+  SCAN SHIFT PASS
+  RESET CHECK PASS
   compare_gds_layers: drawn layers that differ: M1, M2, M3, M4, M5, M6, M7, V1, V2, V3, V4, V5, V6
   compare_gds_layers: PASS, no layer that must be kept differs
-  PASS  faults       14 of 14 items passed, 635 s
+  PASS  faults       14 of 14 items passed, 640 s
   PASS  record       23 of 23 items passed, 0 s
   SIGNOFF PASS ibc_search_eco21: 32 passed; not applicable: antenna, levels
   check_floorplan: all checks passed on build/ibc_search_eco21/final.def
@@ -24,20 +31,27 @@ started at 23:52 and stopped at 02:46 by the end of the session, 174 minutes in.
   check_layout: all 8 checks passed on build/ibc_search_eco21/final.def
   check_clocks: all checks passed on build/ibc_search_eco21/final.def
   compare_supply_wiring: PASS, 3 supply nets with the release's wiring
-  eco-abstract-equal: the LEF abstract equals the release's
-  PASS  abstract_pins      504 pins in the abstract, 504 in the DEF, compared by name, direction, layer and shape
-
-Every own check of release 2.0 passed, as did its power split, and the change's floorplan, spare,
-layout, sensor, clock, supply wiring, abstract and mask checks. When the run was stopped the change's
-timing model check was running, and its scan shift, reset check, crossed runs and bus coupling check had
-not started in this run. Those five passed in ``make eco-checks ECO=eco21`` and ``make eco-crossed
-ECO=eco21`` on eco21-01, whose final DEF and GDS equal this run's byte for byte, but not in this clean
-checkout's run.
+  check_model: PASS, every port of 6 cases from 15 ps below to 3 ps above the block
+  SCAN SHIFT PASS
+  RESET CHECK PASS
+  eco-crossed: each testbench passes on its own netlist and fails on the other's at STATUS and ID
+  bus_coupling: setup and hold met with the bus switching
+  eco-checks: every own check passed on the layout of eco21
+  signoff: SIGNOFF PASS and every own check passed on the release and on eco21
 
 Both reports give the verdict PASS with the release flag set and no group left out. The record group
 of each compared its figures with ``runs/signoff.csv`` (r2b-full1 and eco21-full1) and found each within
 its bound. Release 2.0's figures are those of section Release 2.0, and release 2.1's those of section
-eco21-full1.
+eco21-full1. In the crossed runs, release 2.0's testbench failed on the change's routed netlist at the
+ID read (0x1bc50201 where it expects 0x1bc50200) and the STATUS read (bit 2 set), and the change's
+testbench failed on release 2.0's routed netlist at the ID read and at STATUS[2], which must stay set
+until the sensor reset ends; each passed on its own netlist.
+
+The first run of this kind, r21-release (a clean clone of 1ccf64b, started at 23:52 on 2026-12-22),
+gave the same two SIGNOFF PASS verdicts and passed every own check of release 2.0 and all but five of
+the change's. It was stopped by the end of the session at 02:46 while the change's timing model check
+ran, before scan shift, the reset check, the crossed runs and the bus coupling check of the change;
+r21-release2 ran all of them.
 
 Release 2.0
 -----------

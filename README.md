@@ -19,23 +19,21 @@ store's crossbar and aligner sit above and below the difference array (red), whi
 sensor. The vector stores stand in the north-west corner and the source FIFO in the north-east corner.
 The spare groups (black) are spread over the standard-cell area.*
 
-**Status: release 2.1 at commit 1ccf64b, signed off by sign-off on both levels; five own checks of the
-change are not yet rerun from a clean checkout.** From a clean checkout of that commit, `make signoff
-SIGNOFF_ARGS=--release` rebuilt release 2.0 from synthesis to GDS, equal to r2b byte for byte, made
-release 2.1's change on it, equal to eco21-01 byte for byte, wrote both hand-off sets, and gave SIGNOFF
-PASS with the release bars and nothing open on `ibc_search` and on `ibc_search_eco21`. Every own check
-of release 2.0 passed there, and of the change's own checks the floorplan, spare, layout, sensor, clock,
-supply wiring, abstract and mask checks. The run was stopped at the end of the session while the
-change's timing model check ran, so that check, scan shift, the reset check, the crossed runs and the
-bus coupling check of the change passed only on the identical layout in the working build
-(eco21-01), not in this run (r21-release, `runs/signoff.rst`, section Release 2.1). Release 2.0, commit b340a3b, is the base-layer
+**Status: release 2.1 at commit 1ccf64b, signed off by sign-off on both levels, with every own check
+passed on both layouts from a clean checkout.** From a clean checkout whose design, flow and checks
+equal that commit's, with an empty `build/` and `HOME`, `make signoff SIGNOFF_ARGS=--release` rebuilt
+release 2.0 from synthesis to GDS, equal to r2b byte for byte, made release 2.1's change on it, equal to
+eco21-01 byte for byte, wrote both hand-off sets, gave SIGNOFF PASS with the release bars and nothing
+open on `ibc_search` and on `ibc_search_eco21`, and passed every own check on both layouts, the
+change's crossed runs, timing model, scan shift, reset and bus coupling checks included (run
+r21-release2, 188.5 minutes; `runs/signoff.rst`, section Release 2.1). Release 2.0, commit b340a3b, is the base-layer
 revision under release 2.1 and is rebuilt by `make` from the same sources (`runs/signoff.rst`, section
 Release 2.0). Release 1.1, commit 623384c, is rebuilt by checking out that commit and running `make
 signoff` there.
 
 ## Targets and results
 
-| Target | Specification | Release 2.0 (r2b-full1 and r2b-release, r2b) | Release 2.1 (eco21-full1 and r21-release, eco21-01) |
+| Target | Specification | Release 2.0 (r2b-full1 and r2b-release, r2b) | Release 2.1 (eco21-full1 and r21-release2, eco21-01) |
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 3% setup uncertainty, 10 ps hold uncertainty, 5% OCV | setup +35.3 ps, hold +17.8 ps | setup +36.6 ps, hold +17.8 ps |
 | Register and sensor clocks | 200 MHz, 50 MHz, asynchronous | met in both modes at every corner | met in both modes at every corner |
@@ -180,8 +178,8 @@ change needs a reason from a report, a review or a failing test.
 ## Closed and open
 
 Every target in the table above is met in releases 2.0 and 2.1, and sign-off passed with the release
-bars and nothing open on both configurations (r21-release). Every own check passed on both layouts,
-five of the change's in the working build only (section Status). No sign-off item is open, so there is
+bars and nothing open on both configurations (r21-release2). Every own check passed on both layouts
+in the same run. No sign-off item is open, so there is
 no `signoff/pending` file. What remains weak, and is written down in the run
 records and the design review:
 
