@@ -137,25 +137,26 @@ Sign-off's DRC checks 118 of the die's 588 windows of 9.95 x 9.54 um, drawn with
 windows that hold many wires. ``scripts/drc_windows.py`` lists the windows that hold wires of the 83
 nets routed again (82 of them; ``u_register_file._0359_``, which lost its loads, has none) and which of
 them each DRC run drew. 36 windows hold such wires, along the south edge from x 29.9 to 228.8 um and
-up to y 66.8 um east of the register file. The draw of eco21-full1 and two more runs with ``--only drc
---seed 1`` and ``--seed 2`` (run eco21-drc-seeds, each SIGNOFF PARTIAL with the drc group passed and 0
-judged violations) drew 20 of them::
+up to y 66.8 um east of the register file. The draw of eco21-full1 and eleven more runs with ``--only
+drc --seed N`` for N from 1 to 11 (runs eco21-drc-seeds and eco21-drc-seeds2, each SIGNOFF PARTIAL
+with the drc group passed, 3 of 3 items, and 0 judged violations) drew 30 of them::
 
   make -s eco-layout ECO=eco21   # layout as above
   signoff run signoff/ibc_search_eco21.toml --only drc --seed 1 -j 3 --out build/signoff/eco21_drc_seed1
+  ...                            # seeds 2 to 8 at -j 2 or 3, seeds 9 to 11 at -j 4, each with its own --out
   scripts/drc_windows.py build/ibc_search_eco21/final.def build/ibc_search_eco21/reports/eco21_rerouted_nets.txt \
-    --drc build/signoff/ibc_search_eco21/drc --drc build/signoff/eco21_drc_seed1/drc --drc build/signoff/eco21_drc_seed2/drc
-  drc_windows: 20 of 36 windows drawn in 3 runs
-  drc_windows: not drawn: (7, 0), (8, 0), (9, 0), (10, 0), (11, 0), (11, 1), (11, 2), (12, 1), (12, 2),
-    (13, 1), (13, 2), (14, 2), (15, 1), (16, 1), (16, 2), (19, 0)
+    --drc build/signoff/ibc_search_eco21/drc --drc build/signoff/eco21_drc_seed1/drc ... --drc build/signoff/eco21_drc_seed11/drc
+  drc_windows: 30 of 36 windows drawn in 12 runs
+  drc_windows: not drawn: (7, 0), (9, 0), (11, 1), (12, 1), (13, 2), (15, 1)
 
-The 16 windows that no draw covered were not checked by DRC: columns 7 to 11 of the bottom row (x 69.7
-to 119.4 um, y 0 to 9.5 um), where the register port's input wires run, the windows of rows 1 and 2
-above the register file from x 109.4 to 169.1 um, and window (19, 0). Among them are the windows of the
-spares of groups g002, g003, g010 and g011 and of the wires to them. Two further seeded runs were started and
-stopped unfinished to leave the machine to the release run. The router reported no marker after the
-stage and sign-off's routing group found no fault of the technology LEF's rules on the whole layout,
-which is not the kit's deck.
+After the first three draws 16 windows were open; seeds 3 to 8 drew 6 of them and seeds 9 to 11 drew
+4 more. The 6 windows that no draw covered were not checked by DRC: (7, 0) and (9, 0) in the bottom row
+(x 69.7 to 79.6 and 89.6 to 99.5 um, y 0 to 9.5 um), where the register port's input wires run and
+where (7, 0) holds the spares of group g002 that the change took, and (11, 1), (12, 1), (13, 2) and
+(15, 1) above the register file (x 109.4 to 159.2 um, y 9.5 to 28.6 um), which hold 2 to 6 of the
+rerouted nets each. The windows of groups g003, g004, g005, g010 and g011 were drawn. No draw of the
+twelve reached these six, and no further seed was run in the session's time. The router reported no marker after the stage and sign-off's routing group found no
+fault of the technology LEF's rules on the whole layout, which is not the kit's deck.
 
 Not checked here
 ----------------

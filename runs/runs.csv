@@ -59,5 +59,6 @@ eco21-full1,2026-12-22,92f3d92,signoff,0.037,0.000,0.018,,0,8041,whole sign-off 
 r2b-slack,2026-12-22,f7d2dd8,signoff,0.035,0.000,0.018,,,8041,sign-off's slack group alone on the rebuilt r2b; worst setup east_ready into u_result_queue.east_data[4]; see release2-01.rst
 r2b-ports,2026-12-22,e6fd928,ports,,,,,,8041,make port-slacks on the rebuilt r2b with its hand-off SPEF; see ports-01.rst
 eco21-drc-seeds,2026-12-23,1ccf64b,signoff,,,,,0,8041,sign-off's drc group alone on eco21-01 with --seed 1 and --seed 2; 0 judged violations each; 20 of the 36 windows with new wires drawn in three runs; see eco21-01.rst
+eco21-drc-seeds2,2026-12-23,670c25a,signoff,,,,,0,8041,sign-off's drc group alone on eco21-01 with --seed 3 to 11; 0 judged violations each; with eco21-full1 and seeds 1 and 2, 30 of the 36 windows with rerouted wires drawn; see eco21-01.rst
 r21-release,2026-12-23,1ccf64b,signoff,0.037,0.000,0.018,,0,8041,clean clone; make signoff with the release bars; both layouts equal to r2b and eco21-01; SIGNOFF PASS on ibc_search (31) and ibc_search_eco21 (32); stopped at the session end during the change's model check; see signoff.rst
 r21-release2,2026-12-23,670c25a,signoff,0.037,0.000,0.018,,0,8041,clean clone of a commit whose design and flow equal 1ccf64b's; empty HOME; make signoff with the release bars; both layouts equal to r2b and eco21-01; SIGNOFF PASS on ibc_search (31) and ibc_search_eco21 (32); every own check passed on both layouts; 188.5 min; see signoff.rst

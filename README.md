@@ -197,10 +197,10 @@ records and the design review:
 - The stage's setup and slew or load repairs have been tried only on planted faults, and sign-off's
   equivalence check does not read the name map for a register on a spare flop (`doc/eco.rst`, section
   Limits).
-- DRC of release 2.1 ran on 118 of the die's 588 windows in each of three draws (eco21-full1 and two
-  seeded runs), with no judged violation. 36 windows hold wires that the change routed again, and 16 of
-  them, among them those of spare groups g002, g003, g010 and g011, were in no draw and are not checked
-  by the kit's deck (`runs/eco21-01.rst`, section DRC windows).
+- DRC of release 2.1 ran on 118 of the die's 588 windows in each of twelve draws (eco21-full1 and
+  seeded runs with seeds 1 to 11), with no judged violation. 36 windows hold wires that the change
+  routed again, and 6 of them, among them the window of spare group g002, were in no draw and are not
+  checked by the kit's deck (`runs/eco21-01.rst`, section DRC windows).
 - Setup of release 2.1 reads +36.6 ps against release 2.0's +35.3 ps on the same `east_ready` path: the
   constraints resolve the input budget's reference register to a different register of nearly equal
   clock arrival on the two layouts.
