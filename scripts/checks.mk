@@ -59,9 +59,10 @@ check-spares-bad: $(OUT)/final.def $(OUT)/place.def
 	scripts/check_spares_bad.sh
 
 # the whole sign-off: the layout and its views, the sign-off run, then the project's own checks on the
-# routed layout, and the same for each metal-only change made on it since. every step runs even after one
-# has failed, and the target fails at the end if any did.
-RELEASE_CHANGES := eco21
+# routed layout, and the same for each metal-only change made on it since (none on this base revision;
+# RELEASE_CHANGES lists them). every step runs even after one has failed, and the target fails at the end
+# if any did.
+RELEASE_CHANGES :=
 SIGNOFF_FOLDER := build/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= 8
 FINAL_NETLIST := $(OUT)/final.v
@@ -91,7 +92,7 @@ signoff:
 	  echo "signoff: failed:$$failed"; \
 	  exit 1; \
 	fi; \
-	echo "signoff: SIGNOFF PASS and every own check passed on the release and on $(RELEASE_CHANGES)"
+	echo "signoff: SIGNOFF PASS and every own check passed on the release$(if $(RELEASE_CHANGES), and on $(RELEASE_CHANGES))"
 
 # power at the specified pace: sign-off's power check on the paced run's steady window, on the same
 # layout, then both runs split into SRAMs, clock network, other dynamic power and leakage

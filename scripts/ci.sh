@@ -27,11 +27,6 @@ signoff run signoff/ibc_search.toml --only lock,design,bench,coverage,mutants -j
   --out build/signoff/ci_function > build/ci/signoff_function.log 2>&1 &
 function_job=$!
 
-# release 2.1's change: the patched copy, its testbench and mutants
-{ make eco-src ECO=eco21 && signoff run signoff/ibc_search_eco21.toml --only lock,design,bench,mutants -j 4 \
-  --out build/signoff/ci_function_eco21; } > build/ci/signoff_function_eco21.log 2>&1 &
-function_eco21_job=$!
-
 step model_tests python3 -m unittest discover -s model
 step reset_check_rtl make -s reset-check-rtl
 step place make place THREADS=8
@@ -55,7 +50,6 @@ judge() {
 }
 
 judge signoff_function $function_job
-judge signoff_function_eco21 $function_eco21_job
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"

@@ -16,7 +16,7 @@ package ibc_bench_pkg;
   localparam logic [15:0] ADDR_SENSOR_CONTROL = 16'h0024;
   localparam logic [15:0] ADDR_SENSOR_CODE    = 16'h0028;
 
-  localparam logic [31:0] ID_VALUE = 32'h1BC5_0200;
+  localparam logic [31:0] ID_VALUE = 32'h1BC5_0300;
 
   localparam int RW_COUNT = 6;
   localparam logic [15:0] RW_ADDRESS [RW_COUNT] = '{

@@ -20,6 +20,7 @@ module register_master (
   bit ack_before = 0;
   bit request_open = 0;
   bit sensor_enable_written = 0;
+  realtime ack_time = 0;
   int timeout_edges = 400;
 
   initial begin
@@ -92,6 +93,7 @@ module register_master (
       end
     end while (reg_ack !== 1'b1);
     read_data = reg_rdata;
+    ack_time = $realtime;
     note_progress();
     if (strict && waited != 2) begin
       error($sformatf("reg_ack for %s came %0d cycles after reg_req rose, expected 2",

@@ -6,7 +6,7 @@ module reset_check_tb;
   localparam realtime REGISTER_PERIOD = 5.0;
   localparam realtime SENSOR_PERIOD = 20.0;
   localparam int RESET_CYCLES = 4;
-  localparam logic [31:0] ID_VALUE = 32'h1BC5_0200;
+  localparam logic [31:0] ID_VALUE = 32'h1BC5_0300;
 
   logic         clk;
   logic         rst_n;
