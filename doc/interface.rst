@@ -314,11 +314,13 @@ A transfer completes in the ``reg_clk`` cycle in which ``reg_req`` and
 of one cycle, high in the cycle after ``reg_req`` is first seen high, and it
 is never high in two cycles in a row, so a master that keeps ``reg_req`` high
 gets one transfer every two cycles. ``reg_rdata`` is valid with ``reg_ack``
-and 0 in every other cycle. A read returns the register's value in the cycle
-in which its request is first seen, the cycle before ``reg_ack``. A write to a
-read-only register or to an unmapped address is acknowledged and has no
-effect. A read of an unmapped address returns 0, as do the bits of a register
-that no field names.
+and 0 in every other cycle, and it is 0 in the acknowledge of a write. A read
+returns the register's value in the cycle in which its request is first seen,
+the cycle before ``reg_ack``. Every address that the table does not list,
+unaligned ones such as 0x01 included, is unmapped. A write to a read-only
+register or to an unmapped address is acknowledged and has no effect. A read
+of an unmapped address returns 0, as do the bits of a register that no field
+names.
 
 .. list-table:: Registers (byte addresses)
    :header-rows: 1
@@ -382,7 +384,8 @@ that no field names.
    * - 0x28
      - SENSOR_CODE
      - RO
-     - [9:0] last code captured, [16] a code was captured since enable
+     - [9:0] last code captured, 0 for a code taken with the sensor
+       disabled, [16] a code was captured since enable
      -
 
 ID reads 0x1BC5_0100 in releases 1.0 and 1.1, 0x1BC5_0200 in release 2.0 and
@@ -398,12 +401,13 @@ PICTURE must come with a ``new_picture`` command (*ibc_search specification*,
 section Block search). LATENCY and BLOCKS count from the last core reset, and
 the two latencies are those defined in *ibc_search specification*, section
 Pipeline and latency budgets. LATENCY and BLOCKS show the last status bundle
-that reached the register file. A block counts in BLOCKS when its result enters
-the result queue, which can be before its East beats leave. STATUS[0] follows
-the core's configured flag through a synchronizer. STATUS[1] is given in
-section Configuration and the block that uses it, and STATUS[2] in section
-Sensor setting. A read of a read-write register returns the value last
-written, whether or not it has reached the core or the sensor.
+that reached the register file. A block counts in BLOCKS when it commits
+(*ibc_search specification*, section Pipeline and latency budgets), which under
+an East stall can be one block before its result enters the result queue.
+STATUS[0] follows the core's configured flag through a synchronizer.
+STATUS[1] is given in section Configuration and the block that uses it, and
+STATUS[2] in section Sensor setting. A read of a read-write register returns
+the value last written, whether or not it has reached the core or the sensor.
 
 
 Configuration and the block that uses it
@@ -413,12 +417,19 @@ A write to the configuration is sent to the core with the whole configuration,
 as one bundle. STATUS[1] reads 1 from the write until the core has taken that
 bundle and the handshake has completed. A write that arrives while a bundle is
 in flight is held and sent after it, so several writes during one transfer
-reach the core together. The core takes the configuration as one set when a
-block's list build starts. A write is therefore used by the first block whose
-list build starts after its bundle has landed. Whether a block already waiting
-or running uses it is not defined. To make the first block definite, the host
-writes while no command is queued or running, waits for STATUS[1] to read 0,
-and only then sends the next command.
+reach the core together. With no later write or reset, STATUS[1] reads 0 at
+most eight ``clk`` and eight ``reg_clk`` cycles after the write's ``reg_ack``,
+one transfer later for a write held behind a transfer in flight. After a core
+reset STATUS[1] reads 1 from at most four ``reg_clk`` cycles after the core
+enters reset until the configuration sent again has landed and its handshake
+has completed.
+
+The core takes the configuration as one set when a block's list build starts.
+A write is therefore used by the first block whose list build starts after its
+bundle has landed. Whether a block already waiting or running uses it is not
+defined. To make the first block definite, the host writes while no command is
+queued or running, waits for STATUS[1] to read 0, and only then sends the next
+command.
 
 
 Sensor setting
@@ -730,8 +741,11 @@ Requests that meet
        its command or its source. ``north_cmd_ready`` is also low while the
        core is not configured.
    * - East not ready
-     - Up to two results wait in the result queue. When it is full, a
-       finished block waits to commit and the next block does not start.
+     - Up to two results wait in the result queue, the one offered on East
+       among them until its last beat has been loaded into the port's
+       two-beat output stage, and one committed result waits in front of the
+       queue. When all are full, a finished block waits to commit and the
+       next block does not start.
    * - Map clear and map set of one bit in one cycle
      - The clear wins, and a word of the half being cleared is dropped.
 
@@ -782,10 +796,12 @@ asserted alone, with the effects given in the table below.
        is acknowledged after it. The register file then sends the reset
        configuration, and the core uses it from the first list build after
        it lands. The core keeps running and stays configured, so blocks in
-       between use the old configuration. The reset value of SENSOR_CONTROL
-       is sent as well, so the sensor is disabled, provided the reset lasts
-       at least 100 ns with ``sensor_clk`` running while a setting is in
-       flight (section Sensor setting).
+       between use the old configuration. In a picture of another size,
+       results are not defined from the first block that uses the reset
+       configuration until the next ``new_picture`` command. The reset value
+       of SENSOR_CONTROL is sent as well, so the sensor is disabled,
+       provided the reset lasts at least 100 ns with ``sensor_clk`` running
+       while a setting is in flight (section Sensor setting).
    * - ``sensor_rst_n``
      - Enable, trim, the last code and the captured flag return to their
        reset values, so the sensor is disabled.
@@ -812,8 +828,11 @@ Sensor code
 
 With the sensor enabled, ``sensor_code`` carries the sensor's code of the
 previous ``sensor_clk`` cycle, launched from a flop. With the sensor disabled
-it is 0. SENSOR_CODE bit 16 is set once a code taken with the sensor enabled
-has been captured and is cleared when the sensor is disabled. While
-``test_mode`` is 1 the sensor macro's clock is stopped and ``sensor_code`` is
-held low. The other flops of the ``sensor_clk`` domain keep running, so a
-setting is still taken and acknowledged in test mode.
+it is 0. The code for a temperature, supply and trim is the macro's own. The
+delivered model puts out ``temperature_code`` of the testbench package
+``sensor_feed_pkg`` (300 until a run changes it) plus the trim, modulo 1024,
+while it is enabled. SENSOR_CODE bit 16 is set once a code taken with the
+sensor enabled has been captured and is cleared when the sensor is disabled.
+While ``test_mode`` is 1 the sensor macro's clock is stopped and
+``sensor_code`` is held low. The other flops of the ``sensor_clk`` domain keep
+running, so a setting is still taken and acknowledged in test mode.
