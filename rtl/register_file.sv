@@ -53,6 +53,11 @@ module register_file (
   localparam logic [16:0] RESET_DEFAULT1 = {9'h000, 8'hF0};
   localparam logic [5:0]  RESET_TRIM = 6'h20;
 
+  // hold-off of a sender after its own reset, in cycles after the reset
+  localparam logic [3:0]  SETTING_HOLD_OFF = 4'd8;
+  localparam logic [3:0]  SETTING_LOAD_POINT = 4'd3;
+  localparam logic [3:0]  STATUS_HOLD_OFF = 4'd9;
+
   // register port
   logic        access;
   logic        write_access;
@@ -90,7 +95,10 @@ module register_file (
   logic [16:0] bundle_default1;
 
   logic        setting_pending;
+  logic        setting_loaded;
+  logic [3:0]  setting_hold_off;
   logic        setting_acknowledge_sync;
+  logic        setting_load;
   logic        setting_start;
   logic        setting_in_flight;
 
@@ -102,7 +110,9 @@ module register_file (
   logic        config_acknowledge;
   logic        unconfigured;
   logic        status_request;
+  logic [3:0]  status_hold_off;
   logic        status_acknowledge_sync;
+  logic        status_start;
   logic [7:0]  status_bundle_refine;
   logic [7:0]  status_bundle_winner;
   logic [31:0] status_bundle_blocks;
@@ -191,19 +201,17 @@ module register_file (
   // pending resets to one, so the whole set is sent again after a reset of this domain
   sync_2ff u_config_acknowledge_sync (
     .clk      (reg_clk),
-    .rst_n    (reg_rst_n),
     .async_in (config_acknowledge),
     .sync_out (config_acknowledge_sync)
   );
 
   sync_2ff u_unconfigured_sync (
     .clk      (reg_clk),
-    .rst_n    (reg_rst_n),
     .async_in (unconfigured),
     .sync_out (unconfigured_sync)
   );
 
-  assign config_start = !config_request && !config_acknowledge_sync && (config_pending || unconfigured_sync);
+  assign config_start = reg_rst_n && !config_request && !config_acknowledge_sync && (config_pending || unconfigured_sync);
   assign config_in_flight = config_pending || config_request || config_acknowledge_sync;
 
   always_ff @(posedge reg_clk) begin
@@ -239,23 +247,43 @@ module register_file (
   // sensor setting sender
   sync_2ff u_setting_acknowledge_sync (
     .clk      (reg_clk),
-    .rst_n    (reg_rst_n),
     .async_in (setting_acknowledge),
     .sync_out (setting_acknowledge_sync)
   );
 
-  assign setting_start = !setting_request && !setting_acknowledge_sync && setting_pending;
-  assign setting_in_flight = setting_pending || setting_request || setting_acknowledge_sync;
+  // A reset can cut a request that sensor_clk has sampled and not yet taken, and sensor_clk may be stopped
+  // meanwhile. After the reset the bundle is loaded once a running sensor side can no longer take the cut
+  // request, and the request rises three cycles later, when an acknowledge of that request would have come
+  // through the synchronizer. A sensor side that takes the cut request after that reads the new bundle.
+  assign setting_load = reg_rst_n && setting_pending && !setting_loaded && !setting_request
+                        && !setting_acknowledge_sync && (setting_hold_off == '0 || setting_hold_off == SETTING_LOAD_POINT);
+  assign setting_start = setting_hold_off == '0 && !setting_request && !setting_acknowledge_sync
+                         && (setting_pending || setting_loaded);
+  assign setting_in_flight = setting_pending || setting_loaded || setting_request || setting_acknowledge_sync;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      setting_hold_off <= SETTING_HOLD_OFF;
+    end else if (setting_hold_off != '0) begin
+      setting_hold_off <= setting_hold_off - 4'd1;
+    end
+  end
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       setting_pending <= 1'b1;
+      setting_loaded <= 1'b0;
       setting_request <= 1'b0;
     end else begin
       if (setting_write) begin
         setting_pending <= 1'b1;
-      end else if (setting_start) begin
+      end else if (setting_load) begin
         setting_pending <= 1'b0;
+      end
+      if (setting_start) begin
+        setting_loaded <= 1'b0;
+      end else if (setting_load) begin
+        setting_loaded <= 1'b1;
       end
       if (setting_start) begin
         setting_request <= 1'b1;
@@ -266,7 +294,7 @@ module register_file (
   end
 
   always_ff @(posedge reg_clk) begin
-    if (setting_start) begin
+    if (setting_load) begin
       setting_enable <= sensor_enable;
       setting_trim <= sensor_trim;
     end
@@ -275,7 +303,6 @@ module register_file (
   // status receiver
   sync_2ff u_status_request_sync (
     .clk      (reg_clk),
-    .rst_n    (reg_rst_n),
     .async_in (status_request),
     .sync_out (status_request_sync)
   );
@@ -299,7 +326,6 @@ module register_file (
   // sensor code receiver
   sync_2ff u_readback_request_sync (
     .clk      (reg_clk),
-    .rst_n    (reg_rst_n),
     .async_in (readback_request),
     .sync_out (readback_request_sync)
   );
@@ -321,7 +347,6 @@ module register_file (
   // configuration receiver in clk
   sync_2ff u_config_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
     .async_in (config_request),
     .sync_out (config_request_sync)
   );
@@ -355,15 +380,26 @@ module register_file (
   // status sender in clk
   sync_2ff u_status_acknowledge_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
     .async_in (status_acknowledge),
     .sync_out (status_acknowledge_sync)
   );
 
+  assign status_start = rst_n && status_hold_off == '0 && !status_request && !status_acknowledge_sync;
+
+  // after a reset the request stays low until an acknowledge of the request that the reset cut has come
+  // through the synchronizer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_hold_off <= STATUS_HOLD_OFF;
+    end else if (status_hold_off != '0) begin
+      status_hold_off <= status_hold_off - 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_request <= 1'b0;
-    end else if (!status_request && !status_acknowledge_sync) begin
+    end else if (status_start) begin
       status_request <= 1'b1;
     end else if (status_request && status_acknowledge_sync) begin
       status_request <= 1'b0;
@@ -371,7 +407,7 @@ module register_file (
   end
 
   always_ff @(posedge clk) begin
-    if (!status_request && !status_acknowledge_sync) begin
+    if (status_start) begin
       status_bundle_refine <= status_max_refine_latency;
       status_bundle_winner <= status_max_winner_latency;
       status_bundle_blocks <= status_block_count;

@@ -35,7 +35,6 @@ module sensor_control (
   // setting receiver
   sync_2ff u_setting_request_sync (
     .clk      (sensor_clk),
-    .rst_n    (sensor_rst_n),
     .async_in (setting_request),
     .sync_out (setting_request_sync)
   );
@@ -87,12 +86,11 @@ module sensor_control (
   // code readback sender
   sync_2ff u_readback_acknowledge_sync (
     .clk      (sensor_clk),
-    .rst_n    (sensor_rst_n),
     .async_in (readback_acknowledge),
     .sync_out (readback_acknowledge_sync)
   );
 
-  assign readback_start = !readback_request && !readback_acknowledge_sync;
+  assign readback_start = sensor_rst_n && !readback_request && !readback_acknowledge_sync;
 
   always_ff @(posedge sensor_clk) begin
     if (!sensor_rst_n) begin

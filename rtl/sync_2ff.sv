@@ -2,7 +2,6 @@ module sync_2ff #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk,
-  input  logic             rst_n,
   input  logic [WIDTH-1:0] async_in,
   output logic [WIDTH-1:0] sync_out
 );
@@ -10,14 +9,10 @@ module sync_2ff #(
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
 
+  // no reset, so that a domain leaves its reset seeing the far side's true level
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage1 <= '0;
-      stage2 <= '0;
-    end else begin
-      stage1 <= async_in;
-      stage2 <= stage1;
-    end
+    stage1 <= async_in;
+    stage2 <= stage1;
   end
 
   assign sync_out = stage2;

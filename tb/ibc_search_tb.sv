@@ -38,9 +38,11 @@ module ibc_search_tb;
     end
   end
 
-  // the sensor run stops sensor_clk for a while; it stops low and keeps its phase
+  // the sensor run stops sensor_clk for a while; it stops low and keeps its phase. A run can delay one edge
+  // by sensor_delay to move the phase.
   localparam realtime SENSOR_PERIOD = 20.0;
   bit sensor_clock_stopped = 0;
+  realtime sensor_delay = 0;
 
   initial begin
     #3.7;
@@ -49,6 +51,10 @@ module ibc_search_tb;
         sensor_clk = ~sensor_clk;
       end
       #(SENSOR_PERIOD / 2.0);
+      if (sensor_delay > 0) begin
+        #(sensor_delay);
+        sensor_delay = 0;
+      end
     end
   end
 
@@ -1578,6 +1584,262 @@ module ibc_search_tb;
     wait_sensor_code(code_of(500, 'h09), code_of(500, 'h16), "first write after the sensor resets", code_of(500, 'h17));
   endtask
 
+  // resets of one domain across the handshakes
+  bit core_released_last = 0;
+  localparam int SWEEP_PHASES = 4;
+  localparam realtime PHASE_STEP = 1.2;
+  localparam int SWEEP_CYCLES = 48;
+  localparam int STOP_EDGES = 6;
+  localparam int RESTART_STEPS = 12;
+  localparam int BUNDLE_OFFSETS = 8;
+
+  // sensor_clk edges come later by delay from here on, which moves their phase against reg_clk
+  task automatic shift_sensor_phase(realtime delay);
+    @(negedge sensor_clk);
+    #1;
+    sensor_delay = delay;
+    @(posedge sensor_clk);
+  endtask
+
+  // the caller starts at a falling edge of reg_clk, and the release falls on one, so that an access can
+  // be raised in the first cycle after the reset
+  task automatic pulse_register_reset(int cycles, output realtime released);
+    reg_rst_n = 1'b0;
+    repeat (cycles) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    released = $realtime;
+  endtask
+
+  // after a register reset STATUS[2] reads 1 until the reset setting (disabled, trim 0x20) is in force, so
+  // sensor_code is 0 from the first read that finds the bit clear and stays 0
+  task automatic check_reset_setting(string step, bit first_access, logic [31:0] first_status, realtime released,
+                                     inout realtime shortest, inout realtime longest);
+    logic [31:0] value;
+    int reads = 0;
+    realtime cleared;
+    do begin
+      u_register.read(ADDR_STATUS, value);
+      reads++;
+      if (first_access && reads == 1 && value !== first_status) begin
+        error($sformatf("%s: STATUS reads 0x%08h in the first access after the reset, expected 0x%08h", step, value,
+                        first_status));
+      end
+    end while (value[2] === 1'b1 && reads < 200);
+    if (value[2] !== 1'b0) begin
+      error($sformatf("%s: STATUS still reads 0x%08h after %0d reads", step, value, reads));
+      return;
+    end
+    cleared = u_register.ack_time - reg_period - released;
+    shortest = (cleared < shortest) ? cleared : shortest;
+    longest = (cleared > longest) ? cleared : longest;
+    if (sensor_code !== 10'h0) begin
+      error($sformatf("%s: STATUS[2] reads 0 while sensor_code is %0d, so the reset setting is not in force", step,
+                      sensor_code));
+    end
+    u_register.read_check(ADDR_SENSOR_CONTROL, RW_RESET[5], step);
+    repeat (2) @(negedge sensor_clk);
+    u_register.read(ADDR_STATUS, value);
+    if (value[2] !== 1'b0 || sensor_code !== 10'h0) begin
+      error($sformatf("%s: later STATUS reads 0x%08h with sensor_code %0d, expected bit 2 clear and code 0", step,
+                      value, sensor_code));
+    end
+  endtask
+
+  // register resets of four cycles entered in each reg_clk cycle from a setting write's reg_ack until well
+  // after its handshake, at several phases of sensor_clk
+  task automatic setting_reset_sweep();
+    realtime released;
+    realtime shortest = 1.0e6;
+    realtime longest = 0;
+    int failed = 0;
+    int errors;
+    set_temperature(417);
+    for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+      for (int delay = 0; delay <= SWEEP_CYCLES; delay++) begin
+        errors = error_count;
+        u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_0001 | (32'(delay) << 8));
+        repeat (delay) @(negedge reg_clk);
+        pulse_register_reset(4, released);
+        check_reset_setting($sformatf("register reset %0d cycles after a setting write, phase %0d", delay, phase), 1,
+                            32'h0000_0007, released, shortest, longest);
+        failed += (error_count != errors);
+      end
+      shift_sensor_phase(PHASE_STEP);
+    end
+    $display("setting resets: %0d of %0d failed, STATUS[2] read 0 from %0.1f to %0.1f ns after the release", failed,
+             SWEEP_PHASES * (SWEEP_CYCLES + 1), shortest, longest);
+  endtask
+
+  // sensor_clk stopped after a setting write, a register reset while it is stopped, and sensor_clk started
+  // again up to 200 ns after the release
+  task automatic setting_stopped_sweep();
+    logic [31:0] value;
+    realtime released;
+    realtime shortest = 1.0e6;
+    realtime longest = 0;
+    realtime restart;
+    int failed = 0;
+    int errors;
+    string step;
+    set_temperature(417);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int edges = 0; edges <= STOP_EDGES; edges++) begin
+        for (int index = 0; index < RESTART_STEPS; index++) begin
+          restart = (index < 9) ? 10.0 * index : 40.0 * (index - 6);
+          step = $sformatf("sensor_clk stopped %0d edges after a setting write, restarted %0.0f ns after a register reset of %0d cycles",
+                           edges, restart, 4 + 20 * phase);
+          errors = error_count;
+          u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_0001 | (32'((index + RESTART_STEPS * edges) % 64) << 8));
+          repeat (edges) @(posedge sensor_clk);
+          #1;
+          sensor_clock_stopped = 1;
+          wait (sensor_clk === 1'b0);
+
+          // the sensor side drops its acknowledge at the sixth edge after the request rose at the earliest, so
+          // up to five edges the transfer is still in flight
+          if (edges <= 5) begin
+            u_register.read(ADDR_STATUS, value);
+            if (value[2] !== 1'b1) begin
+              error($sformatf("%s: STATUS reads 0x%08h while sensor_clk is stopped with the setting in flight", step,
+                              value));
+            end
+          end
+          @(negedge reg_clk);
+          pulse_register_reset(4 + 20 * phase, released);
+          fork
+            begin
+              #(restart);
+              sensor_clock_stopped = 0;
+            end
+            begin
+              u_register.read(ADDR_STATUS, value);
+              if (value !== 32'h0000_0007) begin
+                error($sformatf("%s: STATUS reads 0x%08h in the first access after the reset, expected 0x00000007",
+                                step, value));
+              end
+              while (sensor_clock_stopped) begin
+                u_register.read(ADDR_STATUS, value);
+                if (sensor_clock_stopped && value[2] !== 1'b1) begin
+                  error($sformatf("%s: STATUS reads 0x%08h while sensor_clk is stopped with the reset setting in flight",
+                                  step, value));
+                end
+              end
+            end
+          join
+          check_reset_setting(step, 0, 32'h0, released, shortest, longest);
+          failed += (error_count != errors);
+        end
+      end
+      shift_sensor_phase(2.5);
+    end
+    $display("stopped sensor_clk: %0d of %0d failed, STATUS[2] read 0 from %0.1f to %0.1f ns after the release",
+             failed, 2 * (STOP_EDGES + 1) * RESTART_STEPS, shortest, longest);
+  endtask
+
+  // LATENCY and BLOCKS after a core reset come from one status bundle, the last one before the reset or a
+  // later one, never from two
+  task automatic check_status_bundle(int offset);
+    logic [31:0] value;
+    logic [31:0] old_value [2];
+    logic [15:0] address [2] = '{ADDR_BLOCKS, ADDR_LATENCY};
+    bit renewed = 0;
+    wait_blocks_register(blocks_done, $sformatf("status before core reset %0d", offset));
+    u_register.read(ADDR_BLOCKS, old_value[0]);
+    u_register.read(ADDR_LATENCY, old_value[1]);
+    wait_clk(offset);
+    core_reset(4, 0);
+    for (int read_index = 0; read_index < 24; read_index++) begin
+      u_register.read(address[read_index % 2], value);
+      if (value != 0 && (value != old_value[read_index % 2] || renewed)) begin
+        error($sformatf("%s reads 0x%08h after core reset %0d, with BLOCKS 0x%08h and LATENCY 0x%08h before it, and %0s a cleared register",
+                        register_name(address[read_index % 2]), value, offset, old_value[0], old_value[1],
+                        renewed ? "after" : "before"));
+      end
+      renewed |= (value == 0 && old_value[read_index % 2] != 0);
+    end
+    if (!renewed) begin
+      error($sformatf("BLOCKS and LATENCY still read 0x%08h and 0x%08h after core reset %0d", old_value[0],
+                      old_value[1], offset));
+    end
+  endtask
+
+  // STATUS from the first access after a register reset: 0x6 while the core is held in reset, 0x7 with it
+  // configured
+  task automatic status_reset_checks();
+    logic [31:0] value;
+    realtime released;
+    realtime shortest = 1.0e6;
+    realtime longest = 0;
+    int errors = error_count;
+
+    // status bundles, with three blocks run again before each later reset
+    command_hold = 0;
+    for (int offset = 0; offset < BUNDLE_OFFSETS; offset++) begin
+      if (offset > 0) begin
+        command_hold = 3;
+        wait (blocks_done >= 3);
+        command_hold = 0;
+      end
+      check_status_bundle(4 * offset);
+    end
+
+    // core held in reset through register resets of four cycles and of 120 ns
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_resets++;
+    repeat (8) @(negedge clk);
+    for (int length = 4; length <= 24; length += 20) begin
+      @(negedge reg_clk);
+      pulse_register_reset(length, released);
+      u_register.read_check(ADDR_STATUS, 32'h0000_0006,
+                            $sformatf("first access after a register reset of %0d cycles, core in reset", length));
+      for (int index = 0; index < 20; index++) begin
+        u_register.read(ADDR_STATUS, value);
+        if (value !== 32'h0000_0006 && value !== 32'h0000_0002) begin
+          error($sformatf("STATUS reads 0x%08h after a register reset with the core in reset, expected 0x6 or 0x2", value));
+        end
+      end
+      wait_setting(0, "reset setting with the core in reset", 0);
+    end
+
+    release_core_last();
+    wait_status(1, "configuration after the core was released");
+
+    // all three resets together for 120 ns, the core released last
+    @(negedge reg_clk);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    sensor_rst_n = 1'b0;
+    core_resets++;
+    repeat (24) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    sensor_rst_n = 1'b1;
+    u_register.read_check(ADDR_STATUS, 32'h0000_0006, "first access after all three resets, core still in reset");
+    release_core_last();
+    wait_status(1, "configuration after the core was released");
+    wait_setting(0, "reset setting after all three resets", 0);
+
+    // configured core
+    @(negedge reg_clk);
+    pulse_register_reset(4, released);
+    check_reset_setting("register reset with the core configured", 1, 32'h0000_0007, released, shortest, longest);
+    wait_status(1, "configuration after the register reset");
+    $display("status resets: %0d errors", error_count - errors);
+  endtask
+
+  // the core stays in reset after the other two domains have left theirs, and reads as not configured
+  task automatic release_core_last();
+    logic [31:0] value;
+    for (int index = 0; index < 8; index++) begin
+      u_register.read(ADDR_STATUS, value);
+      if (value[31:3] != 0 || value[1:0] !== 2'b10) begin
+        error($sformatf("STATUS reads 0x%08h with the core in reset, expected bit 1 set and bit 0 clear", value));
+      end
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
   initial begin : sequence_main
     logic [31:0] value;
     logic [31:0] configuration [5];
@@ -1591,12 +1853,13 @@ module ibc_search_tb;
       stop_run();
     end
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     case (test_name)
       "workload": case_name = "workload";
       "stalls": case_name = (seed == 1) ? "wide" : (seed == 2) ? "abort" : "workload";
       "core_reset": case_name = "short";
       "paced": case_name = "paced";
-      "idle_reset": case_name = "reset_values";
+      "idle_reset", "setting_reset", "setting_stopped", "status_reset": case_name = "reset_values";
       "sensor": case_name = "corner";
       "sensor_reset": case_name = "lag1";
       "flood": case_name = "workload";
@@ -1619,7 +1882,8 @@ module ibc_search_tb;
     $display("test %s, case %s, seed %0d", test_name, case_dir, seed);
     load_case();
 
-    if (group_count > 1 && test_name inside {"core_reset", "idle_reset", "sensor_reset"}) begin
+    if (group_count > 1 && test_name inside {"core_reset", "idle_reset", "sensor_reset", "setting_reset",
+                                               "setting_stopped", "status_reset"}) begin
       error($sformatf("case %s has register writes between blocks, which test %s does not run", case_name, test_name));
       stop_run();
     end
@@ -1637,6 +1901,7 @@ module ibc_search_tb;
     stalls = (test_name inside {"stalls", "flood"});
     echo = (test_name == "stalls");
     paced = (test_name == "paced");
+    core_released_last = (test_name inside {"idle_reset", "status_reset"});
     if (paced) begin
       steady_blocks = command_count;
       for (int block = 1; block < command_count; block++) begin
@@ -1658,7 +1923,7 @@ module ibc_search_tb;
       begin
         repeat (5) @(negedge sensor_clk);
         @(negedge clk);
-        rst_n = 1'b1;
+        rst_n = !core_released_last;
         repeat (4) @(negedge reg_clk);
         reg_rst_n = 1'b1;
         repeat (2) @(negedge sensor_clk);
@@ -1668,6 +1933,9 @@ module ibc_search_tb;
 
     // first accesses after each reset; the reset setting waits for the sensor domain
     wait (reg_rst_n);
+    if (core_released_last) begin
+      u_register.read_check(ADDR_STATUS, 32'h0000_0006, "first access at power-up, core still in reset");
+    end
     u_register.read_check(ADDR_ID, ID_VALUE, "first access after the register reset");
     expect_setting_busy(1, "reset setting before the sensor reset ends");
     wait (sensor_rst_n);
@@ -1678,6 +1946,9 @@ module ibc_search_tb;
     wait_setting(0, "reset setting at power-up", 0);
 
     // configuration
+    if (core_released_last) begin
+      release_core_last();
+    end
     if (test_name == "reg_reset") begin
       check_reset_values("registers before the case's writes");
     end
@@ -1834,6 +2105,14 @@ module ibc_search_tb;
         test_mode_check();
         test_mode_reset_check();
       end
+      "idle_reset": begin
+        status_reset_checks();
+        setting_reset_sweep();
+        setting_stopped_sweep();
+      end
+      "status_reset": status_reset_checks();
+      "setting_reset": setting_reset_sweep();
+      "setting_stopped": setting_stopped_sweep();
       "stalls": begin
         $display("%0d echo beats, %0d bursts around a move to CTU cx+1", echo_transfers, burst_count);
         if (echo_transfers == 0) begin
