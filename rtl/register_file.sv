@@ -54,8 +54,8 @@ module register_file (
   localparam logic [5:0]  RESET_TRIM = 6'h20;
 
   // hold-off of a sender after its own reset, in cycles after the reset
-  localparam logic [3:0]  SETTING_HOLD_OFF = 4'd8;
-  localparam logic [3:0]  SETTING_LOAD_POINT = 4'd3;
+  localparam logic [3:0]  SETTING_HOLD_OFF = 4'd13;
+  localparam logic [3:0]  SETTING_LOAD_POINT = 4'd8;
   localparam logic [3:0]  STATUS_HOLD_OFF = 4'd9;
 
   // register port
@@ -253,8 +253,9 @@ module register_file (
 
   // A reset can cut a request that sensor_clk has sampled and not yet taken, and sensor_clk may be stopped
   // meanwhile. After the reset the bundle is loaded once a running sensor side can no longer take the cut
-  // request, and the request rises three cycles later, when an acknowledge of that request would have come
-  // through the synchronizer. A sensor side that takes the cut request after that reads the new bundle.
+  // request, and the request rises eight cycles later: the bundle's 20 ns crossing bound, then two cycles
+  // for an acknowledge of a take before that to come through the synchronizer, one for a late sample and
+  // one spare. A sensor side that takes the cut request after that reads the new bundle.
   assign setting_load = reg_rst_n && setting_pending && !setting_loaded && !setting_request
                         && !setting_acknowledge_sync && (setting_hold_off == '0 || setting_hold_off == SETTING_LOAD_POINT);
   assign setting_start = setting_hold_off == '0 && !setting_request && !setting_acknowledge_sync
