@@ -334,7 +334,7 @@ names.
      - ID
      - RO
      - [31:16] block 0x1BC5, [15:8] base revision, [7:0] metal revision
-     - 0x1BC5_0201 (release 2.1)
+     - 0x1BC5_0300 (release 3.0)
    * - 0x04
      - PICTURE
      - RW
@@ -388,8 +388,9 @@ names.
        disabled, [16] a code was captured since enable
      -
 
-ID reads 0x1BC5_0100 in releases 1.0 and 1.1, 0x1BC5_0200 in release 2.0 and
-0x1BC5_0201 in release 2.1, the first metal-only change of base revision 2.
+ID reads 0x1BC5_0100 in releases 1.0 and 1.1, 0x1BC5_0200 in release 2.0,
+0x1BC5_0201 in release 2.1, the first metal-only change of base revision 2,
+and 0x1BC5_0300 in release 3.0, the first release of base revision 3.
 STATUS[2] is new in release 2.1 and reads 0 in every earlier release.
 The base revision is raised with each new base-layer revision. The metal
 revision starts at 0 with each base revision and is raised by each metal-only
@@ -457,10 +458,13 @@ more of each for synchronizers that sample late. The sensor puts out a code
 taken with the new setting two edges after it takes the setting, so
 ``sensor_code`` already carries that code (0 for a disabled sensor) when
 STATUS[2] first reads 0. The bit then stays 0 until the next write of
-SENSOR_CONTROL or the next reset of the ``reg_clk`` domain, except after a
-short register reset (below). A reset of the ``reg_clk`` domain sets the
-setting pending, so STATUS[2] reads 1 after it until the reset setting
-(disabled, trim 0x20) has been sent and acknowledged.
+SENSOR_CONTROL or the next reset of the ``reg_clk`` domain. A reset of the
+``reg_clk`` domain sets the setting pending, so STATUS[2] reads 1 after it
+until the reset setting (disabled, trim 0x20) is in force in the
+``sensor_clk`` domain, whether or not ``sensor_clk`` ran through the reset.
+With ``sensor_clk`` running and no write after the reset, it reads 0 at most
+fifteen ``reg_clk`` cycles plus one transfer of eight cycles of each clock
+(275 ns) after ``reg_rst_n`` rises.
 
 .. list-table:: STATUS[2]
    :header-rows: 1
@@ -488,21 +492,18 @@ setting pending, so STATUS[2] reads 1 after it until the reset setting
        reaches the macro when ``test_mode`` falls.
    * - Reset of ``clk``'s domain alone
      - Unchanged. A transfer in flight goes on undisturbed.
-   * - Reset of ``reg_clk``'s domain alone, of at least 100 ns with
-       ``sensor_clk`` running, at any time
+   * - Reset of ``reg_clk``'s domain alone, at any time, with ``sensor_clk``
+       running or stopped
      - No access is acknowledged during the reset. 1 from the first access
-       after it until the reset setting has been taken and acknowledged. A
-       transfer that the reset interrupted is not completed, and the sensor
-       ends disabled.
-   * - Reset of ``reg_clk``'s domain alone in mid-transfer, shorter than
-       100 ns or with ``sensor_clk`` stopped
-     - 1 from the first access after it, as above, but it can fall before the
-       reset setting is in force (below)
+       after it until the reset setting has been taken and the handshake has
+       completed, and 1 while ``sensor_clk`` is stopped. A transfer that the
+       reset interrupted is not completed, and the sensor ends disabled.
    * - Reset of ``sensor_clk``'s domain alone, before that domain has taken
        the setting in flight
      - 1 during the reset and after it. The request waits through the reset,
-       the setting is taken after it, and the bit falls once that handshake
-       completes. The setting is then in force.
+       the setting is taken at the first ``sensor_clk`` edge after it, and
+       the bit falls once that handshake completes. The setting is then in
+       force.
    * - Reset of ``sensor_clk``'s domain alone, after that domain has taken
        the setting and before the handshake has completed
      - Falls to 0, possibly while the domain is still in reset, since the
@@ -524,25 +525,24 @@ A read of STATUS in the first cycle after a reset ends gives the following.
    * - ``rst_n``
      - as before the reset: 1 while a setting is in flight, else 0
    * - ``reg_rst_n``
-     - 1, and STATUS reads 0x0000_0007 while the core is configured, since
-       the configuration and the setting are both pending
+     - 1. STATUS reads 0x0000_0007 while the core is configured and
+       0x0000_0006 while it is not, since the configuration and the setting
+       are both pending
    * - ``sensor_rst_n``
      - 1 while a setting waits for the sensor or its handshake has not
        completed, else 0
 
 A reset of the ``reg_clk`` domain drops the request of a transfer in flight,
-and the sensor side drops its acknowledge at the third ``sensor_clk`` edge
-after that, or the fourth when its synchronizer samples late. A reset that
-ends before then, or one during which ``sensor_clk`` is stopped, lets the
-register file take that old acknowledge for the acknowledge of the reset
-setting. STATUS[2] then falls while the sensor still holds the setting written
-before the reset. The request of the reset setting lasts only two or three
-``reg_clk`` cycles, and the sensor either misses it and keeps the old setting,
-or takes it late, in which case STATUS[2] reads 1 again for that handshake. A
-reset of ``reg_rst_n`` without ``sensor_rst_n`` must therefore last at least
-five ``sensor_clk`` cycles (100 ns) with ``sensor_clk`` running while a
-setting is in flight, or be followed by a write of SENSOR_CONTROL, for the
-sensor to be known to be disabled.
+which the ``sensor_clk`` domain may already have sampled. The register file
+sees the sensor side's acknowledge as it is through the reset (section
+Resets). It loads the reset setting five ``reg_clk`` cycles after its reset
+ends, when a running ``sensor_clk`` domain can no longer take the dropped
+request, and raises the request eight cycles later, and only while the
+acknowledge is low. A ``sensor_clk`` that restarts in between and takes the
+dropped request returns its acknowledge before the new request rises, so the
+register file waits for it to fall and then sends the reset setting. A
+``sensor_clk`` domain that takes the dropped request later reads the reset
+setting.
 
 The sensor side's acknowledge of a taken setting lasts at least one
 ``sensor_clk`` cycle before a reset of its domain ends it, and a ``reg_clk``
@@ -760,7 +760,14 @@ least four cycles of its running clock. While a domain is in reset, every
 valid and ready that it drives is low, so no port accepts a transfer. A ready
 may rise in the first cycle after the release, and a transfer in that cycle is
 taken normally. Commands are the exception after a core reset, because they
-wait for the configuration.
+wait for the configuration. The synchronizers that carry another domain's
+request, acknowledge and configured levels have no reset and keep sampling
+through a reset, so a domain sees the other domains' levels as they are from
+its first cycle after a reset. A handshake sender that is reset alone starts
+no transfer during its reset and loads no data, and it raises its next
+request only when the receiver can no longer take the one that the reset
+dropped (section Sensor setting). After a core reset the status request
+stays low for nine ``clk`` cycles after the release for that reason.
 
 At power-up the three resets must be asserted together and held until every
 domain has reset, which takes at least four cycles of ``sensor_clk`` (80 ns)
@@ -799,9 +806,8 @@ asserted alone, with the effects given in the table below.
        between use the old configuration. In a picture of another size,
        results are not defined from the first block that uses the reset
        configuration until the next ``new_picture`` command. The reset value
-       of SENSOR_CONTROL is sent as well, so the sensor is disabled,
-       provided the reset lasts at least 100 ns with ``sensor_clk`` running
-       while a setting is in flight (section Sensor setting).
+       of SENSOR_CONTROL is sent as well, and the sensor is disabled when
+       STATUS[2] first reads 0 (section Sensor setting).
    * - ``sensor_rst_n``
      - Enable, trim, the last code and the captured flag return to their
        reset values, so the sensor is disabled.

@@ -569,7 +569,11 @@ throughout, and the clock must run while its reset is asserted. A reset must
 last at least four cycles of its own running clock. Every clock gate is
 forced open while its domain is in reset, so gated registers reset too. Wide
 datapath registers have no reset, and every valid, ready, state register and
-counter has one. While a domain is in reset, every valid and ready that it
+counter has one. The two flops of each ``sync_2ff`` have none, so that a
+domain leaves its reset seeing the other domains' levels as they are, and a
+handshake sender waits after its own reset until the receiver can no longer
+take a request that the reset dropped (*ibc_search interface*, section
+Resets). While a domain is in reset, every valid and ready that it
 drives is low. What a reset of one domain alone does, what the other
 domains see, and how the three resets are ordered at power-up are specified in
 *ibc_search interface*, section Resets.
