@@ -56,6 +56,7 @@ FAULTS = (
     "empty_inserts_history",
     "defaults_not_paired",
     "defaults_not_in_history",
+    "keep_old_picture",
 )
 
 
@@ -188,6 +189,15 @@ def next_position(command, config):
     return 0, 0
 
 
+# the CTU itself or the one left of it in the same CTU row
+def current_or_left(ctu, current):
+    return current is not None and (ctu == current or (ctu[1] == current[1] and ctu[0] == current[0] - 1))
+
+
+def map_index(bx, by):
+    return (by % 8) * 16 + bx % 16
+
+
 class Engine:
     def __init__(self, lanes=64, faults=()):
         for name in faults:
@@ -202,6 +212,9 @@ class Engine:
         self.area = np.zeros((AREA_HEIGHT, AREA_WIDTH), dtype=np.int32)
         self.area_written = np.zeros((AREA_HEIGHT, AREA_WIDTH), dtype=bool)
         self.recon_map = [False] * 128
+        self.searched = [False] * 128
+        self.old_pending = [False] * 128
+        self.old_ctu = None
         self.history = []
         self.vec_ctu = [[None] * 1024 for _ in range(2)]
         self.vec_above = [None] * 1024
@@ -218,17 +231,23 @@ class Engine:
 
     # reconstruction
 
+    # a beat of a block that the previous picture searched and had not reconstructed when the next picture
+    # started is dropped, and that block's row 15 ends the wait for it
     def west_beat(self, x, y, pixels):
         ctu = (x >> 7, y >> 7)
-        current = self.current_ctu
-        keep = current is not None and (
-            ctu == current or (ctu[1] == current[1] and ctu[0] == current[0] - 1))
+        ax = x % AREA_WIDTH
+        ay = y % AREA_HEIGHT
+        index = map_index(x >> 4, y >> 4)
+        old = False
+        if current_or_left(ctu, self.old_ctu):
+            old = self.old_pending[index]
+            if ay % 16 == 15:
+                self.old_pending[index] = False
+        keep = current_or_left(ctu, self.current_ctu) and not old
         if "keep_all_west" in self.faults:
             keep = True
         if not keep:
             return False
-        ax = x % AREA_WIDTH
-        ay = y % AREA_HEIGHT
         self.area[ay, ax:ax + 16] = pixels
         self.area_written[ay, ax:ax + 16] = True
         if ay % 16 == 15:
@@ -390,6 +409,15 @@ class Engine:
 
         new_ctu = (self.previous_command is None or command.new_picture
                    or command.ctu != self.previous_command.ctu)
+        if command.new_picture and "keep_old_picture" not in self.faults:
+            self.old_pending = [searched and not built for searched, built in zip(self.searched, self.recon_map)]
+            self.old_ctu = self.current_ctu
+            trace["old_pending"] = sum(self.old_pending)
+        if new_ctu:
+            for row in range(8):
+                for column in range(8):
+                    self.searched[row * 16 + (command.ctu[0] & 1) * 8 + column] = False
+        self.searched[map_index(command.bx, command.by)] = True
         if "clear_on_ctu_change_only" in self.faults and self.previous_command is not None:
             new_ctu = command.ctu != self.previous_command.ctu
         if new_ctu:
@@ -710,6 +738,8 @@ def print_trace(number, trace, out=sys.stdout):
         format_vector(config.default0), format_vector(config.default1)))
     if "cleared_half" in trace:
         out.write("map half %d cleared\n" % trace["cleared_half"])
+    if "old_pending" in trace:
+        out.write("%d blocks of the previous picture still to come\n" % trace["old_pending"])
     out.write("map_count %d\n" % trace["map_count"])
     out.write("history before  %s\n" % " ".join(format_vector(v) for v in trace["history_before"]))
     for name in trace.get("invalid_neighbors", []):

@@ -378,6 +378,54 @@ def case_corner():
                      "match through the corner register.")
 
 
+# Pictures cut short inside CTU 0, each followed at once by the next, so that under lag 4 the West beats of
+# the last three blocks of a picture arrive after the next picture has started. The first two pictures keep
+# DEFAULT0 (0,16) and DEFAULT1 (-16,16), which point at the block row below, so that a block can list them
+# only on map bits of the picture before, and each picture is the one before moved up by a block row, so
+# that such references would also score well. From the third picture's second block DEFAULT1 (0,-16) gives
+# lists and winners. The third picture reads again the positions that the first searched and the second did
+# not, and from the fourth on each picture is six blocks longer than the one before, so that it reads the
+# positions of the late blocks before it again; the testbench starts these pictures while late beats are
+# still on their way to the banks. Last, a picture of two CTUs by one block row, cut two blocks into CTU 1,
+# leaves late blocks in CTU 1 and in CTU 0 left of it, and the whole picture after it reads those positions
+# again through DEFAULT0 (-64,0).
+LATE_WEST_BLOCKS = (13, 8, 24, 30, 36, 42, 48)
+
+
+def case_late_west():
+    builder = Builder(salt=13)
+    builder.configure(1, 8, 4, 2048, (0, 16), (-16, 16))
+    tall = make_picture(1301, 1, 8 + len(LATE_WEST_BLOCKS))
+    for number, count in enumerate(LATE_WEST_BLOCKS):
+        builder.width_ctus = 1
+        builder.height_blocks = 8
+        builder.picture = tall[16 * number:16 * number + 128].copy()
+        builder.recon_picture = reconstruct(builder.picture, 1302 + number)
+        builder.order = list(block_order(1, 8))
+        builder.position = 0
+
+        # the write waits for every result before it, so it goes after a picture's first block, whose
+        # list is empty under either default
+        if number == 2:
+            builder.blocks(1)
+            builder.configure(default1=(0, -16))
+            count -= 1
+        builder.blocks(count)
+    builder.configure(2, 1, default0=(-64, 0), default1=(-48, 0))
+    builder.new_picture(2, 1, 1310)
+    builder.blocks(10)
+    builder.new_picture(2, 1, 1311)
+    builder.blocks(16)
+    return builder, ("Seven pictures of one CTU by 8 block rows cut short after %s blocks, each followed at once "
+                     "by the next, with DEFAULT0 (0,16) and DEFAULT1 (-16,16), and DEFAULT1 (0,-16) from the second "
+                     "block of the third picture. Each picture is the one before moved up by a block row. Then a "
+                     "picture of 2 CTUs by one block row cut after 10 blocks, whose late blocks lie in CTU 0 and "
+                     "CTU 1, and a whole picture of that size with DEFAULT0 (-64,0) and DEFAULT1 (-48,0). Under lag "
+                     "4 the West beats of the last three blocks of each picture arrive after the next picture has "
+                     "started, and the design must drop them."
+                     % ", ".join(str(count) for count in LATE_WEST_BLOCKS))
+
+
 # a picture that varies slowly, so that a reference one or three pixels off a match still scores far
 # better than an unrelated one; bilinear between random values every 16 pixels
 def make_smooth_picture(seed, width_ctus, height_blocks):
@@ -715,6 +763,7 @@ CASES = {
     "wide": case_wide,
     "corner": case_corner,
     "origin": case_origin,
+    "late_west": case_late_west,
 }
 
 

@@ -11,6 +11,14 @@ from ibc_model import Command, Config, Engine
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 
+def model_block_order(width_ctus, height_blocks):
+    for cy in range((height_blocks + 7) // 8):
+        for cx in range(width_ctus):
+            for iy in range(min(8, height_blocks - 8 * cy)):
+                for ix in range(8):
+                    yield 8 * cx + ix, 8 * cy + iy
+
+
 def engine_at(bx, by, width_ctus=2, height_blocks=16):
     engine = Engine()
     engine.write_register(model.REG_PICTURE, width_ctus | height_blocks << 16)
@@ -301,6 +309,64 @@ class Origin(unittest.TestCase):
         self.assertEqual(sorted(set(ORIGIN_CLASSES) - given), [])
 
 
+class OldPicture(unittest.TestCase):
+    def send_block(self, engine, bx, by, value):
+        return [engine.west_beat(16 * bx, 16 * by + row, [value] * 16) for row in range(16)]
+
+    # commands in block order under lag 4, the West beats of block n-4 before command n
+    def run_picture(self, engine, positions, value, first=True):
+        source = np.zeros((16, 16), dtype=np.int32)
+        for number, (bx, by) in enumerate(positions):
+            if number >= 4:
+                self.send_block(engine, *positions[number - 4], value)
+            engine.search(Command(Command.pack(bx, by, 0, new_picture=number == 0 and first)), source)
+
+    # picture A of 13 blocks, then picture B: the beats of A's last three blocks come after B has started, are
+    # dropped, and the row 15 of each ends the wait for it, so B's own beats of the same block are kept
+    def test_late_beats_are_dropped(self):
+        engine = Engine()
+        engine.write_register(model.REG_PICTURE, 1 | 8 << 16)
+        order = list(model_block_order(1, 8))
+        self.run_picture(engine, order[:13], 1)
+        self.send_block(engine, *order[9], 1)
+        self.run_picture(engine, order[:1], 2)
+        late = [model.map_index(bx, by) for bx, by in order[10:13]]
+        self.assertEqual([index for index in range(128) if engine.old_pending[index]], late)
+        self.assertEqual(self.send_block(engine, 2, 1, 1), [False] * 16)
+        self.assertFalse(engine.recon_map[late[0]])
+        self.assertFalse(engine.old_pending[late[0]])
+        self.assertEqual(self.send_block(engine, 2, 1, 2), [True] * 16)
+        self.assertTrue(engine.recon_map[late[0]])
+        self.assertTrue(all(self.send_block(engine, 0, 0, 2)))
+        self.assertEqual(sum(engine.old_pending), 2)
+
+    # a picture two CTUs wide cut after 10 blocks leaves blocks late in CTU 1 and in CTU 0, left of it
+    def test_late_beats_of_the_left_ctu(self):
+        engine = Engine()
+        engine.write_register(model.REG_PICTURE, 2 | 1 << 16)
+        order = list(model_block_order(2, 1))
+        self.run_picture(engine, order[:10], 1)
+        self.send_block(engine, *order[6], 1)
+        self.run_picture(engine, order[:1], 2)
+        self.assertEqual(engine.old_ctu, (1, 0))
+        self.assertEqual(self.send_block(engine, 7, 0, 1), [False] * 16)
+        self.assertEqual(self.send_block(engine, 8, 0, 1), [False] * 16)
+        self.assertEqual(self.send_block(engine, 7, 0, 2), [True] * 16)
+        self.assertEqual(sum(engine.old_pending), 1)
+
+    # a picture whose beats all went in before the next one leaves nothing to wait for
+    def test_whole_picture_leaves_nothing(self):
+        engine = Engine()
+        engine.write_register(model.REG_PICTURE, 1 | 1 << 16)
+        order = list(model_block_order(1, 1))
+        self.run_picture(engine, order, 1)
+        for position in order[4:]:
+            self.send_block(engine, *position, 1)
+        self.run_picture(engine, order[:1], 2)
+        self.assertEqual(sum(engine.old_pending), 0)
+        self.assertTrue(all(self.send_block(engine, 5, 0, 2)))
+
+
 class Snapshot(unittest.TestCase):
     def test_map_holds_lagged_blocks_of_current_and_left(self):
         import make_cases
@@ -341,6 +407,7 @@ FAULTS = {
     "list_depth_9": "reset_values",
     "defaults_not_paired": "config",
     "defaults_not_in_history": "config",
+    "keep_old_picture": "late_west",
 }
 
 

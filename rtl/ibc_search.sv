@@ -119,6 +119,7 @@ module ibc_search
   logic         bank_write_ready;
   logic         map_clear_valid;
   logic         map_clear_half;
+  logic         picture_start;
   logic [127:0] recon_map;
 
   // slices and sums
@@ -298,6 +299,10 @@ module ibc_search
     .current_ctu_valid (current_ctu_valid),
     .current_ctu_x     (current_ctu_x),
     .current_ctu_y     (current_ctu_y),
+    .block_start       (list_start),
+    .block_column      (list_block_x[3:0]),
+    .block_row         (list_block_y[2:0]),
+    .picture_start     (picture_start),
     .bank_write_valid  (bank_write_valid),
     .bank_write_column (bank_write_column),
     .bank_write_row    (bank_write_row),
@@ -384,6 +389,7 @@ module ibc_search
     .slice_tag                 (slice_tag),
     .map_clear_valid           (map_clear_valid),
     .map_clear_half            (map_clear_half),
+    .picture_start             (picture_start),
     .current_ctu_valid         (current_ctu_valid),
     .current_ctu_x             (current_ctu_x),
     .current_ctu_y             (current_ctu_y),

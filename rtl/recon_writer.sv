@@ -11,6 +11,11 @@ module recon_writer (
   input  logic [4:0]   current_ctu_x,
   input  logic [4:0]   current_ctu_y,
 
+  input  logic         block_start,
+  input  logic [3:0]   block_column,
+  input  logic [2:0]   block_row,
+  input  logic         picture_start,
+
   output logic         bank_write_valid,
   output logic [4:0]   bank_write_column,
   output logic [6:0]   bank_write_row,
@@ -44,6 +49,7 @@ module recon_writer (
 
   // input stage
   logic         stage_valid;
+  logic         stage_in_picture;
   logic [127:0] stage_data;
   logic [3:0]   stage_pair;
   logic [6:0]   stage_row;
@@ -51,6 +57,7 @@ module recon_writer (
   logic [4:0]   stage_ctu_y;
 
   // write buffer of whole beats
+  logic [BUFFER_BEATS-1:0] buffer_in_picture;
   logic [127:0] buffer_data [BUFFER_BEATS];
   logic [3:0]   buffer_pair [BUFFER_BEATS];
   logic [6:0]   buffer_row [BUFFER_BEATS];
@@ -82,9 +89,26 @@ module recon_writer (
   logic block_complete;
   logic [6:0] block_index;
 
+  // previous picture: its current ctu and the blocks whose row 15 is still to come
+  logic         old_valid;
+  logic [4:0]   old_ctu_x;
+  logic [4:0]   old_ctu_y;
+  logic [127:0] old_pending;
+  logic [127:0] searched_map;
+
+  // head of the write buffer
+  logic [6:0] head_index;
+  logic       head_in_area;
+  logic       head_old_ctu;
+  logic       head_old;
+  logic       head_closes;
+
   assign west_accept = west_valid && west_ready;
   assign buffer_full = buffer_count == COUNT_BITS'(BUFFER_BEATS);
-  assign stage_keep = in_area(stage_ctu_x, stage_ctu_y, current_ctu_valid, current_ctu_x, current_ctu_y);
+
+  // a beat of the previous picture's ctus goes on to the buffer, where the head decides whether it is old
+  assign stage_keep = in_area(stage_ctu_x, stage_ctu_y, current_ctu_valid, current_ctu_x, current_ctu_y)
+                      || in_area(stage_ctu_x, stage_ctu_y, old_valid, old_ctu_x, old_ctu_y);
   assign buffer_push = stage_valid && stage_keep && !buffer_full;
   assign stage_leaves = stage_valid && (!stage_keep || !buffer_full);
 
@@ -106,6 +130,15 @@ module recon_writer (
     end else begin
       stage_valid <= west_accept || (stage_valid && !stage_leaves);
       west_ready <= !(west_accept || (stage_valid && !stage_leaves));
+    end
+  end
+
+  // a beat accepted in the cycle that starts a new picture belongs to the picture before
+  always_ff @(posedge clk) begin
+    if (west_accept) begin
+      stage_in_picture <= !picture_start;
+    end else if (picture_start) begin
+      stage_in_picture <= 1'b0;
     end
   end
 
@@ -140,6 +173,19 @@ module recon_writer (
     end
   end
 
+  // a beat leaves the picture when a new one starts, and when the head finds it old at its first word
+  always_ff @(posedge clk) begin
+    for (int beat = 0; beat < BUFFER_BEATS; beat++) begin
+      if (picture_start) begin
+        buffer_in_picture[beat] <= 1'b0;
+      end else if (buffer_push && write_pointer == POINTER_BITS'(beat)) begin
+        buffer_in_picture[beat] <= stage_in_picture;
+      end else if (word_load && !head_word && head_old && read_pointer == POINTER_BITS'(beat)) begin
+        buffer_in_picture[beat] <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (buffer_push) begin
       buffer_data[write_pointer] <= stage_data;
@@ -171,15 +217,25 @@ module recon_writer (
     end
   end
 
+  // buffer head
+  always_comb begin
+    head_index = {buffer_row[read_pointer][6:4], buffer_pair[read_pointer]};
+    head_in_area = in_area(buffer_ctu_x[read_pointer], buffer_ctu_y[read_pointer], current_ctu_valid, current_ctu_x,
+                           current_ctu_y);
+    head_old_ctu = in_area(buffer_ctu_x[read_pointer], buffer_ctu_y[read_pointer], old_valid, old_ctu_x, old_ctu_y);
+    head_old = old_pending[head_index] && head_old_ctu;
+    head_closes = (buffer_count != '0) && head_word && (buffer_row[read_pointer][3:0] == 4'd15);
+  end
+
   // the word is checked against the CTU of the previous cycle to keep the core's CTU registers off the bank port
   // a clear drops the word if it lies in the half being cleared, because the core may name the new CTU only from
   // the cycle after its clear; no word of the new CTU can exist yet
   always_ff @(posedge clk) begin
     if (word_load) begin
-      word_keep <= in_area(buffer_ctu_x[read_pointer], buffer_ctu_y[read_pointer], current_ctu_valid, current_ctu_x, current_ctu_y)
+      word_keep <= head_in_area && buffer_in_picture[read_pointer] && !head_old && !picture_start
                    && !(map_clear_valid && (buffer_pair[read_pointer][3] == map_clear_half));
     end else begin
-      word_keep <= in_area(word_ctu_x, word_ctu_y, current_ctu_valid, current_ctu_x, current_ctu_y)
+      word_keep <= in_area(word_ctu_x, word_ctu_y, current_ctu_valid, current_ctu_x, current_ctu_y) && !picture_start
                    && !(map_clear_valid && (word_column[4] == map_clear_half));
     end
   end
@@ -198,6 +254,81 @@ module recon_writer (
           recon_map[bit_index] <= 1'b0;
         end else if (block_complete && (block_index == 7'(bit_index))) begin
           recon_map[bit_index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // searched map, one cycle after each start, since nothing reads it before the next start. A half that the new
+  // picture has not taken over keeps bits of the picture before, which lie in no CTU that an old beat can match.
+  logic       started;
+  logic       started_clear;
+  logic [6:0] started_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= block_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      started_clear <= map_clear_valid;
+      started_index <= {block_row, block_column};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      searched_map <= '0;
+    end else if (started) begin
+      for (int bit_index = 0; bit_index < 128; bit_index++) begin
+        if (started_index == 7'(bit_index)) begin
+          searched_map[bit_index] <= 1'b1;
+        end else if (started_clear && (bit_index[3] == started_index[3])) begin
+          searched_map[bit_index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // old blocks: searched by the previous picture and neither reconstructed nor closed by a row 15 on its way to
+  // the banks, since the new picture drops every word that recon_writer still holds
+  logic word_closes;
+
+  assign word_closes = word_valid && word_keep && word_column[0] && (word_row[3:0] == 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      old_valid <= 1'b0;
+    end else if (picture_start) begin
+      old_valid <= current_ctu_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (picture_start) begin
+      old_ctu_x <= current_ctu_x;
+      old_ctu_y <= current_ctu_y;
+    end
+  end
+
+  // an old row 15 clears its block from the cycle after its first word has left the head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      old_pending <= '0;
+    end else begin
+      for (int bit_index = 0; bit_index < 128; bit_index++) begin
+        if (picture_start) begin
+          old_pending[bit_index] <= searched_map[bit_index] && !recon_map[bit_index]
+                                    && !(word_closes && (block_index == 7'(bit_index)))
+                                    && !(head_closes && buffer_in_picture[read_pointer] && head_in_area
+                                         && (head_index == 7'(bit_index)));
+        end else if (head_closes && !buffer_in_picture[read_pointer] && head_old_ctu
+                     && (head_index == 7'(bit_index))) begin
+          old_pending[bit_index] <= 1'b0;
         end
       end
     end

@@ -33,6 +33,7 @@ module search_control
   // reconstructed map and current ctu
   output logic                           map_clear_valid,
   output logic                           map_clear_half,
+  output logic                           picture_start,
   output logic                           current_ctu_valid,
   output logic [4:0]                     current_ctu_x,
   output logic [4:0]                     current_ctu_y,
@@ -276,6 +277,7 @@ module search_control
               || command_x[7:3] != current_ctu_x || command_y[7:3] != current_ctu_y;
     map_clear_valid = start && new_ctu;
     map_clear_half = command_x[3];
+    picture_start = start && command_new_picture;
   end
 
   always_ff @(posedge clk) begin
