@@ -232,6 +232,65 @@ module ibc_search_tb;
   int idle_cycles = 0;
   int watchdog_cycles = 20000;
 
+  // A winner may only point at blocks that its own picture has reconstructed: blocks of the same picture
+  // whose West beats had all been accepted before the block's command was, which under the CTU schedule
+  // includes later blocks of the CTU. The check reads the bench's own record of the ports and not the model,
+  // so it also holds where a case's expected results are wrong.
+  int winner_beat = 0;
+  logic [63:0] winner_result [3];
+  int winners_checked = 0;
+  int winners_unreconstructed = 0;
+
+  function automatic bit reconstructed_before(int block, int bx, int by);
+    for (int other = picture_start[block]; other < command_count && picture_start[other] == picture_start[block];
+         other++) begin
+      if (int'(commands[other][7:0]) == bx && int'(commands[other][15:8]) == by) begin
+        return other < west_blocks && west_done_cycle[other] < command_cycle[block];
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic check_winner(int block, string which, int vx, int vy);
+    int x = 16 * int'(commands[block][7:0]) + vx;
+    int y = 16 * int'(commands[block][15:8]) + vy;
+    winners_checked++;
+    for (int by = y >>> 4; by <= (y + 15) >>> 4; by++) begin
+      for (int bx = x >>> 4; bx <= (x + 15) >>> 4; bx++) begin
+        if (!reconstructed_before(block, bx, by)) begin
+          winners_unreconstructed++;
+          error($sformatf("block %0d (%s): %s winner (%0d,%0d) touches block (%0d,%0d), which its picture had not reconstructed before the command",
+                          block, describe_command(commands[block]), which, vx, vy, bx, by));
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic check_winners(int block);
+    logic [31:0] field;
+    if (winner_result[0][55]) begin
+      return;
+    end
+    check_winner(block, "block", beat0_field(winner_result[0], 5), beat0_field(winner_result[0], 6));
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      field = winner_result[1 + quadrant / 2][32 * (quadrant % 2) +: 32];
+      check_winner(block, $sformatf("quadrant %0d", quadrant), quadrant_field(field, 1), quadrant_field(field, 2));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      winner_beat = 0;
+    end else if (east_valid === 1'b1 && east_ready === 1'b1) begin
+      winner_result[winner_beat % 3] = east_data;
+      if (winner_beat % 3 == 2 && winner_beat / 3 < command_count) begin
+        check_winners(winner_beat / 3);
+      end
+      winner_beat++;
+    end
+  end
+
   bit run_ended = 0;
 
   // the simulator may go on to the end of the time step, so a caller that must not go on uses stop_run
@@ -243,6 +302,8 @@ module ibc_search_tb;
     $display("%0d clk cycles, %0d East beats checked, %0d core resets", cycle, beats_checked, core_resets);
     $display("transfers and cycles held by the design: commands %0d/%0d, North beats %0d/%0d, West beats %0d/%0d, East %0d held",
              command_transfers, command_waits, pixel_transfers, pixel_waits, west_transfers, west_waits, east_waits);
+    $display("%0d block and quadrant winners checked against the blocks that their picture had reconstructed, %0d not",
+             winners_checked, winners_unreconstructed);
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -369,6 +430,70 @@ module ibc_search_tb;
     return stalls && (value % 100) < stall_percent[port];
   endfunction
 
+  // In case late_west the West beats of the last D-1 blocks of a picture after the first that ends inside
+  // CTU (0,0) go in right after its last result, behind those of block n-D, and the next picture's first
+  // command n waits 28 to 33 cycles after block n-D instead of the drain, so that pictures start while a row
+  // 15 of the picture before is at each step of its way to the banks. In the first such change the row 15 of
+  // block n-D is sent again until command n is presented, and the later blocks wait for that command, so the
+  // words on their way are echo words of a block that the new picture has not reconstructed. The half of
+  // CTU (0,0) is cleared as the picture starts, so no result changes.
+  string west_ahead_dir = "";
+  bit west_ahead_found = 0;
+
+  function automatic bit west_ahead_case();
+    if (case_dir != west_ahead_dir) begin
+      west_ahead_dir = case_dir;
+      west_ahead_found = case_dir.len() >= 9 && case_dir.substr(case_dir.len() - 9, case_dir.len() - 1) == "late_west";
+    end
+    return west_ahead_found;
+  endfunction
+
+  // the first command of the next picture when block m is one of the last D-1 of a picture ending in CTU (0,0)
+  function automatic int west_ahead_next(int block);
+    if (!west_ahead_case() || lag < 2 || block < 0 || block >= command_count || picture_start[block] == 0) begin
+      return -1;
+    end
+    for (int next = block + 1; next < command_count && next - block < lag; next++) begin
+      if (commands[next][25]) begin
+        return (commands[next - 1][7:3] == 5'd0 && commands[next - 1][15:11] == 5'd0) ? next : -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int west_ahead_order(int next);
+    int order = 0;
+    for (int other = 1; other < next; other++) begin
+      order += (commands[other][25] && west_ahead_next(other - 1) == other) ? 1 : 0;
+    end
+    return order;
+  endfunction
+
+  function automatic bit west_ahead_released(int block);
+    int next = west_ahead_next(block);
+    if (next < 0) begin
+      return 0;
+    end
+    return (west_ahead_order(next) == 0) ? command_next > next : blocks_done >= next;
+  endfunction
+
+  function automatic int command_drain(int index);
+    if (index == 0 || !commands[index][25] || west_ahead_next(index - 1) != index) begin
+      return drain;
+    end
+    return 28 + west_ahead_order(index) % 6;
+  endfunction
+
+  function automatic bit west_ahead_echo(output int index);
+    int block = command_next - lag;
+    if (block < 0 || command_next >= command_count || !commands[command_next][25] || west_blocks <= block
+        || west_ahead_next(command_next - 1) != command_next || west_ahead_order(command_next) != 0) begin
+      return 0;
+    end
+    index = 16 * block + 15;
+    return cycle < west_done_cycle[block] + command_drain(command_next);
+  endfunction
+
   function automatic bit command_allowed(int index);
     int block = index - lag;
     if (!traffic_on || index >= command_count || index >= command_hold) begin
@@ -388,7 +513,7 @@ module ibc_search_tb;
     if (block >= recon_blocks) begin
       block = recon_blocks - 1;
     end
-    return west_blocks > block && cycle >= west_done_cycle[block] + drain;
+    return west_blocks > block && cycle >= west_done_cycle[block] + command_drain(index);
   endfunction
 
   // results that must be in before the West beats of a block go out
@@ -425,7 +550,7 @@ module ibc_search_tb;
 
   function automatic bit west_allowed(int index);
     int block = index / 16;
-    bit released = blocks_done >= west_release(block);
+    bit released = blocks_done >= west_release(block) || west_ahead_released(block);
     if (!steady_west(block)) begin
       return released;
     end
@@ -591,6 +716,11 @@ module ibc_search_tb;
         west_pos <= recon[west_next][151:128];
         west_data <= recon[west_next][127:0];
       end else if (echo_allowed(index)) begin
+        west_valid <= 1'b1;
+        west_pos <= recon[index][151:128];
+        west_data <= recon[index][127:0];
+        west_shown = WEST_ECHO;
+      end else if (west_ahead_echo(index)) begin
         west_valid <= 1'b1;
         west_pos <= recon[index][151:128];
         west_data <= recon[index][127:0];
@@ -1865,8 +1995,9 @@ module ibc_search_tb;
       "flood": case_name = "workload";
       "edges": begin
         case_name = "edges";
-        more_cases = '{"origin"};
+        more_cases = '{"origin", "late_west"};
       end
+      "late_west": case_name = "late_west";
       "config": case_name = "config";
       "reg_reset": case_name = "reg_reset";
       default: begin
