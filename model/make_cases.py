@@ -379,17 +379,18 @@ def case_corner():
 
 
 # Pictures cut short inside CTU 0, each followed at once by the next, so that under lag 4 the West beats of
-# the last three blocks of a picture arrive after the next picture has started. The first two pictures keep
-# DEFAULT0 (0,16) and DEFAULT1 (-16,16), which point at the block row below, so that a block can list them
-# only on map bits of the picture before, and each picture is the one before moved up by a block row, so
-# that such references would also score well. From the third picture's second block DEFAULT1 (0,-16) gives
-# lists and winners. The third picture reads again the positions that the first searched and the second did
-# not, and from the fourth on each picture is six blocks longer than the one before, so that it reads the
-# positions of the late blocks before it again; the testbench starts these pictures while late beats are
-# still on their way to the banks. Last, a picture of two CTUs by one block row, cut two blocks into CTU 1,
-# leaves late blocks in CTU 1 and in CTU 0 left of it, and the whole picture after it reads those positions
-# again through DEFAULT0 (-64,0).
-LATE_WEST_BLOCKS = (13, 8, 24, 30, 36, 42, 48)
+# the last three blocks of a picture arrive after the next picture has started. The pictures keep DEFAULT0
+# (0,16), which points at the block row below, so that a block can list it only on map bits of the picture
+# before, and each picture is the one before moved up by a block row, so that such references would also
+# score well. DEFAULT1 is (-16,16) for the first picture and the first block of the second, as in the fault
+# report, and (0,-16) from then on, which gives lists and winners. The second picture and those from the
+# fourth on are at least eight blocks longer than the one before, so that they read again the positions of
+# the late blocks before them, and the fourth reads again positions that the second searched and the third
+# did not; the testbench starts the pictures from the third on while late beats are still on their way to
+# the banks. Last, a picture of two CTUs by one block row, cut two blocks into CTU 1, leaves late blocks in
+# CTU 1 and in CTU 0 left of it, and the whole picture after it reads those positions again through DEFAULT0
+# (-64,0).
+LATE_WEST_BLOCKS = (13, 21, 16, 32, 40, 48, 56)
 
 
 def case_late_west():
@@ -406,7 +407,7 @@ def case_late_west():
 
         # the write waits for every result before it, so it goes after a picture's first block, whose
         # list is empty under either default
-        if number == 2:
+        if number == 1:
             builder.blocks(1)
             builder.configure(default1=(0, -16))
             count -= 1
@@ -418,7 +419,7 @@ def case_late_west():
     builder.blocks(16)
     return builder, ("Seven pictures of one CTU by 8 block rows cut short after %s blocks, each followed at once "
                      "by the next, with DEFAULT0 (0,16) and DEFAULT1 (-16,16), and DEFAULT1 (0,-16) from the second "
-                     "block of the third picture. Each picture is the one before moved up by a block row. Then a "
+                     "block of the second picture. Each picture is the one before moved up by a block row. Then a "
                      "picture of 2 CTUs by one block row cut after 10 blocks, whose late blocks lie in CTU 0 and "
                      "CTU 1, and a whole picture of that size with DEFAULT0 (-64,0) and DEFAULT1 (-48,0). Under lag "
                      "4 the West beats of the last three blocks of each picture arrive after the next picture has "

@@ -434,9 +434,9 @@ module ibc_search_tb;
   // CTU (0,0) go in right after its last result, behind those of block n-D, and the next picture's first
   // command n waits 28 to 33 cycles after block n-D instead of the drain, so that pictures start while a row
   // 15 of the picture before is at each step of its way to the banks. In the first such change the row 15 of
-  // block n-D is sent again until command n is presented, and the later blocks wait for that command, so the
-  // words on their way are echo words of a block that the new picture has not reconstructed. The half of
-  // CTU (0,0) is cleared as the picture starts, so no result changes.
+  // block n-D is sent again until shortly before command n is presented, an odd number of times so that later
+  // old rows 15 take the other buffer entry, and the later blocks wait for that command. The half of CTU (0,0)
+  // is cleared as the picture starts, so no result changes.
   string west_ahead_dir = "";
   bit west_ahead_found = 0;
 
@@ -491,7 +491,7 @@ module ibc_search_tb;
       return 0;
     end
     index = 16 * block + 15;
-    return cycle < west_done_cycle[block] + command_drain(command_next);
+    return cycle + 2 < west_done_cycle[block] + command_drain(command_next);
   endfunction
 
   function automatic bit command_allowed(int index);
