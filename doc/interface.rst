@@ -182,13 +182,44 @@ the port takes at most one beat every two cycles, and it stays low while the
 write buffer is full.
 
 A beat is accepted and dropped when its CTU is neither the CTU of the block
-being searched nor the CTU left of it in the same CTU row. The check uses the
-CTU coordinates alone, so after a picture cut short inside CTU 0 the late
-beats of the old picture's CTU 0 are written, set their map bits and can be
-scored by the new picture's first blocks. After a core reset no CTU is
-current until the first block starts, and beats that arrive before then are
-dropped. A word still buffered when its CTU stops being current or left, or
-when its half is cleared, is dropped as well.
+being searched nor the CTU left of it in the same CTU row. After a core reset
+no CTU is current until the first block starts, and beats that arrive before
+then are dropped. A word still buffered when its CTU stops being current or
+left, or when its half is cleared, is dropped as well.
+
+West beats carry no picture, so a picture ends for the design when the first
+block of the next picture starts, in the cycle in which its command is
+accepted. Every beat accepted in that cycle and every word that
+``recon_writer`` still holds, echo words included, is then dropped. Only a
+word that reaches its bank in that same cycle is still written. A beat of the
+new picture that is accepted before that start is taken as a beat of the
+picture before and never counts for the new picture.
+
+At that start the design also records the blocks still to come from the
+previous picture. These are the blocks that it searched in its last CTU or the
+CTU left of it, that are not reconstructed, and whose row 15 is not already
+inside ``recon_writer``. A later beat at the picture position of such a block
+is dropped, whichever picture it belongs to. The block's row 15 ends the wait,
+and the new picture's beats at that position are kept from then on. A core
+reset clears the record.
+
+The design relies on the West master keeping four rules, and both schedules
+of section Reconstructed map keep them for the testbench's cases.
+
+1. A picture's beats are sent only after its first command has been accepted.
+   Once the first command of a new picture has been presented, late beats of
+   the previous picture are sent only for blocks that it searched and whose
+   row 15 has not been sent. Each such block sends its rows in order through
+   row 15, all of them before any beat at the same block position in the new
+   picture.
+2. The late beats lie in the previous picture's last CTU or the CTU left of
+   it in the same CTU row. Every other beat of the previous picture is
+   accepted before the new picture's first command is presented.
+3. Every beat of a picture is accepted at least W cycles (section
+   Reconstructed map) before the first command of the picture after next is
+   presented.
+4. A core reset ends every picture. No beat of a block whose command was
+   presented before the core reset is sent after it.
 
 
 North pixels and commands
@@ -569,7 +600,9 @@ accepted, even while slices are read back to back (derived from the RTL in
 not measured). A master that waits W = 256 cycles after the last beat of a
 block is accepted, before it presents a command whose snapshot must hold that
 block, gets results that depend only on the stimulus. The testbench follows one
-of the two schedules below in every run, and the reference model assumes it.
+of the two schedules below in every run, apart from the picture starts of case
+late_west given at the end of this section, and the reference model assumes
+it.
 
 The lag schedule, with a lag D of at least 1, works block by block.
 
@@ -578,11 +611,25 @@ The lag schedule, with a lag D of at least 1, works block by block.
 * Command n is presented only after all West beats of block n-D have been
   accepted and W further ``clk`` cycles have passed. Nothing else on North is
   held back.
+* A ``new_picture`` command is also held where rule 2 or 3 of section West
+  beats would otherwise break, until the West beats that the rule requires
+  before it have been accepted and W further cycles have passed. Those beats
+  are then sent from the whole result of the block before that command on,
+  because the results that would release them come after it.
 
-The snapshot of block n then holds exactly the blocks m <= n-D whose CTU is
-still the current or left CTU at block n. Under this schedule every command
-waits for the result before it, 16 West beats and W, whatever D is, so the
-interval between results is set by the schedule and not by the engine.
+The snapshot of block n then holds exactly the blocks m <= n-D of the same
+picture whose CTU is still the current or left CTU at block n. Under this
+schedule every command waits for the result before it, 16 West beats and W,
+whatever D is, so the interval between results is set by the schedule and not
+by the engine.
+
+The late beats of a picture under the lag schedule are those of its last D-1
+blocks. The hold therefore applies only to the first command of a picture in
+two cases: when the last D-1 blocks of the previous picture do not all lie in
+its last CTU and the CTU left of it in the same CTU row, and when the previous
+picture has fewer than D-1 blocks and itself follows another picture. No case
+of the testbench has either, and the reference model, which takes the West
+beats of block n-D before command n, does not cover the hold.
 
 The paced lag schedule is the lag schedule with every stream held to the
 pipe's rate. Each item is presented from its slot on, where T0 is the cycle in
@@ -608,9 +655,9 @@ beat of block n-D. Rows 0 to 14 of block m arrive before that result, which
 the lag schedule does not allow, but the snapshots stay the same. Only row 15
 sets a map bit, and the words that rows 0 to 14 overwrite have their bits
 clear, because the half of their CTU was cleared when that CTU became current.
-After a picture cut short inside CTU 0, late blocks of the old picture can set
-bits over words of the new one (section West beats), so the testbench uses the
-paced lag schedule only for the first picture after a core reset.
+This also holds after a picture cut short, whose late beats set no map bit
+(section West beats). The testbench holds only the first picture of the paced
+run to the paced lag schedule, and its later pictures to the lag schedule.
 
 The North slots of block 0 fall before T0, at T0 - 496 to T0 - 16. Those 16
 beats are presented from T0 on and are exempt from the pace, so no item is held
@@ -635,7 +682,9 @@ The snapshot of a group's first block then holds the left CTU only, and that of
 every later block of the group holds the whole of the current and left CTU.
 Because the later commands of a group are already queued when the result before
 them leaves, the interval between their results is the engine's own, and this
-is the schedule under which the workload run measures ``block_cycles``.
+is the schedule under which the workload run measures ``block_cycles``. Every
+West beat of a picture is accepted, and W cycles have passed, before the next
+picture's first command is presented, so this schedule sends no late beats.
 
 Each case gives its lag in word 5 of its ``counts.hex`` and W in word 6.
 
@@ -677,10 +726,14 @@ Each case gives its lag in word 5 of its ``counts.hex`` and W in word 6.
      - ``paced``
    * - reset_values
      - lag, D = 4
-     - ``idle_reset``
+     - ``idle_reset``, ``status_reset``, ``setting_reset``,
+       ``setting_stopped``
    * - reg_reset
      - lag, D = 4
      - ``reg_reset``
+   * - late_west
+     - lag, D = 4, with the early picture starts below
+     - ``edges``, after the case ``origin``, and ``late_west``
 
 The two ``stalls`` runs also send echo beats. An echo beat is a West beat sent
 again, with the same position and the same pixels, while blocks are searched.
@@ -694,6 +747,17 @@ are still in the write buffer when CTU cx-1 leaves the area. The design must
 drop an echo beat or absorb it, and no result may change either way. In
 particular, a word of CTU cx-1 must not set a map bit in the half that CTU cx+1
 has just taken over.
+
+Case late_west starts its third to eighth pictures early, each after a picture
+that ends in CTU (0, 0). The first command n of such a picture waits only 28
+to 33 cycles after the last West beat of block n-D, not W, so the picture
+starts while a row 15 of the picture before is still on its way to the banks.
+At the first of these starts, row 15 of block n-D is sent again as echo beats
+until shortly before command n, and the West beats of the last D-1 blocks of
+the picture before are sent once command n has been accepted. At the later
+starts those beats are sent after the whole result of block n-1. The half of
+CTU (0, 0) is cleared at each of these starts and the words still held are
+dropped, so the results are those of the lag schedule.
 
 
 Requests that meet
