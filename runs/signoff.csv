@@ -1,25 +1,25 @@
 name,figure,value
 ibc_search,bench_block_cycles,83
 ibc_search,bench_paced_block_cycles,512
-ibc_search,bench_paced_end_ns,28945
-ibc_search,bench_paced_start_ns,4369
+ibc_search,bench_paced_end_ns,29135
+ibc_search,bench_paced_start_ns,4559
 ibc_search,bench_refine_latency,13
 ibc_search,bench_winner_latency,6
-ibc_search,bench_workload_end_ns,39253
-ibc_search,bench_workload_start_ns,275
-ibc_search,cell_area_um2,8041.44
+ibc_search,bench_workload_end_ns,39443
+ibc_search,bench_workload_start_ns,465
+ibc_search,cell_area_um2,8216.5
 ibc_search,core_area_um2,53761.6
 ibc_search,die_area_um2,55811.9
 ibc_search,excepted_endpoints,312
 ibc_search,exceptions,20
-ibc_search,hold_slack_ns,0.01781
+ibc_search,hold_slack_ns,0.016917
 ibc_search,max_delays_ns,26
 ibc_search,period_ns,1
-ibc_search,power_mw,123.458
-ibc_search,setup_slack_ns,0.035294
-ibc_search,synth_cells,38115
-ibc_search,timed_endpoints,45559
-ibc_search,wire_length_um,667114
+ibc_search,power_mw,123.876
+ibc_search,setup_slack_ns,0.078485
+ibc_search,synth_cells,39834
+ibc_search,timed_endpoints,46711
+ibc_search,wire_length_um,688872
 ibc_search_eco1,bench_block_cycles,83
 ibc_search_eco1,bench_refine_latency,13
 ibc_search_eco1,bench_winner_latency,6
