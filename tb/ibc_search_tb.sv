@@ -191,6 +191,7 @@ module ibc_search_tb;
   longint source_cycle [MAX_COMMANDS];
   bit stray_pending = 0;
   int west_shown = 0;
+  int west_item = -1;
   bit echo = 0;
   int burst_command = -1;
   longint burst_start = 0;
@@ -304,6 +305,7 @@ module ibc_search_tb;
              command_transfers, command_waits, pixel_transfers, pixel_waits, west_transfers, west_waits, east_waits);
     $display("%0d block and quadrant winners checked against the blocks that their picture had reconstructed, %0d not",
              winners_checked, winners_unreconstructed);
+    master_end();
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -704,26 +706,31 @@ module ibc_search_tb;
         west_valid <= 1'b1;
         west_pos <= STRAY_POS;
         west_data <= STRAY_DATA;
+        west_item <= -1;
         west_shown = WEST_STRAY;
       end else if (burst_on()) begin
         index = burst_beat();
         west_valid <= 1'b1;
         west_pos <= recon[index][151:128];
         west_data <= recon[index][127:0];
+        west_item <= index;
         west_shown = WEST_ECHO;
       end else if (west_next < recon_count && west_allowed(west_next)) begin
         west_valid <= !stall(PORT_WEST);
         west_pos <= recon[west_next][151:128];
         west_data <= recon[west_next][127:0];
+        west_item <= west_next;
       end else if (echo_allowed(index)) begin
         west_valid <= 1'b1;
         west_pos <= recon[index][151:128];
         west_data <= recon[index][127:0];
+        west_item <= index;
         west_shown = WEST_ECHO;
       end else if (west_ahead_echo(index)) begin
         west_valid <= 1'b1;
         west_pos <= recon[index][151:128];
         west_data <= recon[index][127:0];
+        west_item <= index;
         west_shown = WEST_ECHO;
       end else begin
         west_valid <= 1'b0;
@@ -834,6 +841,209 @@ module ibc_search_tb;
     blocks_done = 0;
     burst_command = -1;
   endtask
+
+  // West master rules, judged on the ports. The driver names the case beat that it shows in west_item,
+  // because a late beat and a beat of the next picture at the same position can carry the same pixels.
+  int master_epoch = 0;
+  bit master_in_reset = 0;
+  longint master_cycle = 0;
+  int master_commands = 0;
+  bit master_presented = 0;
+  longint master_first_accept = -1;
+  int master_picture = -1;
+  int master_previous = -1;
+  int master_row [MAX_COMMANDS];
+  bit master_late [MAX_COMMANDS];
+  longint master_last_beat [MAX_COMMANDS];
+  int master_late_blocks [$];
+  bit master_offer_open = 0;
+  longint master_offer_cycle = 0;
+  int master_offer_epoch = 0;
+  int master_offer_item = 0;
+  logic [151:0] master_offer_beat;
+  int master_beats = 0;
+  int master_late_beats = 0;
+  int master_pictures = 0;
+  int master_reset_beats = 0;
+
+  function automatic string west_beat_name(int item);
+    return $sformatf("West beat %0d (block %0d row %0d, x %0d y %0d)", item, item / 16, item % 16,
+                     recon[item][139:128], recon[item][151:140]);
+  endfunction
+
+  // the last CTU of the picture that ends before command next, or the CTU left of it in the same row
+  function automatic bit late_area(int block, int next);
+    int x = int'(commands[block][7:3]);
+    int last_x = int'(commands[next - 1][7:3]);
+    return commands[block][15:11] == commands[next - 1][15:11] && (x == last_x || x + 1 == last_x);
+  endfunction
+
+  task automatic master_late_check(string when);
+    foreach (master_late_blocks[index]) begin
+      int block = master_late_blocks[index];
+      if (master_row[block] != 15) begin
+        error($sformatf("West master: block %0d, late in the picture at command %0d, has sent rows up to %0d and not its row 15 %s",
+                        block, master_previous, master_row[block], when));
+      end
+    end
+  endtask
+
+  task automatic master_end();
+    master_late_check("when the run ends");
+    $display("West master rules: %0d case beats judged across %0d picture starts, %0d of them late, %0d beats offered before a core reset's first block",
+             master_beats, master_pictures, master_late_beats, master_reset_beats);
+  endtask
+
+  // the picture two back is closed by this command
+  task automatic master_new_picture(int first);
+    if (master_previous >= 0) begin
+      if (master_last_beat[master_previous] >= 0 && master_cycle - master_last_beat[master_previous] < drain) begin
+        error($sformatf("West master: command %0d, which starts the picture after next of the picture at command %0d, is presented %0d cycles after that picture's last West beat, the wait is %0d",
+                        first, master_previous, master_cycle - master_last_beat[master_previous], drain));
+      end
+      master_late_check($sformatf("before command %0d starts the picture after next", first));
+    end
+    master_previous = master_picture;
+    master_picture = first;
+    master_pictures++;
+    master_late_blocks.delete();
+    for (int block = (master_previous < 0) ? first : master_previous; block < first; block++) begin
+      master_late[block] = master_row[block] != 15;
+      if (master_late[block]) begin
+        master_late_blocks.push_back(block);
+      end
+    end
+  endtask
+
+  task automatic master_west_beat(int item);
+    int block = item / 16;
+    int row = item % 16;
+    int picture;
+    if (item < 0 || item >= recon_count || {west_pos, west_data} !== recon[item]
+        || {recon[item][151:144], recon[item][139:132]} != commands[block][15:0] || recon[item][143:140] != 4'(row)) begin
+      error($sformatf("West master: the beat at position %h is not the case's West beat %0d of block %0d, so its rules cannot be judged",
+                      west_pos, item, block));
+      return;
+    end
+    master_beats++;
+    picture = picture_start[block];
+    if (master_picture < 0 || picture > master_picture) begin
+      error($sformatf("West master: %s of the picture at command %0d is accepted before that command is presented",
+                      west_beat_name(item), picture));
+    end else if (picture < master_previous) begin
+      error($sformatf("West master: %s of the picture at command %0d is accepted after command %0d, which starts the picture after next, was presented",
+                      west_beat_name(item), picture, master_picture));
+    end else if (picture == master_previous) begin
+      master_late_beats++;
+      if (!master_late[block]) begin
+        error($sformatf("West master: %s is accepted after command %0d starts the next picture, and its block had sent row 15 before that command",
+                        west_beat_name(item), master_picture));
+      end else if (master_row[block] == 15) begin
+        error($sformatf("West master: %s is accepted after the late row 15 of its block", west_beat_name(item)));
+      end else if (row != master_row[block] && row != master_row[block] + 1) begin
+        error($sformatf("West master: %s follows row %0d of its block, a late block sends its rows in order",
+                        west_beat_name(item), master_row[block]));
+      end
+      if (!late_area(block, master_picture)) begin
+        error($sformatf("West master: %s is accepted after command %0d starts the next picture, and lies outside the CTU of command %0d and the CTU left of it",
+                        west_beat_name(item), master_picture, master_picture - 1));
+      end
+    end else begin
+      foreach (master_late_blocks[index]) begin
+        int late = master_late_blocks[index];
+        if (master_row[late] != 15 && commands[late][15:0] == commands[block][15:0]) begin
+          error($sformatf("West master: %s of the picture at command %0d comes before row 15 of block %0d, late in the picture before at the same position",
+                          west_beat_name(item), picture, late));
+        end
+      end
+    end
+    if (row > master_row[block]) begin
+      master_row[block] = row;
+    end
+    master_last_beat[picture] = master_cycle;
+  endtask
+
+  // a beat shown at the first edge of a core reset was chosen before it
+  task automatic master_edge();
+    int chosen_epoch = master_epoch;
+    master_cycle++;
+    if (rst_n !== 1'b1) begin
+      if (!master_in_reset) begin
+        master_epoch++;
+        master_in_reset = 1;
+        master_commands = 0;
+        master_presented = 0;
+        master_first_accept = -1;
+        master_picture = -1;
+        master_previous = -1;
+        master_late_blocks.delete();
+        for (int block = 0; block < MAX_COMMANDS; block++) begin
+          master_row[block] = -1;
+          master_late[block] = 0;
+          master_last_beat[block] = -1;
+        end
+      end
+    end else begin
+      master_in_reset = 0;
+      if (north_cmd_valid === 1'b1) begin
+        if (master_commands >= command_count || north_cmd_data !== commands[master_commands]) begin
+          error($sformatf("West master: North presents command %h where command %0d of the case is due", north_cmd_data,
+                          master_commands));
+        end else if (!master_presented) begin
+          master_presented = 1;
+          if (picture_start[master_commands] == master_commands) begin
+            master_new_picture(master_commands);
+          end
+        end
+        if (north_cmd_ready === 1'b1) begin
+          if (master_first_accept < 0) begin
+            master_first_accept = master_cycle;
+          end
+          master_commands++;
+          master_presented = 0;
+        end
+      end
+    end
+
+    // offers
+    if (west_valid !== 1'b1) begin
+      master_offer_open = 0;
+      return;
+    end
+    if (!master_offer_open || master_offer_item != west_item || master_offer_beat !== {west_pos, west_data}) begin
+      master_offer_open = 1;
+      master_offer_cycle = master_cycle;
+      master_offer_epoch = chosen_epoch;
+      master_offer_item = west_item;
+      master_offer_beat = {west_pos, west_data};
+    end
+    if (west_ready !== 1'b1) begin
+      return;
+    end
+    master_offer_open = 0;
+    if (rst_n !== 1'b1) begin
+      return;
+    end
+
+    // beats from before the core reset, and the stray beat
+    if (west_item < 0 || master_offer_epoch != master_epoch) begin
+      master_reset_beats++;
+      if (west_item < 0 && {west_pos, west_data} !== {STRAY_POS, STRAY_DATA}) begin
+        error($sformatf("West master: the beat at position %h names no West beat of the case", west_pos));
+      end
+      if (master_first_accept >= 0 && master_offer_cycle > master_first_accept) begin
+        error($sformatf("West master: %s at position %h is offered %0d cycles after the first command since the core reset was taken",
+                        (west_item < 0) ? "the stray beat" : "a beat chosen before the core reset", west_pos,
+                        master_offer_cycle - master_first_accept));
+      end
+      return;
+    end
+    master_west_beat(west_item);
+  endtask
+
+  always @(posedge clk) begin
+    master_edge();
+  end
 
   always @(posedge clk) begin
     cycle++;
