@@ -2380,8 +2380,8 @@ module ibc_search_tb;
           error($sformatf("sensor_code is %0d after the register reset disabled the sensor, expected 0", sensor_code));
         end
 
-        // register resets of the shortest length that the interface allows, 100 ns, entered in each reg_clk
-        // cycle of a setting transfer
+        // register resets of 100 ns entered in each reg_clk cycle of a setting transfer; setting_reset sweeps
+        // the four-cycle minimum
         for (int delay = 0; delay < 32; delay++) begin
           u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_0001 | (32'(delay) << 8));
           repeat (delay) @(negedge reg_clk);
