@@ -14,8 +14,9 @@ whose change is now part of *ibc_search specification* and whose stage is
 described in *ibc_search ECO stage*, was reviewed in the same way, from the
 requirements, the specification and that plan alone, and gave E1 to E9. The
 plan of release 2.0 gave eleven more (P1 to P11), listed in section Release
-2.0, and the plan of release 2.1 gave nine (T1 to T9), listed in section
-Release 2.1. The fixes to the design and its rules are part of *ibc_search
+2.0, the plan of release 2.1 gave nine (T1 to T9), listed in section Release 2.1,
+and the plan of release 3.0 gave eight (U1 to U8), listed in section Release
+3.0. The fixes to the design and its rules are part of *ibc_search
 specification* and *ibc_search interface*, and those to the flow are in the
 flow's scripts and run records.
 
@@ -784,10 +785,9 @@ the plan allows M1 to change.
      - ``+test=reg_reset`` of the change's testbench, with resets of the new
        minimum entered in each of the first eight ``reg_clk`` cycles after
        the acknowledge, the sensor's setting and STATUS[2] checked after each
-     - not mended in metal. The interface requires the 100 ns reset, and
-       ``+test=reg_reset`` of the change's testbench passes at 32 offsets on
-       the RTL and the routed netlist (eco21-full1). A shorter reset can still
-       lose the setting; the RTL fix waits for the next base revision
+     - not mended in metal in release 2.1, which required the 100 ns reset.
+       Mended in release 3.0's RTL, where every reset has the four-cycle
+       minimum (U1, U2)
    * - T2
      - serious
      - ``reg_rdata[2]``'s next state differs from release 2.0's only while
@@ -960,3 +960,137 @@ the plan allows M1 to change.
        transfer after a write and holding its fall to the bound
      - closed: the bench group of eco21-full1 passed with the bound held in
        every transfer
+
+Release 3.0
+-----------
+
+The plan of release 3.0 (the register domain's handshakes after a reset of
+one domain alone, and West beats of a picture cut short, in a new base-layer
+revision with ID 0x1BC5_0300) was reviewed in the same way, from the
+requirements, the plan's text, the specification and the interface, with
+release 2.1's RTL read as background. The cases were worked by hand, cycle by
+cycle at the specified clocks. No simulation was made for the review. The
+findings are numbered U1 to U8.
+
+Some cases gave no finding. A reset of the configuration or readback sender
+lasts long enough by itself (20 ns and 80 ns against the 17 ns and 70 ns that
+their receivers need), a receiver reset alone takes the held bundle again, and
+with the synchronizers unreset every domain holds a known level about 70 ns
+into the power-up reset, so the four-state reset check sees no unknown control
+output. The plan's own case, a picture of 13 blocks cut short in CTU 0 under
+the lag schedule with a lag of 4, is mended, as are a beat accepted in the
+cycle in which the new picture starts, words in the write buffer at that
+moment, echo beats, the CTU schedule, lag 1, and pictures cut short in a later
+CTU of a CTU row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - U1
+     - serious
+     - The plan held the setting request low for nine ``reg_clk`` cycles
+       after a register reset. A ``sensor_clk`` edge samples the request 3 ns
+       after it rises and the reset drops it at the next ``reg_clk`` edge.
+       The sensor side takes the old setting 40 ns later, and its acknowledge
+       reaches the register file's synchronizer one cycle after the hold-off
+       has ended and the reset setting has been requested. The request falls
+       5 ns later, between two ``sensor_clk`` edges, and STATUS[2] reads 0
+       with the sensor enabled. The status request's twelve ``clk`` cycles
+       were one short in the same way.
+     - A request stays low after it falls for two receiver cycles and three
+       sender cycles at least: twelve ``reg_clk`` cycles for the setting,
+       thirteen ``clk`` cycles for the status.
+     - ``+test=setting_reset`` and ``+test=status_reset``
+     - closed: ``setting_reset`` passes with 0 of 196 resets failed (36 on release 2.1's RTL), and ``status_reset`` passes, in r30-function
+   * - U2
+     - serious
+     - ``sensor_clk`` stops after the sensor side's synchronizer has taken
+       the request, and a register reset drops it. If ``sensor_clk``
+       restarts just before the register file requests the reset setting,
+       the sensor side takes the old setting, and its acknowledge completes
+       the new request before any ``sensor_clk`` edge sees it. A restart
+       while the setting registers change can take a mix of both. No fixed
+       hold-off of the request mends this.
+     - The register file loads the reset setting five cycles after its reset
+       ends, when a running sensor side can no longer take the dropped
+       request, and raises the request eight cycles after that (the 20 ns
+       crossing bound, two synchronizer cycles, one for a late sample and one
+       more), only while the acknowledge is low. A sensor side that restarts
+       earlier and takes the dropped request sends its acknowledge before the
+       request rises, so the register file waits for it to fall, and one that
+       restarts later reads the reset setting. The review's alternative,
+       returning the applied setting in the readback, was not taken.
+     - ``+test=setting_stopped``: ``sensor_clk`` stopped 0 to 6 edges after a
+       write, resets of 4 and 24 cycles, restarts 0 to 200 ns after the
+       release, at two phases
+     - closed: ``setting_stopped`` passes (70 of 168 cases failed on release 2.1's RTL), in r30-function
+   * - U3
+     - minor
+     - The status data loaded whenever the sender was idle, so a four-cycle
+       core reset reloaded it while a ``reg_clk`` edge that had sampled the
+       old request could still take it, and LATENCY and BLOCKS could read a
+       mix of old values and zero.
+     - Every sender loads its data only in the cycle in which its request
+       rises, and never during its reset or hold-off.
+     - ``+test=status_reset``, core resets at eight offsets with every
+       LATENCY and BLOCKS read checked against the old and the new bundle
+     - closed: ``status_reset`` passes in r30-function; the check passes on release 2.1's RTL too, so it guards against a later change only
+   * - U4
+     - serious
+     - Picture B has fewer blocks than the lag, so picture C starts while
+       late blocks of picture A are still owed. The old-picture set built at
+       C's start holds B's blocks only, and A's late beat of its block (4,1)
+       is kept and sets a map bit that C's second block counts.
+     - The West master sends no beat of a picture before the previous one
+       after a new picture's first command. The testbench's lag schedule holds
+       a ``new_picture`` command until such beats are accepted and W cycles
+       have passed.
+     - the rule in *ibc_search interface*, section West beats; the testbench's West checker, which reports a beat accepted less than W before the first command of the picture after next, in every run
+     - closed by the rule; every run keeps it (r30-function). The design does not detect a master that breaks it
+   * - U5
+     - moderate
+     - In a picture one CTU wide, picture A ends one block into the second CTU
+       row. A's last blocks of CTU (0, 0) lost their searched bits when A
+       entered CTU (0, 1), whose half is the same, so their late beats are
+       kept in picture B's CTU (0, 0).
+     - The late beats of the previous picture may lie only in its last CTU and
+       the CTU left of it. The testbench's lag schedule holds a
+       ``new_picture`` command until the other owed beats are accepted and W
+       cycles have passed.
+     - the rule; the testbench's West checker, which reports a late beat outside the previous picture's last CTU and the CTU left of it, in every run
+     - closed by the rule; every run keeps it (r30-function)
+   * - U6
+     - moderate
+     - A core reset in mid-picture leaves blocks owed. The first command after
+       the reset is a ``new_picture`` command, and beats of the owed blocks
+       that come after it are kept.
+     - A core reset ends every picture, and no West beat of a block searched
+       before it is sent after it.
+     - the rule; the testbench's West checker, which reports a beat of a block presented before a core reset that is taken after it, in ``core_reset`` and every other run
+     - closed by the rule; every run keeps it (r30-function)
+   * - U7
+     - minor
+     - The rule let the master stop an owed block after some of its rows, and
+       the new picture's own beats of that block were then dropped.
+     - The master sends every remaining row of an owed block, through row 15.
+     - the interface's rule; the testbench's West master always sends whole
+       blocks
+     - closed by the rule
+   * - U8
+     - moderate
+     - The plan judged a beat accepted in the new picture's first cycle from
+       ``west_pos`` itself, which puts a row compare, a 7-to-128 decode and
+       the start into 128 flops on the West input ports, whose worst path
+       kept only 114.7 ps at SS in release 2.0.
+     - A beat is judged old or new from the write buffer's head alone, and a
+       beat accepted in the cycle that starts a picture is marked as the
+       previous picture's.
+     - the port timing of the new layout
+     - closed: the West inputs keep +88.6 ps of setup at SS and +25.5 ps of hold at FF (r30c-ports)
