@@ -62,3 +62,10 @@ eco21-drc-seeds,2026-12-23,1ccf64b,signoff,,,,,0,8041,sign-off's drc group alone
 eco21-drc-seeds2,2026-12-23,670c25a,signoff,,,,,0,8041,sign-off's drc group alone on eco21-01 with --seed 3 to 11; 0 judged violations each; with eco21-full1 and seeds 1 and 2, 30 of the 36 windows with rerouted wires drawn; see eco21-01.rst
 r21-release,2026-12-23,1ccf64b,signoff,0.037,0.000,0.018,,0,8041,clean clone; make signoff with the release bars; both layouts equal to r2b and eco21-01; SIGNOFF PASS on ibc_search (31) and ibc_search_eco21 (32); stopped at the session end during the change's model check; see signoff.rst
 r21-release2,2026-12-23,670c25a,signoff,0.037,0.000,0.018,,0,8041,clean clone of a commit whose design and flow equal 1ccf64b's; empty HOME; make signoff with the release bars; both layouts equal to r2b and eco21-01; SIGNOFF PASS on ibc_search (31) and ibc_search_eco21 (32); every own check passed on both layouts; 188.5 min; see signoff.rst
+r30pre,2026-12-23,73e4fb2,finish,0.057,0.000,0.020,0,0,7999,release 2.1's function folded into the RTL with ID 0x1BC5_0300 and no mend; 52485 cells; the flow closes unchanged; see r30-01.rst
+r30b,2026-12-23,576dd69+worktree,finish,0.105,0.000,0.021,0,0,8374,handshake mend and a first West mend; 55520 cells; see r30-01.rst
+r30c,2026-12-23,c31e089,finish,0.080,0.000,0.020,0,0,8217,release 3.0's RTL; 54162 cells at 50.1%; with the bus setup +22.8 ps and hold +13.5 ps; see r30-01.rst
+r30c-slack,2026-12-23,c31e089,signoff,0.078,0.000,0.017,,,8217,sign-off's slack and electrical groups on r30c; worst setup north_pix_valid into the source FIFO's write slot; see r30-01.rst
+r30c-ports,2026-12-23,c31e089,ports,,,,,,8217,make port-slacks on r30c with its hand-off SPEF; West inputs +88.6/+25.5 ps; see r30-01.rst
+r30c-record,2026-12-23,ac713b7,signoff,0.078,0.000,0.017,,,8217,--record with bench size placement slack routing power exceptions constrained on r30c; runs/signoff.csv renewed; see r30-01.rst
+r30-function,2026-12-23,d2e4f25,signoff,,,,,,8217,lock design bench coverage mutants gatesim on the final testbench; mutants 29 of 30 and 17 of 20; gatesim 24 of 24; see signoff.rst
