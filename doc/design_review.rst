@@ -1093,4 +1093,4 @@ CTU of a CTU row.
        beat accepted in the cycle that starts a picture is marked as the
        previous picture's.
      - the port timing of the new layout
-     - closed: the West inputs keep +88.6 ps of setup at SS and +25.5 ps of hold at FF (r30c-ports)
+     - closed: the West inputs keep +88.6 ps of setup at SS (release 2.0: +114.7 ps) and +25.5 ps of hold at FF (r30c-ports)

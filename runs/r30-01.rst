@@ -79,8 +79,9 @@ The worst hold path is into bank 8's write enable at FF (+16.9 ps), and the wors
 +13.5 ps of hold (release 2.0: +21.7 and +16.2 ps) and moved no net.
 
 ``make port-slacks`` on r30c with its hand-off SPEF (run r30c-ports) reads every interface group met; the
-West inputs, whose paths now pass the new picture flag, keep +88.6 ps of setup at SS and +25.5 ps of hold
-at FF (release 2.0: +82.0 ps and +27.0 ps).
+West inputs keep +88.6 ps of setup at SS, from ``west_valid`` into the input stage's data enables, and
++25.5 ps of hold at FF (release 2.0: +114.7 ps and +27.0 ps). ``east_ready`` has +87.9 ps (release 2.0:
++33.5 ps).
 
 Record
 ------
