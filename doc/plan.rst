@@ -1016,7 +1016,7 @@ way.
 
 The RTL gives each bit of ID bits 15:0 its own kit tie cell
 (``u_register_file.u_revision.g_bit[N].g_high.u_tie`` or ``g_low.u_tie``),
-which read 0x0200 in release 2.0. The placement stage sets the 16 in one row,
+which read 0x0300 in release 3.0. The placement stage sets the 16 in one row,
 each abutting a spare tie cell of the other level (``spare_revision_N``), 32
 cells and 5.18 um long, at the free place nearest the centroid of the register
 file's cells. In spares-04 the row starts at (127.39, 6.75) um, 0.07 um from
@@ -1068,9 +1068,9 @@ needs, and the other cell keeps its output open. Only the end of the bit's net
 moves, by the 0.16 um between the two pins, and only wires and vias change. Any
 value can therefore be set at any metal revision, and a bit that one change
 raised can be lowered by a later one. The metal revision counts up in binary.
-Metal revision 1 moves bit 0 to ``spare_revision_0`` (0x0200 to 0x0201), and
+Metal revision 1 moves bit 0 to ``spare_revision_0`` (0x0300 to 0x0301), and
 metal revision 2 moves bit 0 back to its own tie cell and bit 1 to
-``spare_revision_1`` (0x0202). The testbench's expected ID and the register
+``spare_revision_1`` (0x0302). The testbench's expected ID and the register
 description change with each.
 
 ``make check-spares`` reads the routed and the placed DEF and holds the
