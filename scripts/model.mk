@@ -10,11 +10,12 @@ MODEL_PARASITICS ?= slow=$(OUT)/coupling/model_slow.spef typical=$(OUT)/coupling
 MODEL_CORNERS ?= $(HANDOFF_CORNERS)
 MODEL_MODES ?= $(HANDOFF_MODES)
 # the model may read at most 3 ps more slack than the block, the rounding and interpolation of its
-# tables. it may read up to 15 ps less: the layout tool's timer, which writes it, reads the heavily loaded
-# input nets (reg_wdata, reg_addr, east_ready) up to 13.6 ps slower than sign-off's timer on the same
-# parasitics, and a model that is slower than the block hides no miss at the top
+# tables. it may read up to 20 ps less: the layout tool's timer, which writes it, reads the heavily loaded
+# input nets (reg_wdata, reg_addr, east_ready) slower than sign-off's timer on the same parasitics, by up
+# to 13.6 ps in release 2.0 and 16.2 ps (reg_wdata[16], hold at SS) in release 3.0, and a model that is
+# slower than the block hides no miss at the top
 MODEL_TOLERANCE ?= 3
-MODEL_PESSIMISM ?= 15
+MODEL_PESSIMISM ?= 20
 MODEL_REPORTS ?= $(OUT)/reports/model
 MODEL_THREADS ?= 4
 
