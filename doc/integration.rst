@@ -21,7 +21,7 @@ r30c          release 3.0's routed layout, with the flow's own extraction and
               the ECO stage's timing with the frame-store bus
 r30c-ports    ``make port-slacks`` on r30c, with the layout's SPEF of each
               corner
-r30-release   the clean-checkout release run of ``make signoff`` with the
+r30-release2  the clean-checkout release run of ``make signoff`` with the
               release bars on release 3.0, sign-off and every own check
 r2b           release 2.0's routed layout, with the flow's own extraction, the
               ECO stage's timing with the frame-store bus, and the project's
@@ -61,28 +61,28 @@ Release 2.1 give release 2.0's figures unless they say otherwise.
    * - ID register (0x00)
      - 0x1BC5_0201
      - 0x1BC5_0300
-     - r30-release (bench)
+     - r30-release2 (bench)
    * - Register reset alone
      - at least 100 ns with ``sensor_clk`` running while a setting is in
        flight
      - four ``reg_clk`` cycles, with ``sensor_clk`` running or stopped; STATUS[2]
        reads 1 until the reset setting is in force (*ibc_search interface*,
        section Sensor setting)
-     - r30-release (bench)
+     - r30-release2 (bench)
    * - West master
      - no rule at a picture change
      - the rules of *ibc_search interface*, section West beats, for beats of
        the previous picture after a ``new_picture`` command and after a core
        reset
-     - r30-release (bench)
+     - r30-release2 (bench)
    * - Cells, cell area
      - 52,860, 8,041 um2
      - 54,162, 8,217 um2
      - r30c
    * - Setup and hold, sign-off
      - +36.6 ps, +17.8 ps
-     - SIGNOFF_SLACK
-     - r30-release
+     - +78.5 ps, +16.9 ps
+     - r30-release2
    * - Setup and hold with the frame-store bus
      - +21.7 ps, +16.2 ps
      - +22.8 ps, +13.5 ps
@@ -105,12 +105,13 @@ Release 2.1 give release 2.0's figures unless they say otherwise.
      - eco21-ports, r30c-ports
    * - Static IR drop
      - VDD 0.84%, VSS 0.78%, AVDD 0.76%
-     - SIGNOFF_IR
-     - r30-release
+     - VDD 1.07%, VSS 0.78%, AVDD 0.76%
+     - r30-release2
    * - Scan chains
      - 8 chains of 1,293 and 1,294 flops
-     - SCAN_CHAINS
-     - r30-release (``make scan-sim``)
+     - 8 chains of 1,329 and 1,330 flops (10,637 in all), in a new order; the
+       spare flops are in no chain
+     - r30-release2 (``make scan-sim``)
 
 The GDS, both netlists, the SPEF files with the bus allowance, the timing
 models, the standalone SDCs and the spare list are new and stand in

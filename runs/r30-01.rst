@@ -76,7 +76,7 @@ path is now a port path into the source FIFO's write slot, and ``east_ready``, r
 
 The worst hold path is into bank 8's write enable at FF (+16.9 ps), and the worst slew 267.5 ps against
 320 ps at SS. With the frame-store bus on the reserved M7 tracks the ECO stage read +22.8 ps of setup and
-+13.5 ps of hold (release 2.0: +21.7 and +16.2 ps) and moved no net.
++13.5 ps of hold (release 2.0: +21.7 and +16.2 ps) after moving two nets below M7.
 
 ``make port-slacks`` on r30c with its hand-off SPEF (run r30c-ports) reads every interface group met; the
 West inputs keep +88.6 ps of setup at SS, from ``west_valid`` into the input stage's data enables, and
