@@ -69,3 +69,5 @@ r30c-slack,2026-12-23,c31e089,signoff,0.078,0.000,0.017,,,8217,sign-off's slack 
 r30c-ports,2026-12-23,c31e089,ports,,,,,,8217,make port-slacks on r30c with its hand-off SPEF; West inputs +88.6/+25.5 ps; see r30-01.rst
 r30c-record,2026-12-23,ac713b7,signoff,0.078,0.000,0.017,,,8217,--record with bench size placement slack routing power exceptions constrained on r30c; runs/signoff.csv renewed; see r30-01.rst
 r30-function,2026-12-23,d2e4f25,signoff,,,,,,8217,lock design bench coverage mutants gatesim on the final testbench; mutants 29 of 30 and 17 of 20; gatesim 24 of 24; see signoff.rst
+r30-release,2026-12-23,02d06ce,signoff,0.078,0.000,0.017,,0,8217,clean clone; make signoff with the release bars; layout equal to r30c; 30 groups passed; faults failed on the timing model check's clean copy (reg_wdata[16] hold 16.2 ps under the block against a 15 ps bound); every other own check passed; see signoff.rst
+r30-release2,2026-12-23,85397b3,signoff,0.078,0.000,0.017,,0,8217,clean clone; empty HOME; make signoff with the release bars; layout equal to r30c; SIGNOFF PASS with 31 groups and every own check passed in 49.5 min; see signoff.rst
