@@ -120,7 +120,7 @@ reserved M7 tracks and sensor rules (`doc/release30.rst`).
 - Release 2.1's 22-gate patch and its spare use are gone with the new layout: every spare group is free.
 
 A review of release 3.0's plan gave eight findings, U1 to U8 of `doc/design_review.rst`, each with its
-fix and covering test or run; the last of them closed review finding T1 of release 2.1.
+fix and covering test or run; U1 and U2 close review finding T1 of release 2.1.
 
 ## Release 2.1
 
