@@ -209,9 +209,10 @@ of section Reconstructed map keep them for the testbench's cases.
 1. A picture's beats are sent only after its first command has been accepted.
    Once the first command of a new picture has been presented, late beats of
    the previous picture are sent only for blocks that it searched and whose
-   row 15 has not been sent. Each such block sends its rows in order through
-   row 15, all of them before any beat at the same block position in the new
-   picture.
+   row 15 has not been sent. Every block that the previous picture searched
+   in its last CTU or the CTU left of it, and whose row 15 has not been sent,
+   sends its remaining rows in order through row 15, all of them before any
+   beat at the same block position in the new picture.
 2. The late beats lie in the previous picture's last CTU or the CTU left of
    it in the same CTU row. Every other beat of the previous picture is
    accepted before the new picture's first command is presented.
