@@ -57,6 +57,7 @@ FAULTS = (
     "defaults_not_paired",
     "defaults_not_in_history",
     "keep_old_picture",
+    "old_wait_never_ends",
 )
 
 
@@ -200,8 +201,12 @@ def map_index(bx, by):
 
 class Engine:
     def __init__(self, lanes=64, faults=()):
+        # old_wait_never_ends_at_N keeps the wait at map index N alone
+        self.old_waits_kept = set()
         for name in faults:
-            if name not in FAULTS:
+            if name.startswith("old_wait_never_ends_at_") and name[23:].isdigit() and int(name[23:]) < 128:
+                self.old_waits_kept.add(int(name[23:]))
+            elif name not in FAULTS:
                 raise ValueError("unknown fault " + name)
         self.lanes = lanes
         self.faults = set(faults)
@@ -241,7 +246,8 @@ class Engine:
         old = False
         if current_or_left(ctu, self.old_ctu):
             old = self.old_pending[index]
-            if ay % 16 == 15:
+            ends = ay % 16 == 15 and "old_wait_never_ends" not in self.faults
+            if ends and index not in self.old_waits_kept:
                 self.old_pending[index] = False
         keep = current_or_left(ctu, self.current_ctu) and not old
         if "keep_all_west" in self.faults:

@@ -389,7 +389,10 @@ def case_corner():
 # did not; the testbench starts the pictures from the third on while late beats are still on their way to
 # the banks. Last, a picture of two CTUs by one block row, cut two blocks into CTU 1, leaves late blocks in
 # CTU 1 and in CTU 0 left of it, and the whole picture after it reads those positions again through DEFAULT0
-# (-64,0).
+# (-64,0). Then a picture of two CTUs by five block rows, cut after block (3,4) of CTU 1, leaves late blocks
+# (1,4) to (3,4) in CTU 1, the map positions of the odd half in block row 4; the whole picture after it
+# rebuilds them once each late row 15 has ended the wait there, and reads them through DEFAULT0 (-64,0) from
+# blocks (5,4) to (7,4), so a wait that a row 15 did not end there changes their results.
 LATE_WEST_BLOCKS = (13, 21, 16, 32, 40, 48, 56)
 
 
@@ -417,11 +420,19 @@ def case_late_west():
     builder.blocks(10)
     builder.new_picture(2, 1, 1311)
     builder.blocks(16)
+    builder.configure(2, 5)
+    builder.new_picture(2, 5, 1312)
+    builder.blocks(76)
+    builder.new_picture(2, 5, 1313)
+    builder.blocks(80)
     return builder, ("Seven pictures of one CTU by 8 block rows cut short after %s blocks, each followed at once "
                      "by the next, with DEFAULT0 (0,16) and DEFAULT1 (-16,16), and DEFAULT1 (0,-16) from the second "
                      "block of the second picture. Each picture is the one before moved up by a block row. Then a "
                      "picture of 2 CTUs by one block row cut after 10 blocks, whose late blocks lie in CTU 0 and "
-                     "CTU 1, and a whole picture of that size with DEFAULT0 (-64,0) and DEFAULT1 (-48,0). Under lag "
+                     "CTU 1, and a whole picture of that size with DEFAULT0 (-64,0) and DEFAULT1 (-48,0). Then a "
+                     "picture of 2 CTUs by 5 block rows cut after 76 blocks, whose late blocks (1,4) to (3,4) lie in "
+                     "CTU 1, and a whole picture of that size, whose blocks (5,4) to (7,4) of CTU 1 read its own "
+                     "blocks at those positions through DEFAULT0. Under lag "
                      "4 the West beats of the last three blocks of each picture arrive after the next picture has "
                      "started, and the design must drop them."
                      % ", ".join(str(count) for count in LATE_WEST_BLOCKS))

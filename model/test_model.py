@@ -408,6 +408,7 @@ FAULTS = {
     "defaults_not_paired": "config",
     "defaults_not_in_history": "config",
     "keep_old_picture": "late_west",
+    "old_wait_never_ends": "late_west",
 }
 
 
@@ -471,6 +472,35 @@ class CommittedCases(unittest.TestCase):
             results, _ = model.run_case(case, faults=[fault])
             self.assertTrue(results != expected, "%s does not show in %s" % (fault, name))
 
+
+    # a row 15 of an old block ends the wait at its map position; for every position where late_west ends a
+    # wait, a wait kept there must change a result, except where no later picture rebuilds the position
+    # before the next picture start: the second picture's late blocks (2,2) to (4,2), which the third
+    # picture of 16 blocks does not reach, and the seventh's (5,6) to (7,6), followed by pictures one block
+    # row high
+    OLD_WAITS_UNTOLD = {34, 35, 36, 101, 102, 103}
+
+    def test_old_waits_told(self):
+        case, expected = model.load_case(os.path.join(CASES, "late_west"))
+        ended = set()
+        west_beat = Engine.west_beat
+
+        def recording(engine, x, y, pixels):
+            index = model.map_index(x >> 4, y >> 4)
+            if (model.current_or_left((x >> 7, y >> 7), engine.old_ctu) and engine.old_pending[index]
+                    and y % 16 == 15):
+                ended.add(index)
+            return west_beat(engine, x, y, pixels)
+
+        Engine.west_beat = recording
+        try:
+            model.run_case(case)
+        finally:
+            Engine.west_beat = west_beat
+        told = {index for index in ended
+                if model.run_case(case, faults=["old_wait_never_ends_at_%d" % index])[0] != expected}
+        self.assertEqual(len(ended), 30)
+        self.assertEqual(ended - told, self.OLD_WAITS_UNTOLD)
 
     def test_history_points_into_stale_half(self):
         checker = Engine()
