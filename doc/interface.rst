@@ -628,9 +628,9 @@ The late beats of a picture under the lag schedule are those of its last D-1
 blocks. The hold therefore applies only to the first command of a picture in
 two cases: when the last D-1 blocks of the previous picture do not all lie in
 its last CTU and the CTU left of it in the same CTU row, and when the previous
-picture has fewer than D-1 blocks and itself follows another picture. No case
-of the testbench has either, and the reference model, which takes the West
-beats of block n-D before command n, does not cover the hold.
+picture has fewer than D-1 blocks and itself follows another picture. Case
+picture_hold has both, and the reference model takes the beats that the hold
+requires before the held command.
 
 The paced lag schedule is the lag schedule with every stream held to the
 pipe's rate. Each item is presented from its slot on, where T0 is the cycle in
@@ -735,6 +735,9 @@ Each case gives its lag in word 5 of its ``counts.hex`` and W in word 6.
    * - late_west
      - lag, D = 4, with the early picture starts below
      - ``edges``, after the case ``origin``, and ``late_west``
+   * - picture_hold
+     - lag, D = 4, with holds at three picture starts
+     - ``edges``, after the case ``late_west``, and ``picture_hold``
 
 The two ``stalls`` runs also send echo beats. An echo beat is a West beat sent
 again, with the same position and the same pixels, while blocks are searched.

@@ -1239,7 +1239,7 @@ domain has reset, as that document's section Resets requires.
      - abort
      - the same, with pictures cut short by ``new_picture``
    * - ``+test=edges``
-     - edges, origin from release 1.1, and late_west
+     - edges, origin from release 1.1, late_west and picture_hold
      - picture and CTU-row starts and ends, a partial last CTU row, a second
        picture; from release 1.1, after a core reset, blocks in which each
        class of origin wins, with their origins also typed into the case's
@@ -1249,8 +1249,13 @@ domain has reset, as that document's section Resets requires.
        left of it, later pictures that read the positions of those blocks
        again, and pictures that start while a row 15 of the picture before is
        in the input stage, at the buffer head before or after its first word
-       or in the word register, with old rows 15 in both buffer entries
-       (``+test=late_west`` runs this case alone)
+       or in the word register, with old rows 15 in both buffer entries,
+       and late blocks in the odd half of block row 4 that the next
+       picture rebuilds and reads (``+test=late_west`` runs this case
+       alone); after a third core reset, pictures shorter than D-1 blocks
+       and a picture whose late blocks lie in the CTU above, so that three
+       picture starts wait for the lag schedule's hold
+       (``+test=picture_hold`` runs this case alone)
    * - ``+test=config``
      - config
      - configuration writes between blocks, equal defaults and a default
@@ -1311,9 +1316,9 @@ domain has reset, as that document's section Resets requires.
        cycles from the 100th result, so the result queue fills while searched
        blocks reach their decisions and the command and pixel queues fill
 
-Sign-off runs twelve of them, all but ``late_west``, ``status_reset``,
-``setting_reset`` and ``setting_stopped``, whose cases and checks run inside
-the ``edges`` and ``idle_reset`` runs.
+Sign-off runs twelve of them, all but ``late_west``, ``picture_hold``,
+``status_reset``, ``setting_reset`` and ``setting_stopped``, whose cases and
+checks run inside the ``edges`` and ``idle_reset`` runs.
 
 The paced run holds its first picture to the pipe's rate. It fails when a
 command or a North or West beat of that picture is taken more than 8 cycles

@@ -58,6 +58,7 @@ FAULTS = (
     "defaults_not_in_history",
     "keep_old_picture",
     "old_wait_never_ends",
+    "no_picture_hold",
 )
 
 
@@ -621,17 +622,43 @@ def ctu_runs(commands):
     return visits
 
 
+# the last block whose West beats the lag schedule's hold requires before each new_picture command: every
+# block of the pictures before the previous one (rule 3 of the interface's section West beats), and every
+# block of the previous picture outside its last CTU and the CTU left of it in the same CTU row (rule 2);
+# -1 where no block is required
+def picture_holds(commands):
+    holds = [-1] * len(commands)
+    previous = 0
+    for number, command in enumerate(commands):
+        if number == 0 or not command.new_picture:
+            continue
+        required = previous - 1
+        last = commands[number - 1].ctu
+        for block in range(previous, number):
+            if not current_or_left(commands[block].ctu, last):
+                required = max(required, block)
+        holds[number] = required
+        previous = number
+    return holds
+
+
 # blocks whose West beats go in before each command: block n-D under a lag D, and under D = 0 every
-# block of a CTU run before the second command of that run
-def west_blocks_before(case, commands):
+# block of a CTU run before the second command of that run. Under a lag, a new_picture command that the
+# hold requires a later block for takes that block's beats, sent after the result of the block before it
+def west_blocks_before(case, commands, hold=True):
     before = {}
     if case.lag == 0:
         for first, last in ctu_runs(commands):
             if first + 1 < len(commands):
                 before[first + 1] = list(range(first, last + 1))
     else:
-        for number in range(case.lag, len(commands)):
-            before[number] = [number - case.lag]
+        target = [block + case.lag for block in range(len(commands))]
+        for number, required in enumerate(picture_holds(commands) if hold else []):
+            for block in range(max(0, number - case.lag + 1), required + 1):
+                target[block] = min(target[block], number)
+        for block, number in enumerate(target):
+            if number < len(commands):
+                before.setdefault(number, []).append(block)
     return before
 
 
@@ -643,7 +670,7 @@ def run_case(case, lanes=64, faults=(), keep_traces=False):
     results = []
     traces = []
     commands = [Command(word) for word in case.commands]
-    west_before = west_blocks_before(case, commands)
+    west_before = west_blocks_before(case, commands, "no_picture_hold" not in faults)
     for number, command in enumerate(commands):
         for west in west_before.get(number, []):
             for row in range(16):

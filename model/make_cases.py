@@ -438,6 +438,30 @@ def case_late_west():
                      % ", ".join(str(count) for count in LATE_WEST_BLOCKS))
 
 
+# Pictures that the lag schedule's hold must keep apart (the interface specification, sections West beats and
+# Reconstructed map). Picture B has one block and C two, fewer than D-1, so the first commands of C and D
+# wait for the late West beats of the picture two back (rule 3): A's blocks (2,1) and (3,1), and B's (0,0).
+# D is cut after block (0,8), the first of CTU (0,1), so its late blocks (6,7) and (7,7) lie in the CTU
+# above, which is not left of its last CTU, and E's first command waits for them (rule 2). DEFAULT1
+# (16,16) lets C's block (1,0) list A's (2,1), and DEFAULT0 (0,80) from E on lets E's blocks (6,2) and
+# (7,2) list D's (6,7) and (7,7): without the hold those beats would reach the map of the picture after,
+# and the lists would take them.
+def case_picture_hold():
+    builder = Builder(salt=14)
+    builder.configure(1, 9, 4, 1000, (0, -16), (16, 16))
+    for seed, count in ((1401, 12), (1402, 1), (1403, 2), (1404, 65)):
+        builder.new_picture(1, 9, seed)
+        builder.blocks(count)
+    builder.configure(default0=(0, 80))
+    builder.new_picture(1, 9, 1405)
+    builder.blocks(24)
+    return builder, ("Five pictures of one CTU by 9 block rows with 12, 1, 2, 65 and 24 blocks, DEFAULT0 (0,-16) "
+                     "and DEFAULT1 (16,16), and DEFAULT0 (0,80) from the fifth picture on. The first commands of the "
+                     "third and fourth pictures wait for the late West beats of the picture two back, and the fifth "
+                     "for those of the fourth picture's blocks (6,7) and (7,7), which lie in the CTU above its last "
+                     "CTU (the lag schedule's hold).")
+
+
 # a picture that varies slowly, so that a reference one or three pixels off a match still scores far
 # better than an unrelated one; bilinear between random values every 16 pixels
 def make_smooth_picture(seed, width_ctus, height_blocks):
@@ -776,6 +800,7 @@ CASES = {
     "corner": case_corner,
     "origin": case_origin,
     "late_west": case_late_west,
+    "picture_hold": case_picture_hold,
 }
 
 

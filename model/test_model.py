@@ -409,6 +409,7 @@ FAULTS = {
     "defaults_not_in_history": "config",
     "keep_old_picture": "late_west",
     "old_wait_never_ends": "late_west",
+    "no_picture_hold": "picture_hold",
 }
 
 

@@ -174,6 +174,11 @@ module ibc_search_tb;
   // under lag 0 the West beats of a run of commands in one CTU go in after the run's first result
   int run_first [MAX_COMMANDS];
   int run_last [MAX_COMMANDS];
+  // the lag schedule's hold: the last block whose West beats a command waits for, and the command before
+  // which a block's beats go in when the hold moves them ahead of the result that would release them
+  int hold_block [MAX_COMMANDS];
+  int hold_release [MAX_COMMANDS];
+  int picture_holds = 0;
 
   // clk domain state
   longint cycle = 0;
@@ -405,6 +410,52 @@ module ibc_search_tb;
         run_last[block] = block;
       end
     end
+    find_picture_holds();
+  endtask
+
+  // the last CTU of the picture that ends before command next, or the CTU left of it in the same row
+  function automatic bit late_area(int block, int next);
+    int x = int'(commands[block][7:3]);
+    int last_x = int'(commands[next - 1][7:3]);
+    return commands[block][15:11] == commands[next - 1][15:11] && (x == last_x || x + 1 == last_x);
+  endfunction
+
+  // Under a lag, a new_picture command waits for the West beats of every block of the pictures before the
+  // previous one (rule 3 of the interface's section West beats) and of every block of the previous picture
+  // outside its last CTU and the CTU left of it (rule 2). Where that needs a block later than n-D, the
+  // block's beats go in from the whole result of block n-1 on.
+  task automatic find_picture_holds();
+    int previous = 0;
+    picture_holds = 0;
+    for (int block = 0; block < command_count; block++) begin
+      hold_block[block] = -1;
+      hold_release[block] = block + lag;
+    end
+    if (lag == 0) begin
+      return;
+    end
+    for (int index = 1; index < command_count; index++) begin
+      if (commands[index][25]) begin
+        int required = previous - 1;
+        for (int block = previous; block < index; block++) begin
+          if (!late_area(block, index) && block > required) begin
+            required = block;
+          end
+        end
+        hold_block[index] = required;
+        for (int block = (index - lag + 1 > 0) ? index - lag + 1 : 0; block <= required; block++) begin
+          if (index < hold_release[block]) begin
+            hold_release[block] = index;
+          end
+          picture_holds++;
+        end
+        previous = index;
+      end
+    end
+    if (picture_holds > 0) begin
+      $display("%s: the lag schedule's hold moves %0d blocks' West beats ahead of new_picture commands", case_dir,
+               picture_holds);
+    end
   endtask
 
   // a West beat far below any picture, so that its CTU is never current or left
@@ -509,8 +560,13 @@ module ibc_search_tb;
         return 1;
       end
       block = run_last[index - 1];
-    end else if (block < 0 || recon_blocks == 0) begin
-      return 1;
+    end else begin
+      if (hold_block[index] > block) begin
+        block = hold_block[index];
+      end
+      if (block < 0 || recon_blocks == 0) begin
+        return 1;
+      end
     end
     if (block >= recon_blocks) begin
       block = recon_blocks - 1;
@@ -520,7 +576,7 @@ module ibc_search_tb;
 
   // results that must be in before the West beats of a block go out
   function automatic int west_release(int block);
-    return (lag == 0) ? run_first[block] + 1 : block + lag;
+    return (lag == 0) ? run_first[block] + 1 : hold_release[block];
   endfunction
 
   // the paced run sends the first picture of its case at the pipe's rate, with a command every PACE_CYCLES
@@ -869,13 +925,6 @@ module ibc_search_tb;
   function automatic string west_beat_name(int item);
     return $sformatf("West beat %0d (block %0d row %0d, x %0d y %0d)", item, item / 16, item % 16,
                      recon[item][139:128], recon[item][151:140]);
-  endfunction
-
-  // the last CTU of the picture that ends before command next, or the CTU left of it in the same row
-  function automatic bit late_area(int block, int next);
-    int x = int'(commands[block][7:3]);
-    int last_x = int'(commands[next - 1][7:3]);
-    return commands[block][15:11] == commands[next - 1][15:11] && (x == last_x || x + 1 == last_x);
   endfunction
 
   task automatic master_late_check(string when);
@@ -2205,9 +2254,10 @@ module ibc_search_tb;
       "flood": case_name = "workload";
       "edges": begin
         case_name = "edges";
-        more_cases = '{"origin", "late_west"};
+        more_cases = '{"origin", "late_west", "picture_hold"};
       end
       "late_west": case_name = "late_west";
+      "picture_hold": case_name = "picture_hold";
       "config": case_name = "config";
       "reg_reset": case_name = "reg_reset";
       default: begin
