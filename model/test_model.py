@@ -481,8 +481,14 @@ class CommittedCases(unittest.TestCase):
     # row high
     OLD_WAITS_UNTOLD = {34, 35, 36, 101, 102, 103}
 
-    def test_old_waits_told(self):
-        case, expected = model.load_case(os.path.join(CASES, "late_west"))
+    # over all cases, the map positions where a kept wait changes a result; a mutant of the design's
+    # old-block record that keeps the wait at any other position shows in no case
+    OLD_WAITS_TOLD = {0, 1, 7, 8, 9, 13, 14, 15, 18, 19, 20, 21, 22, 23, 34, 35, 36, 53, 54, 55, 69, 70, 71,
+                      73, 74, 75, 85, 86, 87}
+
+    @staticmethod
+    def old_waits(name):
+        case, expected = model.load_case(os.path.join(CASES, name))
         ended = set()
         west_beat = Engine.west_beat
 
@@ -500,8 +506,18 @@ class CommittedCases(unittest.TestCase):
             Engine.west_beat = west_beat
         told = {index for index in ended
                 if model.run_case(case, faults=["old_wait_never_ends_at_%d" % index])[0] != expected}
+        return ended, told
+
+    def test_old_waits_told(self):
+        ended, told = self.old_waits("late_west")
         self.assertEqual(len(ended), 30)
         self.assertEqual(ended - told, self.OLD_WAITS_UNTOLD)
+
+    def test_old_waits_told_by_all_cases(self):
+        told = set()
+        for name in sorted(os.listdir(CASES)):
+            told |= self.old_waits(name)[1]
+        self.assertEqual(told, self.OLD_WAITS_TOLD)
 
     def test_history_points_into_stale_half(self):
         checker = Engine()
