@@ -1342,18 +1342,28 @@ first reset. All twelve runs passed in the bench group of the whole sign-off
 run full1, and also from a start of all ones and from random starts with seeds
 2 and 3.
 
-The mutant check of sign-off, run mut-05 on the RTL of fa89e09, caught 29 of
-30 mutants over all modules (96.7%, bar 85%) and 18 of 20 in control logic
-(90%, bar 70%), and proved one more equivalent. The same run covered every
-line (1,362) and branch (494) of the RTL, with no exclusion. A winner latency
-counter that also counts the first block after a reset survived the earlier
-draws, because that block's count of 6 to 8 cycles is within the bound. The
-first block after a core reset is (0,0), with no predicted position and an
-empty list, so LATENCY must still read 0 after it. The paced, core reset and
-idle reset runs check this. The model marks every block whose winner latency
-is counted, and the paced run also requires that a ``new_picture`` block after
-a picture cut short leaves the winner field as it was. Each of the two checks
-catches the mutant on its own.
+The mutant check of sign-off, in run r30-release3 on release 3.0's RTL with the
+present testbench, caught 29 of 30 mutants over all modules (96.7%, bar 85%)
+and 18 of 20 in control logic (90%, bar 70%), and proved one of each draw
+equivalent. The same run covered every line (1,448) and branch (532) of the
+RTL, with no exclusion. A winner latency counter that also counts the first
+block after a reset survived earlier draws, because that block's count of
+6 to 8 cycles is within the bound. The first block after a core reset is
+(0,0), with no predicted position and an empty list, so LATENCY must still read
+0 after it. The paced, core reset and idle reset runs check this. The model
+marks every block whose winner latency is counted, and the paced run also
+requires that a ``new_picture`` block after a picture cut short leaves the
+winner field as it was. Each of the two checks catches the mutant on its own.
+
+Mutant 93 keeps the wait of ``recon_writer``'s old-block record at map index
+73, block (1,4) of a CTU with odd x, after the late row 15 that should end it.
+It survived release 3.0's first sign-off run, r30-release2, because no case
+ended a wait there. Case late_west now cuts a picture after block (3,4) of CTU
+1 and rebuilds and reads (1,4) to (3,4) in the next one, and the ``edges`` run
+catches the mutant. The record is decoded bit by bit, and over all cases a wait
+kept at one map position changes a result at 29 of the 128 positions (the
+model's self-check), so the same mutant drawn at one of the other positions
+would survive.
 
 The three survivors change no output under legal inputs. A source FIFO write
 enable stuck at 1 writes only into the slot being loaded, at the word read in
@@ -1362,16 +1372,11 @@ the slot is present. Two lost resets (``measure_step`` in ``candidate_unit``
 and ``data_ready`` in ``vector_store``) take inputs that the reset holds low,
 so they clear within three and two cycles, inside the four cycles that a reset
 must last. In a copy of the testbench, core resets of three and four cycles at
-every offset within a block did not show any of the three. The mutant group of
-full1 passed with 27 of 30 and 18 of 20. Its third survivor over all modules,
-the stuck test-mode inverter of the register domain's reset bypass, was caught
-by the sensor run in the draws of verify_mut7, full3 and mut-05. A mutant draw
-with another seed has not been run. The bench group of mut-05 passed all twelve
-runs with the testbench of that run, which did not yet hold case late_west, the
-winner check or the status and setting reset runs. The gate-level group of
-full1 ran all twelve runs on the synthesized and on the routed netlist, each
-from a start of all ones and from three random starts, and every one passed. It
-has not been run with the present testbench.
+every offset within a block did not show any of the three. A mutant draw with
+another seed has not been run on release 3.0. The bench and gate-level groups
+of r30-release3 ran all twelve runs, the gate-level group on the synthesized
+and on the routed netlist, each from a start of all ones and from three random
+starts, and every one passed.
 
 Two of the project's own checks complete the set. The scan shift check traces
 the eight chains of a netlist and shifts a stream through each, and the reset

@@ -71,3 +71,5 @@ r30c-record,2026-12-23,ac713b7,signoff,0.078,0.000,0.017,,,8217,--record with be
 r30-function,2026-12-23,d2e4f25,signoff,,,,,,8217,lock design bench coverage mutants gatesim on the final testbench; mutants 29 of 30 and 17 of 20; gatesim 24 of 24; see signoff.rst
 r30-release,2026-12-23,02d06ce,signoff,0.078,0.000,0.017,,0,8217,clean clone; make signoff with the release bars; layout equal to r30c; 30 groups passed; faults failed on the timing model check's clean copy (reg_wdata[16] hold 16.2 ps under the block against a 15 ps bound); every other own check passed; see signoff.rst
 r30-release2,2026-12-23,85397b3,signoff,0.078,0.000,0.017,,0,8217,clean clone; empty HOME; make signoff with the release bars; layout equal to r30c; SIGNOFF PASS with 31 groups and every own check passed in 49.5 min; see signoff.rst
+r30-mut93,2026-12-24,ebfc767,signoff,,,,,,8217,clean clone; lock design bench coverage mutants (the CI set) with case late_west cut in the odd half of block row 4; mutant 93 caught by edges; mutants 29 of 30 and 18 of 20; lines 1448 and branches 532 all covered; see signoff.rst
+r30-release3,2026-12-24,776ec18,signoff,0.078,0.000,0.017,,0,8217,clean clone; empty HOME; make signoff with the release bars and the testbench with case picture_hold and the lag schedule's hold; layout equal to r30c; SIGNOFF PASS with 31 groups and every own check passed in 45 min; see signoff.rst

@@ -4,7 +4,33 @@ Sign-off record
 Release 3.0
 -----------
 
-Release 3.0's sign-off run is r30-release2: a clean clone of commit 85397b3, with ``build/`` an empty
+Release 3.0's sign-off run with the present testbench is r30-release3: a clean clone of commit 776ec18,
+with ``build/`` an empty folder and an empty ``HOME``, ran ``make signoff SIGNOFF_ARGS=--release
+THREADS=8`` and ended with exit 0 after 45 minutes (01:41 to 02:26 on 2026-12-24). Since r30-release2
+the testbench runs case ``late_west`` with a picture cut in the odd half of block row 4 and case
+``picture_hold`` with the lag schedule's hold, both in the ``edges`` run; the RTL, the flow and the
+configurations are those of r30-release2. The final DEF and GDS equal r30c's byte for byte (sha256
+b32844b2... and 485336e6...), and every figure of the record group is that of r30-release2. Its lines::
+
+  PASS  gatesim      24 of 24 items passed, 820 s
+  PASS  mutants      2 of 2 items passed, 1177 s
+  PASS  faults       12 of 12 items passed, 223 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ibc_search: 31 passed; not applicable: frozen, antenna, levels
+  check_model: PASS, every port of 6 cases from 20 ps below to 3 ps above the block
+  SCAN SHIFT PASS
+  RESET CHECK PASS
+  bus_coupling: setup and hold met with the bus switching
+  signoff: SIGNOFF PASS and every own check passed on the release
+
+The mutant group caught 29 of 30 mutants over all modules and 18 of 20 in control logic, and proved one
+of each draw equivalent; the survivors are 17, 92 and 102. Mutant 93, which keeps the wait of
+``recon_writer``'s old-block record at map index 73 after the late row 15, survived r30-release2 and is
+caught by the ``edges`` run, as it was in r30-mut93 (the CI set of groups on commit ebfc767). Lines
+(1,448) and branches (532) are all covered. The gate-level group ran all twelve runs on the synthesized
+and the routed netlist from three random starts and from all ones, with the longer ``edges`` run.
+
+Release 3.0's first sign-off run is r30-release2: a clean clone of commit 85397b3, with ``build/`` an empty
 folder and an empty ``HOME``, ran ``make signoff SIGNOFF_ARGS=--release THREADS=8``. It laid the block
 out from synthesis to GDS and its hand-off set, with the final DEF and GDS of r30c byte for byte (sha256
 b32844b2... and 485336e6...), ran sign-off with the release bars, every own check and the power split,

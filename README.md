@@ -21,17 +21,20 @@ sensor. The vector stores stand in the north-west corner and the source FIFO in 
 the reconstruction writer beside the West pins. The spare groups (black) are spread over the
 standard-cell area.*
 
-**Status: release 3.0 at commit 85397b3, signed off by sign-off with every own check passed, from a
-clean checkout.** From a clean checkout of that commit, with an empty `build/` and `HOME`, `make signoff
-SIGNOFF_ARGS=--release` laid the block out from synthesis to GDS and its hand-off set, gave SIGNOFF PASS
-with the release bars and nothing open on `ibc_search`, and passed every own check on the layout, the
-timing model, scan shift, reset and bus coupling checks included (run r30-release2, 49.5 minutes;
-`runs/signoff.rst`, section Release 3.0). Releases 2.1 (commit 1ccf64b) and 2.0 (commit b340a3b) are
+**Status: release 3.0, signed off by sign-off with every own check passed, from a clean checkout of
+commit 776ec18.** From a clean checkout of that commit, with an empty `build/` and `HOME`, `make signoff
+SIGNOFF_ARGS=--release` laid the block out from synthesis to GDS and its hand-off set, equal byte for
+byte to release 3.0's first sign-off (r30-release2, commit 85397b3), gave SIGNOFF PASS with the release
+bars and nothing open on `ibc_search`, and passed every own check on the layout, the timing model, scan
+shift, reset and bus coupling checks included (run r30-release3, 45 minutes; `runs/signoff.rst`, section
+Release 3.0). The commits from 85397b3 to 776ec18 change the testbench, its cases, the model and
+documents, not the RTL or the flow; those after it change the model's self-checks, documents and run
+records. Releases 2.1 (commit 1ccf64b) and 2.0 (commit b340a3b) are
 rebuilt and signed off by checking out those commits and running `make signoff` there.
 
 ## Targets and results
 
-| Target | Specification | Release 3.0 (r30c, r30-release2) | Release 2.1 (eco21-01, r21-release2) |
+| Target | Specification | Release 3.0 (r30c, r30-release3) | Release 2.1 (eco21-01, r21-release2) |
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 3% setup uncertainty, 10 ps hold uncertainty, 5% OCV | setup +78.5 ps, hold +16.9 ps | setup +36.6 ps, hold +17.8 ps |
 | Register and sensor clocks | 200 MHz, 50 MHz, asynchronous | met in both modes at every corner | met in both modes at every corner |
@@ -47,7 +50,7 @@ rebuilt and signed off by checking out those commits and running `make signoff` 
 | Sensor | centre within 20 um of the difference array's centroid, 3 um halo, nothing over it on M1 to M5, no other clock in the halo, AVDD from its own bump | 0.69 um; halo clear; AVDD its own net with 4 cuts a level | 0.55 um; halo clear; AVDD its own net |
 | Static IR drop | 2% a rail | VDD 1.07%, VSS 0.78%, AVDD 0.76% | VDD 0.84%, VSS 0.78%, AVDD 0.76% |
 | DRC, LVS | no error beyond a stock block's | 0 judged violations; LVS clean | 0 judged violations; LVS clean |
-| Verification | mutants 85%, control mutants 70%, coverage 90% | 29 of 30, 17 of 20, lines and branches 100% | 29 of 30, 18 of 20, lines and branches 100% |
+| Verification | mutants 85%, control mutants 70%, coverage 90% | 29 of 30, 18 of 20, lines and branches 100% | 29 of 30, 18 of 20, lines and branches 100% |
 | Revision | ID reads the release | 0x1BC5_0300, bits 15:0 from tie cells | 0x1BC5_0201 |
 | Spare cells | a whole group within 20 um of every logic cell, at most 3% of the cells' area | 95 groups of 15 cells, at most 19.30 um from any cell, 2.06%, all free | 24 spares in use, 2.07% free |
 | Macros and keep-outs | macros on their grid at every stage, no cell in a gap under 14 um | every macro where the floorplan put it; no cell in a gap | the same |
@@ -71,7 +74,7 @@ both, 123.9 mW on the workload run, and is not the block's power. At the specifi
 cells' dynamic power falls from 16.5 to 10.5 mW. The SRAM views charge every clock edge of an SRAM
 whether it is read or not, so their figure hardly follows the activity.
 
-| Part, mW at TT | Workload (r30-release2, `make power-split`) | Specified pace (r30-release2, `make power-paced`) |
+| Part, mW at TT | Workload (r30-release3, `make power-split`) | Specified pace (r30-release3, `make power-paced`) |
 |---|---|---|
 | SRAMs, by their views | 60.04 | 59.39 |
 | SRAMs, by the specification's figures | 47.00 | 47.00 |
@@ -90,7 +93,7 @@ under their limits, and the clock trees to 50 ps of slew at SS. The ECO stage ti
 with the top level's frame-store bus drawn on the reserved M7 tracks, couplings to it doubled late and
 dropped early, in both modes at SS and FF, routes the block nets that carry the bus's coupling on paths
 under 15 ps of setup again below M7, and raises the next repair's margin by what the bus still takes
-(`runs/coupling-03.rst`). On r30c it moved two nets below M7. In r30-release2 the worst slew was
+(`runs/coupling-03.rst`). On r30c it moved two nets below M7. In r30-release3 the worst slew was
 267.5 ps against 320, and clock slew 40.6 ps against 60 at TT. Sign-off reads hold 3.1 ps under the
 flow's 20 ps on the same layout, so a parent's flat timing may read about 11 ps.
 
@@ -114,13 +117,20 @@ reserved M7 tracks and sensor rules (`doc/release30.rst`).
   holds when a new picture's first block starts, and drops later beats of the blocks that the previous
   picture searched and had not reconstructed, in its last CTU or the CTU left of it, until each one's row
   15. The interface gives the West master's rules for this (`doc/interface.rst`, section West beats), and
-  the testbench checks that its own traffic keeps them in every run. Case `late_west` cuts seven pictures
-  short; every run checks each winner against the blocks that its picture had reconstructed, apart from the
-  model.
+  the testbench checks that its own traffic keeps them in every run. Case `late_west` cuts nine pictures
+  short, and case `picture_hold` runs the lag schedule's hold at a picture start; every run checks each
+  winner against the blocks that its picture had reconstructed, apart from the model.
 - Release 2.1's 22-gate patch and its spare use are gone with the new layout: every spare group is free.
 
 A review of release 3.0's plan gave eight findings, U1 to U8 of `doc/design_review.rst`, each with its
 fix and covering test or run; U1 and U2 close review finding T1 of release 2.1.
+
+Since release 3.0's first sign-off (r30-release2), rule 1 of the West master obliges it to send the rest
+of every block that a cut picture searched in its last CTU or the CTU left of it, through row 15, before
+any beat at that position in the new picture; `late_west` also cuts a picture in the odd half of block
+row 4, which catches mutant 93; and the testbench and model make the lag schedule's hold at a picture
+start, which case `picture_hold` runs in the `edges` run. None of these changes the RTL or the layout;
+r30-release3 signed them off.
 
 ## Release 2.1
 
@@ -167,7 +177,7 @@ with its fix and covering test. `runs/release2-01.rst` records the integration r
 
 ## RTL freeze
 
-Release 3.0's RTL is that of commit c31e089, which r30-release2 signed off; release 2.0's was frozen
+Release 3.0's RTL is that of commit c31e089, which r30-release2 and r30-release3 signed off; release 2.0's was frozen
 at commit 5662211. Release 3.0 changes it only for the reasons of the review and the failing tests in
 `doc/design_review.rst`, section Release 3.0. The outline was derived at 46% starting utilization in a 1.4:1 rectangle at release 1.0's freeze (commit
 ee9e08d; the arithmetic is in `doc/plan.rst`, section Floorplan) and is fixed in the flow's settings and
@@ -177,10 +187,10 @@ change needs a reason from a report, a review or a failing test.
 ## Closed and open
 
 Every target in the table above is met in release 3.0, and sign-off passed with the release bars and
-nothing open (r30-release2), with every own check passed in the same run. No sign-off item is open, so
-there is no `signoff/pending` file. The first release run of this commit's design, r30-release, failed
-the project's timing model check by 1.2 ps on its own bound; the bound was widened from 15 to 20 ps
-(below). What remains weak, and is written down in the run records and the design review:
+nothing open (r30-release3, and before the present testbench r30-release2), with every own check passed
+in the same run. No sign-off item is open, so there is no `signoff/pending` file. The first release run
+of release 3.0's design, r30-release, failed the project's timing model check by 1.2 ps on its own bound;
+the bound was widened from 15 to 20 ps (below). What remains weak, and is written down in the run records and the design review:
 
 - After a register reset, the setting sender's wait rests on the specified clocks and on the
   `reg_clk` to `sensor_clk` crossing's 20 ns bound: the reset setting loads five `reg_clk` cycles after
@@ -194,13 +204,12 @@ the project's timing model check by 1.2 ps on its own bound; the bound was widen
   status bundle check after core resets also passes on release 2.1's RTL.
 - The West mend relies on the West master's rules (`doc/interface.rst`, section West beats). The design
   does not detect a master that breaks them; the testbench checks its own traffic against them in every
-  run. A picture shorter than the lag under the lag schedule needs the next `new_picture` command held,
-  which no case does and the model does not cover. Case `late_west`'s early picture starts are tuned to
-  the present start latency of three cycles.
-- One of 30 mutants and three of 20 control mutants survive the bench: a source FIFO write enable stuck
-  at 1, two lost resets, none of which changes an output under legal inputs (`doc/plan.rst`, section
-  Verification), and one bit (73) of the old-picture decode that excludes a row 15 at the write buffer's
-  head when a picture starts; killing it needs a picture cut at that block with that timing.
+  run. Case `late_west`'s early picture starts are tuned to the present start latency of three cycles.
+- One of 30 mutants and two of 20 control mutants survive the bench: a source FIFO write enable stuck at
+  1 and two lost resets, none of which changes an output under legal inputs (`doc/plan.rst`, section
+  Verification). The old-block record of `recon_writer` is decoded bit by bit, and the cases tell a wait
+  that a late row 15 does not end at 29 of its 128 map positions (the model's self-check), so a mutant
+  of that clear drawn at one of the other 99 would survive; mutant 93, at position 73, is now caught.
 - Setup at sign-off is +78.5 ps. The worst path is a port path, from `north_pix_valid` through a hold
   buffer and a fan-out of 12 into `u_source_fifo.write_slot[3]` (`runs/r30-01.rst`); `east_ready`, the
   worst port of release 2.0, keeps +87.9 ps. The flow's spread between nearly equal netlists is about
