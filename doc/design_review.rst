@@ -1052,8 +1052,8 @@ CTU of a CTU row.
        after a new picture's first command. The testbench's lag schedule holds
        a ``new_picture`` command until such beats are accepted and W cycles
        have passed.
-     - the rule in *ibc_search interface*, section West beats; the testbench's West checker, which reports a beat accepted less than W before the first command of the picture after next, in every run
-     - closed by the rule; every run keeps it (r30-function). The design does not detect a master that breaks it
+     - the rule in *ibc_search interface*, section West beats; the testbench's West checker, which reports a beat accepted less than W before the first command of the picture after next, in every run; case ``picture_hold``, whose pictures of one and two blocks make the lag schedule hold two picture starts
+     - closed by the rule; every run keeps it (r30-function), and ``picture_hold`` runs the hold in ``edges`` (r30-release3). The design does not detect a master that breaks it
    * - U5
      - moderate
      - In a picture one CTU wide, picture A ends one block into the second CTU
@@ -1064,8 +1064,8 @@ CTU of a CTU row.
        the CTU left of it. The testbench's lag schedule holds a
        ``new_picture`` command until the other owed beats are accepted and W
        cycles have passed.
-     - the rule; the testbench's West checker, which reports a late beat outside the previous picture's last CTU and the CTU left of it, in every run
-     - closed by the rule; every run keeps it (r30-function)
+     - the rule; the testbench's West checker, which reports a late beat outside the previous picture's last CTU and the CTU left of it, in every run; case ``picture_hold``, whose fourth picture ends one block into CTU (0, 1)
+     - closed by the rule; every run keeps it (r30-function), and ``picture_hold`` runs the hold in ``edges`` (r30-release3)
    * - U6
      - moderate
      - A core reset in mid-picture leaves blocks owed. The first command after
