@@ -738,6 +738,9 @@ Each case gives its lag in word 5 of its ``counts.hex`` and W in word 6.
    * - picture_hold
      - lag, D = 4, with holds at three picture starts
      - ``edges``, after the case ``late_west``, and ``picture_hold``
+   * - old_waits
+     - lag, D = 64
+     - ``config``, after the case ``config``, and ``old_waits``
 
 The two ``stalls`` runs also send echo beats. An echo beat is a West beat sent
 again, with the same position and the same pixels, while blocks are searched.

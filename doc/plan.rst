@@ -1250,16 +1250,20 @@ domain has reset, as that document's section Resets requires.
        again, and pictures that start while a row 15 of the picture before is
        in the input stage, at the buffer head before or after its first word
        or in the word register, with old rows 15 in both buffer entries,
-       and late blocks in the odd half of block row 4 that the next
-       picture rebuilds and reads (``+test=late_west`` runs this case
-       alone); after a third core reset, pictures shorter than D-1 blocks
+       late blocks in the odd half of block row 4 that the next picture
+       rebuilds and reads, and late blocks in CTU 1 that a picture one CTU
+       wide leaves alone and the picture after it rebuilds and reads
+       (``+test=late_west`` runs this case alone); after a third core reset, pictures shorter than D-1 blocks
        and a picture whose late blocks lie in the CTU above, so that three
        picture starts wait for the lag schedule's hold
        (``+test=picture_hold`` runs this case alone)
    * - ``+test=config``
-     - config
+     - config, old_waits
      - configuration writes between blocks, equal defaults and a default
-       already in the history, register access rules
+       already in the history, register access rules; after a core reset,
+       three pictures under a lag of 64 whose late blocks cover every map
+       position but the first of each half, each rebuilt and read by the
+       next picture (``+test=old_waits`` runs this case alone)
    * - ``+test=sensor``
      - corner
      - back-to-back sensor writes, code readback, disable and enable, the code
@@ -1317,8 +1321,9 @@ domain has reset, as that document's section Resets requires.
        blocks reach their decisions and the command and pixel queues fill
 
 Sign-off runs twelve of them, all but ``late_west``, ``picture_hold``,
-``status_reset``, ``setting_reset`` and ``setting_stopped``, whose cases and
-checks run inside the ``edges`` and ``idle_reset`` runs.
+``old_waits``, ``status_reset``, ``setting_reset`` and ``setting_stopped``,
+whose cases and checks run inside the ``edges``, ``config`` and
+``idle_reset`` runs.
 
 The paced run holds its first picture to the pipe's rate. It fails when a
 command or a North or West beat of that picture is taken more than 8 cycles
@@ -1360,10 +1365,10 @@ Mutant 93 keeps the wait of ``recon_writer``'s old-block record at map index
 It survived release 3.0's first sign-off run, r30-release2, because no case
 ended a wait there. Case late_west now cuts a picture after block (3,4) of CTU
 1 and rebuilds and reads (1,4) to (3,4) in the next one, and the ``edges`` run
-catches the mutant. The record is decoded bit by bit, and over all cases a wait
-kept at one map position changes a result at 29 of the 128 positions (the
-model's self-check), so the same mutant drawn at one of the other positions
-would survive.
+catches the mutant. The record is decoded bit by bit, so case old_waits, in
+the ``config`` run, leaves late blocks at every map position but the first of
+each half under a lag of 64, and the model's self-check asserts that over all
+cases a wait kept at any one of the 128 positions changes a result.
 
 The three survivors change no output under legal inputs. A source FIFO write
 enable stuck at 1 writes only into the slot being loaded, at the word read in

@@ -59,6 +59,7 @@ FAULTS = (
     "keep_old_picture",
     "old_wait_never_ends",
     "no_picture_hold",
+    "old_ctu_ignored",
 )
 
 
@@ -245,7 +246,7 @@ class Engine:
         ay = y % AREA_HEIGHT
         index = map_index(x >> 4, y >> 4)
         old = False
-        if current_or_left(ctu, self.old_ctu):
+        if current_or_left(ctu, self.old_ctu) or "old_ctu_ignored" in self.faults:
             old = self.old_pending[index]
             ends = ay % 16 == 15 and "old_wait_never_ends" not in self.faults
             if ends and index not in self.old_waits_kept:

@@ -392,7 +392,11 @@ def case_corner():
 # (-64,0). Then a picture of two CTUs by five block rows, cut after block (3,4) of CTU 1, leaves late blocks
 # (1,4) to (3,4) in CTU 1, the map positions of the odd half in block row 4; the whole picture after it
 # rebuilds them once each late row 15 has ended the wait there, and reads them through DEFAULT0 (-64,0) from
-# blocks (5,4) to (7,4), so a wait that a row 15 did not end there changes their results.
+# blocks (5,4) to (7,4), so a wait that a row 15 did not end there changes their results. Last, a picture of
+# 2 CTUs by one block row cut after 10 blocks, a picture one CTU wide with 4 blocks, which leaves the odd half
+# and its searched bits of CTU 1 alone, and a whole picture of 2 CTUs by one block row, whose beats in CTU 1
+# lie outside the CTU of the picture before, must be kept at the positions that the cut picture left late,
+# and are read through DEFAULT0 (-64,0).
 LATE_WEST_BLOCKS = (13, 21, 16, 32, 40, 48, 56)
 
 
@@ -425,6 +429,15 @@ def case_late_west():
     builder.blocks(76)
     builder.new_picture(2, 5, 1313)
     builder.blocks(80)
+    builder.configure(2, 1)
+    builder.new_picture(2, 1, 1314)
+    builder.blocks(10)
+    builder.configure(1, 1)
+    builder.new_picture(1, 1, 1315)
+    builder.blocks(4)
+    builder.configure(2, 1)
+    builder.new_picture(2, 1, 1316)
+    builder.blocks(16)
     return builder, ("Seven pictures of one CTU by 8 block rows cut short after %s blocks, each followed at once "
                      "by the next, with DEFAULT0 (0,16) and DEFAULT1 (-16,16), and DEFAULT1 (0,-16) from the second "
                      "block of the second picture. Each picture is the one before moved up by a block row. Then a "
@@ -432,7 +445,9 @@ def case_late_west():
                      "CTU 1, and a whole picture of that size with DEFAULT0 (-64,0) and DEFAULT1 (-48,0). Then a "
                      "picture of 2 CTUs by 5 block rows cut after 76 blocks, whose late blocks (1,4) to (3,4) lie in "
                      "CTU 1, and a whole picture of that size, whose blocks (5,4) to (7,4) of CTU 1 read its own "
-                     "blocks at those positions through DEFAULT0. Under lag "
+                     "blocks at those positions through DEFAULT0. Then a picture of 2 CTUs by one block row cut "
+                     "after 10 blocks, a picture of one CTU by one block row with 4 blocks, and a whole picture of 2 "
+                     "CTUs by one block row, which rebuilds and reads the positions left late in CTU 1. Under lag "
                      "4 the West beats of the last three blocks of each picture arrive after the next picture has "
                      "started, and the design must drop them."
                      % ", ".join(str(count) for count in LATE_WEST_BLOCKS))
@@ -460,6 +475,26 @@ def case_picture_hold():
                      "third and fourth pictures wait for the late West beats of the picture two back, and the fifth "
                      "for those of the fourth picture's blocks (6,7) and (7,7), which lie in the CTU above its last "
                      "CTU (the lag schedule's hold).")
+
+
+# Under a lag of 64 the last 63 blocks of a picture are late, so three whole pictures end a wait at every map
+# position but the first of each half. The first picture, one CTU wide, leaves blocks 1 to 63 of CTU 0 late;
+# the second, two CTUs wide, rebuilds them once each late row 15 has ended the wait there, reads each from
+# the same place in CTU 1 through DEFAULT0 (-128,0), and leaves blocks 1 to 63 of CTU 1 late; the third,
+# three CTUs wide, does the same for CTU 1 from CTU 2. A wait that a row 15 does not end at one of those
+# positions changes results.
+def case_old_waits():
+    builder = Builder(lag=64, salt=15)
+    builder.configure(1, 8, 4, 1000, (-128, 0), (0, -16))
+    for seed, width in ((1501, 1), (1502, 2), (1503, 3)):
+        if width > 1:
+            builder.configure(width, 8)
+        builder.new_picture(width, 8, seed)
+        builder.blocks(64 * width)
+    return builder, ("Three whole pictures of 8 block rows, 1, 2 and 3 CTUs wide, under a lag of 64, with DEFAULT0 "
+                     "(-128,0) and DEFAULT1 (0,-16). The West beats of the last 63 blocks of the first two pictures "
+                     "arrive after the next picture has started and must be dropped, and the next picture rebuilds "
+                     "those positions and reads them from the CTU to their right.")
 
 
 # a picture that varies slowly, so that a reference one or three pixels off a match still scores far
@@ -801,6 +836,7 @@ CASES = {
     "origin": case_origin,
     "late_west": case_late_west,
     "picture_hold": case_picture_hold,
+    "old_waits": case_old_waits,
 }
 
 

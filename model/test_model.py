@@ -410,6 +410,7 @@ FAULTS = {
     "keep_old_picture": "late_west",
     "old_wait_never_ends": "late_west",
     "no_picture_hold": "picture_hold",
+    "old_ctu_ignored": "late_west",
 }
 
 
@@ -476,15 +477,10 @@ class CommittedCases(unittest.TestCase):
 
     # a row 15 of an old block ends the wait at its map position; for every position where late_west ends a
     # wait, a wait kept there must change a result, except where no later picture rebuilds the position
-    # before the next picture start: the second picture's late blocks (2,2) to (4,2), which the third
-    # picture of 16 blocks does not reach, and the seventh's (5,6) to (7,6), followed by pictures one block
-    # row high
-    OLD_WAITS_UNTOLD = {34, 35, 36, 101, 102, 103}
-
-    # over all cases, the map positions where a kept wait changes a result; a mutant of the design's
-    # old-block record that keeps the wait at any other position shows in no case
-    OLD_WAITS_TOLD = {0, 1, 7, 8, 9, 13, 14, 15, 18, 19, 20, 21, 22, 23, 34, 35, 36, 53, 54, 55, 69, 70, 71,
-                      73, 74, 75, 85, 86, 87}
+    # before the next picture start: the late blocks (2,2) to (4,2) of the second picture, which the third
+    # picture of 16 blocks does not reach, (5,6) to (7,6) of the seventh and (5,4) to (7,4) of CTU 1 in the
+    # whole picture of 2 CTUs by 5 block rows, both followed by pictures one block row high
+    OLD_WAITS_UNTOLD = {34, 35, 36, 77, 78, 79, 101, 102, 103}
 
     @staticmethod
     def old_waits(name):
@@ -510,14 +506,15 @@ class CommittedCases(unittest.TestCase):
 
     def test_old_waits_told(self):
         ended, told = self.old_waits("late_west")
-        self.assertEqual(len(ended), 30)
+        self.assertEqual(len(ended), 36)
         self.assertEqual(ended - told, self.OLD_WAITS_UNTOLD)
 
+    # the design keeps the old-block record bit by bit, so every map position needs a case that tells it
     def test_old_waits_told_by_all_cases(self):
         told = set()
         for name in sorted(os.listdir(CASES)):
             told |= self.old_waits(name)[1]
-        self.assertEqual(told, self.OLD_WAITS_TOLD)
+        self.assertEqual(told, set(range(128)))
 
     def test_history_points_into_stale_half(self):
         checker = Engine()

@@ -2258,7 +2258,11 @@ module ibc_search_tb;
       end
       "late_west": case_name = "late_west";
       "picture_hold": case_name = "picture_hold";
-      "config": case_name = "config";
+      "config": begin
+        case_name = "config";
+        more_cases = '{"old_waits"};
+      end
+      "old_waits": case_name = "old_waits";
       "reg_reset": case_name = "reg_reset";
       default: begin
         error($sformatf("unknown test %s", test_name));

@@ -117,8 +117,9 @@ reserved M7 tracks and sensor rules (`doc/release30.rst`).
   holds when a new picture's first block starts, and drops later beats of the blocks that the previous
   picture searched and had not reconstructed, in its last CTU or the CTU left of it, until each one's row
   15. The interface gives the West master's rules for this (`doc/interface.rst`, section West beats), and
-  the testbench checks that its own traffic keeps them in every run. Case `late_west` cuts nine pictures
-  short, and case `picture_hold` runs the lag schedule's hold at a picture start; every run checks each
+  the testbench checks that its own traffic keeps them in every run. Case `late_west` cuts eleven pictures
+  short, case `picture_hold` runs the lag schedule's hold at a picture start, and case `old_waits` leaves
+  late blocks at every map position; every run checks each
   winner against the blocks that its picture had reconstructed, apart from the model.
 - Release 2.1's 22-gate patch and its spare use are gone with the new layout: every spare group is free.
 
@@ -207,9 +208,7 @@ the bound was widened from 15 to 20 ps (below). What remains weak, and is writte
   run. Case `late_west`'s early picture starts are tuned to the present start latency of three cycles.
 - One of 30 mutants and two of 20 control mutants survive the bench: a source FIFO write enable stuck at
   1 and two lost resets, none of which changes an output under legal inputs (`doc/plan.rst`, section
-  Verification). The old-block record of `recon_writer` is decoded bit by bit, and the cases tell a wait
-  that a late row 15 does not end at 29 of its 128 map positions (the model's self-check), so a mutant
-  of that clear drawn at one of the other 99 would survive; mutant 93, at position 73, is now caught.
+  Verification).
 - Setup at sign-off is +78.5 ps. The worst path is a port path, from `north_pix_valid` through a hold
   buffer and a fan-out of 12 into `u_source_fifo.write_slot[3]` (`runs/r30-01.rst`); `east_ready`, the
   worst port of release 2.0, keeps +87.9 ps. The flow's spread between nearly equal netlists is about
