@@ -905,7 +905,10 @@ Sensor code
 
 With the sensor enabled, ``sensor_code`` carries the sensor's code of the
 previous ``sensor_clk`` cycle, launched from a flop. With the sensor disabled
-it is 0. The code for a temperature, supply and trim is the macro's own. The
+it is 0. The sensor takes the temperature at the rising edge of
+``sensor_clk``, so a change of temperature at any point of a cycle reaches
+``sensor_code`` at the second rising edge after it. The code for a
+temperature, supply and trim is the macro's own. The
 delivered model puts out ``temperature_code`` of the testbench package
 ``sensor_feed_pkg`` (300 until a run changes it) plus the trim, modulo 1024,
 while it is enabled. SENSOR_CODE bit 16 is set once a code taken with the

@@ -1266,9 +1266,11 @@ domain has reset, as that document's section Resets requires.
        next picture (``+test=old_waits`` runs this case alone)
    * - ``+test=sensor``
      - corner
-     - back-to-back sensor writes, code readback, disable and enable, the code
-       held and no capture while ``test_mode`` is high, the reset bypass of
-       the core and register domains in test mode
+     - back-to-back sensor writes, code readback, the edge at which a
+       temperature change in each half of the ``sensor_clk`` cycle reaches
+       ``sensor_code``, disable and enable, the code held and no capture
+       while ``test_mode`` is high, the reset bypass of the core and register
+       domains in test mode
    * - ``+test=core_reset``
      - short
      - core resets in mid-block, one of the minimum four cycles, a stray
@@ -1280,8 +1282,9 @@ domain has reset, as that document's section Resets requires.
        first access after it, reset values
    * - ``+test=sensor_reset +reg_period_ns=40``
      - lag1
-     - sensor reset in mid-traffic, first write after it, code readback with
-       ``reg_clk`` at twice the ``sensor_clk`` period
+     - sensor reset in mid-traffic, a write of SENSOR_CODE after it that
+       must leave the sensor disabled, the first SENSOR_CONTROL write after
+       it, code readback with ``reg_clk`` at twice the ``sensor_clk`` period
    * - ``+test=idle_reset``
      - reset_values
      - the core released last at power-up, core reset after the engine has

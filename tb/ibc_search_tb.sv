@@ -1703,6 +1703,27 @@ module ibc_search_tb;
     return (temperature + trim) & 10'h3FF;
   endfunction
 
+  // the sensor takes the temperature at the rising edge of sensor_clk, so a change at any point of a cycle
+  // reaches sensor_code at the second rising edge after it
+  task automatic temperature_edge(int temperature, int trim, real fraction, string step);
+    int previous = code_of(sensor_feed_pkg::temperature_code, trim);
+    @(posedge sensor_clk);
+    #(fraction * SENSOR_PERIOD);
+    sensor_feed_pkg::temperature_code = temperature;
+    @(posedge sensor_clk);
+    #1;
+    if (sensor_code !== 10'(previous)) begin
+      error($sformatf("%s: sensor_code is %0d one edge after the temperature changed, expected %0d from before",
+                      step, sensor_code, previous));
+    end
+    @(posedge sensor_clk);
+    #1;
+    if (sensor_code !== 10'(code_of(temperature, trim))) begin
+      error($sformatf("%s: sensor_code is %0d two edges after the temperature changed, expected %0d", step,
+                      sensor_code, code_of(temperature, trim)));
+    end
+  endtask
+
   task automatic sensor_sequence();
     logic [31:0] value;
     logic [31:0] ignored;
@@ -1722,6 +1743,8 @@ module ibc_search_tb;
     // temperature change
     set_temperature(600);
     wait_sensor_code(code_of(600, 'h2A), code_of(417, 'h2A), "temperature change");
+    temperature_edge(611, 'h2A, 0.25, "temperature change in the high phase of sensor_clk");
+    temperature_edge(600, 'h2A, 0.75, "temperature change in the low phase of sensor_clk");
 
     // writes while a transfer is in flight are held and sent after it, and the bit stays set until the last lands
     u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_0301);
@@ -1920,6 +1943,14 @@ module ibc_search_tb;
       error($sformatf("sensor_code is %0d after a sensor reset, the sensor must stay disabled", sensor_code));
     end
     u_register.read_check(ADDR_SENSOR_CONTROL, 32'h0000_1501, "SENSOR_CONTROL after the sensor reset");
+
+    // a write of another register sends no setting, so the sensor stays disabled
+    u_register.write(ADDR_SENSOR_CODE, 32'hFFFF_FFFF);
+    u_register.read_check(ADDR_STATUS, 32'h0000_0001, "first access after a write of SENSOR_CODE");
+    repeat (12) @(negedge sensor_clk);
+    if (sensor_code !== 10'h0) begin
+      error($sformatf("sensor_code is %0d after a write of SENSOR_CODE, the sensor must stay disabled", sensor_code));
+    end
     u_register.write(ADDR_SENSOR_CONTROL, 32'h0000_1501);
     wait_setting(code_of(417, 'h15), "enable again after the sensor reset", 1, 1);
 
