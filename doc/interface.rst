@@ -741,6 +741,9 @@ Each case gives its lag in word 5 of its ``counts.hex`` and W in word 6.
    * - old_waits
      - lag, D = 64
      - ``config``, after the case ``config``, and ``old_waits``
+   * - stale_halves
+     - lag, D = 4
+     - ``sensor``, after the case ``corner``, and ``stale_halves``
 
 The two ``stalls`` runs also send echo beats. An echo beat is a West beat sent
 again, with the same position and the same pixels, while blocks are searched.

@@ -203,11 +203,16 @@ def map_index(bx, by):
 
 class Engine:
     def __init__(self, lanes=64, faults=()):
-        # old_wait_never_ends_at_N keeps the wait at map index N alone
+        # old_wait_never_ends_at_N keeps the wait at map index N alone, and searched_clear_inverted_at_N clears
+        # the searched bit at index N when a CTU of the other half starts instead of its own
         self.old_waits_kept = set()
+        self.searched_clears_inverted = set()
         for name in faults:
             if name.startswith("old_wait_never_ends_at_") and name[23:].isdigit() and int(name[23:]) < 128:
                 self.old_waits_kept.add(int(name[23:]))
+            elif (name.startswith("searched_clear_inverted_at_") and name[27:].isdigit()
+                  and int(name[27:]) < 128):
+                self.searched_clears_inverted.add(int(name[27:]))
             elif name not in FAULTS:
                 raise ValueError("unknown fault " + name)
         self.lanes = lanes
@@ -422,9 +427,12 @@ class Engine:
             self.old_ctu = self.current_ctu
             trace["old_pending"] = sum(self.old_pending)
         if new_ctu:
+            kept = {index: self.searched[index] for index in self.searched_clears_inverted}
             for row in range(8):
                 for column in range(8):
                     self.searched[row * 16 + (command.ctu[0] & 1) * 8 + column] = False
+            for index, value in kept.items():
+                self.searched[index] = value and (index >> 3 & 1) == (command.ctu[0] & 1)
         self.searched[map_index(command.bx, command.by)] = True
         if "clear_on_ctu_change_only" in self.faults and self.previous_command is not None:
             new_ctu = command.ctu != self.previous_command.ctu

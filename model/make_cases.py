@@ -497,6 +497,29 @@ def case_old_waits():
                      "those positions and reads them from the CTU to their right.")
 
 
+# A CTU's start clears the searched bits of its own half only, so each half must show a bit that a start of
+# the other half has to leave alone and one that a start of its own half has to clear. A whole picture
+# searches every block of CTU 0, a picture of one block starts CTU 0 again and searches only block (0,0),
+# and a whole picture after it must keep its own beats at every other position, which the picture before
+# did not search, and reads each one four blocks later through DEFAULT0 (-64,0) or DEFAULT1 (64,-16). The
+# same three pictures two CTUs wide, the middle one cut after block (0,0) of CTU 1, do this for CTU 1.
+def case_stale_halves():
+    builder = Builder(salt=16)
+    builder.configure(1, 8, 4, 1000, (-64, 0), (64, -16))
+    for seed, count in ((1601, 64), (1602, 1), (1603, 64)):
+        builder.new_picture(1, 8, seed)
+        builder.blocks(count)
+    builder.configure(2, 8)
+    for seed, count in ((1604, 128), (1605, 65), (1606, 128)):
+        builder.new_picture(2, 8, seed)
+        builder.blocks(count)
+    return builder, ("Three pictures of one CTU by 8 block rows with 64, 1 and 64 blocks, then three of 2 CTUs by 8 "
+                     "block rows with 128, 65 and 128 blocks, with DEFAULT0 (-64,0) and DEFAULT1 (64,-16). The "
+                     "middle picture of each three starts the CTU of the half again and searches only its first "
+                     "block, so the last picture must keep its own beats at the positions that the first picture "
+                     "searched, and reads each one four blocks later.")
+
+
 # a picture that varies slowly, so that a reference one or three pixels off a match still scores far
 # better than an unrelated one; bilinear between random values every 16 pixels
 def make_smooth_picture(seed, width_ctus, height_blocks):
@@ -837,6 +860,7 @@ CASES = {
     "late_west": case_late_west,
     "picture_hold": case_picture_hold,
     "old_waits": case_old_waits,
+    "stale_halves": case_stale_halves,
 }
 
 

@@ -509,6 +509,19 @@ class CommittedCases(unittest.TestCase):
         self.assertEqual(len(ended), 36)
         self.assertEqual(ended - told, self.OLD_WAITS_UNTOLD)
 
+    # a start of CTU 0 must clear the searched bits of its own half; stale_halves tells each such bit but that
+    # of block (0,0), which the middle picture searches again, and that of block (5,7), which no later block
+    # reads. A bit of the odd half cleared by the wrong start shows only where late beats of CTU 1 come after
+    # the next picture has reached CTU 1, which neither schedule of the testbench does
+    SEARCHED_UNTOLD = {0, 117}
+
+    def test_searched_halves_told(self):
+        case, expected = model.load_case(os.path.join(CASES, "stale_halves"))
+        even = {index for index in range(128) if not index & 8}
+        told = {index for index in even
+                if model.run_case(case, faults=["searched_clear_inverted_at_%d" % index])[0] != expected}
+        self.assertEqual(even - told, self.SEARCHED_UNTOLD)
+
     # the design keeps the old-block record bit by bit, so every map position needs a case that tells it
     def test_old_waits_told_by_all_cases(self):
         told = set()

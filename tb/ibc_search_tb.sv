@@ -2280,7 +2280,10 @@ module ibc_search_tb;
       "core_reset": case_name = "short";
       "paced": case_name = "paced";
       "idle_reset", "setting_reset", "setting_stopped", "status_reset": case_name = "reset_values";
-      "sensor": case_name = "corner";
+      "sensor": begin
+        case_name = "corner";
+        more_cases = '{"stale_halves"};
+      end
       "sensor_reset": case_name = "lag1";
       "flood": case_name = "workload";
       "edges": begin
@@ -2294,6 +2297,7 @@ module ibc_search_tb;
         more_cases = '{"old_waits"};
       end
       "old_waits": case_name = "old_waits";
+      "stale_halves": case_name = "stale_halves";
       "reg_reset": case_name = "reg_reset";
       default: begin
         error($sformatf("unknown test %s", test_name));
