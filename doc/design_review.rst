@@ -79,7 +79,7 @@ and are estimates.
        bits of the CTU two back, late West beats after a row change),
        ``+test=stalls`` seeds 1 and 2 (cases wide and abort). Seed 1 resends
        row 15 of the CTU two back around each move to the next CTU of a row
-       (2 such bursts), so words of that CTU are still buffered when it
+       (6 such bursts), so words of that CTU are still buffered when it
        leaves the area (B2).
      - bench passes (full1)
    * - R4

@@ -1234,7 +1234,8 @@ domain has reset, as that document's section Resets requires.
      - wide
      - random stalls on all four streams, echo West beats and the resent row
        15 of the CTU two back around a CTU move, BLOCKS and LATENCY read while
-       blocks run
+       blocks run, a picture five CTUs wide whose blocks (31,8) to (38,8) read
+       above-right units beyond block x 31
    * - ``+test=stalls`` seed 2
      - abort
      - the same, with pictures cut short by ``new_picture``
@@ -1260,10 +1261,11 @@ domain has reset, as that document's section Resets requires.
    * - ``+test=config``
      - config, old_waits
      - configuration writes between blocks, equal defaults and a default
-       already in the history, register access rules; after a core reset,
-       three pictures under a lag of 64 whose late blocks cover every map
-       position but the first of each half, each rebuilt and read by the
-       next picture (``+test=old_waits`` runs this case alone)
+       already in the history, a picture eight CTUs wide, register access
+       rules; after a core reset, three pictures under a lag of 64 whose
+       late blocks cover every map position but the first of each half, each
+       rebuilt and read by the next picture (``+test=old_waits`` runs this
+       case alone)
    * - ``+test=sensor``
      - corner, stale_halves
      - back-to-back sensor writes, code readback, the edge at which a

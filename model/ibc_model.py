@@ -60,6 +60,8 @@ FAULTS = (
     "old_wait_never_ends",
     "no_picture_hold",
     "old_ctu_ignored",
+    "above_right_width_bit3_low",
+    "above_store_bit5_low",
 )
 
 
@@ -319,12 +321,17 @@ class Engine:
 
         # above-right
         edge_ok = not (iy > 0 and ix == 7) or "above_right_at_ctu_edge" in self.faults
-        if by > 0 and bx + 1 < 8 * config.width_ctus and edge_ok:
+        width_ctus = config.width_ctus
+        if "above_right_width_bit3_low" in self.faults:
+            width_ctus &= ~8
+        if by > 0 and bx + 1 < 8 * width_ctus and edge_ok:
             if iy > 0:
                 if ix == 7:
                     word = self.ctu_unit(cx + 1, 0, 4 * iy - 1)
                 else:
                     word = self.ctu_unit(cx, 4 * ix + 4, 4 * iy - 1)
+            elif "above_store_bit5_low" in self.faults:
+                word = self.above_unit(4 * ((bx + 1) & ~32))
             else:
                 word = self.above_unit(4 * bx + 4)
             stored("above_right", word)

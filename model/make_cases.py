@@ -250,9 +250,15 @@ def case_config():
     builder.configure(default0=(0, -16), default1=(-16, -16))
     builder.blocks(16)
     set_threshold_at_cost(builder, 50, 80)
+
+    # at a width of 8 CTUs the above-right neighbors inside CTU 0 rest on bit 3 of the width alone
+    builder.configure(8, 3, 4, 1000, (-16, 0), (0, -16))
+    builder.new_picture(8, 3, 303)
+    builder.blocks(24)
     return builder, ("Lambda, threshold, defaults and picture size changed between blocks (markers in registers.hex). "
                      "One threshold write equals the cost of V0 of the next block, which must keep the step of 1. "
-                     "Two equal defaults, then a default that the history already holds.")
+                     "Two equal defaults, then a default that the history already holds. Last, the first CTU "
+                     "of a picture 8 CTUs wide by 3 block rows.")
 
 
 def set_threshold_at_cost(builder, first, last):
@@ -342,13 +348,35 @@ def case_abort():
                      "blocks (inside CTU 1), so the next command is not the next raster position.")
 
 
+# five CTUs, so that blocks (31,8) to (38,8) take their above-right units from block x 32 to 39 of the
+# above store
 def case_wide():
     builder = Builder(salt=8)
-    builder.configure(3, 9, 4, 1100, (-64, 16), (0, -24))
-    builder.new_picture(3, 9, 801)
-    builder.blocks(216)
-    return builder, ("Picture of 3 CTUs by 9 block rows: halves taken over from the CTU two back, an odd width "
-                     "at the row change, and a last CTU row of one block row.")
+    builder.configure(5, 9, 4, 1100, (-64, 16), (0, -24))
+    builder.new_picture(5, 9, 801)
+    builder.blocks(360)
+    copy_above_right(builder, 351, 359)
+    return builder, ("Picture of 5 CTUs by 9 block rows: halves taken over from the CTU two back, an odd width "
+                     "at the row change, and a last CTU row of one block row. The first of blocks (31,8) to (38,8) "
+                     "whose above-right candidate passes its rules is a copy of that reference, so that its "
+                     "winner's origin names the above-right neighbor.")
+
+
+# the first block whose above-right candidate passes its rules is made a copy of that reference, so that it
+# wins from the above-right neighbor. The history may hold the same vector, and then only the origin tells
+# which unit the list took.
+def copy_above_right(builder, first, last):
+    _, traces = model.run_case(builder.case(), keep_traces=True)
+    for number in range(first, last):
+        for name, vector, reason in traces[number]["raw"]:
+            if name == "above_right" and reason is None:
+                copy_block(builder, number, vector)
+                results, _ = model.run_case(builder.case())
+                changed, _ = model.run_case(builder.case(), faults=["above_store_bit5_low"])
+                if results == changed:
+                    raise RuntimeError("wide: block %d does not tell its above-right unit" % number)
+                return number
+    raise RuntimeError("wide: no block in %d..%d lists its above-right candidate" % (first, last))
 
 
 def case_corner():

@@ -411,6 +411,8 @@ FAULTS = {
     "old_wait_never_ends": "late_west",
     "no_picture_hold": "picture_hold",
     "old_ctu_ignored": "late_west",
+    "above_right_width_bit3_low": "config",
+    "above_store_bit5_low": "wide",
 }
 
 
