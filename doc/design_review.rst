@@ -190,9 +190,11 @@ and are estimates.
      - Lambda, threshold, defaults and picture size are taken as one set when
        a list build starts. *ibc_search interface* names the first block that
        uses a write.
-     - ``+test=config``, with writes between blocks only, so it shows which
-       block first uses a write. No run lands a write while a block runs, so
-       the latching of the set is not shown.
+     - ``+test=config``, whose writes between blocks show which block
+       first uses a write. One DEFAULT0 write lands while a block scores its
+       list, so the latching of DEFAULT0 is shown. No run lands a write of
+       lambda, threshold, DEFAULT1 or the picture size while a block runs,
+       so their latching is not shown.
      - bench passes (full1), partly covered
    * - R14
      - minor

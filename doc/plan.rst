@@ -1260,10 +1260,11 @@ domain has reset, as that document's section Resets requires.
        (``+test=picture_hold`` runs this case alone)
    * - ``+test=config``
      - config, old_waits
-     - configuration writes between blocks, equal defaults and a default
-       already in the history, a picture eight CTUs wide, register access
-       rules; after a core reset, three pictures under a lag of 64 whose
-       late blocks cover every map position but the first of each half, each
+     - configuration writes between blocks, a DEFAULT0 write that lands
+       while a block scores its list, equal defaults and a default already
+       in the history, a picture eight CTUs wide, register access rules;
+       after a core reset, three pictures under a lag of 64 whose late
+       blocks cover every map position but the first of each half, each
        rebuilt and read by the next picture (``+test=old_waits`` runs this
        case alone)
    * - ``+test=sensor``

@@ -618,13 +618,15 @@ def unpack_result(beats):
 
 
 class Case:
-    def __init__(self, registers, commands, source, recon, lag=4, drain=256):
+    def __init__(self, registers, commands, source, recon, lag=4, drain=256, during=()):
         self.registers = registers
         self.commands = commands
         self.source = source
         self.recon = recon
         self.lag = lag
         self.drain = drain
+        # commands whose writes the testbench makes while the block before is searched
+        self.during = set(during)
 
 
 # first and last command of each run in one CTU; a new picture starts a new run
@@ -678,7 +680,7 @@ def west_blocks_before(case, commands, hold=True):
     return before
 
 
-def run_case(case, lanes=64, faults=(), keep_traces=False):
+def run_case(case, lanes=64, faults=(), keep_traces=False, inspect=None):
     engine = Engine(lanes, faults)
     writes = {}
     for before, address, data in case.registers:
@@ -695,6 +697,8 @@ def run_case(case, lanes=64, faults=(), keep_traces=False):
         for address, data in writes.get(number, []):
             engine.write_register(address, data)
         source = np.array([case.source[16 * number + row] for row in range(16)], dtype=np.int32)
+        if inspect is not None:
+            inspect(number, engine, command, source)
         result, trace = engine.search(command, source)
         results.append(pack_result(command.tag, result))
         if keep_traces:
@@ -756,17 +760,20 @@ def load_case(folder):
         raise ValueError("counts.hex says %r, files hold %r" % (counts[:5], sizes))
 
     registers = []
+    during = set()
     before = 0
     for word in register_words:
         address = word >> 32
         data = word & 0xFFFFFFFF
         if address & 0x8000:
             before = data
+            if address & 0x4000:
+                during.add(data)
         else:
             registers.append((before, address, data))
     source = [word_to_pixels(word) for word in source_words]
     recon = [(word >> 128, word_to_pixels(word & ((1 << 128) - 1))) for word in recon_words]
-    case = Case(registers, commands, source, recon, counts[5], counts[6])
+    case = Case(registers, commands, source, recon, counts[5], counts[6], during)
     beats = [expected[i:i + 3] for i in range(0, len(expected), 3)]
     return case, beats
 

@@ -135,13 +135,16 @@ class Builder:
         self.commands = []
         self.source = []
         self.recon = []
+        self.during = set()
         self.picture = None
 
     def write(self, address, data):
         self.registers.append((len(self.commands), address, data))
 
     def configure(self, width_ctus=None, height_blocks=None, lambda_=None, threshold=None,
-                  default0=None, default1=None):
+                  default0=None, default1=None, during=False):
+        if during:
+            self.during.add(len(self.commands))
         if width_ctus is not None:
             self.write(REG_PICTURE, width_ctus | height_blocks << 16)
         if lambda_ is not None:
@@ -182,7 +185,7 @@ class Builder:
             self.recon.append(((y + row) << 12 | x, list(self.recon_picture[y + row, x:x + 16])))
 
     def case(self):
-        return model.Case(self.registers, self.commands, self.source, self.recon, self.lag, DRAIN)
+        return model.Case(self.registers, self.commands, self.source, self.recon, self.lag, DRAIN, self.during)
 
 
 def block_order(width_ctus, height_blocks):
@@ -250,6 +253,12 @@ def case_config():
     builder.configure(default0=(0, -16), default1=(-16, -16))
     builder.blocks(16)
     set_threshold_at_cost(builder, 50, 80)
+    builder.configure(default0=(-16, -16), default1=(-16, -32))
+    builder.new_picture(2, 3, 302)
+    builder.blocks(20)
+    builder.configure(default0=(0, 0), during=True)
+    builder.blocks(3)
+    check_during_writes(builder)
 
     # at a width of 8 CTUs the above-right neighbors inside CTU 0 rest on bit 3 of the width alone
     builder.configure(8, 3, 4, 1000, (-16, 0), (0, -16))
@@ -257,8 +266,49 @@ def case_config():
     builder.blocks(24)
     return builder, ("Lambda, threshold, defaults and picture size changed between blocks (markers in registers.hex). "
                      "One threshold write equals the cost of V0 of the next block, which must keep the step of 1. "
-                     "Two equal defaults, then a default that the history already holds. Last, the first CTU "
-                     "of a picture 8 CTUs wide by 3 block rows.")
+                     "Two equal defaults, then a default that the history already holds. Then the second picture "
+                     "again, whose block (3,2) lists DEFAULT0 (-16,-16) as its eighth entry. DEFAULT0 (0,0) is "
+                     "written while that block is searched (marker 0xC000), and the block's result is the same "
+                     "with either default. The reference store still holds the picture's first pass at the "
+                     "block's own position, so a core that read (0,0) at that list entry would return it. Last, "
+                     "the first CTU of a picture 8 CTUs wide by 3 block rows.")
+
+
+
+# A write made while the block before its command is searched may reach that block or not, so every result
+# must be the same either way. A DEFAULT0 write there must also tell a core that reads the default when the
+# list entry is scored rather than when the list is built: the block before lists the old default as its
+# eighth and last entry, and the new default, scored in its place, beats every other entry.
+def check_during_writes(builder):
+    case = builder.case()
+    results, traces = model.run_case(case, keep_traces=True)
+    for number in sorted(case.during):
+        moved = copy.copy(case)
+        moved.registers = [(before - 1 if before == number else before, address, data)
+                           for before, address, data in case.registers]
+        if model.run_case(moved)[0] != results:
+            raise RuntimeError("the writes before command %d change a result when block %d takes them"
+                               % (number, number - 1))
+        defaults = [data for before, address, data in case.registers if before == number and address == REG_DEFAULT0]
+        if not defaults:
+            continue
+        vector = model.decode_default(defaults[-1])
+        trace = traces[number - 1]
+        kept = [name for name, _, reason in trace["raw"] if reason is None]
+        if len(kept) != 8 or kept[-1] != "default0":
+            raise RuntimeError("block %d does not list DEFAULT0 as its eighth entry" % (number - 1))
+        late = {}
+
+        def inspect(block, engine, command, source):
+            if block == number - 1:
+                late["cost16"] = engine.score(source, command, vector, trace["config"])["cost16"]
+
+        model.run_case(case, inspect=inspect)
+        others = [entry["cost16"] for entry in trace["scored"]
+                  if not entry.get("point") and entry["position"] != model.raw_position("default0")]
+        if late["cost16"] >= min(others):
+            raise RuntimeError("DEFAULT0 %r scored in block %d costs %d, not below the other entries (%d)"
+                               % (vector, number - 1, late["cost16"], min(others)))
 
 
 def set_threshold_at_cost(builder, first, last):
@@ -897,7 +947,8 @@ def register_words(case):
     before = 0
     for number, address, data in case.registers:
         if number != before:
-            words.append(0x8000 << 32 | number)
+            marker = 0xC000 if number in case.during else 0x8000
+            words.append(marker << 32 | number)
             before = number
         words.append(address << 32 | data)
     return words

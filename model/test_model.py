@@ -1,3 +1,4 @@
+import copy
 import os
 import sys
 import unittest
@@ -545,6 +546,21 @@ class CommittedCases(unittest.TestCase):
                         if checker.check_rules(trace["command"], trace["config"], snapshot, vector) is None:
                             count += 1
             self.assertGreater(count, 0, name)
+
+    # the testbench makes a marked group of writes while the block before its command is searched, so that
+    # block may take them or not, and every result must be the same either way
+    def test_writes_during_a_block(self):
+        groups = 0
+        for name in sorted(os.listdir(CASES)):
+            case, expected = model.load_case(os.path.join(CASES, name))
+            for number in sorted(case.during):
+                moved = copy.copy(case)
+                moved.registers = [(before - 1 if before == number else before, address, data)
+                                   for before, address, data in case.registers]
+                results, _ = model.run_case(moved)
+                self.assertEqual(results, expected, "%s, writes before command %d" % (name, number))
+                groups += 1
+        self.assertGreater(groups, 0)
 
     def test_cases_match_model(self):
         names = sorted(os.listdir(CASES)) if os.path.isdir(CASES) else []

@@ -169,6 +169,7 @@ module ibc_search_tb;
   int group_command [MAX_REGISTERS];
   int group_first [MAX_REGISTERS];
   int group_last [MAX_REGISTERS];
+  bit group_during [MAX_REGISTERS];
   int picture_start [MAX_COMMANDS];
 
   // under lag 0 the West beats of a run of commands in one CTU go in after the run's first result
@@ -384,10 +385,12 @@ module ibc_search_tb;
     group_count = 1;
     group_command[0] = 0;
     group_first[0] = 0;
+    group_during[0] = 0;
     for (int index = 0; index < register_count; index++) begin
       if (registers[index][47]) begin
         group_last[group_count - 1] = index;
         group_command[group_count] = int'(registers[index][31:0]);
+        group_during[group_count] = registers[index][46];
         group_first[group_count] = index + 1;
         group_count++;
       end
@@ -1367,17 +1370,28 @@ module ibc_search_tb;
     u_register.read_check(ADDR_ID, ID_VALUE, "ID after the register reset");
   endtask
 
+  // A marked group is written 8 cycles after the command of the block before it is taken, so that it lands
+  // while that block scores its list entries (about 20 cycles after its list build starts). The case gives
+  // the same results whichever block takes the writes.
+  localparam int DURING_CYCLES = 8;
+
   // register writes between blocks, with no command queued; in the register reset run a group that brings
   // back the reset values is replaced by a register reset, so the results show that the reset values reach
   // the core again
   task automatic run_markers();
     for (int group = 1; group < group_count; group++) begin
-      wait (command_next >= group_command[group] && blocks_done >= group_command[group]);
+      if (group_during[group]) begin
+        wait (command_next >= group_command[group]);
+        wait (cycle >= command_cycle[group_command[group] - 1] + DURING_CYCLES);
+      end else begin
+        wait (command_next >= group_command[group] && blocks_done >= group_command[group]);
+      end
       if (test_name == "reg_reset") begin
         register_reset();
       end else begin
-        $display("register writes before command %0d at %t", group_command[group], $realtime);
-        write_group(group, 1, test_name == "config");
+        $display("register writes before command %0d at %t%s", group_command[group], $realtime,
+                 group_during[group] ? ", while the block before is searched" : "");
+        write_group(group, 1, test_name == "config" && !group_during[group]);
       end
       wait_status(1, $sformatf("register writes before command %0d", group_command[group]));
       @(negedge clk);
