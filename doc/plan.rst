@@ -1268,15 +1268,18 @@ domain has reset, as that document's section Resets requires.
        rebuilt and read by the next picture (``+test=old_waits`` runs this
        case alone)
    * - ``+test=sensor``
-     - corner, stale_halves
-     - back-to-back sensor writes, code readback, the edge at which a
+     - corner, stale_halves, tall
+     - back-to-back sensor writes, code readback and a read of the unused
+       address 0x38 while SENSOR_CODE holds a code, the edge at which a
        temperature change in each half of the ``sensor_clk`` cycle reaches
        ``sensor_code``, disable and enable, the code held and no capture
        while ``test_mode`` is high, the reset bypass of the core and register
        domains in test mode; after a core reset, pictures that start CTU 0
        or CTU 1 again after a whole picture and must keep their own beats at
        the positions that it searched (``+test=stale_halves`` runs this case
-       alone)
+       alone); a picture of 17 block rows whose block (8,0) wins from the
+       block row below in the left CTU, and a picture of 33 block rows
+       (``+test=tall``)
    * - ``+test=core_reset``
      - short
      - core resets in mid-block, one of the minimum four cycles, a stray
@@ -1330,9 +1333,9 @@ domain has reset, as that document's section Resets requires.
        blocks reach their decisions and the command and pixel queues fill
 
 Sign-off runs twelve of them, all but ``late_west``, ``picture_hold``,
-``old_waits``, ``stale_halves``, ``status_reset``, ``setting_reset`` and
-``setting_stopped``, whose cases and checks run inside the ``edges``,
-``config``, ``sensor`` and ``idle_reset`` runs.
+``old_waits``, ``stale_halves``, ``tall``, ``status_reset``,
+``setting_reset`` and ``setting_stopped``, whose cases and checks run inside
+the ``edges``, ``config``, ``sensor`` and ``idle_reset`` runs.
 
 The paced run holds its first picture to the pipe's rate. It fails when a
 command or a North or West beat of that picture is taken more than 8 cycles

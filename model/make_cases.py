@@ -598,6 +598,23 @@ def case_stale_halves():
                      "searched, and reads each one four blocks later.")
 
 
+# A picture of 17 block rows has a whole CTU row 0, so block (8,0) may take a reference in the block row below
+# from the left CTU. Here it is a copy of block (7,1) at DEFAULT0 (-16,16), which a height read as 1 would
+# drop. The picture of 33 block rows after it reaches block row 32, where the left neighbor of each block
+# comes from the block just finished.
+def case_tall():
+    builder = Builder(salt=17)
+    builder.configure(2, 17, 4, 1000, (-16, 16), (0, -16))
+    builder.new_picture(2, 17, 1701)
+    builder.blocks(65)
+    copy_block(builder, 64, (-16, 16))
+    builder.configure(1, 33, default0=(-80, 0))
+    builder.new_picture(1, 33, 1702)
+    builder.blocks(264)
+    return builder, ("A picture of 2 CTUs by 17 block rows cut after block (8,0), which is a copy of block (7,1) at "
+                     "DEFAULT0 (-16,16), then a whole picture of one CTU by 33 block rows with DEFAULT0 (-80,0).")
+
+
 # a picture that varies slowly, so that a reference one or three pixels off a match still scores far
 # better than an unrelated one; bilinear between random values every 16 pixels
 def make_smooth_picture(seed, width_ctus, height_blocks):
@@ -939,6 +956,7 @@ CASES = {
     "picture_hold": case_picture_hold,
     "old_waits": case_old_waits,
     "stale_halves": case_stale_halves,
+    "tall": case_tall,
 }
 
 

@@ -1753,6 +1753,7 @@ module ibc_search_tb;
     for (int repeat_read = 0; repeat_read < 4; repeat_read++) begin
       u_register.read_check(ADDR_SENSOR_CODE, 32'h0001_0000 | code_of(417, 'h2A), "SENSOR_CODE after it settled");
     end
+    u_register.read_check(16'h0038, 32'h0, "unused address 0x38 while SENSOR_CODE holds a code");
 
     // temperature change
     set_temperature(600);
@@ -2296,7 +2297,7 @@ module ibc_search_tb;
       "idle_reset", "setting_reset", "setting_stopped", "status_reset": case_name = "reset_values";
       "sensor": begin
         case_name = "corner";
-        more_cases = '{"stale_halves"};
+        more_cases = '{"stale_halves", "tall"};
       end
       "sensor_reset": case_name = "lag1";
       "flood": case_name = "workload";
@@ -2312,6 +2313,7 @@ module ibc_search_tb;
       end
       "old_waits": case_name = "old_waits";
       "stale_halves": case_name = "stale_halves";
+      "tall": case_name = "tall";
       "reg_reset": case_name = "reg_reset";
       default: begin
         error($sformatf("unknown test %s", test_name));
