@@ -1235,7 +1235,9 @@ domain has reset, as that document's section Resets requires.
      - random stalls on all four streams, echo West beats and the resent row
        15 of the CTU two back around a CTU move, BLOCKS and LATENCY read while
        blocks run, a picture five CTUs wide whose blocks (31,8) to (38,8) read
-       above-right units beyond block x 31
+       above-right units beyond block x 31 and whose block (32,1) wins from
+       its above-left unit, at the odd CTU store address that block (31,7)
+       writes in the above store
    * - ``+test=stalls`` seed 2
      - abort
      - the same, with pictures cut short by ``new_picture``
@@ -1382,11 +1384,24 @@ the ``config`` run, leaves late blocks at every map position but the first of
 each half under a lag of 64, and the model's self-check asserts that over all
 cases a wait kept at any one of the 128 positions changes a result.
 
+With the enable of the odd CTU store held high, every write to the even
+CTU store and the above store also lands in the odd CTU store at the same
+address. The neighbors of the next block are read before a block's winners
+are written, so a read sees such a write only where a block (x,7) writes word
+x of the above store and a later block reads the same word of the odd CTU
+store, first the above-left unit of block (32,1) at word 31. Case wide makes
+that block a copy of its above-left reference, and the ``stalls`` run with
+seed 1 catches the mutant at block 264.
+
 The three survivors change no output under legal inputs. A source FIFO write
 enable stuck at 1 writes only into the slot being loaded, at the word read in
 the same cycle, and the next block writes every word of that slot again before
-the slot is present. Two lost resets (``measure_step`` in ``candidate_unit``
-and ``data_ready`` in ``vector_store``) take inputs that the reset holds low,
+the slot is present. That read still returns the old word, because the
+model of the source FIFO macro reads before it writes, and the writer
+cannot reach the slot before its load ends, since the slot is freed only by
+the pop that starts the load and a packed word waits behind a load. Two
+lost resets (``measure_step`` in ``candidate_unit`` and ``data_ready`` in
+``vector_store``) take inputs that the reset holds low,
 so they clear within three and two cycles, inside the four cycles that a reset
 must last. In a copy of the testbench, core resets of three and four cycles at
 every offset within a block did not show any of the three. A mutant draw with

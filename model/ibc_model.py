@@ -62,6 +62,7 @@ FAULTS = (
     "old_ctu_ignored",
     "above_right_width_bit3_low",
     "above_store_bit5_low",
+    "odd_store_always_enabled",
 )
 
 
@@ -233,6 +234,7 @@ class Engine:
         self.vec_ctu = [[None] * 1024 for _ in range(2)]
         self.vec_above = [None] * 1024
         self.corner = None
+        self.odd_store_writes = []
         self.current_ctu = None
         self.previous_command = None
         self.previous_block_winner = None
@@ -351,6 +353,10 @@ class Engine:
                 word = self.corner
             stored("above_left", word)
 
+        # the reads are made while the previous block is searched, so its extra writes land only after them
+        for index, word in self.odd_store_writes:
+            self.vec_ctu[1][index] = word
+        self.odd_store_writes = []
         return neighbors
 
     def write_block_units(self, command, quadrant_winners):
@@ -361,9 +367,14 @@ class Engine:
             valid, vector = quadrant_winners[quadrant]
             word = encode_unit(valid, vector)
             for ux, uy in quadrant_units(ix, iy, quadrant):
-                self.vec_ctu[cx & 1][(uy * 8 + (ux >> 2)) * 4 + (ux & 3)] = word
+                index = (uy * 8 + (ux >> 2)) * 4 + (ux & 3)
+                self.vec_ctu[cx & 1][index] = word
+                if "odd_store_always_enabled" in self.faults and cx % 2 == 0:
+                    self.odd_store_writes.append((index, word))
                 if iy == 7 and uy == 31:
                     self.vec_above[4 * bx + (ux & 3)] = word
+                    if "odd_store_always_enabled" in self.faults:
+                        self.odd_store_writes.append((4 * bx + (ux & 3), word))
 
     # candidate rules
 

@@ -405,11 +405,28 @@ def case_wide():
     builder.configure(5, 9, 4, 1100, (-64, 16), (0, -24))
     builder.new_picture(5, 9, 801)
     builder.blocks(360)
+    copy_above_left(builder, 264)
     copy_above_right(builder, 351, 359)
     return builder, ("Picture of 5 CTUs by 9 block rows: halves taken over from the CTU two back, an odd width "
                      "at the row change, and a last CTU row of one block row. The first of blocks (31,8) to (38,8) "
                      "whose above-right candidate passes its rules is a copy of that reference, so that its "
-                     "winner's origin names the above-right neighbor.")
+                     "winner's origin names the above-right neighbor. Block (32,1) is a copy of its above-left "
+                     "reference, whose unit shares its word address with the above store word that block (31,7) "
+                     "writes.")
+
+
+# block (32,1) reads the above-left unit from the unit row that block (31,7) also writes to the above store
+# at word 31, so a copy of that reference fails when a write to another store lands in the odd CTU store
+def copy_above_left(builder, number):
+    _, traces = model.run_case(builder.case(), keep_traces=True)
+    vector = [vector for name, vector, reason in traces[number]["raw"] if name == "above_left" and reason is None]
+    if not vector:
+        raise RuntimeError("wide: block %d does not list its above-left candidate" % number)
+    copy_block(builder, number, vector[0])
+    results, _ = model.run_case(builder.case())
+    changed, _ = model.run_case(builder.case(), faults=["odd_store_always_enabled"])
+    if results == changed:
+        raise RuntimeError("wide: block %d does not tell its above-left unit" % number)
 
 
 # the first block whose above-right candidate passes its rules is made a copy of that reference, so that it

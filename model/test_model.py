@@ -414,6 +414,7 @@ FAULTS = {
     "old_ctu_ignored": "late_west",
     "above_right_width_bit3_low": "config",
     "above_store_bit5_low": "wide",
+    "odd_store_always_enabled": "wide",
 }
 
 
