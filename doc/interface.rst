@@ -602,8 +602,8 @@ not measured). A master that waits W = 256 cycles after the last beat of a
 block is accepted, before it presents a command whose snapshot must hold that
 block, gets results that depend only on the stimulus. The testbench follows one
 of the two schedules below in every run, apart from the picture starts of case
-late_west given at the end of this section, and the reference model assumes
-it.
+late_west and the early rows of the ``stalls`` runs given at the end of this
+section, and the reference model assumes it.
 
 The lag schedule, with a lag D of at least 1, works block by block.
 
@@ -744,6 +744,9 @@ Each case gives its lag in word 5 of its ``counts.hex`` and W in word 6.
    * - stale_halves
      - lag, D = 4
      - ``sensor``, after the case ``corner``, and ``stale_halves``
+   * - late_current
+     - lag, D = 12
+     - ``core_reset``, after the case ``short``, and ``late_current``
 
 The two ``stalls`` runs also send echo beats. An echo beat is a West beat sent
 again, with the same position and the same pixels, while blocks are searched.
@@ -757,6 +760,13 @@ are still in the write buffer when CTU cx-1 leaves the area. The design must
 drop an echo beat or absorb it, and no result may change either way. In
 particular, a word of CTU cx-1 must not set a map bit in the half that CTU cx+1
 has just taken over.
+
+The ``stalls`` runs also send rows 0 to 14 of block m early, once command
+m+D-1 of the same picture has been accepted, so that they go in while block
+m+D-1 is searched. These beats meet slice reads and can wait in the input stage behind
+a full write buffer. The snapshots stay those of the lag schedule, because
+only row 15 sets a map bit and no search reads a block that is not
+reconstructed. Row 15 still waits for the whole result of block m+D-1.
 
 Case late_west starts its third to eighth pictures early, each after a picture
 that ends in CTU (0, 0). The first command n of such a picture waits only 28

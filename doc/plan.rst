@@ -1209,7 +1209,8 @@ A reference model gives the expected results of every test case bit for bit,
 and the self-checking top-level testbench is written from this specification
 and *ibc_search interface*. Every run follows one of the two schedules of that
 document's section Reconstructed map, or in case late_west the early picture
-starts given there, and checks every East beat against the model. Apart from
+starts and in the ``stalls`` runs the early West rows given there, and checks
+every East beat against the model. Apart from
 the model, every run also checks each block and quadrant winner against the
 testbench's own record of the ports. The reference may only touch blocks of
 the block's own picture whose West beats had all been accepted before the
@@ -1233,7 +1234,9 @@ domain has reset, as that document's section Resets requires.
    * - ``+test=stalls`` seed 1
      - wide
      - random stalls on all four streams, echo West beats and the resent row
-       15 of the CTU two back around a CTU move, BLOCKS and LATENCY read while
+       15 of the CTU two back around a CTU move, rows 0 to 14 of a block sent
+       while a block is searched so that they wait behind a full write
+       buffer, BLOCKS and LATENCY read while
        blocks run, a picture five CTUs wide whose blocks (31,8) to (38,8) read
        above-right units beyond block x 31 and whose block (32,1) wins from
        its above-left unit, at the odd CTU store address that block (31,7)
@@ -1283,10 +1286,12 @@ domain has reset, as that document's section Resets requires.
        block row below in the left CTU, and a picture of 33 block rows
        (``+test=tall``)
    * - ``+test=core_reset``
-     - short
+     - short, late_current
      - core resets in mid-block, one of the minimum four cycles, a stray
        West beat in the first cycle after, replay from the first command,
-       LATENCY after the first block since each reset
+       LATENCY after the first block since each reset; after another core
+       reset, a late block whose rows come in while the next picture
+       searches its CTU (``+test=late_current`` runs this case alone)
    * - ``+test=reg_reset``
      - reg_reset
      - register reset in mid-traffic in place of writes of the reset values,
@@ -1335,9 +1340,10 @@ domain has reset, as that document's section Resets requires.
        blocks reach their decisions and the command and pixel queues fill
 
 Sign-off runs twelve of them, all but ``late_west``, ``picture_hold``,
-``old_waits``, ``stale_halves``, ``tall``, ``status_reset``,
-``setting_reset`` and ``setting_stopped``, whose cases and checks run inside
-the ``edges``, ``config``, ``sensor`` and ``idle_reset`` runs.
+``old_waits``, ``stale_halves``, ``tall``, ``late_current``,
+``status_reset``, ``setting_reset`` and ``setting_stopped``, whose cases and
+checks run inside the ``edges``, ``config``, ``sensor``, ``core_reset`` and
+``idle_reset`` runs.
 
 The paced run holds its first picture to the pipe's rate. It fails when a
 command or a North or West beat of that picture is taken more than 8 cycles

@@ -632,6 +632,22 @@ def case_tall():
                      "DEFAULT0 (-16,16), then a whole picture of one CTU by 33 block rows with DEFAULT0 (-80,0).")
 
 
+# A late block whose CTU the next picture searches while its rows come in. Under a lag of 12 a picture of one
+# block row cut after block (0,0) of CTU 1 leaves all nine of its blocks late, and the rows of that block go in
+# while the next picture searches CTU 1. Only its row 15 may end the wait there, so rows 1 to 15 must be dropped
+# and its map bit stays clear until the next picture rebuilds the block.
+def case_late_current():
+    builder = Builder(lag=12, salt=17)
+    builder.configure(2, 1, 4, 1000, (-48, 0), (0, -16))
+    builder.new_picture(2, 1, 1701)
+    builder.blocks(9)
+    builder.new_picture(2, 1, 1702)
+    builder.blocks(16)
+    return builder, ("A picture of 2 CTUs by one block row cut after block (0,0) of CTU 1, then a whole one, under a "
+                     "lag of 12, with DEFAULT0 (-48,0) and DEFAULT1 (0,-16). The late rows of block (0,0) of CTU 1 "
+                     "arrive while the second picture searches CTU 1 and must be dropped up to their row 15.")
+
+
 # a picture that varies slowly, so that a reference one or three pixels off a match still scores far
 # better than an unrelated one; bilinear between random values every 16 pixels
 def make_smooth_picture(seed, width_ctus, height_blocks):
@@ -974,6 +990,7 @@ CASES = {
     "old_waits": case_old_waits,
     "stale_halves": case_stale_halves,
     "tall": case_tall,
+    "late_current": case_late_current,
 }
 
 

@@ -515,8 +515,8 @@ class CommittedCases(unittest.TestCase):
 
     # a start of CTU 0 must clear the searched bits of its own half; stale_halves tells each such bit but that
     # of block (0,0), which the middle picture searches again, and that of block (5,7), which no later block
-    # reads. A bit of the odd half cleared by the wrong start shows only where late beats of CTU 1 come after
-    # the next picture has reached CTU 1, which neither schedule of the testbench does
+    # reads. A bit of the odd half cleared by the start of CTU 2 shows only where late beats of CTU 1 come
+    # after the next picture has reached CTU 1, which no case has
     SEARCHED_UNTOLD = {0, 117}
 
     def test_searched_halves_told(self):

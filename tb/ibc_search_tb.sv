@@ -199,6 +199,7 @@ module ibc_search_tb;
   int west_shown = 0;
   int west_item = -1;
   bit echo = 0;
+  bit early_rows = 0;
   int burst_command = -1;
   longint burst_start = 0;
   int burst_first = 0;
@@ -609,9 +610,19 @@ module ibc_search_tb;
     return steady_block(block + lag);
   endfunction
 
+  // The stalls runs send rows 0 to 14 of block m once command m+D-1 of the same picture is accepted, so that
+  // case beats meet slice reads and wait behind a full write buffer. The snapshots stay those of the lag
+  // schedule, because only row 15 sets a map bit and no search reads a block that is not reconstructed.
+  function automatic bit early_row(int index);
+    int block = index / 16;
+    int searched = block + lag - 1;
+    return early_rows && lag >= 2 && index % 16 != 15 && searched < command_count && command_next > searched
+           && picture_start[searched] == picture_start[block];
+  endfunction
+
   function automatic bit west_allowed(int index);
     int block = index / 16;
-    bit released = blocks_done >= west_release(block) || west_ahead_released(block);
+    bit released = blocks_done >= west_release(block) || west_ahead_released(block) || early_row(index);
     if (!steady_west(block)) begin
       return released;
     end
@@ -2292,7 +2303,10 @@ module ibc_search_tb;
     case (test_name)
       "workload": case_name = "workload";
       "stalls": case_name = (seed == 1) ? "wide" : (seed == 2) ? "abort" : "workload";
-      "core_reset": case_name = "short";
+      "core_reset": begin
+        case_name = "short";
+        more_cases = '{"late_current"};
+      end
       "paced": case_name = "paced";
       "idle_reset", "setting_reset", "setting_stopped", "status_reset": case_name = "reset_values";
       "sensor": begin
@@ -2314,6 +2328,7 @@ module ibc_search_tb;
       "old_waits": case_name = "old_waits";
       "stale_halves": case_name = "stale_halves";
       "tall": case_name = "tall";
+      "late_current": case_name = "late_current";
       "reg_reset": case_name = "reg_reset";
       default: begin
         error($sformatf("unknown test %s", test_name));
@@ -2346,6 +2361,7 @@ module ibc_search_tb;
     end
     stalls = (test_name inside {"stalls", "flood"});
     echo = (test_name == "stalls");
+    early_rows = echo;
     paced = (test_name == "paced");
     core_released_last = (test_name inside {"idle_reset", "status_reset"});
     if (paced) begin
