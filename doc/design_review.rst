@@ -195,7 +195,7 @@ and are estimates.
        list, so the latching of DEFAULT0 is shown. No run lands a write of
        lambda, threshold, DEFAULT1 or the picture size while a block runs,
        so their latching is not shown.
-     - bench passes (full1), partly covered
+     - bench passes (r30-release4), partly covered
    * - R14
      - minor
      - AVDD at 0.4 mA may drop 14 mV, and a single-cut via stack from M9 to

@@ -1367,7 +1367,7 @@ first reset. All twelve runs passed in the bench group of the whole sign-off
 run full1, and also from a start of all ones and from random starts with seeds
 2 and 3.
 
-The mutant check of sign-off, in run r30-release3 on release 3.0's RTL with the
+The mutant check of sign-off, in run r30-release4 on release 3.0's RTL with the
 present testbench, caught 29 of 30 mutants over all modules (96.7%, bar 85%)
 and 18 of 20 in control logic (90%, bar 70%), and proved one of each draw
 equivalent. The same run covered every line (1,448) and branch (532) of the
@@ -1380,41 +1380,61 @@ marks every block whose winner latency is counted, and the paced run also
 requires that a ``new_picture`` block after a picture cut short leaves the
 winner field as it was. Each of the two checks catches the mutant on its own.
 
-Mutant 93 keeps the wait of ``recon_writer``'s old-block record at map index
-73, block (1,4) of a CTU with odd x, after the late row 15 that should end it.
-It survived release 3.0's first sign-off run, r30-release2, because no case
-ended a wait there. Case late_west now cuts a picture after block (3,4) of CTU
-1 and rebuilds and reads (1,4) to (3,4) in the next one, and the ``edges`` run
-catches the mutant. The record is decoded bit by bit, so case old_waits, in
-the ``config`` run, leaves late blocks at every map position but the first of
-each half under a lag of 64, and the model's self-check asserts that over all
-cases a wait kept at any one of the 128 positions changes a result.
+Draws with seeds 1 to 4 on the same RTL and testbench (run r30-seeds-c) caught
+28, 28, 30 and 28 of 30 mutants over all modules and 18, 18, 18 and 20 of 20
+in control logic. The same draws on release 3.0's first testbench had failed
+the bar twice, with 25 of 30, and their survivors were answered by the tests
+that the table of runs lists: the cases old_waits, stale_halves, late_current,
+tall and picture_hold, the additions to late_west, config and wide, the early
+West rows of the ``stalls`` runs, and the register and sensor checks of the
+``sensor`` and ``sensor_reset`` runs. The old-block record and the searched
+bits of ``recon_writer`` are decoded bit by bit, so old_waits and late_west
+leave a late block at every map position, and the model's self-check asserts
+that a wait kept at any one of the 128 positions changes a result.
 
-With the enable of the odd CTU store held high, every write to the even
-CTU store and the above store also lands in the odd CTU store at the same
-address. The neighbors of the next block are read before a block's winners
-are written, so a read sees such a write only where a block (x,7) writes word
-x of the above store and a later block reads the same word of the odd CTU
-store, first the above-left unit of block (32,1) at word 31. Case wide makes
-that block a copy of its above-left reference, and the ``stalls`` run with
-seed 1 catches the mutant at block 264.
+The survivors of the five draws change no output under legal inputs, or change
+one that the testbench does not predict:
 
-The three survivors change no output under legal inputs. A source FIFO write
-enable stuck at 1 writes only into the slot being loaded, at the word read in
-the same cycle, and the next block writes every word of that slot again before
-the slot is present. That read still returns the old word, because the
-model of the source FIFO macro reads before it writes, and the writer
-cannot reach the slot before its load ends, since the slot is freed only by
-the pop that starts the load and a packed word waits behind a load. Two
-lost resets (``measure_step`` in ``candidate_unit`` and ``data_ready`` in
-``vector_store``) take inputs that the reset holds low,
-so they clear within three and two cycles, inside the four cycles that a reset
-must last. In a copy of the testbench, core resets of three and four cycles at
-every offset within a block did not show any of the three. A mutant draw with
-another seed has not been run on release 3.0. The bench and gate-level groups
-of r30-release3 ran all twelve runs, the gate-level group on the synthesized
-and on the routed netlist, each from a start of all ones and from three random
-starts, and every one passed.
+* A source FIFO write enable stuck at 1 (default draw and seed 1) writes only
+  into the slot being loaded, at the word read in the same cycle. That read
+  still returns the old word, because the model of the source FIFO macro
+  reads before it writes, and the writer cannot reach the slot before its load
+  ends, since the slot is freed only by the pop that starts the load and a
+  packed word waits behind a load. The next block writes every word of the
+  slot again before the slot is present.
+* Two lost resets (``measure_step`` in ``candidate_unit`` and ``data_ready``
+  in ``vector_store``) take inputs that the reset holds low, so they clear
+  within three and two cycles, inside the four cycles that a reset must last.
+  Core resets of three and four cycles at every offset within a block did not
+  show them.
+* A history entry valid after a core reset (seed 1) is cleared by the first
+  command, which must be a ``new_picture`` command, before anything reads it.
+* A list index written outside the pack steps (seed 2) lands beyond the list
+  and is never used. A slice number changed while ``slice_valid`` is low
+  (seed 3) reaches no port. The extra clear of a buffer entry's picture flag at
+  its second word (seed 1) writes 0 over 0.
+* The left-CTU test of the input stage forced true, the current CTU valid
+  forced true and the old CTU valid forced true (seeds 2 and 3) let beats that
+  the design drops anyway into the write buffer. They change only the cycles
+  in which ``west_ready`` is high, which the testbench does not predict.
+* A commit one cycle after the winner (seed 4) moves every result and the next
+  command by one cycle and keeps every figure within its bound; the interface
+  fixes no such cycle count.
+* The exclusion of a row 15 at the buffer head when a picture starts, at one
+  map position (seed 2), needs a picture to start while that block's row 15
+  is at the head after its first word, which case late_west makes at one
+  position only.
+* A THRESHOLD taken two ``clk`` cycles before the rest of its bundle (seed 1)
+  changes a block that starts in those two cycles, and only if another field
+  changes with it. No run starts a block there.
+* Bit 4 of the picture height inverted at the register's output (seed 4)
+  toggles in every cycle, because the register's hold path takes its own
+  output. A copy of the RTL with the bit inverted fails the ``sensor`` run in
+  case tall, but the cases build no list in the phase with the wrong bit.
+
+The bench and gate-level groups of r30-release4 ran all twelve runs, the
+gate-level group on the synthesized and on the routed netlist, each from a
+start of all ones and from three random starts, and every one passed.
 
 Two of the project's own checks complete the set. The scan shift check traces
 the eight chains of a netlist and shifts a stream through each, and the reset

@@ -73,3 +73,7 @@ r30-release,2026-12-23,02d06ce,signoff,0.078,0.000,0.017,,0,8217,clean clone; ma
 r30-release2,2026-12-23,85397b3,signoff,0.078,0.000,0.017,,0,8217,clean clone; empty HOME; make signoff with the release bars; layout equal to r30c; SIGNOFF PASS with 31 groups and every own check passed in 49.5 min; see signoff.rst
 r30-mut93,2026-12-24,ebfc767,signoff,,,,,,8217,clean clone; lock design bench coverage mutants (the CI set) with case late_west cut in the odd half of block row 4; mutant 93 caught by edges; mutants 29 of 30 and 18 of 20; lines 1448 and branches 532 all covered; see signoff.rst
 r30-release3,2026-12-24,776ec18,signoff,0.078,0.000,0.017,,0,8217,clean clone; empty HOME; make signoff with the release bars and the testbench with case picture_hold and the lag schedule's hold; layout equal to r30c; SIGNOFF PASS with 31 groups and every own check passed in 45 min; see signoff.rst
+r30-seeds-a,2026-12-24,c77f9e6,mutants,,,,,,,mutant draws with seeds 2 and 3 (not sign-off's draw); seed 2 25 of 30 and 16 of 20 (FAIL); seed 3 27 of 30 and 17 of 20; see verification.rst
+r30-seeds-b,2026-12-24,ab43eec,mutants,,,,,,,default draw and seeds 1 to 4; seed 1 25 of 30 (FAIL); the others pass; see verification.rst
+r30-seeds-c,2026-12-24,7882da9,mutants,,,,,,,default draw and seeds 1 to 4 on the present testbench; every draw passes (28 to 30 of 30 and 18 to 20 of 20); see verification.rst
+r30-release4,2026-12-24,7882da9,signoff,0.078,0.000,0.017,,0,8217,clean clone; empty HOME; make signoff with the release bars and the present testbench; layout equal to r30c; SIGNOFF PASS with 31 groups and every own check passed in 63 min; see signoff.rst

@@ -4,9 +4,36 @@ Sign-off record
 Release 3.0
 -----------
 
-Release 3.0's sign-off run with the present testbench is r30-release3: a clean clone of commit 776ec18,
+Release 3.0's sign-off run with the present testbench is r30-release4: a clean clone of commit 7882da9,
 with ``build/`` an empty folder and an empty ``HOME``, ran ``make signoff SIGNOFF_ARGS=--release
-THREADS=8`` and ended with exit 0 after 45 minutes (01:41 to 02:26 on 2026-12-24). Since r30-release2
+THREADS=8`` and ended with exit 0 after 63 minutes (03:59 to 05:02 on 2026-12-24). Since r30-release3 the
+testbench has the cases old_waits, stale_halves, late_current and tall, additions to late_west, config
+and wide, early West rows in the ``stalls`` runs and new register and sensor checks, which answer the
+survivors of mutant draws with other seeds (``runs/verification.rst``, section Release 3.0: mutant draws
+with other seeds). The RTL, the flow and the configurations are those of r30-release2; the final DEF and
+GDS equal r30c's byte for byte, and every figure of the record group and of the power split is that of
+r30-release2. Its lines::
+
+  PASS  coverage     3 of 3 items passed, 95 s
+  PASS  bench        17 of 17 items passed, 100 s
+  PASS  gatesim      24 of 24 items passed, 985 s
+  PASS  mutants      2 of 2 items passed, 1590 s
+  PASS  faults       12 of 12 items passed, 342 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ibc_search: 31 passed; not applicable: frozen, antenna, levels
+  check_model: PASS, every port of 6 cases from 20 ps below to 3 ps above the block
+  SCAN SHIFT PASS
+  RESET CHECK PASS
+  bus_coupling: setup and hold met with the bus switching
+  signoff: SIGNOFF PASS and every own check passed on the release
+
+The mutant group caught 29 of 30 and 18 of 20 (survivors 17, 92 and 102), and lines (1,448) and
+branches (532) are all covered. The gate-level group ran all twelve runs on both netlists from three
+random starts and from all ones.
+
+In the run before it, r30-release3, a clean clone of commit 776ec18, with ``build/`` an empty folder
+and an empty ``HOME``, ran ``make signoff SIGNOFF_ARGS=--release THREADS=8``, which ended with exit 0
+after 45 minutes (01:41 to 02:26 on 2026-12-24). Since r30-release2
 the testbench runs case ``late_west`` with a picture cut in the odd half of block row 4 and case
 ``picture_hold`` with the lag schedule's hold, both in the ``edges`` run; the RTL, the flow and the
 configurations are those of r30-release2. The final DEF and GDS equal r30c's byte for byte (sha256

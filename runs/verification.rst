@@ -256,3 +256,61 @@ In all three draws mutant 24 was proved equivalent. The twelve runs of the prese
 passed in the four-state simulator, and the paced, core reset and idle reset runs there from random
 starts with seeds 2 and 3. Not run: the gate-level group with this testbench and a mutant draw with
 another seed. Mutants 17, 92 and 102 remain, because no legal input tells them from the design.
+
+Release 3.0: mutant draws with other seeds
+------------------------------------------
+
+Sign-off's mutant group draws its 30 and 20 mutants from a seed, and the default draw had left only
+survivors that no legal input shows. Draws with other seeds were made on release 3.0's RTL to see how
+far that holds, each with::
+
+  signoff run signoff/ibc_search.toml --only mutants --seed N -j 3 --out ...
+
+Run r30-seeds-a used the testbench of commit c77f9e6 (release 3.0's second sign-off), r30-seeds-b that
+of ab43eec and r30-seeds-c that of 7882da9, the present one. Caught mutants over all modules and in
+control logic (bars 26 of 30 and 14 of 20):
+
+==========  ==============  ==============  ==============
+Draw        r30-seeds-a     r30-seeds-b     r30-seeds-c
+==========  ==============  ==============  ==============
+default     29, 18          29, 18          29, 18
+seed 1      not run         25, 17 (FAIL)   28, 18
+seed 2      25, 16 (FAIL)   28, 18          28, 18
+seed 3      27, 17          30, 18          30, 18
+seed 4      not run         27, 19          28, 20
+==========  ==============  ==============  ==============
+
+(The default draw of r30-seeds-a is that of r30-release3.) The survivors of r30-seeds-a and r30-seeds-b
+that a legal input shows, and the test that now catches each on a copy of the RTL with the mutant:
+
+- Old-block waits kept at single map positions (seed 2, indices 65 and 50) and the old-CTU test forced
+  true: case old_waits in the ``config`` run, and a 2-CTU, 1-CTU, 2-CTU picture sequence at the end of
+  late_west. First failures: block 161 of old_waits (map_count 33 for 34), block 434 of late_west.
+- The searched bit of block (6,6) cleared at the start of the wrong half (seed 3): case stale_halves in
+  the ``sensor`` run, block 123 (map_count 54 for 55).
+- The width's bit 3 and the above store's address bit 5 (seeds 3 and 2): an 8-CTU picture at the end
+  of config and a 5-CTU ``wide`` (blocks 119 and 358 fail). The odd CTU store's enable held high (seed 1):
+  block (32,1) of ``wide`` is a copy of its above-left reference (block 264 fails).
+- DEFAULT0 loaded in every cycle (seed 3): a DEFAULT0 write that lands while block (3,2) of config scores
+  its list; the block's result is the same whichever block takes the write (block 99 fails).
+- A setting transfer on every register write, and the sensor clocked on the falling edge (seeds 2 and 3):
+  a write of SENSOR_CODE after a sensor reset must leave STATUS at 1, and a temperature change in each
+  half of a ``sensor_clk`` cycle must reach ``sensor_code`` at the second rising edge after it.
+- SENSOR_CODE decoded without address bit 4 (seed 1): a read of the unused address 0x38 must give 0.
+- ``block_y`` bit 5 (seed 1): case tall, a picture 33 block rows high (block 327 fails).
+- A beat that waits in the input stage behind a full write buffer losing its picture flag or leaving
+  unwritten (seeds 4 and 1): no run had a real beat wait there, since every schedule sent West beats
+  while the core was idle. The ``stalls`` runs now send rows 0 to 14 of block m once command m+D-1 is
+  accepted, while that block is searched; a probe in a scratch copy counted 1,162 and 5,630 cycles with
+  a real beat waiting, and both runs fail on each mutant.
+- A wait at map index 8 ended by any late row, not row 15 (seed 4): case late_current, under a lag of 12,
+  in the ``core_reset`` run (block 20 fails).
+
+r30-seeds-c passed every draw. Its survivors, and why the testbench does not tell them from the design,
+are in *ibc_search specification*, section Verification. The test for the height's bit 4 (seed 4)
+catches that bit inverted at the register's output in a copy of the RTL, but the drawn mutant toggles
+the bit in every cycle, and no list build of the cases falls in the wrong phase. The tests above were
+seen to fail on their mutant copies only; the model's faults ``old_ctu_ignored``,
+``old_wait_never_ends_at_N``, ``searched_clear_inverted_at_N``, ``above_right_width_bit3_low``,
+``above_store_bit5_low`` and ``odd_store_always_enabled`` hold the cases to their mutants in the model's
+self-check, and the other tests have no fault in the model.

@@ -22,19 +22,18 @@ the reconstruction writer beside the West pins. The spare groups (black) are spr
 standard-cell area.*
 
 **Status: release 3.0, signed off by sign-off with every own check passed, from a clean checkout of
-commit 776ec18.** From a clean checkout of that commit, with an empty `build/` and `HOME`, `make signoff
+commit 7882da9.** From a clean checkout of that commit, with an empty `build/` and `HOME`, `make signoff
 SIGNOFF_ARGS=--release` laid the block out from synthesis to GDS and its hand-off set, equal byte for
 byte to release 3.0's first sign-off (r30-release2, commit 85397b3), gave SIGNOFF PASS with the release
 bars and nothing open on `ibc_search`, and passed every own check on the layout, the timing model, scan
-shift, reset and bus coupling checks included (run r30-release3, 45 minutes; `runs/signoff.rst`, section
-Release 3.0). The commits from 85397b3 to 776ec18 change the testbench, its cases, the model and
-documents, not the RTL or the flow; those after it change the model's self-checks, documents and run
-records. Releases 2.1 (commit 1ccf64b) and 2.0 (commit b340a3b) are
+shift, reset and bus coupling checks included (run r30-release4, 63 minutes; `runs/signoff.rst`,
+section Release 3.0). The commits from 85397b3 to 7882da9 change the testbench, its cases, the model and
+documents, not the RTL or the flow; those after it change documents and run records. Releases 2.1 (commit 1ccf64b) and 2.0 (commit b340a3b) are
 rebuilt and signed off by checking out those commits and running `make signoff` there.
 
 ## Targets and results
 
-| Target | Specification | Release 3.0 (r30c, r30-release3) | Release 2.1 (eco21-01, r21-release2) |
+| Target | Specification | Release 3.0 (r30c, r30-release4) | Release 2.1 (eco21-01, r21-release2) |
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 3% setup uncertainty, 10 ps hold uncertainty, 5% OCV | setup +78.5 ps, hold +16.9 ps | setup +36.6 ps, hold +17.8 ps |
 | Register and sensor clocks | 200 MHz, 50 MHz, asynchronous | met in both modes at every corner | met in both modes at every corner |
@@ -74,7 +73,7 @@ both, 123.9 mW on the workload run, and is not the block's power. At the specifi
 cells' dynamic power falls from 16.5 to 10.5 mW. The SRAM views charge every clock edge of an SRAM
 whether it is read or not, so their figure hardly follows the activity.
 
-| Part, mW at TT | Workload (r30-release3, `make power-split`) | Specified pace (r30-release3, `make power-paced`) |
+| Part, mW at TT | Workload (r30-release4, `make power-split`) | Specified pace (r30-release4, `make power-paced`) |
 |---|---|---|
 | SRAMs, by their views | 60.04 | 59.39 |
 | SRAMs, by the specification's figures | 47.00 | 47.00 |
@@ -93,7 +92,7 @@ under their limits, and the clock trees to 50 ps of slew at SS. The ECO stage ti
 with the top level's frame-store bus drawn on the reserved M7 tracks, couplings to it doubled late and
 dropped early, in both modes at SS and FF, routes the block nets that carry the bus's coupling on paths
 under 15 ps of setup again below M7, and raises the next repair's margin by what the bus still takes
-(`runs/coupling-03.rst`). On r30c it moved two nets below M7. In r30-release3 the worst slew was
+(`runs/coupling-03.rst`). On r30c it moved two nets below M7. In r30-release4 the worst slew was
 267.5 ps against 320, and clock slew 40.6 ps against 60 at TT. Sign-off reads hold 3.1 ps under the
 flow's 20 ps on the same layout, so a parent's flat timing may read about 11 ps.
 
@@ -130,8 +129,12 @@ Since release 3.0's first sign-off (r30-release2), rule 1 of the West master obl
 of every block that a cut picture searched in its last CTU or the CTU left of it, through row 15, before
 any beat at that position in the new picture; `late_west` also cuts a picture in the odd half of block
 row 4, which catches mutant 93; and the testbench and model make the lag schedule's hold at a picture
-start, which case `picture_hold` runs in the `edges` run. None of these changes the RTL or the layout;
-r30-release3 signed them off.
+start, which case `picture_hold` runs in the `edges` run. Mutant draws with seeds 1 to 4 then failed
+the bar twice and left survivors that legal inputs show; the testbench now catches them (cases
+`old_waits`, `stale_halves`, `late_current` and `tall`, additions to `late_west`, `config` and `wide`,
+early West rows in the `stalls` runs, and register and sensor checks), and every draw passes
+(r30-seeds-c, `runs/verification.rst`). None of these changes the RTL or the layout; r30-release4 signed
+them off.
 
 ## Release 2.1
 
@@ -178,7 +181,7 @@ with its fix and covering test. `runs/release2-01.rst` records the integration r
 
 ## RTL freeze
 
-Release 3.0's RTL is that of commit c31e089, which r30-release2 and r30-release3 signed off; release 2.0's was frozen
+Release 3.0's RTL is that of commit c31e089, which r30-release2 to r30-release4 signed off; release 2.0's was frozen
 at commit 5662211. Release 3.0 changes it only for the reasons of the review and the failing tests in
 `doc/design_review.rst`, section Release 3.0. The outline was derived at 46% starting utilization in a 1.4:1 rectangle at release 1.0's freeze (commit
 ee9e08d; the arithmetic is in `doc/plan.rst`, section Floorplan) and is fixed in the flow's settings and
@@ -188,8 +191,8 @@ change needs a reason from a report, a review or a failing test.
 ## Closed and open
 
 Every target in the table above is met in release 3.0, and sign-off passed with the release bars and
-nothing open (r30-release3, and before the present testbench r30-release2), with every own check passed
-in the same run. No sign-off item is open, so there is no `signoff/pending` file. The first release run
+nothing open (r30-release4, and with earlier testbenches r30-release2 and r30-release3), with every own
+check passed in the same run. No sign-off item is open, so there is no `signoff/pending` file. The first release run
 of release 3.0's design, r30-release, failed the project's timing model check by 1.2 ps on its own bound;
 the bound was widened from 15 to 20 ps (below). What remains weak, and is written down in the run records and the design review:
 
@@ -208,7 +211,11 @@ the bound was widened from 15 to 20 ps (below). What remains weak, and is writte
   run. Case `late_west`'s early picture starts are tuned to the present start latency of three cycles.
 - One of 30 mutants and two of 20 control mutants survive the bench: a source FIFO write enable stuck at
   1 and two lost resets, none of which changes an output under legal inputs (`doc/plan.rst`, section
-  Verification).
+  Verification). Draws with seeds 1 to 4 pass both bars but leave survivors that legal inputs can show
+  and no run does: a THRESHOLD taken two cycles before the rest of its bundle, a picture height bit that
+  toggles every cycle, the head exclusion at a picture start at single map positions, a commit one cycle
+  late, and three that change only the cycles in which `west_ready` is high, which the testbench does not
+  predict. The searched bits of the odd half are not told by any case.
 - Setup at sign-off is +78.5 ps. The worst path is a port path, from `north_pix_valid` through a hold
   buffer and a fan-out of 12 into `u_source_fifo.write_slot[3]` (`runs/r30-01.rst`); `east_ready`, the
   worst port of release 2.0, keeps +87.9 ps. The flow's spread between nearly equal netlists is about
