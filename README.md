@@ -130,10 +130,10 @@ of every block that a cut picture searched in its last CTU or the CTU left of it
 any beat at that position in the new picture; `late_west` also cuts a picture in the odd half of block
 row 4, which catches mutant 93; and the testbench and model make the lag schedule's hold at a picture
 start, which case `picture_hold` runs in the `edges` run. Mutant draws with seeds 1 to 4 then failed
-the bar twice and left survivors that legal inputs show; the testbench now catches them (cases
+the bar twice and left survivors that legal inputs show; the testbench now catches most of them (cases
 `old_waits`, `stale_halves`, `late_current` and `tall`, additions to `late_west`, `config` and `wide`,
-early West rows in the `stalls` runs, and register and sensor checks), and every draw passes
-(r30-seeds-c, `runs/verification.rst`). None of these changes the RTL or the layout; r30-release4 signed
+early West rows in the `stalls` runs, and register and sensor checks), every draw passes (r30-seeds-c,
+`runs/verification.rst`), and the survivors left are listed below. None of these changes the RTL or the layout; r30-release4 signed
 them off.
 
 ## Release 2.1
